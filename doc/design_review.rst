@@ -1,0 +1,102 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by readers who had only the requirements and the plan. Each
+finding below gives the failing case, its severity, the fix that the specification now carries, and the test or
+run that covers it. The R rows come from the first round and the S rows from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A plain bank index puts one x neighbor and both t neighbors in the site's own bank, so that bank serves
+       three tiles (18 reads in an 18-cycle site at k = 2), and some shapes put five tiles on one bank.
+     - high
+     - Bank function with a shape-dependent dimension order and padded strides (Data layout). Every legal shape
+       and parity has at most two tiles on a bank, and at most 252 rows a bank.
+     - bench ``test=workload`` (``site_cycles``), ``test=config`` (bank use for all 11 shapes), ``test=conflict``
+   * - R2
+     - The high beat went through a hub-edge crossbar register and reached the tile at edge 5, over the
+       4-cycle gather bound, and the stall look-ahead released the tiles one cycle early.
+     - high
+     - No crossbar register. The 16-to-1 select drives the tile input register directly, low beat at edge 3 and
+       high beat at edge 4 from the hold register. The tile's input budget is 65% of the period.
+     - RTL assertion on every beat in the gather; placed timing of the select-to-tile path
+   * - R3
+     - Bank X's high beat and bank Y's next low beat for the same tile land in one cycle and one beat is lost.
+     - high
+     - Each tile receives at most one row grant in any two consecutive cycles, in row order.
+     - RTL assertion that no tile receives two beats in one cycle; ``test=conflict``
+   * - R4
+     - A stall holds the result register while ``res_valid`` stays high, so the sum adds a beat again in every
+       stalled cycle and the egress pairing shifts.
+     - high
+     - ``res_valid`` comes from a register on the free clock loaded with valid and enable, so each beat is valid
+       for one cycle. The write sides of the ring and the link buffer do not stop.
+     - RTL assertion in the tile; ``test=backpressure`` (300 cycles from each beat of a site)
+   * - R5
+     - Each reset reached only its own domain, so a fabric reset alone left a stale read pointer, and a core
+       reset left ``in_ready`` high with the parser in reset.
+     - high
+     - Either reset clears both sides of every FIFO through synchronizers into both clocks. The ports stay
+       closed until both sides have left reset. Minimum reset lengths are specified.
+     - ``test=reset_core``, ``test=reset_fab``, ``test=reset_both``
+   * - R6
+     - The kit's SRAM model ORs each write into the old word, so a reload reads old OR new.
+     - high
+     - The project's own models of both macros, named to the sign-off.
+     - ``test=reload`` (rows rewritten with bits cleared)
+   * - R7
+     - A synchronous reset does not reach registers behind a closed clock gate.
+     - medium
+     - The reset forces every clock-gate enable on.
+     - reset during a back-pressure stall in the reset runs; the four-state reset simulation
+   * - R8
+     - The hub band could not hold the link banks beside the spinor cluster.
+     - high
+     - The link banks form one row north of the spinor cluster, pins on the same channels.
+     - engine floorplan script and first placement
+   * - R9
+     - A 76 um tile is too full once the tree, scan and repair are added, and 81 um tiles overflow the
+       outline.
+     - medium
+     - Tiles of about 82 x 82 um and an L of about 395 x 360 um. Utilization is measured on the routed tile.
+     - utilization check on the placed and routed tile
+   * - S1
+     - After a core reset in mid-packet, a fabric sender that was not reset offers the next payload beat, and
+       the cleared parser takes it for a header.
+     - high
+     - New input ``in_first`` on the first beat of each packet. After either reset the fabric side accepts and
+       drops beats until it sees ``in_first``, ahead of the FIFO.
+     - reset runs with a sender that keeps its beat valid through the reset
+   * - S2
+     - Links had no flow control, so with the egress FIFO full the feeder overwrote the links of the stalled
+       site, and a late link did not stall.
+     - high
+     - Link elements are read in three groups at fixed edges of the slot, may be overwritten only after that
+       read, and the stall also waits for the next group.
+     - ``test=backpressure``, ``test=conflict``
+   * - S3
+     - Direction codes are configurable, but a link feeder built from fixed tile pairs sends the wrong link
+       after a permutation of codes.
+     - high
+     - Each tile selects the link stream of its own code. Any permutation is served.
+     - ``test=config`` with an x tile and a z tile swapped
+   * - S4
+     - Nothing selected which parity a run computes.
+     - high
+     - Output parity bit in the run packet, used by the walker and the row addressing.
+     - ``test=workload`` and ``test=config`` run both parities
+   * - S5
+     - The ports could still accept a transfer after the core logic had entered reset, because the core side's
+       synchronizer finished first.
+     - high
+     - The core logic enters reset four core cycles after its request, after the fabric side has closed both
+       ports, and the core side stops all transfers as soon as the request is seen.
+     - reset runs checking that no transfer completes while either side is in reset

@@ -1,0 +1,160 @@
+Engine interface
+================
+
+The engine is a block of the node chip with two clocks, two resets, a 256-bit ingress stream from the network on
+chip, a 128-bit egress stream back to it, and a ``done`` pulse. This note gives what is seen at the ports and in
+the configuration, fully enough to verify the block from outside. Formats and the computation are in the
+specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 0.889 ns
+   * - ``clk_fab``
+     - in
+     - 1
+     -
+     - fabric clock, 1.333 ns, asynchronous to ``clk_core``
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rst_fab_n``
+     - in
+     - 1
+     - async
+     - fabric reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk_fab``
+     - ingress beat offered
+   * - ``in_first``
+     - in
+     - 1
+     - ``clk_fab``
+     - the offered beat is a packet's first (header) beat
+   * - ``in_data``
+     - in
+     - 256
+     - ``clk_fab``
+     - ingress beat
+   * - ``in_ready``
+     - out
+     - 1
+     - ``clk_fab``
+     - ingress beat accepted when ``in_valid`` and ``in_ready`` are both high at a rising edge
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk_fab``
+     - egress word offered
+   * - ``out_data``
+     - out
+     - 128
+     - ``clk_fab``
+     - egress word
+   * - ``out_ready``
+     - in
+     - 1
+     - ``clk_fab``
+     - egress word taken when ``out_valid`` and ``out_ready`` are both high at a rising edge
+   * - ``done``
+     - out
+     - 1
+     - ``clk_core``
+     - one-cycle pulse per run, after the run's last word has left the egress FIFO
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 20
+     -
+     - scan chain inputs (chains 0 to 15 in the tiles, 16 to 18 core hub chains, 19 the fabric chain)
+   * - ``scan_out``
+     - out
+     - 20
+     -
+     - scan chain outputs
+
+Both streams follow the usual valid/ready rules: a beat or word that is offered stays offered, unchanged, until
+it is taken. ``in_ready`` and ``out_valid`` are registered in the fabric domain.
+
+Timing budgets at the ports (clk_fab): 500 ps input delay on ``in_valid``, ``in_first``, ``in_data`` and
+``out_ready``, and 500 ps output delay on ``in_ready``, ``out_valid`` and ``out_data``. ``done`` has a 400 ps
+output delay on ``clk_core``. Scan ports have 3 ns budgets in shift mode at 10 ns.
+
+Configuration
+-------------
+
+The configuration packet (type 1) sets every field at once. Fields and reset values are listed in the
+specification's Packets section. The configuration is cleared by a core reset and kept through a fabric reset.
+
+Normal operation
+----------------
+
+1. The host sends a configuration packet, then spinor and link load packets that fill the banks with the block
+   and its halo in the layout of the specification.
+2. The host sends run packets. Each run computes the output sites of the packet's parity and returns six egress
+   words for each site in walk order. ``done`` pulses once per run, in run order.
+3. The host may send further runs on the resident block, or new loads and configuration, at any time.
+
+The ingress FIFO holds 128 beats and the egress FIFO 128 words. ``in_ready`` falls only when the ingress FIFO is
+full or the ports are closed by a reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two or more tiles need rows from one bank in the same cycle
+     - The bank grants the oldest eligible request whose tile port is free, and the lower tile number between
+       equals. Only timing changes: the tiles stall together and the results are the same.
+   * - Configuration or load packet behind a run
+     - It waits until every earlier run has written its last word into the egress FIFO, then takes effect.
+       Results of the earlier runs use the old configuration and block.
+   * - Run packet behind a run
+     - The second run starts as soon as the walker has issued the first run's last site. Words leave in run
+       order, and each run gives one ``done``, in order.
+   * - Two tiles configured with the same direction code
+     - Both compute that direction's term, and the sum counts it twice.
+   * - Egress back-pressure (``out_ready`` low)
+     - The egress FIFO fills, the tiles stall before starting a site that has no room, and no word is lost or
+       repeated. Results are the same as without back-pressure.
+   * - ``rst_core_n`` alone
+     - ``in_ready`` and ``out_valid`` fall within three ``clk_fab`` cycles. Both FIFOs are emptied, the parser
+       and the run in progress are cleared, and the configuration returns to its reset values. Bank contents are
+       kept. ``done`` does not pulse for the cut run.
+   * - ``rst_fab_n`` alone
+     - As for a core reset, except that the configuration is kept.
+   * - Reset in the middle of a transfer between clocks
+     - A beat accepted before the ports close may be lost with the FIFO. No beat is accepted after they close.
+   * - First beats after a reset
+     - The ports reopen when both sides have left reset. Beats are then accepted and dropped until a beat with
+       ``in_first`` high arrives, which is taken as a header.
+
+Resets
+------
+
+Each reset must be held low for at least four cycles of the slower clock (5.33 ns in functional mode, 40 ns in
+shift mode). Either reset may be asserted at any time and in any order. The engine is ready for a packet when
+``in_ready`` rises.

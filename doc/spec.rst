@@ -1,0 +1,467 @@
+Engine specification
+====================
+
+The engine applies the inverse twisted term times the hopping term to one parity of a twisted-mass flavor
+doublet, for a block of the local lattice held in on-chip banks. Eight identical hopping tiles each take one of
+the eight directions. All tiles work on the same output site in lockstep, and the top level (the hub) sums their
+results, applies the twist and streams the result out. The engine is one of 32 on the node chip and is hardened
+in ASAP7 as two levels, the tile and the engine, closed at 1.125 GHz at SS 0.63 V 100 C.
+
+This document is the specification that the reference model, the RTL and the testbench are written from. The
+port-level view for an integrator is in the interface description.
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Notes
+   * - Top level
+     - ``engine``, module ``dsl_engine``
+     - L-shaped outline, 8 tile instances, 18 SRAM macros
+   * - Partition
+     - ``tile``, module ``dsl_tile``
+     - one hardened block, 8 instances, mirrored copies allowed
+   * - Core clock
+     - ``clk_core``, 0.889 ns
+     - port ``clk_core`` at the engine, port ``clk`` at the tile
+   * - Fabric clock
+     - ``clk_fab``, 1.333 ns
+     - asynchronous to ``clk_core``, used only by the fabric side of the six FIFOs
+   * - Modes
+     - ``func``, ``shift``
+     - ``shift`` runs every clock at 10 ns with ``scan_en`` = 1
+   * - Resets
+     - ``rst_core_n``, ``rst_fab_n``
+     - active low, asynchronous at the engine; the tile gets a synchronous ``rst_n``
+
+Uncertainty is 27 ps for setup and 8 ps for hold, with 5% OCV on cells and nets. Hold is signed off at FF and SS.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Bits
+   * - Spinor component (real or imaginary)
+     - Q1.14, two's complement
+     - 16
+   * - Link component
+     - Q0.15
+     - 16
+   * - Twist factor ``a``
+     - Q0.15
+     - 16
+   * - Projected half-spinor component
+     - Q2.14
+     - 17
+   * - Tile result component
+     - Q4.19, saturated to +/-(2^23 - 1)
+     - 24
+   * - Sum across tiles
+     - Q7.19
+     - 27
+   * - Output component
+     - Q1.14, rounded to nearest even and saturated
+     - 16
+
+A complex value is packed with the real part in the low half and the imaginary part in the high half (for
+example bits [15:0] real and [31:16] imaginary of a 32-bit complex value).
+
+A quarter-turn code ``q`` (2 bits) stands for the factor i^q: 0 is 1, 1 is i, 2 is -1 and 3 is -i. Multiplying
+by a quarter turn negates or swaps the real and imaginary parts and is exact in every format above, because the
+values that it is applied to are held one bit wider or are saturated symmetrically.
+
+Data layout
+-----------
+
+Spinor rows
+~~~~~~~~~~~
+
+A spinor bank row (128 bits) holds one flavor and one color of one site: four spin components, spin ``s`` at
+bits [32s+31:32s]. A doublet site occupies six rows, ``row = 6 * slot + 2 * color + flavor``, so the flavors are
+interleaved. The low 64-bit beat of a row holds spins 0 and 1, the high beat spins 2 and 3. Beat ``b`` (0 to 11)
+of a site is row ``b / 2``, low half when ``b`` is even and high half when it is odd.
+
+Block and box coordinates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block extents ``L[mu]`` (mu = 0 to 3 for x, y, z, t) are 2 or 4, with at most 64 sites, so at most two
+extents are 4. Block coordinates run from 0 to ``L[mu] - 1``. Box coordinates ``C[mu] = x[mu] + 1`` run from 0 to
+``L[mu] + 1`` and include the one-site halo. A run computes the output sites of parity ``p`` (the sum of the block
+coordinates modulo 2), and reads source sites of the other parity, in the block and in its halo. The block's
+faces must lie on the lattice's own block grid, so every hop that leaves the block either stays inside the
+lattice or crosses the lattice boundary at that face.
+
+Bank function and row address
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A source site with box coordinates ``C`` is stored in bank ``n mod 8`` at slot ``n div 8``, where ``n`` is an index
+over the source sites of the box. The dimensions are taken in the order ``d0, d1, d2, d3``: first those with
+extent 4, then those with extent 2, each group in the order x, y, z, t. Then
+
+::
+
+   n = ((C[d3] * Q2 + C[d2]) * Q1 + C[d1]) * 3 + (C[d0] >> 1)
+   Q1 = L[d1] + 3
+   Q2 = L[d2] + 2
+
+The strides are padded (3 in place of 2 or 3, and ``Q1`` one more than the box extent) so that the eight
+neighbors of any output site fall into at least five different banks and no bank serves more than two tiles.
+The halving of ``C[d0]`` is dense because the source sites alternate in parity along ``d0``.
+
+.. list-table:: Bank use for every legal shape (both output parities, every output site)
+   :header-rows: 1
+
+   * - Extents (x y z t)
+     - Order
+     - Q1, Q2
+     - Largest row used
+     - Most tiles on one bank
+   * - 2 2 2 2
+     - x y z t
+     - 5, 4
+     - 179
+     - 2
+   * - 2 2 2 4
+     - t x y z
+     - 5, 4
+     - 179
+     - 2
+   * - 2 2 4 2
+     - z x y t
+     - 5, 4
+     - 179
+     - 2
+   * - 2 2 4 4
+     - z t x y
+     - 7, 4
+     - 251
+     - 2
+   * - 2 4 2 2
+     - y x z t
+     - 5, 4
+     - 179
+     - 2
+   * - 2 4 2 4
+     - y t x z
+     - 7, 4
+     - 251
+     - 2
+   * - 2 4 4 2
+     - y z x t
+     - 7, 4
+     - 251
+     - 2
+   * - 4 2 2 2
+     - x y z t
+     - 5, 4
+     - 179
+     - 2
+   * - 4 2 2 4
+     - x t y z
+     - 7, 4
+     - 251
+     - 2
+   * - 4 2 4 2
+     - x z y t
+     - 7, 4
+     - 251
+     - 2
+   * - 4 4 2 2
+     - x y z t
+     - 7, 4
+     - 251
+     - 2
+
+In every shape the two tiles that share a bank are served by that bank in 12 reads per site, which fits the
+18-cycle site at two multipliers with room to spare, and fills the 12-cycle site at three.
+
+The configuration bit ``plain_map`` selects a plain mapping that exists to exercise the stall: the order is
+x, y, z, t with ``n = ((C[t] * (L[z] + 2) + C[z]) * (L[y] + 2) + C[y]) * ((L[x] + 2) / 2) + (C[x] >> 1)``, the
+same bank and slot rule, and up to five tiles on one bank.
+
+Link rows
+~~~~~~~~~
+
+Each dimension mu has a link bank. A link is a 3x3 complex matrix ``U`` of Q0.15 elements. Element ``e = 3 * row +
+col`` is stored in row ``j = e / 4`` of the link, at bits [32k+31:32k] with ``k = e mod 4``. For the output site
+with walk index ``s`` (see Runs), the link bank of dimension mu holds ``U_mu(x)`` at rows ``6s`` to ``6s + 2`` and
+``U_mu(x - mu)`` at rows ``6s + 3`` to ``6s + 5``. The highest row used is 191.
+
+Gamma basis
+-----------
+
+We use a chiral basis with gamma5 = diag(1, 1, -1, -1) and gamma_mu = [[0, B_mu], [B_mu^dagger, 0]], where
+
+.. list-table::
+   :header-rows: 1
+
+   * - mu
+     - B_mu
+   * - x (0)
+     - [[0, -i], [-i, 0]]
+   * - y (1)
+     - [[0, -1], [1, 0]]
+   * - z (2)
+     - [[-i, 0], [0, i]]
+   * - t (3)
+     - [[1, 0], [0, 1]]
+
+Every row of ``B_mu`` has one nonzero entry, a quarter turn, so projection and reconstruction are exact.
+
+Hopping term
+------------
+
+The engine computes, for each output site ``x`` of parity ``p`` and each flavor,
+
+::
+
+   D psi(x) = sum over mu of  (1 - gamma_mu) U_mu(x) psi(x + mu) phase(x, +mu)
+                            + (1 + gamma_mu) U_mu(x - mu)^dagger psi(x - mu) phase(x, -mu)
+
+and then applies the twist (see Twist and output). ``phase(x, d)`` is the configured quarter turn of face ``d``
+when the hop from ``x`` in direction ``d`` leaves the block through that face, and 1 otherwise.
+
+A tile with direction code ``dir`` (bits [2:1] the dimension mu, bit 0 the sign: 0 forward, 1 backward) computes
+one term. With sign factor ``sigma`` = +1 (forward) or -1 (backward):
+
+* Projection, for each flavor ``f``, color ``c`` and ``a`` in {0, 1}:
+  ``h[f][c][a] = psi[f][c][a] + kappa[a] * psi[f][c][2 + perm[a]]``, exact in 17 bits.
+* Product: ``r[f][c][a] = sum over c' of M[c][c'] * h[f][c'][a]``, where ``M[c][c'] = U[c][c']`` forward and
+  ``M[c][c'] = conj(U[c'][c])`` backward. Products and sums are exact (29 fraction bits, 36 bits).
+* Phase: ``r`` is multiplied by the hop's quarter turn, exactly.
+* Rounding: ``r24 = sat(round_half_even(r / 2^10))``, saturated to +/-(2^23 - 1), each part separately.
+* Reconstruction: the result spins 0 and 1 are ``r24[f][c][0]`` and ``r24[f][c][1]``; spin ``2 + b`` is
+  ``lambda[b] * r24[f][c][perm[b]]``.
+
+The coefficients, as quarter-turn codes for the forward sign (add 2 modulo 4 to every code for the backward
+sign), are
+
+.. list-table::
+   :header-rows: 1
+
+   * - mu
+     - perm
+     - kappa[0], kappa[1]
+     - lambda[0], lambda[1]
+   * - x
+     - 1, 0
+     - 1, 1 (i, i)
+     - 3, 3 (-i, -i)
+   * - y
+     - 1, 0
+     - 0, 2 (1, -1)
+     - 2, 0 (-1, 1)
+   * - z
+     - 0, 1
+     - 1, 3 (i, -i)
+     - 3, 1 (-i, i)
+   * - t
+     - 0, 1
+     - 2, 2 (-1, -1)
+     - 2, 2 (-1, -1)
+
+These follow from ``h = psi_upper - sigma * B psi_lower`` and ``lower = -sigma * B^dagger * upper``. Note that
+``perm`` is its own inverse in every row, so the same entry serves projection and reconstruction.
+
+Each tile computes the term of its own code. The eight codes should be a permutation of the eight directions;
+if two tiles share a code, both compute that term and the sum counts it twice, which the model reproduces.
+
+Twist and output
+----------------
+
+The hub sums the eight tile results of each spin component into ``X`` (27 bits per part, 19 fraction bits). For
+flavor ``f`` and spin ``s``, ``g = +1`` for spins 0 and 1 and -1 for spins 2 and 3, ``t = +1`` for flavor 0 and -1
+for flavor 1, and ``sign = g * t``. With ``a`` the signed twist factor:
+
+::
+
+   Yr = Xr * 2^15 + sign * a * Xi
+   Yi = Xi * 2^15 - sign * a * Xr
+   out = sat16(round_half_even(Y / 2^(20 + shift)))
+
+``Y`` has 34 fraction bits and ``out`` is Q1.14, saturated to [-32768, 32767]. ``shift`` (0 to 15) is the
+configured output shift. This is ``x - i a gamma5 tau3 x``, with the factor 1/(1 + a^2) left to the field scale.
+
+Packets
+-------
+
+The host sends packets over the 256-bit ingress. ``in_first`` is high on the first beat of every packet. The
+first beat is the header, with the packet type in bits [3:0]. Unused header bits must be zero and are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Header fields
+     - Payload
+   * - 1
+     - Configuration
+     - [68:4] see below
+     - none
+   * - 2
+     - Spinor load
+     - [6:4] bank, [15:8] first row, [24:16] row count N (1 to 256)
+     - ceil(N / 2) beats
+   * - 3
+     - Link load
+     - [5:4] dimension, [15:8] first row, [24:16] row count N (1 to 256)
+     - ceil(N / 2) beats
+   * - 4
+     - Run
+     - [4] output parity p
+     - none
+
+A load payload beat ``j`` carries row ``first + 2j`` in bits [127:0] and row ``first + 2j + 1`` in bits
+[255:128]; the upper half of the last beat is ignored when N is odd. Row addresses wrap modulo 256. A header
+with any other type is dropped as a one-beat packet. The packet length comes from the header alone, so a packet
+must be sent whole. ``in_first`` is used only ahead of the FIFO after a reset (see Resets) and is not stored, so a
+flag inside a payload is ignored.
+
+.. list-table:: Configuration header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset value
+   * - [3i+6:3i+4], i = 0 to 7
+     - direction code of tile i
+     - i (x+, x-, y+, y-, z+, z-, t+, t-)
+   * - [43:28]
+     - twist factor ``a``
+     - 0
+   * - [2j+45:2j+44], j = 2 mu + side
+     - quarter turn of face j (side 0 the upper face, left by +mu; side 1 the lower face, left by -mu)
+     - 0
+   * - [63:60]
+     - output shift
+     - 0
+   * - [67:64]
+     - extents, bit mu set for ``L[mu]`` = 4, clear for 2
+     - 0 (2x2x2x2)
+   * - [68]
+     - ``plain_map``
+     - 0
+
+A configuration or load packet waits until every earlier run has written its last word into the egress FIFO.
+A run packet starts as soon as the walker has issued the previous run's last site, so consecutive runs go back
+to back. Packets take effect in order.
+
+Runs
+----
+
+A run walks the output sites of parity ``p`` in lexicographic order of their block coordinates, x fastest, then
+y, z and t. The walk index ``s`` counts these sites from 0 to ``V / 2 - 1``, with ``V`` the block's volume. For
+each site and direction the address generator computes the neighbor's box coordinates, its bank and row, and
+the face phase of the hop.
+
+The results leave as six egress words a site, in walk order. Word ``r`` (0 to 5) of a site holds color ``r / 2``
+and flavor ``r mod 2``, spin ``s`` at bits [32s+31:32s], each a Q1.14 complex value. ``done`` pulses for one
+``clk_core`` cycle after the last word of the run has left the egress FIFO.
+
+Tile operation
+--------------
+
+A tile handles one doublet site in a slot of ``P = 36 / k`` enabled cycles, where ``k`` is the parameter
+``MULTIPLIERS`` (1 to 3, planned 2). An enabled edge is a ``clk`` edge that the compute pipeline sees, that is,
+one that ``stall`` did not suppress. The hub keeps a copy of this schedule.
+
+* ``stall`` is registered in the hub. When it is high before an edge, the compute pipeline does not see that
+  edge. The input registers, the ring's write side and the link buffer's write side see every edge.
+* ``site_start`` is sampled at enabled edges only. The enabled edge at which it is seen high, while the tile is
+  idle or at the end of a slot, is edge ``E0`` of the slot, and the slot's enabled edges are ``E0`` to ``E(P-1)``.
+  The next slot can start at the next enabled edge.
+* Every data input is captured in an input register at the tile's edge, and written into the ring or the link
+  buffer at the next edge. A beat is usable by an enabled edge that comes at least two edges after its capture.
+* Row ``r`` of the ring is read at edge ``E(r * R)``, with ``R = 6 / k``. A write to ring row ``r`` for the next
+  site may land at that edge or later.
+* Link elements are read in three groups at edges ``E(2g * R)``, g = 0 to 2. Group g holds elements
+  ``g, 3 + g, 6 + g`` for a forward tile and ``3g, 3g + 1, 3g + 2`` for a backward tile. A write to an element
+  of group g for the next site may land at that edge or later.
+* The twelve result beats of a site leave in beat order after its slot, at one per enabled cycle, in the same
+  cycles in every tile. ``res_valid`` comes from a register outside the gated clock, so each beat is valid for
+  exactly one cycle however long a stall lasts. Beat ``b`` holds spins ``2(b mod 2)`` and ``2(b mod 2) + 1`` of
+  row ``b / 2``, the first in bits [47:0] and the second in bits [95:48], each a 24-bit complex value.
+* While ``rst_n`` is low every clock-gate enable is forced on.
+
+Gather and stall
+----------------
+
+The gather reads each tile's six rows through the crossbar into its ring, in row order. It has four register
+stages from the bank address register to the tile input register, and the crossbar has no stage of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Low beat (spins 0, 1)
+     - High beat (spins 2, 3)
+   * - 0
+     - bank address register (row, chip enable) at the SRAM pins
+     -
+   * - 1
+     - SRAM samples the address
+     -
+   * - 2
+     - bank data register, 128 bits
+     -
+   * - 3
+     - tile input register, through the 16-to-1 select
+     - bank hold register, 64 bits
+   * - 4
+     -
+     - tile input register, through the 16-to-1 select
+
+Rules:
+
+* Each bank reads at most one row a cycle.
+* Each tile receives at most one row grant in any two consecutive cycles, so its port carries one beat a cycle.
+* A tile's requests are granted in row order. The request for row ``r`` of the next site becomes eligible once
+  row ``r`` of the current site has been read by the tile.
+* Each bank grants the oldest eligible request whose tile port is free. Between requests of equal age the
+  lower tile number wins.
+* The gather runs at most one site ahead of the tiles.
+
+The stall register is set before an enabled edge at which the tiles would read a ring row that is not complete
+in every ring, or a link group that is not complete in every link buffer, or start a site while the egress FIFO
+has fewer free words than the words still in flight plus six. The hub replicates the stall register once per
+tile, at the hub edge that faces the tile. The gather, the write sides of the ring and the link buffer, the sum,
+the twist and the egress feeder carry valid bits and do not stop during a stall.
+
+The link feeder of dimension mu reads the three rows of ``U_mu(x)`` for the forward tile of that dimension and the
+three rows of ``U_mu(x - mu)`` for the backward tile, and sends the elements in group order. Each tile selects
+the stream of its own direction code, so any permutation of the codes is served.
+
+Resets
+------
+
+* ``rst_core_n`` and ``rst_fab_n`` are each synchronized into both clocks by two-flop synchronizers. In each
+  domain the reset request is the OR of the two.
+* The fabric side closes ``in_ready`` and ``out_valid`` as soon as its request is seen, and resets its logic one
+  ``clk_fab`` cycle later.
+* The core side stops popping the ingress FIFO, pushing the egress FIFO and writing banks as soon as its request
+  is seen, and resets its logic four ``clk_core`` cycles later. The core logic therefore enters reset after the
+  fabric side has closed both ports (5.3 ns against at most 4.0 ns in func mode).
+* Either reset clears both sides of every FIFO, the packet parser and the run in progress. Only the core reset
+  request clears the configuration; a fabric reset leaves it. No reset clears a bank.
+* The ports reopen only when both sides have left reset. After any reset the fabric side accepts and drops beats
+  until it sees ``in_first``, so a sender that was not reset cannot deliver the tail of a cut packet as a header.
+* While the core reset is active every clock-gate enable is forced on, so registers behind a closed gate see it.
+* Each raw reset must be held low for at least four cycles of the slower clock: 5.33 ns in func mode and 40 ns in
+  shift mode.
+
+Throughput
+----------
+
+The figure ``site_cycles`` is the number of ``clk_core`` cycles from the first run packet's arrival at the core
+side to the last ``done`` of the workload, divided by the number of output sites of all its runs. The workload is
+a series of back-to-back runs on a resident 4x4x2x2 block with the bank mapping above, so fill, drain and conflict
+stalls are included and block loads are not. The bound is 1.1 x 36 / k (19.8 at k = 2).
