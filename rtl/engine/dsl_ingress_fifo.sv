@@ -1,0 +1,161 @@
+// Ingress FIFO of 128 words of 256 bits from the fabric clock to the core clock
+module dsl_ingress_fifo (
+  input  logic         clk_fab,
+  input  logic         fab_rst,
+  input  logic         fab_open,
+  input  logic         in_valid,
+  input  logic         in_first,
+  input  logic [255:0] in_data,
+  output logic         in_ready,
+  input  logic         clk_core,
+  input  logic         core_rst,
+  input  logic         core_hold,
+  output logic         rd_valid,
+  output logic [255:0] rd_data,
+  input  logic         rd_ready
+);
+
+  logic [7:0]   write_pointer;
+  logic [7:0]   write_gray;
+  logic [7:0]   write_gray_core;
+  logic [7:0]   read_pointer;
+  logic [7:0]   read_gray;
+  logic [7:0]   read_gray_fab;
+  logic         push;
+  logic         issue;
+  logic [255:0] memory_data;
+
+  // FABRIC SIDE
+  logic       full;
+  logic       aligned;       // a first beat was taken since the reset
+  logic       accept;
+  logic [7:0] write_pointer_next;
+  logic [7:0] write_gray_next;
+  logic [7:0] full_gray;
+
+  assign in_ready = fab_open && !full;
+  assign accept = in_valid && in_ready;
+  assign push = accept && (aligned || in_first);
+
+  assign write_pointer_next = write_pointer + 8'd1;
+  assign write_gray_next = write_pointer_next ^ (write_pointer_next >> 1);
+  assign full_gray = read_gray_fab ^ 8'b1100_0000;
+
+  always_ff @(posedge clk_fab) begin
+    if (fab_rst) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+      full <= 1'b0;
+      aligned <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer_next;
+        write_gray <= write_gray_next;
+        full <= (write_gray_next == full_gray);
+      end else begin
+        full <= (write_gray == full_gray);
+      end
+      if (accept && in_first) begin
+        aligned <= 1'b1;
+      end
+    end
+  end
+
+  dsl_sync #(
+    .WIDTH (8)
+  ) u_read_gray_sync (
+    .clk (clk_fab),
+    .rst (fab_rst),
+    .d   (read_gray),
+    .q   (read_gray_fab)
+  );
+
+  // REGISTER FILES
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    dsl_regfile_128x64 u_regfile (
+      .write_clk     (clk_fab),
+      .write_enable  (push),
+      .write_address (write_pointer[6:0]),
+      .write_data    (in_data[64*lane +: 64]),
+      .write_mask    ({64{1'b1}}),
+      .read_clk      (clk_core),
+      .read_enable   (issue),
+      .read_address  (read_pointer[6:0]),
+      .read_data     (memory_data[64*lane +: 64])
+    );
+  end
+
+  // CORE SIDE POINTER
+  logic       empty;
+  logic       pop;
+  logic [1:0] reserved;      // words in the slots or being read
+  logic [7:0] read_pointer_next;
+
+  assign empty = (read_gray == write_gray_core);
+  assign issue = !empty && !core_hold && (reserved != 2'd2 || pop);
+  assign read_pointer_next = read_pointer + 8'd1;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      read_pointer <= '0;
+      read_gray <= '0;
+      reserved <= '0;
+    end else begin
+      if (issue) begin
+        read_pointer <= read_pointer_next;
+        read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+      end
+      reserved <= reserved + 2'(issue) - 2'(pop);
+    end
+  end
+
+  dsl_sync #(
+    .WIDTH (8)
+  ) u_write_gray_sync (
+    .clk (clk_core),
+    .rst (core_rst),
+    .d   (write_gray),
+    .q   (write_gray_core)
+  );
+
+  // OUTPUT SLOTS
+  // The register file output is valid only in the cycle after a read, so every word read is caught in one of two
+  // slots. Two slots keep one word a cycle flowing although the read is issued a cycle before the slot frees.
+  logic         fetched;       // read_data holds the word read in the last cycle
+  logic [255:0] slot_data [0:1];
+  logic [1:0]   slot_valid;
+  logic         head;
+  logic         tail;
+
+  assign rd_valid = slot_valid[head] && !core_hold;
+  assign rd_data = slot_data[head];
+  assign pop = rd_valid && rd_ready;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      fetched <= 1'b0;
+      slot_data[0] <= '0;
+      slot_data[1] <= '0;
+      slot_valid <= '0;
+      head <= 1'b0;
+      tail <= 1'b0;
+    end else begin
+      fetched <= issue;
+      if (fetched) begin
+        slot_data[tail] <= memory_data;
+        tail <= !tail;
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        if (fetched && tail == slot[0]) begin
+          slot_valid[slot] <= 1'b1;
+        end else if (pop && head == slot[0]) begin
+          slot_valid[slot] <= 1'b0;
+        end
+      end
+      if (pop) begin
+        head <= !head;
+      end
+    end
+  end
+
+endmodule
