@@ -1,0 +1,48 @@
+"""Streams a routed DEF to GDS, with the standard cells' own layouts in place of their LEF views."""
+
+import argparse
+import sys
+
+import klayout.db as kdb
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt) with the layer map")
+    parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cell LEFs")
+    parser.add_argument("--gds", action="append", default=[], help="layouts of the cells")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    technology = kdb.Technology()
+    technology.load(arguments.tech)
+    options = technology.load_layout_options
+    # The technology file names its LEFs relative to a flow folder: name them here in full.
+    options.lefdef_config.lef_files = arguments.lef
+    # The block's own abstract sits beside its DEF and would be read as a second definition.
+    options.lefdef_config.read_lef_with_def = False
+    options.lefdef_config.macro_layout_files = arguments.gds
+    options.lefdef_config.macro_resolution_mode = 0
+
+    layout = kdb.Layout()
+    layout.read(arguments.def_file, options)
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        sys.exit(f"def2gds: {len(tops)} top cells in {arguments.def_file}")
+    top = tops[0]
+
+    empty = []
+    for index in top.called_cells():
+        cell = layout.cell(index)
+        if cell.is_empty():
+            empty.append(cell.name)
+    if empty:
+        sys.exit(f"def2gds: {len(empty)} cells have no layout, first {', '.join(sorted(empty)[:10])}")
+
+    layout.write(arguments.out)
+    print(f"def2gds: {top.name} with {len(list(top.called_cells()))} cells written to {arguments.out}")
+
+
+if __name__ == "__main__":
+    main()

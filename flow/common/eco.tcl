@@ -1,0 +1,87 @@
+read_stage route
+read_constraints 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# PARASITICS
+# Sign-off's own parasitics, where given, so that the repair sees the misses that it reported.
+if {[info exists ::env(ECO_SPEF_DIR)]} {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  }
+} else {
+  extract_wires eco_before
+}
+report_stage eco_before
+
+# Each signal net's pins and their places, to find the wiring that the repair invalidates.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/[$inst getLocation]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# The ECO acts on misses alone: repair also pads ends that meet hold narrowly, which would
+# reroute a clean layout for nothing.
+with_output_to_variable limits { report_check_types -violators -max_slew -max_capacitance -max_fanout }
+set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 || [string match *VIOLATED* $limits]}]
+
+if {$misses} {
+  set before [net_signatures]
+  set placed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # REPAIR
+  global_route -start_incremental
+  repair_design
+  repair_timing
+
+  # Only new and resized cells move; the rest is held where the router found it.
+  set held {}
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      incr changed
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  connect_supplies
+
+  set after [net_signatures]
+  set rewired 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr rewired
+  }
+  puts "eco: $changed cells new or changed, $rewired nets to route again"
+  global_route -end_incremental
+
+  # ROUTING
+  lassign [split $signal_layers -] bottom_layer top_layer
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $results/reports/eco_drc.rpt -verbose 0
+  check_placement
+} else {
+  puts "eco: no timing or design rule misses, the routed layout stands"
+}
+
+write_stage eco
+extract_wires eco
+report_stage eco

@@ -1,0 +1,29 @@
+read_stage cts
+read_constraints 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# GLOBAL ROUTING
+global_route -congestion_report_file $results/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route
+
+global_route -start_incremental
+repair_design
+repair_timing
+detailed_placement
+connect_supplies
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage global_route_repair
+
+# DETAILED ROUTING
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $results/reports/route_drc.rpt -verbose 0
+
+write_stage route
+
+# The extraction drops the router's patches, so it comes after the database is written.
+extract_wires route
+report_stage route

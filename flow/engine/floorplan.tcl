@@ -1,0 +1,84 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_common/scan.tcl
+
+read_verilog $::env(NETLIST)
+link_design $top_module
+read_constraints
+
+# OUTLINE
+# The core is the L itself, so rows, taps, grid and pins all stay out of the notch.
+initialize_floorplan -die_area $die_area -core_area $core_area -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# MACROS
+source $flow_level/macros.tcl
+
+# NOTCH
+# The notch belongs to the node's torus-link controller. The router works on the bounding box,
+# so every metal is obstructed over the notch as well, and no wire can stray into it.
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING" || ![regexp {^M\d$} [$layer getName]]} continue
+  odb::dbObstruction_create $block $layer [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] \
+    [$die xMax] [$die yMax]
+}
+odb::dbBlockage_create $block [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}] [$die xMax] [$die yMax]
+
+# CHANNEL MOUTHS
+# Soft blockages over both ends of each crossbar channel, where its wires turn into the open
+# hub, keep global placement from packing logic there. Legalization and repair may still use them.
+set mouth_depth 5.4
+foreach west_column {0 2} {
+  set channel_west [expr {[lindex $bank_columns $west_column] + $bank_width}]
+  set channel_east [lindex $bank_columns [expr {$west_column + 1}]]
+  set south [lindex $spinor_rows 0]
+  set north [expr {$link_row + $bank_height}]
+  foreach {low high} [list [expr {$south - $mouth_depth}] [expr {$south + $mouth_depth}] \
+                           [expr {$north - $mouth_depth}] [expr {$north + $mouth_depth}]] {
+    set mouth [odb::dbBlockage_create $block [expr {round($channel_west * $dbu)}] [expr {round($low * $dbu)}] \
+      [expr {round($channel_east * $dbu)}] [expr {round($high * $dbu)}]]
+    $mouth setSoft
+  }
+}
+
+# HUB ROWS
+# Cells go in the hub band alone. The tiles, the channels between them and their margins hold
+# wires only, so the rows there are taken out before the taps go in.
+set tile_halo 1.08
+set row_low [expr {round(($hub_west + $tile_halo) * $dbu)}]
+set row_high [expr {round(($hub_east - $tile_halo) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $row_low && [$box xMax] <= $row_high} continue
+  lassign [$row getOrigin] origin_x origin_y
+  set step [$row getSpacing]
+  set first [expr {$origin_x + max(0, ($row_low - $origin_x + $step - 1) / $step) * $step}]
+  set sites [expr {(min([$box xMax], $row_high) - $first) / $step}]
+  set name [$row getName]
+  set row_site [$row getSite]
+  set orientation [$row getOrient]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $row_site $first $origin_y $orientation HORIZONTAL $sites $step
+  }
+}
+
+# TAPS
+# The tap cell also serves as end cap, so the short rows in the macro channels get a tap each.
+set macro_halo 1.08
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+source $flow_level/pins.tcl
+
+# POWER GRID
+source $flow_level/pdn.tcl
+
+# SCAN FLOPS
+# Swapped before placement, so that placement and repair see the scan flops' real size and pins.
+scan_replace_flops $scan_enable
+connect_supplies
+
+check_macros $macro_orientations
+write_stage floorplan
+report_stage floorplan

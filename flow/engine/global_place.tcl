@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_common/scan.tcl
+read_stage floorplan
+read_constraints_strictly
+
+# GLOBAL PLACEMENT
+# The soft blockages from the floorplan keep the mouths of the crossbar channels thin.
+global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+# Each hub chain takes a slab of the flops of its own clock. A chain must not end on the first
+# stage of a synchronizer, so the last flop that is not one moves to the end.
+set block [ord::get_db_block]
+set chained {}
+foreach {clock chains} $scan_chains {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} { lappend flops $inst }
+  }
+  foreach chain $chains slab [scan_slabs $flops [llength $chains]] {
+    lassign $chain scan_in scan_out
+    set order [scan_serpentine $slab $scan_in]
+    set last [llength $order]
+    while {[incr last -1] > 0 && [string match *stage1* [[lindex $order $last] getName]]} {}
+    scan_stitch [concat [lreplace $order $last $last] [list [lindex $order $last]]] $scan_in $scan_out
+  }
+  lappend chained {*}$flops
+}
+set unchained [expr {[llength [scan_flops]] - [llength [lsort -unique $chained]]}]
+if {$unchained} { error "scan: $unchained flops are on no hub chain" }
+scan_remove_dead_ties
+connect_supplies
+
+# CHECKS
+check_constrained
+check_macros $macro_orientations
+check_supplies $supply_nets 0
+
+write_stage global_place
+write_verilog -remove_cells [list $tap_cell] $results/global_place.v
+report_stage global_place
