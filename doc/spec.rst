@@ -379,15 +379,18 @@ one that ``stall`` did not suppress. The hub keeps a copy of this schedule.
 * ``site_start`` is sampled at enabled edges only. The enabled edge at which it is seen high, while the tile is
   idle or at the end of a slot, is edge ``E0`` of the slot, and the slot's enabled edges are ``E0`` to ``E(P-1)``.
   The next slot can start at the next enabled edge.
-* Every data input is captured in an input register at the tile's edge, and written into the ring or the link
-  buffer at the next edge. A beat is usable by an enabled edge that comes at least two edges after its capture.
+* Every data input (``spin_*`` and ``link_*``) is captured in an input register at the tile's edge, and written
+  into the ring or the link buffer at the next edge. A beat is usable by an enabled edge that comes at least two
+  edges after its capture. ``site_start``, ``stall`` and ``rst_n`` drive the start and clock-gate logic directly,
+  because the hub's copy of the schedule counts the edge at which the port itself is high.
 * Row ``r`` of the ring is read at edge ``E(r * R)``, with ``R = 6 / k``. A write to ring row ``r`` for the next
   site may land at that edge or later.
 * Link elements are read in three groups at edges ``E(2g * R)``, g = 0 to 2. Group g holds elements
   ``g, 3 + g, 6 + g`` for a forward tile and ``3g, 3g + 1, 3g + 2`` for a backward tile. A write to an element
   of group g for the next site may land at that edge or later.
-* The twelve result beats of a site leave in beat order after its slot, at one per enabled cycle, in the same
-  cycles in every tile. ``res_valid`` comes from a register outside the gated clock, so each beat is valid for
+* The twelve result beats of a site leave in beat order after its slot, one per enabled cycle, in the same
+  cycles in every tile. Beat ``b`` is loaded into the result register at enabled edge ``E(P + b)`` of its slot,
+  so at three multipliers the beats of back-to-back sites are continuous. ``res_valid`` comes from a register outside the gated clock, so each beat is valid for
   exactly one cycle however long a stall lasts. Beat ``b`` holds spins ``2(b mod 2)`` and ``2(b mod 2) + 1`` of
   row ``b / 2``, the first in bits [47:0] and the second in bits [95:48], each a 24-bit complex value.
 * While ``rst_n`` is low every clock-gate enable is forced on.
