@@ -43,9 +43,8 @@ foreach west_column {0 2} {
 # HUB ROWS
 # Cells go in the hub band alone. The tiles, the channels between them and their margins hold
 # wires only, so the rows there are taken out before the taps go in.
-set tile_halo 1.08
-set row_low [expr {round(($hub_west + $tile_halo) * $dbu)}]
-set row_high [expr {round(($hub_east - $tile_halo) * $dbu)}]
+set row_low [expr {round($hub_west * $dbu)}]
+set row_high [expr {round($hub_east * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMin] >= $row_low && [$box xMax] <= $row_high} continue
@@ -64,6 +63,7 @@ foreach row [$block getRows] {
 
 # TAPS
 # The tap cell also serves as end cap, so the short rows in the macro channels get a tap each.
+# The halo keeps cells off the macros' and tiles' pin edges.
 set macro_halo 1.08
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -1,5 +1,5 @@
 set block [ord::get_db_block]
-set ::dbu [$block getDbUnitsPerMicron]
+set dbu [$block getDbUnitsPerMicron]
 
 # Instances of a master, ordered by the number that follows the key in their names, so that
 # u_tile_3, g_spinor[3].u_bank and u_spinor_bank_3 all count as number 3.
@@ -52,14 +52,14 @@ proc pair_columns {x width channel pairs} {
 
 # Macros sit on a grid common to the sites and the M3 and M5 tracks in x, and to the rows and
 # the M4 tracks in y, so that every pin lands on a track in either orientation.
-set ::column_grid 0.432
-set ::row_grid 2.16
+set column_grid 0.432
+set row_grid 2.16
 
 # OUTLINE
 # The notch corner is the one vertex of the L that lies inside its bounding box.
 set die [$block getDieArea]
-set die_width [expr {[$die xMax] / double($::dbu)}]
-set die_height [expr {[$die yMax] / double($::dbu)}]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
 foreach {x y} $die_area {
   if {$x > 0 && $x < $die_width && $y > 0 && $y < $die_height} { set notch [list $x $y] }
 }
@@ -68,14 +68,15 @@ lassign $notch notch_x notch_y
 # TILES
 # West column: u_tile_0 to u_tile_3 from south to north, ports east. South-east quarter: near
 # column u_tile_4 and u_tile_5, far column u_tile_6 and u_tile_7, mirrored so the ports face west.
-# The channels between tiles carry wires only; the far column's wires cross the near column on M6.
+# The channels between tiles carry wires only, and the far column's wires cross the near column
+# on M6.
 set tile_margin 2.16
 set tile_channel 8.64
 set tiles [macros_by_index dsl_tile u_tile_ 8]
 set tile_width [width_of [lindex $tiles 0]]
 set tile_height [height_of [lindex $tiles 0]]
-set tile_pitch_x [on_grid [expr {$tile_width + $tile_channel}] $::column_grid ceil]
-set tile_pitch_y [on_grid [expr {$tile_height + $tile_channel}] $::row_grid ceil]
+set tile_pitch_x [on_grid [expr {$tile_width + $tile_channel}] $column_grid ceil]
+set tile_pitch_y [on_grid [expr {$tile_height + $tile_channel}] $row_grid ceil]
 
 foreach tile [lrange $tiles 0 3] row {0 1 2 3} {
   place_fixed $tile $tile_margin [expr {$tile_margin + $row * $tile_pitch_y}] R0
@@ -86,7 +87,7 @@ foreach tile [lrange $tiles 4 7] column {0 0 1 1} row {0 1 0 1} {
 
 lassign [box_of [lindex $tiles 3]] - - hub_west west_top
 lassign [box_of [lindex $tiles 7]] - - east_right east_top
-set tile_channels [list [expr {$tile_pitch_x - $tile_width}] [expr {$tile_pitch_y - $tile_height}]]
+set tile_channels [list [format %.2f [expr {$tile_pitch_x - $tile_width}]] [format %.2f [expr {$tile_pitch_y - $tile_height}]]]
 if {[tcl::mathfunc::max {*}$tile_channels] > 10.0} { error "macros: tile channels of $tile_channels um, 10 um at most" }
 if {$west_top > $die_height - $tile_margin + 0.001 || $east_right > $die_width - $tile_margin + 0.001} {
   error "macros: tiles of $tile_width x $tile_height um do not fit the outline"
@@ -94,15 +95,33 @@ if {$west_top > $die_height - $tile_margin + 0.001 || $east_right > $die_width -
 if {$east_top > $notch_y - $tile_margin + 0.001} { error "macros: the south-east tiles reach the notch" }
 set hub_east $notch_x
 
+# FIFOS
+# One row of three mirrored pairs at the south end, centred in the hub above the ingress and
+# egress pins: ingress lanes 0 and 1, ingress lanes 2 and 3, then the egress lanes.
+set fifo_channel 10.8
+set fifo_gap 5.4
+set fifo_row 4.32
+set fifos [concat [macros_by_index fakeregfile_128x64 ingress_fifo 4] \
+  [macros_by_index fakeregfile_128x64 egress_fifo 2]]
+set fifo_width [width_of [lindex $fifos 0]]
+set fifo_height [height_of [lindex $fifos 0]]
+set fifo_span [expr {6 * $fifo_width + 3 * $fifo_channel}]
+set fifo_columns [pair_columns [expr {($hub_west + $hub_east - $fifo_span) / 2}] $fifo_width $fifo_channel 3]
+
+foreach fifo $fifos index {0 1 2 3 4 5} {
+  place_fixed $fifo [lindex $fifo_columns $index] $fifo_row [lindex {MY R0} [expr {$index % 2}]]
+}
+
 # SPINOR AND LINK BANKS
 # Two rows of four spinor banks and a row of four link banks north of them. Each row is two
 # mirrored pairs, and each pair faces one of the two crossbar channels, the western channel for
-# the west column and the eastern one for the south-east tiles. The spinor rows are centred on
-# the mean height of the tile ports, with a corridor between them that lets wires cross the
-# cluster below M6.
+# the west column and the eastern one for the south-east tiles. Each channel's selects need the
+# banks of the other channel too, and over the two middle columns those wires have M6 alone, so
+# wide corridors with every layer part the rows. The spinor rows are centred on the mean height
+# of the tile ports, though never lower than the FIFOs allow.
 set crossbar_channel 20.736
-set bank_corridor 10.8
-set link_gap 4.32
+set bank_corridor 32.4
+set link_gap 10.8
 set spinor_banks [macros_by_index fakeram_256x128 spinor 8]
 set link_banks [macros_by_index fakeram_256x128 link 4]
 set bank_width [width_of [lindex $spinor_banks 0]]
@@ -114,7 +133,7 @@ foreach tile $tiles {
   foreach iterm [$tile getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
     set box [$iterm getBBox]
-    set port_sum [expr {$port_sum + ([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    set port_sum [expr {$port_sum + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     incr port_count
   }
 }
@@ -122,9 +141,10 @@ set port_mean [expr {$port_sum / $port_count}]
 
 set hub_strip [expr {($hub_east - $hub_west - 4 * $bank_width - 2 * $crossbar_channel) / 2}]
 set bank_columns [pair_columns [expr {$hub_west + $hub_strip}] $bank_width $crossbar_channel 2]
-set spinor_rows [list [on_grid [expr {$port_mean - $bank_height - $bank_corridor / 2}] $::row_grid]]
-lappend spinor_rows [on_grid [expr {[lindex $spinor_rows 0] + $bank_height + $bank_corridor}] $::row_grid ceil]
-set link_row [on_grid [expr {[lindex $spinor_rows 1] + $bank_height + $link_gap}] $::row_grid ceil]
+set spinor_low [on_grid [expr {$fifo_row + $fifo_height + $fifo_gap}] $row_grid ceil]
+set spinor_rows [list [expr {max($spinor_low, [on_grid [expr {$port_mean - $bank_height - $bank_corridor / 2}] $row_grid])}]]
+lappend spinor_rows [on_grid [expr {[lindex $spinor_rows 0] + $bank_height + $bank_corridor}] $row_grid ceil]
+set link_row [on_grid [expr {[lindex $spinor_rows 1] + $bank_height + $link_gap}] $row_grid ceil]
 if {$link_row + $bank_height > $die_height - $tile_margin + 0.001} { error "macros: the link banks leave the die" }
 
 foreach bank $spinor_banks index {0 1 2 3 4 5 6 7} {
@@ -133,24 +153,6 @@ foreach bank $spinor_banks index {0 1 2 3 4 5 6 7} {
 }
 foreach bank $link_banks index {0 1 2 3} {
   place_fixed $bank [lindex $bank_columns $index] $link_row [lindex {MY R0} [expr {$index % 2}]]
-}
-
-# FIFOS
-# One row of three mirrored pairs at the south end, centred in the hub above the ingress and
-# egress pins: ingress lanes 0 and 1, ingress lanes 2 and 3, then the egress lanes.
-set fifo_channel 10.8
-set fifo_gap 5.4
-set fifos [concat [macros_by_index fakeregfile_128x64 ingress_fifo 4] \
-  [macros_by_index fakeregfile_128x64 egress_fifo 2]]
-set fifo_width [width_of [lindex $fifos 0]]
-set fifo_height [height_of [lindex $fifos 0]]
-set fifo_span [expr {6 * $fifo_width + 3 * $fifo_channel}]
-set fifo_columns [pair_columns [expr {($hub_west + $hub_east - $fifo_span) / 2}] $fifo_width $fifo_channel 3]
-set fifo_row [on_grid [expr {[lindex $spinor_rows 0] - $fifo_gap - $fifo_height}] $::row_grid floor]
-if {$fifo_row < 2 * $tile_margin} { error "macros: no room for the FIFOs under the spinor banks" }
-
-foreach fifo $fifos index {0 1 2 3 4 5} {
-  place_fixed $fifo [lindex $fifo_columns $index] $fifo_row [lindex {MY R0} [expr {$index % 2}]]
 }
 
 puts [format "macros: tiles %.2f x %.2f um, channels %s um, hub band %.2f to %.2f um" \

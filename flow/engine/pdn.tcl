@@ -12,15 +12,16 @@ add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -follow
 # HUB STRAPS
 # Over the tiles, whose own M1 to M6 these layers would hit, the straps are cut.
 add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # TOP STRAPS
 # M7 runs over the whole engine and lands on the tiles' M6 supply pins. M8 and M9 carry
-# nothing else. Their VSS straps are centred on x (y) = 5 um modulo 10 and the VDD straps on
-# 0 modulo 10, so that every bump pad of the model below covers two straps of its own net.
-add_pdn_stripe -grid engine -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid engine -layer M8 -width 1.6 -pitch 10.0 -offset 3.92
-add_pdn_stripe -grid engine -layer M9 -width 1.6 -pitch 10.0 -offset 3.92
+# nothing else, at the widest strap the rules allow. Their VSS straps are centred on 5 um
+# modulo 10 and their VDD straps on 0 modulo 10, so that every bump pad of the model below
+# covers two straps of its own net.
+add_pdn_stripe -grid engine -layer M7 -width 0.544 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid engine -layer M8 -width 2.0 -pitch 10.0 -offset 3.92
+add_pdn_stripe -grid engine -layer M9 -width 2.0 -pitch 10.0 -offset 3.92
 
 # The default via arrays break cut spacing above M6: V6 needs a cut pitch of 0.078 um and V8
 # one of 0.114 um.
@@ -49,19 +50,20 @@ pdngen
 # engine's signals stay on the die. Each rail's bumps form a square array of 50 um pitch, the VSS
 # array offset by half a pitch in x and y, so bumps of the two rails alternate 35 um apart. A
 # bump pad is 16 um wide and feeds every M9 strap of its net that it covers, at points along
-# the strap under the pad. Only bumps whose pad lies wholly on the engine count, and the
-# engine's origin is taken to lie on the bump grid. A C4 pitch of 150 um would leave an engine
-# four or five bumps a rail, too few for 1.5% of drop at the power density of the tiles.
+# the strap under the pad. The arrays are taken a quarter pitch in from the engine's origin, so
+# that both rails lose the same at its edges, and a bump counts when its centre lies on the
+# engine outside the notch. A C4 pitch of 150 um would leave an engine four or five bumps a
+# rail, too few for 1.5% of drop at the power density of the tiles.
 set bump_pitch 50.0
 set bump_pad 16.0
-set bump_offsets {VDD 0.5 VSS 1.0}
+set bump_offsets {VDD 0.25 VSS 0.75}
 
-proc on_engine {x y half} {
-  set inside [expr {$x - $half >= 0 && $y - $half >= 0 && $x + $half <= $::die_width && $y + $half <= $::die_height}]
-  set in_notch [expr {$x + $half > $::notch_x && $y + $half > $::notch_y}]
-  expr {$inside && !$in_notch}
+proc on_engine {x y} {
+  expr {$x > 0 && $y > 0 && $x < $::die_width && $y < $::die_height && !($x > $::notch_x && $y > $::notch_y)}
 }
 
+# The points go to feed_points.toml for the [power] table of the sign-off configuration, and
+# the pads, with the typical supply, to bumps_VDD.csv and bumps_VSS.csv for analyze_power_grid.
 set feed_points [open $results/feed_points.toml w]
 puts $feed_points "\[power\]"
 foreach {net offset} $bump_offsets {
@@ -79,7 +81,7 @@ foreach {net offset} $bump_offsets {
   set pads [open $results/bumps_$net.csv w]
   for {set x [expr {$offset * $bump_pitch}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
     for {set y [expr {$offset * $bump_pitch}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-      if {![on_engine $x $y [expr {$bump_pad / 2}]]} continue
+      if {![on_engine $x $y]} continue
       incr bumps
       puts $pads [format "%.3f, %.3f, %.1f, %s" $x $y $bump_pad [expr {$net eq "VDD" ? 0.7 : 0.0}]]
       foreach strap $straps {

@@ -1,21 +1,22 @@
 set flow_level [file dirname [file normalize [info script]]]
+
+# MACRO VIEWS
+# TILE_VIEWS names the tile's finished views without their endings, such as build/tile/final.
+# The SRAM and register file views are typical only, so the same Liberty serves both corners,
+# with the derate that the SDC puts on them.
+set tile_views $::env(TILE_VIEWS)
+set platform_libs $::env(PLATFORM_DIR)/lib/NLDM
+set macro_lefs [list $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef $::env(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $tile_views.lef]
+set macro_libs {}
+foreach corner {ss ff} {
+  dict set macro_libs $corner [list $platform_libs/fakeram_256x128.lib $platform_libs/fakeregfile_128x64.lib \
+    ${tile_views}_$corner.lib]
+}
 source [file join $flow_level .. common setup.tcl]
 source $flow_common/checks.tcl
 
 set top_module dsl_engine
-
-# MACRO VIEWS
-# The tile's views come from its own run. The SRAM and register file views are typical only, so
-# the same Liberty serves both corners, with the derate that the SDC puts on them.
-set tile_views $::env(TILE_RESULTS_DIR)
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
-read_lef $tile_views/final.lef
-foreach corner $corners {
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
-  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
-  read_liberty -corner $corner $tile_views/dsl_tile_$corner.lib
-}
 
 # FLOORPLAN
 # An L of 395.28 x 360.72 um. The notch takes the north-east corner above the south-east tiles,
