@@ -59,7 +59,11 @@
       "+test=reset_fab",
       "+test=reset_both",
       "+test=reload",
-      "+test=config"
+      "+test=config",
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=reset_both +seed=3",
+      "+test=config +seed=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2,7 +2,7 @@
 package dsl_pkg;
 
   // TILE
-  localparam int MULTIPLIERS = 2;           // complex multipliers per tile, 1 to 3
+  localparam int MULTIPLIERS = 3;           // complex multipliers per tile, 1 to 3
   localparam int TILES = 8;
   localparam int BEATS_PER_SITE = 12;
   localparam int LINK_ELEMENTS = 9;
