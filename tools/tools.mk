@@ -33,6 +33,11 @@ place_and_route = PLATFORM_DIR='$(PLATFORM_DIR)' RESULTS_DIR='$(abspath $(2))' N
 # $(call simulate,file list,top,seed,further options)
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
 
+# $(call simulate_netlist,file list,top,log)
+# A netlist runs from X on the kit's cell models, without their timing paths and checks.
+simulate_netlist = $(POPPY) sim -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ns/1ps > $(3) 2>&1; \
+  status=$$?; tail -5 $(3); exit $$status
+
 # EQUIVALENCE
 # $(call equivalence,top,sources,netlist,synthesis stages,work folder,parameters,black boxes,removed outputs,constants,clocks)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the work
