@@ -1,6 +1,7 @@
 """Streams a routed DEF to GDS, with the standard cells' own layouts in place of their LEF views."""
 
 import argparse
+import re
 import sys
 
 import klayout.db as kdb
@@ -12,6 +13,8 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file (.lyt) with the layer map")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cell LEFs")
     parser.add_argument("--gds", action="append", default=[], help="layouts of the cells")
+    parser.add_argument("--allow-empty", action="append", default=[], metavar="PATTERN",
+                        help="cells whose names match may have no layout (black boxes)")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -35,7 +38,7 @@ def main():
     empty = []
     for index in top.called_cells():
         cell = layout.cell(index)
-        if cell.is_empty():
+        if cell.is_empty() and not any(re.fullmatch(pattern, cell.name) for pattern in arguments.allow_empty):
             empty.append(cell.name)
     if empty:
         sys.exit(f"def2gds: {len(empty)} cells have no layout, first {', '.join(sorted(empty)[:10])}")

@@ -4,9 +4,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PARASITICS
 # Sign-off's own parasitics, where given, so that the repair sees the misses that it reported.
-if {[info exists ::env(ECO_SPEF_DIR)]} {
+# Its files are named by the corner in capitals.
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
   foreach corner $corners {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/[dict get $corner_tag $corner].spef
   }
 } else {
   extract_wires eco_before
@@ -28,8 +29,8 @@ proc net_signatures {} {
   return $signatures
 }
 
-# The ECO acts on misses alone: repair also pads ends that meet hold narrowly, which would
-# reroute a clean layout for nothing.
+# The ECO acts on misses alone, and then repairs up to the margins: repair also pads ends that
+# meet hold narrowly, which would reroute a clean layout for nothing.
 with_output_to_variable limits { report_check_types -violators -max_slew -max_capacitance -max_fanout }
 set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 || [string match *VIOLATED* $limits]}]
 
@@ -43,7 +44,7 @@ if {$misses} {
   # REPAIR
   global_route -start_incremental
   repair_design
-  repair_timing
+  repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
 
   # Only new and resized cells move; the rest is held where the router found it.
   set held {}
@@ -74,9 +75,23 @@ if {$misses} {
   global_route -end_incremental
 
   # ROUTING
+  # The router can leave a few markers where new cells crowd a pin. The nets that the markers name
+  # lose their wires and are routed again, at most five times.
   lassign [split $signal_layers -] bottom_layer top_layer
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $results/reports/eco_drc.rpt -verbose 0
+  for {set round 1} {1} {incr round} {
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $results/reports/eco_drc.rpt -verbose 0
+    set channel [open $results/reports/eco_drc.rpt]
+    set marked [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+    close $channel
+    if {![llength $marked]} break
+    if {$round == 5} { error "eco: routing markers remain on [llength $marked] nets: $marked" }
+    foreach entry $marked {
+      set net [[ord::get_db_block] findNet [string range $entry 4 end]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: round $round left markers on [llength $marked] nets, routed again"
+  }
   check_placement
 } else {
   puts "eco: no timing or design rule misses, the routed layout stands"

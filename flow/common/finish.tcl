@@ -16,9 +16,10 @@ write_sdc $results/$output.sdc
 
 # ABSTRACT
 # The routing layers are blocked whole. The strap layer keeps its pins alone, so that the
-# engine's wires can cross the block between the straps.
-write_abstract_lef -bloat_occupied_layers $results/$output.lef
-set channel [open $results/$output.lef]
+# engine's wires can cross the block between the straps, and the layers above stay free.
+set abstract_file $results/$top_module.lef
+write_abstract_lef -bloat_occupied_layers $abstract_file
+set channel [open $abstract_file]
 set abstract [read $channel]
 close $channel
 set offset [string first "\n  OBS" $abstract]
@@ -27,7 +28,7 @@ set pattern [string map [list LAYER_NAME $supply_pin_layer] {\n\s*LAYER LAYER_NA
 if {![regsub $pattern $obstructions "" obstructions]} {
   error "finish: no $supply_pin_layer blockage in the abstract"
 }
-set channel [open $results/$output.lef w]
+set channel [open $abstract_file w]
 puts -nonewline $channel [string range $abstract 0 [expr {$offset - 1}]]$obstructions
 close $channel
 

@@ -11,6 +11,19 @@ proc ports_of_group {group} {
   lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $found]] { lindex $entry 2 }
 }
 
+# Length in microns of the edge that place_edge_pins needs for the groups, from the layer's
+# pitch, so that an outline can be sized before its tracks exist.
+proc edge_pins_length {layer groups step gap} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set pitch [expr {[$tech_layer getPitch] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set gap_tracks [expr {int(ceil($gap / $pitch))}]
+  set tracks [expr {-$gap_tracks}]
+  foreach group $groups {
+    incr tracks [expr {[llength [ports_of_group $group]] * $step + $gap_tracks}]
+  }
+  expr {($tracks + 1) * $pitch}
+}
+
 # Places the groups in order along a die edge, from the start of the span towards its end and
 # centred in it, on every step-th track of the layer, with a gap in microns between groups.
 # The span defaults to the whole edge, north to south or west to east. Every signal port must

@@ -10,7 +10,7 @@ report_stage global_route
 
 global_route -start_incremental
 repair_design
-repair_timing
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 connect_supplies
 global_route -end_incremental

@@ -42,13 +42,18 @@ proc scan_connect {inst pin net} {
   $iterm connect $net
 }
 
+# The scan flop that replaces a DFFHQN or DFFLQN master, of the same Vt, or NULL.
+proc scan_twin {master {scan_size x1}} {
+  if {![regexp {^DFF([HL])QNx\d_ASAP7_75t_(\w+)$} [$master getName] -> edge vt]} { return NULL }
+  [ord::get_db] findMaster SDF${edge}${scan_size}_ASAP7_75t_$vt
+}
+
 # OpenROAD's own scan commands fail on ASAP7, so scan is inserted on the database. Every DFFHQN
 # and DFFLQN becomes the scan flop of its Vt under the same name, and the scan enable goes to the
 # flops and to the test pin of every clock gate. The scan flops have QN alone, like the flops
 # that they replace, so every chain inverts at each stage.
 proc scan_replace_flops {enable_port {scan_size x1}} {
   set block [ord::get_db_block]
-  set db [ord::get_db]
   set enable [scan_net $enable_port]
   set swapped 0
   foreach inst [$block getInsts] {
@@ -57,8 +62,8 @@ proc scan_replace_flops {enable_port {scan_size x1}} {
       if {[scan_tied [[$inst findITerm SE] getNet]]} { scan_connect $inst SE $enable }
       continue
     }
-    if {![regexp {^DFF([HL])QNx\d_ASAP7_75t_(\w+)$} $master -> edge vt]} continue
-    set scan_master [$db findMaster SDF${edge}${scan_size}_ASAP7_75t_$vt]
+    set scan_master [scan_twin [$inst getMaster] $scan_size]
+    if {$scan_master eq "NULL"} continue
     set name [$inst getName]
     set scan [odb::dbInst_create $block $scan_master ${name}__scan]
     foreach iterm [$inst getITerms] {

@@ -7,7 +7,7 @@ set_thread_count $::env(NUM_CORES)
 # CORNERS AND LIBRARIES
 # A session that writes a timing view loads its own corner alone.
 set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "ss ff"}]
-set corner_tag {ss SS ff FF}
+set corner_tag {ss SS tt TT ff FF}
 define_corners {*}$corners
 foreach corner $corners {
   set tag [dict get $corner_tag $corner]
@@ -40,6 +40,11 @@ foreach corner $corners {
 # Repair picks LVT and SLVT. RVT stays for the cells that the RTL places by name, and flops
 # without a scan twin are barred so that repair never brings one back.
 set_dont_use [get_lib_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL*}]
+
+# REPAIR MARGINS
+# Slack in picoseconds that timing repair keeps in hand; a level may raise them.
+set setup_margin 0
+set hold_margin 0
 
 # WIRES
 source $platform/setRC.tcl

@@ -5,10 +5,14 @@ source $flow_common/checks.tcl
 set top_module dsl_tile
 
 # FLOORPLAN
-# 82.08 um is 1,520 sites wide and 304 rows high. The core keeps four rows and twenty sites
-# clear of each edge.
-set die_area {0 0 82.08 82.08}
-set core_area {1.08 1.08 81.0 81.0}
+# The square outline is sized in floorplan.tcl from the synthesized area, for the utilization
+# of the routed core. The tree, port buffers and repair added 6.3% to the scan netlist of three
+# multipliers (2,953 to 3,138 um2 at 58.6%) and 8.2% to that of two (at 61%), and the taps cover
+# 0.45 to 0.49% of the core. The core keeps four rows and twenty sites clear of each edge.
+set utilization_target 0.60
+set layout_growth 0.063
+set tap_share 0.0045
+set core_margin 1.08
 set site asap7sc7p5t
 
 # PINS
@@ -16,7 +20,7 @@ set site asap7sc7p5t
 # the spinor port, then control and scan around the clock, then the results.
 set pin_edge east
 set pin_layer M4
-set pin_step 6
+set pin_step 5                          ;# 0.24 um, so the 217 pins take 58.2 um of the edge
 set pin_group_gap 2.0
 set pin_groups {
   {link_valid link_beat link_data}
@@ -36,6 +40,11 @@ set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
 # PLACEMENT
 set place_density 0.65
 set macro_orientations {R0 MY}
+
+# REPAIR MARGINS
+# Flat timing of the engine reads hold inside a tile a few picoseconds worse than the tile alone,
+# so the tile keeps 10 ps of hold in hand.
+set hold_margin 10
 
 # CLOCK TREE
 set clock_max_skew 25

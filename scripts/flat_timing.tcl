@@ -1,0 +1,185 @@
+proc environment {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+# SETTINGS
+# FLAT_TILE_DIR and FLAT_ENGINE_DIR are sign-off run folders, with layout/final.v and
+# parasitics/CORNER.spef. Without FLAT_ENGINE_DIR the tile is timed alone, on its own SDC.
+set root [file normalize [file join [file dirname [info script]] ..]]
+set platform [environment PLATFORM_DIR [environment FLOW_HOME]/platforms/asap7]
+set tile_dir [environment FLAT_TILE_DIR]
+set engine_dir [environment FLAT_ENGINE_DIR]
+set report_dir [file normalize [environment FLAT_REPORT_DIR $root/build/flat_timing]]
+set modes [environment FLAT_MODES {func shift}]
+set corners [environment FLAT_CORNERS {SS FF}]
+set path_count [environment FLAT_PATHS 20]
+set tile_master dsl_tile
+set level [expr {$engine_dir eq "" ? "tile" : "engine"}]
+set top [dict get {tile dsl_tile engine dsl_engine} $level]
+
+proc stop {reason} {
+  puts "FAIL flat timing: $reason"
+  exit 1
+}
+
+if {$tile_dir eq ""} { stop "FLAT_TILE_DIR is not set" }
+foreach dir [concat [list $tile_dir] [expr {$engine_dir eq "" ? {} : [list $engine_dir]}]] {
+  foreach file [concat [list $dir/layout/final.v] [lmap corner $corners { set _ $dir/parasitics/$corner.spef }]] {
+    if {![file readable $file]} { stop "cannot read $file" }
+  }
+}
+
+# SESSIONS
+# One session a mode and corner: with several corners loaded, a clock's latency mixes them.
+# The first call starts the sessions and gathers their summaries.
+if {![info exists ::env(FLAT_SESSION)]} {
+  file mkdir $report_dir
+  set summary {}
+  set failed 0
+  foreach mode $modes {
+    foreach corner $corners {
+      set ::env(FLAT_SESSION) "$mode $corner"
+      set log $report_dir/$mode.$corner.log
+      if {[catch { exec [info nameofexecutable] -no_init -exit [info script] > $log 2>@1 } message]} {
+        puts "flat timing: $mode $corner did not finish, see $log"
+        incr failed
+        continue
+      }
+      set channel [open $report_dir/$mode.$corner.summary]
+      append summary [read $channel]
+      close $channel
+    }
+  }
+  unset ::env(FLAT_SESSION)
+  puts -nonewline $summary
+  set negative [regexp {slack +-[0-9]} $summary]
+  if {$failed || $negative} {
+    puts "FAIL flat timing: $level, [expr {$failed ? "$failed sessions failed" : "negative slack"}]; reports in $report_dir"
+    exit 1
+  }
+  puts "PASS flat timing: $level, modes $modes at corners $corners; reports in $report_dir"
+  exit 0
+}
+
+lassign $::env(FLAT_SESSION) mode corner
+set_thread_count [environment FLAT_THREADS 4]
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
+
+# LIBRARIES
+# Cells of every Vt at the corner. The SRAM and register file views are typical only.
+suppress_message STA 1212
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+set libs $platform/lib/NLDM
+
+# The timer passes no rising edge through a clock gate whose enable or test pin is held at 1 (scan
+# shift), because the condition on its falling arc disables the default one. A run-time copy of
+# the sequential library drops that condition, so the registers behind the gates stay timed.
+proc open_gate_library {source folder} {
+  set channel [open $source]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {!$count} { stop "no clock gate arc to open in $source" }
+  file mkdir $folder
+  set copy $folder/[file tail $source]
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
+}
+
+foreach vt {LVT SLVT RVT} {
+  read_liberty $libs/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  foreach group {AO OA SIMPLE} {
+    read_liberty $libs/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  read_liberty [open_gate_library $libs/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib $report_dir/liberty]
+}
+if {$level eq "engine"} {
+  foreach macro {fakeram_256x128 fakeregfile_128x64} {
+    read_lef $platform/lef/$macro.lef
+    read_liberty $libs/$macro.lib
+  }
+}
+
+# NETLISTS
+# The tile's netlist defines its module, so the engine links every tile copy as a hierarchy, kept
+# as such so that the tiles' ports can be named.
+read_verilog $tile_dir/layout/final.v
+if {$level eq "engine"} {
+  read_verilog $engine_dir/layout/final.v
+  link_design -hier $top
+} else {
+  link_design $top
+}
+
+# PARASITICS
+set tiles {}
+if {$level eq "engine"} {
+  # The copies are taken from the netlist's text, since a query over a linked hierarchy also
+  # returns the cells inside it.
+  set channel [open $engine_dir/layout/final.v]
+  foreach {- name} [regexp -all -inline -line "^\\s*$tile_master\\s+(\\S+)\\s*\\(" [read $channel]] {
+    lappend tiles [string trimleft $name \\]
+  }
+  close $channel
+  if {![llength $tiles]} { stop "the engine netlist holds no $tile_master" }
+  read_spef $engine_dir/parasitics/$corner.spef
+  foreach tile $tiles {
+    read_spef -path $tile $tile_dir/parasitics/$corner.spef
+  }
+} else {
+  read_spef $tile_dir/parasitics/$corner.spef
+}
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+cd $root
+read_sdc constraints/${level}_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# WORST PATHS
+set name $report_dir/$mode.$corner
+report_checks -path_delay max -group_path_count $path_count -format full_clock_expanded -digits 1 > $name.setup.rpt
+report_checks -path_delay min -group_path_count $path_count -format full_clock_expanded -digits 1 > $name.hold.rpt
+set lines [list [format "%-6s %-3s %-22s setup slack %8.1f  hold slack %8.1f ps" $mode $corner $top \
+  [worst_slack -max] [worst_slack -min]]]
+
+# TILE PORT PATHS
+# Paths through each copy's data inputs and outputs, the budgets between the levels. At the tile
+# alone these are its ports.
+proc worst_through {pins side} {
+  set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1]
+  if {![llength $paths]} { return "none" }
+  format %.1f [get_property [lindex $paths 0] slack]
+}
+
+set port_groups {
+  inputs  {rst_n cfg_dir* site_start stall spin_* link_* scan_in*}
+  outputs {res_* scan_out*}
+}
+foreach owner [expr {$level eq "engine" ? $tiles : [list ""]}] {
+  dict for {group patterns} $port_groups {
+    set pins {}
+    foreach pattern $patterns {
+      if {$owner eq ""} {
+        lappend pins {*}[get_ports $pattern]
+      } else {
+        lappend pins {*}[get_pins $owner/$pattern]
+      }
+    }
+    set label [expr {$owner eq "" ? "ports" : $owner}]
+    report_checks -through $pins -path_delay min_max -group_path_count 4 -digits 1 \
+      > $name.[string map {/ . [ _ ] _} $label].$group.rpt
+    lappend lines [format "%-6s %-3s %-22s setup slack %8s  hold slack %8s ps" $mode $corner "$label $group" \
+      [worst_through $pins max] [worst_through $pins min]]
+  }
+}
+
+set channel [open $name.summary w]
+puts $channel [join $lines \n]
+close $channel
