@@ -1,0 +1,26 @@
+Own checks on bad inputs
+========================
+
+Each of the project's checks was run once on a bad input from ``tests/cases`` and failed as it should. The lines
+below are the verdicts as printed.
+
+::
+
+    FAIL vt_share: SLVT 66.7% of 6 cells in vt_heavy (limit 32%); LVT 1, RVT 1, SLVT 4; left out 4 fill, tap and decap, 1 fakeregfile_128x64
+    FAIL vt_share: tests/cases/vt_share_unreadable.v: cannot read instance of INVx2_ASAP7_75t_SL (no instance name)
+    FAIL utilization: 54.2% (cells 1.9 um2 with 0.0 um2 of taps, core 3.5 um2; band 55 to 65%)
+    FAIL channels: widest 11.880 um (u_tile_2 | u_tile_3, horizontal) of 2 channels, limit 10 um
+    FAIL channels: tests/cases/floorplan_engine_faults.def: no LEF gives the size of dsl_tile
+    FAIL floorplan tile: pins, utilization, chains (3 of 6 items)
+      FAIL  pins: 8 signal pins; 8 * on the east edge; 1 misplaced: q_out off the east edge
+      FAIL  chains: 1 chains from 2 scan inputs, 2 flops each, clocks clk; 3 faults
+    FAIL floorplan engine (tests/cases/floorplan_engine_faults.def)
+      FAIL  layers: 1 pins above M7: spare_out on M8
+      FAIL  orientation: u_tile_1 in R180, R0 wanted, u_fifo in MX
+      FAIL  notch: 3 inside it: cell u_stray_tap, wire of VDD, wire of out_data[0]
+      FAIL  keep-outs: 1 inside: u_hub_buffer by u_fifo
+      FAIL  chains: scan_in[1] mixes clk_core and clk_fab, scan_in[2] ends on synchronizer stage u_ready_sync.stage1
+
+The scan shift simulation failed on a tile netlist with one flop's scan input tied low, and the flat timing
+script failed on a missing parasitics file. The flow's CI path failed once on a constraint that matched nothing
+and once on an output without a delay.

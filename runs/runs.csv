@@ -1,0 +1,6 @@
+run,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+tile-01-standin,tile,383cfbf,route,18.5,0,4.7,0,0,,stand-in multiply-accumulate block to bring up the flow (12.8k cells, 30% at 82 um)
+tile-02-first,tile,c33c78c,route,18.9,0,4.0,0,0,6737,first real tile at two multipliers: 41% routed at 82.08 um square
+tile-03-k3-sized,tile,fdee4d1,signoff timing,12.3,0,9.6,0,0,5594,three multipliers; outline 74.79 um from the area formula; 59.9% routed; layout decks timing power ir pass
+engine-01-floorplan,engine,daee012,global route after place,,,,2492,,,real hub netlist with stand-in tiles; corridor between spinor rows 10.8 um
+engine-02-corridor,engine,daee012,global route after place,4.1,,-20,43,,,corridor widened to 32.4 um; scan pins moved next to their tiles
