@@ -74,7 +74,7 @@
       "+test=random",
       "+test=random +seed=2",
       "+test=reset_both +seed=3",
-      "+test=config +seed=4"
+      "+test=reset_shift"
     ]
   },
   "spec": "doc/spec.rst",

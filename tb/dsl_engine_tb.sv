@@ -522,18 +522,33 @@ module dsl_engine_tb;
   real      core_period = 0.889;
   real      fab_period = 1.333;
   real      reset_length = 5.333;
+  real      time_scale = 1.0;         // timeouts and reset offsets grow with the core period
   int       seed = 1;
   string    test_name = "workload";
   dsl_bench bench = null;
 
+  // The shift-mode reset run clocks both domains at 10 ns, whatever period the command line gives.
+  function automatic bit shift_clocks();
+    return $test$plusargs("test=reset_shift");
+  endfunction
+
+  function automatic real core_period_setting();
+    real period;
+    if (shift_clocks())
+      return 10.0;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.889;
+    return period;
+  endfunction
+
   // CLOCKS
   initial begin
+    real period;
     real high;
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 0.889;
-    high = $floor(core_period * 500.0) / 1000.0;
+    period = core_period_setting();
+    high = $floor(period * 500.0) / 1000.0;
     forever begin
-      #(core_period - high) clk_core = 1'b1;
+      #(period - high) clk_core = 1'b1;
       #(high) clk_core = 1'b0;
     end
   end
@@ -541,14 +556,18 @@ module dsl_engine_tb;
   // The fabric clock starts at an offset taken from the seed, so runs see different phases.
   initial begin
     int seed_value;
+    real period;
+    real high;
     seed_value = 1;
     void'($value$plusargs("seed=%d", seed_value));
-    #(0.101 + 0.001 * ((seed_value * 397) % 1200));
+    period = shift_clocks() ? 10.0 : 1.333;
+    high = $floor(period * 500.0) / 1000.0;
+    #(0.101 + 0.001 * ((seed_value * 397) % (shift_clocks() ? 9800 : 1200)));
     forever begin
       clk_fab = 1'b1;
-      #(0.666);
+      #(high);
       clk_fab = 1'b0;
-      #(0.667);
+      #(period - high);
     end
   end
 
@@ -582,7 +601,7 @@ module dsl_engine_tb;
   // WAITING
   task automatic wait_idle(real timeout_ns);
     real deadline;
-    deadline = $realtime + timeout_ns;
+    deadline = $realtime + timeout_ns * time_scale;
     while (!bench.engine_idle()) begin
       @(posedge clk_core);
       if ($realtime > deadline) begin
@@ -595,7 +614,7 @@ module dsl_engine_tb;
 
   task automatic wait_words(longint count, real timeout_ns);
     real deadline;
-    deadline = $realtime + timeout_ns;
+    deadline = $realtime + timeout_ns * time_scale;
     while (bench.words_received < count) begin
       @(posedge clk_fab);
       if ($realtime > deadline) begin
@@ -607,7 +626,7 @@ module dsl_engine_tb;
 
   task automatic wait_header(int packet, real timeout_ns);
     real deadline;
-    deadline = $realtime + timeout_ns;
+    deadline = $realtime + timeout_ns * time_scale;
     while (bench.last_header < packet) begin
       @(posedge clk_fab);
       if ($realtime > deadline) begin
@@ -655,9 +674,9 @@ module dsl_engine_tb;
     core_start = 0.0;
     fab_start = 0.0;
     if (kind == 2 && variant % 3 == 1)
-      fab_start = 0.37 * real'(variant % 7);
+      fab_start = 0.37 * real'(variant % 7) * time_scale;
     else if (kind == 2 && variant % 3 == 2)
-      core_start = 0.53 * real'(variant % 5);
+      core_start = 0.53 * real'(variant % 5) * time_scale;
     reset_engine(core_start, (kind == 1) ? 0.0 : reset_length, fab_start, (kind == 0) ? 0.0 : reset_length,
                  sender_holds);
   endtask
@@ -745,6 +764,40 @@ module dsl_engine_tb;
     wait_idle(60000.0);
     bench.out_ready_percent = 100;
 
+    // Two routes to one state with the port closed: 122 words stored, the first site of run C done and
+    // held in the tiles, its second waiting for room. In the first route run A has ended and the pipeline
+    // is empty when C arrives, so C's first site must start with exactly six words free and none in flight.
+    // In the second, C follows A at once and its first site starts while A's last is still in the tiles.
+    // Once the port opens, both routes must end C at the same cycle, give or take the clock crossings. The
+    // plain mapping slows the sites enough for the FIFO to run dry before C ends, so a first site that
+    // waited for more room shows as a later end.
+    begin
+      longint span [2];
+      for (int route = 0; route < 2; route++) begin
+        longint base;
+        longint opened;
+        base = bench.words_received;
+        bench.out_ready_allow = 70;
+        bench.send_run(1'b0);
+        if (route == 1)
+          bench.send_run(1'b1);
+        wait_words(base + 70, 20000.0);
+        repeat (1500) @(posedge clk_fab);
+        if (route == 0) begin
+          bench.send_run(1'b1);
+          repeat (400) @(posedge clk_fab);
+        end
+        opened = bench.core_cycles;
+        bench.out_ready_allow = -1;
+        wait_idle(60000.0);
+        span[route] = bench.last_done_cycle - opened;
+      end
+      $display("conflict: run C ends %0d and %0d core cycles after the port opens", span[0], span[1]);
+      if (span[0] > span[1] + 3 || span[1] > span[0] + 3)
+        bench.fail($sformatf("run C ends %0d core cycles after the port opens when it found the pipeline empty, %0d %s",
+                             span[0], span[1], "when it followed run A at once"));
+    end
+
     // the same shape and data, skewed
     bench.wanted_config.plain_map = 1'b0;
     bench.send_config(bench.wanted_config);
@@ -821,6 +874,33 @@ module dsl_engine_tb;
       bench.send_run(1'(r % 2));
     wait_idle(40000.0);
     bench.out_ready_percent = 100;
+
+    // Three runs of eight sites with the port closed stop after 21 sites (126 words, stored or in flight).
+    // Sites 22 to 24 may start once 4, 10 and 16 words have been taken, each when the free words just cover
+    // the words in flight plus six. The words are taken one at a time, far apart, so that every start is
+    // decided with the FIFO at rest. After the sixteenth the last run must end in a full FIFO, and the loads
+    // behind it must be taken while the port stays closed. They are longer than the ingress FIFO, so a last
+    // site that waits for one more free word leaves the sender stuck.
+    bench.out_ready_allow = 0;
+    for (int r = 0; r < 3; r++)
+      bench.send_run(1'(r % 2));
+    bench.send_load(1'b0, 2, 0, 256);
+    bench.send_load(1'b0, 5, 0, 256);
+    bench.send_run(1'b1);
+    repeat (600) @(posedge clk_fab);
+    for (int k = 0; k < 16; k++) begin
+      longint base;
+      base = bench.words_received;
+      bench.out_ready_allow = 1;
+      wait_words(base + 1, 2000.0);
+      repeat (80) @(posedge clk_fab);
+    end
+    repeat (800) @(posedge clk_fab);
+    if (bench.ingress_queue.size() != 0 || bench.presenting)
+      bench.fail($sformatf("%0d ingress beats still wait behind three runs that fit into the egress FIFO",
+                           bench.ingress_queue.size() + int'(bench.presenting)));
+    bench.out_ready_allow = -1;
+    wait_idle(40000.0);
   endtask
 
   // TEST: RESETS
@@ -832,12 +912,9 @@ module dsl_engine_tb;
     return 2;
   endfunction
 
-  task automatic test_reset(int kind);
-    bit core_reset;
+  // a 2x2x2x2 block, which the reset configuration also reads
+  task automatic reset_setup();
     config_t shape;
-    core_reset = kind != 1;
-
-    // a 2x2x2x2 block, which the reset configuration also reads
     shape = default_config();
     bench.wanted_config = bench.random_config(4'b0000, 1'b0, 1);
     bench.block.fill(bench.rng, 1024, 0);
@@ -846,72 +923,113 @@ module dsl_engine_tb;
     bench.send_run(1'b0);
     bench.send_run(1'b1);
     wait_idle(40000.0);
+  endtask
 
-    // in mid-load, the sender holding its beat
+  // in mid-load, the sender holding its beat
+  task automatic reset_in_load(int kind, int variant);
+    int packet;
     bench.pick_damage_site(bench.wanted_config, 3);
-    begin
-      int packet;
-      packet = bench.packet_kind.size();
-      for (int r = 0; r < 96; r++)
-        bench.block.spinor[3][r] = bench.rng.row(1024, 0);
-      bench.send_load(1'b0, 3, 0, 96);
-      bench.send_run(1'b1);
-      wait_header(packet, 2000.0);
-      wait_until(bench.last_header_time + 20.0 * fab_period + 0.3);
-      reset_kind(kind, 1'b1, 0);
-      recover(core_reset, 1'b1);
-    end
+    packet = bench.packet_kind.size();
+    for (int r = 0; r < 96; r++)
+      bench.block.spinor[3][r] = bench.rng.row(1024, 0);
+    bench.send_load(1'b0, 3, 0, 96);
+    bench.send_run(1'b1);
+    wait_header(packet, 2000.0);
+    wait_until(bench.last_header_time + 20.0 * fab_period + 0.3);
+    reset_kind(kind, 1'b1, variant);
+    recover(kind != 1, 1'b1);
+  endtask
 
-    // in mid-run, the sender reset with the fabric
-    begin
-      longint target;
-      bench.send_run(1'b0);
-      target = bench.words_received + 10;
-      wait_words(target, 10000.0);
-      reset_kind(kind, 1'b0, 1);
-      recover(core_reset, 1'b0);
-    end
+  // in mid-run, the sender reset with the fabric
+  task automatic reset_in_run(int kind, int variant);
+    longint target;
+    bench.send_run(1'b0);
+    target = bench.words_received + 10;
+    wait_words(target, 10000.0);
+    reset_kind(kind, 1'b0, variant);
+    recover(kind != 1, 1'b0);
+  endtask
 
-    // at each fabric cycle of a load crossing into the core, at a phase that the seed draws
-    for (int k = 0; k < 12; k++) begin
-      int packet;
-      int bank;
-      int first;
-      bank = k % 8;
-      first = 6 * (k % 4);
-      bench.pick_damage_site(bench.wanted_config, bank);
-      for (int r = first; r < first + 12; r++)
-        bench.block.spinor[bank][r] = bench.rng.row(1024, 0);
-      packet = bench.packet_kind.size();
-      bench.send_load(1'b0, bank, first, 12);
-      bench.send_run(1'(k % 2));
-      wait_header(packet, 5000.0);
-      wait_until(bench.last_header_time + real'(k) * fab_period + 0.001 * real'(bench.rng.below(1333)));
-      reset_kind(kind, k % 2 == 0, k + 2);
-      recover(core_reset, k % 4 == 1);
-    end
+  // at fabric cycle k of a load crossing into the core, at a phase that the seed draws
+  task automatic reset_in_crossing(int kind, int k);
+    int packet;
+    int bank;
+    int first;
+    bank = k % 8;
+    first = 6 * (k % 4);
+    bench.pick_damage_site(bench.wanted_config, bank);
+    for (int r = first; r < first + 12; r++)
+      bench.block.spinor[bank][r] = bench.rng.row(1024, 0);
+    packet = bench.packet_kind.size();
+    bench.send_load(1'b0, bank, first, 12);
+    bench.send_run(1'(k % 2));
+    wait_header(packet, 5000.0);
+    wait_until(bench.last_header_time + real'(k) * fab_period
+               + 0.001 * real'(bench.rng.below(int'(fab_period * 1000.0))));
+    reset_kind(kind, k % 2 == 0, k + 2);
+    recover(kind != 1, k % 4 == 1);
+  endtask
 
-    // at each fabric cycle of the egress
-    for (int k = 0; k < 12; k++) begin
-      longint target;
-      target = bench.words_received + 6;
-      bench.watch_word = target;
-      bench.send_run(1'(k % 2));
-      wait_words(target + 1, 10000.0);
-      wait_until(bench.watch_time + real'(k) * fab_period + 0.001 * real'(bench.rng.below(1333)));
-      reset_kind(kind, 1'b0, k + 14);
-      recover(core_reset, 1'b0);
-    end
+  // at fabric cycle k of the egress
+  task automatic reset_in_egress(int kind, int k);
+    longint target;
+    target = bench.words_received + 6;
+    bench.watch_word = target;
+    bench.send_run(1'(k % 2));
+    wait_words(target + 1, 10000.0);
+    wait_until(bench.watch_time + real'(k) * fab_period
+               + 0.001 * real'(bench.rng.below(int'(fab_period * 1000.0))));
+    reset_kind(kind, 1'b0, k + 14);
+    recover(kind != 1, 1'b0);
+  endtask
 
-    // during a back-pressure stall with the egress FIFO full
+  // during a back-pressure stall with the egress FIFO full
+  task automatic reset_in_backpressure(int kind, int variant);
     bench.out_ready_low_left = 100000;
     for (int r = 0; r < 3; r++)
       bench.send_run(1'(r % 2));
     repeat (400) @(posedge clk_fab);
-    reset_kind(kind, 1'b0, 27);
+    reset_kind(kind, 1'b0, variant);
     bench.out_ready_low_left = 0;
-    recover(core_reset, 1'b1);
+    recover(kind != 1, 1'b1);
+  endtask
+
+  task automatic test_reset(int kind);
+    reset_setup();
+    reset_in_load(kind, 0);
+    reset_in_run(kind, 1);
+    for (int k = 0; k < 12; k++)
+      reset_in_crossing(kind, k);
+    for (int k = 0; k < 12; k++)
+      reset_in_egress(kind, k);
+    reset_in_backpressure(kind, 27);
     $display("resets: %0d, with the configuration sent again after %0d", bench.resets, bench.config_resends);
+  endtask
+
+  // Shift-mode clocks, 10 ns in both domains, with scan_en low. Each reset alone and both together are
+  // held for four cycles, with a packet waiting at the first fabric edge after each reset ends.
+  task automatic test_reset_shift();
+    reset_setup();
+    for (int kind = 0; kind < 3; kind++) begin
+      reset_in_load(kind, 3 * kind);
+      reset_in_run(kind, 3 * kind + 1);
+      for (int k = kind; k < 12; k += 4)
+        reset_in_crossing(kind, k);
+      for (int k = 3 - kind; k < 12; k += 4)
+        reset_in_egress(kind, k);
+      reset_in_backpressure(kind, 3 * kind + 2);
+    end
+
+    // a clean block and runs of both parities after the last reset
+    bench.block.fill(bench.rng, 32768, 5);
+    bench.wanted_config = bench.random_config(4'b0000, 1'b0, 2);
+    bench.send_config(bench.wanted_config);
+    bench.load_block(bench.wanted_config);
+    bench.send_run(1'b0);
+    bench.send_run(1'b1);
+    wait_idle(40000.0);
+    $display("resets at %0.1f ns clocks: %0d, with the configuration sent again after %0d", core_period,
+             bench.resets, bench.config_resends);
   endtask
 
   // TEST: RELOAD
@@ -1154,8 +1272,11 @@ module dsl_engine_tb;
 
   // MAIN
   initial begin
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 0.889;
+    core_period = core_period_setting();
+    if (shift_clocks())
+      fab_period = 10.0;
+    if (core_period > 0.889)
+      time_scale = core_period / 0.889;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -1174,7 +1295,7 @@ module dsl_engine_tb;
     rst_core_n = 1'b0;
     rst_fab_n = 1'b0;
     bench.core_since_event = 0;
-    #(30.0);
+    #((reset_length > 30.0) ? reset_length : 30.0);
     rst_core_n = 1'b1;
     rst_fab_n = 1'b1;
     repeat (4) @(posedge clk_fab);
@@ -1186,6 +1307,7 @@ module dsl_engine_tb;
       "conflict": test_conflict();
       "backpressure": test_backpressure();
       "reset_core", "reset_fab", "reset_both": test_reset(reset_kind_of(test_name));
+      "reset_shift": test_reset_shift();
       "reload": test_reload();
       "config": test_config();
       "random": test_random();
