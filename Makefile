@@ -5,7 +5,8 @@ BUILD ?= build
 
 include tools/tools.mk
 
-.PHONY: all tile synth floorplan global-place place cts route finish eco ci-tile equivalence-tile clean-tile FORCE
+.PHONY: all tile synth floorplan global-place place cts route finish eco ci-tile equivalence-tile \
+  scan-shift-tile scan-shift-tile-cut clean-tile FORCE
 all: tile
 
 # CONTENT STAMPS
@@ -52,8 +53,8 @@ global-place: $(TILE)/global_place.stamp
 place: $(TILE)/place.stamp
 cts: $(TILE)/cts.stamp
 route: $(TILE)/route.stamp
+eco: $(TILE)/eco.stamp
 finish: $(TILE)/finish.stamp $(TILE)/views.stamp $(TILE)/gds.stamp
-eco: $(TILE)/eco_final.stamp
 
 $(TILE)/synth.stamp: FORCE
 	@test -f "$(TILE_SDC)" || { echo "synth: no constraints at $(TILE_SDC)"; exit 1; }
@@ -76,13 +77,23 @@ $(TILE)/cts.stamp: $(TILE)/place.stamp FORCE
 $(TILE)/route.stamp: $(TILE)/cts.stamp FORCE
 	$(call stage,$@,$(TILE)/cts.odb $(TILE_SDC) $(ROUTE_SCRIPTS),,$(call TILE_PNR,route))
 
-$(TILE)/finish.stamp: $(TILE)/route.stamp FORCE
-	$(call stage,$@,$(TILE)/route.odb $(TILE_SDC) $(FINISH_SCRIPTS),,$(call TILE_PNR,finish))
+# ECO
+# The last repairs, as a script on the routed database; it passes the layout through unchanged
+# when nothing misses. TILE_ECO_SPEF_DIR may name a sign-off run's parasitics folder.
+TILE_ECO_SPEF_DIR ?=
+$(TILE)/eco.stamp: $(TILE)/route.stamp FORCE
+	$(call stage,$@,$(TILE)/route.odb $(TILE_SDC) $(ECO_SCRIPTS) $(wildcard $(TILE_ECO_SPEF_DIR)/*.spef),$(TILE_ECO_SPEF_DIR),\
+	  ECO_SPEF_DIR='$(if $(TILE_ECO_SPEF_DIR),$(abspath $(TILE_ECO_SPEF_DIR)))' $(call TILE_PNR,eco))
 
-# One session a corner for the timing views.
+$(TILE)/finish.stamp: $(TILE)/eco.stamp FORCE
+	$(call stage,$@,$(TILE)/eco.odb $(TILE_SDC) $(FINISH_SCRIPTS),,FINISH_INPUT=eco $(call TILE_PNR,finish))
+
+# VIEWS
+# One session a corner, each from the SDC without its driving cells.
+TILE_VIEW_CORNERS := ss tt ff
 $(TILE)/views.stamp: $(TILE)/finish.stamp FORCE
 	$(call stage,$@,$(TILE)/final.odb $(TILE)/final.spef $(TILE_SDC) $(VIEWS_SCRIPTS),,\
-	  FLOW_CORNERS=ss $(call TILE_PNR,views) && FLOW_CORNERS=ff $(call TILE_PNR,views))
+	  $(foreach corner,$(TILE_VIEW_CORNERS),FLOW_CORNERS=$(corner) $(call TILE_PNR,views) &&) true)
 
 # GDS
 GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -94,17 +105,16 @@ merge_gds = $(PYTHON) flow/common/def2gds.py --def $(1) --tech $(GDS_TECH) \
 $(TILE)/gds.stamp: $(TILE)/finish.stamp FORCE
 	$(call stage,$@,$(TILE)/final.def flow/common/def2gds.py,,$(call merge_gds,$(TILE)/final.def,$(TILE)/final.gds))
 
-# ECO
-# Repairs on the routed database; the frozen stages stay as they are and the ECO's own
-# layout, netlist and views are written beside them.
-$(TILE)/eco.stamp: $(TILE)/route.stamp FORCE
-	$(call stage,$@,$(TILE)/route.odb $(TILE_SDC) $(ECO_SCRIPTS),,$(call TILE_PNR,eco))
+# SCAN SHIFT
+# A random stream through every chain of the final netlist. The second target cuts one chain in a
+# copy of the netlist, where the check must fail.
+scan-shift-tile: $(TILE)/finish.stamp
+	PLATFORM_DIR='$(PLATFORM_DIR)' scripts/scan_shift_sim $(TILE)/final.v $(TILE)/scan_shift
+	$(call simulate_netlist,$(TILE)/scan_shift/files.f,scan_shift_tb,$(TILE)/scan_shift/sim.log)
 
-$(TILE)/eco_final.stamp: $(TILE)/eco.stamp FORCE
-	$(call stage,$@,$(TILE)/eco.odb $(TILE_SDC) $(FINISH_SCRIPTS) $(VIEWS_SCRIPTS) flow/common/def2gds.py,,\
-	  export FINISH_INPUT=eco FINISH_OUTPUT=eco_final && $(call TILE_PNR,finish) && \
-	  FLOW_CORNERS=ss $(call TILE_PNR,views) && FLOW_CORNERS=ff $(call TILE_PNR,views) && \
-	  $(call merge_gds,$(TILE)/eco_final.def,$(TILE)/eco_final.gds))
+scan-shift-tile-cut: $(TILE)/finish.stamp
+	PLATFORM_DIR='$(PLATFORM_DIR)' scripts/scan_shift_sim --cut $(TILE)/final.v $(TILE)/scan_shift_cut
+	! ( $(call simulate_netlist,$(TILE)/scan_shift_cut/files.f,scan_shift_tb,$(TILE)/scan_shift_cut/sim.log) )
 
 # CI
 # Through global placement, where the stage stops on an unconstrained endpoint, a constraint
@@ -119,3 +129,115 @@ clean-tile:
 	rm -rf $(TILE)
 
 FORCE:
+
+# ENGINE
+# The tiles are the hardened block of the tile targets, read in layout from their LEF and Liberty;
+# the SRAMs and register files are the kit's abstract macros. Synthesis keeps all three as black
+# boxes, declared by the tile RTL and by the macros' own models.
+ENGINE := $(BUILD)/engine
+ENGINE_TOP := dsl_engine
+ENGINE_SDC ?= constraints/engine_func.sdc
+ENGINE_PARAMETERS ?=
+ENGINE_BLACKBOXES := dsl_tile fakeram_256x128 fakeregfile_128x64
+ENGINE_MODELS := models/fakeram_256x128.sv models/fakeregfile_128x64.sv
+ENGINE_RTL ?= $(call design_files,designs/engine.json) $(ENGINE_MODELS)
+
+.PHONY: engine engine-synth engine-floorplan engine-global-place engine-place engine-cts engine-route \
+  engine-eco engine-finish ci-engine equivalence-engine clean-engine
+
+engine-synth: $(ENGINE)/synth.stamp
+
+$(ENGINE)/synth.stamp: FORCE
+	@test -f "$(ENGINE_SDC)" || { echo "engine-synth: no constraints at $(ENGINE_SDC)"; exit 1; }
+	$(call stage,$@,$(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl,$(ENGINE_PARAMETERS) $(ENGINE_BLACKBOXES),\
+	  rm -rf $(ENGINE)/stages && $(call synthesize,$(ENGINE_TOP),$(ENGINE_RTL),$(ENGINE_SDC),$(ENGINE),$(ENGINE_PARAMETERS),$(ENGINE_BLACKBOXES)))
+
+# LAYOUT
+# The tile's views are read as they stand in the tile's build folder; `make engine` builds the
+# tile first.
+ENGINE_TILE_VIEWS ?= $(TILE)/dsl_tile
+ENGINE_TILE_GDS ?= $(TILE)/final.gds
+ENGINE_TILE_FILES = $(ENGINE_TILE_VIEWS).lef $(foreach corner,ss tt ff,$(ENGINE_TILE_VIEWS)_$(corner).lib)
+ENGINE_PNR = TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
+  $(call place_and_route,flow/engine/$(1).tcl,$(ENGINE),$(ENGINE)/synth.v,$(ENGINE_SDC))
+
+ENGINE_SETUP := flow/common/setup.tcl flow/common/checks.tcl flow/engine/setup.tcl
+ENGINE_FLOORPLAN_SCRIPTS := $(ENGINE_SETUP) flow/common/scan.tcl flow/engine/floorplan.tcl flow/engine/macros.tcl \
+  flow/engine/pins.tcl flow/engine/pdn.tcl
+ENGINE_GLOBAL_PLACE_SCRIPTS := $(ENGINE_SETUP) flow/common/scan.tcl flow/engine/global_place.tcl
+ENGINE_PLACE_SCRIPTS := $(ENGINE_SETUP) flow/engine/place.tcl
+ENGINE_CTS_SCRIPTS := $(ENGINE_SETUP) flow/engine/cts.tcl tools/hooks/cts.tcl
+ENGINE_ROUTE_SCRIPTS := $(ENGINE_SETUP) flow/engine/route.tcl
+ENGINE_ECO_SCRIPTS := $(ENGINE_SETUP) flow/common/eco.tcl flow/engine/eco.tcl
+ENGINE_FINISH_SCRIPTS := $(ENGINE_SETUP) flow/common/finish.tcl flow/engine/finish.tcl
+ENGINE_VIEWS_SCRIPTS := $(ENGINE_SETUP) flow/common/views.tcl flow/engine/views.tcl
+
+engine: tile $(ENGINE)/finish.stamp $(ENGINE)/views.stamp $(ENGINE)/gds.stamp $(ENGINE)/image.stamp
+engine-floorplan: $(ENGINE)/floorplan.stamp
+engine-global-place: $(ENGINE)/global_place.stamp
+engine-place: $(ENGINE)/place.stamp
+engine-cts: $(ENGINE)/cts.stamp
+engine-route: $(ENGINE)/route.stamp
+engine-eco: $(ENGINE)/eco.stamp
+engine-finish: $(ENGINE)/finish.stamp $(ENGINE)/views.stamp $(ENGINE)/gds.stamp $(ENGINE)/image.stamp
+
+$(ENGINE)/floorplan.stamp: $(ENGINE)/synth.stamp FORCE
+	$(call stage,$@,$(ENGINE)/synth.v $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_FLOORPLAN_SCRIPTS),,$(call ENGINE_PNR,floorplan))
+
+$(ENGINE)/global_place.stamp: $(ENGINE)/floorplan.stamp FORCE
+	$(call stage,$@,$(ENGINE)/floorplan.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_GLOBAL_PLACE_SCRIPTS),,\
+	  $(call ENGINE_PNR,global_place))
+
+$(ENGINE)/place.stamp: $(ENGINE)/global_place.stamp FORCE
+	$(call stage,$@,$(ENGINE)/global_place.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_PLACE_SCRIPTS),,$(call ENGINE_PNR,place))
+
+$(ENGINE)/cts.stamp: $(ENGINE)/place.stamp FORCE
+	$(call stage,$@,$(ENGINE)/place.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_CTS_SCRIPTS),,$(call ENGINE_PNR,cts))
+
+$(ENGINE)/route.stamp: $(ENGINE)/cts.stamp FORCE
+	$(call stage,$@,$(ENGINE)/cts.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_ROUTE_SCRIPTS),,$(call ENGINE_PNR,route))
+
+ENGINE_ECO_SPEF_DIR ?=
+$(ENGINE)/eco.stamp: $(ENGINE)/route.stamp FORCE
+	$(call stage,$@,$(ENGINE)/route.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_ECO_SCRIPTS) \
+	  $(wildcard $(ENGINE_ECO_SPEF_DIR)/*.spef),$(ENGINE_ECO_SPEF_DIR),\
+	  ECO_SPEF_DIR='$(if $(ENGINE_ECO_SPEF_DIR),$(abspath $(ENGINE_ECO_SPEF_DIR)))' $(call ENGINE_PNR,eco))
+
+$(ENGINE)/finish.stamp: $(ENGINE)/eco.stamp FORCE
+	$(call stage,$@,$(ENGINE)/eco.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_FINISH_SCRIPTS),,\
+	  FINISH_INPUT=eco $(call ENGINE_PNR,finish))
+
+# VIEWS
+# One session a corner, as for the tile.
+$(ENGINE)/views.stamp: $(ENGINE)/finish.stamp FORCE
+	$(call stage,$@,$(ENGINE)/final.odb $(ENGINE)/final.spef $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_VIEWS_SCRIPTS),,\
+	  $(foreach corner,$(TILE_VIEW_CORNERS),FLOW_CORNERS=$(corner) $(call ENGINE_PNR,views) &&) true)
+
+# GDS
+# The kit's SRAMs and register files have no layout and stay empty cells, as black boxes. The
+# reader takes relative LEF paths from the DEF's folder, so the tile's are given in full.
+ENGINE_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(ENGINE_TILE_VIEWS).lef
+$(ENGINE)/gds.stamp: $(ENGINE)/finish.stamp FORCE
+	$(call stage,$@,$(ENGINE)/final.def $(ENGINE_MACRO_LEFS) $(ENGINE_TILE_GDS) flow/common/def2gds.py,,\
+	  $(call merge_gds,$(ENGINE)/final.def,$(ENGINE)/final.gds) $(foreach lef,$(ENGINE_MACRO_LEFS),--lef $(abspath $(lef))) \
+	    --gds $(abspath $(ENGINE_TILE_GDS)) --allow-empty 'fakeram_.*' --allow-empty 'fakeregfile_.*')
+
+# PICTURE
+$(ENGINE)/image.stamp: $(ENGINE)/finish.stamp FORCE
+	$(call stage,$@,$(ENGINE)/final.def $(ENGINE_TILE_VIEWS).lef flow/engine/image.tcl,,\
+	  QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
+	  DEF='$(ENGINE)/final.def' PNG='$(ENGINE)/engine.png' openroad -no_init -gui flow/engine/image.tcl)
+
+# CI
+# Through global placement, where the stage stops on an unconstrained endpoint, a constraint
+# that matches nothing, an illegal macro or an unconnected supply. The engine reads the tile's
+# views, so the tile is built to them first.
+ci-engine: $(TILE)/views.stamp $(ENGINE)/global_place.stamp
+
+equivalence-engine: $(ENGINE)/global_place.stamp
+	$(call equivalence_clocks,$(ENGINE_TOP),$(ENGINE_RTL),$(ENGINE)/global_place.v,$(ENGINE)/stages,$(ENGINE)/equivalence,\
+	  $(ENGINE_PARAMETERS),$(ENGINE_BLACKBOXES),scan_out,scan_en=0,clk_core clk_fab)
+
+clean-engine:
+	rm -rf $(ENGINE)

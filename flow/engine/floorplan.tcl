@@ -6,7 +6,29 @@ link_design $top_module
 read_constraints
 
 # OUTLINE
-# The core is the L itself, so rows, taps, grid and pins all stay out of the notch.
+# The south-east quarter holds two columns of two tiles at the tile pitch, whose outer edges
+# set the die's east edge and the notch's south edge. The core is the L itself, so rows, taps,
+# grid and pins all stay out of the notch.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc grid_ceil {microns grid} {
+  set step [expr {round($grid * $::dbu)}]
+  expr {int(ceil(round($microns * $::dbu) / double($step))) * $step / double($::dbu)}
+}
+set tile_master [[ord::get_db] findMaster dsl_tile]
+set tile_width [expr {[$tile_master getWidth] / double($dbu)}]
+set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
+set tile_pitch_x [grid_ceil [expr {$tile_width + $tile_channel}] $column_grid]
+set tile_pitch_y [grid_ceil [expr {$tile_height + $tile_channel}] $row_grid]
+set die_width [grid_ceil [expr {$notch_x + $tile_pitch_x + $tile_width + $tile_margin}] $column_grid]
+set notch_y [grid_ceil [expr {$tile_margin + $tile_pitch_y + $tile_height + $tile_margin}] $row_grid]
+
+set die_area [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
+set core_area {}
+foreach {x y} $die_area {
+  lappend core_area [expr {$x == 0 ? $core_margin : $x - $core_margin}] [expr {$y == 0 ? $core_margin : $y - $core_margin}]
+}
+puts [format "floorplan: L of %.3f x %.3f um, notch from (%.3f, %.3f), tiles %.2f x %.2f um at a pitch of %.3f x %.3f um" \
+  $die_width $die_height $notch_x $notch_y $tile_width $tile_height $tile_pitch_x $tile_pitch_y]
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 source $platform/openRoad/make_tracks.tcl
 

@@ -50,33 +50,14 @@ proc pair_columns {x width channel pairs} {
   return $columns
 }
 
-# Macros sit on a grid common to the sites and the M3 and M5 tracks in x, and to the rows and
-# the M4 tracks in y, so that every pin lands on a track in either orientation.
-set column_grid 0.432
-set row_grid 2.16
-
-# OUTLINE
-# The notch corner is the one vertex of the L that lies inside its bounding box.
 set die [$block getDieArea]
-set die_width [expr {[$die xMax] / double($dbu)}]
-set die_height [expr {[$die yMax] / double($dbu)}]
-foreach {x y} $die_area {
-  if {$x > 0 && $x < $die_width && $y > 0 && $y < $die_height} { set notch [list $x $y] }
-}
-lassign $notch notch_x notch_y
 
 # TILES
 # West column: u_tile_0 to u_tile_3 from south to north, ports east. South-east quarter: near
 # column u_tile_4 and u_tile_5, far column u_tile_6 and u_tile_7, mirrored so the ports face west.
 # The channels between tiles carry wires only, and the far column's wires cross the near column
 # on M6.
-set tile_margin 2.16
-set tile_channel 8.64
 set tiles [macros_by_index dsl_tile u_tile_ 8]
-set tile_width [width_of [lindex $tiles 0]]
-set tile_height [height_of [lindex $tiles 0]]
-set tile_pitch_x [on_grid [expr {$tile_width + $tile_channel}] $column_grid ceil]
-set tile_pitch_y [on_grid [expr {$tile_height + $tile_channel}] $row_grid ceil]
 
 foreach tile [lrange $tiles 0 3] row {0 1 2 3} {
   place_fixed $tile $tile_margin [expr {$tile_margin + $row * $tile_pitch_y}] R0
@@ -97,8 +78,11 @@ set hub_east $notch_x
 
 # FIFOS
 # One row of three mirrored pairs at the south end, centred in the hub above the ingress and
-# egress pins: ingress lanes 0 and 1, ingress lanes 2 and 3, then the egress lanes.
-set fifo_channel 10.8
+# egress pins: ingress lanes 0 and 1, ingress lanes 2 and 3, then the egress lanes. The ingress
+# data reaches the register files straight from the ports and needs tens of picoseconds of
+# hold delay at the fast corner, so each channel is wide enough for the delay cells of its
+# 128 bits beside the pins that it serves.
+set fifo_channel 21.6
 set fifo_gap 5.4
 set fifo_row 4.32
 set fifos [concat [macros_by_index fakeregfile_128x64 ingress_fifo 4] \
@@ -108,8 +92,14 @@ set fifo_height [height_of [lindex $fifos 0]]
 set fifo_span [expr {6 * $fifo_width + 3 * $fifo_channel}]
 set fifo_columns [pair_columns [expr {($hub_west + $hub_east - $fifo_span) / 2}] $fifo_width $fifo_channel 3]
 
+# The register files' pins stand 0.144 um apart, closer than those of any other macro, and on
+# the column grid an R0 file has them exactly under an M5 track. The router then stacks the
+# vias of a dozen pins onto that one track and cannot part them, so the R0 files stand half an
+# M5 pitch east of the grid.
+set m5_pitch [expr {[[[ord::get_db_tech] findLayer M5] getPitch] / double($dbu)}]
 foreach fifo $fifos index {0 1 2 3 4 5} {
-  place_fixed $fifo [lindex $fifo_columns $index] $fifo_row [lindex {MY R0} [expr {$index % 2}]]
+  set offset [expr {$index % 2 ? $m5_pitch / 2 : 0}]
+  place_fixed $fifo [expr {[lindex $fifo_columns $index] + $offset}] $fifo_row [lindex {MY R0} [expr {$index % 2}]]
 }
 
 # SPINOR AND LINK BANKS
@@ -120,8 +110,8 @@ foreach fifo $fifos index {0 1 2 3 4 5} {
 # wide corridors with every layer part the rows. The spinor rows are centred on the mean height
 # of the tile ports, though never lower than the FIFOs allow.
 set crossbar_channel 20.736
-set bank_corridor 32.4
-set link_gap 10.8
+set bank_corridor 54.0
+set link_gap 5.4
 set spinor_banks [macros_by_index fakeram_256x128 spinor 8]
 set link_banks [macros_by_index fakeram_256x128 link 4]
 set bank_width [width_of [lindex $spinor_banks 0]]

@@ -33,7 +33,9 @@ add_pdn_connect -grid engine -layers {M7 M8}
 add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
-define_pdn_grid -name tiles -macro -cells dsl_tile -voltage_domains CORE
+# The halo keeps the hub's M5 and M6 straps a micron off each tile, so that no M7 strap carries
+# the tile's V6 array and the hub's side by side at the tile edge.
+define_pdn_grid -name tiles -macro -cells dsl_tile -voltage_domains CORE -halo 1.0
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # MEMORIES

@@ -41,52 +41,56 @@ set_io_pin_constraint -pin_names done -region [span left [expr {$channel_low + 1
 
 # CORE CLOCK, RESET AND SCAN
 # The core clock and its reset enter the hub at the south-west, beside the ingress FIFOs. The
-# scan ports carry a share of the period in functional mode, so each tile's chains leave by
-# the edge nearest the tile: the north or south edge of the hub band for the west column, the
-# south edge east of the egress FIFOs for the near column, and the channel between the far
-# tiles on the east edge. The hub's core chains are stitched over slabs from south to north, so
-# the first leaves by the south edge and the others by the north edge, and the fabric chain
-# leaves beside the egress FIFOs.
+# scan ports carry a share of the period in functional mode, and their buffers can stand only
+# in the hub band, so each tile's chains take the way through the hub that is shortest from
+# its scan pins. A west column tile uses the south or north edge of the hub band, or the west
+# edge through the channel between the two middle tiles, whichever is nearest. The south-east
+# tiles use the south edge east of the egress FIFOs, which the far column reaches across the
+# near one. The hub's core chains are stitched over slabs from south to north, so the first
+# leaves by the south edge and the others by the north edge, and the fabric chain leaves beside
+# the egress FIFOs.
 proc tile_scan_ports {tile} {
   set ports {}
+  set heights {}
   foreach iterm [$tile getITerms] {
     if {![regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} continue
     foreach bterm [[$iterm getNet] getBTerms] { lappend ports [$bterm getName] }
+    set box [$iterm getBBox]
+    lappend heights [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
   }
   if {[llength $ports] != 4} { error "pins: [$tile getName] reaches [llength $ports] scan ports, 4 expected" }
-  return $ports
+  list $ports [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}]
 }
+
+lassign [box_of [lindex $tiles 1]] - - - middle_low
+lassign [box_of [lindex $tiles 2]] - middle_high
+set middle_channel [expr {($middle_low + $middle_high) / 2}]
 
 set south_west {clk_core rst_core_n scan_en}
 set south_east {}
 set north {}
-set east {}
-set far_tiles {}
+set west {}
 foreach tile $tiles {
-  lassign [box_of $tile] tile_west tile_south - tile_north
-  if {$tile_west < $hub_west} {
-    if {$tile_south + $tile_north < $die_height} {
-      lappend south_west {*}[tile_scan_ports $tile]
-    } else {
-      lappend north {*}[tile_scan_ports $tile]
-    }
-  } elseif {$tile_west < $notch_x + $tile_width} {
-    lappend south_east {*}[tile_scan_ports $tile]
-  } else {
-    lappend east {*}[tile_scan_ports $tile]
-    lappend far_tiles $tile
+  lassign [tile_scan_ports $tile] ports height
+  if {[lindex [box_of $tile] 0] >= $hub_east} {
+    lappend south_east {*}$ports
+    continue
   }
+  set ways [list [list $height south_west] [list [expr {$die_height - $height}] north] \
+    [list [expr {$tile_width + abs($height - $middle_channel)}] west]]
+  lappend [lindex [lsort -real -index 0 $ways] 0 1] {*}$ports
 }
 set core_chains [dict get $scan_chains clk_core]
 lappend south_west {*}[lindex $core_chains 0]
 foreach chain [lrange $core_chains 1 end] { lappend north {*}$chain }
 foreach chain [dict get $scan_chains clk_fab] { lappend south_east {*}$chain }
 
-lassign [box_of [lindex $far_tiles 0]] - - - far_channel_low
-lassign [box_of [lindex $far_tiles 1]] - far_channel_high
 set_io_pin_constraint -pin_names $south_west -region [span bottom [expr {$hub_west + 1.0}] [expr {$ingress_low_west - 1.0}]]
 set_io_pin_constraint -pin_names $south_east -region [span bottom [expr {$egress_east + 1.0}] [expr {$hub_east - 1.0}]]
 set_io_pin_constraint -pin_names $north -region [span top [expr {$hub_west + 1.0}] [expr {$hub_east - 1.0}]]
-set_io_pin_constraint -pin_names $east -region [span right [expr {$far_channel_low + 1.0}] [expr {$far_channel_high - 1.0}]]
+if {[llength $west]} {
+  set_io_pin_constraint -pin_names $west -region [span left [expr {$middle_low + 1.0}] [expr {$middle_high - 1.0}]]
+}
+puts "pins: [llength $south_west] ports south-west, [llength $west] west, [llength $north] north, [llength $south_east] south-east"
 
 place_pins -hor_layers M4 -ver_layers M5

@@ -1,2 +1,40 @@
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_common/route.tcl
+read_stage cts
+read_constraints 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# GLOBAL ROUTING
+global_route -verbose -congestion_report_file $results/reports/congestion.rpt
+estimate_parasitics -global_routing
+report_stage global_route
+
+# REPAIR
+# Design repair runs only where a slew, load or fanout limit is missed. On global routes it
+# also buffers every net that crosses an SRAM or a tile, to sharpen its edges against crosstalk
+# that no limit asks for, and those fourteen thousand buffers crowded the memories' pins.
+global_route -start_incremental
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts "route: $limit_misses slew, load and fanout misses on global routes"
+if {$limit_misses} {
+  repair_design
+}
+repair_setup_and_hold
+detailed_placement
+connect_supplies
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage global_route_repair
+
+# DETAILED ROUTING
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $results/reports/route_drc.rpt -verbose 0
+
+write_stage route
+
+# The extraction drops the router's patches, so it comes after the database is written.
+extract_wires route
+report_stage route
+report_clock_balance route

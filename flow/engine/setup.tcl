@@ -1,29 +1,53 @@
 set flow_level [file dirname [file normalize [info script]]]
 
 # MACRO VIEWS
-# TILE_VIEWS names the tile's finished views without their endings, such as build/tile/final.
-# The SRAM and register file views are typical only, so the same Liberty serves both corners,
-# with the derate that the SDC puts on them.
+# TILE_VIEWS is the stem of the tile's finished views, such as build/tile/dsl_tile for
+# dsl_tile.lef and dsl_tile_ss.lib. The SRAM and register file views are typical only, so the same
+# Liberty serves every corner, with the derate that the SDC puts on them.
 set tile_views $::env(TILE_VIEWS)
 set platform_libs $::env(PLATFORM_DIR)/lib/NLDM
 set macro_lefs [list $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef $::env(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
   $tile_views.lef]
 set macro_libs {}
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
   dict set macro_libs $corner [list $platform_libs/fakeram_256x128.lib $platform_libs/fakeregfile_128x64.lib \
     ${tile_views}_$corner.lib]
 }
 source [file join $flow_level .. common setup.tcl]
 source $flow_common/checks.tcl
 
+# TIMING REPAIR
+# The ingress register files take their data straight from the ports and need hold delay on
+# every bit, which the delay cells give for less area than buffers. They serve hold repair
+# alone: design repair would take them for repeaters on long wires.
+proc repair_setup_and_hold {} {
+  repair_timing -setup -setup_margin $::setup_margin
+  set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use $delay_cells
+}
+
 set top_module dsl_engine
 
 # FLOORPLAN
-# An L of 395.28 x 360.72 um. The notch takes the north-east corner above the south-east tiles,
-# from x = 220.32 and y = 177.12. The core keeps four rows and twenty sites off every edge.
-set die_area {0 0 395.28 0 395.28 177.12 220.32 177.12 220.32 360.72 0 360.72}
-set core_area {1.08 1.08 394.2 1.08 394.2 176.04 219.24 176.04 219.24 359.64 1.08 359.64}
+# An L whose height the hub's macro stack sets, with the hub band ending at the notch's west edge.
+# floorplan.tcl sizes the east edge and the notch's south edge from the tile outline, so that
+# the south-east tiles sit one margin inside both. The core keeps four rows and twenty sites off
+# every edge.
+set die_height 360.72
+set notch_x 220.32
+set core_margin 1.08
 set site asap7sc7p5t
+
+# Macros sit on a grid common to the sites and the M3 and M5 tracks in x, and to the rows and
+# the M4 tracks in y, so that every pin lands on a track in either orientation.
+set column_grid 0.432
+set row_grid 2.16
+
+# Tiles keep a margin to the die edge and plain channels between them.
+set tile_margin 2.16
+set tile_channel 8.64
 
 # TAPS
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -43,17 +67,83 @@ set place_density 0.60
 set macro_orientations {R0 MY}
 
 # CLOCK TREE
+# The memories' clock pins stay off the tree while it is built and join its leaves after.
 set clock_max_skew 25
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set memory_masters {fakeram_256x128 fakeregfile_128x64}
+set memory_clock_pin_names {clk wclk rclk}
+
+# Insertion delay inside the tile for a clock slew at its clk pin, interpolated in the rising
+# max_clock_tree_path table of the tile's Liberty view of the corner.
+proc tile_insertion_delay {corner slew} {
+  set channel [open ${::tile_views}_$corner.lib]
+  set text [read $channel]
+  close $channel
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+    error "clock: no max_clock_tree_path in ${::tile_views}_$corner.lib"
+  }
+  regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template] $text -> index
+  set slews [split $index ,]
+  set delays [split $values ,]
+  for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
+  lassign [lrange $slews [expr {$i - 1}] $i] low high
+  lassign [lrange $delays [expr {$i - 1}] $i] low_delay high_delay
+  expr {$low_delay + ($high_delay - $low_delay) * ($slew - $low) / ($high - $low)}
+}
+
+# Clock arrival at the hub's registers, the memories and the tiles' registers, the tiles' by
+# their clk pin and their own insertion delay, at the slow corner.
+proc report_clock_balance {name} {
+  set text ""
+  foreach clock {clk_core clk_fab} {
+    set groups {registers {} memories {} tiles {}}
+    set memory_pins {}
+    foreach master $::memory_masters {
+      foreach pin_name $::memory_clock_pin_names {
+        lappend memory_pins {*}[get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $master" *] -filter "name == $pin_name"]
+      }
+    }
+    set seen {}
+    foreach pin [concat [get_pins -quiet [all_registers -clock $clock -clock_pins]] $memory_pins] {
+      if {[dict exists $seen [get_full_name $pin]] || $clock ni [get_name [get_property $pin clocks]]} continue
+      dict set seen [get_full_name $pin] 1
+      set cell [get_property [get_property [get_property $pin instance] liberty_cell] name]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$cell eq "dsl_tile"} {
+        set inside [tile_insertion_delay ss [get_property $pin slew_max_rise]]
+        append text [format "%s %s pin %.1f inside %.1f total %.1f\n" $clock [get_full_name $pin] $arrival $inside \
+          [expr {$arrival + $inside}]]
+        dict lappend groups tiles [expr {$arrival + $inside}]
+      } elseif {$cell in $::memory_masters} {
+        dict lappend groups memories $arrival
+      } else {
+        dict lappend groups registers $arrival
+      }
+    }
+    dict for {group arrivals} $groups {
+      if {![llength $arrivals]} continue
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      append text [format "%s %s %d min %.1f mean %.1f max %.1f\n" $clock $group [llength $arrivals] \
+        [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+    }
+  }
+  puts $text
+  set report [open $::results/reports/clock_$name.txt w]
+  puts $report $text
+  close $report
+}
 
 # ROUTING
-# Signals stay on M1 to M7; M8 and M9 carry only the supplies.
+# Signals stay at M7 and below; M8 and M9 carry only the supplies. M1 holds the rails and the
+# cells' pins and is left out of the signal range, since its jogs broke corner spacing.
 set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.25
 
 # FINISH
-# Each Vt's implant needs fill of its own kind beside it.
+# The M9 straps are the engine's supply pins. Each Vt's implant needs fill of its own kind
+# beside it.
+set supply_pin_layer M9
 set fill_cells {}
 foreach vt {L SL R} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -1,0 +1,24 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+read_lef $::env(TILE_VIEWS).lef
+read_def $::env(DEF)
+
+# The supply nets and fill would hide the cells and signal wires below them.
+gui::set_display_controls "*" visible false
+foreach control {Layers/* Nets/* Instances/* "Shape Types/*" "Misc/Scale bar"} {
+  gui::set_display_controls $control visible true
+}
+foreach control {Nets/Power Nets/Ground Instances/Physical/*} {
+  gui::set_display_controls $control visible false
+}
+
+set box [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
+save_image -area $area -width 1200 $::env(PNG)
+exit
