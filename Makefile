@@ -241,3 +241,70 @@ equivalence-engine: $(ENGINE)/global_place.stamp
 
 clean-engine:
 	rm -rf $(ENGINE)
+
+# LANDING CHECKS
+# The README's test command. Sign-off's function groups at both levels, the tile's flow to
+# global placement with its equivalence proof, the engine's flow to global placement on the
+# tile's views, the early sign-off of both placed levels, and the project's floorplan and
+# scan checks. Every signoff run gets its own folder, since a run empties it.
+CI := $(BUILD)/ci
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= $(THREADS)
+# The floorplan stages write the outline that they derived, and the checks hold the layout to it.
+outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
+
+.PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine own-checks
+ci: ci-function ci-flow ci-early ci-checks
+	@echo "ci: every landing check passed"
+
+ci-function:
+	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/tile-function
+	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/engine-function
+
+ci-flow: ci-tile equivalence-tile ci-engine
+
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --early $(TILE)/global_place.def --out $(CI)/tile-early
+	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --early $(ENGINE)/global_place.def --out $(CI)/engine-early
+
+ci-checks: ci-flow
+	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/global_place.def CHECK_DIE="$(call outline,$(TILE),die)" \
+	  CHECK_SIGNAL_LAYERS=M2-M5 CHECK_UTILIZATION_MIN=50 CHECK_UTILIZATION_MAX=65 \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+	CHECK_LEVEL=engine CHECK_DEF=$(ENGINE)/global_place.def CHECK_NOTCH="$(call outline,$(ENGINE),notch)" \
+	  CHECK_LEFS="$(ENGINE_MACRO_LEFS)" CHECK_SIGNAL_LAYERS=M2-M7 \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+	$(PYTHON) scripts/check_channels.py $(ENGINE)/global_place.def --lef $(ENGINE_TILE_VIEWS).lef
+	$(PYTHON) scripts/check_vt_share.py $(TILE)/global_place.def
+	$(PYTHON) scripts/check_vt_share.py $(ENGINE)/global_place.def
+
+# SIGN-OFF
+# Every level from the committed files to GDS, ECOs included, then the sign-off command at
+# each level, the tile first, one whole run at a time, then the project's own checks.
+signoff: signoff-tile signoff-engine own-checks
+
+# The kit's model of the RVT clock gate, for simulation only.
+CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+signoff-tile: tile
+	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS)
+
+signoff-engine: engine signoff-tile
+	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS)
+
+own-checks: tile engine scan-shift-tile scan-shift-engine
+	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/final.def CHECK_DIE="$(call outline,$(TILE),die)" \
+	  CHECK_SIGNAL_LAYERS=M2-M5 openroad -exit -no_init scripts/check_floorplan.tcl
+	CHECK_LEVEL=engine CHECK_DEF=$(ENGINE)/final.def CHECK_NOTCH="$(call outline,$(ENGINE),notch)" \
+	  CHECK_LEFS="$(ENGINE_MACRO_LEFS)" CHECK_SIGNAL_LAYERS=M2-M7 \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+	CHECK_DEF=$(TILE)/final.def openroad -exit -no_init scripts/check_utilization.tcl
+	$(PYTHON) scripts/check_channels.py $(ENGINE)/final.def --lef $(ENGINE_TILE_VIEWS).lef
+	$(PYTHON) scripts/check_vt_share.py $(TILE)/final.def
+	$(PYTHON) scripts/check_vt_share.py $(ENGINE)/final.def
+	printf '%s\n' $(ENGINE_RTL) $(CLOCK_GATE_MODEL) tb/dsl_reset_xcheck_tb.sv > $(BUILD)/reset_xcheck.f
+	$(call simulate,$(BUILD)/reset_xcheck.f,dsl_reset_xcheck_tb,1,) > $(BUILD)/reset_xcheck.log 2>&1 || \
+	  { tail $(BUILD)/reset_xcheck.log; echo "reset check: failed"; exit 1; }
+	@tail -1 $(BUILD)/reset_xcheck.log
+	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine PLATFORM_DIR='$(PLATFORM_DIR)' \
+	  openroad -exit -no_init scripts/flat_timing.tcl

@@ -468,3 +468,73 @@ The figure ``site_cycles`` is the number of ``clk_core`` cycles from the first r
 side to the last ``done`` of the workload, divided by the number of output sites of all its runs. The workload is
 a series of back-to-back runs on a resident 4x4x2x2 block with the bank mapping above, so fill, drain and conflict
 stalls are included and block loads are not. The bound is 1.1 x 36 / k (19.8 at k = 2).
+
+Floorplan
+---------
+
+Tile ports sit on one edge and the ASAP7 layers have fixed directions, so tiles are mirrored and never rotated,
+and every tile faces the hub along the x axis. The hub is a vertical band between the west tile column and the
+southeast tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size or place
+     - Derivation
+   * - Tile
+     - 74.79 x 74.79 um, 217 pins on the east edge at 0.24 um
+     - synthesized area with every flop at its scan flop's size, plus 6.3% for the tree, port buffers and
+       repair, at 60% of the core; rounded up to whole rows
+   * - Engine outline
+     - an L in a 381.46 x 360.72 um box; the notch is x > 220.32 um and y > 164.16 um
+     - the hub's macro stack sets the height; the southeast tiles set the notch's south edge and the east edge
+   * - West column
+     - ``u_tile_0`` to ``u_tile_3``, R0, ports east, at a pitch of 84.24 um
+     -
+   * - Southeast quarter
+     - ``u_tile_4`` to ``u_tile_7``, MY, ports west, two columns at a pitch of 83.81 um
+     - channels of 9.02 and 9.45 um, wires only
+   * - Hub band
+     - x from 76.95 to 220.32 um, the full height
+     -
+   * - Spinor banks
+     - two rows of four at y = 45.36 and 183.6 um, mirrored pairs facing two crossbar channels
+     - the tile ports' mean height is 123.35 um; the corridor between the rows carries the traffic between the
+       two channels
+   * - Link banks
+     - one row of four at y = 274.32 um, pins on the same channels
+     -
+   * - FIFOs and feeders
+     - the six register files at the south end, y = 4.32 um, under the ingress and egress pins
+     -
+   * - Pins
+     - ingress and egress on the south edge, ``done`` on the west edge, each tile's scan pins on the edge nearest it
+     - no pin on the notch edges
+
+Every memory is placed R0 or MY, so its pins (on its left edge) face a logic channel. The notch holds no cell, pin
+or wire: it is outside the die polygon, and a placement blockage and routing obstructions on every layer cover it.
+
+Power
+~~~~~
+
+Tiles route signals on M1 to M5, with M1 and M2 rails and M5 and M6 straps, and the M6 straps are the tile's
+supply pins. The engine routes signals on M2 to M7 and carries power on M8 and M9, with M7 straps landing on the
+tiles' M6 pins. The grid is fed from a micro-bump array: each rail's bumps on a 50 um square pitch, the other
+rail's offset by half a pitch, 16 um pads, each pad feeding the M9 straps of its own net that it covers. The
+feed points are written by the floorplan and are the sign-off's power sources. The static drop limit of 2% per
+rail is split as 0.5% in the tile and 1.5% at the engine, since the drops add.
+
+Clocking
+--------
+
+``clk_core`` reaches the tile registers through each tile's own tree, with an insertion delay of about 167 ps at
+SS. The engine's tree feeds each tile's ``clk`` pin early by that delay, so that the tile registers, the hub
+registers and the memories see one balanced clock (about 408 ps at SS in the routed engine). The memories' clock
+pins are taken off before the tree is built and are each driven from the register tree afterwards. ``clk_fab``
+has its own tree and reaches only the fabric side of the six FIFOs and the fabric chain.
+
+Scan uses SDFHx1 flops, whose chains invert at each stage, and ICG clock gates with their test pin on
+``scan_en``. The tile has two chains, stitched by location. The engine has 20: chains 0 to 15 through the tiles,
+16 to 18 the hub's core chains, and 19 the fabric chain. No chain mixes clocks, and no chain ends on the first
+stage of a synchronizer.

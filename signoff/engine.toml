@@ -1,4 +1,4 @@
-include = "signoff/engine.limits.toml"
+include = ["signoff/engine.limits.toml", "signoff/engine_power.toml"]
 design = "designs/engine.json"
 
 [files]
@@ -82,3 +82,9 @@ reason = "Gray-coded FIFO pointers, which change one bit per push or pop"
 scheme = "synchroniser"
 from = ["u_reset_ctrl.core_ready*", "u_reset_ctrl.fab_ready*"]
 reason = "level flags that tell the other side that this side has left reset"
+
+# FEED POINTS
+# The floorplan writes the bump feed points; the committed copy must equal the one just built.
+[[rebuilt]]
+committed = "signoff/engine_power.toml"
+built = "build/engine/feed_points.toml"

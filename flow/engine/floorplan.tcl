@@ -29,6 +29,11 @@ foreach {x y} $die_area {
 }
 puts [format "floorplan: L of %.3f x %.3f um, notch from (%.3f, %.3f), tiles %.2f x %.2f um at a pitch of %.3f x %.3f um" \
   $die_width $die_height $notch_x $notch_y $tile_width $tile_height $tile_pitch_x $tile_pitch_y]
+set outline [open $results/reports/outline.txt w]
+puts $outline "die $die_width $die_height"
+puts $outline "notch $notch_x $notch_y $die_width $die_height"
+close $outline
+
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 source $platform/openRoad/make_tracks.tcl
 

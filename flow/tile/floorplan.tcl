@@ -30,6 +30,10 @@ set core_area [list $core_margin $core_margin $core_end $core_end]
 puts [format "floorplan: %.1f um2 of cells with scan flops, %.1f um2 expected routed, die %.2f x %.2f um (pins need %.2f)" \
   $cell_area $routed_area $die_side $die_side $pin_side]
 
+set outline [open $results/reports/outline.txt w]
+puts $outline "die $die_side $die_side"
+close $outline
+
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 source $platform/openRoad/make_tracks.tcl
 
