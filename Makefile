@@ -116,6 +116,24 @@ scan-shift-tile-cut: $(TILE)/finish.stamp
 	PLATFORM_DIR='$(PLATFORM_DIR)' scripts/scan_shift_sim --cut $(TILE)/final.v $(TILE)/scan_shift_cut
 	! ( $(call simulate_netlist,$(TILE)/scan_shift_cut/files.f,scan_shift_tb,$(TILE)/scan_shift_cut/sim.log) )
 
+# The same through the engine, with the tile's netlist in every tile and the models of the SRAMs
+# and register files. Its cut copy ties low one hub flop's scan input and one inside the tile,
+# and the run must fail on exactly the chains that these break. ENGINE is set further down, so
+# the prerequisites name its folder in full.
+.PHONY: scan-shift-engine scan-shift-engine-cut
+SCAN_SHIFT_ENGINE = PLATFORM_DIR='$(PLATFORM_DIR)' scripts/scan_shift_sim $(ENGINE)/final.v $(1) \
+  --block $(TILE)/final.v $(foreach model,$(ENGINE_MODELS),--model $(model)) $(2)
+
+scan-shift-engine: $(BUILD)/engine/finish.stamp $(TILE)/finish.stamp
+	$(call SCAN_SHIFT_ENGINE,$(ENGINE)/scan_shift)
+	$(call simulate_netlist,$(ENGINE)/scan_shift/files.f,scan_shift_tb,$(ENGINE)/scan_shift/sim.log)
+
+scan-shift-engine-cut: $(BUILD)/engine/finish.stamp $(TILE)/finish.stamp
+	$(call SCAN_SHIFT_ENGINE,$(ENGINE)/scan_shift_cut,--cut --cut-block)
+	! ( $(call simulate_netlist,$(ENGINE)/scan_shift_cut/files.f,scan_shift_tb,$(ENGINE)/scan_shift_cut/sim.log) )
+	grep -qxF -f $(ENGINE)/scan_shift_cut/expected_failure.txt $(ENGINE)/scan_shift_cut/sim.log || \
+	  { echo "scan shift: the cut engine did not fail on exactly its cut chains"; exit 1; }
+
 # CI
 # Through global placement, where the stage stops on an unconstrained endpoint, a constraint
 # that matches nothing, an illegal macro or an unconnected supply.

@@ -1,27 +1,45 @@
-// Shifts a random stream through every scan chain of the tile netlist and finds where it comes out.
+// Shifts a random stream through every scan chain of a final netlist and checks what comes out.
 `timescale 1ns/1ps
 
 module scan_shift_tb;
 
-  localparam int  CHAINS = 2;
-  localparam int  FLOPS  = `SCAN_FLOPS;       // scan flops in the netlist
+  import scan_shift_chains::*;
+
   localparam int  MARGIN = 256;               // stream bits compared beyond the longest chain
-  localparam int  CYCLES = FLOPS + MARGIN;
+  localparam int  CYCLES = LONGEST + MARGIN;
   localparam real PERIOD = 10.0;              // shift clock, ns
 
   logic              clk = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
-  logic [95:0]       res_data;
-  logic              res_valid;
   logic              sent [CHAINS][CYCLES];
   logic              seen [CHAINS][CYCLES];
-  int                length [CHAINS];
-  int                total;
+  string             broken;
 
+  // DEVICE
+  // Every clock takes the shift clock, scan_en stays high and the resets stay released.
+`ifdef SCAN_SHIFT_DSL_ENGINE
+  dsl_engine dut (
+    .clk_core   (clk),
+    .clk_fab    (clk),
+    .rst_core_n (1'b1),
+    .rst_fab_n  (1'b1),
+    .in_valid   (1'b0),
+    .in_first   (1'b0),
+    .in_data    (256'd0),
+    .in_ready   (),
+    .out_ready  (1'b0),
+    .out_valid  (),
+    .out_data   (),
+    .done       (),
+    .scan_en    (1'b1),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+`else
   dsl_tile dut (
     .clk        (clk),
-    .rst_n      (1'b0),
+    .rst_n      (1'b1),
     .cfg_dir    (3'd0),
     .site_start (1'b0),
     .stall      (1'b0),
@@ -32,26 +50,35 @@ module scan_shift_tb;
     .link_valid (1'b0),
     .link_beat  (4'd0),
     .link_data  (32'd0),
-    .res_valid  (res_valid),
-    .res_data   (res_data),
+    .res_valid  (),
+    .res_data   (),
     .scan_en    (1'b1),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
+`endif
 
   always #(PERIOD / 2) clk = ~clk;
 
-  // A chain of n stages gives back bit t - n at cycle t, inverted when n is odd, since every SDFH
-  // stage inverts. The length is the one n at which the whole stream after it matches.
-  function automatic int chain_length(int chain);
-    for (int stages = 1; stages <= FLOPS; stages++) begin
-      bit match = 1'b1;
-      for (int cycle = stages; cycle < CYCLES && match; cycle++) begin
-        match = seen[chain][cycle] === (sent[chain][cycle - stages] ^ stages[0]);
-      end
-      if (match) return stages;
+  // A chain of n stages gives back bit t - n at cycle t, inverted when it inverts. The first n
+  // outputs are the flops' unknown start state and are not compared.
+  function automatic int first_mismatch(int chain, int stages, bit inverts);
+    for (int cycle = stages; cycle < CYCLES; cycle++) begin
+      if (seen[chain][cycle] !== (sent[chain][cycle - stages] ^ inverts)) return cycle;
     end
-    return 0;
+    return -1;
+  endfunction
+
+  // On a broken chain, the length and polarity that the stream does show, if any.
+  function automatic string what_arrives(int chain);
+    for (int stages = 1; stages <= LONGEST; stages++) begin
+      for (int inverts = 0; inverts < 2; inverts++) begin
+        if (first_mismatch(chain, stages, inverts[0]) < 0) begin
+          return $sformatf("the stream arrives after %0d stages and %s", stages, inverts ? "inverted" : "kept");
+        end
+      end
+    end
+    return $sformatf("no copy of the stream arrives within %0d stages", LONGEST);
   endfunction
 
   // SHIFT
@@ -67,21 +94,24 @@ module scan_shift_tb;
     end
 
     // CHECK
-    total = 0;
+    broken = "";
     for (int chain = 0; chain < CHAINS; chain++) begin
-      length[chain] = chain_length(chain);
-      if (length[chain] == 0) begin
-        $error("scan shift: chain %0d gives no copy of its input within %0d stages", chain, FLOPS);
+      automatic int cycle = first_mismatch(chain, LENGTH[chain], INVERTS[chain]);
+      if (cycle < 0) begin
+        $display("scan shift: chain %0d passes, %0d stages, %s its input", chain, LENGTH[chain],
+                 INVERTS[chain] ? "inverts" : "keeps");
       end else begin
-        $display("scan shift: chain %0d has %0d stages and %s its input", chain, length[chain],
-                 length[chain] % 2 ? "inverts" : "keeps");
+        $display("scan shift: chain %0d is broken: expected %0d stages that %s the input, first wrong bit at cycle %0d (%b), %s",
+                 chain, LENGTH[chain], INVERTS[chain] ? "invert" : "keep", cycle, seen[chain][cycle],
+                 what_arrives(chain));
+        broken = {broken, $sformatf(" %0d", chain)};
       end
-      total += length[chain];
     end
-    if (total != FLOPS) begin
-      $fatal(1, "SCAN SHIFT FAIL: the chains hold %0d stages, the netlist %0d scan flops", total, FLOPS);
+    if (broken != "") begin
+      $display("SCAN SHIFT FAIL: broken chains%s", broken);
+      $fatal(1, "scan shift failed");
     end
-    $display("SCAN SHIFT PASS: %0d chains, %0d scan flops", CHAINS, FLOPS);
+    $display("SCAN SHIFT PASS: %0d chains, %0d scan flops, %0d shift cycles", CHAINS, FLOPS, CYCLES);
     $finish;
   end
 
