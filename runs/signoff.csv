@@ -1,0 +1,18 @@
+name,figure,value
+tile,bench_conflict_site_cycles,25.336
+tile,bench_multipliers,3
+tile,bench_site_cycles,12.286
+tile,bench_workload_end_ns,4887.3
+tile,bench_workload_start_ns,2790.5
+tile,cell_area_um2,3135.71
+tile,core_area_um2,5275.12
+tile,die_area_um2,5593.54
+tile,excepted_endpoints,0
+tile,exceptions,2
+tile,hold_slack_ns,0.00962
+tile,period_ns,0.889
+tile,power_mw,9.29411
+tile,setup_slack_ns,0.012303
+tile,synth_cells,18028
+tile,timed_endpoints,13504
+tile,wire_length_um,87766.9
