@@ -263,8 +263,8 @@ clean-engine:
 # LANDING CHECKS
 # The README's test command. Sign-off's function groups at both levels, the tile's flow to
 # global placement with its equivalence proof, the engine's flow to global placement on the
-# tile's views, the early sign-off of both placed levels, and the project's floorplan and
-# scan checks. Every signoff run gets its own folder, since a run empties it.
+# tile's views, then both levels legalized for the early sign-off and the project's floorplan
+# and scan checks, which judge keep-outs only on legal placements. Every signoff run gets its own folder, since a run empties it.
 CI := $(BUILD)/ci
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
@@ -279,22 +279,22 @@ ci-function:
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/tile-function
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/engine-function
 
-ci-flow: ci-tile equivalence-tile ci-engine
+ci-flow: ci-tile equivalence-tile ci-engine $(TILE)/place.stamp $(ENGINE)/place.stamp
 
 ci-early: ci-flow
-	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --early $(TILE)/global_place.def --out $(CI)/tile-early
-	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --early $(ENGINE)/global_place.def --out $(CI)/engine-early
+	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --early $(TILE)/place.def --out $(CI)/tile-early
+	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --early $(ENGINE)/place.def --out $(CI)/engine-early
 
 ci-checks: ci-flow
-	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/global_place.def CHECK_DIE="$(call outline,$(TILE),die)" \
+	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/place.def CHECK_DIE="$(call outline,$(TILE),die)" \
 	  CHECK_SIGNAL_LAYERS=M2-M5 CHECK_UTILIZATION_MIN=50 CHECK_UTILIZATION_MAX=65 \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
-	CHECK_LEVEL=engine CHECK_DEF=$(ENGINE)/global_place.def CHECK_NOTCH="$(call outline,$(ENGINE),notch)" \
+	CHECK_LEVEL=engine CHECK_DEF=$(ENGINE)/place.def CHECK_NOTCH="$(call outline,$(ENGINE),notch)" \
 	  CHECK_LEFS="$(ENGINE_MACRO_LEFS)" CHECK_SIGNAL_LAYERS=M2-M7 \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
-	$(PYTHON) scripts/check_channels.py $(ENGINE)/global_place.def --lef $(ENGINE_TILE_VIEWS).lef
-	$(PYTHON) scripts/check_vt_share.py $(TILE)/global_place.def
-	$(PYTHON) scripts/check_vt_share.py $(ENGINE)/global_place.def
+	$(PYTHON) scripts/check_channels.py $(ENGINE)/place.def --lef $(ENGINE_TILE_VIEWS).lef
+	$(PYTHON) scripts/check_vt_share.py $(TILE)/place.def
+	$(PYTHON) scripts/check_vt_share.py $(ENGINE)/place.def
 
 # SIGN-OFF
 # Every level from the committed files to GDS, ECOs included, then the sign-off command at
