@@ -326,3 +326,14 @@ own-checks: tile engine scan-shift-tile scan-shift-engine
 	@tail -1 $(BUILD)/reset_xcheck.log
 	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine PLATFORM_DIR='$(PLATFORM_DIR)' \
 	  openroad -exit -no_init scripts/flat_timing.tcl
+
+# PICTURES
+# The committed pictures under doc/images are written by this target from the final layouts.
+IMAGE = QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' openroad -no_init -gui flow/engine/image.tcl
+.PHONY: pictures
+pictures: tile engine
+	TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' DEF=$(ENGINE)/final.def PNG=doc/images/engine_placement.png \
+	  IMAGE_CELLS_ONLY=1 IMAGE_WIDTH=1600 $(IMAGE)
+	TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' DEF=$(ENGINE)/final.def PNG=doc/images/engine_routing.png $(IMAGE)
+	DEF=$(TILE)/final.def PNG=doc/images/tile_placement.png IMAGE_CELLS_ONLY=1 IMAGE_WIDTH=400 $(IMAGE)
+	DEF=$(TILE)/final.def PNG=doc/images/tile_routing.png IMAGE_WIDTH=600 $(IMAGE)

@@ -5,7 +5,9 @@ foreach vt {L SL R} {
 }
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
-read_lef $::env(TILE_VIEWS).lef
+if {[info exists ::env(TILE_VIEWS)]} {
+  read_lef $::env(TILE_VIEWS).lef
+}
 read_def $::env(DEF)
 
 # The supply nets and fill would hide the cells and signal wires below them.
@@ -17,8 +19,14 @@ foreach control {Nets/Power Nets/Ground Instances/Physical/*} {
   gui::set_display_controls $control visible false
 }
 
+# A placement view leaves out the nets' wires, so that the macros and the cell density show.
+if {[info exists ::env(IMAGE_CELLS_ONLY)] && $::env(IMAGE_CELLS_ONLY) eq "1"} {
+  gui::set_display_controls "Nets/*" visible false
+}
+
 set box [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
-save_image -area $area -width 1200 $::env(PNG)
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+save_image -area $area -width $width $::env(PNG)
 exit
