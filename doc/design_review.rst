@@ -39,7 +39,7 @@ run that covers it. The R rows come from the first round and the S rows from the
      - high
      - ``res_valid`` comes from a register on the free clock loaded with valid and enable, so each beat is valid
        for one cycle. The write sides of the ring and the link buffer do not stop.
-     - RTL assertion in the tile; ``test=backpressure`` (300 cycles from each beat of a site)
+     - RTL assertion at the engine on every tile's ``res_valid``; ``test=backpressure`` (300 cycles from each beat of a site)
    * - R5
      - Each reset reached only its own domain, so a fabric reset alone left a stale read pointer, and a core
        reset left ``in_ready`` high with the parser in reset.

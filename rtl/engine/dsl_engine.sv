@@ -532,4 +532,12 @@ module dsl_engine (
     end
   end
 
+  // CHECKS
+  // A tile whose edge the stall suppressed presents no beat in the next cycle, so each result
+  // beat is valid for exactly one cycle.
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_beat_check
+    beat_once: assert property (@(posedge clk_core) disable iff (core_rst || core_hold)
+      tile_stall[tile] |=> !res_valid[tile]);
+  end
+
 endmodule

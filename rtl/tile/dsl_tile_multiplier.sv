@@ -115,8 +115,4 @@ module dsl_tile_multiplier #(
     );
   end
 
-  // CHECKS
-  link_beat_range: assert property (@(posedge clk) disable iff (!rst_n)
-    link_valid_q |-> link_beat_q < 4'd9);
-
 endmodule

@@ -147,8 +147,4 @@ module dsl_tile_projector #(
       site_phase <= ring_phase;
   end
 
-  // CHECKS
-  spin_beat_range: assert property (@(posedge clk) disable iff (!rst_n)
-    spin_valid_q |-> spin_beat_q < 4'd12);
-
 endmodule

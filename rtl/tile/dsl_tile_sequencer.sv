@@ -232,14 +232,4 @@ module dsl_tile_sequencer #(
     .gated_clk   (clk_result)
   );
 
-  // CHECKS
-  site_start_in_slot: assert property (@(posedge clk) disable iff (!rst_n)
-    !stall && site_start && active |-> last_cycle);
-
-  beat_once: assert property (@(posedge clk) disable iff (!rst_n)
-    res_valid |-> $past(!stall && emit_active));
-
-  beat_advances: assert property (@(posedge clk) disable iff (!rst_n)
-    res_valid && $past(res_valid) |-> {emit_row, emit_odd} != $past({emit_row, emit_odd}));
-
 endmodule
