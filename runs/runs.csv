@@ -4,3 +4,5 @@ tile-02-first,tile,c33c78c,route,18.9,0,4.0,0,0,6737,first real tile at two mult
 tile-03-k3-sized,tile,fdee4d1,signoff timing,12.3,0,9.6,0,0,5594,three multipliers; outline 74.79 um from the area formula; 59.9% routed; layout decks timing power ir pass
 engine-01-floorplan,engine,daee012,global route after place,,,,2492,,,real hub netlist with stand-in tiles; corridor between spinor rows 10.8 um
 engine-02-corridor,engine,daee012,global route after place,4.1,,-20,43,,,corridor widened to 32.4 um; scan pins moved next to their tiles
+engine-03-first-signoff,engine,95750e2,signoff whole run,41.9,0,7.1,0,0,137599,27 checks pass; gatesim ir levels record fail; 221 mW; drop 1.76% VDD 2.25% VSS
+engine-flow-route,engine,ef2303e,route,34.3,0,7.6,0,0,137599,flow figures at route: 54927 cells; no edge over its physical tracks
