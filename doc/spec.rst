@@ -538,3 +538,9 @@ Scan uses SDFHx1 flops, whose chains invert at each stage, and ICG clock gates w
 ``scan_en``. The tile has two chains, stitched by location. The engine has 20: chains 0 to 15 through the tiles,
 16 to 18 the hub's core chains, and 19 the fabric chain. No chain mixes clocks, and no chain ends on the first
 stage of a synchronizer.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3840c50, with three multipliers a tile. From then on an RTL change needs a reason from
+a report, a review or a failing test, and is recorded in the run records.
