@@ -7,3 +7,4 @@ engine-02-corridor,engine,daee012,global route after place,4.1,,-20,43,,,corrido
 engine-03-first-signoff,engine,95750e2,signoff whole run,41.9,0,7.1,0,0,137599,27 checks pass; gatesim ir levels record fail; 221 mW; drop 1.76% VDD 2.25% VSS
 engine-flow-route,engine,ef2303e,route,34.3,0,7.6,0,0,137599,flow figures at route: 54927 cells; no edge over its physical tracks
 flat-01-engine,engine+tile,95750e2,flat timing,30.8,0,7.1,,,,all eight tiles with their parasitics; func and shift at SS and FF
+engine-04-ir,engine,a4f0ecc,signoff power ir,33.2,0,7.2,0,0,137599,register-file straps + denser M8/M9 + bump origin; drop 0.94% VDD 1.06% VSS
