@@ -522,6 +522,8 @@ Tiles route signals on M1 to M5, with M1 and M2 rails and M5 and M6 straps, and 
 supply pins. The engine routes signals on M2 to M7 and carries power on M8 and M9, with M7 straps landing on the
 tiles' M6 pins. The grid is fed from a micro-bump array: each rail's bumps on a 50 um square pitch, the other
 rail's offset by half a pitch, 16 um pads, each pad feeding the M9 straps of its own net that it covers. The
+first bump rows lie at the south edge, beside the register files and feeders, which draw the densest current,
+and each register file has five M5 straps a net of its own. The
 feed points are written by the floorplan and are the sign-off's power sources. The static drop limit of 2% per
 rail is split as 0.5% in the tile and 1.5% at the engine, since the drops add.
 
