@@ -1,4 +1,23 @@
 name,figure,value
+engine,bench_conflict_site_cycles,25.336
+engine,bench_multipliers,3
+engine,bench_site_cycles,12.286
+engine,bench_workload_end_ns,4887.3
+engine,bench_workload_start_ns,2790.5
+engine,cell_area_um2,8274.15
+engine,core_area_um2,51406.7
+engine,die_area_um2,137599
+engine,excepted_endpoints,164
+engine,exceptions,14
+engine,hold_slack_ns,0.006778
+engine,max_delays_ns,0.889
+engine,period_ns,0.889
+engine,power_mw,220.813
+engine,setup_slack_ns,0.039762
+engine,site_cycles_times_multipliers,36.858
+engine,synth_cells,42203
+engine,timed_endpoints,43888
+engine,wire_length_um,746897
 tile,bench_conflict_site_cycles,25.336
 tile,bench_multipliers,3
 tile,bench_site_cycles,12.286
