@@ -8,3 +8,5 @@ engine-03-first-signoff,engine,95750e2,signoff whole run,41.9,0,7.1,0,0,137599,2
 engine-flow-route,engine,ef2303e,route,34.3,0,7.6,0,0,137599,flow figures at route: 54927 cells; no edge over its physical tracks
 flat-01-engine,engine+tile,95750e2,flat timing,30.8,0,7.1,,,,all eight tiles with their parasitics; func and shift at SS and FF
 engine-04-ir,engine,a4f0ecc,signoff power ir,33.2,0,7.2,0,0,137599,register-file straps + denser M8/M9 + bump origin; drop 0.94% VDD 1.06% VSS
+engine-05-final,engine,ef05b00,signoff whole run,39.8,0,6.8,0,0,137599,SIGNOFF PASS; 220.8 mW; drop 0.94% VDD 1.06% VSS; 54384 cells
+tile-04-final,tile,3840c50,signoff whole run,12.3,0,9.6,0,0,5594,SIGNOFF PASS on the frozen RTL
