@@ -67,3 +67,7 @@ macro_mw.fakeregfile_128x64 = 1.5
 figure = "site_cycles_times_multipliers"
 value = "bench_site_cycles * bench_multipliers"
 max = 39.6
+
+[[goal]]
+figure = "die_area_um2"
+max = 137700

@@ -22,3 +22,7 @@ top_layer = "M5"
 
 [limits]
 ir_drop_pct = 0.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 5600
