@@ -34,6 +34,8 @@ foreach {name value} [split $::env(SYNTH_PARAMETERS) " ="] {
 }
 foreach folder $::env(SYNTH_INCLUDE_DIRS) { lappend rtl_options -include $folder }
 foreach box $::env(SYNTH_BLACKBOXES) { lappend rtl_options -blackbox $box }
+# The size report by unit keeps every module whole, with its own ports; the layout's netlist is flat.
+if {[info exists ::env(SYNTH_BY_UNIT)] && $::env(SYNTH_BY_UNIT) ne ""} { set_keep_hierarchy -all -ports }
 read_rtl {*}$rtl_options {*}$::env(SYNTH_SOURCES)
 
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SYNTH_SDC)
