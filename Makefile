@@ -170,6 +170,27 @@ $(ENGINE)/synth.stamp: FORCE
 	$(call stage,$@,$(ENGINE_RTL) $(ENGINE_SDC) tools/synth.tcl,$(ENGINE_PARAMETERS) $(ENGINE_BLACKBOXES),\
 	  rm -rf $(ENGINE)/stages && $(call synthesize,$(ENGINE_TOP),$(ENGINE_RTL),$(ENGINE_SDC),$(ENGINE),$(ENGINE_PARAMETERS),$(ENGINE_BLACKBOXES)))
 
+# SIZE BY UNIT
+# The hub's cells by unit, from a synthesis that keeps every module with its own ports. Its total
+# stays within a few cells of the flat netlist's. The specification's planned sizes come from it.
+ENGINE_UNITS := $(BUILD)/engine_units
+.PHONY: engine-unit-cells
+engine-unit-cells:
+	@mkdir -p $(ENGINE_UNITS)
+	SYNTH_BY_UNIT=1 $(call synthesize,$(ENGINE_TOP),$(ENGINE_RTL),$(ENGINE_SDC),$(ENGINE_UNITS),$(ENGINE_PARAMETERS),$(ENGINE_BLACKBOXES)) \
+	  > $(ENGINE_UNITS)/synth.log 2>&1 || { tail $(ENGINE_UNITS)/synth.log; exit 1; }
+	$(PYTHON) scripts/unit_cells.py $(ENGINE_UNITS)/synth_cells.txt --expand dsl_gather > $(ENGINE_UNITS)/unit_cells.txt
+	@cat $(ENGINE_UNITS)/unit_cells.txt
+
+# What layout added to each level's synthesized netlist, by kind, and where the hold buffers sit.
+.PHONY: size-report
+size-report: engine-unit-cells tile engine
+	$(PYTHON) scripts/added_cells.py --synth $(TILE)/synth.v --final $(TILE)/final.v --def $(TILE)/final.def \
+	  > $(TILE)/reports/added_cells.txt
+	$(PYTHON) scripts/added_cells.py --synth $(ENGINE)/synth.v --final $(ENGINE)/final.v --def $(ENGINE)/final.def \
+	  $(foreach lef,$(ENGINE_MACRO_LEFS),--lef $(lef)) > $(ENGINE)/reports/added_cells.txt
+	@cat $(TILE)/reports/added_cells.txt $(ENGINE)/reports/added_cells.txt
+
 # LAYOUT
 # The tile's views are read as they stand in the tile's build folder; `make engine` builds the
 # tile first.

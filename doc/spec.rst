@@ -467,7 +467,96 @@ Throughput
 The figure ``site_cycles`` is the number of ``clk_core`` cycles from the first run packet's arrival at the core
 side to the last ``done`` of the workload, divided by the number of output sites of all its runs. The workload is
 a series of back-to-back runs on a resident 4x4x2x2 block with the bank mapping above, so fill, drain and conflict
-stalls are included and block loads are not. The bound is 1.1 x 36 / k (19.8 at k = 2).
+stalls are included and block loads are not. The bound is 1.1 x 36 / k, which is 13.2 cycles at the built
+k = 3.
+
+In the bank mapping above the two tiles of each dimension read one bank for every output site, so every site of
+the workload is a site with a bank conflict. The workload run counts these sites and fails if there are none, and
+it splits the stall cycles of the run by cause: bank conflict, back-pressure and link data.
+
+Size
+----
+
+The requirements give 27,000 cells a tile and 19,000 at the top as estimates. We build the tile at its largest
+sizing parameter (k = 3), and the planned sizes are those of the built design, neither padded nor cut. The hub's
+synthesized cells are split by unit in a synthesis run that keeps each module whole with its own ports
+(``make engine-unit-cells``); its total is within 20 cells of the flat run that the layout uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Main content
+   * - Link feeder
+     - 11,952
+     - 3,188
+     - the link stream buffers, one link matrix per tile (8 x 9 elements of 32 bits), and the stream selects
+   * - Crossbar
+     - 7,928
+     - 1,864
+     - the bank data and hold registers (8 x 192 bits) and the eight 16-to-1 selects
+   * - Twist
+     - 7,225
+     - 627
+     - the complex multiply by the twist factor, rounding and saturation
+   * - Sum
+     - 4,643
+     - 1,087
+     - the adder trees across the eight tile results
+   * - Gather control and address generator
+     - 4,986
+     - 1,027
+     - the bank arbitration, replicated stall and neighbor addresses
+   * - FIFOs and feeders
+     - 5,409
+     - 1,542
+     - the FIFOs' pointers and synchronizers, the packet parser, the configuration registers and the egress
+       feeder
+   * - Resets and top level
+     - 80
+     - 32
+     - the reset synchronizers and sequencing
+   * - Hub, synthesized
+     - 42,223
+     - 9,367
+     -
+
+Layout adds buffers to both levels. The figures below are from the routed databases of the sign-off run that the
+README names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Tile
+     - Hub
+   * - Synthesized
+     - 18,028
+     - 42,203
+   * - Timing repair buffers
+     - 543
+     - 7,923
+   * - Hold buffers
+     - 1,078
+     - 2,690
+   * - Clock tree
+     - 141
+     - 551
+   * - Port and memory input buffers
+     - 215
+     - 806
+   * - Slew, load and length repair
+     - 0
+     - 311
+   * - Placed (no taps or fill)
+     - 19,851
+     - 54,384
+
+The whole engine holds 8 x 19,851 + 54,384 = 213,192 placed cells, against the requirements' figure of about
+235,000. Most of the hub's hold buffers sit at memory pins: 1,186 within 15 um of a spinor or link bank and 891
+within 15 um of a FIFO register file, where the ingress data reach the register files without a register.
 
 Floorplan
 ---------
