@@ -29,6 +29,11 @@ place_and_route = PLATFORM_DIR='$(PLATFORM_DIR)' RESULTS_DIR='$(abspath $(2))' N
   FLOW_HOOKS='$(abspath tools/hooks)' \
   NETLIST='$(abspath $(3))' SDC_FILE='$(abspath $(4))' $(LAYPNR) -exit $(1)
 
+# TIMING
+# $(call timing_session,script)
+# A stand-alone timing script in OpenROAD's Tcl, such as the flat timing across the hierarchy.
+timing_session = $(LAYPNR) -exit -no_init $(1)
+
 # SIMULATION
 # $(call simulate,file list,top,seed,further options)
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
