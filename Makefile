@@ -346,7 +346,7 @@ own-checks: tile engine scan-shift-tile scan-shift-engine
 	  { tail $(BUILD)/reset_xcheck.log; echo "reset check: failed"; exit 1; }
 	@tail -1 $(BUILD)/reset_xcheck.log
 	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine PLATFORM_DIR='$(PLATFORM_DIR)' \
-	  openroad -exit -no_init scripts/flat_timing.tcl
+	  FLAT_THREADS=$(THREADS) $(call timing_session,scripts/flat_timing.tcl)
 
 # PICTURES
 # The committed pictures under doc/images are written by this target from the final layouts.
