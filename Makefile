@@ -325,11 +325,15 @@ signoff: signoff-tile signoff-engine own-checks
 # The kit's model of the RVT clock gate, for simulation only.
 CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+# The release bars apply, so an open item fails. SIGNOFF_FLAGS="--release --record" also writes
+# the run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?= --release
+
 signoff-tile: tile
-	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-engine: engine signoff-tile
-	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks: tile engine scan-shift-tile scan-shift-engine
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/final.def CHECK_DIE="$(call outline,$(TILE),die)" \
