@@ -44,10 +44,15 @@ simulate_netlist = $(POPPY) sim -f $(1) --top $(2) --seed 1 -nospecify --timesca
   status=$$?; tail -5 $(3); exit $$status
 
 # EQUIVALENCE
-# $(call equivalence,top,sources,netlist,synthesis stages,work folder,parameters,black boxes,removed outputs,constants,clocks)
+# $(call equivalence,top,sources,netlist,synthesis stages,work folder,parameters,black boxes,
+#   removed outputs,constants,clocks[,asynchronous])
 # The checker refuses paths through links and inputs in its own folder, so it runs in the work
 # folder's real path with its inputs one level down. Scan outputs come off both designs, and
 # the constants hold scan off.
+# A design of several unrelated clocks passes asynchronous as the last argument. The checker's
+# guard against new pulses on clocks and crossings finds no proof there, so it is turned off,
+# and registers beside both clocks are compared as well as it can. Glitches and crossings are
+# then left to the crossing checks of sign-off.
 define equivalence
 rm -rf $(5) && mkdir -p $(5)/in
 $(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach name,$(6),-G $(name)) \
@@ -66,6 +71,7 @@ printf '%s\n' \
   "golden_x: free" \
   "coarse_cells: true" \
   "clock: [$(call yaml_list,$(10))]" \
+  $(if $(filter asynchronous,$(11)),"control_rule: off" "crossings: best_effort") \
   "constants: {$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(9))))}" \
   "hints: ['in/stages']" \
   "threads: $(THREADS)" \
