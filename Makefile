@@ -275,8 +275,8 @@ $(ENGINE)/image.stamp: $(ENGINE)/finish.stamp FORCE
 ci-engine: $(TILE)/views.stamp $(ENGINE)/global_place.stamp
 
 equivalence-engine: $(ENGINE)/global_place.stamp
-	$(call equivalence_clocks,$(ENGINE_TOP),$(ENGINE_RTL),$(ENGINE)/global_place.v,$(ENGINE)/stages,$(ENGINE)/equivalence,\
-	  $(ENGINE_PARAMETERS),$(ENGINE_BLACKBOXES),scan_out,scan_en=0,clk_core clk_fab)
+	$(call equivalence,$(ENGINE_TOP),$(ENGINE_RTL),$(ENGINE)/global_place.v,$(ENGINE)/stages,$(ENGINE)/equivalence,\
+	  $(ENGINE_PARAMETERS),$(ENGINE_BLACKBOXES),scan_out,scan_en=0,clk_core clk_fab,asynchronous)
 
 clean-engine:
 	rm -rf $(ENGINE)
