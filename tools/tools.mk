@@ -87,39 +87,3 @@ empty :=
 space := $(empty) $(empty)
 yaml_list = $(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))
 
-TOOL_VERSIONS = $(shell $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version)
-
-# $(call equivalence_clocks,top,sources,netlist,synthesis stages,work folder,parameters,black boxes,removed outputs,constants,clocks)
-# The same check for a design of several unrelated clocks. The checker's guard against new
-# pulses on clocks and crossings finds no proof there, so it is turned off, and registers beside
-# both clocks are compared as well as it can; glitches and crossings are then left to the
-# crossing checks of sign-off.
-define equivalence_clocks
-rm -rf $(5) && mkdir -p $(5)/in
-$(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) $(foreach name,$(6),-G $(name)) \
-  $(foreach box,$(7),--blackbox $(box)) $(foreach port,$(8),--remove-port $(port)) \
-  --findings $(5)/in/ref.findings -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1
-tclsh tools/remove_outputs.tcl $(3) $(5)/in/netlist.v $(8)
-cp -r $(4) $(5)/in/stages
-printf '%s\n' \
-  "input_paths:" \
-  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
-  "verilog_design1_top: '$(1)'" \
-  "verilog_design2_top: '$(1)'" \
-  "liberty_files: [$(call yaml_list,$(SLOW_LIBS))]" \
-  "mode: replace" \
-  "golden_x: free" \
-  "coarse_cells: true" \
-  "clock: [$(call yaml_list,$(10))]" \
-  "control_rule: off" \
-  "crossings: best_effort" \
-  "constants: {$(subst =,: ,$(subst $(space),$(comma)$(space),$(strip $(9))))}" \
-  "hints: ['in/stages']" \
-  "threads: $(THREADS)" \
-  "budget_wall_s: $(EQUIVALENCE_WALL_S)" \
-  "report_json: report.json" \
-  "log_file: eqcheck.log" > $(5)/job.yaml
-cd "$$(realpath $(5))" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
-  status=$$?; tail -5 run.log; exit $$status
-endef
