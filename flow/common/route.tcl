@@ -4,13 +4,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
 # GLOBAL ROUTING
-global_route -congestion_report_file $results/reports/congestion.rpt
+global_route -verbose -congestion_report_file $results/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage global_route
 
+# REPAIR
 global_route -start_incremental
-repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+puts "route: $limit_misses slew, load and fanout misses on global routes"
+if {$limit_misses || $route_design_repair eq "always"} {
+  repair_design
+}
+repair_setup_and_hold
 detailed_placement
 connect_supplies
 global_route -end_incremental

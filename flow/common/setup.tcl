@@ -46,6 +46,11 @@ set_dont_use [get_lib_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4
 set setup_margin 0
 set hold_margin 0
 
+# A level with repairs of its own replaces this.
+proc repair_setup_and_hold {} {
+  repair_timing -setup_margin $::setup_margin -hold_margin $::hold_margin
+}
+
 # WIRES
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5

@@ -140,6 +140,12 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set routing_adjustment 0.25
 
+# Design repair on global routes runs only where a slew, load or fanout limit is missed. Run on
+# every net, it also buffers each net that crosses an SRAM or a tile, to sharpen its edges
+# against crosstalk that no limit asks for, and those fourteen thousand buffers crowded the
+# memories' pins.
+set route_design_repair on_misses
+
 # FINISH
 # The M9 straps are the engine's supply pins. Each Vt's implant needs fill of its own kind
 # beside it.

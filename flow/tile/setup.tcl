@@ -54,6 +54,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set signal_layers M1-M5
 set clock_layers M4-M5
 set routing_adjustment 0.25
+set route_design_repair always
 
 # FINISH
 set supply_pin_layer M6
