@@ -203,7 +203,8 @@ ENGINE_PNR = TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
 ENGINE_SETUP := flow/common/setup.tcl flow/common/checks.tcl flow/engine/setup.tcl
 ENGINE_FLOORPLAN_SCRIPTS := $(ENGINE_SETUP) flow/common/scan.tcl flow/engine/floorplan.tcl flow/engine/macros.tcl \
   flow/engine/pins.tcl flow/engine/pdn.tcl
-ENGINE_GLOBAL_PLACE_SCRIPTS := $(ENGINE_SETUP) flow/common/scan.tcl flow/engine/global_place.tcl
+ENGINE_GLOBAL_PLACE_SCRIPTS := $(ENGINE_SETUP) flow/common/scan.tcl flow/common/global_place.tcl \
+  flow/engine/global_place.tcl
 ENGINE_PLACE_SCRIPTS := $(ENGINE_SETUP) flow/engine/place.tcl
 ENGINE_CTS_SCRIPTS := $(ENGINE_SETUP) flow/engine/cts.tcl tools/hooks/cts.tcl
 ENGINE_ROUTE_SCRIPTS := $(ENGINE_SETUP) flow/common/route.tcl flow/engine/route.tcl

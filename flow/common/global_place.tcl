@@ -5,12 +5,28 @@ read_constraints_strictly
 global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS
-# Stitched by place: each chain takes a horizontal slab of the flops and runs through it as a
-# serpentine, from its scan input and back to the same side.
-foreach chain $scan_chains flops [scan_slabs [scan_flops] [llength $scan_chains]] {
-  lassign $chain scan_in scan_out
-  scan_stitch [scan_serpentine $flops $scan_in] $scan_in $scan_out
+# Stitched by place: each chain takes a horizontal slab of the flops of its own clock and runs
+# through it as a serpentine, from its scan input and back to the same side. A chain must not
+# end on the first stage of a synchronizer, so the last flop that is not one moves to the end.
+set block [ord::get_db_block]
+set chained {}
+foreach {clock chains} $scan_chains {
+  set flops {}
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} { lappend flops $inst }
+  }
+  foreach chain $chains slab [scan_slabs $flops [llength $chains]] {
+    lassign $chain scan_in scan_out
+    set order [scan_serpentine $slab $scan_in]
+    set last [llength $order]
+    while {[incr last -1] > 0 && [string match *stage1* [[lindex $order $last] getName]]} {}
+    scan_stitch [concat [lreplace $order $last $last] [list [lindex $order $last]]] $scan_in $scan_out
+  }
+  lappend chained {*}$flops
 }
+set unchained [expr {[llength [scan_flops]] - [llength [lsort -unique $chained]]}]
+if {$unchained} { error "scan: $unchained flops are on no chain" }
 scan_remove_dead_ties
 connect_supplies
 

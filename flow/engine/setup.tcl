@@ -63,6 +63,8 @@ set scan_chains {
 }
 
 # PLACEMENT
+# Global placement keeps off the soft blockages that the floorplan lays over the mouths of the
+# crossbar channels, so that the channels' wires can turn into the hub.
 set place_density 0.60
 set macro_orientations {R0 MY}
 

@@ -34,8 +34,11 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # SCAN
+# Both chains run on the core clock, which the SDC names clk_core at the clk port.
 set scan_enable scan_en
-set scan_chains {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+set scan_chains {
+  clk_core {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+}
 
 # PLACEMENT
 set place_density 0.65
