@@ -205,7 +205,7 @@ ENGINE_FLOORPLAN_SCRIPTS := $(ENGINE_SETUP) flow/common/scan.tcl flow/engine/flo
   flow/engine/pins.tcl flow/engine/pdn.tcl
 ENGINE_GLOBAL_PLACE_SCRIPTS := $(ENGINE_SETUP) flow/common/scan.tcl flow/common/global_place.tcl \
   flow/engine/global_place.tcl
-ENGINE_PLACE_SCRIPTS := $(ENGINE_SETUP) flow/engine/place.tcl
+ENGINE_PLACE_SCRIPTS := $(ENGINE_SETUP) flow/common/place.tcl flow/engine/place.tcl
 ENGINE_CTS_SCRIPTS := $(ENGINE_SETUP) flow/engine/cts.tcl tools/hooks/cts.tcl
 ENGINE_ROUTE_SCRIPTS := $(ENGINE_SETUP) flow/common/route.tcl flow/engine/route.tcl
 ENGINE_ECO_SCRIPTS := $(ENGINE_SETUP) flow/common/eco.tcl flow/engine/eco.tcl
