@@ -33,6 +33,19 @@ proc first_few {items} {
   return $text
 }
 
+# A setting that holds a given count of numbers, or of whole numbers.
+proc numbers {name count default {type double}} {
+  set value [environment $name $default]
+  if {$value eq ""} { stop "$name is not set" }
+  set kind [expr {$type eq "integer" ? "whole number" : "number"}]
+  set wanted [expr {$count == 1 ? "a $kind" : "$count ${kind}s"}]
+  if {![string is list $value] || [llength $value] != $count} { stop "$name must be $wanted, not '$value'" }
+  foreach number $value {
+    if {![string is $type -strict $number]} { stop "$name must be $wanted, not '$value'" }
+  }
+  return $value
+}
+
 # SETTINGS
 set level [environment CHECK_LEVEL]
 if {$level ni {tile engine}} { stop "CHECK_LEVEL must be tile or engine, not '$level'" }
@@ -40,33 +53,28 @@ set signal_layers [environment CHECK_SIGNAL_LAYERS]
 if {$signal_layers eq ""} { stop "CHECK_SIGNAL_LAYERS (the flow's signal_layers) is not set" }
 set top_layer [environment CHECK_TOP_LAYER [dict get {tile M5 engine M7} $level]]
 set tile_master [environment CHECK_TILE_MASTER dsl_tile]
-set halo [environment CHECK_HALO 1.08]
-set scan_state [environment CHECK_SCAN stitched]
-set chains_expected [environment CHECK_CHAINS [dict get {tile 2 engine 20} $level]]
+set halo [numbers CHECK_HALO 1 1.08]          ;# um, the engine flow's macro_halo
+set tiles_expected [numbers CHECK_TILES 1 8 integer]
+set chains_expected [numbers CHECK_CHAINS 1 [dict get {tile 2 engine 20} $level] integer]
 set sync_patterns [environment CHECK_SYNC_PATTERN {*sync*stage1*}]
-set pin_sides [environment CHECK_PIN_SIDES [dict get {tile {east *} engine {south {in_* out_*} west done}} $level]]
+
+set scan_state [environment CHECK_SCAN stitched]
 if {$scan_state ni {stitched pre-stitch}} { stop "CHECK_SCAN must be stitched or pre-stitch, not '$scan_state'" }
-if {![string is double -strict $halo]} { stop "CHECK_HALO '$halo' is not a number" }
-if {![string is integer -strict $chains_expected]} { stop "CHECK_CHAINS '$chains_expected' is not a count" }
-set tiles_expected [environment CHECK_TILES 8]
-if {![string is integer -strict $tiles_expected]} { stop "CHECK_TILES '$tiles_expected' is not a count" }
-if {$level eq "tile"} {
-  set die_expected [environment CHECK_DIE {82.08 82.08}]
-  set low [environment CHECK_UTILIZATION_MIN 55]
-  set high [environment CHECK_UTILIZATION_MAX 65]
-  foreach value [concat $die_expected [list $low $high]] {
-    if {![string is double -strict $value]} { stop "CHECK_DIE '$die_expected' or the utilization band $low to $high is not numbers" }
-  }
-  if {[llength $die_expected] != 2} { stop "CHECK_DIE must be 'width height' in um, not '$die_expected'" }
-}
+
+set pin_sides [environment CHECK_PIN_SIDES [dict get {tile {east *} engine {south {in_* out_*} west done}} $level]]
 if {[llength $pin_sides] % 2} { stop "CHECK_PIN_SIDES '$pin_sides' is not pairs of edge and patterns" }
 dict for {edge patterns} $pin_sides {
   if {$edge ni {north south east west}} { stop "CHECK_PIN_SIDES names edge '$edge'" }
 }
-if {$level eq "engine"} {
-  set notch [environment CHECK_NOTCH]
-  if {[llength $notch] != 4 || ![string is list $notch]} { stop "CHECK_NOTCH must be 'x0 y0 x1 y1' in um, not '$notch'" }
-  foreach value $notch { if {![string is double -strict $value]} { stop "CHECK_NOTCH '$notch' is not four numbers" } }
+
+# The outline that the floorplan stage wrote: the tile's width and height, or the engine's notch
+# as x0 y0 x1 y1, in um.
+if {$level eq "tile"} {
+  set die_expected [numbers CHECK_DIE 2 ""]
+  set low [numbers CHECK_UTILIZATION_MIN 1 55]
+  set high [numbers CHECK_UTILIZATION_MAX 1 65]
+} else {
+  set notch [numbers CHECK_NOTCH 4 ""]
 }
 
 # DESIGN
@@ -213,7 +221,9 @@ verdict pins $ok $detail
 set setting_levels [regexp -all -inline {M(\d+)} $signal_layers]
 if {![llength $setting_levels]} { stop "CHECK_SIGNAL_LAYERS '$signal_layers' names no metal layer" }
 set setting_top [tcl::mathfunc::max {*}[lmap {- number} $setting_levels { set number }]]
-if {[$tech findLayer M$setting_top] eq "NULL"} { stop "CHECK_SIGNAL_LAYERS '$signal_layers' names no layer M$setting_top" }
+if {[$tech findLayer M$setting_top] eq "NULL"} {
+  stop "CHECK_SIGNAL_LAYERS '$signal_layers' names no layer M$setting_top"
+}
 set setting_level [[$tech findLayer M$setting_top] getRoutingLevel]
 set detail "flow routes signals on $signal_layers, signal pins up to $pin_top_name, $top_layer at most"
 if {$setting_level > $top_level} { append detail "; the flow's M$setting_top is above $top_layer" }
@@ -272,8 +282,9 @@ if {$level eq "engine"} {
     }
   }
   if {[llength $tiles] != $tiles_expected} { lappend wrong "[llength $tiles] tiles, $tiles_expected expected" }
-  verdict orientation [expr {![llength $wrong]}] \
-    "[llength $tiles] tiles and [expr {[llength $macros] - [llength $tiles]}] SRAM macros[expr {[llength $wrong] ? "; [first_few $wrong]" : ""}]"
+  set detail "[llength $tiles] tiles and [expr {[llength $macros] - [llength $tiles]}] SRAM macros"
+  if {[llength $wrong]} { append detail "; [first_few $wrong]" }
+  verdict orientation [expr {![llength $wrong]}] $detail
 
   # NOTCH
   set inside {}
@@ -314,6 +325,7 @@ if {$level eq "engine"} {
 # Placed standard cells, taps included, stay clear of each macro grown by its halo, or by
 # CHECK_HALO where the DEF gives none.
 if {[llength $macros]} {
+  # Cells are filed in squares of 10 um, so that each macro looks only at the cells near it.
   set bucket [expr {10 * $dbu}]
   set grid [dict create]
   set widest 0
@@ -331,23 +343,26 @@ if {[llength $macros]} {
     lassign [box_list [$macro getBBox]] x0 y0 x1 y1
     set own [$macro getHalo]
     if {$own ne "NULL"} {
-      set grown [list [expr {$x0 - [$own xMin]}] [expr {$y0 - [$own yMin]}] [expr {$x1 + [$own xMax]}] [expr {$y1 + [$own yMax]}]]
+      set margins [list [$own xMin] [$own yMin] [$own xMax] [$own yMax]]
     } else {
-      set margin [expr {round($halo * $dbu)}]
-      set grown [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+      set margins [lrepeat 4 [expr {round($halo * $dbu)}]]
     }
+    lassign $margins west south east north
+    set grown [list [expr {$x0 - $west}] [expr {$y0 - $south}] [expr {$x1 + $east}] [expr {$y1 + $north}]]
     lassign $grown gx0 gy0 gx1 gy1
     for {set i [expr {($gx0 - $widest) / $bucket}]} {$i <= $gx1 / $bucket} {incr i} {
       for {set j [expr {($gy0 - $widest) / $bucket}]} {$j <= $gy1 / $bucket} {incr j} {
         if {![dict exists $grid "$i $j"]} continue
         foreach entry [dict get $grid "$i $j"] {
-          if {[overlaps [lindex $entry 1] $grown]} { lappend intruders "[[lindex $entry 0] getName] by [$macro getName]" }
+          lassign $entry inst box
+          if {[overlaps $box $grown]} { lappend intruders "[$inst getName] by [$macro getName]" }
         }
       }
     }
   }
-  verdict keep-outs [expr {![llength $intruders]}] \
-    "$placed placed cells against [llength $macros] macros, halo $halo um[expr {[llength $intruders] ? "; [llength $intruders] inside: [first_few $intruders]" : ""}]"
+  set detail "$placed placed cells against [llength $macros] macros, halo $halo um"
+  if {[llength $intruders]} { append detail "; [llength $intruders] inside: [first_few $intruders]" }
+  verdict keep-outs [expr {![llength $intruders]}] $detail
 } else {
   puts "  --    keep-outs: no macros"
 }
@@ -372,15 +387,26 @@ proc flop_output {inst} {
   expr {$net eq "NULL" ? [pin_net $inst Q] : $net}
 }
 
+# The net and those that it drives through buffers and inverters, nearest first.
+proc buffered_nets {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $found $net]} continue
+    dict set found $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer [$inst getMaster]]} { lappend queue [output_net $inst] }
+    }
+  }
+  dict keys $found
+}
+
 # What a net reaches through buffers and inverters: SI pins, a tile's scan inputs, scan outputs.
 proc scan_hops {net} {
   set hops {}
-  set queue [list $net]
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {$net eq "NULL" || [dict exists $seen $net]} continue
-    dict set seen $net 1
+  foreach net [buffered_nets $net] {
     foreach bterm [$net getBTerms] {
       if {[regexp {^scan_out(\[\d+\])?$} [$bterm getName]]} { lappend hops [list port [$bterm getName]] }
     }
@@ -393,8 +419,6 @@ proc scan_hops {net} {
         lappend hops [list flop $inst]
       } elseif {[$master getName] eq $::tile_master && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
         lappend hops [list tile $inst $index]
-      } elseif {[is_buffer $master]} {
-        lappend queue [output_net $inst]
       }
     }
   }
@@ -449,19 +473,10 @@ proc matches_sync {name} {
 # Synchronizer first stages that a net reaches at a data pin, through buffers and inverters.
 proc sync_loads {net} {
   set found {}
-  set queue [list $net]
-  set seen {}
-  while {[llength $queue]} {
-    set queue [lassign $queue net]
-    if {$net eq "NULL" || [dict exists $seen $net]} continue
-    dict set seen $net 1
+  foreach net [buffered_nets $net] {
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[is_buffer [$inst getMaster]]} {
-        lappend queue [output_net $inst]
-      } elseif {[[$iterm getMTerm] getName] eq "D" && [matches_sync [$inst getName]]} {
-        lappend found [$inst getName]
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [matches_sync [[$iterm getInst] getName]]} {
+        lappend found [[$iterm getInst] getName]
       }
     }
   }
@@ -478,8 +493,9 @@ foreach inst [$block getInsts] {
     lappend plain_flops [$inst getName]
   }
 }
-verdict flops [expr {![llength $plain_flops]}] \
-  "[llength $scan_flops] scan flops, [llength $plain_flops] without scan[expr {[llength $plain_flops] ? ": [first_few $plain_flops]" : ""}]"
+set detail "[llength $scan_flops] scan flops, [llength $plain_flops] without scan"
+if {[llength $plain_flops]} { append detail ": [first_few $plain_flops]" }
+verdict flops [expr {![llength $plain_flops]}] $detail
 
 if {$scan_state eq "pre-stitch"} {
   puts "  --    chains: not judged (pre-stitch)"
