@@ -52,7 +52,8 @@ if {$misses} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {![dict exists $placed $name] || [dict get $placed $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    set current [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $placed $name] || [dict get $placed $name] ne $current} {
       incr changed
       continue
     }

@@ -25,10 +25,12 @@ set notch_y [grid_ceil [expr {$tile_margin + $tile_pitch_y + $tile_height + $til
 set die_area [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 set core_area {}
 foreach {x y} $die_area {
-  lappend core_area [expr {$x == 0 ? $core_margin : $x - $core_margin}] [expr {$y == 0 ? $core_margin : $y - $core_margin}]
+  lappend core_area [expr {$x == 0 ? $core_margin : $x - $core_margin}] \
+    [expr {$y == 0 ? $core_margin : $y - $core_margin}]
 }
-puts [format "floorplan: L of %.3f x %.3f um, notch from (%.3f, %.3f), tiles %.2f x %.2f um at a pitch of %.3f x %.3f um" \
-  $die_width $die_height $notch_x $notch_y $tile_width $tile_height $tile_pitch_x $tile_pitch_y]
+puts [format "floorplan: L of %.3f x %.3f um, notch from (%.3f, %.3f)" $die_width $die_height $notch_x $notch_y]
+puts [format "floorplan: tiles %.2f x %.2f um at a pitch of %.3f x %.3f um" \
+  $tile_width $tile_height $tile_pitch_x $tile_pitch_y]
 set outline [open $results/reports/outline.txt w]
 puts $outline "die $die_width $die_height"
 puts $outline "notch $notch_x $notch_y $die_width $die_height"

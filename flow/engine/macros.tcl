@@ -68,7 +68,9 @@ foreach tile [lrange $tiles 4 7] column {0 0 1 1} row {0 1 0 1} {
 
 lassign [box_of [lindex $tiles 3]] - - hub_west west_top
 lassign [box_of [lindex $tiles 7]] - - east_right east_top
-set tile_channels [list [format %.2f [expr {$tile_pitch_x - $tile_width}]] [format %.2f [expr {$tile_pitch_y - $tile_height}]]]
+set tile_channels [lmap {pitch size} [list $tile_pitch_x $tile_width $tile_pitch_y $tile_height] {
+  format %.2f [expr {$pitch - $size}]
+}]
 if {[tcl::mathfunc::max {*}$tile_channels] > 10.0} { error "macros: tile channels of $tile_channels um, 10 um at most" }
 if {$west_top > $die_height - $tile_margin + 0.001 || $east_right > $die_width - $tile_margin + 0.001} {
   error "macros: tiles of $tile_width x $tile_height um do not fit the outline"
@@ -132,7 +134,8 @@ set port_mean [expr {$port_sum / $port_count}]
 set hub_strip [expr {($hub_east - $hub_west - 4 * $bank_width - 2 * $crossbar_channel) / 2}]
 set bank_columns [pair_columns [expr {$hub_west + $hub_strip}] $bank_width $crossbar_channel 2]
 set spinor_low [on_grid [expr {$fifo_row + $fifo_height + $fifo_gap}] $row_grid ceil]
-set spinor_rows [list [expr {max($spinor_low, [on_grid [expr {$port_mean - $bank_height - $bank_corridor / 2}] $row_grid])}]]
+set spinor_centred [on_grid [expr {$port_mean - $bank_height - $bank_corridor / 2}] $row_grid]
+set spinor_rows [list [expr {max($spinor_low, $spinor_centred)}]]
 lappend spinor_rows [on_grid [expr {[lindex $spinor_rows 0] + $bank_height + $bank_corridor}] $row_grid ceil]
 set link_row [on_grid [expr {[lindex $spinor_rows 1] + $bank_height + $link_gap}] $row_grid ceil]
 if {$link_row + $bank_height > $die_height - $tile_margin + 0.001} { error "macros: the link banks leave the die" }

@@ -85,12 +85,14 @@ lappend south_west {*}[lindex $core_chains 0]
 foreach chain [lrange $core_chains 1 end] { lappend north {*}$chain }
 foreach chain [dict get $scan_chains clk_fab] { lappend south_east {*}$chain }
 
-set_io_pin_constraint -pin_names $south_west -region [span bottom [expr {$hub_west + 1.0}] [expr {$ingress_low_west - 1.0}]]
+set_io_pin_constraint -pin_names $south_west \
+  -region [span bottom [expr {$hub_west + 1.0}] [expr {$ingress_low_west - 1.0}]]
 set_io_pin_constraint -pin_names $south_east -region [span bottom [expr {$egress_east + 1.0}] [expr {$hub_east - 1.0}]]
 set_io_pin_constraint -pin_names $north -region [span top [expr {$hub_west + 1.0}] [expr {$hub_east - 1.0}]]
 if {[llength $west]} {
   set_io_pin_constraint -pin_names $west -region [span left [expr {$middle_low + 1.0}] [expr {$middle_high - 1.0}]]
 }
-puts "pins: [llength $south_west] ports south-west, [llength $west] west, [llength $north] north, [llength $south_east] south-east"
+puts [format "pins: %d ports south-west, %d west, %d north, %d south-east" \
+  [llength $south_west] [llength $west] [llength $north] [llength $south_east]]
 
 place_pins -hor_layers M4 -ver_layers M5

@@ -81,7 +81,8 @@ proc tile_insertion_delay {corner slew} {
   set channel [open ${::tile_views}_$corner.lib]
   set text [read $channel]
   close $channel
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+  set table {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)}
+  if {![regexp $table $text -> template values]} {
     error "clock: no max_clock_tree_path in ${::tile_views}_$corner.lib"
   }
   regexp [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template] $text -> index
@@ -96,15 +97,16 @@ proc tile_insertion_delay {corner slew} {
 # Clock arrival at the hub's registers, the memories and the tiles' registers, the tiles' by
 # their clk pin and their own insertion delay, at the slow corner.
 proc report_clock_balance {name} {
+  set memory_pins {}
+  foreach master $::memory_masters {
+    set memories [get_cells -quiet -filter "ref_name == $master" *]
+    foreach pin_name $::memory_clock_pin_names {
+      lappend memory_pins {*}[get_pins -quiet -of_objects $memories -filter "name == $pin_name"]
+    }
+  }
   set text ""
   foreach clock {clk_core clk_fab} {
     set groups {registers {} memories {} tiles {}}
-    set memory_pins {}
-    foreach master $::memory_masters {
-      foreach pin_name $::memory_clock_pin_names {
-        lappend memory_pins {*}[get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $master" *] -filter "name == $pin_name"]
-      }
-    }
     set seen {}
     foreach pin [concat [get_pins -quiet [all_registers -clock $clock -clock_pins]] $memory_pins] {
       if {[dict exists $seen [get_full_name $pin]] || $clock ni [get_name [get_property $pin clocks]]} continue

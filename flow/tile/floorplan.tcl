@@ -27,8 +27,8 @@ set die_side [format %.3f [expr {int(ceil($die_side * $dbu / $row_height)) * $ro
 set core_end [format %.3f [expr {$die_side - $core_margin}]]
 set die_area [list 0 0 $die_side $die_side]
 set core_area [list $core_margin $core_margin $core_end $core_end]
-puts [format "floorplan: %.1f um2 of cells with scan flops, %.1f um2 expected routed, die %.2f x %.2f um (pins need %.2f)" \
-  $cell_area $routed_area $die_side $die_side $pin_side]
+puts [format "floorplan: %.1f um2 of cells with scan flops, %.1f um2 expected routed" $cell_area $routed_area]
+puts [format "floorplan: die %.2f x %.2f um (pins need %.2f)" $die_side $die_side $pin_side]
 
 set outline [open $results/reports/outline.txt w]
 puts $outline "die $die_side $die_side"
