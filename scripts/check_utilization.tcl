@@ -5,6 +5,7 @@ proc environment {name {default ""}} {
 
 # The kit's technology and cell LEFs, then those that CHECK_LEFS adds, then the DEF.
 proc read_layout {} {
+  # The LEF and DEF readers' progress notes
   foreach id {127 128 129 130 131 132 133 134 227 394} { suppress_message ODB $id }
   suppress_message ODB 99
   set platform [environment PLATFORM_DIR [environment FLOW_HOME]/platforms/asap7]

@@ -55,7 +55,8 @@ if {![info exists ::env(FLAT_SESSION)]} {
   puts -nonewline $summary
   set negative [regexp {slack +-[0-9]} $summary]
   if {$failed || $negative} {
-    puts "FAIL flat timing: $level, [expr {$failed ? "$failed sessions failed" : "negative slack"}]; reports in $report_dir"
+    set reason [expr {$failed ? "$failed sessions failed" : "negative slack"}]
+    puts "FAIL flat timing: $level, $reason; reports in $report_dir"
     exit 1
   }
   puts "PASS flat timing: $level, modes $modes at corners $corners; reports in $report_dir"
