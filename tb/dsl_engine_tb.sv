@@ -38,8 +38,10 @@ package dsl_bench_pkg;
     int           packet_bank [$];
     int           packet_first [$];
     int           packet_count [$];
+    bit           packet_resend [$];      // a load that a reset may have cut is sent again
     int           confirmed_packets;      // packets before this index have taken effect
     longint       header_cycle [int];     // clk_core count when a header was accepted
+    real          header_time [int];
     int           last_header;            // highest packet whose header was accepted
     real          last_header_time;
     int           idle_percent;           // share of beats preceded by idle cycles
@@ -59,9 +61,14 @@ package dsl_bench_pkg;
     longint       words_received;
     longint       run_end [$];            // word_count at which each pending run is complete
     int           run_packet [$];
+    longint       cut_run_end [$];        // runs pending when the last reset ended
+    longint       cut_word_count;
     int           out_ready_percent;
     int           out_ready_low_left;
     int           out_ready_allow;        // transfers still allowed, or -1 for no limit
+    bit           out_ready_held;         // out_ready has been low since the series began
+    real          word_time [$];          // when each word of a measured series was taken
+    bit           record_words;
     longint       watch_word;
     real          watch_time;
     int           ready_high_edges;
@@ -83,6 +90,16 @@ package dsl_bench_pkg;
     int           core_since_event;
     int           resets;
     int           config_resends;
+    logic [3:0]   fab_samples;            // raw reset request at the last clk_fab edges, newest in bit 0
+    logic [7:0]   core_samples;           // the same at the last clk_core edges
+    real          previous_fab_edge;
+    bit           ports_closing;          // from the closing edge until both sides may have left reset
+    real          core_exit_time;         // earliest time the core logic can have left reset
+    int           core_exit_wait;
+    bit           awaiting_reopen;
+    int           reopen_edges;
+    int           reopen_fewest;          // clk_fab edges from a release to in_ready high
+    int           reopen_most;
 
     function new(int seed);
       errors = 0;
@@ -106,6 +123,8 @@ package dsl_bench_pkg;
       out_ready_percent = 100;
       out_ready_low_left = 0;
       out_ready_allow = -1;
+      out_ready_held = 1'b0;
+      record_words = 1'b0;
       watch_word = -1;
       watch_time = 0.0;
       ready_high_edges = 0;
@@ -123,6 +142,16 @@ package dsl_bench_pkg;
       core_since_event = 0;
       resets = 0;
       config_resends = 0;
+      fab_samples = '0;
+      core_samples = '0;
+      previous_fab_edge = 0.0;
+      ports_closing = 1'b0;
+      core_exit_time = 1.0e12;
+      core_exit_wait = 0;
+      awaiting_reopen = 1'b0;
+      reopen_edges = 0;
+      reopen_fewest = 1000000;
+      reopen_most = 0;
     endfunction
 
     function void fail(string message);
@@ -137,6 +166,7 @@ package dsl_bench_pkg;
       if (valid && ready === 1'b1 && monitors_on) begin
         if (presented.header) begin
           header_cycle[int'(presented.packet)] = core_cycles;
+          header_time[int'(presented.packet)] = $realtime;
           last_header = int'(presented.packet);
           last_header_time = $realtime;
         end
@@ -175,13 +205,34 @@ package dsl_bench_pkg;
       if (!monitors_on && fab_since_assert >= 4)
         monitors_on = 1'b1;
 
-      // Both ports must be closed once the reset has passed its synchronizer.
-      closed_required = fab_since_assert >= 4 || (fab_since_release >= 1 && fab_since_release <= 2);
+      // Both ports must be closed once the reset has passed its synchronizer: a request sampled at
+      // edge n - 3 is seen by the fabric logic at edge n - 1, which closes the registered ports for
+      // edge n. They stay closed until the fabric side has seen the release, and until an edge after
+      // the core logic can have left reset, three clk_core edges after its last sample of the request.
+      fab_samples = {fab_samples[2:0], in_reset};
+      if (fab_samples[3])
+        ports_closing = 1'b1;
+      else if (previous_fab_edge > core_exit_time)
+        ports_closing = 1'b0;
+      closed_required = fab_since_assert >= 4 || (fab_since_release >= 1 && fab_since_release <= 2) || ports_closing;
+      previous_fab_edge = $realtime;
       if (monitors_on && closed_required) begin
         if (in_ready !== 1'b0)
-          fail("in_ready is not low while a reset is in progress");
+          fail($sformatf("in_ready is not low while a reset is in progress (%0d edges after assertion, %0d after release)",
+                         fab_since_assert, fab_since_release));
         if (out_valid !== 1'b0)
-          fail("out_valid is not low while a reset is in progress");
+          fail($sformatf("out_valid is not low while a reset is in progress (%0d edges after assertion, %0d after release)",
+                         fab_since_assert, fab_since_release));
+      end
+      if (awaiting_reopen) begin
+        reopen_edges++;
+        if (in_ready === 1'b1) begin
+          awaiting_reopen = 1'b0;
+          if (reopen_edges < reopen_fewest)
+            reopen_fewest = reopen_edges;
+          if (reopen_edges > reopen_most)
+            reopen_most = reopen_edges;
+        end
       end
 
       if (monitors_on && out_valid === 1'b1 && out_ready) begin
@@ -196,6 +247,8 @@ package dsl_bench_pkg;
         end
         if (words_received == watch_word)
           watch_time = $realtime;
+        if (record_words)
+          word_time.push_back($realtime);
         words_received++;
         if (out_ready_allow > 0)
           out_ready_allow--;
@@ -212,6 +265,8 @@ package dsl_bench_pkg;
       previous_ready = out_ready;
       previous_data = out_data;
       ready_high_edges = out_ready ? ready_high_edges + 1 : 0;
+      if (record_words && !out_ready)
+        out_ready_held = 1'b1;
 
       // out_ready pattern
       if (!monitors_on || out_ready_allow == 0)
@@ -230,19 +285,37 @@ package dsl_bench_pkg;
       core_cycles++;
       if (core_since_event < 1000000)
         core_since_event++;
+      core_samples = {core_samples[6:0], in_reset};
+      if (in_reset) begin
+        core_exit_wait = 3;
+        core_exit_time = 1.0e12;
+      end else if (core_exit_wait > 0) begin
+        core_exit_wait--;
+        if (core_exit_wait == 0)
+          core_exit_time = $realtime;
+      end
       if (monitors_on) begin
-        if (in_reset && core_since_event >= 13 && done !== 1'b0)
+        // The core logic resets four cycles after it sees the request, two edges after its first sample.
+        if (((in_reset && core_since_event >= 13) || core_samples[7]) && done !== 1'b0)
           fail("done is not low while a reset is in progress");
 
-        // A done in the first cycles of a reset may belong to a run that ended just before it.
-        if (done === 1'b1 && core_since_event > 12) begin
+        // A done in the first cycles of a reset may belong to a run whose last word left the egress FIFO
+        // just before it, and whose words the closing port may then cut.
+        if (core_since_event > 8)
+          cut_run_end.delete();
+        if (done === 1'b1 && !previous_done && cut_run_end.size() > 0) begin
+          if (cut_word_count + 2 < cut_run_end[0])
+            fail($sformatf("done %0d core cycles into a reset, for a run cut %0d words short", core_since_event,
+                           cut_run_end[0] - cut_word_count));
+          void'(cut_run_end.pop_front());
+        end else if (done === 1'b1) begin
           if (previous_done)
             fail("done is high for more than one cycle");
           else if (run_end.size() == 0)
             fail("done with no run pending");
           else begin
             longint slack;
-            slack = (ready_high_edges >= 6) ? 0 : 2;
+            slack = (ready_high_edges >= 6 && core_since_event > 12) ? 0 : 2;
             if (word_count + slack < run_end[0])
               fail($sformatf("done with %0d words of the run still to leave", run_end[0] - word_count));
             void'(run_end.pop_front());
@@ -262,6 +335,7 @@ package dsl_bench_pkg;
       packet_bank.push_back(bank);
       packet_first.push_back(first);
       packet_count.push_back(count);
+      packet_resend.push_back(1'b1);
       return packet_kind.size() - 1;
     endfunction
 
@@ -372,6 +446,8 @@ package dsl_bench_pkg;
 
     // Whatever was in flight is lost: words, runs and their dones.
     function void flush_expected();
+      cut_run_end = run_end;
+      cut_word_count = word_count;
       word_count += longint'(expected_words.size());
       expected_words.delete();
       run_end.delete();
@@ -380,7 +456,7 @@ package dsl_bench_pkg;
 
     // Queue what the reset lost, then a run to check. Every packet after the last confirmed run is
     // taken as lost, since it may have been cut or dropped.
-    function void queue_recovery(bit core_was_reset, bit check_defaults);
+    function void queue_recovery(bit core_was_reset, bit check_defaults, int parity = -1);
       bit config_lost;
       int first_uncertain;
       int last_packet;
@@ -393,7 +469,7 @@ package dsl_bench_pkg;
       if (core_was_reset)
         engine_config = default_config();
       for (int p = first_uncertain; p < last_packet; p++)
-        if (packet_kind[p] == PACKET_SPINOR || packet_kind[p] == PACKET_LINK)
+        if ((packet_kind[p] == PACKET_SPINOR || packet_kind[p] == PACKET_LINK) && packet_resend[p])
           send_load(packet_kind[p] == PACKET_LINK, packet_bank[p], packet_first[p], packet_count[p]);
       if (core_was_reset && check_defaults)
         send_run(rng.chance(50));
@@ -401,7 +477,189 @@ package dsl_bench_pkg;
         send_config(wanted_config);
         config_resends++;
       end
-      send_run(rng.chance(50));
+      send_run((parity < 0) ? rng.chance(50) : 1'(parity));
+    endfunction
+
+    function void start_series();
+      word_time.delete();
+      out_ready_held = 1'b0;
+      record_words = 1'b1;
+    endfunction
+
+    // THROUGHPUT BREAKDOWN
+    // The schedule model gives every site's slot and its stalls. The egress port shows when each site's
+    // first word was taken, which follows beat 1 of the site by a fixed latency plus up to one clk_fab
+    // period, so the modeled span from the second site to each later one must match the ports within
+    // one clk_fab period. The first site's slot and stalls count as fill, with the pipeline latency
+    // ahead of it and behind the last site.
+    function void stall_breakdown(config_t cfg, int runs, int first_packet, string prefix, real core_period,
+                                  real fab_period);
+      dsl_schedule model;
+      dsl_schedule open_banks;
+      int sites;
+      int slots;
+      int conflict_sites;
+      int conflict_stalls;
+      int model_span;
+      int total;
+      int fill_drain;
+      int committed_worst;
+      real port_span;
+      real worst;
+      real residual;
+      real tolerance;
+
+      model = new(dsl_pkg::MULTIPLIERS);
+      open_banks = new(dsl_pkg::MULTIPLIERS);
+      open_banks.unlimited_banks = 1'b1;
+      for (int r = 0; r < runs; r++) begin
+        model.add_run(cfg, 1'(r % 2));
+        open_banks.add_run(cfg, 1'(r % 2));
+      end
+      model.run();
+      open_banks.run();
+      sites = model.sites();
+      slots = sites * model.period();
+      conflict_sites = dsl_model::conflict_sites(cfg, 1'b0) + dsl_model::conflict_sites(cfg, 1'b1);
+      conflict_stalls = model.steady_stalls() - open_banks.steady_stalls();
+      total = int'(last_done_cycle - header_cycle[first_packet]);
+      if (word_time.size() != 6 * sites) begin
+        fail($sformatf("%0d words timed for a series of %0d sites", word_time.size(), sites));
+        return;
+      end
+
+      // every site against the ports
+      tolerance = fab_period / core_period + 0.01;
+      worst = 0.0;
+      for (int n = 1; n < sites; n++) begin
+        real difference;
+        difference = (word_time[6 * n] - word_time[6]) / core_period
+                     - real'(model.beat_edge[n] - model.beat_edge[1]);
+        if (difference < 0.0)
+          difference = -difference;
+        if (difference > worst)
+          worst = difference;
+        if (difference > tolerance)
+          fail($sformatf("%ssite %0d: first word %0.2f core cycles after site 1's, the model gives %0d", prefix, n,
+                         (word_time[6 * n] - word_time[6]) / core_period, model.beat_edge[n] - model.beat_edge[1]));
+      end
+      model_span = model.beat_edge[sites - 1] - model.beat_edge[1];
+      port_span = (word_time[6 * sites - 6] - word_time[6]) / core_period;
+
+      // Room in the egress FIFO: a site may start only with room for its words and those in flight. Site n
+      // started no earlier than its modeled distance from the first site after the header, and by then
+      // the core side knew of every word that the port shows taken three clk_fab periods before.
+      committed_worst = 0;
+      for (int n = 0; n < sites; n++) begin
+        real latest_seen;
+        int taken;
+        latest_seen = header_time[first_packet]
+                      + real'(model.start_edge[n] - model.start_edge[0]) * core_period - 3.0 * fab_period;
+        taken = 0;
+        while (taken < word_time.size() && word_time[taken] <= latest_seen)
+          taken++;
+        if (6 * n - taken > committed_worst)
+          committed_worst = 6 * n - taken;
+      end
+
+      fill_drain = total - slots - conflict_stalls;
+      residual = port_span - real'(model_span);
+      $display("FIGURE %sseries_cycles %0d", prefix, total);
+      $display("FIGURE %sslot_cycles %0d", prefix, slots);
+      $display("FIGURE %sconflict_sites %0d", prefix, conflict_sites);
+      $display("FIGURE %sstall_conflict_cycles %0d", prefix, conflict_stalls);
+      $display("FIGURE %sstall_backpressure_cycles %0d", prefix, 0);
+      $display("FIGURE %sstall_link_cycles %0d", prefix, 0);
+      $display("FIGURE %sfill_drain_cycles %0d", prefix, fill_drain);
+      $display("%sbreakdown: %0d cycles = %0d in slots of %0d sites + %0d conflict stall + %0d fill and drain",
+               prefix, total, slots, sites, conflict_stalls, fill_drain);
+      $display("%sbreakdown: %0d of %0d output sites put two or more tiles on one bank", prefix, conflict_sites,
+               2 * dsl_model::output_sites(cfg));
+      $display("%sbreakdown: first words span %0.2f cycles at the port, %0d in the model; worst site %0.2f, residual %0.2f, tolerance %0.2f",
+               prefix, port_span, model_span, worst, residual, tolerance);
+      $display("%sbreakdown: at most %0d words stored or in flight when a site starts", prefix, committed_worst);
+      if (conflict_sites == 0) begin
+        $error("%sthe mapping gives no site on which two tiles read one bank", prefix);
+        fail("no conflict site");
+      end
+      if (residual > tolerance || residual < -tolerance || worst > tolerance) begin
+        $error("%sthe parts add up to %0.2f cycles against %0d measured", prefix, real'(total) - residual, total);
+        fail("the stall breakdown does not add up");
+      end
+      if (out_ready_held || committed_worst + 6 > 128) begin
+        $error("%sthe egress FIFO may have run short of room, which the model leaves out", prefix);
+        fail("back-pressure not excluded");
+      end
+      if (open_banks.steady_stalls() != 0)
+        $display("%sbreakdown: %0d stall cycles remain with every bank open, counted as fill", prefix,
+                 open_banks.steady_stalls());
+    endfunction
+
+    // Recovery in a sweep: a load of new rows for a site that the checking run reads comes first, then
+    // what the reset may have cut, and the configuration after a core reset. A run follows only at the
+    // end of a group of trials; the loads of the group hold different sites, so that the run finds any
+    // of them that was lost.
+    function void queue_sweep_recovery(bit core_was_reset, bit with_run, bit check_defaults, bit parity,
+                                       int bank, int row);
+      bit config_lost;
+      int last_packet;
+      last_packet = packet_kind.size();
+      config_lost = 1'b0;
+      for (int p = confirmed_packets; p < last_packet; p++)
+        if (packet_kind[p] == PACKET_CONFIG)
+          config_lost = 1'b1;
+      for (int r = row; r < row + 6; r++)
+        block.spinor[bank][r] = header_like(rng.row(1024, 0), r - row);
+      send_load(1'b0, bank, row, 6);
+      for (int p = confirmed_packets; p < last_packet; p++)
+        if ((packet_kind[p] == PACKET_SPINOR || packet_kind[p] == PACKET_LINK) && packet_resend[p])
+          send_load(packet_kind[p] == PACKET_LINK, packet_bank[p], packet_first[p], packet_count[p]);
+      if (core_was_reset)
+        engine_config = default_config();
+      if (core_was_reset && with_run && check_defaults)
+        send_run(parity);
+      if (core_was_reset || config_lost) begin
+        send_config(wanted_config);
+        config_resends++;
+      end
+      if (with_run)
+        send_run(parity);
+    endfunction
+
+    // A row that starts a payload beat reads as a load header into the damage site, so that a payload
+    // beat which the engine takes as a header after a reset shows in the next run.
+    function logic [127:0] header_like(logic [127:0] row, int offset);
+      logic [255:0] header;
+      header = load_header(1'b0, damage_bank, damage_row, 6);
+      if (offset % 2 == 0)
+        row[24:0] = header[24:0];
+      return row;
+    endfunction
+
+    // source sites that a run of the parity reads, away from the rows given and the damage site
+    function void fresh_sites(config_t cfg, bit parity, int avoid_bank, int avoid_first, int avoid_count,
+                              ref int banks [$], ref int rows [$]);
+      banks.delete();
+      rows.delete();
+      for (int s = 0; s < dsl_model::output_sites(cfg); s++)
+        for (int d = 0; d < 8; d++) begin
+          coord_t box;
+          int bank;
+          int row;
+          bit taken;
+          box = dsl_model::neighbor_box(dsl_model::output_site(cfg, parity, s), 3'(d));
+          bank = dsl_model::site_bank(cfg, box);
+          row = dsl_model::site_row(cfg, box);
+          taken = (bank == avoid_bank && row + 6 > avoid_first && row < avoid_first + avoid_count)
+                  || (bank == damage_bank && row == damage_row);
+          foreach (banks[k])
+            if (banks[k] == bank && rows[k] == row)
+              taken = 1'b1;
+          if (!taken) begin
+            banks.push_back(bank);
+            rows.push_back(row);
+          end
+        end
     endfunction
 
     // HELPERS
@@ -426,16 +684,45 @@ package dsl_bench_pkg;
     endfunction
 
     // a site that runs read, in another bank than the one given, for the damage beats
-    function void pick_damage_site(config_t cfg, int avoid_bank);
+    function void pick_damage_site(config_t cfg, int avoid_bank, bit parity = 1'b0);
       for (int d = 7; d >= 0; d--) begin
         coord_t box;
-        box = dsl_model::neighbor_box(dsl_model::output_site(cfg, 1'b0, 0), 3'(d));
+        box = dsl_model::neighbor_box(dsl_model::output_site(cfg, parity, 0), 3'(d));
         if (dsl_model::site_bank(cfg, box) != avoid_bank) begin
           damage_bank = dsl_model::site_bank(cfg, box);
           damage_row = dsl_model::site_row(cfg, box);
           return;
         end
       end
+    endfunction
+
+    // the sixteen rows of one bank that hold the most rows a run of the parity reads
+    function void read_rows(config_t cfg, bit parity, output int bank, output int first);
+      bit read [8][256];
+      int best;
+      for (int b = 0; b < 8; b++)
+        for (int r = 0; r < 256; r++)
+          read[b][r] = 1'b0;
+      for (int s = 0; s < dsl_model::output_sites(cfg); s++)
+        for (int d = 0; d < 8; d++) begin
+          coord_t box;
+          box = dsl_model::neighbor_box(dsl_model::output_site(cfg, parity, s), 3'(d));
+          for (int r = 0; r < 6; r++)
+            read[dsl_model::site_bank(cfg, box)][dsl_model::site_row(cfg, box) + r] = 1'b1;
+        end
+      best = -1;
+      for (int b = 0; b < 8; b++)
+        for (int start = 0; start + 16 <= 256; start += 2) begin
+          int count;
+          count = 0;
+          for (int r = start; r < start + 16; r++)
+            count += int'(read[b][r]);
+          if (count > best) begin
+            best = count;
+            bank = b;
+            first = start;
+          end
+        end
     endfunction
 
     // the specification's table of bank use, for every legal shape
@@ -521,7 +808,7 @@ module dsl_engine_tb;
   // SETTINGS
   real      core_period = 0.889;
   real      fab_period = 1.333;
-  real      reset_length = 5.333;
+  real      reset_length = 5.332;
   real      time_scale = 1.0;         // timeouts and reset offsets grow with the core period
   int       seed = 1;
   string    test_name = "workload";
@@ -542,6 +829,10 @@ module dsl_engine_tb;
   endfunction
 
   // CLOCKS
+  real      fab_stretch = 0.0;        // added once to the next low phase of clk_fab
+  real      last_core_rise = 0.0;
+  real      last_fab_rise = 0.0;
+
   initial begin
     real period;
     real high;
@@ -549,6 +840,7 @@ module dsl_engine_tb;
     high = $floor(period * 500.0) / 1000.0;
     forever begin
       #(period - high) clk_core = 1'b1;
+      last_core_rise = $realtime;
       #(high) clk_core = 1'b0;
     end
   end
@@ -565,9 +857,14 @@ module dsl_engine_tb;
     #(0.101 + 0.001 * ((seed_value * 397) % (shift_clocks() ? 9800 : 1200)));
     forever begin
       clk_fab = 1'b1;
+      last_fab_rise = $realtime;
       #(high);
       clk_fab = 1'b0;
       #(period - high);
+      if (fab_stretch > 0.0) begin
+        #(fab_stretch);
+        fab_stretch = 0.0;
+      end
     end
   end
 
@@ -665,6 +962,8 @@ module dsl_engine_tb;
     bench.sender_in_reset = 1'b0;
     bench.flush_expected();
     bench.resets++;
+    bench.awaiting_reopen = 1'b1;
+    bench.reopen_edges = 0;
   endtask
 
   // kind 0 resets the core, 1 the fabric, 2 both, overlapping in a different way for each variant
@@ -682,9 +981,218 @@ module dsl_engine_tb;
   endtask
 
   // The first packet of the recovery is valid at the first fabric edge after the reset ends.
-  task automatic recover(bit core_was_reset, bit check_defaults);
-    bench.queue_recovery(core_was_reset, check_defaults);
+  task automatic recover(bit core_was_reset, bit check_defaults, int parity = -1);
+    bench.queue_recovery(core_was_reset, check_defaults, parity);
     wait_idle(20000.0);
+  endtask
+
+  // PHASE SWEEPS
+  // Each trial sets the phase of clk_fab against clk_core, sends traffic with one tracked transfer
+  // across a FIFO, and applies a reset of the minimum length whose assertion, or whose release, lies
+  // at one step of a window around that transfer. The ingress window runs from one clk_fab cycle
+  // ahead of the tracked beat's push to four clk_core cycles after it, the egress window from four
+  // clk_fab cycles ahead of the tracked word's pop to a quarter clk_core cycle after it.
+  int       sweep_trials [2][2];      // direction (ingress, egress) and the edge moved (assertion, release)
+  int       sweep_phases = 0;
+  int       sweep_total_trials = 0;
+  int       sweep_late_words = 0;     // tracked words taken away from their calibrated edge
+  int       sweep_words_seen = 0;
+  int       sweep_late_headers = 0;   // tracked loads whose header was not taken at its edge
+  int       sweep_headers_seen = 0;
+  real      egress_latency = 0.0;     // run header accepted to its seventh word taken
+  int       group_size = 8;           // trials between checking runs
+  int       settle_cycles = 16;       // clk_core cycles for a load to be written after its last beat
+
+  // The next rising edge of clk_fab is moved to lie the offset after a rising edge of clk_core. The
+  // task returns at the falling edge ahead of it and gives the time of the moved edge.
+  task automatic set_fab_phase(real offset, output real next_rise);
+    real natural;
+    real target;
+    @(posedge clk_fab);
+    natural = last_fab_rise + fab_period;
+    target = last_core_rise + core_period * $ceil((natural - offset - last_core_rise) / core_period) + offset;
+    if (target < natural)
+      target = target + core_period;
+    fab_stretch = $floor((target - natural) * 1000.0 + 0.5) / 1000.0;
+    next_rise = natural + fab_stretch;
+    @(negedge clk_fab);
+  endtask
+
+  // signed distance to the nearest rising edge of a clock
+  function automatic real edge_distance(real when, real rise, real period);
+    real phase;
+    phase = when - rise - period * $floor((when - rise) / period);
+    return (phase > period / 2.0) ? phase - period : phase;
+  endfunction
+
+  // A reset edge on a rising clock edge would race the synchronizer in simulation, so the reset is
+  // moved 2 ps off any edge that its assertion or its release meets.
+  function automatic real clear_of_edges(real assertion, real fab_rise);
+    for (int pass = 0; pass < 4; pass++)
+      for (int k = 0; k < 4; k++) begin
+        real distance;
+        distance = edge_distance(assertion + ((k % 2 == 1) ? reset_length : 0.0),
+                                 (k < 2) ? last_core_rise : fab_rise, (k < 2) ? core_period : fab_period);
+        if (distance > -0.0015 && distance < 0.0015)
+          assertion = assertion - distance + ((distance < 0.0) ? -0.002 : 0.002);
+      end
+    return assertion;
+  endfunction
+
+  // a little under a quarter of the faster clock, so that a 2 ps move keeps every step within it
+  function automatic real sweep_step();
+    return 0.97 * ((core_period < fab_period) ? core_period : fab_period) / 4.0;
+  endfunction
+
+  function automatic int window_points(int direction);
+    real width;
+    width = (direction == 0) ? fab_period + 4.0 * core_period : 4.0 * fab_period + core_period / 4.0;
+    return int'($ceil(width / sweep_step())) + 1;
+  endfunction
+
+  function automatic real window_start(int direction);
+    return (direction == 0) ? -fab_period : -4.0 * fab_period;
+  endfunction
+
+  // egress latency at this phase, from a run with no reset
+  task automatic calibrate_egress(real offset);
+    real next_rise;
+    int packet;
+    set_fab_phase(offset, next_rise);
+    packet = bench.packet_kind.size();
+    bench.watch_word = bench.words_received + 6;
+    bench.send_run(1'b0);
+    wait_idle(20000.0);
+    if (bench.header_time[packet] > next_rise + fab_period + 0.001 || bench.header_time[packet] < next_rise + fab_period - 0.001)
+      bench.fail($sformatf("run header taken at %0.3f ns, expected %0.3f", bench.header_time[packet],
+                           next_rise + fab_period));
+    egress_latency = bench.watch_time - bench.header_time[packet];
+  endtask
+
+  task automatic sweep_trial(int kind, int direction, int moved, real offset, real step_time, int index,
+                             bit parity, int bank, int first, int fresh_bank, int fresh_row, bit with_run);
+    real next_rise;
+    real reference;
+    real assertion;
+    int packet;
+    bit holds;
+    holds = index % 2 == 1;
+    set_fab_phase(offset, next_rise);
+    packet = bench.packet_kind.size();
+    if (direction == 0) begin
+      // sixteen rows that the bank already holds, so a cut load needs no resend; payload beat 5 is
+      // pushed at the seventh edge after the header is offered
+      bench.send_load(1'b0, bank, first, 16);
+      bench.packet_resend[packet] = 1'b0;
+      reference = next_rise + 7.0 * fab_period;
+    end else begin
+      // a run whose seventh word is tracked, and a load into unused rows waiting behind it
+      bench.watch_word = bench.words_received + 6;
+      bench.watch_time = 0.0;
+      bench.send_run(parity);
+      for (int r = 200; r < 206; r++)
+        bench.block.spinor[index % 8][r] = bench.header_like(bench.rng.row(1024, 0), r);
+      bench.send_load(1'b0, index % 8, 200, 6);
+      reference = next_rise + fab_period + egress_latency;
+    end
+    assertion = reference + step_time - ((moved == 1) ? reset_length : 0.0);
+    assertion = clear_of_edges(assertion, next_rise);
+    if ($test$plusargs("sweep_verbose"))
+      $display("trial %0d: %s reset, clk_fab %0.3f ns after clk_core, %s, %s at %0.3f ns from the tracked %s at %0.3f ns",
+               sweep_trials[0][0] + sweep_trials[0][1] + sweep_trials[1][0] + sweep_trials[1][1],
+               (kind == 0) ? "core" : (kind == 1) ? "fabric" : "both", offset, (direction == 0) ? "ingress" : "egress",
+               (moved == 0) ? "assertion" : "release", assertion - reference + ((moved == 1) ? reset_length : 0.0),
+               (direction == 0) ? "push" : "pop", reference);
+    wait_until(assertion);
+    reset_engine(0.0, (kind == 1) ? 0.0 : reset_length, 0.0, (kind == 0) ? 0.0 : reset_length, holds);
+    if (direction == 0 && bench.header_time.exists(packet)) begin
+      sweep_headers_seen++;
+      if (bench.header_time[packet] > next_rise + fab_period + 0.001
+          || bench.header_time[packet] < next_rise + fab_period - 0.001)
+        sweep_late_headers++;
+    end
+    if (direction == 1 && bench.watch_time > 0.0) begin
+      sweep_words_seen++;
+      if (bench.watch_time - bench.header_time[packet] > egress_latency + 0.001
+          || bench.watch_time - bench.header_time[packet] < egress_latency - 0.001)
+        sweep_late_words++;
+    end
+
+    // Without a run the loads are taken as written once their beats are in and the settling time has
+    // passed, so that the next reset does not count them as cut.
+    bench.queue_sweep_recovery(kind != 1, with_run, index % 16 == 5, parity, fresh_bank, fresh_row);
+    wait_idle(20000.0);
+    if (!with_run) begin
+      repeat (settle_cycles) @(posedge clk_core);
+      bench.confirmed_packets = bench.packet_kind.size();
+    end
+    sweep_trials[direction][moved]++;
+  endtask
+
+  // every step of both windows, for the assertion and for the release, at each phase offset
+  task automatic reset_sweep(int kind, real offsets [$]);
+    int bank;
+    int first;
+    int fresh_banks [$];
+    int fresh_rows [$];
+    int trial;
+    bit parity;
+    parity = 1'b1;
+    bench.read_rows(bench.wanted_config, parity, bank, first);
+    bench.pick_damage_site(bench.wanted_config, bank, parity);
+    bench.fresh_sites(bench.wanted_config, parity, bank, first, 16, fresh_banks, fresh_rows);
+    for (int r = first; r < first + 16; r++)
+      bench.block.spinor[bank][r] = bench.header_like(bench.block.spinor[bank][r], r - first);
+    bench.send_load(1'b0, bank, first, 16);
+    bench.send_run(parity);
+    wait_idle(20000.0);
+    trial = 0;
+    foreach (offsets[p]) begin
+      calibrate_egress(offsets[p]);
+      sweep_phases++;
+      for (int direction = 0; direction < 2; direction++)
+        for (int k = 0; k < window_points(direction); k++)
+          for (int moved = 0; moved < 2; moved++) begin
+            bit last;
+            last = direction == 1 && k == window_points(direction) - 1 && moved == 1;
+            sweep_trial(kind, direction, moved, offsets[p], window_start(direction) + real'(k) * sweep_step(),
+                        k, parity, bank, first, fresh_banks[trial % fresh_banks.size()],
+                        fresh_rows[trial % fresh_banks.size()], trial % group_size == group_size - 1 || last);
+            trial++;
+          end
+    end
+  endtask
+
+  // phase offsets of clk_fab, evenly over its period
+  function automatic void sweep_offsets(int count, real shift, output real offsets [$]);
+    offsets.delete();
+    for (int p = 0; p < count; p++)
+      offsets.push_back(shift + real'(p) * fab_period / real'(count));
+  endfunction
+
+  // counts since the last report, which clears them
+  task automatic report_sweep(string label, real offsets [$]);
+    string phases;
+    int trials;
+    phases = "";
+    foreach (offsets[p])
+      phases = {phases, $sformatf(" %0.3f", offsets[p])};
+    trials = sweep_trials[0][0] + sweep_trials[0][1] + sweep_trials[1][0] + sweep_trials[1][1];
+    sweep_total_trials += trials;
+    $display("%s sweep: %0d trials at %0d phase offsets (clk_fab after clk_core by%s ns), %0.3f ns steps",
+             label, trials, sweep_phases, phases, sweep_step());
+    $display("%s sweep: ingress %0d with the assertion moved and %0d with the release, egress %0d and %0d",
+             label, sweep_trials[0][0], sweep_trials[0][1], sweep_trials[1][0], sweep_trials[1][1]);
+    $display("%s sweep: ports reopened %0d to %0d clk_fab edges after a release; tracked header at its edge in %0d of %0d trials, tracked word in %0d of %0d",
+             label, bench.reopen_fewest, bench.reopen_most, sweep_headers_seen - sweep_late_headers, sweep_headers_seen,
+             sweep_words_seen - sweep_late_words, sweep_words_seen);
+    foreach (sweep_trials[direction, moved])
+      sweep_trials[direction][moved] = 0;
+    sweep_phases = 0;
+    sweep_late_words = 0;
+    sweep_words_seen = 0;
+    sweep_late_headers = 0;
+    sweep_headers_seen = 0;
   endtask
 
   // TEST: WORKLOAD
@@ -704,6 +1212,7 @@ module dsl_engine_tb;
     // back-to-back runs on the resident block
     first = bench.packet_kind.size();
     sites = 0;
+    bench.start_series();
     for (int r = 0; r < 6; r++) begin
       bench.send_run(1'(r % 2));
       sites += dsl_model::output_sites(bench.wanted_config);
@@ -711,6 +1220,7 @@ module dsl_engine_tb;
     wait_header(first, 1000.0);
     start_time = bench.last_header_time;
     wait_idle(40000.0);
+    bench.record_words = 1'b0;
 
     cycles = bench.site_cycles(first, sites);
     bound = 1.1 * 36.0 / real'(dsl_pkg::MULTIPLIERS);
@@ -722,20 +1232,25 @@ module dsl_engine_tb;
              sites, bench.last_done_cycle - bench.header_cycle[first], bound);
     if (cycles > bound)
       bench.fail($sformatf("site_cycles %0.3f is over the bound %0.2f", cycles, bound));
+    bench.stall_breakdown(bench.wanted_config, 6, first, "", core_period, fab_period);
   endtask
 
   // TEST: CONFLICT
-  task automatic measure_runs(int runs, output real cycles);
+  task automatic measure_runs(int runs, string prefix, output real cycles);
     int first;
     int sites;
     first = bench.packet_kind.size();
     sites = 0;
+    bench.start_series();
     for (int r = 0; r < runs; r++) begin
       bench.send_run(1'(r % 2));
       sites += dsl_model::output_sites(bench.engine_config);
     end
     wait_idle(60000.0);
+    bench.record_words = 1'b0;
     cycles = bench.site_cycles(first, sites);
+    if (prefix != "")
+      bench.stall_breakdown(bench.engine_config, runs, first, prefix, core_period, fab_period);
   endtask
 
   task automatic test_conflict();
@@ -755,7 +1270,7 @@ module dsl_engine_tb;
     bench.load_block(bench.wanted_config);
     bench.send_run(1'b1);
     wait_idle(40000.0);
-    measure_runs(4, plain_cycles);
+    measure_runs(4, "plain_", plain_cycles);
 
     // conflict stalls mixed with egress back-pressure
     bench.out_ready_percent = 45;
@@ -804,7 +1319,7 @@ module dsl_engine_tb;
     bench.load_block(bench.wanted_config);
     bench.send_run(1'b0);
     wait_idle(40000.0);
-    measure_runs(4, skewed_cycles);
+    measure_runs(4, "", skewed_cycles);
 
     $display("FIGURE conflict_site_cycles %0.3f", plain_cycles);
     $display("conflict: %0.3f cycles a site with the plain mapping, %0.3f skewed", plain_cycles, skewed_cycles);
@@ -1003,6 +1518,13 @@ module dsl_engine_tb;
     for (int k = 0; k < 12; k++)
       reset_in_egress(kind, k);
     reset_in_backpressure(kind, 27);
+    begin
+      real offsets [$];
+      // another seed takes the offsets halfway between
+      sweep_offsets(4, (seed == 1) ? 0.037 : 0.037 + fab_period / 8.0, offsets);
+      reset_sweep(kind, offsets);
+      report_sweep(test_name, offsets);
+    end
     $display("resets: %0d, with the configuration sent again after %0d", bench.resets, bench.config_resends);
   endtask
 
@@ -1019,6 +1541,13 @@ module dsl_engine_tb;
         reset_in_egress(kind, k);
       reset_in_backpressure(kind, 3 * kind + 2);
     end
+    for (int kind = 0; kind < 3; kind++) begin
+      real offsets [$];
+      sweep_offsets(4, 0.37, offsets);
+      reset_sweep(kind, offsets);
+      report_sweep($sformatf("reset_shift %s", (kind == 0) ? "core" : (kind == 1) ? "fabric" : "both"), offsets);
+    end
+    $display("reset_shift sweep: %0d trials in all", sweep_total_trials);
 
     // a clean block and runs of both parities after the last reset
     bench.block.fill(bench.rng, 32768, 5);
@@ -1278,14 +1807,16 @@ module dsl_engine_tb;
     if (core_period > 0.889)
       time_scale = core_period / 0.889;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("sweep_group=%d", group_size));
+    void'($value$plusargs("sweep_settle=%d", settle_cycles));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    reset_length = 4.0 * ((core_period > fab_period) ? core_period : fab_period) + 0.001;
+    reset_length = 4.0 * ((core_period > fab_period) ? core_period : fab_period);
     bench = new(seed);
 
     fork
       begin
-        #(400000.0);
+        #(400000.0 * time_scale);
         bench.fail("watchdog: the test did not finish");
         finish_test();
       end

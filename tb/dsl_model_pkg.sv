@@ -296,6 +296,22 @@ package dsl_model_pkg;
       return most;
     endfunction
 
+    static function int conflict_sites(config_t cfg, bit parity);
+      int sites;
+      sites = 0;
+      for (int s = 0; s < output_sites(cfg); s++) begin
+        bank_count_t count;
+        bit shared;
+        count = site_bank_tiles(cfg, output_site(cfg, parity, s));
+        shared = 1'b0;
+        for (int b = 0; b < 8; b++)
+          if (count[b] > 4'd1)
+            shared = 1'b1;
+        sites += int'(shared);
+      end
+      return sites;
+    endfunction
+
     static function int fewest_banks(config_t cfg, bit parity);
       int fewest;
       fewest = 8;
@@ -566,6 +582,190 @@ package dsl_model_pkg;
       end
     endfunction
 
+  endclass
+
+  // SITE SCHEDULE
+  // Cycle model of the gather and the stall, from the rules of the specification. Edge 0 is the first
+  // edge at which the rows of the first site may be granted. A row granted at edge g reaches the ring
+  // as two beats captured at g + 3 and g + 4, so it is complete for an enabled edge at g + 6 or later.
+  // A request for row r of the next site may be granted from the edge after the tiles read row r of
+  // the current site. Link groups are taken as ready in time and the egress FIFO as never short of
+  // room, so that a stall of either kind shows as a difference from the ports.
+  // The first site starts when site_start is first seen, which the specification leaves to the hub.
+  // The model starts it at the first edge that finds its row 0 complete, so its own stalls and the
+  // timing of the second site's grants may differ from the design, and a comparison starts at the
+  // second site.
+  class dsl_schedule;
+    int multipliers;
+    bit unlimited_banks;           // every bank serves any number of tiles in a cycle
+    int bank_of [$];               // 8 entries a site, the bank that each tile reads
+
+    int start_edge [$];            // E0 of each site
+    int beat_edge [$];             // the enabled edge at which beat 1 of each site is loaded
+    int stalls_of_site [];         // edges held back for a row of each site
+
+    function new(int multipliers_value);
+      multipliers = multipliers_value;
+      unlimited_banks = 1'b0;
+    endfunction
+
+    function void add_site(config_t cfg, bit parity, int walk_index);
+      coord_t site;
+      site = dsl_model::output_site(cfg, parity, walk_index);
+      for (int i = 0; i < 8; i++)
+        bank_of.push_back(dsl_model::site_bank(cfg, dsl_model::neighbor_box(site, cfg.direction[i])));
+    endfunction
+
+    function void add_run(config_t cfg, bit parity);
+      for (int s = 0; s < dsl_model::output_sites(cfg); s++)
+        add_site(cfg, parity, s);
+    endfunction
+
+    function int sites();
+      return bank_of.size() / 8;
+    endfunction
+
+    function int period();
+      return 36 / multipliers;
+    endfunction
+
+    function void run();
+      int slot_cycles;
+      int row_step;
+      int count;
+      int grant [];                // edge of the grant of row r of site n to tile i, or -1
+      int read_edge [];            // edge at which the tiles read row r of site n, or -1
+      int request_site [8];
+      int request_row [8];
+      int last_grant [8];
+      int enabled [$];             // every enabled edge from the first E0 on
+      int current;                 // site in its slot, or -1 before the first
+      int position;                // index of the next enabled edge within the slot
+      int first_enabled [$];       // index into enabled of each site's E0
+
+      slot_cycles = period();
+      row_step = 6 / multipliers;
+      count = sites();
+      grant = new[count * 48];
+      read_edge = new[count * 6];
+      foreach (grant[k])
+        grant[k] = -1;
+      foreach (read_edge[k])
+        read_edge[k] = -1;
+      for (int i = 0; i < 8; i++) begin
+        request_site[i] = 0;
+        request_row[i] = 0;
+        last_grant[i] = -2;
+      end
+      start_edge.delete();
+      beat_edge.delete();
+      stalls_of_site = new[count];
+      foreach (stalls_of_site[n])
+        stalls_of_site[n] = 0;
+      current = -1;
+      position = slot_cycles;
+
+      for (int t = 0; t < 1000000; t++) begin
+        int site;
+        int j;
+        bit reads;
+        bit held;
+
+        // stall decision for edge t, from grants at edges up to t - 6
+        if (position == slot_cycles) begin
+          site = current + 1;
+          j = 0;
+        end else begin
+          site = current;
+          j = position;
+        end
+        reads = site < count && j % row_step == 0 && j / row_step < 6;
+        held = 1'b0;
+        if (reads)
+          for (int i = 0; i < 8; i++) begin
+            int granted;
+            granted = grant[(site * 8 + i) * 6 + j / row_step];
+            if (granted < 0 || granted + 6 > t)
+              held = 1'b1;
+          end
+        if (held)
+          stalls_of_site[site]++;
+        else if (site < count || current >= 0) begin
+          if (j == 0 && site < count) begin
+            current = site;
+            position = 0;
+            start_edge.push_back(t);
+            first_enabled.push_back(enabled.size());
+          end
+          if (current >= 0) begin
+            if (reads)
+              read_edge[site * 6 + j / row_step] = t;
+            enabled.push_back(t);
+            if (position < slot_cycles)
+              position++;
+          end
+        end
+
+        // grants at edge t, each bank to the oldest eligible request whose tile port is free
+        for (int b = 0; b < 8; b++) begin
+          int winner;
+          int winner_age;
+          winner = -1;
+          winner_age = 0;
+          for (int i = 0; i < 8; i++) begin
+            int n;
+            int r;
+            int age;
+            n = request_site[i];
+            r = request_row[i];
+            if (n >= count || bank_of[n * 8 + i] != b || last_grant[i] == t - 1)
+              continue;
+            if (n == 0)
+              age = 0;
+            else if (read_edge[(n - 1) * 6 + r] < 0)
+              continue;
+            else
+              age = read_edge[(n - 1) * 6 + r] + 1;
+            if (age > t)
+              continue;
+            if (unlimited_banks) begin
+              grant[(n * 8 + i) * 6 + r] = t;
+              last_grant[i] = t;
+            end else if (winner < 0 || age < winner_age) begin
+              winner = i;
+              winner_age = age;
+            end
+          end
+          if (winner >= 0) begin
+            grant[(request_site[winner] * 8 + winner) * 6 + request_row[winner]] = t;
+            last_grant[winner] = t;
+          end
+        end
+        for (int i = 0; i < 8; i++)
+          if (last_grant[i] == t) begin
+            request_row[i]++;
+            if (request_row[i] == 6) begin
+              request_row[i] = 0;
+              request_site[i]++;
+            end
+          end
+
+        if (start_edge.size() == count && enabled.size() >= first_enabled[count - 1] + slot_cycles + 2)
+          break;
+      end
+
+      for (int n = 0; n < count; n++)
+        beat_edge.push_back(enabled[first_enabled[n] + slot_cycles + 1]);
+    endfunction
+
+    // edges held back from the second site's first read on
+    function int steady_stalls();
+      int total;
+      total = 0;
+      for (int n = 1; n < stalls_of_site.size(); n++)
+        total += stalls_of_site[n];
+      return total;
+    endfunction
   endclass
 
 endpackage
