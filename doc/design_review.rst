@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed twice before design work, by readers who had only the requirements and the plan. Each
 finding below gives the failing case, its severity, the fix that the specification now carries, and the test or
-run that covers it. The R rows come from the first round and the S rows from the second.
+run that covers it. The R rows come from the first round and the S rows from the second. The T rows are
+findings on the built design at closure.
 
 .. list-table::
    :header-rows: 1
@@ -100,3 +101,29 @@ run that covers it. The R rows come from the first round and the S rows from the
      - The core logic enters reset four core cycles after its request, after the fabric side has closed both
        ports, and the core side stops all transfers as soon as the request is seen.
      - reset runs checking that no transfer completes while either side is in reset
+   * - T1
+     - The sustained run must hold to a mapping with neighbor bank conflicts, conflict stalls included, but the
+       workload run printed only ``site_cycles``, so nothing showed that its mapping had conflicts or where the
+       stall cycles went. The bound was still stated at k = 2.
+     - medium
+     - The workload and conflict runs count the sites on which two tiles read one bank and split the stall
+       cycles by cause against a cycle model of the gather rules. The run fails when its mapping gives no
+       conflict or the parts do not add up. The bound is stated at k = 3 (13.2 cycles).
+     - ``test=workload``: 64 of 64 sites with a conflict, 0 conflict stall cycles, 55 fill and drain cycles,
+       12.29 cycles a site; ``test=conflict``: 1,642 conflict stall cycles
+   * - T2
+     - The requirements' cell counts are estimates. At the largest sizing parameter the tile has 18,028 cells
+       and the hub 42,203, so the plan's sizes did not describe the design.
+     - low
+     - The specification gives the built sizes, the hub split by unit and the cells that layout adds. Nothing
+       is padded or cut.
+     - ``make engine-unit-cells`` and ``make size-report`` (Size in the specification)
+   * - T3
+     - The reset runs covered one clock phase and a few fixed points of a transfer, so the synchronizer
+       margins were argued, not simulated.
+     - medium
+     - No design change. Each reset run moves the reset's assertion and release across every core and fabric
+       cycle of an ingress and an egress transfer, in steps under a quarter of the faster clock, at four phase
+       offsets, at the minimum reset length.
+     - ``test=reset_core``, ``reset_fab``, ``reset_both`` (408 trials each, two seeds for both resets) and
+       ``test=reset_shift`` (984 trials in shift timing); every trial passes
