@@ -363,3 +363,95 @@ pictures: tile engine
 	TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' DEF=$(ENGINE)/final.def PNG=doc/images/engine_routing.png $(IMAGE)
 	DEF=$(TILE)/final.def PNG=doc/images/tile_placement.png IMAGE_CELLS_ONLY=1 IMAGE_WIDTH=400 $(IMAGE)
 	DEF=$(TILE)/final.def PNG=doc/images/tile_routing.png IMAGE_WIDTH=600 $(IMAGE)
+
+# HAND-OFF
+# The views for chip integration, one folder a level under $(HANDOFF), from the final databases and
+# the last sign-off runs. A level whose run did not give SIGNOFF PASS, or whose views or constraints
+# changed since that run, stops the target; HANDOFF_UNSIGNED=1 hands it off all the same and marks
+# its manifest. Nothing under $(HANDOFF) is committed.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_UNSIGNED ?=
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_SCRIPTS := scripts/handoff.py scripts/handoff_timing.tcl scripts/write_sdc.tcl scripts/readback.tcl
+handoff_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+
+.PHONY: handoff handoff-readback $(foreach level,tile engine,handoff-$(level) handoff-collect-$(level))
+
+handoff: handoff-tile handoff-engine
+	@echo "hand-off: views and manifests under $(HANDOFF)/tile and $(HANDOFF)/engine"
+
+# $(call handoff_collect,level,build folder)
+handoff_collect = $(PYTHON) scripts/handoff.py collect --top dsl_$(1) --signoff $(HANDOFF_SIGNOFF)/$(1) \
+  --out $(HANDOFF)/$(1) --work $(HANDOFF)/work/$(1) $(if $(HANDOFF_UNSIGNED),--unsigned) \
+  --file $(2)/final.gds=dsl_$(1).gds --file $(2)/dsl_$(1).lef=dsl_$(1).lef --file $(2)/final.v=dsl_$(1).v \
+  $(foreach corner,$(HANDOFF_CORNERS),--file $(2)/dsl_$(1)_$(corner).lib=dsl_$(1)_$(corner).lib \
+    --file $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call handoff_corner,$(corner)).spef=dsl_$(1)_$(corner).spef)
+
+handoff-collect-tile:
+	$(call handoff_collect,tile,$(TILE))
+
+handoff-collect-engine: handoff-collect-tile
+	$(call handoff_collect,engine,$(ENGINE))
+
+# STAND-ALONE SDC
+# One session a mode and corner writes the SDC on the layout and the run's parasitics, with the
+# port budgets resolved to numbers. A fresh session then reads it alone with the handed-off netlist
+# and SPEF, and must find the same constraints and slacks.
+# $(call handoff_sdc,level,build folder,mode,corner)
+define handoff_sdc
+$(HANDOFF)/work/$(1)/sdc_$(3)_$(4).stamp: handoff-collect-$(1) handoff-collect-tile FORCE
+	$$(call stage,$$@,$(2)/final.def $(HANDOFF)/$(1)/dsl_$(1)_$(4).spef $(HANDOFF)/$(1)/dsl_$(1).v \
+	  constraints/$(1)_$(3).sdc $(HANDOFF)/tile/dsl_tile.lef $(HANDOFF)/tile/dsl_tile_$(4).lib $(HANDOFF_SCRIPTS),,\
+	  PLATFORM_DIR='$$(PLATFORM_DIR)' THREADS='$$(THREADS)' HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
+	    HANDOFF_DEF=$$(abspath $(2)/final.def) HANDOFF_SPEF=$$(abspath $(HANDOFF)/$(1)/dsl_$(1)_$(4).spef) \
+	    HANDOFF_TILE_VIEWS=$$(abspath $(HANDOFF)/tile/dsl_tile) \
+	    HANDOFF_SDC_OUT=$$(abspath $(HANDOFF)/$(1)/dsl_$(1)_$(3)_$(4).sdc) \
+	    HANDOFF_SUMMARY=$$(abspath $(HANDOFF)/work/$(1)/$(3)_$(4).written) \
+	    openroad -no_init -exit scripts/write_sdc.tcl && \
+	  PLATFORM_DIR='$$(PLATFORM_DIR)' THREADS='$$(THREADS)' READBACK_VIEW=netlist READBACK_LEVEL=$(1) \
+	    READBACK_DIR=$$(abspath $(HANDOFF)/$(1)) READBACK_TILE_DIR=$$(abspath $(HANDOFF)/tile) READBACK_MODE=$(3) \
+	    READBACK_CORNER=$(4) READBACK_SUMMARY=$$(abspath $(HANDOFF)/work/$(1)/$(3)_$(4)/summary) \
+	    sta -no_init -no_splash -exit scripts/readback.tcl && \
+	  $$(PYTHON) scripts/handoff.py compare $(HANDOFF)/work/$(1)/$(3)_$(4).written $(HANDOFF)/work/$(1)/$(3)_$(4)/summary \
+	    --sdc $(HANDOFF)/$(1)/dsl_$(1)_$(3)_$(4).sdc $(HANDOFF)/work/$(1)/$(3)_$(4)/read.sdc --label "$(1) $(3) $(4)")
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,tile,$(TILE),$(mode),$(corner)))\
+  $(eval $(call handoff_sdc,engine,$(ENGINE),$(mode),$(corner)))))
+
+# MANIFESTS
+handoff_sdc_names = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),dsl_$(1)_$(mode)_$(corner).sdc))
+handoff_sdc_stamps = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF)/work/$(1)/sdc_$(mode)_$(corner).stamp))
+handoff_manifest = $(PYTHON) scripts/handoff.py manifest --out $(HANDOFF)/$(1) --work $(HANDOFF)/work/$(1) \
+  --extra $(call handoff_sdc_names,$(1))
+
+handoff-tile: handoff-collect-tile $(call handoff_sdc_stamps,tile)
+	$(call handoff_manifest,tile)
+
+handoff-engine: handoff-collect-engine $(call handoff_sdc_stamps,engine)
+	$(call handoff_manifest,engine)
+
+# READ-BACK
+# Fresh sessions on the hand-off folders alone: each LEF with the kit's technology LEF, then the
+# engine at SS and at FF in each mode, once by its Liberty in a top of its own and once by its
+# netlist and SPEF. The table sets the engine's port slacks beside those of its sign-off run.
+HANDOFF_READBACK := $(HANDOFF)/readback
+# $(call handoff_readback,tool,view,level,mode,corner)
+handoff_readback = mkdir -p $(HANDOFF_READBACK)/$(2)_$(3)_$(4)_$(5) && \
+  PLATFORM_DIR='$(PLATFORM_DIR)' THREADS='$(THREADS)' READBACK_VIEW=$(2) READBACK_LEVEL=$(3) \
+  READBACK_DIR=$(abspath $(HANDOFF)/$(3)) READBACK_TILE_DIR=$(abspath $(HANDOFF)/tile) READBACK_MODE=$(4) \
+  READBACK_CORNER=$(5) READBACK_SUMMARY=$(abspath $(HANDOFF_READBACK)/$(2)_$(3)_$(4)_$(5))/summary \
+  $(1) scripts/readback.tcl > $(HANDOFF_READBACK)/$(2)_$(3)_$(4)_$(5)/log 2>&1 && \
+  tail -1 $(HANDOFF_READBACK)/$(2)_$(3)_$(4)_$(5)/log || \
+  { tail -20 $(HANDOFF_READBACK)/$(2)_$(3)_$(4)_$(5)/log; echo "read-back: $(2) $(3) $(4) $(5) failed"; exit 1; }
+
+handoff-readback: handoff
+	rm -rf $(HANDOFF_READBACK)
+	@$(foreach level,tile engine,$(call handoff_readback,openroad -no_init -exit,lef,$(level),func,ss);) true
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(foreach view,liberty netlist,\
+	  $(call handoff_readback,sta -no_init -no_splash -exit,$(view),engine,$(mode),$(corner));))) true
+	$(PYTHON) scripts/handoff.py table --signoff $(HANDOFF_SIGNOFF)/engine --readback $(HANDOFF_READBACK) \
+	  --modes $(HANDOFF_MODES) --out $(HANDOFF_READBACK)/port_slacks.txt
