@@ -1,7 +1,21 @@
 name,figure,value
 engine,bench_conflict_site_cycles,25.336
+engine,bench_conflict_sites,64
+engine,bench_fill_drain_cycles,55
 engine,bench_multipliers,3
+engine,bench_plain_conflict_sites,64
+engine,bench_plain_fill_drain_cycles,65
+engine,bench_plain_series_cycles,3243
+engine,bench_plain_slot_cycles,1536
+engine,bench_plain_stall_backpressure_cycles,0
+engine,bench_plain_stall_conflict_cycles,1642
+engine,bench_plain_stall_link_cycles,0
+engine,bench_series_cycles,2359
 engine,bench_site_cycles,12.286
+engine,bench_slot_cycles,2304
+engine,bench_stall_backpressure_cycles,0
+engine,bench_stall_conflict_cycles,0
+engine,bench_stall_link_cycles,0
 engine,bench_workload_end_ns,4887.3
 engine,bench_workload_start_ns,2790.5
 engine,cell_area_um2,8274.15
@@ -19,8 +33,22 @@ engine,synth_cells,42203
 engine,timed_endpoints,43888
 engine,wire_length_um,746897
 tile,bench_conflict_site_cycles,25.336
+tile,bench_conflict_sites,64
+tile,bench_fill_drain_cycles,55
 tile,bench_multipliers,3
+tile,bench_plain_conflict_sites,64
+tile,bench_plain_fill_drain_cycles,65
+tile,bench_plain_series_cycles,3243
+tile,bench_plain_slot_cycles,1536
+tile,bench_plain_stall_backpressure_cycles,0
+tile,bench_plain_stall_conflict_cycles,1642
+tile,bench_plain_stall_link_cycles,0
+tile,bench_series_cycles,2359
 tile,bench_site_cycles,12.286
+tile,bench_slot_cycles,2304
+tile,bench_stall_backpressure_cycles,0
+tile,bench_stall_conflict_cycles,0
+tile,bench_stall_link_cycles,0
 tile,bench_workload_end_ns,4887.3
 tile,bench_workload_start_ns,2790.5
 tile,cell_area_um2,3135.71
