@@ -326,8 +326,8 @@ signoff: signoff-tile signoff-engine own-checks
 # The kit's model of the RVT clock gate, for simulation only.
 CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# The release bars apply, so an open item fails. SIGNOFF_FLAGS="--release --record" also writes
-# the run's figures to runs/signoff.csv.
+# The release bars apply, so an open item fails, and the figures must match runs/signoff.csv.
+# After a change that moves them, SIGNOFF_FLAGS=--record writes them in a run without the bars.
 SIGNOFF_FLAGS ?= --release
 
 signoff-tile: tile
