@@ -5,12 +5,14 @@ import re
 import sys
 from collections import Counter
 
-LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([v^])\s+(\S+)\s+\((\S+)\)")
+# A point's delay and time are the last two numbers ahead of its edge; fanout, capacitance and slew
+# may come first.
+LINE = re.compile(r"^\s*(?:-?\d+\.?\d*\s+)*?(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([v^])\s+(\S+)\s+\((\S+)\)")
 INPUT_DELAY = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+[v^]?\s*input external delay")
 SLACK = re.compile(r"^\s*(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)")
 
 
-def read_paths(path):
+def read_paths(path, scale):
     paths = []
     current = None
     with open(path) as report:
@@ -26,18 +28,18 @@ def read_paths(path):
             elif line.startswith("Path Group:"):
                 current["group"] = line.split(":", 1)[1].strip()
             elif "data arrival time" in line and "arrival" not in current:
-                current["arrival"] = float(line.split()[0])
+                current["arrival"] = float(line.split()[0]) * scale
                 current["section"] = "capture"
             elif INPUT_DELAY.match(line) and current["section"] == "launch":
-                current["input_delay"] = float(INPUT_DELAY.match(line).group(1))
+                current["input_delay"] = float(INPUT_DELAY.match(line).group(1)) * scale
                 current["input_index"] = len(current["points"])
             elif SLACK.match(line):
-                current["slack"] = float(SLACK.match(line).group(1))
+                current["slack"] = float(SLACK.match(line).group(1)) * scale
             else:
                 match = LINE.match(line)
                 if match and current["section"] == "launch":
-                    current["points"].append((float(match.group(1)), float(match.group(2)), match.group(4),
-                                              match.group(5)))
+                    current["points"].append((float(match.group(1)) * scale, float(match.group(2)) * scale,
+                                              match.group(4), match.group(5)))
     paths = [path for path in paths if "slack" in path and "arrival" in path and path["points"]]
     if not paths:
         sys.exit(f"path_digest: no complete path in {path}")
@@ -67,10 +69,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", nargs="+")
     parser.add_argument("--count", type=int, default=3)
+    parser.add_argument("--ns", action="store_true", help="the report's times are in ns")
     arguments = parser.parse_args()
 
     for report in arguments.report:
-        paths = sorted(read_paths(report), key=lambda path: path["slack"])
+        paths = sorted(read_paths(report, 1000.0 if arguments.ns else 1.0), key=lambda path: path["slack"])
         print(f"{report}")
         for path in paths[:arguments.count]:
             launch, data, stages, top = digest(path)
