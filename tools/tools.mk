@@ -33,6 +33,9 @@ place_and_route = PLATFORM_DIR='$(PLATFORM_DIR)' RESULTS_DIR='$(abspath $(2))' N
 # $(call timing_session,script)
 # A stand-alone timing script in OpenROAD's Tcl, such as the flat timing across the hierarchy.
 timing_session = $(LAYPNR) -exit -no_init $(1)
+# The program of the timing sessions that a script in OpenROAD starts, where the script itself
+# needs OpenROAD's Tcl packages.
+TIMING_SESSION_PROGRAM = $(LAYPNR)
 
 # SIMULATION
 # $(call simulate,file list,top,seed,further options)
