@@ -353,6 +353,15 @@ own-checks: tile engine scan-shift-tile scan-shift-engine
 	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine PLATFORM_DIR='$(PLATFORM_DIR)' \
 	  FLAT_THREADS=$(THREADS) $(call timing_session,scripts/flat_timing.tcl)
 
+# INTEGRATION FIGURES
+# Every figure that the integration notes quote, measured again from the views under $(BUILD) and
+# the last sign-off runs under $(BUILD)/signoff, which it reads as they stand.
+.PHONY: integration-figures
+integration-figures:
+	FIGURES_BUILD='$(abspath $(BUILD))' FIGURES_OUT='$(abspath $(BUILD))/integration/figures.txt' \
+	  FIGURES_THREADS='$(THREADS)' PLATFORM_DIR='$(PLATFORM_DIR)' FIGURES_SESSION_PROGRAM='$(TIMING_SESSION_PROGRAM)' \
+	  openroad -no_init -no_splash -exit scripts/integration_figures.tcl
+
 # PICTURES
 # The committed pictures under doc/images are written by this target from the final layouts.
 IMAGE = QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' openroad -no_init -gui flow/engine/image.tcl

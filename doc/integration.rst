@@ -1,81 +1,401 @@
 Integration notes
 =================
 
-The engine is delivered as one hardened block with eight copies of one hardened tile inside. This note is for
-the chip's top-level owner: what the views are, how the block is clocked, powered and tested, and what the
-views leave out.
+The engine (``dsl_engine``) is one hardened block of the node chip, which holds 32 copies of it. It is an L
+in a 381.456 x 360.72 um box, with eight copies of the hardened hopping tile (``dsl_tile``, 74.79 x 74.79 um)
+and 18 SRAM and register-file macros inside. It runs on two asynchronous clocks, ``clk_core`` at 0.889 ns and
+``clk_fab`` at 1.333 ns, and is signed off at SS 0.63 V 100 C with 5% OCV, with hold also at FF. These notes
+are for the owner of the chip's top level.
 
-Views
------
+Every figure below comes from the layouts of release 1.0, whose whole sign-off run is named in the README and in
+the closure records of the run records. ``make integration-figures`` measures all of them again
+from the current build and writes them to ``build/integration/figures.txt``, in the order of these sections.
 
-``make engine`` and ``make tile`` build every view from the repository. The files land under ``build/``.
+Hand-off views
+--------------
+
+``make handoff`` builds one folder a level, ``build/handoff/engine`` and ``build/handoff/tile``, from the final
+databases and the sign-off runs that ``make signoff`` left. It stops when a level's run did not give SIGNOFF
+PASS, or when its views or constraints changed after that run. ``HANDOFF_UNSIGNED=1`` hands the level off all
+the same and marks its manifest.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Tile
-     - Engine
-   * - Layout
-     - ``build/tile/final.gds``
-     - ``build/engine/final.gds`` (tiles and memories merged in)
-   * - Abstract
-     - ``build/tile/dsl_tile.lef``
-     - ``build/engine/dsl_engine.lef``
-   * - Timing
-     - ``build/tile/dsl_tile_{ss,tt,ff}.lib``
-     - ``build/engine/dsl_engine_{ss,tt,ff}.lib``
-   * - Netlist
-     - ``build/tile/final.v``
-     - ``build/engine/final.v``
-   * - Parasitics
-     - ``build/tile/final.spef``
-     - ``build/engine/final.spef``
-   * - Constraints
-     - ``constraints/tile_func.sdc``, ``tile_shift.sdc``
-     - ``constraints/engine_func.sdc``, ``engine_shift.sdc``
+   * - File (the tile's are named ``dsl_tile*``)
+     - Contents
+   * - ``dsl_engine.gds``
+     - layout with the tiles merged in, where the SRAMs and register files are empty cells, since the
+       kit's memories are abstract macros without layout
+   * - ``dsl_engine.lef``
+     - abstract with signal pins, M9 supply pins and obstructions
+   * - ``dsl_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing views, one corner each
+   * - ``dsl_engine.v``
+     - final netlist, with the tiles and memories as cells
+   * - ``dsl_engine_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics of the sign-off run
+   * - ``dsl_engine_func_ss.sdc`` and the other mode and corner pairs
+     - stand-alone constraints with every port budget as a number
+   * - ``signoff.txt``
+     - verdict and figures of the sign-off run
+   * - ``MANIFEST.txt``
+     - size and SHA-256 of each file, the commit and whether the tree was clean
 
-Each Liberty view is written in a session with one corner loaded and from constraints without driving cells, so
-that a fast view does not carry the slow corner's clock-to-output and the clock port's driver is not counted into
-every arc. The memories' views are typical only, so every figure that rests on them is an estimate, and the
-constraints derate the memories by 10% each way.
+Each Liberty view is written in a session with one corner loaded and from constraints without driving
+cells, so that a fast view does not carry the slow corner's clock-to-output and the clock port's driver is not
+counted into every arc. The kit's extraction rules have a single corner, so the three SPEF files hold the
+same parasitics. The stand-alone SDC comes per corner as well as per mode, because each budget counts from a
+register that is chosen at each corner (see Port budgets).
 
-Outline and pins
-----------------
+Pins
+----
 
-The engine is an L. The northeast quarter of its bounding box is left for the node's torus-link controller, and
-no pin, cell or wire lies on or inside the notch. Ingress and egress pins are on the south edge under the hub,
-``done`` is on the west edge, and the scan pins of each tile leave near that tile. The tile has all of its 217
-pins on its east edge. The tile copies in the southeast quarter are mirrored about the vertical axis.
+All signal pins are on the south, west and north edges of the L. No pin lies on the east edge or on either
+edge of the notch. The south and north pins are on M5 and the west pins on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - x or y (um)
+   * - south
+     - ``scan_en``, ``clk_core``, ``rst_core_n``
+     - 3
+     - x 88.24 to 89.96
+   * - south
+     - ``in_data[255:0]``
+     - 256
+     - x 99.56 to 150.16
+   * - south
+     - ``clk_fab``, ``rst_fab_n``, ``in_valid``, ``in_ready``, ``in_first``
+     - 5
+     - x 131.24 to 133.55
+   * - south
+     - ``out_valid``, ``out_ready``, ``out_data[127:0]``
+     - 130
+     - x 179.53 to 191.92
+   * - south
+     - ``scan_in`` and ``scan_out`` of chains 0, 1, 8 to 16 and 19
+     - 24
+     - x 77.96 to 219.28
+   * - west
+     - ``done``
+     - 1
+     - y 77.96
+   * - west
+     - ``scan_in`` and ``scan_out`` of chains 2 to 5
+     - 8
+     - y 162.25 to 169.55
+   * - north
+     - ``scan_in`` and ``scan_out`` of chains 6, 7, 17 and 18
+     - 8
+     - x 77.96 to 219.28
+
+That makes 418 pins on the south edge, 9 on the west edge and 8 on the north edge. The supplies are pins on
+M9: 52 VDD and 53 VSS straps, 2 um wide, which run over the whole L outside the notch.
+
+The tile has its 217 signal pins on its east edge, on M4 at a pitch of 0.24 um, and its supply pins are its
+M6 straps. The four tiles in the southeast quarter are mirrored about the vertical axis and face west.
+
+Port budgets
+------------
+
+Every budget counts from the clock at the hub register whose arrival is nearest the mean of the hub's
+registers, as sign-off sets it. That register sees ``clk_fab`` 131.5 ps (SS) and 73.9 ps (FF) after the
+clock edge, and ``clk_core`` 431.1 ps and 260.9 ps, counted as in Clocks. An input budget of 500 ps therefore
+means that the data must reach the pin 500 ps after the clock edge reaches the engine's registers, and an
+output budget of 500 ps leaves 500 ps of the period to the logic outside. With the chip's tree balanced to these latencies (see
+Clocks), the router's registers count from the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Functional mode
+     - Shift mode
+   * - ``in_valid``, ``in_first``, ``in_data``, ``out_ready``
+     - ``clk_fab``
+     - input 500 ps
+     - input 500 ps
+   * - ``in_ready``, ``out_valid``, ``out_data``
+     - ``clk_fab``
+     - output 500 ps
+     - output 500 ps
+   * - ``done``
+     - ``clk_core``
+     - output 400 ps
+     - output 400 ps
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``
+     - ``clk_core``
+     - input and output 500 ps
+     - input and output 3000 ps
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - ``clk_fab``
+     - input and output 500 ps
+     - input and output 3000 ps
+   * - ``rst_core_n``, ``rst_fab_n``
+     - none
+     - 889 ps from the pin to the synchronizers, no hold check
+     - the same
+   * - ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+
+The minimum delays are 0 on every port. Inputs are driven by a BUFx4_ASAP7_75t_R and outputs load 4 fF.
+Shift mode runs both clocks at 10 ns. The sign-off configuration holds the same numbers as its port limits.
+
+Inside the engine each tile's data inputs have 578 ps (65% of the period), ``stall`` 355 ps and the result
+outputs 533 ps, counted from a tile register at 168.9 ps (SS) and 96.8 ps (FF). These matter only to an
+analysis that times the tiles by their own views.
 
 Clocks
 ------
 
-``clk_core`` (0.889 ns) and ``clk_fab`` (1.333 ns) are asynchronous. They meet only in the six two-clock FIFOs and
-the reset synchronizers, and every such path is held to one core period by ``set_max_delay``. The engine's tree
-feeds each tile's ``clk`` pin early by the tile's own insertion delay, so that the tile registers, the hub
-registers and the memories see one balanced clock. Port budgets count from the mean clock arrival at the
-registers.
+``clk_core`` and ``clk_fab`` are asynchronous. They meet only in the six two-clock FIFOs and the reset
+synchronizers, and every such path is held to one core period by ``set_max_delay``. ``clk_core`` reaches the
+hub registers, the memories and each tile's ``clk`` pin, and through the tiles' own trees their registers.
+``clk_fab`` reaches only the fabric side of the FIFOs and the fabric chain.
 
-Power
------
+The latencies below were measured in a flat analysis with every tile's netlist and parasitics in place, in
+functional mode. Each is the clock arrival at a register's clock pin, midway between early and late with the
+sign-off derates, from the clock edge at the input of the SDC's driving cell. The driving cell and the port
+wire take 2.2 ps of it on ``clk_core`` and 10.9 ps on ``clk_fab`` at SS, and 14.8 ps at the tile alone.
 
-Signals use M1 to M7. M8 and M9 carry the supplies, with M7 straps landing on the tiles' M6 supply pins. The
-grid is fed from a micro-bump array, one rail's bumps on a 50 um square pitch with the other rail's offset by half
-a pitch, 16 um pads, each pad feeding the M9 straps that it covers. The static drop limit of 2% per rail is split
-as 0.5% inside the tile and 1.5% at the engine.
+.. list-table::
+   :header-rows: 1
 
-Test
-----
+   * - Clock
+     - Corner
+     - Registers
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+   * - ``clk_core``
+     - SS
+     - 9,011 hub
+     - 415.6
+     - 431.1
+     - 443.2
+     - 27.6
+   * - ``clk_core``
+     - SS
+     - 26,568 in the tiles
+     - 411.1
+     - 422.8
+     - 431.8
+     - 20.7
+   * - ``clk_core``
+     - SS
+     - all 35,579
+     - 411.1
+     - 424.9
+     - 443.2
+     - 32.1
+   * - ``clk_core``
+     - FF
+     - 9,011 hub
+     - 253.2
+     - 260.9
+     - 266.8
+     - 13.6
+   * - ``clk_core``
+     - FF
+     - 26,568 in the tiles
+     - 251.3
+     - 257.8
+     - 264.3
+     - 13.0
+   * - ``clk_core``
+     - FF
+     - all 35,579
+     - 251.3
+     - 258.6
+     - 266.8
+     - 15.5
+   * - ``clk_fab``
+     - SS
+     - 355 hub
+     - 129.3
+     - 131.3
+     - 133.4
+     - 4.1
+   * - ``clk_fab``
+     - FF
+     - 355 hub
+     - 72.4
+     - 73.9
+     - 75.5
+     - 3.1
 
-Full scan with SDFH flops, which invert at each stage. The engine has 20 chains: chains 0 to 15 run through the
-tiles (two per tile, chain ``2i`` and ``2i + 1`` for tile ``i``), 16 to 18 are the hub's core chains and 19 the
-fabric chain. Chains never mix clocks. Clock gates are ICG cells with their test pin on ``scan_en``. Shift mode
-runs every clock at 10 ns with ``scan_en`` high.
+The memories' clock pins lie within these ranges on ``clk_core`` (423.4 to 441.4 ps at SS). On ``clk_fab`` they
+arrive from 105.5 to 135.6 ps at SS, because the write clocks of the ingress register files are taken one level
+up the tree, so that the data from the pins needs less hold delay. The tiles' registers see ``clk_core`` about
+8 ps before the hub's at SS and 3 ps before at FF. The port budgets count from the hub registers alone. The
+same flat analysis gives a worst setup slack of +30.4 ps at SS, inside ``u_tile_7``'s multiplier, and a worst
+hold slack of +6.8 ps at FF, in the hub. The flat analysis runs in the layout tool's timer, because OpenROAD
+leaves the nets that cross a tile's edge without parasitics (see the flat timing run records).
+
+The chip's timer takes the insertion delay from the engine's Liberty views. At the slew that the driving cell
+gives the port, their clock tree paths are 400.7 (min) to 449.0 ps (max) for ``clk_core`` and 116.9 to 129.5 ps
+for ``clk_fab`` at SS, and 245.4 to 271.0 ps and 67.1 to 73.7 ps at FF. The port budgets assume that the
+router's registers see ``clk_fab`` about 131 ps (SS) and 74 ps (FF) after the engine's ``clk_fab`` pin, and that
+the register taking ``done`` sees ``clk_core`` about 431 ps and 261 ps after the ``clk_core`` pin. The chip's tree
+should balance to these.
+
+The tile alone, from its own ``clk`` pin, has 3,321 registers at 165.5 to 174.7 ps (mean 168.9, skew 9.2) at SS
+and 92.9 to 99.8 ps (mean 96.8, skew 6.9) at FF.
 
 Resets
 ------
 
-Both resets are asynchronous at the ports and active low. Each must be held for at least four cycles of the
-slower clock. The ports close before the logic behind them enters reset and reopen when both sides have left
-it. After a reset the engine drops beats until one arrives with ``in_first`` high.
+``rst_core_n`` and ``rst_fab_n`` are active low and asynchronous at the pins. Each is synchronized into both
+clocks by two-flop synchronizers, and each side resets on the OR of the two. They may come from any clock
+domain and in any order, and need no timing beyond the 889 ps bound inside the engine.
+
+* The fabric side closes ``in_ready`` and ``out_valid`` as soon as it sees a reset request and resets its logic
+  one ``clk_fab`` cycle later.
+* The core side stops popping the ingress FIFO, pushing the egress FIFO and writing banks at once, and resets
+  its logic four ``clk_core`` cycles later, after the fabric side has closed both ports.
+* The ports reopen when both sides have left reset. The engine is ready for a packet when ``in_ready`` rises,
+  and it drops beats until one arrives with ``in_first`` high.
+
+Each reset must be held low for at least four cycles of the slower clock: 5.33 ns in functional mode and
+40 ns in shift mode. A core reset clears the configuration and a fabric reset keeps it. No reset clears a
+bank. The outcome of each reset alone and in mid-transfer is given in the interface description.
+
+Scan
+----
+
+Full scan with SDFH flops, which invert at each stage, and ICG clock gates with their test pin on ``scan_en``.
+Shift mode holds ``scan_en`` high and runs every clock at 10 ns. No chain mixes clocks. The lengths below were
+traced from the final netlists through the scan input pins. Chains 0 to 15 run through the tiles' own chains,
+chain ``2i`` and ``2i + 1`` through ``u_tile_i``, with only port buffers between the pins and the tile. A chain
+of odd polarity gives back its input inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Through
+     - Output
+   * - 0, 2, 4, 6, 8, 10, 12, 14
+     - ``clk_core``
+     - 1,660
+     - chain 0 of ``u_tile_0`` to ``u_tile_7``
+     - true
+   * - 1, 3, 5, 7, 9, 11, 13, 15
+     - ``clk_core``
+     - 1,661
+     - chain 1 of ``u_tile_0`` to ``u_tile_7``
+     - inverted
+   * - 16
+     - ``clk_core``
+     - 3,003
+     - hub
+     - inverted
+   * - 17, 18
+     - ``clk_core``
+     - 3,004
+     - hub
+     - true
+   * - 19
+     - ``clk_fab``
+     - 355
+     - hub, fabric side
+     - inverted
+
+The chains hold 35,934 flops, and every scan flop of both levels is on one. A full load takes 3,004 shift cycles
+(30.04 us at 10 ns). The tile's chains alone are chain 0 (1,660 flops, true) and chain 1 (1,661 flops, inverted).
+
+Power
+-----
+
+The micro-bump array over the engine is a model of the node's, written by the floorplan. Each rail has a
+square array of 50 um pitch with 16 um pads. VDD starts at (12.5, 8.0) um and VSS at (37.5, 33.0) um, half a
+pitch off, so that the bumps of the two rails alternate 35 um apart. 52 VDD and 37 VSS bumps lie on the engine
+outside the notch. Each pad feeds the M9 straps of its own net that it covers, at 540 VDD and 444 VSS feed
+points, which are the sign-off's power sources.
+
+On the workload run of the testbench at the typical corner the engine draws 220.81 mW, which is 315.4 mA on each
+rail at 0.70 V, or 6.07 mA a VDD bump and 8.53 mA a VSS bump on average. Of this, the eight tiles take 74.35 mW
+(9.29 mW, 13.3 mA a rail each), the memories 114.43 mW and the hub's cells 32.03 mW. The 32 engines of the node
+draw 10.09 A a rail.
+
+The static drop limit of 2% per rail is split as 0.5% in the tile and 1.5% at the engine, because the drops
+add. The engine's drops are measured from the bump feed points, so the package and the bumps come on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Rail
+     - Worst drop
+     - Limit
+     - Where
+   * - engine
+     - VDD
+     - 6.55 mV, 0.935%
+     - 1.5%
+     - ingress register file of lane 2, (133.78, 21.26) um
+   * - engine
+     - VSS
+     - 7.39 mV, 1.056%
+     - 1.5%
+     - ingress register file of lane 3, (163.61, 20.88) um
+   * - tile
+     - VDD
+     - 1.68 mV, 0.240%
+     - 0.5%
+     - a clock buffer at (31.81, 53.19) um in the tile
+   * - tile
+     - VSS
+     - 1.82 mV, 0.261%
+     - 0.5%
+     - a buffer at (30.46, 42.12) um in the tile
+
+The engine's analysis draws each tile's current at one supply node of the tile. There the engine's drop is at
+most 0.478% on VDD (``u_tile_1``) and 0.474% on VSS (``u_tile_4``). Added to the tile's own worst drop, a tile's
+cells see at most 0.718% on VDD and 0.735% on VSS.
+
+Notch keep-out
+--------------
+
+The notch is the rectangle from (220.32, 164.16) to (381.456, 360.72) um, 31,672.9 um2, for the node's
+torus-link controller. It lies outside the engine's die polygon, and the layout holds a hard placement blockage
+and routing obstructions on M1 to M9 over it. No pin of the engine lies on its edges and no M9 supply strap
+crosses it.
+
+Note that the LEF abstract does not show the notch. It is a rectangle of the full box (``SIZE`` 381.456 by
+360.72), and its obstructions on M1 to M8 cover the notch as well. The chip's floorplan must cut the notch out of
+the abstract before anything is placed or routed there.
+
+Free M6 tracks over the tile
+----------------------------
+
+The tile routes its signals on M1 to M5, and its LEF obstructs those layers over the whole tile. On M6 it has
+only its supply straps, 14 pairs of 0.288 um VDD and VSS straps at a pitch of 5.4 um, so engine wires can cross
+a tile on M6 between them. Each tile lies under 1,169 horizontal M6 tracks of 0.064 um pitch. Of these, 140 are
+under a strap and 46 more are within the strap's spacing, which leaves 983 free (84.1%), in runs of 71 or 72
+tracks between strap pairs and shorter runs at the tile's north and south edges. All eight copies give the same
+counts within one track.
+
+Estimates
+---------
+
+The SRAM and register-file views are typical only, and the constraints derate them by 10% each way. These
+figures rest on them and are estimates:
+
+* every timing arc of the engine's Liberty views that passes through a memory, which includes the ingress data
+  inputs, since the ingress data goes straight from the pins into the register files
+* the memories' clock-pin latencies
+* the memories' power, whose 45.00 mW of the 114.43 mW is the sign-off configuration's estimate of 3.0 mW per
+  256x128 SRAM and 1.5 mW per 128x64 register file, and with it the engine's power, the rail currents, the
+  current per bump and every static drop of the engine.
