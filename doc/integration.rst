@@ -373,9 +373,11 @@ torus-link controller. It lies outside the engine's die polygon, and the layout 
 and routing obstructions on M1 to M9 over it. No pin of the engine lies on its edges and no M9 supply strap
 crosses it.
 
-Note that the LEF abstract does not show the notch. It is a rectangle of the full box (``SIZE`` 381.456 by
-360.72), and its obstructions on M1 to M8 cover the notch as well. The chip's floorplan must cut the notch out of
-the abstract before anything is placed or routed there.
+The LEF abstract's ``SIZE`` is the full box (381.456 by 360.72 um), since LEF gives a macro one rectangle and
+the kit's technology LEF has no overlap layer. Its obstructions cover only the L, as two rectangles a layer
+(0 to 381.456 by 0 to 164.16 um, and 0 to 220.32 by 164.16 to 360.72 um), so the notch is free on every layer.
+The chip's floorplan must still allow the controller's cells inside the macro's box, for example with a
+placement region over the notch.
 
 Free M6 tracks over the tile
 ----------------------------
