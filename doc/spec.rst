@@ -621,7 +621,8 @@ Clocking
 
 ``clk_core`` reaches the tile registers through each tile's own tree, with an insertion delay of about 167 ps at
 SS. The engine's tree feeds each tile's ``clk`` pin early by that delay, so that the tile registers, the hub
-registers and the memories see one balanced clock (about 408 ps at SS in the routed engine). The memories' clock
+registers and the memories see one balanced clock (at SS in the routed engine, a mean of 431 ps at the hub
+registers, 423 ps at the tile registers and 431 ps at the memories). The memories' clock
 pins are taken off before the tree is built and are each driven from the register tree afterwards. ``clk_fab``
 has its own tree and reaches only the fabric side of the six FIFOs and the fabric chain.
 
