@@ -10,3 +10,6 @@ flat-01-engine,engine+tile,95750e2,flat timing,30.8,0,7.1,,,,all eight tiles wit
 engine-04-ir,engine,a4f0ecc,signoff power ir,33.2,0,7.2,0,0,137599,register-file straps + denser M8/M9 + bump origin; drop 0.94% VDD 1.06% VSS
 engine-05-final,engine,ef05b00,signoff whole run,39.8,0,6.8,0,0,137599,SIGNOFF PASS; 220.8 mW; drop 0.94% VDD 1.06% VSS; 54384 cells
 tile-04-final,tile,3840c50,signoff whole run,12.3,0,9.6,0,0,5594,SIGNOFF PASS on the frozen RTL
+flat-02-engine,engine+tile,ef05b00,flat timing,30.4,0,6.8,,,,layout tool's timer on the final layouts; OpenROAD left the nets across tile edges unannotated (hold 0.8 there)
+closure-01-tile,tile,1b46da5,signoff release run,12.3,0,9.6,0,0,5594,make signoff THREADS=8 on a clean checkout; SIGNOFF PASS with the release bars; layout unchanged since 3840c50
+closure-01-engine,engine,1b46da5,signoff release run,39.8,0,6.8,0,0,137599,same run; SIGNOFF PASS with the release bars; own checks pass; flat setup +30.4 hold +6.8; 2751 s from an empty build
