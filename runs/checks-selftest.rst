@@ -24,3 +24,10 @@ below are the verdicts as printed.
 The scan shift simulation failed on a tile netlist with one flop's scan input tied low, and the flat timing
 script failed on a missing parasitics file. The flow's CI path failed once on a constraint that matched nothing
 and once on an output without a delay.
+
+The reports and scripts added at closure were also run on bad inputs. The unit report stopped when its input's
+design total did not match the units (a report with the total raised by one) and on a missing file. The path
+digest stopped on a report without a complete path (``/dev/null``). The hand-off stopped on a sign-off folder
+without ``parasitics/FF.spef`` and on a report whose verdict was changed to OPEN, as its run record shows. The
+integration figures stopped on an empty sign-off folder (``FAIL integration figures: cannot read
+.../power/instances.tsv``).
