@@ -13,3 +13,5 @@ tile-04-final,tile,3840c50,signoff whole run,12.3,0,9.6,0,0,5594,SIGNOFF PASS on
 flat-02-engine,engine+tile,ef05b00,flat timing,30.4,0,6.8,,,,layout tool's timer on the final layouts; OpenROAD left the nets across tile edges unannotated (hold 0.8 there)
 closure-01-tile,tile,1b46da5,signoff release run,12.3,0,9.6,0,0,5594,make signoff THREADS=8 on a clean checkout; SIGNOFF PASS with the release bars; layout unchanged since 3840c50
 closure-01-engine,engine,1b46da5,signoff release run,39.8,0,6.8,0,0,137599,same run; SIGNOFF PASS with the release bars; own checks pass; flat setup +30.4 hold +6.8; 2751 s from an empty build
+release-1.0-tile,tile,833007b,signoff release run,12.3,0,9.6,0,0,5594,make signoff THREADS=8 on a clean checkout; SIGNOFF PASS with the release bars; same layout as closure-01
+release-1.0-engine,engine,833007b,signoff release run,39.8,0,6.8,0,0,137599,same run; SIGNOFF PASS with the release bars; own checks pass; flat setup +30.4 hold +6.8; abstract leaves the notch free

@@ -12,9 +12,9 @@ at 1.125 GHz as two levels: the tile (`dsl_tile`, 8 copies) and the engine (`dsl
 ## Targets and results
 
 This is release 1.0. Every figure below comes from one run of `make signoff THREADS=8` on a clean checkout of
-the release commit with an empty build folder, which gave SIGNOFF PASS at both levels with the sign-off
-command's release bars and passed every own check. The row `release-1.0` of `runs/runs.csv` names the commit,
-and `runs/` holds the closure records of both levels and the earlier runs.
+the release commit 833007b with an empty build folder, which gave SIGNOFF PASS at both levels with the
+sign-off command's release bars and passed every own check (`runs/release-01.rst`). `runs/` also holds the
+closure records of both levels and the earlier runs.
 
 | Target | Specification | Tile | Engine |
 |---|---|---|---|
