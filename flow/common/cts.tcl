@@ -12,7 +12,7 @@ detailed_placement
 # Port budgets count from the mean clock arrival, which exists only now.
 read_constraints 1
 estimate_parasitics -placement
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_setup_and_hold
 detailed_placement
 connect_supplies
 check_placement

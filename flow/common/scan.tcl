@@ -136,6 +136,15 @@ proc scan_serpentine {flops port} {
   return $order
 }
 
+# Splits flops by the net at their clock pin, in the order of the nets' names.
+proc scan_domains {flops} {
+  set domains {}
+  foreach flop $flops {
+    dict lappend domains [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  lmap name [lsort [dict keys $domains]] { dict get $domains $name }
+}
+
 # Threads one chain: scan_in -> SI, QN -> next SI, last QN -> the port's driver.
 proc scan_stitch {flops in_port out_port} {
   set block [ord::get_db_block]

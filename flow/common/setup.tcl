@@ -46,9 +46,14 @@ set_dont_use [get_lib_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4
 set setup_margin 0
 set hold_margin 0
 
-# A level with repairs of its own replaces this.
+# Hold is repaired with the delay cells, which give more delay for their area than buffers
+# do. They serve hold repair alone: design repair would take them for repeaters on long wires.
 proc repair_setup_and_hold {} {
-  repair_timing -setup_margin $::setup_margin -hold_margin $::hold_margin
+  repair_timing -setup -setup_margin $::setup_margin
+  set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use $delay_cells
 }
 
 # WIRES
