@@ -11,13 +11,34 @@ module dsl_regfile_128x64 (
   output logic [63:0] read_data
 );
 
+  logic gated_write_clk;
+  logic gated_read_clk;
+
+  // CLOCK GATES
+  // Each port's clock runs only in the cycles that use the port, since the macro draws its clock
+  // power on every edge.
+  ICGx4_ASAP7_75t_L u_write_gate (
+    .CLK  (write_clk),
+    .ENA  (write_enable),
+    .SE   (1'b0),
+    .GCLK (gated_write_clk)
+  );
+
+  ICGx4_ASAP7_75t_L u_read_gate (
+    .CLK  (read_clk),
+    .ENA  (read_enable),
+    .SE   (1'b0),
+    .GCLK (gated_read_clk)
+  );
+
+  // MACRO
   fakeregfile_128x64 u_macro (
-    .wclk      (write_clk),
+    .wclk      (gated_write_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),
     .wmask_in  (write_mask),
-    .rclk      (read_clk),
+    .rclk      (gated_read_clk),
     .ren_in    (read_enable),
     .raddr_in  (read_address),
     .rdata_out (read_data)
