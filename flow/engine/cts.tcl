@@ -3,22 +3,31 @@ read_stage place
 read_constraints
 set block [ord::get_db_block]
 
-# MEMORY CLOCK PINS
-# The tree builder puts the SRAMs and register files on the macro tree with the tiles, which
-# balances them against the tiles' insertion delay and clocks them well before the registers
-# that talk to them. Their clock pins are therefore taken off the clock nets here and hung on
-# the register tree once it stands.
-set memory_clock_pins {}
+# MEMORY CLOCK GATES
+# Each memory clock pin sits behind a clock gate of its own. The tree builder would balance the
+# gates against the registers, and the memories would then be clocked a gate and a buffer after
+# them, which costs hold delay on every memory input. The gates' clock pins are therefore taken
+# off the clock nets here and hung on the tree once it stands, far enough up to clock the memories
+# ahead of the registers.
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $memory_masters} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {[[$iterm getMTerm] getName] ni $memory_clock_pin_names || $net eq "NULL"} continue
-    lappend memory_clock_pins [list $iterm [$net getName]]
-    $iterm disconnect
+    set gate ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set gate [$other getInst] }
+    }
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
+    lappend memory_gates [list $iterm $gate [[$gate_clock getNet] getName]]
+    $gate_clock disconnect
   }
 }
-puts "cts: [llength $memory_clock_pins] memory clock pins taken off the tree"
+puts "cts: [llength $memory_gates] memory clock gates taken off the tree"
 
 # CLOCK TREE
 # The tiles stay on the tree as sinks with the insertion delay of their Liberty view, so each
@@ -53,7 +62,7 @@ proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return [$iterm getInst] }
   }
-  error "cts: clock net [$net getName] has no driver"
+  return ""
 }
 
 # Memories whose data inputs come straight from the ports, through port buffers at most.
@@ -74,19 +83,70 @@ proc fed_by_ports {inst} {
   return 0
 }
 
-# Each memory clock pin gets a buffer of its own beside it, on the parent net of the nearest
-# leaf buffer of its clock, so that it sees the clock when the registers beside it do. A memory
-# clock pin loads as much as some fifty register clock pins, so the buffer is the strongest of
-# the tree's. The write clock of a memory that the ports feed comes from one level further up:
-# the port data then needs less hold delay, and the write side has most of its period to spare.
-set dbu [$block getDbUnitsPerMicron]
+# ROOT DELAY
+# The fabric clock's tree is three buffers deep, too shallow for any tap of it to clock a memory
+# ahead of its registers. A few buffers at its root move every register later and leave the port
+# itself for the memories.
+foreach {clock count} $memory_root_delay {
+  set port_net [$block findNet $clock]
+  set sinks [lmap iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  lassign [[[lindex $sinks 0] getInst] getLocation] x y
+  set net $port_net
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] \
+      clkbuf_delay_${clock}_$stage]
+    set next [odb::dbNet_create $block clknet_delay_${clock}_$stage]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $next
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "cts: $count buffers at the root of $clock"
+}
+
+# Each memory clock gate hangs on the tree net, on the path from the root to the leaf buffer
+# nearest its memory, that is latest while still early enough: a tap buffer beside the net's
+# driver and the gate beside the memory clock pin must bring the clock to the pin
+# memory_clock_lead ahead of the mean register arrival at the slow corner. The tap keeps the long
+# wire to the gate off the tree's own nets, whose other sinks would be slowed by it. The write
+# clock of a memory that the ports feed leads by memory_port_clock_lead, since the port data
+# arrive with no register delay at all.
+read_constraints 1
+estimate_parasitics -placement
+proc mean_leaf_arrival {leaves} {
+  set arrivals {}
+  foreach leaf $leaves {
+    foreach iterm [$leaf getITerms] {
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} continue
+      lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# Arrival at a tree net: at its buffer's output, or zero at a clock port.
+proc tree_net_arrival {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} { return 0.0 }
+  get_property [get_pins [$driver getName]/Y] arrival_max_rise
+}
+
 set leaves_of {}
-foreach entry $memory_clock_pins {
-  lassign $entry iterm root
+set means {}
+set memory_taps {}
+foreach entry $memory_gates {
+  lassign $entry iterm gate root
   if {![dict exists $leaves_of $root]} {
     set leaves [register_leaves [$block findNet $root]]
     if {![llength $leaves]} { error "cts: the tree of $root reaches no register" }
     dict set leaves_of $root $leaves
+    dict set means $root [mean_leaf_arrival $leaves]
   }
   lassign [$iterm getAvgXY] - pin_x pin_y
   set best ""
@@ -99,22 +159,60 @@ foreach entry $memory_clock_pins {
     }
   }
   set memory [$iterm getInst]
+  set lead $memory_clock_lead
+  if {[[$iterm getMTerm] getName] in {clk wclk} && [fed_by_ports $memory]} { set lead $memory_port_clock_lead }
+  set target [expr {[dict get $means $root] - $lead - $memory_gate_delay}]
   set parent [[$best findITerm A] getNet]
-  if {[[$iterm getMTerm] getName] in {clk wclk} && [fed_by_ports $memory]} {
-    set upper [net_driver $parent]
-    if {[string match BUF* [[$upper getMaster] getName]]} { set parent [[$upper findITerm A] getNet] }
+  while {[tree_net_arrival $parent] > $target} {
+    set driver [net_driver $parent]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set parent [[$driver findITerm A] getNet]
   }
+
   set name [string map {. _ [ _ ] _ \\ {}} "[$memory getName]_[[$iterm getMTerm] getName]"]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] clkbuf_memory_$name]
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $memory_tap_buffer] clkbuf_memory_$name]
   set net [odb::dbNet_create $block clknet_memory_$name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/%s behind %s on %s, beside %s %.1f um away" [$memory getName] [[$iterm getMTerm] getName] \
-    [$buffer getName] [$parent getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  [$tap findITerm A] connect $parent
+  [$tap findITerm Y] connect $net
+  [$gate findITerm CLK] connect $net
+  set driver [net_driver $parent]
+  if {$driver ne ""} {
+    $tap setLocation {*}[$driver getLocation]
+  } else {
+    set box [[lindex [[lindex [$parent getBTerms] 0] getBPins] 0] getBBox]
+    $tap setLocation [$box xMin] [$box yMin]
+  }
+  $tap setPlacementStatus PLACED
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s/%s behind %s on %s, which the clock reaches %.1f ps ahead of the registers' %.1f ps" \
+    [$memory getName] [[$iterm getMTerm] getName] [$gate getName] [$parent getName] \
+    [expr {[dict get $means $root] - [tree_net_arrival $parent]}] [dict get $means $root]]
+  lappend memory_taps [list $iterm $gate $tap [expr {[dict get $means $root] - $lead}]]
+}
+
+# The gate delay is an estimate, and the wire from a tap to its gate can be long. A tap whose
+# memory still misses its lead moves one tree level up, for at most three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach entry $memory_taps {
+    lassign $entry iterm gate tap target
+    set arrival [get_property [get_pins [$gate getName]/GCLK] arrival_max_rise]
+    if {$arrival <= $target + 5.0} continue
+    set driver [net_driver [[$tap findITerm A] getNet]]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set upper [[$driver findITerm A] getNet]
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $upper
+    set upper_driver [net_driver $upper]
+    if {$upper_driver ne ""} { $tap setLocation {*}[$upper_driver getLocation] }
+    incr moved
+    puts [format "cts: round %d, %s at %.1f ps against %.1f, moved to %s" $round [$gate getName] $arrival $target \
+      [$upper getName]]
+  }
+  if {!$moved} break
 }
 connect_supplies
 detailed_placement

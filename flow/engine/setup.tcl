@@ -16,18 +16,6 @@ foreach corner {ss tt ff} {
 source [file join $flow_level .. common setup.tcl]
 source $flow_common/checks.tcl
 
-# TIMING REPAIR
-# The ingress register files take their data straight from the ports and need hold delay on
-# every bit, which the delay cells give for less area than buffers. They serve hold repair
-# alone: design repair would take them for repeaters on long wires.
-proc repair_setup_and_hold {} {
-  repair_timing -setup -setup_margin $::setup_margin
-  set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $::hold_margin
-  set_dont_use $delay_cells
-}
-
 set top_module dsl_engine
 
 # FLOORPLAN
@@ -74,6 +62,15 @@ set clock_max_skew 25
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set memory_masters {fakeram_256x128 fakeregfile_128x64}
 set memory_clock_pin_names {clk wclk rclk}
+
+# Memory clock lead over the mean register arrival at SS. The memories' inputs need 50 ps of hold
+# and have over 250 ps of setup to spare, and their reads gain what the lead gives. The gate
+# delay is that of a tap buffer and a memory clock gate, at SS.
+set memory_clock_lead 50
+set memory_port_clock_lead 140
+set memory_gate_delay 75
+set memory_tap_buffer BUFx4_ASAP7_75t_L
+set memory_root_delay {clk_fab 6}
 
 # Insertion delay inside the tile for a clock slew at its clk pin, interpolated in the rising
 # max_clock_tree_path table of the tile's Liberty view of the corner.
