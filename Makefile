@@ -36,11 +36,11 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(
 TILE_RTL ?= $(call design_files,designs/tile.json)
 TILE_PNR = $(call place_and_route,flow/tile/$(1).tcl,$(TILE),$(TILE)/synth.v,$(TILE_SDC))
 
-FLOW_SETUP := flow/common/setup.tcl flow/common/checks.tcl flow/tile/setup.tcl
+FLOW_SETUP := flow/common/setup.tcl flow/common/checks.tcl flow/tile/setup.tcl tools/hooks/repair_hold.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_SETUP) flow/common/pins.tcl flow/common/scan.tcl flow/tile/floorplan.tcl flow/tile/pdn.tcl
 GLOBAL_PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/scan.tcl flow/common/global_place.tcl flow/tile/global_place.tcl
 PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/place.tcl flow/tile/place.tcl
-CTS_SCRIPTS := $(FLOW_SETUP) flow/common/cts.tcl flow/tile/cts.tcl tools/hooks/cts.tcl
+CTS_SCRIPTS := $(FLOW_SETUP) flow/common/scan.tcl flow/common/cts.tcl flow/tile/cts.tcl tools/hooks/cts.tcl
 ROUTE_SCRIPTS := $(FLOW_SETUP) flow/common/route.tcl flow/tile/route.tcl
 FINISH_SCRIPTS := $(FLOW_SETUP) flow/common/finish.tcl flow/tile/finish.tcl
 VIEWS_SCRIPTS := $(FLOW_SETUP) flow/common/views.tcl flow/tile/views.tcl
@@ -200,13 +200,13 @@ ENGINE_TILE_FILES = $(ENGINE_TILE_VIEWS).lef $(foreach corner,ss tt ff,$(ENGINE_
 ENGINE_PNR = TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
   $(call place_and_route,flow/engine/$(1).tcl,$(ENGINE),$(ENGINE)/synth.v,$(ENGINE_SDC))
 
-ENGINE_SETUP := flow/common/setup.tcl flow/common/checks.tcl flow/engine/setup.tcl
+ENGINE_SETUP := flow/common/setup.tcl flow/common/checks.tcl flow/engine/setup.tcl tools/hooks/repair_hold.tcl
 ENGINE_FLOORPLAN_SCRIPTS := $(ENGINE_SETUP) flow/common/scan.tcl flow/engine/floorplan.tcl flow/engine/macros.tcl \
   flow/engine/pins.tcl flow/engine/pdn.tcl
 ENGINE_GLOBAL_PLACE_SCRIPTS := $(ENGINE_SETUP) flow/common/scan.tcl flow/common/global_place.tcl \
   flow/engine/global_place.tcl
 ENGINE_PLACE_SCRIPTS := $(ENGINE_SETUP) flow/common/place.tcl flow/engine/place.tcl
-ENGINE_CTS_SCRIPTS := $(ENGINE_SETUP) flow/engine/cts.tcl tools/hooks/cts.tcl
+ENGINE_CTS_SCRIPTS := $(ENGINE_SETUP) flow/common/scan.tcl flow/engine/cts.tcl tools/hooks/cts.tcl
 ENGINE_ROUTE_SCRIPTS := $(ENGINE_SETUP) flow/common/route.tcl flow/engine/route.tcl
 ENGINE_ECO_SCRIPTS := $(ENGINE_SETUP) flow/common/eco.tcl flow/engine/eco.tcl
 ENGINE_FINISH_SCRIPTS := $(ENGINE_SETUP) flow/common/finish.tcl flow/engine/finish.tcl

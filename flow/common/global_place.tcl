@@ -8,8 +8,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Stitched by place: each chain takes a horizontal slab of the flops of its own clock and runs
 # through it as a serpentine, from its scan input and back to the same side. Within a slab the
 # flops of each clock gate, and those behind none, form a serpentine of their own, since a hop
-# between branches of the tree carries their skew and needs hold delay. A chain must not
-# end on the first stage of a synchronizer, so the last flop that is not one moves to the end.
+# between branches of the tree carries their skew and needs hold delay. The chain ends on the
+# flop nearest its scan output, so that the output's path is short in functional mode, and
+# never on the first stage of a synchronizer.
 set block [ord::get_db_block]
 set chained {}
 foreach {clock chains} $scan_chains {
@@ -24,8 +25,7 @@ foreach {clock chains} $scan_chains {
     foreach domain [scan_domains $slab] {
       lappend order {*}[scan_serpentine $domain $scan_in]
     }
-    set last [llength $order]
-    while {[incr last -1] > 0 && [string match *stage1* [[lindex $order $last] getName]]} {}
+    set last [scan_nearest $order $scan_out]
     scan_stitch [concat [lreplace $order $last $last] [list [lindex $order $last]]] $scan_in $scan_out
   }
   lappend chained {*}$flops

@@ -145,6 +145,25 @@ proc scan_domains {flops} {
   lmap name [lsort [dict keys $domains]] { dict get $domains $name }
 }
 
+# Index of the flop nearest a port, leaving out the first stages of synchronizers.
+proc scan_nearest {flops port} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  foreach flop $flops index [lsearch -all $flops *] {
+    if {[string match *stage1* [$flop getName]]} continue
+    lassign [scan_center $flop] x y
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  if {$best < 0} { error "scan: no flop may end the chain to $port" }
+  return $best
+}
+
 # Threads one chain: scan_in -> SI, QN -> next SI, last QN -> the port's driver.
 proc scan_stitch {flops in_port out_port} {
   set block [ord::get_db_block]
@@ -191,4 +210,85 @@ proc scan_stitch {flops in_port out_port} {
     $buffer setPlacementStatus PLACED
   }
   puts "scan: chain $in_port -> $out_port, $count flops"
+}
+
+# The scan flop whose SI the net reaches, through buffers and inverters alone, or "" at the
+# chain's end. Placement repair can put an inverter pair into a hop.
+proc scan_next_flop {net} {
+  set pending [list $net]
+  set seen [dict create [$net getName] 1]
+  set found {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL" && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend pending $next
+        }
+      }
+    }
+  }
+  if {[llength $found] > 1} { error "scan: [$net getName] reaches [llength $found] scan inputs" }
+  return [lindex $found 0]
+}
+
+# Orders a chain's flops by the tree's leaf nets once the tree stands, so that a hop crosses
+# between leaves only where one leaf's flops end. The leaves follow each other in the order in
+# which the placed chain first reaches them, and the flops of a leaf keep their order. The first
+# and last flops stay, so the chain keeps its ports.
+proc scan_group_by_leaf {in_port} {
+  set block [ord::get_db_block]
+  set order {}
+  set flop [scan_next_flop [[$block findBTerm $in_port] getNet]]
+  while {$flop ne ""} {
+    lappend order $flop
+    if {[llength $order] > 100000} { error "scan: the chain from $in_port does not end" }
+    set flop [scan_next_flop [[$flop findITerm QN] getNet]]
+  }
+  if {[llength $order] < 3} { return $order }
+
+  set first [lindex $order 0]
+  set last [lindex $order end]
+  set leaves {}
+  foreach flop [lrange $order 1 end-1] {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set grouped [list $first]
+  dict for {leaf flops} $leaves { lappend grouped {*}$flops }
+  lappend grouped $last
+
+  set hops 0
+  foreach previous [lrange $grouped 0 end-1] flop [lrange $grouped 1 end] {
+    if {[[$previous findITerm CLK] getNet] ne [[$flop findITerm CLK] getNet]} { incr hops }
+  }
+  foreach flop [lrange $grouped 1 end] { [$flop findITerm SI] disconnect }
+  foreach previous [lrange $grouped 0 end-1] flop [lrange $grouped 1 end] {
+    [$flop findITerm SI] connect [[$previous findITerm QN] getNet]
+  }
+
+  # Buffers and inverters that served only scan inputs are left without loads.
+  set removed 0
+  for {set again 1} {$again} {} {
+    set again 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {!([string match BUF* $master] || [string match INV* $master]) || [$inst isDoNotTouch]} continue
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+      odb::dbNet_destroy $net
+      odb::dbInst_destroy $inst
+      incr removed
+      set again 1
+    }
+  }
+  puts "scan: chain from $in_port, [llength $grouped] flops on [dict size $leaves] leaves, $hops hops between leaves,\
+    $removed buffers and inverters removed"
+  return $order
 }

@@ -52,7 +52,9 @@ proc repair_setup_and_hold {} {
   repair_timing -setup -setup_margin $::setup_margin
   set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $::hold_margin
+  set ::hold_repair_options {}
+  source_hook repair_hold
+  repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options
   set_dont_use $delay_cells
 }
 

@@ -214,6 +214,14 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   if {!$moved} break
 }
+
+# SCAN ORDER BY LEAF
+source $flow_common/scan.tcl
+set chained 0
+foreach {clock chains} $scan_chains {
+  foreach chain $chains { incr chained [llength [scan_group_by_leaf [lindex $chain 0]]] }
+}
+if {$chained != [llength [scan_flops]]} { error "scan: the chains hold $chained of [llength [scan_flops]] flops" }
 connect_supplies
 detailed_placement
 

@@ -56,6 +56,11 @@ set scan_chains {
 set place_density 0.60
 set macro_orientations {R0 MY}
 
+# REPAIR MARGINS
+# Hold repair mends only the ends that miss this margin, which covers the difference between
+# the flow's extraction and sign-off's.
+set hold_margin 5
+
 # CLOCK TREE
 # The memories' clock pins stay off the tree while it is built and join its leaves after.
 set clock_max_skew 25
@@ -70,7 +75,7 @@ set memory_clock_lead 50
 set memory_port_clock_lead 140
 set memory_gate_delay 75
 set memory_tap_buffer BUFx4_ASAP7_75t_L
-set memory_root_delay {clk_fab 6}
+set memory_root_delay {clk_fab 8}
 
 # Insertion delay inside the tile for a clock slew at its clk pin, interpolated in the rising
 # max_clock_tree_path table of the tile's Liberty view of the corner.

@@ -17,14 +17,14 @@ module dsl_regfile_128x64 (
   // CLOCK GATES
   // Each port's clock runs only in the cycles that use the port, since the macro draws its clock
   // power on every edge.
-  ICGx4_ASAP7_75t_L u_write_gate (
+  ICGx4_ASAP7_75t_R u_write_gate (
     .CLK  (write_clk),
     .ENA  (write_enable),
     .SE   (1'b0),
     .GCLK (gated_write_clk)
   );
 
-  ICGx4_ASAP7_75t_L u_read_gate (
+  ICGx4_ASAP7_75t_R u_read_gate (
     .CLK  (read_clk),
     .ENA  (read_enable),
     .SE   (1'b0),

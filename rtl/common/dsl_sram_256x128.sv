@@ -15,7 +15,7 @@ module dsl_sram_256x128 (
   // the cycles that access it. A cycle without chip_enable leaves the macro as it was. The gate
   // drives the clock pin itself and is the strong kind, since layout clocks the memory ahead of
   // the registers through it.
-  ICGx4_ASAP7_75t_L u_clock_gate (
+  ICGx4_ASAP7_75t_R u_clock_gate (
     .CLK  (clk),
     .ENA  (chip_enable),
     .SE   (1'b0),
