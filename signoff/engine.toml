@@ -44,6 +44,16 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# GOALS OF RELEASE 1.1
+# Workload power 5% below release 1.0's 220.8 mW, and cell area below its 8,274.15 um2.
+[[goal]]
+figure = "power_mw"
+max = 209.8
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8274.1
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

@@ -71,3 +71,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and the chains stitched after placement"
+
+# GOALS OF RELEASE 1.1
+# Cell area below release 1.0's 3,135.71 um2.
+[[goal]]
+figure = "cell_area_um2"
+max = 3135.7
