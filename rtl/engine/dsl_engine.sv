@@ -23,21 +23,23 @@ module dsl_engine (
 
   // RESETS
   logic core_hold;
+  logic core_stopping;
   logic core_rst;
   logic fab_rst;
   logic fab_open;
   logic cfg_rst;
 
   dsl_reset_ctrl u_reset_ctrl (
-    .clk_core   (clk_core),
-    .clk_fab    (clk_fab),
-    .rst_core_n (rst_core_n),
-    .rst_fab_n  (rst_fab_n),
-    .core_hold  (core_hold),
-    .core_rst   (core_rst),
-    .fab_close  (),
-    .fab_rst    (fab_rst),
-    .fab_open   (fab_open)
+    .clk_core      (clk_core),
+    .clk_fab       (clk_fab),
+    .rst_core_n    (rst_core_n),
+    .rst_fab_n     (rst_fab_n),
+    .core_hold     (core_hold),
+    .core_stopping (core_stopping),
+    .core_rst      (core_rst),
+    .fab_close     (),
+    .fab_rst       (fab_rst),
+    .fab_open      (fab_open)
   );
 
   // The configuration is cleared by the core reset alone, so its request is synchronized here on its own.
@@ -524,8 +526,10 @@ module dsl_engine (
   );
 
   // DONE PORT
+  // The port falls as soon as a reset request is seen. The core logic resets four cycles later, and
+  // until then, after power-up, its state is arbitrary and could raise done.
   always_ff @(posedge clk_core) begin
-    if (core_rst) begin
+    if (core_rst || core_stopping) begin
       done <= 1'b0;
     end else begin
       done <= run_done;

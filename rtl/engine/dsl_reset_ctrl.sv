@@ -5,6 +5,7 @@ module dsl_reset_ctrl (
   input  logic rst_core_n,
   input  logic rst_fab_n,
   output logic core_hold,
+  output logic core_stopping,
   output logic core_rst,
   output logic fab_close,
   output logic fab_rst,
@@ -61,6 +62,7 @@ module dsl_reset_ctrl (
   end
 
   assign core_rst = core_delay[3];
+  assign core_stopping = core_request || (|core_delay);
 
   // FABRIC RESET AND READY FLAG
   // The two stages after fab_rst keep the ports closed until the core side's ready flag has had time to fall.
