@@ -182,14 +182,48 @@ engine-unit-cells:
 	$(PYTHON) scripts/unit_cells.py $(ENGINE_UNITS)/synth_cells.txt --expand dsl_gather > $(ENGINE_UNITS)/unit_cells.txt
 	@cat $(ENGINE_UNITS)/unit_cells.txt
 
-# What layout added to each level's synthesized netlist, by kind, and where the hold buffers sit.
+# What layout added to each level's synthesized netlist, by kind with its area, and where the
+# hold buffers sit. The goals of release 1.1 that the sign-off command gives no figure for are
+# held against release 1.0's figures: the whole engine's placed cells below 213,192, and each
+# level's hold buffers at most half of 1.0's in count and area (tile 1,078 and 87.95 um2, hub
+# 2,690 and 198.68 um2).
+CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SIZE_GOALS := --max-placed 213192 --max-hold 539 43.97 1345 99.34
 .PHONY: size-report
 size-report: engine-unit-cells tile engine
 	$(PYTHON) scripts/added_cells.py --synth $(TILE)/synth.v --final $(TILE)/final.v --def $(TILE)/final.def \
-	  > $(TILE)/reports/added_cells.txt
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) > $(TILE)/reports/added_cells.txt
 	$(PYTHON) scripts/added_cells.py --synth $(ENGINE)/synth.v --final $(ENGINE)/final.v --def $(ENGINE)/final.def \
-	  $(foreach lef,$(ENGINE_MACRO_LEFS),--lef $(lef)) > $(ENGINE)/reports/added_cells.txt
+	  $(foreach lef,$(CELL_LEFS) $(ENGINE_MACRO_LEFS),--lef $(lef)) > $(ENGINE)/reports/added_cells.txt
 	@cat $(TILE)/reports/added_cells.txt $(ENGINE)/reports/added_cells.txt
+	$(PYTHON) scripts/size_goals.py --tile $(TILE)/reports/added_cells.txt --engine $(ENGINE)/reports/added_cells.txt \
+	  $(SIZE_GOALS)
+
+# POWER AND HOLD CAUSES
+# Power by unit and by group from each level's last sign-off run, and the cause of every hold
+# buffer from a fast-corner session on the final database and that run's parasitics.
+BREAKDOWN_SIGNOFF ?= $(BUILD)/signoff
+.PHONY: power-breakdown hold-causes
+power-breakdown:
+	@mkdir -p $(TILE)/reports $(ENGINE)/reports
+	$(PYTHON) scripts/power_breakdown.py --run $(BREAKDOWN_SIGNOFF)/tile --config signoff/tile.toml \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) > $(TILE)/reports/power_breakdown.txt
+	$(PYTHON) scripts/power_breakdown.py --run $(BREAKDOWN_SIGNOFF)/engine --config signoff/engine.toml \
+	  --block dsl_tile=$(BREAKDOWN_SIGNOFF)/tile --expand u_gather \
+	  $(foreach lef,$(CELL_LEFS) $(ENGINE_MACRO_LEFS),--lef $(lef)) > $(ENGINE)/reports/power_breakdown.txt
+	@cat $(TILE)/reports/power_breakdown.txt $(ENGINE)/reports/power_breakdown.txt
+
+# $(call hold_causes,level,build folder)
+hold_causes = mkdir -p $(2)/logs $(2)/reports && PLATFORM_DIR='$(PLATFORM_DIR)' HOLD_THREADS='$(THREADS)' \
+  HOLD_LEVEL=$(1) HOLD_DB=$(abspath $(2)/final.odb) HOLD_RUN=$(abspath $(BREAKDOWN_SIGNOFF)/$(1)) \
+  HOLD_TILE_VIEWS=$(abspath $(ENGINE_TILE_VIEWS)) HOLD_OUT=$(abspath $(2)/reports/hold_causes.txt) \
+  $(call timing_session,scripts/hold_causes.tcl) > $(2)/logs/hold_causes.log 2>&1 || \
+  { tail -5 $(2)/logs/hold_causes.log; echo "hold causes: $(1) failed"; exit 1; }
+
+hold-causes:
+	$(call hold_causes,tile,$(TILE))
+	$(call hold_causes,engine,$(ENGINE))
+	@cat $(TILE)/reports/hold_causes.txt $(ENGINE)/reports/hold_causes.txt
 
 # LAYOUT
 # The tile's views are read as they stand in the tile's build folder; `make engine` builds the

@@ -31,3 +31,16 @@ digest stopped on a report without a complete path (``/dev/null``). The hand-off
 without ``parasitics/FF.spef`` and on a report whose verdict was changed to OPEN, as its run record shows. The
 integration figures stopped on an empty sign-off folder (``FAIL integration figures: cannot read
 .../power/instances.tsv``).
+
+The reports added for release 1.1 were run on bad inputs too. The power breakdown stopped on a tile power table
+cut off mid-line (``instances.tsv line 24978: 3 fields, the header has 6``) and on a ``macro_mw`` changed to
+2.0 (``the rows give 208.813 mW against power_mw 220.813 mW, more than 0.1 mW apart``). The added-cells report
+stopped when only the LVT cell LEF was given (``no size for cell ICGx1_ASAP7_75t_R``). The hold causes stopped on
+a sign-off folder without ``parasitics/FF.spef``. The size goals failed all five goals on the release 1.0
+layouts, as they should::
+
+    FAIL whole engine placed cells 213192 against 213192
+    FAIL tile hold buffers 1078 against 539
+    FAIL tile hold buffer area um2 87.95 against 43.97
+    FAIL hub hold buffers 2690 against 1345
+    FAIL hub hold buffer area um2 198.68 against 99.34

@@ -2,6 +2,7 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 from collections import Counter
@@ -33,8 +34,9 @@ def instances(path):
     return names
 
 
-def macro_sizes(lef_paths):
+def lef_sizes(lef_paths):
     sizes = {}
+    blocks = set()
     for path in lef_paths:
         macro = None
         with open(path) as lef:
@@ -42,9 +44,32 @@ def macro_sizes(lef_paths):
                 fields = line.split()
                 if len(fields) >= 2 and fields[0] == "MACRO":
                     macro = fields[1]
+                elif macro and len(fields) >= 2 and fields[0] == "CLASS" and fields[1] == "BLOCK":
+                    blocks.add(macro)
                 elif macro and len(fields) >= 4 and fields[0] == "SIZE":
                     sizes[macro] = (float(fields[1]), float(fields[3]))
-    return sizes
+    return sizes, blocks
+
+
+# The kit's cell LEFs, where no --lef gives standard cells.
+def platform_lefs():
+    platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")
+    paths = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "SL", "R")]
+    for path in paths:
+        if not os.path.isfile(path):
+            sys.exit(f"added_cells: no cell LEF at {path}; set PLATFORM_DIR or pass --lef")
+    return paths
+
+
+def area(names, cells, sizes):
+    total = 0.0
+    for name in names:
+        cell = cells[name]
+        if cell not in sizes:
+            sys.exit(f"added_cells: no size for cell {cell} ({name}) in the LEFs")
+        width, height = sizes[cell]
+        total += width * height
+    return total
 
 
 def placements(def_path):
@@ -78,7 +103,7 @@ def main():
     parser.add_argument("--synth", required=True, help="the synthesized netlist")
     parser.add_argument("--final", required=True, help="the final netlist")
     parser.add_argument("--def", dest="def_path", required=True, help="the final DEF")
-    parser.add_argument("--lef", action="append", default=[], help="LEF of the macros")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of the cells and macros")
     arguments = parser.parse_args()
 
     synthesized = instances(arguments.synth)
@@ -86,48 +111,52 @@ def main():
     added = [name for name in final if name not in synthesized]
     removed = [name for name in synthesized if name not in final]
 
-    counts = Counter()
+    sizes, blocks = lef_sizes(arguments.lef)
+    if not any(master not in blocks for master in sizes):
+        sizes.update(lef_sizes(platform_lefs())[0])
+
+    members = {label: [] for label, _ in CLASSES + [("other", None)]}
     for name in added:
         for label, pattern in CLASSES:
             if pattern.search(name):
-                counts[label] += 1
+                members[label].append(name)
                 break
         else:
-            counts["other"] += 1
+            members["other"].append(name)
 
-    print(f"synthesized cells {len(synthesized)}")
-    print(f"final cells {len(final)}")
-    print(f"removed or renamed {len(removed)}")
-    for label, _ in CLASSES + [("other", None)]:
-        print(f"added {label} {counts[label]}")
+    print(f"synthesized cells {len(synthesized)} area {area(synthesized, synthesized, sizes):.2f} um2")
+    print(f"final cells {len(final)} area {area(final, final, sizes):.2f} um2")
+    print(f"removed or renamed {len(removed)} area {area(removed, synthesized, sizes):.2f} um2")
+    for label, names in members.items():
+        print(f"added {label} {len(names)} area {area(names, final, sizes):.2f} um2")
 
     # HOLD BUFFERS BY PLACE
-    sizes = macro_sizes(arguments.lef)
     places = placements(arguments.def_path)
     boxes = {}
     for name, (master, x, y, orient) in places.items():
-        if master in sizes:
+        if master in blocks:
             width, height = sizes[master]
             if orient in ("R90", "R270", "MXR90", "MYR90"):
                 width, height = height, width
             boxes[name] = (master, (x, y, x + width, y + height))
-    if arguments.lef and not boxes:
+    if blocks and not boxes:
         sys.exit("added_cells: no macro of the LEFs is placed in the DEF")
 
     where = Counter()
-    for name in added:
-        if not CLASSES[0][1].search(name):
-            continue
+    where_area = Counter()
+    for name in members["hold buffers"]:
         if name not in places:
             sys.exit(f"added_cells: hold buffer {name} is not placed in the DEF")
         _, x, y, _ = places[name]
         nearest = min(boxes.items(), key=lambda item: distance_to_box(x, y, item[1][1]), default=None)
         if nearest and distance_to_box(x, y, nearest[1][1]) <= NEAR_UM:
-            where[f"within {NEAR_UM:.0f} um of {nearest[1][0]}"] += 1
+            label = f"within {NEAR_UM:.0f} um of {nearest[1][0]}"
         else:
-            where["elsewhere"] += 1
+            label = "elsewhere"
+        where[label] += 1
+        where_area[label] += area([name], final, sizes)
     for label, count in sorted(where.items(), key=lambda item: -item[1]):
-        print(f"hold buffers {label} {count}")
+        print(f"hold buffers {label} {count} area {where_area[label]:.2f} um2")
 
 
 if __name__ == "__main__":
