@@ -452,7 +452,8 @@ Resets
   ``clk_fab`` cycle later.
 * The core side stops popping the ingress FIFO, pushing the egress FIFO and writing banks as soon as its request
   is seen, and resets its logic four ``clk_core`` cycles later. The core logic therefore enters reset after the
-  fabric side has closed both ports (5.3 ns against at most 4.0 ns in func mode).
+  fabric side has closed both ports (5.3 ns against at most 4.0 ns in func mode). ``done`` falls with the
+  request too, so it is low from the third ``clk_core`` edge of a reset, also after power-up.
 * Either reset clears both sides of every FIFO, the packet parser and the run in progress. Only the core reset
   request clears the configuration; a fabric reset leaves it. No reset clears a bank.
 * The ports reopen only when both sides have left reset. After any reset the fabric side accepts and drops beats
@@ -480,7 +481,8 @@ Size
 The requirements give 27,000 cells a tile and 19,000 at the top as estimates. We build the tile at its largest
 sizing parameter (k = 3), and the planned sizes are those of the built design, neither padded nor cut. The hub's
 synthesized cells are split by unit in a synthesis run that keeps each module whole with its own ports
-(``make engine-unit-cells``); its total is within 20 cells of the flat run that the layout uses.
+(``make engine-unit-cells``). Its total is within 1% of the flat run that the layout uses (42,371 against
+42,112).
 
 .. list-table::
    :header-rows: 1
@@ -490,36 +492,40 @@ synthesized cells are split by unit in a synthesis run that keeps each module wh
      - Flops
      - Main content
    * - Link feeder
-     - 11,952
+     - 11,951
      - 3,188
      - the link stream buffers, one link matrix per tile (8 x 9 elements of 32 bits), and the stream selects
    * - Crossbar
-     - 7,928
+     - 7,934
      - 1,864
      - the bank data and hold registers (8 x 192 bits) and the eight 16-to-1 selects
    * - Twist
-     - 7,225
+     - 7,310
      - 627
      - the complex multiply by the twist factor, rounding and saturation
    * - Sum
-     - 4,643
+     - 4,596
      - 1,087
      - the adder trees across the eight tile results
    * - Gather control and address generator
-     - 4,986
+     - 5,020
      - 1,027
      - the bank arbitration, replicated stall and neighbor addresses
    * - FIFOs and feeders
-     - 5,409
+     - 5,451
      - 1,542
-     - the FIFOs' pointers and synchronizers, the packet parser, the configuration registers and the egress
-       feeder
+     - the FIFOs' pointers and synchronizers, the packet parser, the configuration registers, the egress
+       feeder and the register files' clock gates
+   * - SRAM clock gates
+     - 24
+     - 0
+     - one clock gate in front of each spinor and link bank, with its tie cell
    * - Resets and top level
-     - 80
+     - 85
      - 32
      - the reset synchronizers and sequencing
    * - Hub, synthesized
-     - 42,223
+     - 42,371
      - 9,367
      -
 
@@ -534,29 +540,30 @@ README names.
      - Hub
    * - Synthesized
      - 18,028
-     - 42,203
+     - 42,112
    * - Timing repair buffers
-     - 543
-     - 7,923
+     - 555
+     - 7,877
    * - Hold buffers
-     - 1,078
-     - 2,690
+     - 82
+     - 69
    * - Clock tree
-     - 141
-     - 551
+     - 173
+     - 697
    * - Port and memory input buffers
      - 215
-     - 806
+     - 800
    * - Slew, load and length repair
-     - 0
-     - 311
+     - 4
+     - 298
    * - Placed (no taps or fill)
-     - 19,851
-     - 54,384
+     - 18,911
+     - 51,735
 
-The whole engine holds 8 x 19,851 + 54,384 = 213,192 placed cells, against the requirements' figure of about
-235,000. Most of the hub's hold buffers sit at memory pins: 1,186 within 15 um of a spinor or link bank and 891
-within 15 um of a FIFO register file, where the ingress data reach the register files without a register.
+The whole engine holds 8 x 18,911 + 51,735 = 203,023 placed cells, against the requirements' figure of about
+235,000. Release 1.0 had 213,192, with 1,078 hold buffers in each tile and 2,690 in the hub. Release 1.1 stitches
+the scan chains by clock gate and leaf, clocks the memories ahead of the registers, and repairs only the hold
+ends under the margin, which removed most of them.
 
 Floorplan
 ---------
@@ -619,20 +626,32 @@ rail is split as 0.5% in the tile and 1.5% at the engine, since the drops add.
 Clocking
 --------
 
-``clk_core`` reaches the tile registers through each tile's own tree, with an insertion delay of about 167 ps at
-SS. The engine's tree feeds each tile's ``clk`` pin early by that delay, so that the tile registers, the hub
-registers and the memories see one balanced clock (at SS in the routed engine, a mean of 431 ps at the hub
-registers, 423 ps at the tile registers and 431 ps at the memories). The memories' clock
-pins are taken off before the tree is built and are each driven from the register tree afterwards. ``clk_fab``
-has its own tree and reaches only the fabric side of the six FIFOs and the fabric chain.
+``clk_core`` reaches the tile registers through each tile's own tree, with an insertion delay of about 170 ps at
+SS. The engine's tree feeds each tile's ``clk`` pin early by that delay, so that the tile registers and the hub
+registers see one balanced clock.
+
+Every memory clock pin is driven by a clock gate of its own (ICGx4), enabled by the SRAM's ``chip_enable`` or by
+the register file port's enable, because a memory draws its clock power on every edge, selected or not. The
+gates' clock pins are taken off before the tree is built. Each is then fed, through a tap buffer, from the tree
+net that brings the memory's clock at least 50 ps ahead of the hub registers' mean arrival at SS, or 140 ps for
+the write clocks of the ingress register files, which take the port data without a register. The memories'
+inputs need 50 ps of hold and have over 250 ps of setup to spare, and their reads gain the lead. ``clk_fab`` has
+its own tree and reaches only the fabric side of the six FIFOs and the fabric chain. Eight buffers at its root
+delay its registers, so that the port net itself is early enough for the ingress register files.
 
 Scan uses SDFHx1 flops, whose chains invert at each stage, and ICG clock gates with their test pin on
-``scan_en``. The tile has two chains, stitched by location. The engine has 20: chains 0 to 15 through the tiles,
-16 to 18 the hub's core chains, and 19 the fabric chain. No chain mixes clocks, and no chain ends on the first
-stage of a synchronizer.
+``scan_en``. The tile has two chains. The engine has 20: chains 0 to 15 through the tiles, 16 to 18 the hub's
+core chains, and 19 the fabric chain. Chains are stitched by location, the flops of each clock gate together,
+and regrouped by leaf net once the tree stands, so that a hop seldom joins two branches of the tree. Each chain
+ends on the flop nearest its scan output. No chain mixes clocks, and no chain ends on the first stage of a
+synchronizer.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 3840c50, with three multipliers a tile. From then on an RTL change needs a reason from
-a report, a review or a failing test, and is recorded in the run records.
+a report, a review or a failing test, and is recorded in the run records. Release 1.1 made two such changes,
+both recorded in the power and area recovery record. The memory clock gates come from the power breakdown of
+release 1.0. The ``done`` register now clears as soon as a reset request is seen, after a gate-level simulation
+raised it before the first reset had acted. Neither changes a latency or a behaviour at the ports that this
+specification states.

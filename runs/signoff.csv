@@ -18,20 +18,20 @@ engine,bench_stall_conflict_cycles,0
 engine,bench_stall_link_cycles,0
 engine,bench_workload_end_ns,4887.3
 engine,bench_workload_start_ns,2790.5
-engine,cell_area_um2,8274.15
+engine,cell_area_um2,7984.91
 engine,core_area_um2,51406.7
 engine,die_area_um2,137599
 engine,excepted_endpoints,164
 engine,exceptions,14
-engine,hold_slack_ns,0.006778
+engine,hold_slack_ns,0.005582
 engine,max_delays_ns,0.889
 engine,period_ns,0.889
-engine,power_mw,220.813
-engine,setup_slack_ns,0.039762
+engine,power_mw,173.048
+engine,setup_slack_ns,0.033882
 engine,site_cycles_times_multipliers,36.858
-engine,synth_cells,42203
-engine,timed_endpoints,43888
-engine,wire_length_um,746897
+engine,synth_cells,42112
+engine,timed_endpoints,43936
+engine,wire_length_um,745562
 tile,bench_conflict_site_cycles,25.336
 tile,bench_conflict_sites,64
 tile,bench_fill_drain_cycles,55
@@ -51,15 +51,15 @@ tile,bench_stall_conflict_cycles,0
 tile,bench_stall_link_cycles,0
 tile,bench_workload_end_ns,4887.3
 tile,bench_workload_start_ns,2790.5
-tile,cell_area_um2,3135.71
+tile,cell_area_um2,3064.06
 tile,core_area_um2,5275.12
 tile,die_area_um2,5593.54
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.00962
+tile,hold_slack_ns,0.007656
 tile,period_ns,0.889
-tile,power_mw,9.29411
-tile,setup_slack_ns,0.012303
+tile,power_mw,9.27575
+tile,setup_slack_ns,0.017163
 tile,synth_cells,18028
 tile,timed_endpoints,13504
-tile,wire_length_um,87766.9
+tile,wire_length_um,89718.3
