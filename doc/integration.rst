@@ -7,9 +7,9 @@ and 18 SRAM and register-file macros inside. It runs on two asynchronous clocks,
 ``clk_fab`` at 1.333 ns, and is signed off at SS 0.63 V 100 C with 5% OCV, with hold also at FF. These notes
 are for the owner of the chip's top level.
 
-Every figure below comes from the layouts of release 1.0, whose whole sign-off run is named in the README and in
-the closure records of the run records. ``make integration-figures`` measures all of them again
-from the current build and writes them to ``build/integration/figures.txt``, in the order of these sections.
+Every figure below comes from the layouts of the release 1.1 run, which the README and the run records name.
+``make integration-figures`` measures all of them again from the current build and writes them to
+``build/integration/figures.txt``, in the order of these sections.
 
 Hand-off views
 --------------
@@ -76,7 +76,7 @@ edge of the notch. The south and north pins are on M5 and the west pins on M4.
    * - south
      - ``out_valid``, ``out_ready``, ``out_data[127:0]``
      - 130
-     - x 179.53 to 191.92
+     - x 180.01 to 192.40
    * - south
      - ``scan_in`` and ``scan_out`` of chains 0, 1, 8 to 16 and 19
      - 24
@@ -104,8 +104,8 @@ Port budgets
 ------------
 
 Every budget counts from the clock at the hub register whose arrival is nearest the mean of the hub's
-registers, as sign-off sets it. That register sees ``clk_fab`` 131.5 ps (SS) and 73.9 ps (FF) after the
-clock edge, and ``clk_core`` 431.1 ps and 260.9 ps, counted as in Clocks. An input budget of 500 ps therefore
+registers, as sign-off sets it. That register sees ``clk_fab`` 258.4 ps (SS) and 153.2 ps (FF) after the
+clock edge, and ``clk_core`` 397.1 ps and 241.3 ps, counted as in Clocks. An input budget of 500 ps therefore
 means that the data must reach the pin 500 ps after the clock edge reaches the engine's registers, and an
 output budget of 500 ps leaves 500 ps of the period to the logic outside. With the chip's tree balanced to these latencies (see
 Clocks), the router's registers count from the same edge.
@@ -150,7 +150,7 @@ The minimum delays are 0 on every port. Inputs are driven by a BUFx4_ASAP7_75t_R
 Shift mode runs both clocks at 10 ns. The sign-off configuration holds the same numbers as its port limits.
 
 Inside the engine each tile's data inputs have 578 ps (65% of the period), ``stall`` 355 ps and the result
-outputs 533 ps, counted from a tile register at 168.9 ps (SS) and 96.8 ps (FF). These matter only to an
+outputs 533 ps, counted from a tile register at 174.8 ps (SS) and 101.8 ps (FF). These matter only to an
 analysis that times the tiles by their own views.
 
 Clocks
@@ -158,13 +158,14 @@ Clocks
 
 ``clk_core`` and ``clk_fab`` are asynchronous. They meet only in the six two-clock FIFOs and the reset
 synchronizers, and every such path is held to one core period by ``set_max_delay``. ``clk_core`` reaches the
-hub registers, the memories and each tile's ``clk`` pin, and through the tiles' own trees their registers.
-``clk_fab`` reaches only the fabric side of the FIFOs and the fabric chain.
+hub registers, the memories' clock gates and each tile's ``clk`` pin, and through the tiles' own trees their
+registers. ``clk_fab`` reaches only the fabric side of the FIFOs and the fabric chain. Its tree starts with eight
+buffers in series at the root, ahead of the register tree.
 
 The latencies below were measured in a flat analysis with every tile's netlist and parasitics in place, in
 functional mode. Each is the clock arrival at a register's clock pin, midway between early and late with the
 sign-off derates, from the clock edge at the input of the SDC's driving cell. The driving cell and the port
-wire take 2.2 ps of it on ``clk_core`` and 10.9 ps on ``clk_fab`` at SS, and 14.8 ps at the tile alone.
+wire take 4.7 ps of it on ``clk_core`` and 20.7 ps on ``clk_fab`` at SS, and 10.7 ps at the tile alone.
 
 .. list-table::
    :header-rows: 1
@@ -179,77 +180,87 @@ wire take 2.2 ps of it on ``clk_core`` and 10.9 ps on ``clk_fab`` at SS, and 14.
    * - ``clk_core``
      - SS
      - 9,011 hub
-     - 415.6
-     - 431.1
-     - 443.2
-     - 27.6
+     - 387.1
+     - 397.2
+     - 405.4
+     - 18.3
    * - ``clk_core``
      - SS
      - 26,568 in the tiles
-     - 411.1
-     - 422.8
-     - 431.8
-     - 20.7
+     - 384.0
+     - 396.0
+     - 407.4
+     - 23.4
    * - ``clk_core``
      - SS
      - all 35,579
-     - 411.1
-     - 424.9
-     - 443.2
-     - 32.1
+     - 384.0
+     - 396.3
+     - 407.4
+     - 23.4
    * - ``clk_core``
      - FF
      - 9,011 hub
-     - 253.2
-     - 260.9
-     - 266.8
-     - 13.6
-   * - ``clk_core``
-     - FF
-     - 26,568 in the tiles
-     - 251.3
-     - 257.8
-     - 264.3
+     - 234.1
+     - 241.4
+     - 247.1
      - 13.0
    * - ``clk_core``
      - FF
+     - 26,568 in the tiles
+     - 233.4
+     - 243.2
+     - 250.2
+     - 16.8
+   * - ``clk_core``
+     - FF
      - all 35,579
-     - 251.3
-     - 258.6
-     - 266.8
-     - 15.5
+     - 233.4
+     - 242.8
+     - 250.2
+     - 16.8
    * - ``clk_fab``
      - SS
      - 355 hub
-     - 129.3
-     - 131.3
-     - 133.4
-     - 4.1
+     - 257.7
+     - 258.7
+     - 260.5
+     - 2.8
    * - ``clk_fab``
      - FF
      - 355 hub
-     - 72.4
-     - 73.9
-     - 75.5
-     - 3.1
+     - 152.4
+     - 153.4
+     - 154.4
+     - 2.0
 
-The memories' clock pins lie within these ranges on ``clk_core`` (423.4 to 441.4 ps at SS). On ``clk_fab`` they
-arrive from 105.5 to 135.6 ps at SS, because the write clocks of the ingress register files are taken one level
-up the tree, so that the data from the pins needs less hold delay. The tiles' registers see ``clk_core`` about
-8 ps before the hub's at SS and 3 ps before at FF. The port budgets count from the hub registers alone. The
-same flat analysis gives a worst setup slack of +30.4 ps at SS, inside ``u_tile_7``'s multiplier, and a worst
-hold slack of +6.8 ps at FF, in the hub. The flat analysis runs in the layout tool's timer, because OpenROAD
-leaves the nets that cross a tile's edge without parasitics (see the flat timing run records).
+Every memory clock pin (the 12 SRAMs and both clocks of the 6 register files) is driven by an ICGx4 clock gate
+of its own. The gate is enabled by the SRAM's chip enable or by the register file port's enable, so a memory is
+clocked only in the cycles that use it. The memories are clocked ahead of the hub registers, because their inputs
+need 50 ps of hold and have setup to spare. The flow hangs each gate, through a tap buffer, on a tree net that
+leads the registers' mean arrival by at least 50 ps at SS, or 140 ps for the write clocks of the ingress register
+files, which take the port data without a register. On ``clk_core`` the memories' clock pins arrive from 324.6
+to 357.1 ps (mean 342.7) at SS and from 190.0 to 215.5 ps (mean 201.9) at FF. On ``clk_fab`` they arrive from
+132.6 to 210.8 ps at SS and from 67.0 to 113.5 ps at FF. The fabric tree is only three buffers deep, so the eight
+buffers at its root delay the fabric registers and leave the port net early enough for the ingress register
+files.
+
+The tiles' registers see ``clk_core`` about 1 ps before the hub's at SS and 2 ps after at FF. The port budgets
+count from the hub registers alone. The same flat analysis gives a worst setup slack of +33.8 ps at SS, in the hub
+on a path from the twist factor register into the twist unit's products, and a worst hold slack of +5.6 ps at FF,
+also in the hub. The flat analysis runs in the layout tool's timer, because OpenROAD leaves the nets that cross a
+tile's edge without parasitics (see the flat timing run records).
 
 The chip's timer takes the insertion delay from the engine's Liberty views. At the slew that the driving cell
-gives the port, their clock tree paths are 400.7 (min) to 449.0 ps (max) for ``clk_core`` and 116.9 to 129.5 ps
-for ``clk_fab`` at SS, and 245.4 to 271.0 ps and 67.1 to 73.7 ps at FF. The port budgets assume that the
-router's registers see ``clk_fab`` about 131 ps (SS) and 74 ps (FF) after the engine's ``clk_fab`` pin, and that
-the register taking ``done`` sees ``clk_core`` about 431 ps and 261 ps after the ``clk_core`` pin. The chip's tree
-should balance to these.
+gives the port, their clock tree paths are 316.4 (min) to 414.9 ps (max) for ``clk_core`` and 184.8 to 249.4 ps
+for ``clk_fab`` at SS, and 185.2 to 251.4 ps and 101.0 to 150.2 ps at FF. The port budgets assume that the
+router's registers see ``clk_fab`` about 259 ps (SS) and 153 ps (FF) after the engine's ``clk_fab`` pin, and that
+the register taking ``done`` sees ``clk_core`` about 397 ps and 241 ps after the ``clk_core`` pin. The chip's tree
+should balance to these. Note that the fabric latency is about twice that of release 1.0 (131 ps and 74 ps)
+because of the root buffers, so a chip tree balanced for release 1.0 must be balanced again.
 
-The tile alone, from its own ``clk`` pin, has 3,321 registers at 165.5 to 174.7 ps (mean 168.9, skew 9.2) at SS
-and 92.9 to 99.8 ps (mean 96.8, skew 6.9) at FF.
+The tile alone, from its own ``clk`` pin, has 3,321 registers at 168.0 to 180.3 ps (mean 174.8, skew 12.3) at SS
+and 95.1 to 105.9 ps (mean 101.8, skew 10.8) at FF.
 
 Resets
 ------
@@ -262,6 +273,8 @@ domain and in any order, and need no timing beyond the 889 ps bound inside the e
   one ``clk_fab`` cycle later.
 * The core side stops popping the ingress FIFO, pushing the egress FIFO and writing banks at once, and resets
   its logic four ``clk_core`` cycles later, after the fabric side has closed both ports.
+* ``done`` falls as soon as the core side sees a reset request, so it is low from the third ``clk_core`` edge of
+  a reset. This holds for the first reset after power-up too.
 * The ports reopen when both sides have left reset. The engine is ready for a packet when ``in_ready`` rises,
   and it drops beats until one arrives with ``in_first`` high.
 
@@ -272,11 +285,14 @@ bank. The outcome of each reset alone and in mid-transfer is given in the interf
 Scan
 ----
 
-Full scan with SDFH flops, which invert at each stage, and ICG clock gates with their test pin on ``scan_en``.
-Shift mode holds ``scan_en`` high and runs every clock at 10 ns. No chain mixes clocks. The lengths below were
-traced from the final netlists through the scan input pins. Chains 0 to 15 run through the tiles' own chains,
-chain ``2i`` and ``2i + 1`` through ``u_tile_i``, with only port buffers between the pins and the tile. A chain
-of odd polarity gives back its input inverted.
+Full scan with SDFH flops, which invert at each stage, and ICG clock gates with their test pin on ``scan_en``. The
+memories' own clock gates are the exception, with their test pin tied low. Shift mode holds ``scan_en`` high and
+runs every clock at 10 ns. No chain mixes clocks. The chains are stitched by location with the flops of each clock
+gate together, and are regrouped by clock leaf once the tree stands. Each chain ends on the flop nearest its scan
+output. The chain lengths are those of release 1.0, but the order of the flops on each chain is new, so patterns
+must be generated from the 1.1 netlists. The lengths below were traced from the final netlists through the scan
+input pins. Chains 0 to 15 run through the tiles' own chains, chain ``2i`` and ``2i + 1`` through ``u_tile_i``,
+with only port buffers between the pins and the tile. A chain of odd polarity gives back its input inverted.
 
 .. list-table::
    :header-rows: 1
@@ -324,10 +340,11 @@ pitch off, so that the bumps of the two rails alternate 35 um apart. 52 VDD and 
 outside the notch. Each pad feeds the M9 straps of its own net that it covers, at 540 VDD and 444 VSS feed
 points, which are the sign-off's power sources.
 
-On the workload run of the testbench at the typical corner the engine draws 220.81 mW, which is 315.4 mA on each
-rail at 0.70 V, or 6.07 mA a VDD bump and 8.53 mA a VSS bump on average. Of this, the eight tiles take 74.35 mW
-(9.29 mW, 13.3 mA a rail each), the memories 114.43 mW and the hub's cells 32.03 mW. The 32 engines of the node
-draw 10.09 A a rail.
+On the workload run of the testbench at the typical corner the engine draws 173.05 mW, which is 247.2 mA on each
+rail at 0.70 V, or 4.75 mA a VDD bump and 6.68 mA a VSS bump on average. Of this, the eight tiles take 74.21 mW
+(9.28 mW, 13.3 mA a rail each), the memories 67.05 mW and the hub's cells 31.79 mW. The 32 engines of the node
+draw 7.91 A a rail. Release 1.0 drew 220.81 mW, with 114.43 mW in the memories. Nearly all of the difference is
+memory clock power, which the memory clock gates now save in the cycles that do not use a memory.
 
 The static drop limit of 2% per rail is split as 0.5% in the tile and 1.5% at the engine, because the drops
 add. The engine's drops are measured from the bump feed points, so the package and the bumps come on top.
@@ -342,28 +359,28 @@ add. The engine's drops are measured from the bump feed points, so the package a
      - Where
    * - engine
      - VDD
-     - 6.55 mV, 0.935%
+     - 8.75 mV, 1.250%
      - 1.5%
-     - ingress register file of lane 2, (133.78, 21.26) um
+     - clock tap buffer of link bank 1, (112.73, 243.81) um
    * - engine
      - VSS
-     - 7.39 mV, 1.056%
+     - 8.47 mV, 1.209%
      - 1.5%
-     - ingress register file of lane 3, (163.61, 20.88) um
+     - clock tap buffer of link bank 1, (112.73, 243.54) um
    * - tile
      - VDD
-     - 1.68 mV, 0.240%
+     - 2.23 mV, 0.319%
      - 0.5%
-     - a clock buffer at (31.81, 53.19) um in the tile
+     - a filler cell at (68.69, 64.53) um in the tile
    * - tile
      - VSS
-     - 1.82 mV, 0.261%
+     - 2.21 mV, 0.316%
      - 0.5%
-     - a buffer at (30.46, 42.12) um in the tile
+     - a clock buffer at (68.69, 64.26) um in the tile
 
 The engine's analysis draws each tile's current at one supply node of the tile. There the engine's drop is at
-most 0.478% on VDD (``u_tile_1``) and 0.474% on VSS (``u_tile_4``). Added to the tile's own worst drop, a tile's
-cells see at most 0.718% on VDD and 0.735% on VSS.
+most 0.476% on VDD (``u_tile_1``) and 0.465% on VSS (``u_tile_4``). Added to the tile's own worst drop, a tile's
+cells see at most 0.795% on VDD and 0.782% on VSS.
 
 Notch keep-out
 --------------
@@ -398,6 +415,6 @@ figures rest on them and are estimates:
 * every timing arc of the engine's Liberty views that passes through a memory, which includes the ingress data
   inputs, since the ingress data goes straight from the pins into the register files
 * the memories' clock-pin latencies
-* the memories' power, whose 45.00 mW of the 114.43 mW is the sign-off configuration's estimate of 3.0 mW per
+* the memories' power, whose 45.00 mW of the 67.05 mW is the sign-off configuration's estimate of 3.0 mW per
   256x128 SRAM and 1.5 mW per 128x64 register file, and with it the engine's power, the rail currents, the
   current per bump and every static drop of the engine.
