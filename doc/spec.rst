@@ -632,9 +632,12 @@ registers see one balanced clock.
 
 Every memory clock pin is driven by a clock gate of its own (ICGx4), enabled by the SRAM's ``chip_enable`` or by
 the register file port's enable, because a memory draws its clock power on every edge, selected or not. The
-gates' clock pins are taken off before the tree is built. Each is then fed, through a tap buffer, from the tree
-net that brings the memory's clock at least 50 ps ahead of the hub registers' mean arrival at SS, or 140 ps for
-the write clocks of the ingress register files, which take the port data without a register. The memories'
+gates' clock pins are taken off before the tree is built. Each is then fed, through a tap buffer, from the
+latest tree net that should bring the memory's clock 50 ps ahead of the hub registers' mean arrival at SS, or
+140 ps for the write clocks of the ingress register files, which take the port data without a register. The tree
+levels are coarse, so the leads come out uneven: in the routed engine the SRAMs and register files on
+``clk_core`` are clocked 40 to 73 ps ahead of the hub registers at SS (mean 54 ps), and those on ``clk_fab``
+48 to 126 ps ahead. The memories'
 inputs need 50 ps of hold and have over 250 ps of setup to spare, and their reads gain the lead. ``clk_fab`` has
 its own tree and reaches only the fabric side of the six FIFOs and the fabric chain. Eight buffers at its root
 delay its registers, so that the port net itself is early enough for the ingress register files.

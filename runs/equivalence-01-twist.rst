@@ -72,6 +72,15 @@ multiplier bits is therefore not reached by this checker either. The paired job 
 answer as well (exit 2, 35 s), because 16,384 registers found no partner. The changed gate in the unit's netlist
 is an AND made an OR in the cone of ``product[0][20]``.
 
+Release 1.1
+-----------
+
+``make equivalence-engine`` on the release 1.1 build (commit 8c06460, the layouts of the release run) gave the
+same result in 8.8 s: equivalent, exit 0, with all 3,691 compare points compared and no difference. They are
+the 131 outputs, the 3,488 memory and tile input pins, and the pins of the 24 memory clock gates, which are
+compared as boxes too. The sign-off RTL check of the 1.1 recording run left 336 of 31,741 compare points to
+random simulation (9,054 of 9,390 next states proved), the same twist products and half sums.
+
 Outcome
 -------
 

@@ -15,3 +15,7 @@ closure-01-tile,tile,1b46da5,signoff release run,12.3,0,9.6,0,0,5594,make signof
 closure-01-engine,engine,1b46da5,signoff release run,39.8,0,6.8,0,0,137599,same run; SIGNOFF PASS with the release bars; own checks pass; flat setup +30.4 hold +6.8; 2751 s from an empty build
 release-1.0-tile,tile,833007b,signoff release run,12.3,0,9.6,0,0,5594,make signoff THREADS=8 on a clean checkout; SIGNOFF PASS with the release bars; same layout as closure-01
 release-1.0-engine,engine,833007b,signoff release run,39.8,0,6.8,0,0,137599,same run; SIGNOFF PASS with the release bars; own checks pass; flat setup +30.4 hold +6.8; abstract leaves the notch free
+recovery-01-tile,tile,f836a5a,route,15.3,0,8.3,0,0,3064,scan chains by clock gate and leaf; hold repair with delay cells on missed ends only; 82 hold buffers (1.0: 1078)
+recovery-01-engine,engine,f836a5a,signoff record run,51.9,0,4.7,0,0,137599,memory clock gates and lead; 60 hold buffers (1.0: 2690); 173.05 mW; gatesim failed on done after power-up
+release-1.1-tile,tile,8c06460,signoff release run,17.2,0,7.7,0,0,5594,make signoff THREADS=8 on a clean checkout; SIGNOFF PASS with the release bars; 9.28 mW; cell area 3064.06 um2; 18911 cells
+release-1.1-engine,engine,8c06460,signoff release run,33.9,0,5.6,0,0,137599,same run; SIGNOFF PASS with the release bars; 173.05 mW; cell area 7984.91 um2; 51735 hub cells; flat setup +33.8 hold +5.6; 1992 s

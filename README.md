@@ -11,64 +11,81 @@ at 1.125 GHz as two levels: the tile (`dsl_tile`, 8 copies) and the engine (`dsl
 
 ## Targets and results
 
-This is release 1.0. Every figure below comes from one run of `make signoff THREADS=8` on a clean checkout of
-the release commit 833007b with an empty build folder, which gave SIGNOFF PASS at both levels with the
-sign-off command's release bars and passed every own check (`runs/release-01.rst`). `runs/` also holds the
-closure records of both levels and the earlier runs.
+This is release 1.1, commit 8c06460. It recovers power and area from release 1.0 (commit 833007b) at the same
+clocks, limits and outline. The 1.1 figures come from one run of `make signoff THREADS=8` on a clean checkout of
+8c06460 with an empty build folder, which gave SIGNOFF PASS at both levels with the sign-off command's release
+bars and passed every own check (`runs/release-02.rst`). The 1.0 figures come from the same command on 833007b
+(`runs/release-01.rst`). `runs/recovery-01.rst` records each change and what it gained.
 
-| Target | Specification | Tile | Engine |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels | SIGNOFF PASS, release bars | SIGNOFF PASS, release bars |
-| Core clock setup, func | 889 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | +12.3 ps | +39.8 ps |
-| Hold, func and shift | 8 ps uncertainty, at FF and SS | +9.6 ps FF, +27.4 ps SS | +6.8 ps FF, +24.5 ps SS |
-| Scan shift setup | 10 ns | +6,801.5 ps | +739.9 ps (FIFO crossings held to 889 ps) |
-| Flat timing | tile budgets hold across the hierarchy | | setup +30.4 ps SS, hold +6.8 ps FF |
-| Fabric clock | 1333 ps, asynchronous, crossed only in the FIFOs | | crossings check passes |
-| Throughput | at most 1.1 x 36/k = 13.2 cycles a site (k = 3), with bank conflicts | | 12.29 cycles a site; 64 of 64 sites with a conflict |
-| Gather latency | at most 4 core cycles | | 3 (low beat) and 4 (high beat), assertion on every beat |
-| Outline | tile 60% utilization, at most 5,600 um2; engine an L, box at most 137,700 um2 | 74.79 x 74.79 um, 5,593.5 um2, 59.9% routed | 381.46 x 360.72 um, 137,598.8 um2, notch from (220.32, 164.16) |
-| Channels between tiles | at most 10 um | | 9.02 and 9.45 um |
-| SLVT share | at most 32% at each level | 7.0% | 2.8% |
-| Static IR drop | 2% per rail, 0.5% tile and 1.5% engine | 0.24% VDD, 0.26% VSS | 0.94% VDD, 1.06% VSS |
-| Power on the workload, TT | | 9.29 mW | 220.8 mW, tiles and memories included |
-| Scan | full scan and clock gating | 2 chains, 3,321 flops | 20 chains, 35,934 flops, intact after shifting |
-| Routing layers | tile M1-M5, engine M1-M7, M8 and M9 power | M2-M5 | M2-M7 |
-| Cells | about 235,000 placed; estimates 27,000 a tile, 19,000 at the top | 18,028 synthesized, 19,851 placed | hub 42,203 synthesized, 54,384 placed; 213,192 placed in all |
+| Target | Specification | Tile 1.0 | Tile 1.1 | Engine 1.0 | Engine 1.1 |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at both levels | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars |
+| Core clock setup, func | 889 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | +12.3 ps | +17.2 ps | +39.8 ps | +33.9 ps |
+| Hold, func and shift | 8 ps uncertainty, at FF and SS | +9.6 FF, +27.4 SS | +7.7 FF, +21.4 SS | +6.8 FF, +24.5 SS | +5.6 FF, +20.9 SS |
+| Scan shift setup | 10 ns | +6,801.5 ps | +6,819.9 ps | +739.9 ps | +739.5 ps |
+| Flat timing | tile budgets hold across the hierarchy | | | setup +30.4, hold +6.8 | setup +33.8, hold +5.6 |
+| Throughput | at most 13.2 cycles a site (k = 3), with bank conflicts | | | 12.29, 64 of 64 sites with a conflict | 12.29, the same |
+| Outline | tile at most 5,600 um2 at 60%; engine an L, box at most 137,700 um2 | 5,593.5 um2, 59.9% | 5,593.5 um2, 58.5% | 137,598.8 um2 | 137,598.8 um2 |
+| SLVT share | at most 32% at each level | 7.0% | 9.7% | 2.8% | 1.1% |
+| Static IR drop | 2% per rail, 0.5% tile and 1.5% engine | 0.24% / 0.26% | 0.32% / 0.32% | 0.94% / 1.06% | 1.25% / 1.21% |
+| Power on the workload, TT | 1.1: engine at most 209.8 mW | 9.29 mW | 9.28 mW | 220.8 mW | 173.0 mW |
+| Cell area (`cell_area_um2`) | 1.1: below 1.0's at each level | 3,135.71 um2 | 3,064.06 um2 | 8,274.15 um2 | 7,984.91 um2 |
+| Placed cells | about 235,000; 1.1: below 213,192 in all | 19,851 | 18,911 | 54,384 hub, 213,192 in all | 51,735 hub, 203,023 in all |
+| Hold repair | 1.1: at most half of 1.0's in cells and area | 1,078, 87.95 um2 | 82, 7.57 um2 | 2,690, 198.68 um2 | 69, 5.48 um2 |
+| Synthesized cells | estimates 27,000 a tile, 19,000 at the top | 18,028 | 18,028 | 42,203 | 42,112 |
+| Scan | full scan and clock gating | 2 chains, 3,321 flops | the same | 20 chains, 35,934 flops | the same, intact after shifting |
 
-The figures that touch the SRAMs and register files are estimates, because their views are typical only. The
-specification's Size section splits the hub's cells by unit and lists what layout adds.
+IR drop is VDD / VSS. The engine's power counts the tiles and the memories. Of the 47.8 mW saved, 47.4 mW is the
+memories' clock power, now gated in the cycles that do not use them. The figures that touch the SRAMs and register
+files are estimates, because their views are typical only. The specification's Size section splits the hub's
+cells by unit and lists what layout adds.
 
 ## Status
 
 Closed:
 
-- Both levels sign off, each in a whole run with the release bars, on the release commit. The tile gave 28
-  checks passed and the engine 31, the rest not applicable. The same run on commit 1b46da5 closed the design
-  (`runs/closure-01-tile.rst`, `runs/closure-01-engine.rst`), with the same layouts and figures.
+- Both levels sign off in release 1.1, each in a whole run with the release bars, on the release commit. The
+  figures were recorded in `runs/signoff.csv` by a separate `--record` run on the same layouts, because the
+  command takes the release bars and `--record` only in separate runs.
 - The project's own checks passed on the final layouts: floorplan and scan at both levels, utilization,
   channels, SLVT share, the scan shift of all 20 chains, the four-state reset simulation and the flat timing.
-- The testbench measures the throughput with its stall cycles by cause, and sweeps each reset across every
-  core and fabric cycle of a FIFO transfer at four clock phases, in func and shift timing.
+- Every 1.1 target is met: the goals in `signoff/tile.toml` and `signoff/engine.toml` (power and cell area) pass
+  in the sign-off runs, and `make size-report` checks the placed cells and the hold repair.
 - The hand-off builds and reads back (see below).
 
 Open and weak points:
 
 - The memory views are typical only, so every figure that rests on them is an estimate.
-- The tiles' Liberty views are written on the flow's own parasitics, which leaves them about 1.2 ps optimistic
-  for hold at the engine's ports. The flat timing on the sign-off parasitics covers the tile edges.
-- One surviving mutant at each level is argued to change no output (a crossbar valid bit for one bank and tile,
-  and the reset forcing of a clock gate in front of data-only registers). The mutant checks pass with them.
+- The sign-off command's RTL check of the engine proves 9,054 of 9,390 register next states and leaves 336 compare
+  points, the twist products and the sum's half sums, to 20,000 random cycles, which is not a proof. The project's
+  own equivalence run proves every output and macro input pin of the engine, which covers those registers through
+  what they drive, but it does not prove them register by register, and no checker here closed them so
+  (`runs/equivalence-01-twist.rst`).
+- The hub's 7,877 timing repair buffers are unchanged. Most repeat the crossbar's and link feeder's long wires
+  through the channels between the banks. The hub's register arrays have no clock gates. Both are left for a
+  later revision (`runs/recovery-01.rst`).
+- The tiles' Liberty views are written on the flow's own parasitics, which leaves them slightly optimistic for
+  hold at the engine's ports. The flat timing on the sign-off parasitics covers the tile edges.
+- One surviving mutant at each level is argued to change no output. The mutant checks pass with them.
 - The bench's weaknesses are listed in `runs/bench-02-throughput-resets.rst`, among them that link and
   back-pressure stalls are shown as zero within a port tolerance of under one cycle.
-- The ingress register files take their data without a register, and 891 of the hub's 2,690 hold buffers sit
-  within 15 um of a FIFO register file. The twist multiply is the hub's tightest path. Both would need an RTL
-  change after the freeze.
+- The twist multiply is the hub's tightest path.
 
 The locked limits plan 54,000 cells at the tile and 38,000 at the engine, twice the requirements' estimates; the
 size checks pass against them, and the specification gives the built sizes.
 
-The RTL is frozen at commit 3840c50. A later RTL change needs a reason from a report, a review or a failing test,
-recorded in `runs/`.
+The RTL was frozen at commit 3840c50. Release 1.1 changed it twice, each with its reason in `runs/`: the memory
+clock gates, and the `done` port falling at a reset request.
+
+## Release 1.0
+
+Release 1.0 stays buildable from its commit:
+
+    git worktree add ../yerres-1.0 833007b
+    cd ../yerres-1.0 && make signoff THREADS=8
+
+The sign-off command compares a run with `runs/signoff.csv` of the same checkout, so 1.0's run checks against
+1.0's figures.
 
 ## Use
 
@@ -85,7 +102,9 @@ the early sign-off of both placed levels, and the project's floorplan, channel, 
     make signoff         # both levels from scratch, the sign-off command at each, then the own checks
     make handoff         # the hand-off views of both levels, after make signoff
     make handoff-readback
-    make size-report     # cells by unit and what layout added, for the specification
+    make size-report     # cells by unit, what layout added with its area, and the 1.1 size goals
+    make power-breakdown # power by unit and group from the last sign-off runs
+    make hold-causes     # every hold buffer chain by cause
     make pictures        # doc/images from the final layouts
 
 `build/` may be a link to a cache folder. Stages run again only when the content of their inputs changes.
