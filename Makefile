@@ -316,6 +316,22 @@ equivalence-engine: $(ENGINE)/global_place.stamp
 clean-engine:
 	rm -rf $(ENGINE)
 
+# ECO 1: TWIST SELECTION PER RUN
+# The change reaches the released engine as patches on a copy of the sources and as a stage on
+# the engine's final database. The checkout's RTL, bench and flow stay those of release 1.1.
+ECO1 := $(BUILD)/eco1
+ECO1_SOURCE := $(ECO1)/src
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv models/*.sv))
+
+.PHONY: eco1-source
+eco1-source: $(ECO1)/source.stamp
+
+$(ECO1)/source.stamp: FORCE
+	$(call stage,$@,$(ECO1_PATCHES) $(ECO1_COPIED),,\
+	  rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE) && cp -r rtl tb models $(ECO1_SOURCE)/ && \
+	  for patch in $(ECO1_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $$patch || exit 1; done)
+
 # LANDING CHECKS
 # The README's test command. Sign-off's function groups at both levels, the tile's flow to
 # global placement with its equivalence proof, the engine's flow to global placement on the

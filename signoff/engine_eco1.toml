@@ -1,0 +1,94 @@
+include = ["signoff/engine_eco1.limits.toml", "signoff/engine_power.toml"]
+design = "designs/engine_eco1.json"
+
+[files]
+synth = "build/eco1/synth.v"
+def = "build/eco1/final.def"
+gds = "build/eco1/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/engine_shift.sdc"]
+
+# PORT BUDGETS
+# Shift mode keeps the functional budgets of the ingress, egress and done ports, and functional mode
+# gives the scan ports the budget of the fabric ports.
+[[timing.port]]
+name = ["clk_core", "clk_fab", "rst_core_n", "rst_fab_n"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["in_*", "out_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["done"]
+modes = ["shift"]
+output_ns = [0.0, 0.4]
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# GOALS OF RELEASE 1.1
+# They still hold after the ECO.
+[[goal]]
+figure = "power_mw"
+max = 209.8
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8274.1
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "dsl_tile"
+lef = "build/tile/dsl_tile.lef"
+gds = "build/tile/final.gds"
+lib = { slow = "build/tile/dsl_tile_ss.lib", typical = "build/tile/dsl_tile_tt.lib", fast = "build/tile/dsl_tile_ff.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and the chains stitched after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_fab_n"]
+reason = "asynchronous reset inputs, each sampled as data by a two-flop synchronizer in both clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.write_gray*", "u_ingress_fifo.read_gray*", "u_egress_fifo.write_gray*", "u_egress_fifo.sent_gray*"]
+gated_by = ["u_reset_ctrl.core_delay*", "u_reset_ctrl.fab_rst*"]
+reason = "Gray-coded FIFO pointers, which change one bit per push or pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_ctrl.core_ready*", "u_reset_ctrl.fab_ready*"]
+reason = "level flags that tell the other side that this side has left reset"
