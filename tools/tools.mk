@@ -22,6 +22,14 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT_DI
   SDC_HELPER_DIR='$(SDC_HELPER_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' THREADS='$(THREADS)' \
   $(GATESYN) tools/synth.tcl
 
+# $(call synthesize_eco,top,sources,sdc,output folder,parameters,black boxes,choices written,choices followed)
+# The same synthesis for a functional ECO: a run can write its operator choices, and a run of the
+# changed RTL can build its operators like them.
+synthesize_eco = SYNTH_CHOICES='$(7)' SYNTH_LIKE='$(8)' SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' \
+  SYNTH_OUT_DIR='$(4)' SYNTH_PARAMETERS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_INCLUDE_DIRS='$(SYNTH_INCLUDE_DIRS)' \
+  SDC_HELPER_DIR='$(SDC_HELPER_DIR)' PLATFORM_DIR='$(PLATFORM_DIR)' THREADS='$(THREADS)' \
+  $(GATESYN) tools/synth_eco.tcl
+
 # PLACE AND ROUTE
 # $(call place_and_route,stage script,results folder,netlist,sdc)
 # The stages source their hooks from tools/hooks.
