@@ -332,6 +332,76 @@ $(ECO1)/source.stamp: FORCE
 	  rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE) && cp -r rtl tb models $(ECO1_SOURCE)/ && \
 	  for patch in $(ECO1_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $$patch || exit 1; done)
 
+# SYNTHESIS
+# The released RTL is synthesized again to write its operator choices, and must give the engine's
+# netlist byte for byte; the patched RTL is then built like it.
+ECO1_RTL = $(addprefix $(ECO1_SOURCE)/,$(call design_files,designs/engine.json) $(ENGINE_MODELS))
+ECO1_BASE := $(ECO1)/base
+
+.PHONY: eco1 eco1-synth eco1-edits eco1-edit eco1-repair eco1-finish
+eco1-synth: $(ECO1)/synth.stamp
+
+$(ECO1)/synth.stamp: $(ENGINE)/synth.stamp $(ECO1)/source.stamp FORCE
+	$(call stage,$@,$(ENGINE_RTL) $(ECO1_RTL) $(ENGINE)/synth.v $(ENGINE_SDC) tools/synth.tcl tools/synth_eco.tcl,\
+	  $(ENGINE_PARAMETERS) $(ENGINE_BLACKBOXES),\
+	  rm -rf $(ECO1_BASE) $(ECO1)/stages && mkdir -p $(ECO1_BASE) && \
+	  $(call synthesize_eco,$(ENGINE_TOP),$(ENGINE_RTL),$(ENGINE_SDC),$(ECO1_BASE),$(ENGINE_PARAMETERS),$(ENGINE_BLACKBOXES),$(ECO1_BASE)/choices.txt,) && \
+	  { cmp $(ECO1_BASE)/synth.v $(ENGINE)/synth.v || { echo "eco1-synth: the released RTL no longer gives the engine's netlist"; exit 1; }; } && \
+	  $(call synthesize_eco,$(ENGINE_TOP),$(ECO1_RTL),$(ENGINE_SDC),$(ECO1),$(ENGINE_PARAMETERS),$(ENGINE_BLACKBOXES),,$(ECO1_BASE)/choices.txt))
+
+# LOGIC DIFFERENCE
+# The per-run twist factor takes the place of the flops that held the configured factor beside the
+# multiplier, so that the multiplier and its operand wires stay as they are; the configured factor
+# gets new flops.
+ECO1_TAKES_PLACE := 'u_twist.twist_factor[*]=u_ingress_feeder.cfg_twist[*]'
+ECO1_CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+eco1-edits: $(ECO1)/edits.stamp
+
+$(ECO1)/edits.stamp: $(ECO1)/synth.stamp FORCE
+	$(call stage,$@,$(ENGINE)/synth.v $(ECO1)/synth.v $(ENGINE_MACRO_LEFS) scripts/eco_diff.py,$(ECO1_TAKES_PLACE),\
+	  $(PYTHON) scripts/eco_diff.py --old $(ENGINE)/synth.v --new $(ECO1)/synth.v \
+	    $(foreach lef,$(ECO1_CELL_LEFS) $(ENGINE_MACRO_LEFS),--lef $(lef)) --macros $(ENGINE_BLACKBOXES) \
+	    --takes-place $(ECO1_TAKES_PLACE) --out $(ECO1)/edits.json --tcl $(ECO1)/edits.tcl \
+	    > $(ECO1)/reports/edits.txt && cat $(ECO1)/reports/edits.txt)
+
+# LAYOUT
+# The edits on the engine's final database, then a timing repair that holds every start cell,
+# then the engine's own finishing, views and GDS on the result.
+ECO1_SETUP := $(ENGINE_SETUP) flow/eco1/setup.tcl
+ECO1_PNR = TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' ECO_START='$(abspath $(ENGINE)/final.odb)' \
+  ECO_EDITS='$(abspath $(ECO1)/edits.tcl)' $(call place_and_route,$(1),$(ECO1),$(ECO1)/synth.v,$(ENGINE_SDC))
+
+eco1-edit: $(ECO1)/eco_edit.stamp
+eco1-repair: $(ECO1)/eco.stamp
+eco1-finish: $(ECO1)/finish.stamp $(ECO1)/views.stamp $(ECO1)/gds.stamp $(ECO1)/image.stamp
+eco1: engine $(ECO1)/finish.stamp $(ECO1)/views.stamp $(ECO1)/gds.stamp $(ECO1)/image.stamp
+
+$(ECO1)/eco_edit.stamp: $(ECO1)/edits.stamp $(ENGINE)/finish.stamp FORCE
+	$(call stage,$@,$(ENGINE)/final.odb $(ECO1)/edits.tcl $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ECO1_SETUP) \
+	  flow/common/scan.tcl flow/eco1/eco.tcl,,$(call ECO1_PNR,flow/eco1/eco.tcl))
+
+$(ECO1)/eco.stamp: $(ECO1)/eco_edit.stamp FORCE
+	$(call stage,$@,$(ECO1)/eco_edit.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ECO1_SETUP) flow/eco1/repair.tcl,,\
+	  $(call ECO1_PNR,flow/eco1/repair.tcl))
+
+$(ECO1)/finish.stamp: $(ECO1)/eco.stamp FORCE
+	$(call stage,$@,$(ECO1)/eco.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_FINISH_SCRIPTS),,\
+	  FINISH_INPUT=eco $(call ECO1_PNR,flow/engine/finish.tcl))
+
+$(ECO1)/views.stamp: $(ECO1)/finish.stamp FORCE
+	$(call stage,$@,$(ECO1)/final.odb $(ECO1)/final.spef $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_VIEWS_SCRIPTS),,\
+	  $(foreach corner,$(TILE_VIEW_CORNERS),FLOW_CORNERS=$(corner) $(call ECO1_PNR,flow/engine/views.tcl) &&) true)
+
+$(ECO1)/gds.stamp: $(ECO1)/finish.stamp FORCE
+	$(call stage,$@,$(ECO1)/final.def $(ENGINE_MACRO_LEFS) $(ENGINE_TILE_GDS) flow/common/def2gds.py,,\
+	  $(call merge_gds,$(ECO1)/final.def,$(ECO1)/final.gds) $(foreach lef,$(ENGINE_MACRO_LEFS),--lef $(abspath $(lef))) \
+	    --gds $(abspath $(ENGINE_TILE_GDS)) --allow-empty 'fakeram_.*' --allow-empty 'fakeregfile_.*')
+
+$(ECO1)/image.stamp: $(ECO1)/finish.stamp FORCE
+	$(call stage,$@,$(ECO1)/final.def $(ENGINE_TILE_VIEWS).lef flow/engine/image.tcl,,\
+	  QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
+	  DEF='$(ECO1)/final.def' PNG='$(ECO1)/engine_eco1.png' openroad -no_init -gui flow/engine/image.tcl)
+
 # LANDING CHECKS
 # The README's test command. Sign-off's function groups at both levels, the tile's flow to
 # global placement with its equivalence proof, the engine's flow to global placement on the

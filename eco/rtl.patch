@@ -78,28 +78,39 @@
    output logic         twist_valid,
    output logic [63:0]  twist_data
  );
-@@ -35,7 +39,78 @@
+@@ -35,7 +39,90 @@
  
    assign negative_sign = beat[0] ^ beat[1];
  
 +  // RUN BOUNDARY
 +  // A run has 12 summed beats for each of its V / 2 sites, 96 at a volume of 16, doubled by every extent of 4.
++  // The length follows the configuration one cycle late, which no run sees: a configuration is applied only
++  // while no run is busy, and a run's first beat comes many cycles after its packet.
 +  logic [2:0] long_extents;
-+  logic [8:0] last_beat;
++  logic       double_run;
++  logic       quadruple_run;
 +  logic [8:0] run_beat;
++  logic       last_beat;
 +  logic       run_end;
 +
 +  assign long_extents = 3'(cfg_extent4[0]) + 3'(cfg_extent4[1]) + 3'(cfg_extent4[2]) + 3'(cfg_extent4[3]);
 +
-+  always_comb begin
-+    case (long_extents)
-+      3'd0:    last_beat = 9'd95;
-+      3'd1:    last_beat = 9'd191;
-+      default: last_beat = 9'd383;
-+    endcase
++  always_ff @(posedge clk) begin
++    double_run <= long_extents == 3'd1;
++    quadruple_run <= long_extents >= 3'd2;
 +  end
 +
-+  assign run_end = sum_valid && run_beat == last_beat;
++  always_comb begin
++    if (quadruple_run) begin
++      last_beat = run_beat == 9'd383;
++    end else if (double_run) begin
++      last_beat = run_beat == 9'd191;
++    end else begin
++      last_beat = run_beat == 9'd95;
++    end
++  end
++
++  assign run_end = sum_valid && last_beat;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
@@ -148,8 +159,9 @@
 +    end
 +  end
 +
-+  // The factor for the next edge follows the entry that will be at the head after this edge.
-+  assign next_hop_only = kept_valid[0] ? kept_hop_only[0] : push_entry[0] & run_hop_only;
++  // The factor for the next edge follows the entry that is at the head once this edge's pop is done. A run
++  // pushed into an empty queue sets it one edge later, long before its first beat.
++  assign next_hop_only = kept_hop_only[0];
 +
    // PRODUCT STAGE
 +  // The run's factor is held in a register of its own beside the multiplier, loaded with zero for a run
@@ -157,7 +169,7 @@
    logic signed [15:0]             twist_factor;
    logic                           product_valid;
    logic                           product_negative;
-@@ -46,14 +121,14 @@
+@@ -46,14 +133,14 @@
      if (rst) begin
        product_valid <= 1'b0;
        product_negative <= 1'b0;

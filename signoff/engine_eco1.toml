@@ -92,3 +92,25 @@ reason = "Gray-coded FIFO pointers, which change one bit per push or pop"
 scheme = "synchroniser"
 from = ["u_reset_ctrl.core_ready*", "u_reset_ctrl.fab_ready*"]
 reason = "level flags that tell the other side that this side has left reset"
+
+# FROZEN
+# The ECO starts from release 1.1's final layout; start cells keep their places.
+# Exceptions to placement:
+# - u_ingress_feeder.cfg_twist*: the sixteen flops of that name beside the multiplier keep their
+#   places as u_twist.twist_factor*, and the configured factor takes the old names on new flops
+#   placed beside the ingress feeder;
+# - _60150_ to _60166_: the hold logic of those flops, which the configured factor's new flops
+#   bring again with them;
+# - rebuffer8446: a repair buffer that drove only that logic.
+[frozen]
+start = "build/engine/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["u_ingress_feeder.cfg_twist*", "_60150_", "_60151_", "_60152_", "_60154_", "_60155_", "_60156_",
+  "_60157_", "_60158_", "_60159_", "_60160_", "_60161_", "_60162_", "_60163_", "_60164_", "_60165_", "_60166_",
+  "rebuffer8446"]
+reason = "a functional ECO on the released engine: the renamed factor flops and the dead hold logic listed above"
+
+# GOALS OF ECO 1
+[[goal]]
+figure = "cells_added"
+max = 500
