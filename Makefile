@@ -417,9 +417,11 @@ outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 ci: ci-function ci-flow ci-early ci-checks
 	@echo "ci: every landing check passed"
 
-ci-function:
+ci-function: $(ECO1)/source.stamp
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/tile-function
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/engine-function
+	$(SIGNOFF) run signoff/engine_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out $(CI)/engine_eco1-function
 
 ci-flow: ci-tile equivalence-tile ci-engine $(TILE)/place.stamp $(ENGINE)/place.stamp
 
@@ -441,7 +443,7 @@ ci-checks: ci-flow
 # SIGN-OFF
 # Every level from the committed files to GDS, ECOs included, then the sign-off command at
 # each level, the tile first, one whole run at a time, then the project's own checks.
-signoff: signoff-tile signoff-engine own-checks
+signoff: signoff-tile signoff-engine signoff-eco1 own-checks own-checks-eco1
 
 # The kit's model of the RVT clock gate, for simulation only.
 CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -455,6 +457,9 @@ signoff-tile: tile
 
 signoff-engine: engine signoff-tile
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-eco1: eco1 signoff-engine
+	$(SIGNOFF) run signoff/engine_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks: tile engine scan-shift-tile scan-shift-engine
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/final.def CHECK_DIE="$(call outline,$(TILE),die)" \
@@ -472,6 +477,42 @@ own-checks: tile engine scan-shift-tile scan-shift-engine
 	@tail -1 $(BUILD)/reset_xcheck.log
 	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine PLATFORM_DIR='$(PLATFORM_DIR)' \
 	  FLAT_THREADS=$(THREADS) $(call timing_session,scripts/flat_timing.tcl)
+
+# The same checks on the ECO's layout, with the scan shift through every chain of its netlist, the
+# four-state reset run on the patched RTL, the release bench of 1.1 on the patched RTL, and the
+# LEF held equal to the released engine's.
+.PHONY: own-checks-eco1 scan-shift-eco1 lef-compare-eco1 lef-compare-cut
+
+# The ECO keeps the released engine's pins, outline and obstructions. The cut target compares the
+# release abstract with a copy in which one pin is moved by a track and one blockage is removed,
+# and the check must report exactly those two.
+lef-compare-eco1: $(ENGINE)/finish.stamp $(ECO1)/finish.stamp
+	$(PYTHON) scripts/compare_lef.py $(ENGINE)/dsl_engine.lef $(ECO1)/dsl_engine.lef --macro dsl_engine
+
+lef-compare-cut: $(ENGINE)/finish.stamp
+	! ( $(PYTHON) scripts/compare_lef.py $(ENGINE)/dsl_engine.lef tests/cases/engine_lef_changed.lef \
+	  --macro dsl_engine > $(ENGINE)/lef_compare_cut.txt )
+	cat $(ENGINE)/lef_compare_cut.txt
+	grep -qxF 'lef compare: 2 differences' $(ENGINE)/lef_compare_cut.txt || \
+	  { echo "lef compare: the changed abstract did not give exactly its 2 differences"; exit 1; }
+
+scan-shift-eco1: $(ECO1)/finish.stamp $(TILE)/finish.stamp
+	PLATFORM_DIR='$(PLATFORM_DIR)' scripts/scan_shift_sim $(ECO1)/final.v $(ECO1)/scan_shift \
+	  --block $(TILE)/final.v $(foreach model,$(ENGINE_MODELS),--model $(model))
+	$(call simulate_netlist,$(ECO1)/scan_shift/files.f,scan_shift_tb,$(ECO1)/scan_shift/sim.log)
+
+own-checks-eco1: eco1 scan-shift-eco1 lef-compare-eco1 lef-compare-cut
+	CHECK_LEVEL=engine CHECK_DEF=$(ECO1)/final.def CHECK_NOTCH="$(call outline,$(ENGINE),notch)" \
+	  CHECK_LEFS="$(ENGINE_MACRO_LEFS)" CHECK_SIGNAL_LAYERS=M2-M7 \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+	$(PYTHON) scripts/check_channels.py $(ECO1)/final.def --lef $(ENGINE_TILE_VIEWS).lef
+	$(PYTHON) scripts/check_vt_share.py $(ECO1)/final.def
+	printf '%s\n' $(ECO1_RTL) $(CLOCK_GATE_MODEL) tb/dsl_reset_xcheck_tb.sv > $(ECO1)/reset_xcheck.f
+	$(call simulate,$(ECO1)/reset_xcheck.f,dsl_reset_xcheck_tb,1,) > $(ECO1)/reset_xcheck.log 2>&1 || \
+	  { tail $(ECO1)/reset_xcheck.log; echo "reset check: failed"; exit 1; }
+	@tail -1 $(ECO1)/reset_xcheck.log
+	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine_eco1 PLATFORM_DIR='$(PLATFORM_DIR)' \
+	  FLAT_THREADS=$(THREADS) FLAT_REPORT_DIR=$(BUILD)/flat_timing_eco1 $(call timing_session,scripts/flat_timing.tcl)
 
 # INTEGRATION FIGURES
 # Every figure that the integration notes quote, measured again from the views under $(BUILD) and

@@ -22,6 +22,10 @@ puts "eco: $fillers fill cells taken out, [dict size $start_cells] start cells"
 
 global_route -start_incremental
 
+# The database keeps the netlist's escaped brackets in instance names, and a new name must too, or
+# the parasitics of its pins are not found.
+proc eco_name {name} { string map {[ \\[ ] \\]} $name }
+
 # NETS
 # A net of the new netlist is the layout's net of the same function where the old netlist
 # computes it, found at its driver's pin, or else a new net.
@@ -32,7 +36,7 @@ proc eco_net {name} {
     if {[lindex $place 0] eq "port"} {
       set net [[$block findBTerm [lindex $place 1]] getNet]
     } else {
-      set inst [$block findInst [lindex $place 1]]
+      set inst [$block findInst [eco_name [lindex $place 1]]]
       if {$inst eq "NULL"} { error "eco: no cell [lindex $place 1] drives $name" }
       set net [[$inst findITerm [lindex $place 2]] getNet]
     }
@@ -55,7 +59,7 @@ proc eco_connect {inst pin net} {
 set freed_nets {}
 foreach entry $eco_rewired {
   lassign $entry cell pin net
-  set inst [$block findInst $cell]
+  set inst [$block findInst [eco_name $cell]]
   if {$inst eq "NULL"} { error "eco: no cell $cell to rewire" }
   set old_net [[$inst findITerm $pin] getNet]
   if {$old_net ne "NULL"} { lappend freed_nets [$old_net getName] }
@@ -65,9 +69,9 @@ foreach entry $eco_rewired {
 # Cells that take over a new register's role keep their place under its name.
 foreach entry $eco_renamed {
   lassign $entry old new
-  set inst [$block findInst $old]
+  set inst [$block findInst [eco_name $old]]
   if {$inst eq "NULL"} { error "eco: no cell $old to rename" }
-  if {![$inst rename $new]} { error "eco: $old can't be renamed $new" }
+  if {![$inst rename [eco_name $new]]} { error "eco: $old can't be renamed $new" }
 }
 
 # NEW CELLS
@@ -79,7 +83,7 @@ foreach entry $eco_registers {
   lassign $entry name master pins
   set scan_master [scan_twin [[ord::get_db] findMaster $master]]
   if {$scan_master eq "NULL"} { error "eco: $master of $name has no scan twin" }
-  set inst [odb::dbInst_create $block $scan_master $name]
+  set inst [odb::dbInst_create $block $scan_master [eco_name $name]]
   dict for {pin net} $pins {
     if {$pin eq "CLK"} continue
     eco_connect $inst $pin [eco_net $net]
@@ -140,7 +144,7 @@ proc eco_sweep {names} {
 }
 set removed [eco_sweep $freed_nets]
 puts "eco: [llength $new_cells] cells added, [llength $removed] removed"
-foreach name $eco_dead_cells {
+foreach name [lmap cell $eco_dead_cells { eco_name $cell }] {
   if {[dict exists $start_cells $name] && [lsearch -exact $removed $name] < 0} {
     error "eco: $name should have no loads left, but stays"
   }
@@ -197,8 +201,8 @@ detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 
 # CLOCK AND SCAN
-# A new flop joins the leaf net of the nearest flop of its unit and follows it in its chain, so
-# that its scan hop stays on one leaf.
+# A new flop joins the leaf net of the nearest flop of its unit whose chain goes on to a flop of
+# the same leaf, and goes between the two, so that both its scan hops stay on one leaf.
 set avoided_leaves {}
 foreach flop [scan_flops] {
   foreach pattern $eco_avoid_leaves_of {
@@ -219,6 +223,8 @@ proc eco_nearest_flop {inst pattern} {
     set leaf [$clock getName]
     if {[dict exists $avoided_leaves $leaf]} continue
     if {[dict exists $leaf_use $leaf] && [dict get $leaf_use $leaf] >= $eco_flops_per_leaf} continue
+    set next [scan_next_flop [[$flop findITerm QN] getNet]]
+    if {$next eq "" || [[$next findITerm CLK] getNet] ne $clock} continue
     lassign [scan_center $flop] fx fy
     set distance [expr {abs($fx - $x) + abs($fy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -258,10 +264,11 @@ lappend removed {*}[eco_sweep $scan_freed]
 connect_supplies
 
 # HELD PLACES
+# New flops that took the names of renamed start cells are new cells.
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start_cells $name]} continue
+  if {![dict exists $start_cells $name] || [lsearch -exact $new_cells $inst] >= 0} continue
   lassign [dict get $start_cells $name] master location orient
   if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { lappend moved $name }
 }
@@ -278,9 +285,9 @@ foreach inst $new_cells {
 }
 foreach entry $eco_rewired {
   lassign $entry cell pin
-  set inst [$block findInst $cell]
+  set inst [$block findInst [eco_name $cell]]
   if {$inst eq "NULL"} {
-    foreach {old new} [join $eco_renamed] { if {$old eq $cell} { set inst [$block findInst $new] } }
+    foreach {old new} [join $eco_renamed] { if {$old eq $cell} { set inst [$block findInst [eco_name $new]] } }
   }
   set net [[$inst findITerm $pin] getNet]
   dict set touched [$net getName] $net
