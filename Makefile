@@ -552,18 +552,22 @@ handoff_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 handoff: handoff-tile handoff-engine
 	@echo "hand-off: views and manifests under $(HANDOFF)/tile and $(HANDOFF)/engine"
 
-# $(call handoff_collect,level,build folder)
-handoff_collect = $(PYTHON) scripts/handoff.py collect --top dsl_$(1) --signoff $(HANDOFF_SIGNOFF)/$(1) \
+# Release 1.2 hands the engine off from the ECO's database and its sign-off run.
+HANDOFF_ENGINE_BUILD ?= $(ECO1)
+HANDOFF_ENGINE_RUN ?= engine_eco1
+
+# $(call handoff_collect,level,build folder,sign-off run)
+handoff_collect = $(PYTHON) scripts/handoff.py collect --top dsl_$(1) --signoff $(HANDOFF_SIGNOFF)/$(3) \
   --out $(HANDOFF)/$(1) --work $(HANDOFF)/work/$(1) $(if $(HANDOFF_UNSIGNED),--unsigned) \
   --file $(2)/final.gds=dsl_$(1).gds --file $(2)/dsl_$(1).lef=dsl_$(1).lef --file $(2)/final.v=dsl_$(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),--file $(2)/dsl_$(1)_$(corner).lib=dsl_$(1)_$(corner).lib \
-    --file $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(call handoff_corner,$(corner)).spef=dsl_$(1)_$(corner).spef)
+    --file $(HANDOFF_SIGNOFF)/$(3)/parasitics/$(call handoff_corner,$(corner)).spef=dsl_$(1)_$(corner).spef)
 
 handoff-collect-tile:
-	$(call handoff_collect,tile,$(TILE))
+	$(call handoff_collect,tile,$(TILE),tile)
 
 handoff-collect-engine: handoff-collect-tile
-	$(call handoff_collect,engine,$(ENGINE))
+	$(call handoff_collect,engine,$(HANDOFF_ENGINE_BUILD),$(HANDOFF_ENGINE_RUN))
 
 # STAND-ALONE SDC
 # One session a mode and corner writes the SDC on the layout and the run's parasitics, with the
@@ -589,7 +593,7 @@ $(HANDOFF)/work/$(1)/sdc_$(3)_$(4).stamp: handoff-collect-$(1) handoff-collect-t
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc,tile,$(TILE),$(mode),$(corner)))\
-  $(eval $(call handoff_sdc,engine,$(ENGINE),$(mode),$(corner)))))
+  $(eval $(call handoff_sdc,engine,$(HANDOFF_ENGINE_BUILD),$(mode),$(corner)))))
 
 # MANIFESTS
 handoff_sdc_names = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),dsl_$(1)_$(mode)_$(corner).sdc))
@@ -623,5 +627,5 @@ handoff-readback: handoff
 	@$(foreach level,tile engine,$(call handoff_readback,openroad -no_init -exit,lef,$(level),func,ss);) true
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(foreach view,liberty netlist,\
 	  $(call handoff_readback,sta -no_init -no_splash -exit,$(view),engine,$(mode),$(corner));))) true
-	$(PYTHON) scripts/handoff.py table --signoff $(HANDOFF_SIGNOFF)/engine --readback $(HANDOFF_READBACK) \
+	$(PYTHON) scripts/handoff.py table --signoff $(HANDOFF_SIGNOFF)/$(HANDOFF_ENGINE_RUN) --readback $(HANDOFF_READBACK) \
 	  --modes $(HANDOFF_MODES) --out $(HANDOFF_READBACK)/port_slacks.txt

@@ -127,3 +127,56 @@ findings on the built design at closure.
        offsets, at the minimum reset length.
      - ``test=reset_core``, ``reset_fab``, ``reset_both`` (408 trials each, two seeds for both resets) and
        ``test=reset_shift`` (984 trials in shift timing); every trial passes
+
+Twist selection per run (release 1.2)
+-------------------------------------
+
+The change plan for the per-run twist selection was reviewed in the same way before the ECO, against the
+requirements, the released specification and the RTL that the change touches. The E rows carry its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The worst setup paths of 1.0 and 1.1 start at the configured ``a`` and end at the twist products (slack
+       +39.8 ps and +33.9 ps, about 28 ps a gate stage). A gate on that operand to force zero for ``hop_only``
+       leaves about 6 ps before the detour and the new flop's fanout buffer. The repair would then resize
+       multiplier cells, and the 1.1 timing ECO stage unlocks resized cells before legalization, so start cells
+       move and the frozen placement check fails.
+     - high
+     - No gate on either multiplier operand. ``hop_only`` loads zero into the per-run factor register
+       ``twist_factor``, which takes the place of the 1.1 factor flops beside the multiplier (Twist selection).
+       The ECO's repair resizes a start cell only where the new size fits in place and puts buffers only into
+       gaps.
+     - sign-off timing of ``engine_eco1`` at SS and FF; the ``[frozen]`` check with ``placement`` kept
+   * - E2
+     - A selection popped at a run's last summed beat and read by the twist stage one edge after the product
+       edge gives the last beat of run A the sign of the next run B (beat 95 on a 2x2x2x2 block at k = 3, spins
+       2 and 3 of row 5).
+     - medium
+     - Each control travels with its beat. ``negate_twist`` is folded into ``product_negative`` at the product
+       edge, and the specification names the stage at which each control acts.
+     - patched bench: back-to-back runs alternating all three selections in both orders, the last and first
+       beat of every boundary checked bit-exact
+   * - E3
+     - A core reset clears ``a`` to zero, so a default run sent first after it gives the same words under every
+       selection, and the reset test cannot fail on a stale selection.
+     - medium
+     - No design change. After a core reset the test sends a configuration with a nonzero ``a`` and at once a
+       default run. The run in the first accepting cycle, with no configuration before it, is kept for the
+       fabric reset, which keeps the configuration.
+     - patched bench reset cases: a core reset followed at once by a configuration with a nonzero ``a`` and a
+       default run, and a fabric reset followed by a default run in the first accepting cycle
+
+Checked with no fault shown: a = -32768 with the sign flipped (``|a X| < 2^41``, ``Y`` within 44 bits), run
+lengths of 96, 192 and 384 summed beats against the egress feeder's word counts, configuration packets between
+runs, the queue depth against the egress feeder's open runs, back-to-back acceptance more than 20 cycles ahead
+of the first summed beat, back-pressure across a run boundary, either reset alone clearing the queue, the header
+decode, the 1.1 bench's zeros above bit 4, the cell budget (20 to 40 flops and under 200 gates), and the
+unchanged pins and LEF.

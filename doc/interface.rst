@@ -106,13 +106,23 @@ Configuration
 The configuration packet (type 1) sets every field at once. Fields and reset values are listed in the
 specification's Packets section. The configuration is cleared by a core reset and kept through a fabric reset.
 
+Run packets
+-----------
+
+A run packet (type 4) is a header alone. Bit 4 gives the output parity. Bits 5 (``negate_twist``) and 6
+(``hop_only``), new in 1.2, select the run's twist: the configured ``a`` when both are zero, -a with bit 5, and no
+twist with bit 6, whatever bit 5 says. The specification's Packets section lists the fields, and its Twist and
+output section the results. The selection belongs to its run and is kept with it until its last word. A host
+that sends zeros in bits [6:5], as release 1.1 requires, gets the 1.1 results bit for bit with the same timing.
+
 Normal operation
 ----------------
 
 1. The host sends a configuration packet, then spinor and link load packets that fill the banks with the block
    and its halo in the layout of the specification.
-2. The host sends run packets. Each run computes the output sites of the packet's parity and returns six egress
-   words for each site in walk order. ``done`` pulses once per run, in run order.
+2. The host sends run packets. Each run computes the output sites of the packet's parity with the twist that the
+   packet selects, and returns six egress words for each site in walk order. ``done`` pulses once per run, in run
+   order.
 3. The host may send further runs on the resident block, or new loads and configuration, at any time.
 
 The ingress FIFO holds 128 beats and the egress FIFO 128 words. ``in_ready`` falls only when the ingress FIFO is
@@ -135,15 +145,23 @@ Where requests meet
    * - Run packet behind a run
      - The second run starts as soon as the walker has issued the first run's last site. Words leave in run
        order, and each run gives one ``done``, in order.
+   * - Run packet behind a run with a different twist selection
+     - The same timing as for one selection, with no drain and no extra cycle. Every word uses the selection of
+       its own run, the last word of the first run and the first word of the second included.
+   * - Configuration packet between runs with different selections
+     - It waits as for any configuration. The runs before it keep their own selection and the old ``a``, and the
+       run after it uses its own selection with the new ``a``.
    * - Two tiles configured with the same direction code
      - Both compute that direction's term, and the sum counts it twice.
    * - Egress back-pressure (``out_ready`` low)
      - The egress FIFO fills, the tiles stall before starting a site that has no room, and no word is lost or
-       repeated. Results are the same as without back-pressure.
+       repeated. Results are the same as without back-pressure, also across a boundary between runs with
+       different selections.
    * - ``rst_core_n`` alone
-     - ``in_ready`` and ``out_valid`` fall within three ``clk_fab`` cycles. Both FIFOs are emptied, the parser
-       and the run in progress are cleared, and the configuration returns to its reset values. Bank contents are
-       kept. ``done`` does not pulse for the cut run.
+     - ``in_ready`` and ``out_valid`` fall within three ``clk_fab`` cycles. Both FIFOs are emptied, the parser,
+       the run in progress and every twist selection still queued are cleared, and the configuration returns to
+       its reset values (``a`` = 0). Bank contents are kept. ``done`` does not pulse for the cut run. The first
+       run after the reset uses only the selection in its own header.
    * - ``rst_fab_n`` alone
      - As for a core reset, except that the configuration is kept.
    * - Reset in the middle of a transfer between clocks

@@ -4,8 +4,11 @@ Engine specification
 The engine applies the inverse twisted term times the hopping term to one parity of a twisted-mass flavor
 doublet, for a block of the local lattice held in on-chip banks. Eight identical hopping tiles each take one of
 the eight directions. All tiles work on the same output site in lockstep, and the top level (the hub) sums their
-results, applies the twist and streams the result out. The engine is one of 32 on the node chip and is hardened
-in ASAP7 as two levels, the tile and the engine, closed at 1.125 GHz at SS 0.63 V 100 C.
+results, applies the twist and streams the result out. Each run chooses its own twist (the configured factor, its
+opposite or none), so that a solver can alternate the operator with its conjugate or with the hopping term alone
+without draining the pipeline. The engine is one of 32 on the node chip and is hardened in ASAP7 as two levels,
+the tile and the engine, closed at 1.125 GHz at SS 0.63 V 100 C. Release 1.2 adds the twist selection as an ECO
+on the 1.1 layout, and the tile does not change.
 
 This document is the specification that the reference model, the RTL and the testbench are written from. The
 port-level view for an integrator is in the interface description.
@@ -279,16 +282,24 @@ Twist and output
 
 The hub sums the eight tile results of each spin component into ``X`` (27 bits per part, 19 fraction bits). For
 flavor ``f`` and spin ``s``, ``g = +1`` for spins 0 and 1 and -1 for spins 2 and 3, ``t = +1`` for flavor 0 and -1
-for flavor 1, and ``sign = g * t``. With ``a`` the signed twist factor:
+for flavor 1, and ``sign = g * t``. With ``a`` the configured signed twist factor and ``w`` the run's twist
+selection (+1 by default, -1 for a run with ``negate_twist``, 0 for a run with ``hop_only``, see Packets and
+Twist selection):
 
 ::
 
-   Yr = Xr * 2^15 + sign * a * Xi
-   Yi = Xi * 2^15 - sign * a * Xr
+   Yr = Xr * 2^15 + w * sign * a * Xi
+   Yi = Xi * 2^15 - w * sign * a * Xr
    out = sat16(round_half_even(Y / 2^(20 + shift)))
 
 ``Y`` has 34 fraction bits and ``out`` is Q1.14, saturated to [-32768, 32767]. ``shift`` (0 to 15) is the
-configured output shift. This is ``x - i a gamma5 tau3 x``, with the factor 1/(1 + a^2) left to the field scale.
+configured output shift. This is ``x - i w a gamma5 tau3 x``, with the factor 1/(1 + a^2) left to the field scale.
+A run with ``negate_twist`` gives the operator with the opposite twist, and a run with ``hop_only`` gives the
+hopping term alone (``Y = X * 2^15``). Rounding, shift and saturation are the same for every selection.
+
+For ``w = -1`` the sign of the product term is flipped and ``a`` itself is never negated, so a = -32768 is exact.
+``|X|`` is below 2^26 and ``|a|`` at most 2^15, so ``|a * X| < 2^41`` and ``Y`` fits in 44 bits for every
+selection.
 
 Packets
 -------
@@ -317,7 +328,7 @@ first beat is the header, with the packet type in bits [3:0]. Unused header bits
      - ceil(N / 2) beats
    * - 4
      - Run
-     - [4] output parity p
+     - [6:4] see below
      - none
 
 A load payload beat ``j`` carries row ``first + 2j`` in bits [127:0] and row ``first + 2j + 1`` in bits
@@ -351,9 +362,31 @@ flag inside a payload is ignored.
      - ``plain_map``
      - 0
 
+.. list-table:: Run header
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Effect on the run
+   * - [4]
+     - output parity ``p``
+     - the run computes the output sites of parity ``p``
+   * - [5]
+     - ``negate_twist``, new in 1.2
+     - the run uses -a (``w = -1``)
+   * - [6]
+     - ``hop_only``, new in 1.2
+     - the run uses no twist (``w = 0``), and bit 5 has no effect
+
+Bits [255:7] of a run header are unused. A host that sends zeros in [6:5], as release 1.1 requires, gets the 1.1
+results bit for bit, with the same timing at the ports. Every queue entry is then zero, the factor register holds
+the configured ``a`` at every beat, and the sign at the product edge is the beat's own, as in 1.1.
+
 A configuration or load packet waits until every earlier run has written its last word into the egress FIFO.
-A run packet starts as soon as the walker has issued the previous run's last site, so consecutive runs go back
-to back. Packets take effect in order.
+By then every earlier run has also left the selection queue (see Twist selection), so a
+configuration never changes the factor or the selection of a run already accepted. A run packet starts as soon
+as the walker has issued the previous run's last site, so consecutive runs go back to back whatever their
+selections. Packets take effect in order.
 
 Runs
 ----
@@ -443,6 +476,59 @@ The link feeder of dimension mu reads the three rows of ``U_mu(x)`` for the forw
 three rows of ``U_mu(x - mu)`` for the backward tile, and sends the elements in group order. Each tile selects
 the stream of its own direction code, so any permutation of the codes is served.
 
+Twist selection
+---------------
+
+The twist unit takes one summed beat a cycle and has four register stages: product (``a`` times the partner part,
+and the beat's sign), twist (``Y``), rounding and saturation. None of them stalls. A run has 12 summed beats a
+site and ``V / 2`` sites, so 96, 192 or 384 beats for a volume of 16, 32 or 64. The configured ``a`` is shared by
+every run, while the selection (new in 1.2) belongs to one run, so the twist unit tracks where each run starts
+and ends at the product stage.
+
+* Selection queue. The ingress feeder holds the run header and presents bits 5 and 6 as ``run_negate`` and
+  ``run_hop_only`` beside ``run_parity`` while ``run_valid`` is high. The twist unit keeps a queue of two entries
+  (``select_valid``, ``select_negate``, ``select_hop_only``). A run pushes its selection at the edge at which it
+  is accepted (``run_valid`` and ``run_ready``), the same edge at which the egress feeder counts it as open.
+  Entry 0 belongs to the run whose beats reach the product stage. A 9-bit counter ``run_beat`` counts the summed
+  beats at the product stage, and the product edge of the run's last beat (``run_beat`` 95, 191 or 383) pops
+  entry 0. The run length comes from two flops that follow the configured extents one cycle late, which no run
+  can see, since a configuration is applied only while no run is busy. A free entry holds zeros, the default
+  selection.
+* ``hop_only`` acts on the factor register. ``twist_factor`` (16 bits), placed beside the multiplier, is the
+  multiplier's operand. It is loaded at every edge with zero if the entry at the head of the queue, once that
+  edge's pop is done, has ``hop_only``, and with the configured ``a`` otherwise. It therefore changes at the
+  product edge of a run's last beat, or one edge after a run enters an empty queue, and holds the run's factor
+  from at least one cycle before the run's first beat at the product stage to its last. A run that enters an
+  empty queue reaches the product stage many cycles later (see Runs). No gate lies on either operand of the multiplier,
+  because the paths from the factor into the products are the hub's tightest. With ``hop_only`` the product is
+  zero, so bit 5 has no effect.
+* ``negate_twist`` acts at the product edge. ``product_negative``, the sign that the twist stage applies one edge
+  later, is loaded with the beat's own sign XOR ``select_negate[0]``. The negation therefore travels with its
+  beat through the twist stage, and the last beat of a run takes its own run's sign although its entry is popped
+  at the same edge.
+
+Two entries are enough, and the queue never refuses a run, so ``run_ready`` is the same as in 1.1. A run stays
+in the queue from its acceptance to its last summed beat, and in the egress feeder's count of open runs
+(``runs_open``) from the same acceptance to its last word written, five cycles after the pop. The queue therefore
+never holds more runs than are open, and at most two are open:
+
+* The walker takes a run only after it has issued the previous run's last site, and at that point the address
+  generator's three stages still hold that run's last three sites, with two more in the gather's request queues
+  (head and tail). For the shortest run (8 sites) the gather has taken every row of site 2, which it may request
+  only as the tiles read the same row of site 1.
+* A third run is therefore accepted at the earliest 4 cycles after the tiles read row 5 of the second run's
+  site 1. At k = 3 that is at least 22 enabled cycles (12 for site 0 and 10 to row 5 of site 1) after the slot of
+  the first run's last site, and more at smaller k.
+* The first run's last beat leaves its tile 11 enabled cycles after that slot, and its last word is written 9
+  cycles later, because the sum, the twist and the egress feeder do not stall. The first run has thus left at
+  least 6 cycles before a third is accepted.
+
+The twist unit asserts that no run is accepted while two selections are queued.
+
+Runs with different selections follow each other exactly as runs with one selection do, with no drain and no
+extra cycle. The next run's first beat can reach the product stage in the cycle after the last beat of the run
+before it, and finds its own factor and sign there.
+
 Resets
 ------
 
@@ -455,7 +541,11 @@ Resets
   fabric side has closed both ports (5.3 ns against at most 4.0 ns in func mode). ``done`` falls with the
   request too, so it is low from the third ``clk_core`` edge of a reset, also after power-up.
 * Either reset clears both sides of every FIFO, the packet parser and the run in progress. Only the core reset
-  request clears the configuration; a fabric reset leaves it. No reset clears a bank.
+  request clears the configuration, and a fabric reset leaves it. No reset clears a bank.
+* Either reset also clears the twist unit's selection queue, its ``run_beat`` counter and ``twist_factor``, so
+  every selection still queued is lost with its run. One cycle after the core logic leaves reset the queue is
+  empty and ``twist_factor`` holds the configured ``a`` again, which is zero after a core reset and the kept value
+  after a fabric reset. The first run after a reset uses only the selection in its own header.
 * The ports reopen only when both sides have left reset. After any reset the fabric side accepts and drops beats
   until it sees ``in_first``, so a sender that was not reset cannot deliver the tail of a cut packet as a header.
 * While the core reset is active every clock-gate enable is forced on, so registers behind a closed gate see it.
@@ -565,6 +655,9 @@ The whole engine holds 8 x 18,911 + 51,735 = 203,023 placed cells, against the r
 the scan chains by clock gate and leaf, clocks the memories ahead of the registers, and repairs only the hold
 ends under the margin, which removed most of them.
 
+The figures in this section are those of release 1.1. Release 1.2 adds 33 flops and the logic around them to the
+twist unit and the ingress feeder, within the ECO's limit of 500 added cells.
+
 Floorplan
 ---------
 
@@ -649,6 +742,13 @@ and regrouped by leaf net once the tree stands, so that a hop seldom joins two b
 ends on the flop nearest its scan output. No chain mixes clocks, and no chain ends on the first stage of a
 synchronizer.
 
+Release 1.2 keeps the 1.1 layout and adds 33 flops to the hub, all on ``clk_core``. The 16 flops that held the
+configured ``a`` beside the multiplier keep their place and hold ``twist_factor``. The new flops are 16 for the
+configured ``a``, 6 for the selection queue, 9 for ``run_beat`` and 2 for the run length. Each is a scan flop on
+the clock leaf of a neighbor and sits in its chain between two flops of that leaf. 32 of them went into chain 16
+and one into chain 17, so chain 16 has 3,035 flops, chain 17 has 3,005 and now inverts, and chain 18 keeps its
+3,004. The chains hold 35,967 flops, and a full load takes 3,035 shift cycles.
+
 RTL freeze
 ----------
 
@@ -658,3 +758,7 @@ both recorded in the power and area recovery record. The memory clock gates come
 release 1.0. The ``done`` register now clears as soon as a reset request is seen, after a gate-level simulation
 raised it before the first reset had acted. Neither changes a latency or a behaviour at the ports that this
 specification states.
+
+Release 1.2 changes the RTL of the ingress feeder, the twist unit and the hub's top level for the twist selection,
+as an ECO on the 1.1 database. The frozen sources stay as they are, so the 1.1 databases can still be rebuilt from
+them, and the change is applied as a patch to a copy. It changes no latency.
