@@ -395,7 +395,8 @@ $(ECO1)/views.stamp: $(ECO1)/finish.stamp FORCE
 $(ECO1)/gds.stamp: $(ECO1)/finish.stamp FORCE
 	$(call stage,$@,$(ECO1)/final.def $(ENGINE_MACRO_LEFS) $(ENGINE_TILE_GDS) flow/common/def2gds.py,,\
 	  $(call merge_gds,$(ECO1)/final.def,$(ECO1)/final.gds) $(foreach lef,$(ENGINE_MACRO_LEFS),--lef $(abspath $(lef))) \
-	    --gds $(abspath $(ENGINE_TILE_GDS)) --allow-empty 'fakeram_.*' --allow-empty 'fakeregfile_.*')
+	    --gds $(abspath $(ENGINE_TILE_GDS)) --allow-empty 'fakeram_.*' --allow-empty 'fakeregfile_.*' \
+	    --no-placement-blockages)
 
 $(ECO1)/image.stamp: $(ECO1)/finish.stamp FORCE
 	$(call stage,$@,$(ECO1)/final.def $(ENGINE_TILE_VIEWS).lef flow/engine/image.tcl,,\
@@ -488,6 +489,27 @@ own-checks: tile engine scan-shift-tile scan-shift-engine
 # and the check must report exactly those two.
 lef-compare-eco1: $(ENGINE)/finish.stamp $(ECO1)/finish.stamp
 	$(PYTHON) scripts/compare_lef.py $(ENGINE)/dsl_engine.lef $(ECO1)/dsl_engine.lef --macro dsl_engine
+
+# GDS READ-BACK
+# A GDS against its DEF and LEF: one top cell, the abstract's outline, a label for every pin, the
+# DEF's instances by master, and layout in every cell but the black boxes. The cut target reads the
+# engine's GDS against the tile's DEF and LEF, where the top cell, the outline, the pin labels and
+# the instance counts must each fail.
+GDS_BLACK_BOXES := --empty 'fakeram_.*' --empty 'fakeregfile_.*'
+# $(call gds_readback,gds,def,lef,top,options)
+gds_readback = $(PYTHON) scripts/gds_readback.py --gds $(1) --def $(2) --lef $(3) --top $(4) $(5)
+
+.PHONY: gds-readback-cut
+gds-readback-cut: $(ENGINE)/gds.stamp $(TILE)/finish.stamp
+	! ( $(call gds_readback,$(ENGINE)/final.gds,$(TILE)/final.def,$(TILE)/dsl_tile.lef,dsl_tile,$(GDS_BLACK_BOXES)) \
+	  > $(ENGINE)/gds_readback_cut.txt )
+	cat $(ENGINE)/gds_readback_cut.txt
+	for check in 'top cell' 'bounding box' 'pin labels' 'instances'; do \
+	  grep -q "^FAIL $$check: " $(ENGINE)/gds_readback_cut.txt || \
+	    { echo "gds read-back: the mismatched pair passed $$check"; exit 1; }; \
+	done
+	grep -qxF 'gds read-back: 4 failures' $(ENGINE)/gds_readback_cut.txt || \
+	  { echo "gds read-back: the mismatched pair did not fail exactly its 4 checks"; exit 1; }
 
 lef-compare-cut: $(ENGINE)/finish.stamp
 	! ( $(PYTHON) scripts/compare_lef.py $(ENGINE)/dsl_engine.lef tests/cases/engine_lef_changed.lef \
@@ -622,9 +644,12 @@ handoff_readback = mkdir -p $(HANDOFF_READBACK)/$(2)_$(3)_$(4)_$(5) && \
   tail -1 $(HANDOFF_READBACK)/$(2)_$(3)_$(4)_$(5)/log || \
   { tail -20 $(HANDOFF_READBACK)/$(2)_$(3)_$(4)_$(5)/log; echo "read-back: $(2) $(3) $(4) $(5) failed"; exit 1; }
 
-handoff-readback: handoff
+handoff-readback: handoff gds-readback-cut
 	rm -rf $(HANDOFF_READBACK)
 	@$(foreach level,tile engine,$(call handoff_readback,openroad -no_init -exit,lef,$(level),func,ss);) true
+	$(call gds_readback,$(HANDOFF)/tile/dsl_tile.gds,$(TILE)/final.def,$(HANDOFF)/tile/dsl_tile.lef,dsl_tile)
+	$(call gds_readback,$(HANDOFF)/engine/dsl_engine.gds,$(HANDOFF_ENGINE_BUILD)/final.def,\
+	  $(HANDOFF)/engine/dsl_engine.lef,dsl_engine,$(GDS_BLACK_BOXES))
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(foreach view,liberty netlist,\
 	  $(call handoff_readback,sta -no_init -no_splash -exit,$(view),engine,$(mode),$(corner));))) true
 	$(PYTHON) scripts/handoff.py table --signoff $(HANDOFF_SIGNOFF)/$(HANDOFF_ENGINE_RUN) --readback $(HANDOFF_READBACK) \

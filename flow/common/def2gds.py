@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--gds", action="append", default=[], help="layouts of the cells")
     parser.add_argument("--allow-empty", action="append", default=[], metavar="PATTERN",
                         help="cells whose names match may have no layout (black boxes)")
+    parser.add_argument("--no-placement-blockages", action="store_true",
+                        help="leave the DEF's placement blockages out of the layout")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -27,6 +29,10 @@ def main():
     options.lefdef_config.read_lef_with_def = False
     options.lefdef_config.macro_layout_files = arguments.gds
     options.lefdef_config.macro_resolution_mode = 0
+    # Placement blockages are no layout. The technology file puts them on a layer outside the kit's
+    # map, where the engine's northern channel mouths reach 3 um past its die.
+    if arguments.no_placement_blockages:
+        options.lefdef_config.produce_placement_blockages = False
 
     layout = kdb.Layout()
     layout.read(arguments.def_file, options)
