@@ -332,6 +332,44 @@ $(ECO1)/source.stamp: FORCE
 	  rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE) && cp -r rtl tb models $(ECO1_SOURCE)/ && \
 	  for patch in $(ECO1_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $$patch || exit 1; done)
 
+# The release 1.1 bench and model, as committed, on the ECO's RTL: every run of the engine's design
+# description must end in BENCH PASS. The cut copy of the RTL takes a patch from tests/cases that
+# flips the sign of the twist term, and there the runs must fail.
+ECO1_BENCH := $(ECO1)/bench_1.1
+ECO1_BENCH_CUT := tests/cases/eco1_twist_sign.patch
+ECO1_BENCH_RTL = $(call design_files,designs/engine_eco1.json) $(ECO1_SOURCE)/models/*.sv $(CLOCK_GATE_MODEL)
+# Each run's plusargs joined by commas, ending in the first clock's period as sign-off adds it.
+bench_runs = $(shell $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  period = "+period_ns=%g" % design["clocks"][0]["period_ns"]; \
+  print(" ".join(",".join(run.split() + [period]) for run in design["bench"]["plusargs"]))' $(1))
+
+# $(call eco1_bench,sources,folder)
+eco1_bench = rm -rf $(2) && mkdir -p $(2) && \
+  verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module dsl_engine_tb \
+    -Mdir $(2)/obj $(1) tb/dsl_model_pkg.sv tb/dsl_engine_tb.sv > $(2)/build.log 2>&1 || \
+    { tail -20 $(2)/build.log; echo "bench 1.1: the build failed"; exit 2; }; \
+  index=0; \
+  for run in $(call bench_runs,designs/engine.json); do \
+    index=$$((index + 1)); log=$(2)/run$$index.log; \
+    $(2)/obj/Vdsl_engine_tb $$(echo $$run | tr , ' ') > $$log 2>&1; status=$$?; \
+    last=$$(grep -v '^- ' $$log | tail -1); \
+    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "pass  $$run"; \
+    else echo "FAIL  $$run: $$last ($$log)"; fi; \
+  done | tee $(2)/summary.txt; \
+  ! grep -q '^FAIL' $(2)/summary.txt || { echo "bench 1.1: $$(grep -c '^FAIL' $(2)/summary.txt) runs failed"; exit 1; }
+
+.PHONY: eco1-bench-1.1 eco1-bench-1.1-cut
+eco1-bench-1.1: $(ECO1)/source.stamp
+	@$(call eco1_bench,$(ECO1_BENCH_RTL),$(ECO1_BENCH))
+
+# The target passes only where the build succeeds and runs fail.
+eco1-bench-1.1-cut: $(ECO1)/source.stamp
+	rm -rf $(ECO1_BENCH)_cut && mkdir -p $(ECO1_BENCH)_cut && cp -r $(ECO1_SOURCE)/rtl $(ECO1_BENCH)_cut/
+	patch -p1 --no-backup-if-mismatch -d $(ECO1_BENCH)_cut < $(ECO1_BENCH_CUT)
+	@( $(call eco1_bench,$(subst $(ECO1_SOURCE)/rtl/,$(ECO1_BENCH)_cut/rtl/,$(ECO1_BENCH_RTL)),$(ECO1_BENCH)_cut/run) ); \
+	  status=$$?; [ $$status -eq 1 ] || { echo "bench 1.1: the cut RTL did not fail in its runs"; exit 1; }; \
+	  echo "bench 1.1: the cut RTL fails as it must"
+
 # SYNTHESIS
 # The released RTL is synthesized again to write its operator choices, and must give the engine's
 # netlist byte for byte; the patched RTL is then built like it.

@@ -1,5 +1,9 @@
 include = ["signoff/engine_eco1.limits.toml", "signoff/engine_power.toml"]
-design = "designs/engine_eco1.json"
+design = "designs/engine_eco1$bench_set.json"
+
+# The release 1.1 bench runs unchanged on the ECO's RTL and netlists with -D bench_set=_bench11.
+[vars]
+bench_set = ""
 
 [files]
 synth = "build/eco1/synth.v"
@@ -111,6 +115,52 @@ except = ["u_ingress_feeder.cfg_twist*", "_60150_", "_60151_", "_60152_", "_6015
 reason = "a functional ECO on the released engine: the renamed factor flops and the dead hold logic listed above"
 
 # GOALS OF ECO 1
+# At most 500 cells added. Runs that alternate all three selections take at most one cycle a run
+# more than the same runs with one selection; the locked throughput goal holds beside it.
 [[goal]]
 figure = "cells_added"
 max = 500
+
+[[goal]]
+figure = "select_cycles_per_run"
+value = "(bench_select_series_cycles - bench_plain_select_series_cycles) / bench_select_runs"
+max = 1
+
+# MUTANTS
+# The draw falls on the units that the change touches. A unit kept here keeps every module inside
+# it, and those count no instance of their own, so only the units at the top are listed.
+[[mutants.keep]]
+module = "dsl_tile"
+reason = "unchanged since release 1.1; its mutants are judged at level engine"
+
+[[mutants.keep]]
+module = "dsl_sram_256x128"
+reason = "unchanged since release 1.1; its mutants are judged at level engine"
+
+[[mutants.keep]]
+module = "dsl_reset_sync"
+reason = "unchanged since release 1.1; its mutants are judged at level engine"
+
+[[mutants.keep]]
+module = "dsl_reset_ctrl"
+reason = "unchanged since release 1.1; its mutants are judged at level engine"
+
+[[mutants.keep]]
+module = "dsl_ingress_fifo"
+reason = "unchanged since release 1.1; its mutants are judged at level engine"
+
+[[mutants.keep]]
+module = "dsl_gather"
+reason = "unchanged since release 1.1; its mutants are judged at level engine"
+
+[[mutants.keep]]
+module = "dsl_sum"
+reason = "unchanged since release 1.1; its mutants are judged at level engine"
+
+[[mutants.keep]]
+module = "dsl_egress_feeder"
+reason = "unchanged since release 1.1; its mutants are judged at level engine"
+
+[[mutants.keep]]
+module = "dsl_egress_fifo"
+reason = "unchanged since release 1.1; its mutants are judged at level engine"
