@@ -561,7 +561,9 @@ scan-shift-eco1: $(ECO1)/finish.stamp $(TILE)/finish.stamp
 	  --block $(TILE)/final.v $(foreach model,$(ENGINE_MODELS),--model $(model))
 	$(call simulate_netlist,$(ECO1)/scan_shift/files.f,scan_shift_tb,$(ECO1)/scan_shift/sim.log)
 
-own-checks-eco1: eco1 scan-shift-eco1 lef-compare-eco1 lef-compare-cut
+own-checks-eco1: eco1 scan-shift-eco1 lef-compare-eco1 lef-compare-cut eco1-bench-1.1 eco1-bench-1.1-cut
+	$(SIGNOFF) run signoff/engine_eco1.toml -j $(SIGNOFF_JOBS) -D bench_set=_bench11 --only design,bench,gatesim \
+	  --out $(BUILD)/signoff/engine_eco1_bench11
 	CHECK_LEVEL=engine CHECK_DEF=$(ECO1)/final.def CHECK_NOTCH="$(call outline,$(ENGINE),notch)" \
 	  CHECK_LEFS="$(ENGINE_MACRO_LEFS)" CHECK_SIGNAL_LAYERS=M2-M7 \
 	  openroad -exit -no_init scripts/check_floorplan.tcl

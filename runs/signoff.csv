@@ -32,6 +32,43 @@ engine,site_cycles_times_multipliers,36.858
 engine,synth_cells,42112
 engine,timed_endpoints,43936
 engine,wire_length_um,745562
+engine_eco1,bench_conflict_site_cycles,25.336
+engine_eco1,bench_conflict_sites,64
+engine_eco1,bench_fill_drain_cycles,55
+engine_eco1,bench_multipliers,3
+engine_eco1,bench_plain_conflict_sites,64
+engine_eco1,bench_plain_fill_drain_cycles,65
+engine_eco1,bench_plain_select_series_cycles,2359
+engine_eco1,bench_plain_series_cycles,3243
+engine_eco1,bench_plain_slot_cycles,1536
+engine_eco1,bench_plain_stall_backpressure_cycles,0
+engine_eco1,bench_plain_stall_conflict_cycles,1642
+engine_eco1,bench_plain_stall_link_cycles,0
+engine_eco1,bench_select_runs,6
+engine_eco1,bench_select_series_cycles,2359
+engine_eco1,bench_series_cycles,2359
+engine_eco1,bench_site_cycles,12.286
+engine_eco1,bench_slot_cycles,2304
+engine_eco1,bench_stall_backpressure_cycles,0
+engine_eco1,bench_stall_conflict_cycles,0
+engine_eco1,bench_stall_link_cycles,0
+engine_eco1,bench_workload_end_ns,4887.3
+engine_eco1,bench_workload_start_ns,2790.5
+engine_eco1,cell_area_um2,8006.26
+engine_eco1,core_area_um2,51406.7
+engine_eco1,die_area_um2,137599
+engine_eco1,excepted_endpoints,164
+engine_eco1,exceptions,14
+engine_eco1,hold_slack_ns,0.005821
+engine_eco1,max_delays_ns,0.889
+engine_eco1,period_ns,0.889
+engine_eco1,power_mw,173.173
+engine_eco1,select_cycles_per_run,0
+engine_eco1,setup_slack_ns,0.035332
+engine_eco1,site_cycles_times_multipliers,36.858
+engine_eco1,synth_cells,42161
+engine_eco1,timed_endpoints,44068
+engine_eco1,wire_length_um,748939
 tile,bench_conflict_site_cycles,25.336
 tile,bench_conflict_sites,64
 tile,bench_fill_drain_cycles,55
