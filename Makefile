@@ -578,10 +578,19 @@ own-checks-eco1: eco1 scan-shift-eco1 lef-compare-eco1 lef-compare-cut eco1-benc
 
 # INTEGRATION FIGURES
 # Every figure that the integration notes quote, measured again from the views under $(BUILD) and
-# the last sign-off runs under $(BUILD)/signoff, which it reads as they stand.
+# the last sign-off runs under $(BUILD)/signoff, which it reads as they stand. Release 1.2 takes
+# the engine's views and run from the ECO, and the bumps and feed points, which the ECO keeps, from
+# the engine's floorplan.
+FIGURES_ENGINE_VIEWS ?= $(ECO1)
+FIGURES_ENGINE_RUN ?= $(BUILD)/signoff/engine_eco1
+FIGURES_ENGINE_DIR := $(BUILD)/integration/engine
 .PHONY: integration-figures
 integration-figures:
+	rm -rf $(FIGURES_ENGINE_DIR) && mkdir -p $(FIGURES_ENGINE_DIR)
+	ln -s $(abspath $(FIGURES_ENGINE_VIEWS))/dsl_engine.lef $(abspath $(FIGURES_ENGINE_VIEWS))/dsl_engine_*.lib \
+	  $(abspath $(ENGINE))/bumps_*.csv $(abspath $(ENGINE))/feed_points.toml $(FIGURES_ENGINE_DIR)/
 	FIGURES_BUILD='$(abspath $(BUILD))' FIGURES_OUT='$(abspath $(BUILD))/integration/figures.txt' \
+	  FIGURES_ENGINE_DIR='$(abspath $(FIGURES_ENGINE_DIR))' FIGURES_ENGINE_RUN='$(abspath $(FIGURES_ENGINE_RUN))' \
 	  FIGURES_THREADS='$(THREADS)' PLATFORM_DIR='$(PLATFORM_DIR)' FIGURES_SESSION_PROGRAM='$(TIMING_SESSION_PROGRAM)' \
 	  openroad -no_init -no_splash -exit scripts/integration_figures.tcl
 

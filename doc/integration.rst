@@ -7,7 +7,9 @@ and 18 SRAM and register-file macros inside. It runs on two asynchronous clocks,
 ``clk_fab`` at 1.333 ns, and is signed off at SS 0.63 V 100 C with 5% OCV, with hold also at FF. These notes
 are for the owner of the chip's top level.
 
-Every figure below comes from the layouts of the release 1.1 run, which the README and the run records name.
+These notes describe release 1.2, in which the engine gains a twist selection per run through an ECO on the
+release 1.1 layout and the tile is unchanged. The engine's figures below come from the ECO layout and its
+sign-off run, and the tile's from the layouts of the release 1.1 run, which the README and the run records name.
 ``make integration-figures`` measures all of them again from the current build and writes them to
 ``build/integration/figures.txt``, in the order of these sections.
 
@@ -17,7 +19,10 @@ Hand-off views
 ``make handoff`` builds one folder a level, ``build/handoff/engine`` and ``build/handoff/tile``, from the final
 databases and the sign-off runs that ``make signoff`` left. It stops when a level's run did not give SIGNOFF
 PASS, or when its views or constraints changed after that run. ``HANDOFF_UNSIGNED=1`` hands the level off all
-the same and marks its manifest.
+the same and marks its manifest. In release 1.2 the engine is taken from the ECO database and its sign-off run
+(level ``engine_eco1``), which ``HANDOFF_ENGINE_BUILD`` and ``HANDOFF_ENGINE_RUN`` select, and the tile's views
+are those of release 1.1. The engine's LEF is the same as in release 1.1, so a chip floorplan made for 1.1 takes
+1.2 unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +52,12 @@ cells, so that a fast view does not carry the slow corner's clock-to-output and 
 counted into every arc. The kit's extraction rules have a single corner, so the three SPEF files hold the
 same parasitics. The stand-alone SDC comes per corner as well as per mode, because each budget counts from a
 register that is chosen at each corner (see Port budgets).
+
+The engine's GDS of release 1.2 leaves out the placement blockages. The 1.1 GDS carried them on layer 31/0,
+which is outside the kit's layer map, and they reached 3 um past the die at the north edge, so that its
+bounding box was 381.456 x 363.72 um. The 1.2 GDS has no shape on 31/0 and the die's own box.
+``make handoff-readback`` reads the GDS of both levels back against their DEF and LEF (top cell, outline, pin
+labels, instances by master and the contents of each cell).
 
 Pins
 ----
@@ -105,7 +116,7 @@ Port budgets
 
 Every budget counts from the clock at the hub register whose arrival is nearest the mean of the hub's
 registers, as sign-off sets it. That register sees ``clk_fab`` 258.4 ps (SS) and 153.2 ps (FF) after the
-clock edge, and ``clk_core`` 397.1 ps and 241.3 ps, counted as in Clocks. An input budget of 500 ps therefore
+clock edge, and ``clk_core`` 397.3 ps and 241.4 ps, counted as in Clocks. An input budget of 500 ps therefore
 means that the data must reach the pin 500 ps after the clock edge reaches the engine's registers, and an
 output budget of 500 ps leaves 500 ps of the period to the logic outside. With the chip's tree balanced to these latencies (see
 Clocks), the router's registers count from the same edge.
@@ -153,6 +164,47 @@ Inside the engine each tile's data inputs have 578 ps (65% of the period), ``sta
 outputs 533 ps, counted from a tile register at 174.8 ps (SS) and 101.8 ps (FF). These matter only to an
 analysis that times the tiles by their own views.
 
+Release 1.2 leaves the port timing of the ingress and egress ports as it was. We compared every timing arc of
+every pin in the engine's Liberty views of releases 1.1 and 1.2, at each corner. The arcs of ``in_*``,
+``out_*`` and ``clk_fab`` are the same to the last digit, and so is every pin capacitance. The arcs that moved
+are listed below, as the largest change at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core`` max_clock_tree_path (see Clocks)
+     - +5.84
+     - +4.41
+     - +2.59
+   * - ``clk_core`` minimum_period
+     - -2.61
+     - -0.73
+     - +1.12
+   * - ``clk_core`` min_pulse_width
+     - +0.27
+     - +0.25
+     - +0.24
+   * - ``done`` clock to output
+     - +0.21
+     - +0.15
+     - +0.12
+   * - ``rst_core_n`` setup
+     - -0.19
+     - -0.14
+     - -0.10
+   * - ``scan_in``, ``scan_out``, ``rst_fab_n``
+     - +0.06
+     - +0.04
+     - +0.04
+
+The sign-off runs agree. The budget register's ``clk_core`` arrival moves by 0.2 ps at SS and 0.1 ps at FF,
+the skew of the ``clk_core`` port registers by 0.2 ps, and the worst setup slack from an input or to an output
+by at most 0.26 ps. The ``clk_fab`` port items are unchanged.
+
 Clocks
 ------
 
@@ -179,32 +231,32 @@ wire take 4.7 ps of it on ``clk_core`` and 20.7 ps on ``clk_fab`` at SS, and 10.
      - Skew (ps)
    * - ``clk_core``
      - SS
-     - 9,011 hub
+     - 9,044 hub
      - 387.1
-     - 397.2
-     - 405.4
-     - 18.3
+     - 397.4
+     - 415.2
+     - 28.1
    * - ``clk_core``
      - SS
      - 26,568 in the tiles
-     - 384.0
+     - 384.1
      - 396.0
-     - 407.4
+     - 407.5
      - 23.4
    * - ``clk_core``
      - SS
-     - all 35,579
-     - 384.0
-     - 396.3
-     - 407.4
-     - 23.4
+     - all 35,612
+     - 384.1
+     - 396.4
+     - 415.2
+     - 31.1
    * - ``clk_core``
      - FF
-     - 9,011 hub
+     - 9,044 hub
      - 234.1
-     - 241.4
-     - 247.1
-     - 13.0
+     - 241.5
+     - 252.1
+     - 18.0
    * - ``clk_core``
      - FF
      - 26,568 in the tiles
@@ -214,11 +266,11 @@ wire take 4.7 ps of it on ``clk_core`` and 20.7 ps on ``clk_fab`` at SS, and 10.
      - 16.8
    * - ``clk_core``
      - FF
-     - all 35,579
+     - all 35,612
      - 233.4
      - 242.8
-     - 250.2
-     - 16.8
+     - 252.1
+     - 18.7
    * - ``clk_fab``
      - SS
      - 355 hub
@@ -240,24 +292,32 @@ clocked only in the cycles that use it. The memories are clocked ahead of the hu
 need 50 ps of hold and have setup to spare. The flow hangs each gate, through a tap buffer, on a tree net that
 leads the registers' mean arrival by at least 50 ps at SS, or 140 ps for the write clocks of the ingress register
 files, which take the port data without a register. On ``clk_core`` the memories' clock pins arrive from 324.6
-to 357.1 ps (mean 342.7) at SS and from 190.0 to 215.5 ps (mean 201.9) at FF. On ``clk_fab`` they arrive from
+to 357.3 ps (mean 342.7) at SS and from 190.0 to 215.6 ps (mean 201.9) at FF. On ``clk_fab`` they arrive from
 132.6 to 210.8 ps at SS and from 67.0 to 113.5 ps at FF. The fabric tree is only three buffers deep, so the eight
 buffers at its root delay the fabric registers and leave the port net early enough for the ingress register
 files.
 
 The tiles' registers see ``clk_core`` about 1 ps before the hub's at SS and 2 ps after at FF. The port budgets
-count from the hub registers alone. The same flat analysis gives a worst setup slack of +33.8 ps at SS, in the hub
-on a path from the twist factor register into the twist unit's products, and a worst hold slack of +5.6 ps at FF,
+count from the hub registers alone. The same flat analysis gives a worst setup slack of +35.2 ps at SS, in the hub
+on a path from the twist factor register into the twist unit's products, and a worst hold slack of +5.8 ps at FF,
 also in the hub. The flat analysis runs in the layout tool's timer, because OpenROAD leaves the nets that cross a
 tile's edge without parasitics (see the flat timing run records).
 
 The chip's timer takes the insertion delay from the engine's Liberty views. At the slew that the driving cell
-gives the port, their clock tree paths are 316.4 (min) to 414.9 ps (max) for ``clk_core`` and 184.8 to 249.4 ps
-for ``clk_fab`` at SS, and 185.2 to 251.4 ps and 101.0 to 150.2 ps at FF. The port budgets assume that the
+gives the port, their clock tree paths are 316.5 (min) to 420.7 ps (max) for ``clk_core`` and 184.8 to 249.4 ps
+for ``clk_fab`` at SS, and 185.2 to 254.0 ps and 101.0 to 150.2 ps at FF. The port budgets assume that the
 router's registers see ``clk_fab`` about 259 ps (SS) and 153 ps (FF) after the engine's ``clk_fab`` pin, and that
 the register taking ``done`` sees ``clk_core`` about 397 ps and 241 ps after the ``clk_core`` pin. The chip's tree
 should balance to these. Note that the fabric latency is about twice that of release 1.0 (131 ps and 74 ps)
 because of the root buffers, so a chip tree balanced for release 1.0 must be balanced again.
+
+Release 1.2 adds 33 flops to the hub, all on ``clk_core`` and each on the clock leaf of a neighbour. The added
+load delays those leaves, so 160 hub registers on them (in the twist unit, the sum, the ingress feeder and the
+gather) see ``clk_core`` 1 to 14 ps later at SS, and the latest new flop sees it at 415.2 ps. The hub's skew
+grows from 18.3 to 28.1 ps at SS and from 13.0 to 18.0 ps at FF, and its mean moves by 0.2 ps at most. The
+engine's own timing covers this. At the ports it moves only the Liberty views' ``clk_core``
+max_clock_tree_path, by 5.8 ps at SS and 2.6 ps at FF (414.9 and 251.4 ps in release 1.1), and the latencies
+that the chip's tree balances to stay as they were.
 
 The tile alone, from its own ``clk`` pin, has 3,321 registers at 168.0 to 180.3 ps (mean 174.8, skew 12.3) at SS
 and 95.1 to 105.9 ps (mean 101.8, skew 10.8) at FF.
@@ -282,6 +342,15 @@ Each reset must be held low for at least four cycles of the slower clock: 5.33 n
 40 ns in shift mode. A core reset clears the configuration and a fabric reset keeps it. No reset clears a
 bank. The outcome of each reset alone and in mid-transfer is given in the interface description.
 
+Twist selection
+---------------
+
+Release 1.2 adds two fields to the run packet's header. Bit 5 (``negate_twist``) runs the operator with -a and
+bit 6 (``hop_only``) runs the hopping term alone, whatever bit 5 says. Each run keeps its own selection, and runs
+with different selections follow each other with no drain. A host that sends zeros in bits [6:5], as release 1.1
+requires, gets the 1.1 results bit for bit with the same timing at the ports. The Engine interface gives the
+fields in its section Run packets.
+
 Scan
 ----
 
@@ -289,10 +358,13 @@ Full scan with SDFH flops, which invert at each stage, and ICG clock gates with 
 memories' own clock gates are the exception, with their test pin tied low. Shift mode holds ``scan_en`` high and
 runs every clock at 10 ns. No chain mixes clocks. The chains are stitched by location with the flops of each clock
 gate together, and are regrouped by clock leaf once the tree stands. Each chain ends on the flop nearest its scan
-output. The chain lengths are those of release 1.0, but the order of the flops on each chain is new, so patterns
-must be generated from the 1.1 netlists. The lengths below were traced from the final netlists through the scan
-input pins. Chains 0 to 15 run through the tiles' own chains, chain ``2i`` and ``2i + 1`` through ``u_tile_i``,
-with only port buffers between the pins and the tile. A chain of odd polarity gives back its input inverted.
+output. Release 1.2 puts its 33 new flops into the hub's chains, each between two flops of its own clock leaf,
+28 into chain 16 and 5 into chain 17, so chain 17 now inverts. The other chains keep the flops and order of
+release 1.1. Patterns must be generated from the 1.2 netlist of the engine and the 1.1 netlist of the tile. The
+lengths below were traced from the final netlists through the scan input pins, and a shift simulation through
+every chain gives the same lengths and polarities. Chains 0 to 15 run through the tiles' own chains, chain
+``2i`` and ``2i + 1`` through ``u_tile_i``, with only port buffers between the pins and the tile. A chain of odd
+polarity gives back its input inverted.
 
 .. list-table::
    :header-rows: 1
@@ -314,10 +386,15 @@ with only port buffers between the pins and the tile. A chain of odd polarity gi
      - inverted
    * - 16
      - ``clk_core``
-     - 3,003
+     - 3,031
      - hub
      - inverted
-   * - 17, 18
+   * - 17
+     - ``clk_core``
+     - 3,009
+     - hub
+     - inverted
+   * - 18
      - ``clk_core``
      - 3,004
      - hub
@@ -328,8 +405,9 @@ with only port buffers between the pins and the tile. A chain of odd polarity gi
      - hub, fabric side
      - inverted
 
-The chains hold 35,934 flops, and every scan flop of both levels is on one. A full load takes 3,004 shift cycles
-(30.04 us at 10 ns). The tile's chains alone are chain 0 (1,660 flops, true) and chain 1 (1,661 flops, inverted).
+The chains hold 35,967 flops, and every scan flop of both levels is on one. A full load takes 3,031 shift cycles
+(30.31 us at 10 ns), 27 more than in release 1.1. The tile's chains alone are chain 0 (1,660 flops, true) and
+chain 1 (1,661 flops, inverted).
 
 Power
 -----
@@ -340,14 +418,17 @@ pitch off, so that the bumps of the two rails alternate 35 um apart. 52 VDD and 
 outside the notch. Each pad feeds the M9 straps of its own net that it covers, at 540 VDD and 444 VSS feed
 points, which are the sign-off's power sources.
 
-On the workload run of the testbench at the typical corner the engine draws 173.05 mW, which is 247.2 mA on each
-rail at 0.70 V, or 4.75 mA a VDD bump and 6.68 mA a VSS bump on average. Of this, the eight tiles take 74.21 mW
-(9.28 mW, 13.3 mA a rail each), the memories 67.05 mW and the hub's cells 31.79 mW. The 32 engines of the node
-draw 7.91 A a rail. Release 1.0 drew 220.81 mW, with 114.43 mW in the memories. Nearly all of the difference is
-memory clock power, which the memory clock gates now save in the cycles that do not use a memory.
+On the workload run of the testbench at the typical corner the engine draws 173.17 mW, which is 247.4 mA on each
+rail at 0.70 V, or 4.76 mA a VDD bump and 6.69 mA a VSS bump on average. Of this, the eight tiles take 74.21 mW
+(9.28 mW, 13.3 mA a rail each), the memories 67.05 mW and the hub's cells 31.92 mW. The 32 engines of the node
+draw 7.92 A a rail. Release 1.1 drew 173.05 mW (247.2 mA a rail), so the ECO adds 0.12 mW, all of it in the
+hub's cells. Release 1.0 drew 220.81 mW, with 114.43 mW in the memories. Nearly all of the difference from
+release 1.0 is memory clock power, which the memory clock gates now save in the cycles that do not use a memory.
 
 The static drop limit of 2% per rail is split as 0.5% in the tile and 1.5% at the engine, because the drops
 add. The engine's drops are measured from the bump feed points, so the package and the bumps come on top.
+Release 1.2 leaves the worst drops and their places as they were in release 1.1 (the engine's VDD drop grows by
+0.002 mV).
 
 .. list-table::
    :header-rows: 1

@@ -745,9 +745,9 @@ synchronizer.
 Release 1.2 keeps the 1.1 layout and adds 33 flops to the hub, all on ``clk_core``. The 16 flops that held the
 configured ``a`` beside the multiplier keep their place and hold ``twist_factor``. The new flops are 16 for the
 configured ``a``, 6 for the selection queue, 9 for ``run_beat`` and 2 for the run length. Each is a scan flop on
-the clock leaf of a neighbor and sits in its chain between two flops of that leaf. 32 of them went into chain 16
-and one into chain 17, so chain 16 has 3,035 flops, chain 17 has 3,005 and now inverts, and chain 18 keeps its
-3,004. The chains hold 35,967 flops, and a full load takes 3,035 shift cycles.
+the clock leaf of a neighbor and sits in its chain between two flops of that leaf. 28 of them went into chain 16
+and five into chain 17, so chain 16 has 3,031 flops, chain 17 has 3,009 and now inverts, and chain 18 keeps its
+3,004. The chains hold 35,967 flops, and a full load takes 3,031 shift cycles.
 
 RTL freeze
 ----------

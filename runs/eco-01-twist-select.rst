@@ -107,4 +107,8 @@ What failed or went unchecked
 - The logic difference is structural. Logic that synthesis restructured without a change of function keeps its
   old cells, and a changed function in a cone that reaches no new register would be missed by the difference;
   the equivalence check of sign-off would then fail.
-- Chain 16 grew by 32 flops to 3,035, so the full scan load is 31 cycles longer, and chain 17 now inverts.
+- Chain 16 grew by 28 flops to 3,031, so the full scan load is 27 cycles longer, and chain 17 grew by five to
+  3,009 and now inverts.
+- The new flops load their neighbours' clock leaves. The skew over the hub's registers rose from 18.3 to 28.2 ps
+  at SS and from 12.9 to 17.9 ps at FF, and the worst clock slew at TT from 24.8 to 47.7 ps at a new flop,
+  against a limit of 60 ps. Sign-off's clock checks pass, but the margin is smaller.
