@@ -154,7 +154,8 @@ requirements, the released specification and the RTL that the change touches. Th
        ``twist_factor``, which takes the place of the 1.1 factor flops beside the multiplier (Twist selection).
        The ECO's repair resizes a start cell only where the new size fits in place and puts buffers only into
        gaps.
-     - sign-off timing of ``engine_eco1`` at SS and FF; the ``[frozen]`` check with ``placement`` kept
+     - sign-off timing of ``engine_eco1`` at SS and FF (setup +35.3 ps SS, hold +5.8 ps FF); the ``[frozen]``
+       check with ``placement`` kept
    * - E2
      - A selection popped at a run's last summed beat and read by the twist stage one edge after the product
        edge gives the last beat of run A the sign of the next run B (beat 95 on a 2x2x2x2 block at k = 3, spins
@@ -162,8 +163,9 @@ requirements, the released specification and the RTL that the change touches. Th
      - medium
      - Each control travels with its beat. ``negate_twist`` is folded into ``product_negative`` at the product
        edge, and the specification names the stage at which each control acts.
-     - patched bench: back-to-back runs alternating all three selections in both orders, the last and first
-       beat of every boundary checked bit-exact
+     - ``test=select`` of the patched bench: back-to-back runs alternating all three selections in both
+       orders, the last and first beat of every boundary checked bit-exact and proved to differ between
+       selections
    * - E3
      - A core reset clears ``a`` to zero, so a default run sent first after it gives the same words under every
        selection, and the reset test cannot fail on a stale selection.
@@ -171,8 +173,9 @@ requirements, the released specification and the RTL that the change touches. Th
      - No design change. After a core reset the test sends a configuration with a nonzero ``a`` and at once a
        default run. The run in the first accepting cycle, with no configuration before it, is kept for the
        fabric reset, which keeps the configuration.
-     - patched bench reset cases: a core reset followed at once by a configuration with a nonzero ``a`` and a
-       default run, and a fabric reset followed by a default run in the first accepting cycle
+     - ``test=reset_core``, ``reset_fab`` and ``reset_both`` of the patched bench: a core reset followed at
+       once by a configuration with a nonzero ``a`` and a default run, and a fabric reset followed by a default
+       run in the first accepting cycle, each with hop-only and negated runs queued
 
 Checked with no fault shown: a = -32768 with the sign flipped (``|a X| < 2^41``, ``Y`` within 44 bits), run
 lengths of 96, 192 and 384 summed beats against the egress feeder's word counts, configuration packets between
