@@ -19,3 +19,6 @@ recovery-01-tile,tile,f836a5a,route,15.3,0,8.3,0,0,3064,scan chains by clock gat
 recovery-01-engine,engine,f836a5a,signoff record run,51.9,0,4.7,0,0,137599,memory clock gates and lead; 60 hold buffers (1.0: 2690); 173.05 mW; gatesim failed on done after power-up
 release-1.1-tile,tile,8c06460,signoff release run,17.2,0,7.7,0,0,5594,make signoff THREADS=8 on a clean checkout; SIGNOFF PASS with the release bars; 9.28 mW; cell area 3064.06 um2; 18911 cells
 release-1.1-engine,engine,8c06460,signoff release run,33.9,0,5.6,0,0,137599,same run; SIGNOFF PASS with the release bars; 173.05 mW; cell area 7984.91 um2; 51735 hub cells; flat setup +33.8 hold +5.6; 1992 s
+eco-01-edit,engine_eco1,72346bb,eco edit,-310.0,,3.0,0,0,,first ECO edit on the RTL patch of 72346bb with the stage scripts before 0d22258: run length decoded in the same cycle as the queue's next head; flow timing at route
+eco-01-leaves,engine_eco1,0d22258,eco repair,25.4,0,7.0,0,0,8006,run length in two flops; no new flop on the operand flops' leaves; flow timing at route
+eco-01-signoff,engine_eco1,79a3609,signoff record run,35.3,0,5.8,0,0,137599,SIGNOFF PASS; 165 cells added 17 removed 16 renamed; 173.17 mW; cell area 8006.26 um2; select_cycles_per_run 0
