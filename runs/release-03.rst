@@ -62,5 +62,13 @@ Hand-off
 ``make handoff`` took the engine from the ECO database and its sign-off run, and the tile from release 1.1.
 ``make handoff-readback`` read every view back, the GDS files included: the engine's GDS has one top cell, the
 LEF's outline, a label for each of the 437 pins, the DEF's instances by master, and layout in every cell but the
-memories. The GDS of 1.1 is not handed off again. It carries the engine's placement blockages on layer 31/0,
+memories. The engine's netlist and SPEF give the sign-off run's port slacks to 0.001 ps, and its Liberty view differs by
+-5.3 to +0.8 ps on the data ports, as in 1.1 (``runs/handoff-01-readback.rst``). The manifests name commit
+f3b515f and a clean tree. The GDS of 1.1 is not handed off again. It carries the engine's placement blockages on layer 31/0,
 which 1.2's leaves out.
+
+CI
+--
+
+``.ci/run`` on a clean clone of df64827 with an empty HOME passed in 536 s, with the ECO level's function
+checks (design, bench, coverage, mutants) beside the tile's and the engine's.

@@ -22,3 +22,6 @@ release-1.1-engine,engine,8c06460,signoff release run,33.9,0,5.6,0,0,137599,same
 eco-01-edit,engine_eco1,72346bb,eco edit,-310.0,,3.0,0,0,,first ECO edit on the RTL patch of 72346bb with the stage scripts before 0d22258: run length decoded in the same cycle as the queue's next head; flow timing at route
 eco-01-leaves,engine_eco1,0d22258,eco repair,25.4,0,7.0,0,0,8006,run length in two flops; no new flop on the operand flops' leaves; flow timing at route
 eco-01-signoff,engine_eco1,79a3609,signoff record run,35.3,0,5.8,0,0,137599,SIGNOFF PASS; 165 cells added 17 removed 16 renamed; 173.17 mW; cell area 8006.26 um2; select_cycles_per_run 0
+release-1.2-tile,tile,79a3609,signoff release run,17.2,0,7.7,0,0,5594,make signoff THREADS=8 on a clean checkout; tile of release 1.1 rebuilt; SIGNOFF PASS with the release bars
+release-1.2-engine,engine,79a3609,signoff release run,33.9,0,5.6,0,0,137599,same run; engine of release 1.1 rebuilt byte for byte; SIGNOFF PASS with the release bars
+release-1.2-engine_eco1,engine_eco1,79a3609,signoff release run,35.3,0,5.8,0,0,137599,same run; SIGNOFF PASS with the release bars; 165 cells added 17 removed; 173.17 mW; flat setup +35.2 hold +5.8; 3731 s in all
