@@ -11,7 +11,8 @@ These notes describe release 1.2, in which the engine gains a twist selection pe
 release 1.1 layout and the tile is unchanged. The engine's figures below come from the ECO layout and its
 sign-off run, and the tile's from the layouts of the release 1.1 run, which the README and the run records name.
 ``make integration-figures`` measures all of them again from the current build and writes them to
-``build/integration/figures.txt``, in the order of these sections.
+``build/integration/figures.txt``, in the order of these sections. On the build of the release 1.2 run it gave
+every figure below.
 
 Hand-off views
 --------------
