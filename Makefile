@@ -316,9 +316,11 @@ equivalence-engine: $(ENGINE)/global_place.stamp
 clean-engine:
 	rm -rf $(ENGINE)
 
-# ECO 1: TWIST SELECTION PER RUN
-# The change reaches the released engine as patches on a copy of the sources and as a stage on
-# the engine's final database. The checkout's RTL, bench and flow stay those of release 1.1.
+# FUNCTIONAL ECO
+# The tooling of ECO 1, kept for the next functional change of a released engine: the change's
+# patches go in eco/, which holds none now, and reach the engine as patches on a copy of the
+# sources and as a stage on the engine's final database. ECO1_TAKES_PLACE names the new registers
+# that take the places of old ones. No level of the main build or of the landing checks uses it.
 ECO1 := $(BUILD)/eco1
 ECO1_SOURCE := $(ECO1)/src
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -331,44 +333,6 @@ $(ECO1)/source.stamp: FORCE
 	$(call stage,$@,$(ECO1_PATCHES) $(ECO1_COPIED),,\
 	  rm -rf $(ECO1_SOURCE) && mkdir -p $(ECO1_SOURCE) && cp -r rtl tb models $(ECO1_SOURCE)/ && \
 	  for patch in $(ECO1_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO1_SOURCE) < $$patch || exit 1; done)
-
-# The release 1.1 bench and model, as committed, on the ECO's RTL: every run of the engine's design
-# description must end in BENCH PASS. The cut copy of the RTL takes a patch from tests/cases that
-# flips the sign of the twist term, and there the runs must fail.
-ECO1_BENCH := $(ECO1)/bench_1.1
-ECO1_BENCH_CUT := tests/cases/eco1_twist_sign.patch
-ECO1_BENCH_RTL = $(call design_files,designs/engine_eco1.json) $(ECO1_SOURCE)/models/*.sv $(CLOCK_GATE_MODEL)
-# Each run's plusargs joined by commas, ending in the first clock's period as sign-off adds it.
-bench_runs = $(shell $(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-  period = "+period_ns=%g" % design["clocks"][0]["period_ns"]; \
-  print(" ".join(",".join(run.split() + [period]) for run in design["bench"]["plusargs"]))' $(1))
-
-# $(call eco1_bench,sources,folder)
-eco1_bench = rm -rf $(2) && mkdir -p $(2) && \
-  verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --top-module dsl_engine_tb \
-    -Mdir $(2)/obj $(1) tb/dsl_model_pkg.sv tb/dsl_engine_tb.sv > $(2)/build.log 2>&1 || \
-    { tail -20 $(2)/build.log; echo "bench 1.1: the build failed"; exit 2; }; \
-  index=0; \
-  for run in $(call bench_runs,designs/engine.json); do \
-    index=$$((index + 1)); log=$(2)/run$$index.log; \
-    $(2)/obj/Vdsl_engine_tb $$(echo $$run | tr , ' ') > $$log 2>&1; status=$$?; \
-    last=$$(grep -v '^- ' $$log | tail -1); \
-    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "pass  $$run"; \
-    else echo "FAIL  $$run: $$last ($$log)"; fi; \
-  done | tee $(2)/summary.txt; \
-  ! grep -q '^FAIL' $(2)/summary.txt || { echo "bench 1.1: $$(grep -c '^FAIL' $(2)/summary.txt) runs failed"; exit 1; }
-
-.PHONY: eco1-bench-1.1 eco1-bench-1.1-cut
-eco1-bench-1.1: $(ECO1)/source.stamp
-	@$(call eco1_bench,$(ECO1_BENCH_RTL),$(ECO1_BENCH))
-
-# The target passes only where the build succeeds and runs fail.
-eco1-bench-1.1-cut: $(ECO1)/source.stamp
-	rm -rf $(ECO1_BENCH)_cut && mkdir -p $(ECO1_BENCH)_cut && cp -r $(ECO1_SOURCE)/rtl $(ECO1_BENCH)_cut/
-	patch -p1 --no-backup-if-mismatch -d $(ECO1_BENCH)_cut < $(ECO1_BENCH_CUT)
-	@( $(call eco1_bench,$(subst $(ECO1_SOURCE)/rtl/,$(ECO1_BENCH)_cut/rtl/,$(ECO1_BENCH_RTL)),$(ECO1_BENCH)_cut/run) ); \
-	  status=$$?; [ $$status -eq 1 ] || { echo "bench 1.1: the cut RTL did not fail in its runs"; exit 1; }; \
-	  echo "bench 1.1: the cut RTL fails as it must"
 
 # SYNTHESIS
 # The released RTL is synthesized again to write its operator choices, and must give the engine's
@@ -391,7 +355,7 @@ $(ECO1)/synth.stamp: $(ENGINE)/synth.stamp $(ECO1)/source.stamp FORCE
 # The per-run twist factor takes the place of the flops that held the configured factor beside the
 # multiplier, so that the multiplier and its operand wires stay as they are; the configured factor
 # gets new flops.
-ECO1_TAKES_PLACE := 'u_twist.twist_factor[*]=u_ingress_feeder.cfg_twist[*]'
+ECO1_TAKES_PLACE ?=
 ECO1_CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 eco1-edits: $(ECO1)/edits.stamp
 
@@ -399,7 +363,7 @@ $(ECO1)/edits.stamp: $(ECO1)/synth.stamp FORCE
 	$(call stage,$@,$(ENGINE)/synth.v $(ECO1)/synth.v $(ENGINE_MACRO_LEFS) scripts/eco_diff.py,$(ECO1_TAKES_PLACE),\
 	  $(PYTHON) scripts/eco_diff.py --old $(ENGINE)/synth.v --new $(ECO1)/synth.v \
 	    $(foreach lef,$(ECO1_CELL_LEFS) $(ENGINE_MACRO_LEFS),--lef $(lef)) --macros $(ENGINE_BLACKBOXES) \
-	    --takes-place $(ECO1_TAKES_PLACE) --out $(ECO1)/edits.json --tcl $(ECO1)/edits.tcl \
+	    $(if $(ECO1_TAKES_PLACE),--takes-place $(ECO1_TAKES_PLACE)) --out $(ECO1)/edits.json --tcl $(ECO1)/edits.tcl \
 	    > $(ECO1)/reports/edits.txt && cat $(ECO1)/reports/edits.txt)
 
 # LAYOUT
@@ -456,11 +420,9 @@ outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 ci: ci-function ci-flow ci-early ci-checks
 	@echo "ci: every landing check passed"
 
-ci-function: $(ECO1)/source.stamp
+ci-function:
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/tile-function
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/engine-function
-	$(SIGNOFF) run signoff/engine_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
-	  --out $(CI)/engine_eco1-function
 
 ci-flow: ci-tile equivalence-tile ci-engine $(TILE)/place.stamp $(ENGINE)/place.stamp
 
@@ -480,9 +442,9 @@ ci-checks: ci-flow
 	$(PYTHON) scripts/check_vt_share.py $(ENGINE)/place.def
 
 # SIGN-OFF
-# Every level from the committed files to GDS, ECOs included, then the sign-off command at
-# each level, the tile first, one whole run at a time, then the project's own checks.
-signoff: signoff-tile signoff-engine signoff-eco1 own-checks own-checks-eco1
+# Every level from the committed files to GDS, then the sign-off command at each level, the tile
+# first, one whole run at a time, then the project's own checks.
+signoff: signoff-tile signoff-engine own-checks
 
 # The kit's model of the RVT clock gate, for simulation only.
 CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -496,9 +458,6 @@ signoff-tile: tile
 
 signoff-engine: engine signoff-tile
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-eco1: eco1 signoff-engine
-	$(SIGNOFF) run signoff/engine_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks: tile engine scan-shift-tile scan-shift-engine
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/final.def CHECK_DIE="$(call outline,$(TILE),die)" \
@@ -517,10 +476,9 @@ own-checks: tile engine scan-shift-tile scan-shift-engine
 	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine PLATFORM_DIR='$(PLATFORM_DIR)' \
 	  FLAT_THREADS=$(THREADS) $(call timing_session,scripts/flat_timing.tcl)
 
-# The same checks on the ECO's layout, with the scan shift through every chain of its netlist, the
-# four-state reset run on the patched RTL, the release bench of 1.1 on the patched RTL, and the
-# LEF held equal to the released engine's.
-.PHONY: own-checks-eco1 scan-shift-eco1 lef-compare-eco1 lef-compare-cut
+# The ECO's own checks: the scan shift through every chain of its netlist, and its LEF held equal to
+# the released engine's.
+.PHONY: scan-shift-eco1 lef-compare-eco1 lef-compare-cut
 
 # The ECO keeps the released engine's pins, outline and obstructions. The cut target compares the
 # release abstract with a copy in which one pin is moved by a track and one blockage is removed,
@@ -561,28 +519,13 @@ scan-shift-eco1: $(ECO1)/finish.stamp $(TILE)/finish.stamp
 	  --block $(TILE)/final.v $(foreach model,$(ENGINE_MODELS),--model $(model))
 	$(call simulate_netlist,$(ECO1)/scan_shift/files.f,scan_shift_tb,$(ECO1)/scan_shift/sim.log)
 
-own-checks-eco1: eco1 scan-shift-eco1 lef-compare-eco1 lef-compare-cut eco1-bench-1.1 eco1-bench-1.1-cut
-	$(SIGNOFF) run signoff/engine_eco1.toml -j $(SIGNOFF_JOBS) -D bench_set=_bench11 --only design,bench,gatesim \
-	  --out $(BUILD)/signoff/engine_eco1_bench11
-	CHECK_LEVEL=engine CHECK_DEF=$(ECO1)/final.def CHECK_NOTCH="$(call outline,$(ENGINE),notch)" \
-	  CHECK_LEFS="$(ENGINE_MACRO_LEFS)" CHECK_SIGNAL_LAYERS=M2-M7 \
-	  openroad -exit -no_init scripts/check_floorplan.tcl
-	$(PYTHON) scripts/check_channels.py $(ECO1)/final.def --lef $(ENGINE_TILE_VIEWS).lef
-	$(PYTHON) scripts/check_vt_share.py $(ECO1)/final.def
-	printf '%s\n' $(ECO1_RTL) $(CLOCK_GATE_MODEL) tb/dsl_reset_xcheck_tb.sv > $(ECO1)/reset_xcheck.f
-	$(call simulate,$(ECO1)/reset_xcheck.f,dsl_reset_xcheck_tb,1,) > $(ECO1)/reset_xcheck.log 2>&1 || \
-	  { tail $(ECO1)/reset_xcheck.log; echo "reset check: failed"; exit 1; }
-	@tail -1 $(ECO1)/reset_xcheck.log
-	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine_eco1 PLATFORM_DIR='$(PLATFORM_DIR)' \
-	  FLAT_THREADS=$(THREADS) FLAT_REPORT_DIR=$(BUILD)/flat_timing_eco1 $(call timing_session,scripts/flat_timing.tcl)
-
 # INTEGRATION FIGURES
 # Every figure that the integration notes quote, measured again from the views under $(BUILD) and
-# the last sign-off runs under $(BUILD)/signoff, which it reads as they stand. Release 1.2 takes
-# the engine's views and run from the ECO, and the bumps and feed points, which the ECO keeps, from
-# the engine's floorplan.
-FIGURES_ENGINE_VIEWS ?= $(ECO1)
-FIGURES_ENGINE_RUN ?= $(BUILD)/signoff/engine_eco1
+# the last sign-off runs under $(BUILD)/signoff, which it reads as they stand. An ECO's views and
+# run may be named instead; the bumps and feed points, which an ECO keeps, come from the engine's
+# floorplan.
+FIGURES_ENGINE_VIEWS ?= $(ENGINE)
+FIGURES_ENGINE_RUN ?= $(BUILD)/signoff/engine
 FIGURES_ENGINE_DIR := $(BUILD)/integration/engine
 .PHONY: integration-figures
 integration-figures:
@@ -623,9 +566,9 @@ handoff_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 handoff: handoff-tile handoff-engine
 	@echo "hand-off: views and manifests under $(HANDOFF)/tile and $(HANDOFF)/engine"
 
-# Release 1.2 hands the engine off from the ECO's database and its sign-off run.
-HANDOFF_ENGINE_BUILD ?= $(ECO1)
-HANDOFF_ENGINE_RUN ?= engine_eco1
+# The engine's database and sign-off run; an ECO's may be named instead.
+HANDOFF_ENGINE_BUILD ?= $(ENGINE)
+HANDOFF_ENGINE_RUN ?= engine
 
 # $(call handoff_collect,level,build folder,sign-off run)
 handoff_collect = $(PYTHON) scripts/handoff.py collect --top dsl_$(1) --signoff $(HANDOFF_SIGNOFF)/$(3) \

@@ -73,7 +73,7 @@
       "+test=config",
       "+test=random",
       "+test=random +seed=2",
-      "+test=reset_both +seed=3",
+      "+test=select",
       "+test=reset_shift"
     ]
   },

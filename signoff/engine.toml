@@ -54,6 +54,14 @@ max = 209.8
 figure = "cell_area_um2"
 max = 8274.1
 
+# GOAL OF THE TWIST SELECTION PER RUN
+# Runs that alternate all three selections take at most one cycle a run more than the same runs
+# with one selection; the locked throughput goal holds beside it.
+[[goal]]
+figure = "select_cycles_per_run"
+value = "(bench_select_series_cycles - bench_plain_select_series_cycles) / bench_select_runs"
+max = 1
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

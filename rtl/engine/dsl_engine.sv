@@ -83,6 +83,8 @@ module dsl_engine (
   logic [127:0] load_data;
   logic         run_valid;
   logic         run_parity;
+  logic         run_negate;
+  logic         run_hop_only;
   logic         run_ready;
   logic         runs_busy;
 
@@ -107,6 +109,8 @@ module dsl_engine (
     .load_data     (load_data),
     .run_valid     (run_valid),
     .run_parity    (run_parity),
+    .run_negate    (run_negate),
+    .run_hop_only  (run_hop_only),
     .run_ready     (run_ready),
     .runs_busy     (runs_busy)
   );
@@ -476,14 +480,18 @@ module dsl_engine (
   );
 
   dsl_twist u_twist (
-    .clk         (clk_core),
-    .rst         (core_rst),
-    .sum_valid   (sum_valid),
-    .sum_data    (sum_data),
-    .cfg_twist   (cfg_twist),
-    .cfg_shift   (cfg_shift),
-    .twist_valid (twist_valid),
-    .twist_data  (twist_data)
+    .clk          (clk_core),
+    .rst          (core_rst),
+    .sum_valid    (sum_valid),
+    .sum_data     (sum_data),
+    .cfg_twist    (cfg_twist),
+    .cfg_shift    (cfg_shift),
+    .cfg_extent4  (cfg_extent4),
+    .run_accepted (run_valid & run_ready),
+    .run_negate   (run_negate),
+    .run_hop_only (run_hop_only),
+    .twist_valid  (twist_valid),
+    .twist_data   (twist_data)
   );
 
   // EGRESS

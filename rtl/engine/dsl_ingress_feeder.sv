@@ -22,6 +22,8 @@ module dsl_ingress_feeder
   output logic [127:0] load_data,
   output logic         run_valid,
   output logic         run_parity,
+  output logic         run_negate,
+  output logic         run_hop_only,
   input  logic         run_ready,
   input  logic         runs_busy
 );
@@ -75,6 +77,8 @@ module dsl_ingress_feeder
   assign load_start = load_pending & ~runs_busy & ~hold;
   assign run_valid = run_pending & ~hold;
   assign run_parity = header[4];
+  assign run_negate = header[5];
+  assign run_hop_only = header[6];
 
   always_ff @(posedge clk) begin
     if (rst) begin

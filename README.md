@@ -11,7 +11,15 @@ at 1.125 GHz as two levels: the tile (`dsl_tile`, 8 copies) and the engine (`dsl
 
 ## Targets and results
 
-This is release 1.2, commit 79a3609. It adds two run header fields to the engine, `negate_twist` (the
+Release 1.3, a base-layer revision built from RTL by the full flow, is under way. Its sources already hold
+release 1.2's function: the ECO's RTL, model and bench changes are merged into `rtl/` and `tb/`, and the
+bench is release 1.2's. The figures below are still those of release 1.2 and 1.1, built from their own
+commits. To rebuild 1.2:
+
+    git worktree add ../yerres-1.2 79a3609
+    cd ../yerres-1.2 && make signoff THREADS=8
+
+This was release 1.2, commit 79a3609. It adds two run header fields to the engine, `negate_twist` (the
 run uses -a) and `hop_only` (the run uses no twist), so that runs with different twists go back to back without
 a drain. The change is a functional ECO on the final database of release 1.1 (commit 8c06460): the 1.1 sources,
 bench and flow are unchanged and still rebuild 1.1, the change is the patches in `eco/`, and `make eco1` applies
@@ -104,14 +112,14 @@ The test command, run by the landing checks:
 
     make ci
 
-It runs the sign-off command's function checks (design, bench, coverage, mutants) at the tile, the engine and
-the ECO level on its patched sources, the tile's
+It runs the sign-off command's function checks (design, bench, coverage, mutants) at the tile and the
+engine, the tile's
 flow through global placement with an equivalence proof of its netlist, the engine's flow on the tile's views,
 the early sign-off of both placed levels, and the project's floorplan, channel, scan and Vt checks.
 
     make tile            # tile to GDS, LEF and SS/TT/FF Liberty under build/tile
-    make engine          # the tile, then the engine of release 1.1 to GDS, LEF and Liberty under build/engine
-    make eco1            # release 1.2: the ECO on the engine's final database, under build/eco1
+    make engine          # the tile, then the engine to GDS, LEF and Liberty under build/engine
+    make eco1            # a functional ECO from the patches in eco/ on the engine's final database
     make signoff         # every level from scratch, the sign-off command at each, then the own checks
     make handoff         # the hand-off views of both levels, after make signoff
     make handoff-readback
@@ -148,8 +156,8 @@ ASAP7 platform comes from `$FLOW_HOME/platforms/asap7`.
 | `models/` | the project's own models of the two memory macros |
 | `tb/` | the reference model and the engine testbench |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, finishing and ECO scripts; `eco1/` the ECO of 1.2 |
-| `eco/` | release 1.2's RTL, model and bench changes as patches on a copy of the sources |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, finishing and ECO scripts; `eco1/` the functional ECO stages |
+| `eco/` | the RTL, model and bench changes of a functional ECO as patches (none at present) |
 | `designs/`, `signoff/` | sign-off design descriptions and configurations, the locked limits |
 | `scripts/` | own checks (floorplan and scan, utilization, channels, Vt share, scan shift, flat timing), hand-off and reports |
 | `doc/` | specification, interface, integration notes, design review |
