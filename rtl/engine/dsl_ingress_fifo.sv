@@ -26,38 +26,63 @@ module dsl_ingress_fifo (
   logic [255:0] memory_data;
 
   // FABRIC SIDE
-  logic       full;
-  logic       aligned;       // a first beat was taken since the reset
-  logic       accept;
-  logic [7:0] write_pointer_next;
-  logic [7:0] write_gray_next;
-  logic [7:0] full_gray;
+  // An accepted beat that is pushed waits one cycle in the stage, and the register files are
+  // written from the stage in the next cycle, so their write enable, address and data all come
+  // from registers. Fullness counts the staged beat through the accepted count; the write pointer,
+  // and the Gray pointer that the core side samples, move only with the write.
+  logic         full;
+  logic         aligned;       // a first beat was taken since the reset
+  logic         accept;
+  logic [7:0]   accepted;      // beats pushed: words written plus the staged beat
+  logic [7:0]   accepted_gray;
+  logic [7:0]   accepted_next;
+  logic [7:0]   accepted_gray_next;
+  logic [7:0]   full_gray;
+  logic         stage_valid;   // the stage holds a beat, written into the register files this cycle
+  logic [255:0] stage_data;
+  logic [7:0]   write_pointer_next;
 
   assign in_ready = fab_open && !full;
   assign accept = in_valid && in_ready;
   assign push = accept && (aligned || in_first);
 
-  assign write_pointer_next = write_pointer + 8'd1;
-  assign write_gray_next = write_pointer_next ^ (write_pointer_next >> 1);
+  assign accepted_next = accepted + 8'd1;
+  assign accepted_gray_next = accepted_next ^ (accepted_next >> 1);
   assign full_gray = read_gray_fab ^ 8'b1100_0000;
+  assign write_pointer_next = write_pointer + 8'd1;
 
   always_ff @(posedge clk_fab) begin
     if (fab_rst) begin
-      write_pointer <= '0;
-      write_gray <= '0;
+      accepted <= '0;
+      accepted_gray <= '0;
       full <= 1'b0;
       aligned <= 1'b0;
+      stage_valid <= 1'b0;
+      write_pointer <= '0;
+      write_gray <= '0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer_next;
-        write_gray <= write_gray_next;
-        full <= (write_gray_next == full_gray);
+        accepted <= accepted_next;
+        accepted_gray <= accepted_gray_next;
+        full <= (accepted_gray_next == full_gray);
       end else begin
-        full <= (write_gray == full_gray);
+        full <= (accepted_gray == full_gray);
       end
       if (accept && in_first) begin
         aligned <= 1'b1;
       end
+      stage_valid <= push;
+      if (stage_valid) begin
+        write_pointer <= write_pointer_next;
+        write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+      end
+    end
+  end
+
+  // The stage's data has no reset: only a valid beat is ever written.
+  always_ff @(posedge clk_fab) begin
+    if (push) begin
+      stage_data <= in_data;
     end
   end
 
@@ -74,9 +99,9 @@ module dsl_ingress_fifo (
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     dsl_regfile_128x64 u_regfile (
       .write_clk     (clk_fab),
-      .write_enable  (push),
+      .write_enable  (stage_valid),
       .write_address (write_pointer[6:0]),
-      .write_data    (in_data[64*lane +: 64]),
+      .write_data    (stage_data[64*lane +: 64]),
       .write_mask    ({64{1'b1}}),
       .read_clk      (clk_core),
       .read_enable   (issue),
