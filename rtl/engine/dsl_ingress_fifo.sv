@@ -79,10 +79,21 @@ module dsl_ingress_fifo (
     end
   end
 
-  // The stage's data has no reset: only a valid beat is ever written.
-  always_ff @(posedge clk_fab) begin
-    if (push) begin
-      stage_data <= in_data;
+  // The stage's data has no reset: only a valid beat is ever written. Its clock is gated by the
+  // push, one gate for each 16 bits, small enough for a gate to drive its flops with no buffer
+  // below it. The layout ties the gates' test pins to scan enable.
+  for (genvar slice = 0; slice < 16; slice++) begin : g_stage
+    logic clk_slice;
+
+    dsl_clock_gate u_gate (
+      .clk         (clk_fab),
+      .enable      (push),
+      .test_enable (1'b0),
+      .gated_clk   (clk_slice)
+    );
+
+    always_ff @(posedge clk_slice) begin
+      stage_data[16*slice +: 16] <= in_data[16*slice +: 16];
     end
   end
 

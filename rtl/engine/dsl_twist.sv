@@ -82,7 +82,7 @@ module dsl_twist (
   // SELECTION QUEUE
   // An accepted run pushes its selection, and its last summed beat pops it at the product edge. Entry 0 is
   // the run whose beats reach the product stage. At most two runs are open between acceptance and the egress
-  // FIFO, so two entries never fill up. A free entry holds zeros, the 1.1 selection.
+  // FIFO, so two entries never fill up. A free entry holds zeros, the configured twist.
   logic [1:0] select_valid;
   logic [1:0] select_negate;
   logic [1:0] select_hop_only;
@@ -121,7 +121,7 @@ module dsl_twist (
   assign next_hop_only = kept_hop_only[0];
 
   // PRODUCT STAGE
-  // The run's factor is held in a register of its own beside the multiplier, loaded with zero for a run
+  // The run's factor is held in a register of its own, loaded with zero for a run
   // without twist, so that no gate lies on an operand. -a flips the sign of the product term.
   logic signed [15:0]             twist_factor;
   logic                           product_valid;
