@@ -48,9 +48,10 @@ set hold_margin 0
 
 # Hold is repaired with the delay cells, which give more delay for their area than buffers
 # do. They serve hold repair alone: design repair would take them for repeaters on long wires.
+set hold_delay_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}
 proc repair_setup_and_hold {} {
   repair_timing -setup -setup_margin $::setup_margin
-  set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_SL}]
+  set delay_cells [get_lib_cells $::hold_delay_cells]
   unset_dont_use $delay_cells
   set ::hold_repair_options {}
   source_hook repair_hold

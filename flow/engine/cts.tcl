@@ -65,58 +65,60 @@ proc net_driver {net} {
   return ""
 }
 
-# Memories whose data inputs come straight from the ports, through port buffers at most.
-proc fed_by_ports {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in $::memory_clock_pin_names} continue
-    set net [$iterm getNet]
-    for {set depth 0} {$net ne "NULL" && $depth < 3} {incr depth} {
-      if {[llength [$net getBTerms]]} { return 1 }
-      set driver ""
-      foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} { set driver [$other getInst] }
-      }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-      set net [[$driver findITerm A] getNet]
-    }
+# EARLY CLOCK GATES
+# The ingress stage takes the port data with no register delay, so its inputs need hold, which
+# the register files' inputs, fed from the stage, can spare. Each of the stage's clock gates is
+# sized up to drive its flops without the buffer that the tree builder put under it, and hangs
+# one tree level above its leaf, so that the stage is clocked ahead of the other fabric
+# registers. Tree buffers left without loads go.
+proc remove_tree_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $input
   }
-  return 0
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
 }
 
-# ROOT DELAY
-# The fabric clock's tree is three buffers deep, too shallow for any tap of it to clock a memory
-# ahead of its registers. A few buffers at its root move every register later and leave the port
-# itself for the memories.
-foreach {clock count} $memory_root_delay {
-  set port_net [$block findNet $clock]
-  set sinks [lmap iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-  lassign [[[lindex $sinks 0] getInst] getLocation] x y
-  set net $port_net
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers end]] \
-      clkbuf_delay_${clock}_$stage]
-    set next [odb::dbNet_create $block clknet_delay_${clock}_$stage]
-    $next setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $next
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $next
+set early_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach pattern $early_clock_gates {
+    if {[string match $pattern [$inst getName]]} { lappend early_gates $inst; break }
   }
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $net
+}
+foreach inst $early_gates {
+  $inst swapMaster [[ord::get_db] findMaster $early_clock_gate_master]
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    set sink [$iterm getInst]
+    if {$sink ne $inst && [string match BUF* [[$sink getMaster] getName]]} { remove_tree_buffer $sink }
   }
-  puts "cts: $count buffers at the root of $clock"
+  set net [[$inst findITerm CLK] getNet]
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "cts: [$inst getName] hangs on no tree buffer"
+  }
+  set parent [[$driver findITerm A] getNet]
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $parent
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  puts "cts: [$inst getName] drives [llength [$gated getITerms]] pins from [$parent getName]"
 }
 
 # Each memory clock gate hangs on the tree net, on the path from the root to the leaf buffer
 # nearest its memory, that is latest while still early enough: a tap buffer beside the net's
 # driver and the gate beside the memory clock pin must bring the clock to the pin
 # memory_clock_lead ahead of the mean register arrival at the slow corner. The tap keeps the long
-# wire to the gate off the tree's own nets, whose other sinks would be slowed by it. The write
-# clock of a memory that the ports feed leads by memory_port_clock_lead, since the port data
-# arrive with no register delay at all.
+# wire to the gate off the tree's own nets, whose other sinks would be slowed by it. The fabric
+# tree is too shallow for that lead, so its gates end on the port net itself, and hold repair
+# pads what is left at the register files' pins.
 read_constraints 1
 estimate_parasitics -placement
 proc mean_leaf_arrival {leaves} {
@@ -159,9 +161,7 @@ foreach entry $memory_gates {
     }
   }
   set memory [$iterm getInst]
-  set lead $memory_clock_lead
-  if {[[$iterm getMTerm] getName] in {clk wclk} && [fed_by_ports $memory]} { set lead $memory_port_clock_lead }
-  set target [expr {[dict get $means $root] - $lead - $memory_gate_delay}]
+  set target [expr {[dict get $means $root] - $memory_clock_lead - $memory_gate_delay}]
   set parent [[$best findITerm A] getNet]
   while {[tree_net_arrival $parent] > $target} {
     set driver [net_driver $parent]
@@ -170,26 +170,31 @@ foreach entry $memory_gates {
   }
 
   set name [string map {. _ [ _ ] _ \\ {}} "[$memory getName]_[[$iterm getMTerm] getName]"]
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %s/%s behind %s on %s, which the clock reaches %.1f ps ahead of the registers' %.1f ps" \
+    [$memory getName] [[$iterm getMTerm] getName] [$gate getName] [$parent getName] \
+    [expr {[dict get $means $root] - [tree_net_arrival $parent]}] [dict get $means $root]]
+
+  # A gate that ends on the port net hangs on it directly, since no tap can make it earlier. It
+  # sits by the pin and drives the long wire itself, which keeps the port's load light and the
+  # whole tree early.
+  set driver [net_driver $parent]
+  if {$driver eq ""} {
+    set box [[lindex [[lindex [$parent getBTerms] 0] getBPins] 0] getBBox]
+    $gate setLocation [$box xMin] [$box yMax]
+    [$gate findITerm CLK] connect $parent
+    continue
+  }
   set tap [odb::dbInst_create $block [[ord::get_db] findMaster $memory_tap_buffer] clkbuf_memory_$name]
   set net [odb::dbNet_create $block clknet_memory_$name]
   $net setSigType CLOCK
   [$tap findITerm A] connect $parent
   [$tap findITerm Y] connect $net
   [$gate findITerm CLK] connect $net
-  set driver [net_driver $parent]
-  if {$driver ne ""} {
-    $tap setLocation {*}[$driver getLocation]
-  } else {
-    set box [[lindex [[lindex [$parent getBTerms] 0] getBPins] 0] getBBox]
-    $tap setLocation [$box xMin] [$box yMin]
-  }
+  $tap setLocation {*}[$driver getLocation]
   $tap setPlacementStatus PLACED
-  $gate setLocation $pin_x $pin_y
-  $gate setPlacementStatus PLACED
-  puts [format "cts: %s/%s behind %s on %s, which the clock reaches %.1f ps ahead of the registers' %.1f ps" \
-    [$memory getName] [[$iterm getMTerm] getName] [$gate getName] [$parent getName] \
-    [expr {[dict get $means $root] - [tree_net_arrival $parent]}] [dict get $means $root]]
-  lappend memory_taps [list $iterm $gate $tap [expr {[dict get $means $root] - $lead}]]
+  lappend memory_taps [list $iterm $gate $tap [expr {[dict get $means $root] - $memory_clock_lead}]]
 }
 
 # The gate delay is an estimate, and the wire from a tap to its gate can be long. A tap whose
@@ -230,6 +235,7 @@ detailed_placement
 read_constraints 1
 estimate_parasitics -placement
 report_clock_balance cts_tree
+set hold_margin $cts_hold_margin
 repair_setup_and_hold
 detailed_placement
 connect_supplies

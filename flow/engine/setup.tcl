@@ -61,6 +61,16 @@ set macro_orientations {R0 MY}
 # the flow's extraction and sign-off's.
 set hold_margin 5
 
+# Placement estimates take the wires from the fabric clock pin to the register files' clock
+# gates as longer than they route, and overstate the hold misses at the files' inputs by 20 to
+# 40 ps at FF. The tree stage mends only the misses beyond that, and routing mends the rest on
+# global routes.
+set cts_hold_margin -30
+
+# Most hold misses of the engine are the register files' fabric inputs, each short by 10 to 30 ps
+# at FF. The two longest delay cells mend each with one cell, where the short ones took two.
+set hold_delay_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # CLOCK TREE
 # The memories' clock pins stay off the tree while it is built and join its leaves after.
 set clock_max_skew 25
@@ -72,10 +82,10 @@ set memory_clock_pin_names {clk wclk rclk}
 # and have over 250 ps of setup to spare, and their reads gain what the lead gives. The gate
 # delay is that of a tap buffer and a memory clock gate, at SS.
 set memory_clock_lead 50
-set memory_port_clock_lead 140
 set memory_gate_delay 75
 set memory_tap_buffer BUFx4_ASAP7_75t_L
-set memory_root_delay {clk_fab 8}
+set early_clock_gates {u_ingress_fifo.g_stage*}
+set early_clock_gate_master ICGx4_ASAP7_75t_L
 
 # Insertion delay inside the tile for a clock slew at its clk pin, interpolated in the rising
 # max_clock_tree_path table of the tile's Liberty view of the corner.
