@@ -1,0 +1,83 @@
+// Row checker of the ingress FIFO testbench, bound to every register file wrapper.
+
+// Each lane keeps a flag a row, set by a write and cleared by a read on the wrapper's pins. A read
+// of a row without its flag is a read before the write, and a write of a row with its flag set
+// overwrites an unread word. Either reset clears the flags, because rows written before it are
+// stale after it. The counts are published with nonblocking assignments, so that the bench reads
+// them as they stood before each edge.
+module dsl_ingress_fifo_rows (
+  input  logic        write_clk,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address
+);
+
+  import dsl_ingress_fifo_bench_pkg::*;
+
+  logic [127:0] written = '0;
+  bit           counting = 1'b0;      // one lane publishes the counts
+
+  initial begin
+    counting = lanes == 0;
+    lanes++;
+  end
+
+  string        place;
+
+  initial
+    place = $sformatf("%m");
+
+  function automatic void fail(string message);
+    row_errors++;
+    if (row_errors <= 30)
+      $display("ERROR at %0.3f ns: %s: %s", $realtime, place, message);
+  endfunction
+
+  always @(write_enable)
+    if (counting)
+      stage_busy = write_enable === 1'b1;
+
+  always @(posedge write_clk) begin
+    if (fab_reset) begin
+      written = '0;
+      if (counting)
+        rows_written <= 0;
+    end else if (judging && write_enable !== 1'b0) begin
+      if ($isunknown(write_enable) || $isunknown(write_address))
+        fail("unknown write enable or address");
+      else begin
+        if (written[write_address])
+          fail($sformatf("row %0d written again before it was read", write_address));
+        written[write_address] = 1'b1;
+      end
+      if (int'(write_data[31:0]) == tracked_serial)
+        tracked_write_time = $realtime;
+      if (counting)
+        rows_written <= rows_written + 1;
+    end
+  end
+
+  always @(posedge read_clk) begin
+    if (core_reset) begin
+      written = '0;
+      if (counting)
+        rows_read <= 0;
+    end else if (judging && read_enable !== 1'b0) begin
+      if ($isunknown(read_enable) || $isunknown(read_address))
+        fail("unknown read enable or address");
+      else begin
+        if (!written[read_address])
+          fail($sformatf("row %0d read before it was written", read_address));
+        written[read_address] = 1'b0;
+      end
+      if (counting)
+        rows_read <= rows_read + 1;
+    end
+  end
+
+endmodule
+
+bind dsl_regfile_128x64 dsl_ingress_fifo_rows u_rows (.*);
