@@ -405,6 +405,40 @@ $(ECO1)/image.stamp: $(ECO1)/finish.stamp FORCE
 	  QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
 	  DEF='$(ECO1)/final.def' PNG='$(ECO1)/engine_eco1.png' openroad -no_init -gui flow/engine/image.tcl)
 
+# INGRESS FIFO BENCH
+# The ingress FIFO's own bench, one simulator run for each run of its unit design, with the
+# register-file row checker bound in and required by +pins. Every run must end in BENCH PASS.
+# Sign-off's runs of the same bench leave the checker out, because its bench may not look inside
+# the design.
+INGRESS := $(BUILD)/ingress_fifo
+INGRESS_DESIGN := designs/ingress_fifo.json
+INGRESS_TOP := dsl_ingress_fifo_tb
+bench_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(item.replace(" ", ",") for item in json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(1) $(2))
+INGRESS_FILES = $(call design_files,$(INGRESS_DESIGN)) models/fakeregfile_128x64.sv $(CLOCK_GATE_MODEL) \
+  $(call bench_field,$(INGRESS_DESIGN),files) tb/dsl_ingress_fifo_rows.sv
+INGRESS_RUNS = $(call bench_field,$(INGRESS_DESIGN),plusargs)
+
+# $(call ingress_runs,folder,runs,verdict)
+# Each run is named as sign-off names it, and its log lies in the folder. The verdict is a shell
+# test on the run's exit status and log, which the target takes as the run's pass.
+define ingress_runs
+@test -n "$(2)" || { echo "ingress bench: no runs in $(INGRESS_DESIGN)"; exit 1; }
+@failed=0; for run in $(2); do \
+  name=$$(echo "$$run" | tr -d +); log=$(1)/$$name.log; start=$$(date +%s%N); \
+  $(call simulate,$(1)/files.f,$(INGRESS_TOP),1,+pins $$(echo "$$run" | tr , ' ')) > $$log 2>&1; status=$$?; \
+  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+  if $(3); then echo "ingress bench: $$name $$(tail -1 $$log), $$milliseconds ms"; \
+  else tail -5 $$log; echo "ingress bench: $$name failed, log in $$log"; failed=$$((failed + 1)); fi; \
+done; test $$failed -eq 0 || { echo "ingress bench: $$failed runs failed"; exit 1; }
+endef
+
+.PHONY: ingress-bench
+ingress-bench:
+	@rm -rf $(INGRESS)/bench && mkdir -p $(INGRESS)/bench
+	@printf '%s\n' $(INGRESS_FILES) > $(INGRESS)/bench/files.f
+	$(call ingress_runs,$(INGRESS)/bench,$(INGRESS_RUNS),\
+	  [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log)
+
 # LANDING CHECKS
 # The README's test command. Sign-off's function groups at both levels, the tile's flow to
 # global placement with its equivalence proof, the engine's flow to global placement on the
@@ -417,7 +451,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine own-checks
-ci: ci-function ci-flow ci-early ci-checks
+ci: ci-function ci-flow ci-early ci-checks ingress-bench
 	@echo "ci: every landing check passed"
 
 ci-function:
