@@ -432,12 +432,24 @@ define ingress_runs
 done; test $$failed -eq 0 || { echo "ingress bench: $$failed runs failed"; exit 1; }
 endef
 
-.PHONY: ingress-bench
+.PHONY: ingress-bench ingress-bench-cut
 ingress-bench:
 	@rm -rf $(INGRESS)/bench && mkdir -p $(INGRESS)/bench
 	@printf '%s\n' $(INGRESS_FILES) > $(INGRESS)/bench/files.f
 	$(call ingress_runs,$(INGRESS)/bench,$(INGRESS_RUNS),\
 	  [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log)
+
+# The same bench on a copy of the RTL whose fullness ignores the staged beat. Every run that fills
+# the FIFO must build, start and end in BENCH FAIL.
+INGRESS_CUT_PATCH := tests/cases/ingress_fifo_no_stage_count.patch
+INGRESS_CUT_RUNS := +test=full +test=reset_core +test=reset_fab +test=reset_both +test=random +test=random,+seed=2
+ingress-bench-cut:
+	@rm -rf $(INGRESS)/cut && mkdir -p $(INGRESS)/cut/src
+	cp -r rtl $(INGRESS)/cut/src/
+	patch -p1 --no-backup-if-mismatch -d $(INGRESS)/cut/src < $(INGRESS_CUT_PATCH)
+	@printf '%s\n' $(patsubst rtl/%,$(INGRESS)/cut/src/rtl/%,$(INGRESS_FILES)) > $(INGRESS)/cut/files.f
+	$(call ingress_runs,$(INGRESS)/cut,$(INGRESS_CUT_RUNS),\
+	  grep -q "^test " $$log && tail -1 $$log | grep -q "^BENCH FAIL")
 
 # LANDING CHECKS
 # The README's test command. Sign-off's function groups at both levels, the tile's flow to
@@ -451,7 +463,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine own-checks
-ci: ci-function ci-flow ci-early ci-checks ingress-bench
+ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut
 	@echo "ci: every landing check passed"
 
 ci-function:
