@@ -432,7 +432,7 @@ define ingress_runs
 done; test $$failed -eq 0 || { echo "ingress bench: $$failed runs failed"; exit 1; }
 endef
 
-.PHONY: ingress-bench ingress-bench-cut
+.PHONY: ingress-bench ingress-bench-cut ingress-mutants
 ingress-bench:
 	@rm -rf $(INGRESS)/bench && mkdir -p $(INGRESS)/bench
 	@printf '%s\n' $(INGRESS_FILES) > $(INGRESS)/bench/files.f
@@ -450,6 +450,11 @@ ingress-bench-cut:
 	@printf '%s\n' $(patsubst rtl/%,$(INGRESS)/cut/src/rtl/%,$(INGRESS_FILES)) > $(INGRESS)/cut/files.f
 	$(call ingress_runs,$(INGRESS)/cut,$(INGRESS_CUT_RUNS),\
 	  grep -q "^test " $$log && tail -1 $$log | grep -q "^BENCH FAIL")
+
+# Sign-off's function checks on the unit design of the ingress FIFO with this bench, mutants
+# among them.
+ingress-mutants:
+	$(SIGNOFF) run tests/ingress_fifo.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants --out $(INGRESS)/signoff
 
 # LANDING CHECKS
 # The README's test command. Sign-off's function groups at both levels, the tile's flow to

@@ -247,6 +247,7 @@ module dsl_ingress_fifo_tb;
   bit       fab_rst_previous = 1'b0;
   bit       fab_open_previous = 1'b0;
   bit       stage_written;            // the stage holds a beat at this clk_fab edge
+  int       empty_edges = 0;          // clk_fab edges since a beat was last in the FIFO
 
   // The edge after the push that fills the FIFO, and the first refusal after a fill, record the
   // state of the stage and the register files.
@@ -256,7 +257,7 @@ module dsl_ingress_fifo_tb;
   bit       full_stage = 1'b0;
   int       full_written = 0;
   bit       watch_refusal = 1'b0;
-  int       refusal_held = 0;         // beats pushed and not read
+  int       refusal_held = 0;         // beats in the FIFO at the first refusal
 
   // beats in the register files and the stage, from the pins
   function automatic int held_beats();
@@ -272,6 +273,10 @@ module dsl_ingress_fifo_tb;
     fab_edges++;
     stage_written = stage_busy;
 
+    // in_ready falls only when the FIFO is full or the ports are closed. An empty FIFO must be
+    // open at once after a reset, and four edges after its last word left, once the read pointer
+    // has crossed.
+    empty_edges = (expected.size() == 0) ? empty_edges + 1 : 0;
     if (judging) begin
       if (fab_rst === 1'b1 && in_ready !== 1'b0)
         fail("in_ready is high while the fabric side is in reset");
@@ -279,6 +284,8 @@ module dsl_ingress_fifo_tb;
         fail("in_ready is high while the ports are closed");
       else if ($isunknown(in_ready))
         fail("in_ready is unknown");
+      else if (fab_open === 1'b1 && in_ready !== 1'b1 && (pushed_since_reset == 0 || empty_edges > 4))
+        fail("in_ready is low with the ports open and the FIFO empty");
     end
 
     if (full_pending) begin
@@ -358,6 +365,7 @@ module dsl_ingress_fifo_tb;
   int       pops_allowed = -1;        // words the core side may still take, -1 for no limit
 
   bit       core_rst_previous = 1'b0;
+  int       pops_since_reset = 2;     // words taken since the last core reset, counted up to two
 
   always @(posedge clk_core) begin
     if (!core_rst_previous && core_rst === 1'b1 && stage_busy)
@@ -367,6 +375,10 @@ module dsl_ingress_fifo_tb;
       fail("rd_valid is high while the core side is held");
     else if (judging && $isunknown(rd_valid))
       fail("rd_valid is unknown");
+    // The core reset clears both output slots, and rd_data shows the slot at the head while the
+    // head is empty, so it is zero until a word has passed through each slot.
+    if (judging && rd_valid === 1'b0 && core_hold === 1'b0 && pops_since_reset < SLOTS && rd_data !== '0)
+      fail("rd_data is not zero in an output slot that no word has reached since the core reset");
     if (rd_valid === 1'b1 && rd_ready) begin
       if (expected.size() == 0)
         fail($sformatf("beat %0d delivered with no beat expected", rd_data[31:0]));
@@ -378,12 +390,15 @@ module dsl_ingress_fifo_tb;
       if (int'(rd_data[31:0]) == tracked_serial)
         tracked_delivered = 1'b1;
       delivered++;
+      if (pops_since_reset < SLOTS)
+        pops_since_reset++;
       if (pops_allowed > 0)
         pops_allowed--;
     end
     if (core_rst === 1'b1) begin
       flushed += expected.size();
       expected.delete();
+      pops_since_reset = 0;
     end
     rd_ready <= (pops_allowed != 0) && chance(drain_percent);
   end
@@ -483,7 +498,9 @@ module dsl_ingress_fifo_tb;
   // core side is held there, and the reset of each side starts there too unless the other side goes
   // first. A beat accepted at that edge is still in the stage when the fabric reset acts, and in
   // the stage or being written while the core reset acts. The ports reopen three cycles of each
-  // clock after both sides have left reset, when both pointers have crossed.
+  // clock after both sides have left reset, when both pointers have crossed. With the core side
+  // first, the read pointer has crossed before the fabric reset ends, so the port opens in the
+  // first cycle after it, and the core side is held until the cleared write pointer has crossed.
   // order 0: fabric side first, 1: core side first, 2: together
   task automatic module_reset(int order, int fab_cycles, int core_cycles);
     @(posedge clk_fab);
@@ -508,6 +525,7 @@ module dsl_ingress_fifo_tb;
       direct_fab_rst <= 1'b1;
       wait_fab(fab_cycles);
       direct_fab_rst <= 1'b0;
+      direct_fab_open <= 1'b1;
     end else
       fork
         begin
@@ -929,6 +947,11 @@ module dsl_ingress_fifo_tb;
       for (int packet = 0; packet < 6; packet++)
         queue_packet(1 + random_below(40), random_below(8) != 0);
       action = random_below(10);
+      if (round % 8 == 0) begin
+        // a long hold that fills the FIFO
+        queue_packet(DEPTH + 20);
+        action = 5;
+      end
       wait_fab(20 + random_below(120));
       if (action < 3)
         reset_of_kind(random_below(3), reset_length * (1.0 + real'(random_below(3))),
@@ -939,7 +962,7 @@ module dsl_ingress_fifo_tb;
         use_direct(1'b0);
       end else if (action < 7) begin
         hold_core = 1'b1;
-        wait_fab(random_below(2) * 150 + random_below(200));
+        wait_fab((round % 8 == 0) ? 400 : random_below(2) * 150 + random_below(200));
         hold_core = 1'b0;
       end
       if (chance(50)) begin
