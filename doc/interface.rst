@@ -110,10 +110,9 @@ Run packets
 -----------
 
 A run packet (type 4) is a header alone. Bit 4 gives the output parity. Bits 5 (``negate_twist``) and 6
-(``hop_only``), new in 1.2, select the run's twist: the configured ``a`` when both are zero, -a with bit 5, and no
-twist with bit 6, whatever bit 5 says. The specification's Packets section lists the fields, and its Twist and
-output section the results. The selection belongs to its run and is kept with it until its last word. A host
-that sends zeros in bits [6:5], as release 1.1 requires, gets the 1.1 results bit for bit with the same timing.
+(``hop_only``) select the run's twist: the configured ``a`` when both are zero, -a with bit 5, and no twist with
+bit 6, whatever bit 5 says. The specification's Packets section lists the fields, and its Twist and output
+section the results. The selection belongs to its run and is kept with it until its last word.
 
 Normal operation
 ----------------
@@ -127,6 +126,37 @@ Normal operation
 
 The ingress FIFO holds 128 beats and the egress FIFO 128 words. ``in_ready`` falls only when the ingress FIFO is
 full or the ports are closed by a reset.
+
+Ingress timing
+--------------
+
+Each beat that the FIFO takes (every accepted beat once a header has been seen after a reset) waits one
+``clk_fab`` cycle in the ingress stage, a register that holds ``in_data`` and a valid bit, and is written into the
+FIFO at the next ``clk_fab`` edge. ``in_first`` is used at acceptance only. ``in_ready`` is a register output,
+gated only by the ports' closing in a reset. The figures below are for functional mode and a FIFO that the core
+side is free to read, counted from the ``clk_fab`` edge that accepts the beat. The core side can see a word one
+``clk_core`` cycle later than the table gives when its synchronizer samples the write pointer as it changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Capacity seen by the host
+     - 128 beats, the staged beat included, so ``in_ready`` falls after the edge that accepts the beat that fills
+       the 128th entry
+   * - Throughput
+     - one beat a ``clk_fab`` cycle while ``in_ready`` is high
+   * - Acceptance to the write into the FIFO
+     - one ``clk_fab`` cycle, 1.333 ns
+   * - Acceptance to the first read on the core side
+     - 3.111 to 4.000 ns (the third ``clk_core`` edge after the write)
+   * - Acceptance to the word offered to the packet parser
+     - 4.000 to 4.889 ns (the fourth ``clk_core`` edge after the write)
+   * - Read on the core side to ``in_ready`` rising in a full FIFO
+     - the third ``clk_fab`` edge after the read
+   * - Beats dropped after a reset, before the first header
+     - accepted, not counted in the capacity
 
 Where requests meet
 -------------------
@@ -165,7 +195,8 @@ Where requests meet
    * - ``rst_fab_n`` alone
      - As for a core reset, except that the configuration is kept.
    * - Reset in the middle of a transfer between clocks
-     - A beat accepted before the ports close may be lost with the FIFO. No beat is accepted after they close.
+     - A beat accepted before the ports close may be lost with the FIFO, a beat still in the ingress stage
+       included. No beat is accepted after they close.
    * - First beats after a reset
      - The ports reopen when both sides have left reset. Beats are then accepted and dropped until a beat with
        ``in_first`` high arrives, which is taken as a header.
@@ -176,3 +207,11 @@ Resets
 Each reset must be held low for at least four cycles of the slower clock (5.33 ns in functional mode, 40 ns in
 shift mode). Either reset may be asserted at any time and in any order. The engine is ready for a packet when
 ``in_ready`` rises.
+
+Releases
+--------
+
+Release 1.2 added the run header's bits 5 and 6 as a functional ECO on the 1.1 layout. Release 1.3 takes them into
+the sources and is built from RTL by the full flow. A host that sends zeros in bits [6:5], as release 1.1
+requires, gets the 1.1 results bit for bit. The ingress stage of release 1.3 adds one ``clk_fab`` cycle to the
+ingress latency, and the ports are otherwise as in release 1.2.

@@ -7,8 +7,7 @@ the eight directions. All tiles work on the same output site in lockstep, and th
 results, applies the twist and streams the result out. Each run chooses its own twist (the configured factor, its
 opposite or none), so that a solver can alternate the operator with its conjugate or with the hopping term alone
 without draining the pipeline. The engine is one of 32 on the node chip and is hardened in ASAP7 as two levels,
-the tile and the engine, closed at 1.125 GHz at SS 0.63 V 100 C. Release 1.2 adds the twist selection as an ECO
-on the 1.1 layout, and the tile does not change.
+the tile and the engine, closed at 1.125 GHz at SS 0.63 V 100 C.
 
 This document is the specification that the reference model, the RTL and the testbench are written from. The
 port-level view for an integrator is in the interface description.
@@ -33,7 +32,7 @@ Levels, clocks and modes
      - port ``clk_core`` at the engine, port ``clk`` at the tile
    * - Fabric clock
      - ``clk_fab``, 1.333 ns
-     - asynchronous to ``clk_core``, used only by the fabric side of the six FIFOs
+     - asynchronous to ``clk_core``, used only by the fabric side of the six FIFOs and of the reset control
    * - Modes
      - ``func``, ``shift``
      - ``shift`` runs every clock at 10 ns with ``scan_en`` = 1
@@ -334,8 +333,8 @@ first beat is the header, with the packet type in bits [3:0]. Unused header bits
 A load payload beat ``j`` carries row ``first + 2j`` in bits [127:0] and row ``first + 2j + 1`` in bits
 [255:128]; the upper half of the last beat is ignored when N is odd. Row addresses wrap modulo 256. A header
 with any other type is dropped as a one-beat packet. The packet length comes from the header alone, so a packet
-must be sent whole. ``in_first`` is used only ahead of the FIFO after a reset (see Resets) and is not stored, so a
-flag inside a payload is ignored.
+must be sent whole. ``in_first`` is used only at acceptance (see Ingress FIFO), so a flag inside a payload is
+ignored.
 
 .. list-table:: Configuration header
    :header-rows: 1
@@ -372,15 +371,13 @@ flag inside a payload is ignored.
      - output parity ``p``
      - the run computes the output sites of parity ``p``
    * - [5]
-     - ``negate_twist``, new in 1.2
+     - ``negate_twist``
      - the run uses -a (``w = -1``)
    * - [6]
-     - ``hop_only``, new in 1.2
+     - ``hop_only``
      - the run uses no twist (``w = 0``), and bit 5 has no effect
 
-Bits [255:7] of a run header are unused. A host that sends zeros in [6:5], as release 1.1 requires, gets the 1.1
-results bit for bit, with the same timing at the ports. Every queue entry is then zero, the factor register holds
-the configured ``a`` at every beat, and the sign at the product edge is the beat's own, as in 1.1.
+Bits [255:7] of a run header are unused. A run with bits [6:5] both zero uses the configured ``a`` (``w = +1``).
 
 A configuration or load packet waits until every earlier run has written its last word into the egress FIFO.
 By then every earlier run has also left the selection queue (see Twist selection), so a
@@ -482,7 +479,7 @@ Twist selection
 The twist unit takes one summed beat a cycle and has four register stages: product (``a`` times the partner part,
 and the beat's sign), twist (``Y``), rounding and saturation. None of them stalls. A run has 12 summed beats a
 site and ``V / 2`` sites, so 96, 192 or 384 beats for a volume of 16, 32 or 64. The configured ``a`` is shared by
-every run, while the selection (new in 1.2) belongs to one run, so the twist unit tracks where each run starts
+every run, while the selection belongs to one run, so the twist unit tracks where each run starts
 and ends at the product stage.
 
 * Selection queue. The ingress feeder holds the run header and presents bits 5 and 6 as ``run_negate`` and
@@ -494,7 +491,7 @@ and ends at the product stage.
   entry 0. The run length comes from two flops that follow the configured extents one cycle late, which no run
   can see, since a configuration is applied only while no run is busy. A free entry holds zeros, the default
   selection.
-* ``hop_only`` acts on the factor register. ``twist_factor`` (16 bits), placed beside the multiplier, is the
+* ``hop_only`` acts on the factor register. ``twist_factor`` (16 bits), a register of the twist unit, is the
   multiplier's operand. It is loaded at every edge with zero if the entry at the head of the queue, once that
   edge's pop is done, has ``hop_only``, and with the configured ``a`` otherwise. It therefore changes at the
   product edge of a run's last beat, or one edge after a run enters an empty queue, and holds the run's factor
@@ -507,7 +504,7 @@ and ends at the product stage.
   beat through the twist stage, and the last beat of a run takes its own run's sign although its entry is popped
   at the same edge.
 
-Two entries are enough, and the queue never refuses a run, so ``run_ready`` is the same as in 1.1. A run stays
+Two entries are enough, and the queue never refuses a run, so it adds no condition to ``run_ready``. A run stays
 in the queue from its acceptance to its last summed beat, and in the egress feeder's count of open runs
 (``runs_open``) from the same acceptance to its last word written, five cycles after the pop. The queue therefore
 never holds more runs than are open, and at most two are open:
@@ -529,6 +526,59 @@ Runs with different selections follow each other exactly as runs with one select
 extra cycle. The next run's first beat can reach the product stage in the cycle after the last beat of the run
 before it, and finds its own factor and sign there.
 
+Ingress FIFO
+------------
+
+The ingress FIFO carries beats from ``clk_fab`` to ``clk_core``. It holds 128 beats of 256 bits in four 128x64
+two-clock register files, one 64-bit lane each. Its 8-bit pointers cross between the clocks in Gray code through
+two-flop synchronizers.
+
+A beat is accepted at a ``clk_fab`` edge at which ``in_valid`` and ``in_ready`` are both high. Every accepted
+beat is pushed into the FIFO, except those that the alignment rule drops after a reset (see Resets). ``in_first``
+is used at acceptance only and is not stored.
+
+* A pushed beat is taken into the ingress stage, a register on ``clk_fab`` that holds ``in_data`` and a valid bit.
+  The data flops load only on a push and have no reset, since a beat is written only while its valid bit is set.
+* At the next ``clk_fab`` edge the four register files are written from the stage, so their write enable, address
+  and data all come from registers. The stage takes the next beat at the same edge, and the FIFO accepts one beat
+  a ``clk_fab`` cycle while it has room.
+* The write pointer, and the Gray pointer that the core side samples, move only with the write into the register
+  files and never at acceptance. The core side cannot read a row before it is written.
+* Fullness is kept by a separate count of pushed beats, which is the words written plus the staged beat, against
+  the read pointer as the fabric side sees it. ``full`` is a register, set at the edge that pushes the beat that
+  fills the 128 entries. ``in_ready`` is ``full`` inverted and gated by ``fab_open``, which the reset control
+  lowers to close the ports. The host therefore sees a capacity of 128 beats, and no beat is accepted without a
+  free entry. Beats dropped by the alignment rule are not counted.
+* A read frees its entry for the fabric side at the third ``clk_fab`` edge after the read, when ``full`` can
+  clear.
+
+The stage adds one ``clk_fab`` cycle to the path of every beat. The table gives the path of a beat into an empty
+FIFO in func mode, with the core side free to read. The ``clk_core`` edges are counted from the write, and the
+times from the acceptance edge. When the synchronizer's first flop samples the Gray pointer as it changes, the
+core side can see the word one ``clk_core`` cycle later.
+
+.. list-table:: Ingress path of one beat
+   :header-rows: 1
+
+   * - Edge
+     - Event
+     - Time (ns)
+   * - ``clk_fab``, acceptance
+     - beat into the stage, count of pushed beats advanced
+     - 0
+   * - next ``clk_fab``
+     - register files written from the stage, write pointer advanced
+     - 1.333
+   * - second ``clk_core``
+     - synchronized write pointer reaches the core side, FIFO not empty
+     - 2.222 to 3.111
+   * - third ``clk_core``
+     - register-file read, the first read on the core side
+     - 3.111 to 4.000
+   * - fourth ``clk_core``
+     - word caught in an output slot and offered to the packet parser
+     - 4.000 to 4.889
+
 Resets
 ------
 
@@ -542,6 +592,9 @@ Resets
   request too, so it is low from the third ``clk_core`` edge of a reset, also after power-up.
 * Either reset clears both sides of every FIFO, the packet parser and the run in progress. Only the core reset
   request clears the configuration, and a fabric reset leaves it. No reset clears a bank.
+* The fabric reset clears the ingress stage with the write pointer, so a staged beat is lost with the FIFO, as any
+  beat accepted before the ports close may be. Because the fabric logic resets one cycle after the ports close,
+  the stage has written its last beat into the register files by then.
 * Either reset also clears the twist unit's selection queue, its ``run_beat`` counter and ``twist_factor``, so
   every selection still queued is lost with its run. One cycle after the core logic leaves reset the queue is
   empty and ``twist_factor`` holds the configured ``a`` again, which is zero after a core reset and the kept value
@@ -655,8 +708,11 @@ The whole engine holds 8 x 18,911 + 51,735 = 203,023 placed cells, against the r
 the scan chains by clock gate and leaf, clocks the memories ahead of the registers, and repairs only the hold
 ends under the margin, which removed most of them.
 
-The figures in this section are those of release 1.1. Release 1.2 adds 33 flops and the logic around them to the
-twist unit and the ingress feeder, within the ECO's limit of 500 added cells.
+The figures in this section are those of release 1.1, the last release built from RTL by the full flow, and are
+to be measured again on the 1.3 layout. Since then the twist selection has added 33 flops to the twist unit (16
+for ``twist_factor``, 6 for the selection queue, 9 for ``run_beat`` and 2 for the run length). The ingress stage
+has added 273 flops on ``clk_fab`` to the ingress FIFO, which are 256 for the data, one for the valid bit and 16
+for the count of pushed beats and its Gray code.
 
 Floorplan
 ---------
@@ -695,8 +751,10 @@ southeast tiles.
      - one row of four at y = 274.32 um, pins on the same channels
      -
    * - FIFOs and feeders
-     - the six register files at the south end, y = 4.32 um, under the ingress and egress pins
-     -
+     - the six register files at the south end, y = 4.32 um, under the ingress and egress pins, and the ingress
+       stage's flops by the ingress pins
+     - the stage sits close to the pins, so that its hold from the pins is met by placement first and delay
+       cells go only where the margin needs them
    * - Pins
      - ingress and egress on the south edge, ``done`` on the west edge, each tile's scan pins on the edge nearest it
      - no pin on the notch edges
@@ -725,15 +783,28 @@ registers see one balanced clock.
 
 Every memory clock pin is driven by a clock gate of its own (ICGx4), enabled by the SRAM's ``chip_enable`` or by
 the register file port's enable, because a memory draws its clock power on every edge, selected or not. The
-gates' clock pins are taken off before the tree is built. Each is then fed, through a tap buffer, from the
-latest tree net that should bring the memory's clock 50 ps ahead of the hub registers' mean arrival at SS, or
-140 ps for the write clocks of the ingress register files, which take the port data without a register. The tree
-levels are coarse, so the leads come out uneven: in the routed engine the SRAMs and register files on
-``clk_core`` are clocked 40 to 73 ps ahead of the hub registers at SS (mean 54 ps), and those on ``clk_fab``
-48 to 126 ps ahead. The memories'
-inputs need 50 ps of hold and have over 250 ps of setup to spare, and their reads gain the lead. ``clk_fab`` has
-its own tree and reaches only the fabric side of the six FIFOs and the fabric chain. Eight buffers at its root
-delay its registers, so that the port net itself is early enough for the ingress register files.
+memories' inputs need 50 ps of hold and have over 250 ps of setup to spare, so we clock them ahead of the
+registers that drive them, and their reads gain that time.
+
+On ``clk_core`` the gates' clock pins are taken off before the tree is built. Each is then fed, through a tap
+buffer, from the latest tree net that should bring the memory's clock 50 ps ahead of the hub registers' mean
+arrival at SS. The tree levels are coarse, so the memories come out unevenly early. Their range at SS is to be
+measured on the 1.3 layout.
+
+``clk_fab`` has its own tree, three buffers deep, and reaches only the fabric side of the six FIFOs, the ingress
+stage among them, and of the reset control. No buffer on it serves only as delay. The clock latency of the fabric
+registers must stay at or under 170 ps at SS. Its figure is to be measured on the 1.3 layout.
+
+The six fabric memory clock gates hang on the ``clk_fab`` port net itself. They are the write gates of the four
+ingress register files and the read gates of the two egress register files. Even there a gate and its tap take
+about 75 ps at SS, so we estimate that these memories are clocked only about 20 to 35 ps ahead of the fabric
+registers at SS and 7 to 17 ps at FF, short of the 50 ps of hold. Their arrival against the fabric registers is to
+be measured on the 1.3 layout. The rest of the hold at the register-file pins on ``clk_fab`` is repaired by delay
+cells, and each repair cell is counted by its cause. These are about 300 pins: the write data, address and enable
+of the four ingress register files, and the read address and enable of the two egress register files.
+
+The ingress write clocks need not come earlier than the other fabric memory clocks, because the write takes its
+data, address and enable from the stage registers (see Ingress FIFO).
 
 Scan uses SDFHx1 flops, whose chains invert at each stage, and ICG clock gates with their test pin on
 ``scan_en``. The tile has two chains. The engine has 20: chains 0 to 15 through the tiles, 16 to 18 the hub's
@@ -742,15 +813,11 @@ and regrouped by leaf net once the tree stands, so that a hop seldom joins two b
 ends on the flop nearest its scan output. No chain mixes clocks, and no chain ends on the first stage of a
 synchronizer.
 
-Release 1.2 keeps the 1.1 layout and adds 33 flops to the hub, all on ``clk_core``. The 16 flops that held the
-configured ``a`` beside the multiplier keep their place and hold ``twist_factor``. The new flops are 16 for the
-configured ``a``, 6 for the selection queue, 9 for ``run_beat`` and 2 for the run length. Each is a scan flop on
-the clock leaf of a neighbor and sits in its chain between two flops of that leaf. 28 of them went into chain 16
-and five into chain 17, so chain 16 has 3,031 flops, chain 17 has 3,009 and now inverts, and chain 18 keeps its
-3,004. The chains hold 35,967 flops, and a full load takes 3,031 shift cycles.
+The ingress stage's flops are on ``clk_fab`` and join the fabric chain. The chain lengths, and with them the
+shift cycles of a full load, are to be measured on the 1.3 layout.
 
-RTL freeze
-----------
+RTL freeze and releases
+-----------------------
 
 The RTL is frozen at commit 3840c50, with three multipliers a tile. From then on an RTL change needs a reason from
 a report, a review or a failing test, and is recorded in the run records. Release 1.1 made two such changes,
@@ -759,6 +826,10 @@ release 1.0. The ``done`` register now clears as soon as a reset request is seen
 raised it before the first reset had acted. Neither changes a latency or a behaviour at the ports that this
 specification states.
 
-Release 1.2 changes the RTL of the ingress feeder, the twist unit and the hub's top level for the twist selection,
-as an ECO on the 1.1 database. The frozen sources stay as they are, so the 1.1 databases can still be rebuilt from
-them, and the change is applied as a patch to a copy. It changes no latency.
+Release 1.2 came as a functional ECO on the 1.1 layout. The frozen sources stayed as they were, and the twist
+selection was applied as a patch to a copy. Release 1.3 merges that change into the sources and is built from RTL
+by the full flow. It also registers the ingress write (see Ingress FIFO), because the unregistered write could
+meet the register files' hold only with eight delay buffers at the root of the fabric tree, which delayed every
+fabric register. The stage adds one ``clk_fab`` cycle (1.333 ns) to the ingress latency and changes nothing else
+at the ports. A host that sends zeros in run header bits [6:5], as release 1.1 requires, gets the 1.1 results
+bit for bit.
