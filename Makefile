@@ -468,7 +468,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine own-checks
-ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut
+ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-mutants
 	@echo "ci: every landing check passed"
 
 ci-function:

@@ -1,6 +1,7 @@
 {
   "top": "dsl_ingress_fifo",
   "files": [
+    "rtl/common/dsl_clock_gate.sv",
     "rtl/common/dsl_regfile_128x64.sv",
     "rtl/common/dsl_sync.sv",
     "rtl/engine/dsl_ingress_fifo.sv"
