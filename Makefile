@@ -289,13 +289,15 @@ $(ENGINE)/views.stamp: $(ENGINE)/finish.stamp FORCE
 
 # GDS
 # The kit's SRAMs and register files have no layout and stay empty cells, as black boxes. The
-# reader takes relative LEF paths from the DEF's folder, so the tile's are given in full.
+# reader takes relative LEF paths from the DEF's folder, so the tile's are given in full. The
+# DEF's placement blockages reach past the die and stay out of the GDS.
 ENGINE_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
   $(ENGINE_TILE_VIEWS).lef
 $(ENGINE)/gds.stamp: $(ENGINE)/finish.stamp FORCE
 	$(call stage,$@,$(ENGINE)/final.def $(ENGINE_MACRO_LEFS) $(ENGINE_TILE_GDS) flow/common/def2gds.py,,\
 	  $(call merge_gds,$(ENGINE)/final.def,$(ENGINE)/final.gds) $(foreach lef,$(ENGINE_MACRO_LEFS),--lef $(abspath $(lef))) \
-	    --gds $(abspath $(ENGINE_TILE_GDS)) --allow-empty 'fakeram_.*' --allow-empty 'fakeregfile_.*')
+	    --gds $(abspath $(ENGINE_TILE_GDS)) --allow-empty 'fakeram_.*' --allow-empty 'fakeregfile_.*' \
+	    --no-placement-blockages)
 
 # PICTURE
 $(ENGINE)/image.stamp: $(ENGINE)/finish.stamp FORCE
