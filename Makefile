@@ -183,12 +183,13 @@ engine-unit-cells:
 	@cat $(ENGINE_UNITS)/unit_cells.txt
 
 # What layout added to each level's synthesized netlist, by kind with its area, and where the
-# hold buffers sit. The goals of release 1.1 that the sign-off command gives no figure for are
-# held against release 1.0's figures: the whole engine's placed cells below 213,192, and each
-# level's hold buffers at most half of 1.0's in count and area (tile 1,078 and 87.95 um2, hub
-# 2,690 and 198.68 um2).
+# hold buffers sit. The whole engine's placed cells stay below release 1.0's 213,192. Hold
+# buffers stay at most at half of 1.0's area (tile 87.95 um2, hub 198.68 um2), and in count at
+# release 1.1's 82 in the tile and, in the hub, at 1.1's 69 plus one for each register file input
+# on clk_fab (four write ports of 72 pins, two read ports of 8) and one for each stage flop (257),
+# which is 630, under half of 1.0's 2,690.
 CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SIZE_GOALS := --max-placed 213192 --max-hold 539 43.97 1345 99.34
+SIZE_GOALS := --max-placed 213192 --max-hold 82 43.97 630 99.34
 .PHONY: size-report
 size-report: engine-unit-cells tile engine
 	$(PYTHON) scripts/added_cells.py --synth $(TILE)/synth.v --final $(TILE)/final.v --def $(TILE)/final.def \
@@ -470,7 +471,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine own-checks
-ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-mutants
+ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-mutants clock-tree-cut
 	@echo "ci: every landing check passed"
 
 ci-function:
@@ -512,7 +513,8 @@ signoff-tile: tile
 signoff-engine: engine signoff-tile
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-own-checks: tile engine scan-shift-tile scan-shift-engine
+own-checks: tile engine scan-shift-tile scan-shift-engine clock-tree-cut
+	$(PYTHON) scripts/check_clock_tree.py $(ENGINE)/final.def --clock clk_fab
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/final.def CHECK_DIE="$(call outline,$(TILE),die)" \
 	  CHECK_SIGNAL_LAYERS=M2-M5 openroad -exit -no_init scripts/check_floorplan.tcl
 	CHECK_LEVEL=engine CHECK_DEF=$(ENGINE)/final.def CHECK_NOTCH="$(call outline,$(ENGINE),notch)" \
@@ -571,6 +573,13 @@ scan-shift-eco1: $(ECO1)/finish.stamp $(TILE)/finish.stamp
 	PLATFORM_DIR='$(PLATFORM_DIR)' scripts/scan_shift_sim $(ECO1)/final.v $(ECO1)/scan_shift \
 	  --block $(TILE)/final.v $(foreach model,$(ENGINE_MODELS),--model $(model))
 	$(call simulate_netlist,$(ECO1)/scan_shift/files.f,scan_shift_tb,$(ECO1)/scan_shift/sim.log)
+
+# CLOCK TREE
+# The fabric tree may hold no buffer whose only load is another buffer, that is no buffer whose
+# only job is delay. The cut target runs the check on a tree with such a chain, where it must fail.
+.PHONY: clock-tree-cut
+clock-tree-cut:
+	! $(PYTHON) scripts/check_clock_tree.py tests/cases/clock_tree_delay_chain.def --clock clk_fab
 
 # INTEGRATION FIGURES
 # Every figure that the integration notes quote, measured again from the views under $(BUILD) and

@@ -201,9 +201,9 @@ foreach chain $chains {
     dict set record detail [dict get $record group]
   } elseif {![get_property $end is_port] && [master_of $end] in $memory_masters} {
     dict set record cause "memory pin"
-    dict set record group [memory_group $end]
     set launch [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "name == CLK"]
     set memory_clock [get_property $worst endpoint_clock_pin]
+    dict set record group "[memory_group $end] [get_property $memory_clock lib_pin_name]"
     dict set record skew [expr {[latency $memory_clock] - ($launch eq "" ? 0.0 : [latency $launch])}]
     dict set record detail [format "%s from %s, memory clock minus launch clock %+.1f ps" $end_kind $start_kind \
       [dict get $record skew]]
