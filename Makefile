@@ -38,7 +38,8 @@ TILE_PNR = $(call place_and_route,flow/tile/$(1).tcl,$(TILE),$(TILE)/synth.v,$(T
 
 FLOW_SETUP := flow/common/setup.tcl flow/common/checks.tcl flow/tile/setup.tcl tools/hooks/repair_hold.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_SETUP) flow/common/pins.tcl flow/common/scan.tcl flow/tile/floorplan.tcl flow/tile/pdn.tcl
-GLOBAL_PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/scan.tcl flow/common/global_place.tcl flow/tile/global_place.tcl
+GLOBAL_PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/scan.tcl flow/common/global_place.tcl flow/common/spares.tcl \
+  flow/tile/global_place.tcl
 PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/place.tcl flow/tile/place.tcl
 CTS_SCRIPTS := $(FLOW_SETUP) flow/common/scan.tcl flow/common/cts.tcl flow/tile/cts.tcl tools/hooks/cts.tcl
 ROUTE_SCRIPTS := $(FLOW_SETUP) flow/common/route.tcl flow/tile/route.tcl
@@ -238,7 +239,7 @@ ENGINE_SETUP := flow/common/setup.tcl flow/common/checks.tcl flow/engine/setup.t
 ENGINE_FLOORPLAN_SCRIPTS := $(ENGINE_SETUP) flow/common/scan.tcl flow/engine/floorplan.tcl flow/engine/macros.tcl \
   flow/engine/pins.tcl flow/engine/pdn.tcl
 ENGINE_GLOBAL_PLACE_SCRIPTS := $(ENGINE_SETUP) flow/common/scan.tcl flow/common/global_place.tcl \
-  flow/engine/global_place.tcl
+  flow/common/spares.tcl flow/engine/global_place.tcl
 ENGINE_PLACE_SCRIPTS := $(ENGINE_SETUP) flow/common/place.tcl flow/engine/place.tcl
 ENGINE_CTS_SCRIPTS := $(ENGINE_SETUP) flow/common/scan.tcl flow/engine/cts.tcl tools/hooks/cts.tcl
 ENGINE_ROUTE_SCRIPTS := $(ENGINE_SETUP) flow/common/route.tcl flow/engine/route.tcl

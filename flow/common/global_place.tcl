@@ -4,6 +4,9 @@ read_constraints_strictly
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# SPARE CELLS
+source $flow_common/spares.tcl
+
 # SCAN CHAINS
 # Stitched by place: each chain takes a horizontal slab of the flops of its own clock and runs
 # through it as a serpentine, from its scan input and back to the same side. Within a slab the

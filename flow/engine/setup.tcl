@@ -163,3 +163,14 @@ foreach vt {L SL R} {
   }
 }
 set supply_nets {VDD VSS}
+
+# SPARE CELLS
+# Clusters where global placement put the hub's logic, within spare_reach of every cell less
+# spare_margin for the counting squares of spare_bin, legalization and repair, and one in each
+# crossbar channel between the banks at the mid-height of each bank row.
+set spare_placement cover
+set spare_vt L
+set spare_reach 30
+set spare_margin 6
+set spare_bin 4.32
+set spare_channel_masters {fakeram_256x128}

@@ -70,3 +70,11 @@ foreach vt {L SL R} {
     lappend fill_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# SPARE CELLS
+# Clusters on a square grid over the core, fine enough that every cell is within spare_reach of
+# one with spare_margin left for legalization and repair.
+set spare_placement grid
+set spare_vt L
+set spare_reach 20
+set spare_margin 4
