@@ -460,7 +460,7 @@ signoff-tile: tile
 signoff-engine: engine signoff-tile
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-own-checks: tile engine scan-shift-tile scan-shift-engine
+own-checks: tile engine scan-shift-tile scan-shift-engine spares-tile spares-engine spares-cut
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/final.def CHECK_DIE="$(call outline,$(TILE),die)" \
 	  CHECK_SIGNAL_LAYERS=M2-M5 openroad -exit -no_init scripts/check_floorplan.tcl
 	CHECK_LEVEL=engine CHECK_DEF=$(ENGINE)/final.def CHECK_NOTCH="$(call outline,$(ENGINE),notch)" \
@@ -476,6 +476,32 @@ own-checks: tile engine scan-shift-tile scan-shift-engine
 	@tail -1 $(BUILD)/reset_xcheck.log
 	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine PLATFORM_DIR='$(PLATFORM_DIR)' \
 	  FLAT_THREADS=$(THREADS) $(call timing_session,scripts/flat_timing.tcl)
+
+# SPARE CELLS
+# Count, mix, share and reach of the spare clusters on each level's final layout. The cut target
+# removes the first channel cluster from a copy of the engine's final DEF, and the check must fail
+# on that channel and on the reach of the cells around it.
+.PHONY: spares-tile spares-engine spares-cut
+check_spares = $(PYTHON) scripts/check_spares.py $(2) --level $(1) $(foreach lef,$(CELL_LEFS) $(3),--lef $(lef))
+
+spares-tile: $(TILE)/finish.stamp
+	$(call check_spares,tile,$(TILE)/final.def)
+
+spares-engine: $(ENGINE)/finish.stamp $(TILE)/finish.stamp
+	$(call check_spares,engine,$(ENGINE)/final.def,$(ENGINE_MACRO_LEFS))
+
+SPARES_CUT := $(ENGINE)/spares_cut
+spares-cut: $(ENGINE)/finish.stamp $(TILE)/finish.stamp
+	mkdir -p $(SPARES_CUT)
+	removed=$$(awk '/^COMPONENTS /,/^END COMPONENTS/' $(ENGINE)/final.def | grep -c '^ *- spare_channel0_') && \
+	  test "$$removed" -gt 0 && \
+	  awk -v removed=$$removed '/^COMPONENTS [0-9]+ ;/ { $$2 -= removed; inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    !(inside && /^ *- spare_channel0_/)' $(ENGINE)/final.def > $(SPARES_CUT)/final.def
+	! ( $(call check_spares,engine,$(SPARES_CUT)/final.def,$(ENGINE_MACRO_LEFS)) > $(SPARES_CUT)/check.txt )
+	cat $(SPARES_CUT)/check.txt
+	grep -q '^  FAIL  channels: .* holds 0 clusters' $(SPARES_CUT)/check.txt && \
+	  grep -q '^FAIL spares engine: distance, channels;' $(SPARES_CUT)/check.txt || \
+	  { echo "spares: the engine without cluster channel0 did not fail on its channel and the reach"; exit 1; }
 
 # The ECO's own checks: the scan shift through every chain of its netlist, and its LEF held equal to
 # the released engine's.

@@ -44,3 +44,15 @@ layouts, as they should::
     FAIL tile hold buffer area um2 87.95 against 43.97
     FAIL hub hold buffers 2690 against 1345
     FAIL hub hold buffer area um2 198.68 against 99.34
+
+The spare cell check of release 1.3 failed on ``tests/cases/spares_incomplete.def``, a cluster without its XNOR
+whose buffer output drives a net, and on a copy of the engine's final DEF without cluster ``channel0``
+(``make spares-cut``)::
+
+    FAIL spares tile: clusters, share, distance; 13 spare cells in 1 clusters, 86.67% of 15 placed cells
+      FAIL  clusters: 0 of 1 clusters complete, a mix of 14 cells (LVT 13); incomplete: c00 (no xnor; buf output on n_near)
+    FAIL spares engine: distance, channels; 588 spare cells in 42 clusters, 1.09% of 53873 placed cells
+      FAIL  distance: worst 43.90 um from u_ingress_feeder.upper_data\[26\]$_DFFE_PP_ at (122.98, 88.43) to cluster c14 at (127.53, 44.76), over 53285 logic cells, limit 30 um centre to centre
+      FAIL  channels: 6 channels, clusters at mid-height offsets channel1 +0.06, channel2 +0.04, channel3 +0.06, channel4 +0.02, channel5 +0.06 um; channel (111.33, 45.36) to (132.19, 129.36) holds 0 clusters
+
+It also stopped on a missing DEF and when no LEF was given.
