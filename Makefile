@@ -598,9 +598,13 @@ HANDOFF_ENGINE_BUILD ?= $(ENGINE)
 HANDOFF_ENGINE_RUN ?= engine
 
 # $(call handoff_collect,level,build folder,sign-off run)
-handoff_collect = $(PYTHON) scripts/handoff.py collect --top dsl_$(1) --signoff $(HANDOFF_SIGNOFF)/$(3) \
+# The list of spare cells is written from the final DEF beside the views.
+handoff_collect = mkdir -p $(HANDOFF)/work/$(1) && \
+  $(PYTHON) scripts/spare_list.py $(2)/final.def --out $(HANDOFF)/work/$(1)/spare_cells.txt && \
+  $(PYTHON) scripts/handoff.py collect --top dsl_$(1) --signoff $(HANDOFF_SIGNOFF)/$(3) \
   --out $(HANDOFF)/$(1) --work $(HANDOFF)/work/$(1) $(if $(HANDOFF_UNSIGNED),--unsigned) \
   --file $(2)/final.gds=dsl_$(1).gds --file $(2)/dsl_$(1).lef=dsl_$(1).lef --file $(2)/final.v=dsl_$(1).v \
+  --file $(HANDOFF)/work/$(1)/spare_cells.txt=dsl_$(1)_spare_cells.txt \
   $(foreach corner,$(HANDOFF_CORNERS),--file $(2)/dsl_$(1)_$(corner).lib=dsl_$(1)_$(corner).lib \
     --file $(HANDOFF_SIGNOFF)/$(3)/parasitics/$(call handoff_corner,$(corner)).spef=dsl_$(1)_$(corner).spef)
 
