@@ -8,8 +8,10 @@ import sys
 from collections import Counter
 
 # CELL CLASSES
-# Names that the layout gives to the cells it adds, first match wins.
+# Names that the layout gives to the cells it adds, first match wins. Spare cells are a class of
+# their own, so that no repair count holds them.
 CLASSES = [
+    ("spare cells", re.compile(r"^spare_")),
     ("hold buffers", re.compile(r"^hold\d")),
     ("timing repair buffers", re.compile(r"^rebuffer\d")),
     ("clock tree", re.compile(r"^clk(buf|load)")),

@@ -483,17 +483,20 @@ proc sync_loads {net} {
   return $found
 }
 
+# Spare flops (spare_*) are scan flops like the rest: counted, and judged on the chains.
 set scan_flops {}
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[is_scan_flop $master]} {
     lappend scan_flops $inst
+    if {[string match spare_* [$inst getName]]} { incr spare_flops }
   } elseif {[regexp {^(DFF|DHL|DLL)} [$master getName]]} {
     lappend plain_flops [$inst getName]
   }
 }
-set detail "[llength $scan_flops] scan flops, [llength $plain_flops] without scan"
+set detail "[llength $scan_flops] scan flops ($spare_flops spare, counted with the rest), [llength $plain_flops] without scan"
 if {[llength $plain_flops]} { append detail ": [first_few $plain_flops]" }
 verdict flops [expr {![llength $plain_flops]}] $detail
 
@@ -507,6 +510,7 @@ if {$scan_state eq "pre-stitch"} {
     }
   }
   set on_chain [dict create]
+  set spares_on_chain 0
   set all_clocks [dict create]
   set complete 0
   set faults {}
@@ -540,6 +544,7 @@ if {$scan_state eq "pre-stitch"} {
             break
           }
           dict set on_chain $target $start
+          if {[string match spare_* [$target getName]]} { incr spares_on_chain }
           set last [$target getName]
           set last_flop $target
           incr flops
@@ -578,7 +583,7 @@ if {$scan_state eq "pre-stitch"} {
     set longest [tcl::mathfunc::max {*}$lengths]
     append detail ", [expr {$shortest == $longest ? $shortest : "$shortest to $longest"}] flops each"
   }
-  append detail ", clocks [join [lsort [dict keys $all_clocks]] {, }]"
+  append detail ", $spares_on_chain of them spare, clocks [join [lsort [dict keys $all_clocks]] {, }]"
   if {[llength $faults]} { append detail "; [llength $faults] faults: [first_few $faults]" }
   verdict chains [expr {![llength $faults]}] $detail
 }

@@ -56,6 +56,7 @@ def verilog_masters(text):
     text = re.sub(r"\bendmodule\b", "endmodule;", text)
 
     modules = {}
+    spares = collections.Counter()
     current = None
     for statement in text.split(";"):
         statement = statement.strip()
@@ -93,6 +94,8 @@ def verilog_masters(text):
         except ParseError as error:
             raise ParseError(f"cannot read instance of {master} ({error}): '{statement[:60]}'")
         modules[current][master] += 1
+        if name.group(1).startswith("spare_"):
+            spares[current] += 1
     if current is not None:
         raise ParseError(f"module {current} has no endmodule")
 
@@ -100,12 +103,13 @@ def verilog_masters(text):
         found = re.fullmatch(r"ESCAPED(\d+)_", name)
         return escaped[int(found.group(1))].lstrip("\\") if found else name
 
-    return {restore(module): collections.Counter({restore(master): count for master, count in masters.items()})
-            for module, masters in modules.items()}
+    cells = {restore(module): collections.Counter({restore(master): count for master, count in masters.items()})
+             for module, masters in modules.items()}
+    return cells, {restore(module): count for module, count in spares.items()}
 
 
 def verilog_cells(text, top):
-    modules = verilog_masters(text)
+    modules, spares = verilog_masters(text)
     if not modules:
         raise ParseError("no module")
     used = {master for masters in modules.values() for master in masters if master in modules}
@@ -133,7 +137,7 @@ def verilog_cells(text, top):
             flat[module] = total
         return flat[module]
 
-    return top, expand(top, frozenset())
+    return top, expand(top, frozenset()), spares.get(top, 0)
 
 
 def def_cells(text):
@@ -142,15 +146,17 @@ def def_cells(text):
         raise ParseError("no COMPONENTS section")
     design = re.search(r"^\s*DESIGN\s+(\S+)\s*;", text, re.M)
     masters = collections.Counter()
+    spares = 0
     statements = [item.strip() for item in section.group(2).split(";") if item.strip()]
     for statement in statements:
-        match = re.match(r"-\s+\S+\s+(\S+)", statement)
+        match = re.match(r"-\s+(\S+)\s+(\S+)", statement)
         if not match:
             raise ParseError(f"cannot read component '{statement[:60]}'")
-        masters[match.group(1)] += 1
+        masters[match.group(2)] += 1
+        spares += match.group(1).startswith("spare_")
     if len(statements) != int(section.group(1)):
         raise ParseError(f"COMPONENTS says {section.group(1)}, {len(statements)} read")
-    return design.group(1) if design else "?", masters
+    return design.group(1) if design else "?", masters, spares
 
 
 def main():
@@ -167,9 +173,9 @@ def main():
         fail(f"cannot read {arguments.design}: {error.strerror}")
     try:
         if re.search(r"^\s*COMPONENTS\s+\d+\s*;", text, re.M):
-            design, masters = def_cells(text)
+            design, masters, spares = def_cells(text)
         elif re.search(r"^\s*module\b", text, re.M):
-            design, masters = verilog_cells(text, arguments.top)
+            design, masters, spares = verilog_cells(text, arguments.top)
         else:
             raise ParseError("neither a DEF nor a Verilog netlist")
     except ParseError as error:
@@ -196,6 +202,7 @@ def main():
     share = 100.0 * counts["SL"] / cells
     figures = (f"SLVT {share:.1f}% of {cells} cells in {design} (limit {arguments.limit:g}%); "
                f"LVT {counts['L']}, RVT {counts['R']}, SLVT {counts['SL']}; "
+               f"{spares} spare cells (spare_*) counted with the rest; "
                f"left out {physical} fill, tap and decap")
     if macros:
         figures += ", " + ", ".join(f"{count} {master}" for master, count in sorted(macros.items()))

@@ -111,7 +111,8 @@ module scan_shift_tb;
       $display("SCAN SHIFT FAIL: broken chains%s", broken);
       $fatal(1, "scan shift failed");
     end
-    $display("SCAN SHIFT PASS: %0d chains, %0d scan flops, %0d shift cycles", CHAINS, FLOPS, CYCLES);
+    $display("SCAN SHIFT PASS: %0d chains, %0d scan flops (%0d spare, shifted like the rest), %0d shift cycles",
+             CHAINS, FLOPS, SPARE_FLOPS, CYCLES);
     $finish;
   end
 

@@ -4,7 +4,7 @@ import argparse
 import re
 import sys
 
-LINE = re.compile(r"^(final cells|added hold buffers) (\d+) area ([\d.]+) um2$")
+LINE = re.compile(r"^(final cells|added hold buffers|added spare cells) (\d+) area ([\d.]+) um2$")
 
 
 def fail(message):
@@ -21,7 +21,7 @@ def read_report(path):
         match = LINE.match(line)
         if match:
             figures[match.group(1)] = (int(match.group(2)), float(match.group(3)))
-    for key in ("final cells", "added hold buffers"):
+    for key in ("final cells", "added hold buffers", "added spare cells"):
         if key not in figures:
             fail(f"no '{key}' line in {path}")
     return figures
@@ -48,6 +48,8 @@ def main():
         ("hub hold buffers", engine["added hold buffers"][0], hub_cells, engine["added hold buffers"][0] <= hub_cells),
         ("hub hold buffer area um2", engine["added hold buffers"][1], hub_area, engine["added hold buffers"][1] <= hub_area),
     ]
+    print(f"placed cells hold the spare cells, {tile['added spare cells'][0]} a tile and "
+          f"{engine['added spare cells'][0]} in the hub; the hold buffers hold none")
     missed = 0
     for name, value, bound, met in goals:
         print(f"{'PASS' if met else 'FAIL'} {name} {value:g} against {bound:g}")

@@ -114,6 +114,7 @@ def main():
     for unit, (cells, flops) in sorted(units.items(), key=lambda item: -item[1][0]):
         print(f"{unit:32s} {cells:8d} {flops:8d}")
     print(f"{'total':32s} {total_cells:8d} {total_flops:8d}")
+    print("spare cells: none counted, since layout adds them after synthesis")
 
 
 if __name__ == "__main__":
