@@ -38,7 +38,8 @@ TILE_PNR = $(call place_and_route,flow/tile/$(1).tcl,$(TILE),$(TILE)/synth.v,$(T
 
 FLOW_SETUP := flow/common/setup.tcl flow/common/checks.tcl flow/tile/setup.tcl tools/hooks/repair_hold.tcl
 FLOORPLAN_SCRIPTS := $(FLOW_SETUP) flow/common/pins.tcl flow/common/scan.tcl flow/tile/floorplan.tcl flow/tile/pdn.tcl
-GLOBAL_PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/scan.tcl flow/common/global_place.tcl flow/tile/global_place.tcl
+GLOBAL_PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/scan.tcl flow/common/global_place.tcl flow/common/spares.tcl \
+  flow/tile/global_place.tcl
 PLACE_SCRIPTS := $(FLOW_SETUP) flow/common/place.tcl flow/tile/place.tcl
 CTS_SCRIPTS := $(FLOW_SETUP) flow/common/scan.tcl flow/common/cts.tcl flow/tile/cts.tcl tools/hooks/cts.tcl
 ROUTE_SCRIPTS := $(FLOW_SETUP) flow/common/route.tcl flow/tile/route.tcl
@@ -239,7 +240,7 @@ ENGINE_SETUP := flow/common/setup.tcl flow/common/checks.tcl flow/engine/setup.t
 ENGINE_FLOORPLAN_SCRIPTS := $(ENGINE_SETUP) flow/common/scan.tcl flow/engine/floorplan.tcl flow/engine/macros.tcl \
   flow/engine/pins.tcl flow/engine/pdn.tcl
 ENGINE_GLOBAL_PLACE_SCRIPTS := $(ENGINE_SETUP) flow/common/scan.tcl flow/common/global_place.tcl \
-  flow/engine/global_place.tcl
+  flow/common/spares.tcl flow/engine/global_place.tcl
 ENGINE_PLACE_SCRIPTS := $(ENGINE_SETUP) flow/common/place.tcl flow/engine/place.tcl
 ENGINE_CTS_SCRIPTS := $(ENGINE_SETUP) flow/common/scan.tcl flow/engine/cts.tcl tools/hooks/cts.tcl
 ENGINE_ROUTE_SCRIPTS := $(ENGINE_SETUP) flow/common/route.tcl flow/engine/route.tcl
@@ -513,7 +514,7 @@ signoff-tile: tile
 signoff-engine: engine signoff-tile
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-own-checks: tile engine scan-shift-tile scan-shift-engine clock-tree-cut
+own-checks: tile engine scan-shift-tile scan-shift-engine spares-tile spares-engine spares-cut clock-tree-cut
 	$(PYTHON) scripts/check_clock_tree.py $(ENGINE)/final.def --clock clk_fab
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/final.def CHECK_DIE="$(call outline,$(TILE),die)" \
 	  CHECK_SIGNAL_LAYERS=M2-M5 openroad -exit -no_init scripts/check_floorplan.tcl
@@ -530,6 +531,32 @@ own-checks: tile engine scan-shift-tile scan-shift-engine clock-tree-cut
 	@tail -1 $(BUILD)/reset_xcheck.log
 	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine PLATFORM_DIR='$(PLATFORM_DIR)' \
 	  FLAT_THREADS=$(THREADS) $(call timing_session,scripts/flat_timing.tcl)
+
+# SPARE CELLS
+# Count, mix, share and reach of the spare clusters on each level's final layout. The cut target
+# removes the first channel cluster from a copy of the engine's final DEF, and the check must fail
+# on that channel and on the reach of the cells around it.
+.PHONY: spares-tile spares-engine spares-cut
+check_spares = $(PYTHON) scripts/check_spares.py $(2) --level $(1) $(foreach lef,$(CELL_LEFS) $(3),--lef $(lef))
+
+spares-tile: $(TILE)/finish.stamp
+	$(call check_spares,tile,$(TILE)/final.def)
+
+spares-engine: $(ENGINE)/finish.stamp $(TILE)/finish.stamp
+	$(call check_spares,engine,$(ENGINE)/final.def,$(ENGINE_MACRO_LEFS))
+
+SPARES_CUT := $(ENGINE)/spares_cut
+spares-cut: $(ENGINE)/finish.stamp $(TILE)/finish.stamp
+	mkdir -p $(SPARES_CUT)
+	removed=$$(awk '/^COMPONENTS /,/^END COMPONENTS/' $(ENGINE)/final.def | grep -c '^ *- spare_channel0_') && \
+	  test "$$removed" -gt 0 && \
+	  awk -v removed=$$removed '/^COMPONENTS [0-9]+ ;/ { $$2 -= removed; inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	    !(inside && /^ *- spare_channel0_/)' $(ENGINE)/final.def > $(SPARES_CUT)/final.def
+	! ( $(call check_spares,engine,$(SPARES_CUT)/final.def,$(ENGINE_MACRO_LEFS)) > $(SPARES_CUT)/check.txt )
+	cat $(SPARES_CUT)/check.txt
+	grep -q '^  FAIL  channels: .* holds 0 clusters' $(SPARES_CUT)/check.txt && \
+	  grep -q '^FAIL spares engine: distance, channels;' $(SPARES_CUT)/check.txt || \
+	  { echo "spares: the engine without cluster channel0 did not fail on its channel and the reach"; exit 1; }
 
 # The ECO's own checks: the scan shift through every chain of its netlist, and its LEF held equal to
 # the released engine's.
@@ -633,9 +660,13 @@ HANDOFF_ENGINE_BUILD ?= $(ENGINE)
 HANDOFF_ENGINE_RUN ?= engine
 
 # $(call handoff_collect,level,build folder,sign-off run)
-handoff_collect = $(PYTHON) scripts/handoff.py collect --top dsl_$(1) --signoff $(HANDOFF_SIGNOFF)/$(3) \
+# The list of spare cells is written from the final DEF beside the views.
+handoff_collect = mkdir -p $(HANDOFF)/work/$(1) && \
+  $(PYTHON) scripts/spare_list.py $(2)/final.def --out $(HANDOFF)/work/$(1)/spare_cells.txt && \
+  $(PYTHON) scripts/handoff.py collect --top dsl_$(1) --signoff $(HANDOFF_SIGNOFF)/$(3) \
   --out $(HANDOFF)/$(1) --work $(HANDOFF)/work/$(1) $(if $(HANDOFF_UNSIGNED),--unsigned) \
   --file $(2)/final.gds=dsl_$(1).gds --file $(2)/dsl_$(1).lef=dsl_$(1).lef --file $(2)/final.v=dsl_$(1).v \
+  --file $(HANDOFF)/work/$(1)/spare_cells.txt=dsl_$(1)_spare_cells.txt \
   $(foreach corner,$(HANDOFF_CORNERS),--file $(2)/dsl_$(1)_$(corner).lib=dsl_$(1)_$(corner).lib \
     --file $(HANDOFF_SIGNOFF)/$(3)/parasitics/$(call handoff_corner,$(corner)).spef=dsl_$(1)_$(corner).spef)
 
