@@ -17,7 +17,7 @@ PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 MIX = {
     "flop_0": "SDFH", "flop_1": "SDFH",
     "xnor": "XNOR2|XOR2", "ao22": "AO22", "aoi": "AOI21", "oai": "OAI21",
-    "nand_0": "NAND2", "nand_1": "NAND2", "nor_0": "NOR2", "nor_1": "NOR2",
+    "nand": "NAND2", "nor": "NOR2",
     "inv": "INV", "invx2": "INV", "buf": "BUF", "tie": "TIELO",
 }
 LEVELS = {"tile": {"reach": 20.0, "channels": 0}, "engine": {"reach": 30.0, "channels": 6}}

@@ -13,6 +13,7 @@ global_route -start_incremental
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
   + [sta::max_fanout_violation_count]}]
 puts "route: $limit_misses slew, load and fanout misses on global routes"
+if {$limit_misses} { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 if {$limit_misses || $route_design_repair eq "always"} {
   repair_design
 }

@@ -11,8 +11,8 @@ set spare_mix {
   ao22    AO22x1  1
   aoi     AOI21x1 1
   oai     OAI21x1 1
-  nand    NAND2x1 2
-  nor     NOR2x1  2
+  nand    NAND2x1 1
+  nor     NOR2x1  1
   inv     INVx1   1
   invx2   INVx2   1
   buf     BUFx2   1

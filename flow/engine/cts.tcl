@@ -3,6 +3,16 @@ read_stage place
 read_constraints
 set block [ord::get_db_block]
 
+# HOLD CELLS OF IDEAL CLOCKS
+# Setup repair before the tree also pads hold against ideal clocks, mostly at memory inputs that
+# the tree then clocks early. Those cells go, and hold is repaired on the tree.
+set ideal_hold_cells {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} { lappend ideal_hold_cells [$inst getName] }
+}
+if {[llength $ideal_hold_cells]} { remove_buffers {*}$ideal_hold_cells }
+puts "cts: [llength $ideal_hold_cells] hold cells of ideal clocks removed"
+
 # MEMORY CLOCK GATES
 # Each memory clock pin sits behind a clock gate of its own. The tree builder would balance the
 # gates against the registers, and the memories would then be clocked a gate and a buffer after
@@ -28,6 +38,30 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: [llength $memory_gates] memory clock gates taken off the tree"
+
+# EARLY CLOCK GATES
+# The ingress stage takes the port data with no register delay, so its inputs need hold, which
+# the register files' inputs, fed from the stage, can spare. The stage's gates are taken off the
+# tree as well and hang, after it, on a tap of their own on the port net, so that the stage is
+# clocked ahead of the other fabric registers and its gates load no tree buffer. Each gate is
+# sized up to drive its 16 flops alone.
+set early_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach pattern $early_clock_gates {
+    if {[string match $pattern [$inst getName]]} { lappend early_gates $inst; break }
+  }
+}
+set early_clock_net ""
+foreach gate $early_gates {
+  set net [[$gate findITerm CLK] getNet]
+  if {[llength [$net getBTerms]] != 1} { error "cts: [$gate getName] is not clocked from a port" }
+  if {$early_clock_net ne "" && $net ne $early_clock_net} { error "cts: the early gates are on two clocks" }
+  set early_clock_net $net
+  [$gate findITerm CLK] disconnect
+  $gate swapMaster [[ord::get_db] findMaster $early_clock_gate_master]
+}
+puts "cts: [llength $early_gates] early clock gates taken off the tree"
 
 # CLOCK TREE
 # The tiles stay on the tree as sinks with the insertion delay of their Liberty view, so each
@@ -65,51 +99,25 @@ proc net_driver {net} {
   return ""
 }
 
-# EARLY CLOCK GATES
-# The ingress stage takes the port data with no register delay, so its inputs need hold, which
-# the register files' inputs, fed from the stage, can spare. Each of the stage's clock gates is
-# sized up to drive its flops without the buffer that the tree builder put under it, and hangs
-# one tree level above its leaf, so that the stage is clocked ahead of the other fabric
-# registers. Tree buffers left without loads go.
-proc remove_tree_buffer {buffer} {
-  set input [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $buffer} continue
-    $iterm disconnect
-    $iterm connect $input
+# The early gates' tap sits amid them, so that the port net stays short.
+if {[llength $early_gates]} {
+  set xs {}
+  set ys {}
+  foreach gate $early_gates {
+    lassign [$gate getLocation] x y
+    lappend xs $x
+    lappend ys $y
   }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-}
-
-set early_gates {}
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  foreach pattern $early_clock_gates {
-    if {[string match $pattern [$inst getName]]} { lappend early_gates $inst; break }
-  }
-}
-foreach inst $early_gates {
-  $inst swapMaster [[ord::get_db] findMaster $early_clock_gate_master]
-  set gated [[$inst findITerm GCLK] getNet]
-  foreach iterm [$gated getITerms] {
-    set sink [$iterm getInst]
-    if {$sink ne $inst && [string match BUF* [[$sink getMaster] getName]]} { remove_tree_buffer $sink }
-  }
-  set net [[$inst findITerm CLK] getNet]
-  set driver [net_driver $net]
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    error "cts: [$inst getName] hangs on no tree buffer"
-  }
-  set parent [[$driver findITerm A] getNet]
-  [$inst findITerm CLK] disconnect
-  [$inst findITerm CLK] connect $parent
-  if {[llength [$net getITerms]] == 1} {
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-  }
-  puts "cts: [$inst getName] drives [llength [$gated getITerms]] pins from [$parent getName]"
+  set root_net $early_clock_net
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $early_clock_tap] clkbuf_early_[$early_clock_net getName]]
+  set net [odb::dbNet_create $block clknet_early_[$early_clock_net getName]]
+  $net setSigType CLOCK
+  [$tap findITerm A] connect $root_net
+  [$tap findITerm Y] connect $net
+  foreach gate $early_gates { [$gate findITerm CLK] connect $net }
+  $tap setLocation [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}] [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+  $tap setPlacementStatus PLACED
+  puts "cts: [llength $early_gates] early clock gates on [$net getName], tapped from [$root_net getName]"
 }
 
 # Each memory clock gate hangs on the tree net, on the path from the root to the leaf buffer
@@ -178,11 +186,12 @@ foreach entry $memory_gates {
 
   # A gate that ends on the port net hangs on it directly, since no tap can make it earlier. It
   # sits by the pin and drives the long wire itself, which keeps the port's load light and the
-  # whole tree early.
+  # whole tree early, and it takes the faster Vt, since the memory still comes late.
   set driver [net_driver $parent]
   if {$driver eq ""} {
     set box [[lindex [[lindex [$parent getBTerms] 0] getBPins] 0] getBBox]
     $gate setLocation [$box xMin] [$box yMax]
+    $gate swapMaster [[ord::get_db] findMaster $port_memory_gate_master]
     [$gate findITerm CLK] connect $parent
     continue
   }

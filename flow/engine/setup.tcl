@@ -80,12 +80,15 @@ set memory_clock_pin_names {clk wclk rclk}
 
 # Memory clock lead over the mean register arrival at SS. The memories' inputs need 50 ps of hold
 # and have over 250 ps of setup to spare, and their reads gain what the lead gives. The gate
-# delay is that of a tap buffer and a memory clock gate, at SS.
+# delay is that of a tap buffer and a memory clock gate, at SS. The tap drives the long wire to
+# its gate, which at x4 left a gate's clock slew just over its limit.
 set memory_clock_lead 50
 set memory_gate_delay 75
-set memory_tap_buffer BUFx4_ASAP7_75t_L
+set memory_tap_buffer BUFx8_ASAP7_75t_L
 set early_clock_gates {u_ingress_fifo.g_stage*}
-set early_clock_gate_master ICGx4_ASAP7_75t_L
+set early_clock_gate_master ICGx4_ASAP7_75t_R
+set early_clock_tap BUFx12f_ASAP7_75t_L
+set port_memory_gate_master ICGx4_ASAP7_75t_L
 
 # Insertion delay inside the tile for a clock slew at its clk pin, interpolated in the rising
 # max_clock_tree_path table of the tile's Liberty view of the corner.
@@ -181,6 +184,6 @@ set supply_nets {VDD VSS}
 set spare_placement cover
 set spare_vt L
 set spare_reach 30
-set spare_margin 6
+set spare_margin 4
 set spare_bin 4.32
 set spare_channel_masters {fakeram_256x128}

@@ -4,16 +4,14 @@ BUSBITCHARS "[]" ;
 DESIGN spares_incomplete ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 40000 40000 ) ;
-COMPONENTS 16 ;
+COMPONENTS 14 ;
     - spare_c00_flop_0 SDFHx1_ASAP7_75t_L + PLACED ( 2160 2160 ) N ;
     - spare_c00_flop_1 SDFHx1_ASAP7_75t_L + PLACED ( 3510 2160 ) N ;
     - spare_c00_ao22 AO22x1_ASAP7_75t_L + FIXED ( 2160 2430 ) FS ;
     - spare_c00_aoi AOI21x1_ASAP7_75t_L + FIXED ( 2646 2430 ) FS ;
     - spare_c00_oai OAI21x1_ASAP7_75t_L + FIXED ( 3078 2430 ) FS ;
-    - spare_c00_nand_0 NAND2x1_ASAP7_75t_L + FIXED ( 3510 2430 ) FS ;
-    - spare_c00_nand_1 NAND2x1_ASAP7_75t_L + FIXED ( 3834 2430 ) FS ;
-    - spare_c00_nor_0 NOR2x1_ASAP7_75t_L + FIXED ( 2160 2700 ) N ;
-    - spare_c00_nor_1 NOR2x1_ASAP7_75t_L + FIXED ( 2484 2700 ) N ;
+    - spare_c00_nand NAND2x1_ASAP7_75t_L + FIXED ( 3510 2430 ) FS ;
+    - spare_c00_nor NOR2x1_ASAP7_75t_L + FIXED ( 2160 2700 ) N ;
     - spare_c00_inv INVx1_ASAP7_75t_L + FIXED ( 2808 2700 ) N ;
     - spare_c00_invx2 INVx2_ASAP7_75t_L + FIXED ( 2970 2700 ) N ;
     - spare_c00_buf BUFx2_ASAP7_75t_L + FIXED ( 3186 2700 ) N ;
@@ -30,9 +28,9 @@ NETS 3 ;
     - spare_c00_low ( spare_c00_tie L ) ( spare_c00_flop_0 D ) ( spare_c00_flop_1 D )
       ( spare_c00_ao22 A1 ) ( spare_c00_ao22 A2 ) ( spare_c00_ao22 B1 ) ( spare_c00_ao22 B2 )
       ( spare_c00_aoi A1 ) ( spare_c00_aoi A2 ) ( spare_c00_aoi B ) ( spare_c00_oai A1 ) ( spare_c00_oai A2 )
-      ( spare_c00_oai B ) ( spare_c00_nand_0 A ) ( spare_c00_nand_0 B ) ( spare_c00_nand_1 A )
-      ( spare_c00_nand_1 B ) ( spare_c00_nor_0 A ) ( spare_c00_nor_0 B ) ( spare_c00_nor_1 A )
-      ( spare_c00_nor_1 B ) ( spare_c00_inv A ) ( spare_c00_invx2 A ) ( spare_c00_buf A ) + USE SIGNAL ;
+      ( spare_c00_oai B ) ( spare_c00_nand A ) ( spare_c00_nand B )
+      ( spare_c00_nor A ) ( spare_c00_nor B )
+      ( spare_c00_inv A ) ( spare_c00_invx2 A ) ( spare_c00_buf A ) + USE SIGNAL ;
     - n_near ( u_logic_near Y ) ( spare_c00_buf Y ) + USE SIGNAL ;
 END NETS
 END DESIGN
