@@ -183,3 +183,68 @@ runs, the queue depth against the egress feeder's open runs, back-to-back accept
 of the first summed beat, back-pressure across a run boundary, either reset alone clearing the queue, the header
 decode, the 1.1 bench's zeros above bit 4, the cell budget (20 to 40 flops and under 200 gates), and the
 unchanged pins and LEF.
+
+Base revision with spare cells (release 1.3)
+--------------------------------------------
+
+The change plan of release 1.3 was reviewed in the same way, against the requirements, the released
+specification, interface and integration notes, the ingress FIFO and reset RTL, the engine's clock tree scripts
+and constraints, and the bench. The B rows carry the findings of the design review of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The plan clocked the fabric memories 50 ps ahead of their registers, as the core memories are. The fabric
+       tree is three buffers deep and a memory clock gate with its tap costs about 75 ps at SS (89 ps in the
+       routed 1.2), so even a gate hung on the port net clocks its memory at about 96 to 110 ps, against 131 ps
+       at the registers in 1.0. The memories are then only 21 to 35 ps early at SS and 7 to 17 ps at FF. About
+       300 register-file pins on ``clk_fab`` miss hold by 23 to 33 ps, more than a hold bar of 69 cells plus one
+       for each stage flop allows.
+     - high
+     - The six fabric memory gates hang on the port net by the clock pin, and their arrival against the fabric
+       registers is measured and stated. Delay cells at the 304 register-file input pins on ``clk_fab`` repair
+       the rest of the hold, each counted by cause. The hub's hold bar is 1.1's 69 plus one for each of those
+       pins and one for each of the 257 stage flops, 630 in all, under half of 1.0's 2,690. The fabric register
+       latency target is 170 ps at SS, since the stage adds about 257 sinks to a tree of about 355, and the tree
+       holds no buffer whose only job is delay (Clocking).
+     - sign-off hold at FF in both modes; ``make hold-causes`` (every hold repair cell by cause); the fabric tree
+       check in ``make own-checks`` (``scripts/check_clock_tree.py``)
+   * - B2
+     - With the crossbar channels kept free of clusters, a cell at bank 1's pins at mid-height (131.11, 87.36) is
+       37.6 um from the nearest legal cluster place, so the 30 um reach fails at the pin side of every bank.
+     - high
+     - One cluster in each crossbar channel at the mid-height of each bank row, six in all. Only the macro halos
+       and the notch stay free of clusters (Spare cells).
+     - the spare cell check on the routed engine, ``make spares-engine``; ``make spares-cut``, which must fail on
+       a copy without the cluster of one channel
+   * - B3
+     - The engine bench, which release 1.3 keeps unchanged, sweeps a reset from one ``clk_fab`` cycle before a
+       beat's acceptance to four ``clk_core`` cycles after it (-1.333 to +3.556 ns), where the word reached an
+       output slot in 1.2. With the stage the word reaches the slot by +4.889 ns, so a reset in the last 1.333 ns
+       of the transfer is never tried, and the bench still passes.
+     - medium
+     - No design change. The ingress FIFO's own bench repeats the sweep with its reference at the register-file
+       write.
+     - ``make ingress-bench``, ``test=sweep``
+   * - B4
+     - ``in_first`` is used at acceptance and never read again, so a staged copy would have no reader and would
+       be swept by synthesis or left as a dead flop.
+     - low
+     - Only ``in_data`` and a valid bit are staged (Ingress FIFO).
+     - the synthesized ingress FIFO, whose stage keeps only the data flops and ``stage_valid``; the stage flop
+       count (257) in the release 1.3 record
+
+Checked with no fault shown: fullness with the staged beat (a capacity of 128 beats, ``full`` set at the edge that
+accepts the 128th), the Gray pointer moving only with the write, the empty side, the clearing of the stage
+against the order of the port closing and the reset, the alignment rule and the reopening after a reset, resets
+at the minimum length, the stage in shift mode, setup at the ingress pins, the enable of the stage's clock gates,
+the cell area headroom (267.9 um2 against about 94 um2 of stage flops, 45 to 75 um2 of spares and the hold cells),
+power, the tile's spare reach, the hub's spare count (259 to 1,038 cells for the share band), tile utilization
+and the IR drop headroom.

@@ -537,18 +537,19 @@ A beat is accepted at a ``clk_fab`` edge at which ``in_valid`` and ``in_ready`` 
 beat is pushed into the FIFO, except those that the alignment rule drops after a reset (see Resets). ``in_first``
 is used at acceptance only and is not stored.
 
-* A pushed beat is taken into the ingress stage, a register on ``clk_fab`` that holds ``in_data`` and a valid bit.
-  The data flops load only on a push and have no reset, since a beat is written only while its valid bit is set.
+* A pushed beat is taken into the ingress stage, a register on ``clk_fab`` that holds ``in_data`` and a valid bit
+  (``stage_valid``). The 256 data flops are clock-gated by the push, as every register array is, through 16 clock
+  gates of 16 flops each. They have no reset, since a beat is written only while its valid bit is set.
 * At the next ``clk_fab`` edge the four register files are written from the stage, so their write enable, address
   and data all come from registers. The stage takes the next beat at the same edge, and the FIFO accepts one beat
   a ``clk_fab`` cycle while it has room.
 * The write pointer, and the Gray pointer that the core side samples, move only with the write into the register
   files and never at acceptance. The core side cannot read a row before it is written.
-* Fullness is kept by a separate count of pushed beats, which is the words written plus the staged beat, against
-  the read pointer as the fabric side sees it. ``full`` is a register, set at the edge that pushes the beat that
-  fills the 128 entries. ``in_ready`` is ``full`` inverted and gated by ``fab_open``, which the reset control
-  lowers to close the ports. The host therefore sees a capacity of 128 beats, and no beat is accepted without a
-  free entry. Beats dropped by the alignment rule are not counted.
+* Fullness is kept by a separate 8-bit count of pushed beats (``accepted``) and its Gray copy. The count is the
+  words written plus the staged beat, and is compared with the read pointer as the fabric side sees it. ``full`` is
+  a register, set at the edge that pushes the beat that fills the 128 entries. ``in_ready`` is ``full`` inverted
+  and gated by ``fab_open``, which the reset control lowers to close the ports. The host therefore sees a capacity
+  of 128 beats, and no beat is accepted without a free entry. Beats dropped by the alignment rule are not counted.
 * A read frees its entry for the fabric side at the third ``clk_fab`` edge after the read, when ``full`` can
   clear.
 
@@ -602,6 +603,8 @@ Resets
 * The ports reopen only when both sides have left reset. After any reset the fabric side accepts and drops beats
   until it sees ``in_first``, so a sender that was not reset cannot deliver the tail of a cut packet as a header.
 * While the core reset is active every clock-gate enable is forced on, so registers behind a closed gate see it.
+  The ingress stage's gates are the exception. The push alone enables them, and the data flops behind them have
+  no reset.
 * Each raw reset must be held low for at least four cycles of the slower clock: 5.33 ns in func mode and 40 ns in
   shift mode.
 
@@ -712,7 +715,8 @@ The figures in this section are those of release 1.1, the last release built fro
 to be measured again on the 1.3 layout. Since then the twist selection has added 33 flops to the twist unit (16
 for ``twist_factor``, 6 for the selection queue, 9 for ``run_beat`` and 2 for the run length). The ingress stage
 has added 273 flops on ``clk_fab`` to the ingress FIFO, which are 256 for the data, one for the valid bit and 16
-for the count of pushed beats and its Gray code.
+for the count of pushed beats and its Gray code, and 16 clock gates in front of the data flops. Layout of release
+1.3 also adds the spare cells, which count as placed cells (see Spare cells).
 
 Floorplan
 ---------
@@ -781,30 +785,63 @@ Clocking
 SS. The engine's tree feeds each tile's ``clk`` pin early by that delay, so that the tile registers and the hub
 registers see one balanced clock.
 
+Memory clocks
+~~~~~~~~~~~~~
+
 Every memory clock pin is driven by a clock gate of its own (ICGx4), enabled by the SRAM's ``chip_enable`` or by
 the register file port's enable, because a memory draws its clock power on every edge, selected or not. The
 memories' inputs need 50 ps of hold and have over 250 ps of setup to spare, so we clock them ahead of the
-registers that drive them, and their reads gain that time.
+registers that drive them, and their reads gain that time. The tree builder would balance the gates against the
+registers, so their clock pins are taken off the clock nets before the tree is built and hung on the tree once it
+stands.
 
-On ``clk_core`` the gates' clock pins are taken off before the tree is built. Each is then fed, through a tap
-buffer, from the latest tree net that should bring the memory's clock 50 ps ahead of the hub registers' mean
-arrival at SS. The tree levels are coarse, so the memories come out unevenly early. Their range at SS is to be
-measured on the 1.3 layout.
+On ``clk_core`` each gate is fed through a tap buffer (BUFx8) from the latest tree net that should bring the
+memory's clock 50 ps ahead of the hub registers' mean arrival at SS. The tap drives the long wire to its gate, and
+at x4 it left the gate's clock slew over its limit. The tree levels are coarse, so the memories come out unevenly
+early. Their range at SS is to be measured on the 1.3 layout.
+
+Fabric clock
+~~~~~~~~~~~~
 
 ``clk_fab`` has its own tree, three buffers deep, and reaches only the fabric side of the six FIFOs, the ingress
-stage among them, and of the reset control. No buffer on it serves only as delay. The clock latency of the fabric
-registers must stay at or under 170 ps at SS. Its figure is to be measured on the 1.3 layout.
+stage among them, and of the reset control. It has no delay at its root and no buffer whose only job is delay. The
+ingress write is not clocked early either, because it takes its data, address and enable from the stage
+registers (see Ingress FIFO). The clock latency of the fabric registers must stay at or under 170 ps at SS. Its
+figure is to be measured on the 1.3 layout.
 
 The six fabric memory clock gates hang on the ``clk_fab`` port net itself. They are the write gates of the four
-ingress register files and the read gates of the two egress register files. Even there a gate and its tap take
-about 75 ps at SS, so we estimate that these memories are clocked only about 20 to 35 ps ahead of the fabric
-registers at SS and 7 to 17 ps at FF, short of the 50 ps of hold. Their arrival against the fabric registers is to
-be measured on the 1.3 layout. The rest of the hold at the register-file pins on ``clk_fab`` is repaired by delay
-cells, and each repair cell is counted by its cause. These are about 300 pins: the write data, address and enable
-of the four ingress register files, and the read address and enable of the two egress register files.
+ingress register files and the read gates of the two egress register files. Each gate is placed by the clock pin
+and drives the long wire to its memory alone, which keeps the port's load light, and it is swapped to the LVT
+ICGx4, since these memories still come late. A memory clock gate costs about 75 ps at SS and the tree is shallow,
+so we estimate that these memories are clocked only about 20 to 35 ps ahead of the fabric registers at SS and 7 to
+17 ps at FF, short of the 50 ps of hold. Their arrival against the fabric registers is to be measured on the 1.3
+layout. The rest of the hold at the 304 register-file input pins on ``clk_fab`` is repaired by delay cells, and
+each repair cell is counted by its cause. These pins are the write data, address and enable of the four ingress
+register files (72 each) and the read address and enable of the two egress register files (8 each).
 
-The ingress write clocks need not come earlier than the other fabric memory clocks, because the write takes its
-data, address and enable from the stage registers (see Ingress FIFO).
+The ingress stage takes its data from the pins with no register in front of it, so its inputs need hold, which
+the register-file inputs that the stage drives can spare. Its 16 clock gates are therefore also taken off the
+clock net before the tree is built. They are swapped to the RVT ICGx4, so that each drives its 16 flops with no
+buffer below it, and they hang on a tap buffer of their own (BUFx12f) on the port net, placed amid them. The stage
+is thus clocked ahead of the other fabric registers, and its gates load no tree buffer. The stage flops sit by the
+ingress pins (see Floorplan).
+
+Hold repair
+~~~~~~~~~~~
+
+In the engine, setup repair before the tree pads hold against ideal clocks, mostly at memory inputs that the tree
+then clocks early. These hold cells are removed before the tree is built, and hold is repaired on the built tree.
+
+The engine's tree stage repairs only the hold misses beyond 30 ps, and routing repairs the rest. Placement
+estimates take the wires from the fabric clock pin to the register files' clock gates as longer than they route,
+and overstate the misses at the files' inputs by 20 to 40 ps at FF.
+
+Hold repair in the engine uses only the two longest delay cells (HB3 and HB4). Most of its misses are the register
+files' fabric inputs, each short by 10 to 30 ps at FF, and one long cell mends each of them where the shorter cells
+took two.
+
+Scan
+~~~~
 
 Scan uses SDFHx1 flops, whose chains invert at each stage, and ICG clock gates with their test pin on
 ``scan_en``. The tile has two chains. The engine has 20: chains 0 to 15 through the tiles, 16 to 18 the hub's
@@ -813,8 +850,138 @@ and regrouped by leaf net once the tree stands, so that a hop seldom joins two b
 ends on the flop nearest its scan output. No chain mixes clocks, and no chain ends on the first stage of a
 synchronizer.
 
-The ingress stage's flops are on ``clk_fab`` and join the fabric chain. The chain lengths, and with them the
-shift cycles of a full load, are to be measured on the 1.3 layout.
+The ingress stage's flops are on ``clk_fab`` and join the fabric chain. The spare flops are on the chains too (see
+Spare cells). The chain lengths, and with them the shift cycles of a full load, are to be measured on the 1.3
+layout.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only ECOs, in clusters that all hold one fixed mix of 12 LVT cells. The
+mix follows the changes that an ECO of this design is likely to need: an inverted or gated enable, a multiplexer
+select, a parity or compare bit, and a bit retimed through two flops.
+
+.. list-table:: Cluster mix
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Count
+     - Use in an ECO
+   * - ``flop_0``, ``flop_1``
+     - SDFHx1
+     - 2
+     - a retimed bit, or one bit delayed by two cycles, on the design's own scan flop
+   * - ``xnor``
+     - XNOR2x1
+     - 1
+     - a parity or compare bit
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - a 2-to-1 multiplexer, with one of the inverters on its select, since the library has no multiplexer
+   * - ``aoi``, ``oai``
+     - AOI21x1, OAI21x1
+     - 1 each
+     - an enable gated by a condition, or a set or clear term
+   * - ``nand``, ``nor``
+     - NAND2x1, NOR2x1
+     - 1 each
+     - an inverted or gated enable
+   * - ``inv``, ``invx2``
+     - INVx1, INVx2
+     - 1 each
+     - an inverted signal, the multiplexer's select
+   * - ``buf``
+     - BUFx2
+     - 1
+     - a signal carried to a farther load
+   * - ``tie``
+     - TIELOx1
+     - 1
+     - ties every input of the cluster
+
+A spare cell is named ``spare_<cluster>_<role>``. The hand-off lists every spare cell of each level with its type,
+cluster, lower left corner and orientation (``dsl_tile_spare_cells.txt`` and ``dsl_engine_spare_cells.txt``),
+written from the final layout by ``scripts/spare_list.py``.
+
+Ties and wiring
+~~~~~~~~~~~~~~~
+
+The tie cell's output is one net that ties every gate input of the cluster and the D pin of both flops, and no
+cell outside the cluster uses it. Gate outputs are left open. The gates, the tie cell and the tie net are
+``dont_touch``, and the gates and the tie cell are fixed on free sites clear of the tap cells, so that
+legalization moves the logic around them. Any spare pin is therefore reconnected by a change of metal and vias
+alone.
+
+The spare flops stay movable, because the tree builder must reconnect their clock pins and repair may resize
+them. Before the tree is built, each flop's clock pin is joined to the root clock net of the register nearest to
+it, that is, the port net above that register's buffers and clock gates. The tree builder then clocks it from a
+leaf like any other sink, so an ECO that uses a spare flop needs no clock wiring. Note that a spare flop sits
+behind no clock gate and loads at every edge. An ECO that needs a load enable builds a hold multiplexer from the
+cluster's AO22 and an inverter.
+
+Every spare flop has its scan enable on ``scan_en`` and is stitched into a chain of its own clock, like every
+other flop. The scan therefore reaches it, no chain holds a flop without a clock, and a flop taken into use by an
+ECO keeps its place in the chain, so the ECO rewires only its D and Q. The scan shift simulation shifts through
+the spare flops with the rest.
+
+Placement
+~~~~~~~~~
+
+The flow places the clusters right after global placement and finds the rows, macros and blockages by query. No
+cluster sits in a macro halo or in the notch, which the rows leave out.
+
+* The tile takes a 4 x 4 grid over its 72.6 um core, each cluster at the legal place nearest to its grid point.
+  The grid pitch is 18.2 um, so no cell is more than 12.8 um from a grid point. That leaves room in the 20 um
+  reach for a cluster's shift to a legal place and for legalization.
+* The hub first takes one cluster in each of the two crossbar channels at the mid-height of each bank row (the
+  two spinor rows and the link row), six in all. The memory input buffers and crossbar registers at the bank pins
+  are over 30 um from any place outside the channels, and each channel holds its own cluster and no other.
+* The hub's other clusters follow where global placement put the logic. The placed cells are counted in 4.32 um
+  squares, and of the legal places the one that reaches the most cells not yet reached is taken, until every
+  square is reached. A square counts as reached within the 30 um reach less 4 um, which covers the square's size,
+  legalization and repair. The port buffers come later, so each signal pin counts as a cell on the row nearest to
+  it. The soft blockages at the channel mouths keep out global placement alone and may hold clusters.
+
+The tile therefore has 16 clusters (192 spare cells). The hub's count of clusters is to be measured on the 1.3
+layout.
+
+Rules
+~~~~~
+
+The project's spare cell check measures these rules on the routed layout of each level (``make spares-tile`` and
+``make spares-engine``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Tile
+     - Engine (hub)
+   * - Share of the level's placed cells
+     - 0.5 to 2%
+     - 0.5 to 2%
+   * - Distance from every placed logic cell to the nearest complete cluster
+     - at most 20 um
+     - at most 30 um
+   * - Clusters in the crossbar channels
+     -
+     - exactly one in each of the six, its centre within 2.16 um of the bank row's mid-height
+   * - Spare cells in a macro or its 1.08 um halo
+     - none
+     - none
+
+Placed cells are the level's standard cells, spare cells included, without fill, decap and tap cells. Logic cells
+are the placed cells that are not spare cells. Distances run in a straight line from the centre of a logic cell to
+the centre of a cluster, the mean of its cells' centres. A cluster is complete when it holds every role of the
+mix on a cell of its kind, every gate input and both D pins are on its own tie net, every gate output is open and
+both flops are clocked. The check is seen to fail on a copy of the engine layout without the cluster of one
+channel (``make spares-cut``).
+
+The other checks that count cells count the spare cells with the rest (the Vt share, the scan flops of the
+floorplan check and the scan shift). The report of the cells that layout adds lists them as a class of their
+own, so no repair count holds them.
 
 RTL freeze and releases
 -----------------------
