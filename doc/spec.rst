@@ -880,8 +880,8 @@ select, a parity or compare bit, and a bit retimed through two flops.
      - AO22x1
      - 1
      - a 2-to-1 multiplexer, with one of the inverters on its select, since the library has no multiplexer
-   * - ``aoi``, ``oai``
-     - AOI21x1, OAI21x1
+   * - ``ao21``, ``oa21``
+     - AO21x1, OA21x2
      - 1 each
      - an enable gated by a condition, or a set or clear term
    * - ``nand``, ``nor``

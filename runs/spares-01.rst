@@ -75,3 +75,13 @@ spares below. The difference in hub hold buffers is larger than the spares expla
 
 Cells and areas are the added-cells report's final figures, slacks the flow's final report. The sign-off
 command was not run on these layouts, and no ECO has yet reconnected a spare cell.
+
+Later changes
+-------------
+
+The figures above are those of the 14-cell mix. The release build takes a mix of 12: one NAND and one NOR in
+place of two of each, which saves about 8 um2 of the hub's cell area, and a hub margin of 4 um in place of 6,
+which gives fewer clusters. The tile's sign-off then found one V0.M1.AUX.3 violation inside a spare AOI21x1,
+whose three inputs share the tie net: the router widened the cell's M1 pin with two 7 nm patches over a V0. With
+AO21x1 and OA21x2 for the AND-OR and OR-AND gates the tile's DRC passed. The release record gives the figures of
+that build.

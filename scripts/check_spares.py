@@ -16,7 +16,7 @@ PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 # the multiplexer, with an inverter on its select.
 MIX = {
     "flop_0": "SDFH", "flop_1": "SDFH",
-    "xnor": "XNOR2|XOR2", "ao22": "AO22", "aoi": "AOI21", "oai": "OAI21",
+    "xnor": "XNOR2|XOR2", "ao22": "AO22", "ao21": "AO21", "oa21": "OA21",
     "nand": "NAND2", "nor": "NOR2",
     "inv": "INV", "invx2": "INV", "buf": "BUF", "tie": "TIELO",
 }

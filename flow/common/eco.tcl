@@ -30,9 +30,10 @@ proc net_signatures {} {
 }
 
 # The ECO acts on misses alone, and then repairs up to the margins: repair also pads ends that
-# meet hold narrowly, which would reroute a clean layout for nothing.
+# meet hold narrowly, which would reroute a clean layout for nothing. A level may count hold
+# under eco_hold_trigger as missed, where the flow's extraction reads hold better than sign-off.
 with_output_to_variable limits { report_check_types -violators -max_slew -max_capacitance -max_fanout }
-set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 || [string match *VIOLATED* $limits]}]
+set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < $eco_hold_trigger || [string match *VIOLATED* $limits]}]
 
 if {$misses} {
   set before [net_signatures]

@@ -45,6 +45,7 @@ set_dont_use [get_lib_cells {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4
 # Slack in picoseconds that timing repair keeps in hand; a level may raise them.
 set setup_margin 0
 set hold_margin 0
+set eco_hold_trigger 0
 
 # Hold is repaired with the delay cells, which give more delay for their area than buffers
 # do. They serve hold repair alone: design repair would take them for repeaters on long wires.

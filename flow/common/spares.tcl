@@ -9,8 +9,8 @@ set spare_mix {
   flop    SDFHx1  2
   xnor    XNOR2x1 1
   ao22    AO22x1  1
-  aoi     AOI21x1 1
-  oai     OAI21x1 1
+  ao21    AO21x1  1
+  oa21    OA21x2  1
   nand    NAND2x1 1
   nor     NOR2x1  1
   inv     INVx1   1

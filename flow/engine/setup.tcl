@@ -61,6 +61,10 @@ set macro_orientations {R0 MY}
 # the flow's extraction and sign-off's.
 set hold_margin 5
 
+# At the stage's input pins the flow's extraction reads hold about 1.5 ps better than sign-off,
+# so the ECO stage repairs any end under 2 ps.
+set eco_hold_trigger 2
+
 # Placement estimates take the wires from the fabric clock pin to the register files' clock
 # gates as longer than they route, and overstate the hold misses at the files' inputs by 20 to
 # 40 ps at FF. The tree stage mends only the misses beyond that, and routing mends the rest on

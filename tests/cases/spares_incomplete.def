@@ -8,8 +8,8 @@ COMPONENTS 14 ;
     - spare_c00_flop_0 SDFHx1_ASAP7_75t_L + PLACED ( 2160 2160 ) N ;
     - spare_c00_flop_1 SDFHx1_ASAP7_75t_L + PLACED ( 3510 2160 ) N ;
     - spare_c00_ao22 AO22x1_ASAP7_75t_L + FIXED ( 2160 2430 ) FS ;
-    - spare_c00_aoi AOI21x1_ASAP7_75t_L + FIXED ( 2646 2430 ) FS ;
-    - spare_c00_oai OAI21x1_ASAP7_75t_L + FIXED ( 3078 2430 ) FS ;
+    - spare_c00_ao21 AO21x1_ASAP7_75t_L + FIXED ( 2646 2430 ) FS ;
+    - spare_c00_oa21 OA21x2_ASAP7_75t_L + FIXED ( 3078 2430 ) FS ;
     - spare_c00_nand NAND2x1_ASAP7_75t_L + FIXED ( 3510 2430 ) FS ;
     - spare_c00_nor NOR2x1_ASAP7_75t_L + FIXED ( 2160 2700 ) N ;
     - spare_c00_inv INVx1_ASAP7_75t_L + FIXED ( 2808 2700 ) N ;
@@ -27,8 +27,8 @@ NETS 3 ;
     - clk ( PIN clk ) ( spare_c00_flop_0 CLK ) ( spare_c00_flop_1 CLK ) + USE SIGNAL ;
     - spare_c00_low ( spare_c00_tie L ) ( spare_c00_flop_0 D ) ( spare_c00_flop_1 D )
       ( spare_c00_ao22 A1 ) ( spare_c00_ao22 A2 ) ( spare_c00_ao22 B1 ) ( spare_c00_ao22 B2 )
-      ( spare_c00_aoi A1 ) ( spare_c00_aoi A2 ) ( spare_c00_aoi B ) ( spare_c00_oai A1 ) ( spare_c00_oai A2 )
-      ( spare_c00_oai B ) ( spare_c00_nand A ) ( spare_c00_nand B )
+      ( spare_c00_ao21 A1 ) ( spare_c00_ao21 A2 ) ( spare_c00_ao21 B ) ( spare_c00_oa21 A1 ) ( spare_c00_oa21 A2 )
+      ( spare_c00_oa21 B ) ( spare_c00_nand A ) ( spare_c00_nand B )
       ( spare_c00_nor A ) ( spare_c00_nor B )
       ( spare_c00_inv A ) ( spare_c00_invx2 A ) ( spare_c00_buf A ) + USE SIGNAL ;
     - n_near ( u_logic_near Y ) ( spare_c00_buf Y ) + USE SIGNAL ;
