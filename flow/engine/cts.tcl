@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # the tree then clocks early. Those cells go, and hold is repaired on the tree.
 set ideal_hold_cells {}
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} { lappend ideal_hold_cells [$inst getName] }
+  if {[regexp {^hold\d+$} [$inst getName]]} { lappend ideal_hold_cells [$inst getName] }
 }
 if {[llength $ideal_hold_cells]} { remove_buffers {*}$ideal_hold_cells }
 puts "cts: [llength $ideal_hold_cells] hold cells of ideal clocks removed"

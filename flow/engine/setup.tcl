@@ -74,6 +74,9 @@ set cts_hold_margin -30
 # Most hold misses of the engine are the register files' fabric inputs, each short by 10 to 30 ps
 # at FF. The two longest delay cells mend each with one cell, where the short ones took two.
 set hold_delay_cells {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set port_delay_ports {in_data*}
+set port_delay_cell HB4xp67_ASAP7_75t_L
+set port_delay_count 256
 
 # CLOCK TREE
 # The memories' clock pins stay off the tree while it is built and join its leaves after.
@@ -90,7 +93,7 @@ set memory_clock_lead 50
 set memory_gate_delay 75
 set memory_tap_buffer BUFx8_ASAP7_75t_L
 set early_clock_gates {u_ingress_fifo.g_stage*}
-set early_clock_gate_master ICGx4_ASAP7_75t_R
+set early_clock_gate_master ICGx4_ASAP7_75t_L
 set early_clock_tap BUFx12f_ASAP7_75t_L
 set port_memory_gate_master ICGx4_ASAP7_75t_L
 
@@ -188,6 +191,6 @@ set supply_nets {VDD VSS}
 set spare_placement cover
 set spare_vt L
 set spare_reach 30
-set spare_margin 4
+set spare_margin 6
 set spare_bin 4.32
 set spare_channel_masters {fakeram_256x128}
