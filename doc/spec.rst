@@ -821,10 +821,16 @@ register files (72 each) and the read address and enable of the two egress regis
 
 The ingress stage takes its data from the pins with no register in front of it, so its inputs need hold, which
 the register-file inputs that the stage drives can spare. Its 16 clock gates are therefore also taken off the
-clock net before the tree is built. They are swapped to the RVT ICGx4, so that each drives its 16 flops with no
+clock net before the tree is built. They are swapped to the LVT ICGx4, so that each drives its 16 flops with no
 buffer below it, and they hang on a tap buffer of their own (BUFx12f) on the port net, placed amid them. The stage
 is thus clocked ahead of the other fabric registers, and its gates load no tree buffer. The stage flops sit by the
 ingress pins (see Floorplan).
+
+Even so, each ``in_data`` pin's path to its stage flop is short of hold at FF by about 20 ps, because the port
+budget counts from the mean fabric register arrival and the variation on the clock path is not shared with the
+port. Placement cannot give that delay, so the port buffer of each ``in_data`` pin is a delay cell (HB4) in place
+of a buffer, where a buffer and a delay cell would otherwise stand in series. These 256 cells are counted with
+the hold repair, under the port cause.
 
 Hold repair
 ~~~~~~~~~~~

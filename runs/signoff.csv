@@ -1,37 +1,41 @@
 name,figure,value
-engine,bench_conflict_site_cycles,25.336
+engine,bench_conflict_site_cycles,25.352
 engine,bench_conflict_sites,64
-engine,bench_fill_drain_cycles,55
+engine,bench_fill_drain_cycles,54
 engine,bench_multipliers,3
 engine,bench_plain_conflict_sites,64
-engine,bench_plain_fill_drain_cycles,65
-engine,bench_plain_series_cycles,3243
+engine,bench_plain_fill_drain_cycles,67
+engine,bench_plain_select_series_cycles,2359
+engine,bench_plain_series_cycles,3245
 engine,bench_plain_slot_cycles,1536
 engine,bench_plain_stall_backpressure_cycles,0
 engine,bench_plain_stall_conflict_cycles,1642
 engine,bench_plain_stall_link_cycles,0
-engine,bench_series_cycles,2359
-engine,bench_site_cycles,12.286
+engine,bench_select_runs,6
+engine,bench_select_series_cycles,2360
+engine,bench_series_cycles,2358
+engine,bench_site_cycles,12.281
 engine,bench_slot_cycles,2304
 engine,bench_stall_backpressure_cycles,0
 engine,bench_stall_conflict_cycles,0
 engine,bench_stall_link_cycles,0
-engine,bench_workload_end_ns,4887.3
-engine,bench_workload_start_ns,2790.5
-engine,cell_area_um2,7984.91
+engine,bench_workload_end_ns,4889.1
+engine,bench_workload_start_ns,2793.1
+engine,cell_area_um2,8249.76
 engine,core_area_um2,51406.7
 engine,die_area_um2,137599
 engine,excepted_endpoints,164
 engine,exceptions,14
-engine,hold_slack_ns,0.005582
+engine,hold_slack_ns,0.004462
 engine,max_delays_ns,0.889
 engine,period_ns,0.889
-engine,power_mw,173.048
-engine,setup_slack_ns,0.033882
-engine,site_cycles_times_multipliers,36.858
-engine,synth_cells,42112
-engine,timed_endpoints,43936
-engine,wire_length_um,745562
+engine,power_mw,174.108
+engine,select_cycles_per_run,0.166667
+engine,setup_slack_ns,0.029704
+engine,site_cycles_times_multipliers,36.843
+engine,synth_cells,42885
+engine,timed_endpoints,45364
+engine,wire_length_um,763668
 engine_eco1,bench_conflict_site_cycles,25.336
 engine_eco1,bench_conflict_sites,64
 engine_eco1,bench_fill_drain_cycles,55
@@ -69,34 +73,34 @@ engine_eco1,site_cycles_times_multipliers,36.858
 engine_eco1,synth_cells,42161
 engine_eco1,timed_endpoints,44068
 engine_eco1,wire_length_um,748939
-tile,bench_conflict_site_cycles,25.336
+tile,bench_conflict_site_cycles,25.352
 tile,bench_conflict_sites,64
-tile,bench_fill_drain_cycles,55
+tile,bench_fill_drain_cycles,54
 tile,bench_multipliers,3
 tile,bench_plain_conflict_sites,64
-tile,bench_plain_fill_drain_cycles,65
-tile,bench_plain_series_cycles,3243
+tile,bench_plain_fill_drain_cycles,67
+tile,bench_plain_series_cycles,3245
 tile,bench_plain_slot_cycles,1536
 tile,bench_plain_stall_backpressure_cycles,0
 tile,bench_plain_stall_conflict_cycles,1642
 tile,bench_plain_stall_link_cycles,0
-tile,bench_series_cycles,2359
-tile,bench_site_cycles,12.286
+tile,bench_series_cycles,2358
+tile,bench_site_cycles,12.281
 tile,bench_slot_cycles,2304
 tile,bench_stall_backpressure_cycles,0
 tile,bench_stall_conflict_cycles,0
 tile,bench_stall_link_cycles,0
-tile,bench_workload_end_ns,4887.3
-tile,bench_workload_start_ns,2790.5
-tile,cell_area_um2,3064.06
+tile,bench_workload_end_ns,4889.1
+tile,bench_workload_start_ns,2793.1
+tile,cell_area_um2,3084.52
 tile,core_area_um2,5275.12
 tile,die_area_um2,5593.54
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.007656
+tile,hold_slack_ns,0.003259
 tile,period_ns,0.889
-tile,power_mw,9.27575
-tile,setup_slack_ns,0.017163
+tile,power_mw,9.36478
+tile,setup_slack_ns,0.010781
 tile,synth_cells,18028
-tile,timed_endpoints,13504
-tile,wire_length_um,89718.3
+tile,timed_endpoints,13568
+tile,wire_length_um,91373.8
