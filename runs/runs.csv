@@ -27,3 +27,5 @@ release-1.2-engine,engine,79a3609,signoff release run,33.9,0,5.6,0,0,137599,same
 release-1.2-engine_eco1,engine_eco1,79a3609,signoff release run,35.3,0,5.8,0,0,137599,same run; SIGNOFF PASS with the release bars; 165 cells added 17 removed; 173.17 mW; flat setup +35.2 hold +5.8; 3731 s in all
 spares-01-tile,tile,0a52ef8,final,9.3,0,6.9,0,0,5594,224 spare cells in 16 clusters (1.18%), worst cell 12.8 um from a cluster; cell area 3076.35 um2, 74 hold buffers
 spares-01-engine,engine,0a52ef8,final,28.9,0,4.5,0,0,137599,602 spare cells in 43 clusters (1.12%), worst cell 25.5 um from a cluster, six channel clusters; hub cell area 8264.37 um2, 480 hold buffers
+base-01-tile-record,tile,1505c3d,signoff record run,10.8,0,3.3,0,0,5594,--record; SIGNOFF PASS; 192 spare cells in 16 clusters; cell area 3084.52 um2; 79 hold buffers; 9.36 mW
+base-01-engine-record,engine,1505c3d,signoff record run,29.7,0,4.5,0,0,137599,--record; SIGNOFF PASS; fabric registers 122.9 ps SS; 609 hub hold cells; 516 spare cells in 43 clusters; cell area 8249.76 um2; 174.11 mW; flat setup +29.3 hold +4.4

@@ -11,91 +11,87 @@ at 1.125 GHz as two levels: the tile (`dsl_tile`, 8 copies) and the engine (`dsl
 
 ## Targets and results
 
-Release 1.3, a base-layer revision built from RTL by the full flow, is under way. Its sources already hold
-release 1.2's function: the ECO's RTL, model and bench changes are merged into `rtl/` and `tb/`, and the
-bench is release 1.2's. The figures below are still those of release 1.2 and 1.1, built from their own
-commits. To rebuild 1.2:
+This is release 1.3, a base-layer revision of the tile and the engine built from RTL by the full flow. It takes
+release 1.2's twist selection per run into the sources, registers the ingress write in a stage on `clk_fab` so
+that the fabric clock tree needs no delay at its root, and places spare cells for metal-only ECOs at both levels
+(`runs/base-01-spares-ingress.rst`). At the ports it behaves as release 1.2, with one more `clk_fab` cycle of
+ingress latency.
+
+The 1.3 figures come from one run of `make signoff THREADS=8` on a clean checkout of RELEASE_COMMIT with an empty
+build folder, which gave SIGNOFF PASS at `tile` and `engine` with the sign-off command's release bars and passed
+every own check (`runs/release-04.rst`). The 1.2 figures come from the same command on 79a3609
+(`runs/release-03.rst`), where the engine of 1.2 is the ECO level `engine_eco1`.
+
+| Target | Specification | Tile 1.2 | Tile 1.3 | Engine 1.2 (ECO) | Engine 1.3 |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at every level | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars |
+| Core clock setup, func | 889 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | +17.2 ps | +10.8 ps | +35.3 ps | +29.7 ps |
+| Hold, func and shift | 8 ps uncertainty, at FF and SS | +7.7 FF, +21.4 SS | +3.3 FF, +19.9 SS | +5.8 FF, +19.1 SS | +4.5 FF, +7.4 SS |
+| Flat timing | tile budgets hold across the hierarchy | | | setup +35.2, hold +5.8 | setup +29.3, hold +4.4 |
+| Throughput | at most 13.2 cycles a site (k = 3), with bank conflicts | | | 12.29 | 12.28 |
+| Alternating twist selections | within one cycle a run of one selection | | | 0 cycles a run | 0.17 cycles a run |
+| Fabric register latency | 1.3: at most 170 ps at SS | | | 259 ps SS, 153 ps FF | 122.9 ps SS, 68.8 ps FF |
+| Hold repair cells | 1.3: tile at most 82; hub at most 630 | 82 | 79 | 69 (1.1) | 609 |
+| Spare cells | 0.5 to 2% of placed cells; every cell within 20 um (tile) or 30 um (hub) of a cluster | | 192 in 16 clusters, 1.01%, 12.9 um | | 516 in 43 clusters, 0.96%, 28.6 um |
+| Outline | tile at most 5,600 um2 at 60%; engine an L, box at most 137,700 um2 | 5,593.5 um2, 58.5% | 5,593.5 um2, 58.9% | 137,598.8 um2 | 137,598.8 um2 |
+| SLVT share | at most 32% at each level | 9.7% | 9.8% | 1.1% | 3.4% |
+| Static IR drop | 2% per rail, 0.5% tile and 1.5% engine | 0.32% | 0.29% | 1.25% | 0.86% |
+| Power on the workload, TT | at most 209.8 mW | 9.28 mW | 9.36 mW | 173.17 mW | 174.11 mW |
+| Cell area (`cell_area_um2`), spares included | 1.3: at most 1.0's, tile 3,135.71 um2, engine 8,274.15 um2 | 3,064.06 um2 | 3,084.52 um2 | 8,006.26 um2 | 8,249.76 um2 |
+| Placed cells | about 235,000 | 18,911 | 19,052 | 51,883 hub | 53,743 hub, 206,159 in all |
+| Scan | full scan and clock gating | 2 chains, 3,321 flops | 2 chains, 3,353 flops | 20 chains, 35,967 flops | 20 chains, 36,582 flops |
+
+IR drop is the worse rail. The engine's power counts the tiles and the memories; its hold, area, latency and spare
+figures are the hub's. The figures that touch the SRAMs and register files are estimates, because their views are
+typical only. The hold repair cells of 1.3 include the 256 delay cells that serve as the port buffers of `in_data`,
+and the bar of 630 is 1.1's 69 plus one for each of the 304 register-file inputs on `clk_fab` and one for each of
+the 257 stage flops (`make hold-causes`, `make size-report`).
+
+To rebuild release 1.2, whose engine is an ECO on the 1.1 database:
 
     git worktree add ../yerres-1.2 79a3609
     cd ../yerres-1.2 && make signoff THREADS=8
-
-This was release 1.2, commit 79a3609. It adds two run header fields to the engine, `negate_twist` (the
-run uses -a) and `hop_only` (the run uses no twist), so that runs with different twists go back to back without
-a drain. The change is a functional ECO on the final database of release 1.1 (commit 8c06460): the 1.1 sources,
-bench and flow are unchanged and still rebuild 1.1, the change is the patches in `eco/`, and `make eco1` applies
-it to the engine's final database as a scripted stage (`runs/eco-01-twist-select.rst`). The tile is 1.1's.
-
-The 1.2 figures come from one run of `make signoff THREADS=8` on a clean checkout of 79a3609 with an
-empty build folder, which gave SIGNOFF PASS at `tile`, `engine` (1.1) and `engine_eco1` (1.2) with the sign-off
-command's release bars and passed every own check (`runs/release-03.rst`). The 1.1 figures come from the same
-command on 8c06460 (`runs/release-02.rst`). Later commits add records, documents and the inputs of
-`make integration-figures` only.
-
-| Target | Specification | Tile 1.1 = 1.2 | Engine 1.1 | Engine 1.2 (ECO) |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | PASS, release bars | PASS, release bars | PASS, release bars |
-| Core clock setup, func | 889 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | +17.2 ps | +33.9 ps | +35.3 ps |
-| Hold, func and shift | 8 ps uncertainty, at FF and SS | +7.7 FF, +21.4 SS | +5.6 FF, +20.9 SS | +5.8 FF, +19.1 SS |
-| Flat timing | tile budgets hold across the hierarchy | | setup +33.8, hold +5.6 | setup +35.2, hold +5.8 |
-| Throughput | at most 13.2 cycles a site (k = 3), with bank conflicts | | 12.29 | 12.29; alternating selections 0 cycles a run over one selection |
-| ECO size | at most 500 cells added, no start cell moved | | | 165 added, 17 removed, 16 renamed in place |
-| Frozen views | pins, pin order, outline, placement, LEF | | | unchanged; LEF equal to 1.1's |
-| Outline | tile at most 5,600 um2 at 60%; engine an L, box at most 137,700 um2 | 5,593.5 um2, 58.5% | 137,598.8 um2 | the same |
-| SLVT share | at most 32% at each level | 9.7% | 1.1% | 1.1% |
-| Static IR drop | 2% per rail, 0.5% tile and 1.5% engine | 0.32% / 0.32% | 1.25% / 1.21% | 1.25% / 1.21% |
-| Power on the workload, TT | 1.1: engine at most 209.8 mW | 9.28 mW | 173.05 mW | 173.17 mW |
-| Cell area (`cell_area_um2`) | 1.1: below 1.0's at each level | 3,064.06 um2 | 7,984.91 um2 | 8,006.26 um2 |
-| Placed cells | about 235,000 | 18,911 | 51,735 hub, 203,023 in all | 51,883 hub |
-| Scan | full scan and clock gating | 2 chains, 3,321 flops | 20 chains, 35,934 flops | 20 chains, 35,967 flops |
-
-IR drop is VDD / VSS. The engine's power counts the tiles and the memories. The figures that touch the SRAMs and
-register files are estimates, because their views are typical only. Release 1.0 (commit 833007b) is compared
-with 1.1 in `runs/release-02.rst`.
 
 ## Status
 
 Closed:
 
-- Every level signs off in release 1.2, each in a whole run with the release bars, on the release commit. The
-  figures of `engine_eco1` were recorded in `runs/signoff.csv` by a separate `--record` run on the same layout,
-  because the command takes the release bars and `--record` only in separate runs.
-- The project's own checks passed on the final layouts of both releases of the engine: floorplan and scan,
-  utilization, channels, SLVT share, the scan shift of all 20 chains, the four-state reset simulation and the
-  flat timing. On the ECO layout they also hold the LEF equal to 1.1's, and run the 1.1 bench unchanged on the
-  patched RTL and, in the sign-off command's gate simulation, on its netlists.
-- The ECO's goals pass in `signoff/engine_eco1.toml`: at most 500 cells added, no start cell moved but the
-  listed exceptions, runs that alternate selections within one cycle a run of one selection, and every 1.1 goal.
-- The hand-off of 1.2 takes the engine from the ECO database, builds and reads back, the GDS included.
+- Both levels sign off in release 1.3, each in a whole run with the release bars, on the release commit. The
+  figures were recorded in `runs/signoff.csv` by separate whole `--record` runs on the same layouts, because the
+  command takes the release bars and `--record` only in separate runs.
+- The project's own checks passed on the final layouts: floorplan and scan, utilization, channels, SLVT share,
+  the scan shift of all 20 chains, the four-state reset simulation, the flat timing, the spare cells at both
+  levels with their cut, and the fabric clock tree, which holds no buffer whose only load is another buffer.
+- The locked release 1.2 bench passes unchanged on the 1.3 RTL and in the sign-off command's gate simulation of
+  both netlists. The ingress FIFO's own bench (`make ingress-bench`) covers the staged beat, full rate, the resets
+  and the reset sweep referenced at the register-file write, and fails on a copy whose fullness ignores the stage.
+- The engine's GDS carries no placement blockage outside the die; the hand-off's GDS read-back checks it.
 
 Open and weak points:
 
 - The memory views are typical only, so every figure that rests on them is an estimate.
-- The sign-off command's RTL check proves the twist products and the sum's half sums only on random runs, in
-  both releases (`runs/equivalence-01-twist.rst`). The ECO's own logic is proved register by register.
-- The ECO's logic difference trusts the declared place-taking of the multiplier's operand flops, which the
-  sign-off equivalence and RTL checks then confirm. A changed function in a cone that reaches no new register
-  would not be found by the difference, only by those checks.
-- The ECO stage takes about as long as a full rebuild of the engine, because the layout tool is fast here.
-- The 1.1 GDS carries the engine's placement blockages on layer 31/0, outside the kit's layer map and 3 um past
-  the die; 1.2's leaves them out. 1.1 is kept as it was built.
-- The hub's 7,877 timing repair buffers and its ungated register arrays are unchanged since 1.1.
+- The sign-off command's RTL check proves the twist products and the sum's half sums only on random runs
+  (`runs/equivalence-01-twist.rst`).
+- The fabric memories are clocked only about 5 ps ahead of the fabric registers at SS, so the register files'
+  inputs on `clk_fab` take 307 delay cells; the stage's inputs take 256 more, as port buffers. Every hold count
+  and latency moved by tens of cells and picoseconds between layouts that differed only a little, because the tree
+  came out with a different depth each time (`runs/base-01-spares-ingress.rst`).
+- The hub's cell area is 24.4 um2 under its bar, within the spread between such layouts.
+- The ingress FIFO's mutant draw leaves two survivors that only power shows: a read enable and a stage gate's
+  enable stuck on. The FIFO holds 130 words when the core side is not taking them, two in its output slots.
+- The hub's timing repair buffers and its ungated register arrays are unchanged since 1.1.
 - The tiles' Liberty views are slightly optimistic for hold at the engine's ports; the flat timing covers it.
-- The bench's weaknesses are listed in `runs/bench-02-throughput-resets.rst` and, for the ECO, in
-  `runs/eco-01-twist-select.rst`. One surviving mutant at each level and one in the ECO's units are argued to
-  change no output.
-- The twist multiply is still the hub's tightest path.
+- The hub's tightest setup path is now the sum's adder from `u_sum.capture_part` to `u_sum.half_sum` (+29.7 ps at SS); the twist multiply comes close behind.
 
 The locked limits plan 54,000 cells at the tile and 38,000 at the engine, twice the requirements' estimates; the
 size checks pass against them, and the specification gives the built sizes.
 
-The RTL was frozen at commit 3840c50. Release 1.1 changed it twice, each with its reason in `runs/`. Release
-1.2 leaves it as 1.1 has it and changes a patched copy.
+The RTL was frozen at commit 3840c50. Release 1.1 changed it twice, release 1.2 as an ECO, and release 1.3 by the
+merge of that ECO and the ingress stage, each with its reason in `runs/`.
 
-## Release 1.1 and 1.0
+## Older releases
 
-This checkout rebuilds release 1.1 as well: `make engine` builds its databases from the unchanged sources, and
-`make signoff` signs it off as level `engine` beside the ECO. A checkout of an older release's commit rebuilds it
-as released:
+A checkout of an older release's commit rebuilds it as released. Release 1.2 is built above; 1.1 and 1.0:
 
     git worktree add ../yerres-1.1 8c06460
     cd ../yerres-1.1 && make signoff THREADS=8
@@ -112,10 +108,10 @@ The test command, run by the landing checks:
 
     make ci
 
-It runs the sign-off command's function checks (design, bench, coverage, mutants) at the tile and the
-engine, the tile's
-flow through global placement with an equivalence proof of its netlist, the engine's flow on the tile's views,
-the early sign-off of both placed levels, and the project's floorplan, channel, scan and Vt checks.
+It runs the sign-off command's function checks (design, bench, coverage, mutants) at the tile and the engine,
+the ingress FIFO's own bench with its cut and its mutant draw, the tile's flow through global placement with an
+equivalence proof of its netlist, the engine's flow on the tile's views, the early sign-off of both placed
+levels, and the project's floorplan, channel, scan and Vt checks and the clock tree check's cut.
 
     make tile            # tile to GDS, LEF and SS/TT/FF Liberty under build/tile
     make engine          # the tile, then the engine to GDS, LEF and Liberty under build/engine
@@ -123,7 +119,8 @@ the early sign-off of both placed levels, and the project's floorplan, channel, 
     make signoff         # every level from scratch, the sign-off command at each, then the own checks
     make handoff         # the hand-off views of both levels, after make signoff
     make handoff-readback
-    make size-report     # cells by unit, what layout added with its area, and the 1.1 size goals
+    make size-report     # cells by unit, what layout added with its area, and the hold repair goals
+    make ingress-bench   # the ingress FIFO's own bench
     make power-breakdown # power by unit and group from the last sign-off runs
     make hold-causes     # every hold buffer chain by cause
     make pictures        # doc/images from the final layouts
@@ -134,12 +131,12 @@ the early sign-off of both placed levels, and the project's floorplan, channel, 
 ## Hand-off
 
 `make handoff` writes `build/handoff/tile` and `build/handoff/engine` from the final databases and the last
-sign-off runs, and stops unless both gave SIGNOFF PASS. Each folder holds the GDS (the engine's with its tiles
-merged in and its memories as empty cells), the LEF, the Liberty views at SS, TT and FF, the final netlist, the
-SPEF of each sign-off corner, one stand-alone SDC for each mode and corner with every port budget resolved to a
-number, the sign-off verdict and figures (`signoff.txt`), and `MANIFEST.txt` with each file's size and checksum
-and the commit. `make handoff-readback` reads the views back in fresh sessions and sets the engine's port slacks
-beside the sign-off run's. `doc/integration.rst` is written for the chip's top-level owner.
+sign-off runs, and stops unless both gave SIGNOFF PASS. Each folder holds the list of spare cells, the GDS (the
+engine's with its tiles merged in and its memories as empty cells), the LEF, the Liberty views at SS, TT and FF,
+the final netlist, the SPEF of each sign-off corner, one stand-alone SDC for each mode and corner with every port
+budget resolved to a number, the sign-off verdict and figures (`signoff.txt`), and `MANIFEST.txt` with each file's
+size and checksum and the commit. `make handoff-readback` reads the views back in fresh sessions and sets the
+engine's port slacks beside the sign-off run's. `doc/integration.rst` is written for the chip's top-level owner.
 
 ## Tools
 
