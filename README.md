@@ -17,7 +17,7 @@ that the fabric clock tree needs no delay at its root, and places spare cells fo
 (`runs/base-01-spares-ingress.rst`). At the ports it behaves as release 1.2, with one more `clk_fab` cycle of
 ingress latency.
 
-The 1.3 figures come from one run of `make signoff THREADS=8` on a clean checkout of RELEASE_COMMIT with an empty
+The 1.3 figures come from one run of `make signoff THREADS=8` on a clean checkout of 5b5e7c6 with an empty
 build folder, which gave SIGNOFF PASS at `tile` and `engine` with the sign-off command's release bars and passed
 every own check (`runs/release-04.rst`). The 1.2 figures come from the same command on 79a3609
 (`runs/release-03.rst`), where the engine of 1.2 is the ECO level `engine_eco1`.
