@@ -627,8 +627,7 @@ Size
 The requirements give 27,000 cells a tile and 19,000 at the top as estimates. We build the tile at its largest
 sizing parameter (k = 3), and the planned sizes are those of the built design, neither padded nor cut. The hub's
 synthesized cells are split by unit in a synthesis run that keeps each module whole with its own ports
-(``make engine-unit-cells``). Its total is within 1% of the flat run that the layout uses (42,371 against
-42,112).
+(``make engine-unit-cells``). Its total equals that of the flat run that the layout uses.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +637,7 @@ synthesized cells are split by unit in a synthesis run that keeps each module wh
      - Flops
      - Main content
    * - Link feeder
-     - 11,951
+     - 11,949
      - 3,188
      - the link stream buffers, one link matrix per tile (8 x 9 elements of 32 bits), and the stream selects
    * - Crossbar
@@ -646,37 +645,38 @@ synthesized cells are split by unit in a synthesis run that keeps each module wh
      - 1,864
      - the bank data and hold registers (8 x 192 bits) and the eight 16-to-1 selects
    * - Twist
-     - 7,310
-     - 627
-     - the complex multiply by the twist factor, rounding and saturation
+     - 7,235
+     - 660
+     - the complex multiply by the run's twist factor, the selection queue, rounding and saturation
    * - Sum
-     - 4,596
+     - 4,600
      - 1,087
      - the adder trees across the eight tile results
    * - Gather control and address generator
-     - 5,020
+     - 5,012
      - 1,027
      - the bank arbitration, replicated stall and neighbor addresses
    * - FIFOs and feeders
-     - 5,451
-     - 1,542
-     - the FIFOs' pointers and synchronizers, the packet parser, the configuration registers, the egress
-       feeder and the register files' clock gates
+     - 6,045
+     - 1,815
+     - the FIFOs' pointers and synchronizers, the ingress stage, the packet parser, the configuration
+       registers, the egress feeder and the register files' clock gates
    * - SRAM clock gates
      - 24
      - 0
      - one clock gate in front of each spinor and link bank, with its tie cell
    * - Resets and top level
-     - 85
+     - 86
      - 32
      - the reset synchronizers and sequencing
    * - Hub, synthesized
-     - 42,371
-     - 9,367
+     - 42,885
+     - 9,673
      -
 
-Layout adds buffers to both levels. The figures below are from the routed databases of the sign-off run that the
-README names.
+Layout adds buffers and the spare cells to both levels. The figures below are from the routed databases of the
+sign-off run that the README names (``make size-report``). The hub's hold repair cells include the 256 delay cells
+that serve as the port buffers of ``in_data``, which the port buffer row leaves out.
 
 .. list-table::
    :header-rows: 1
@@ -686,37 +686,37 @@ README names.
      - Hub
    * - Synthesized
      - 18,028
-     - 42,112
+     - 42,885
    * - Timing repair buffers
-     - 555
-     - 7,877
-   * - Hold buffers
-     - 82
-     - 69
+     - 551
+     - 7,875
+   * - Hold repair cells
+     - 79
+     - 609
    * - Clock tree
-     - 173
-     - 697
+     - 150
+     - 579
    * - Port and memory input buffers
      - 215
-     - 800
+     - 549
    * - Slew, load and length repair
-     - 4
-     - 298
+     - 0
+     - 828
+   * - Spare cells
+     - 192
+     - 516
    * - Placed (no taps or fill)
-     - 18,911
-     - 51,735
+     - 19,052
+     - 53,743
 
-The whole engine holds 8 x 18,911 + 51,735 = 203,023 placed cells, against the requirements' figure of about
+The whole engine holds 8 x 19,052 + 53,743 = 206,159 placed cells, against the requirements' figure of about
 235,000. Release 1.0 had 213,192, with 1,078 hold buffers in each tile and 2,690 in the hub. Release 1.1 stitches
 the scan chains by clock gate and leaf, clocks the memories ahead of the registers, and repairs only the hold
-ends under the margin, which removed most of them.
+ends under the margin, which removed most of them. Release 1.3 adds the ingress stage, whose inputs and whose
+register files need hold delay (see Clocking), and the spare cells.
 
-The figures in this section are those of release 1.1, the last release built from RTL by the full flow, and are
-to be measured again on the 1.3 layout. Since then the twist selection has added 33 flops to the twist unit (16
-for ``twist_factor``, 6 for the selection queue, 9 for ``run_beat`` and 2 for the run length). The ingress stage
-has added 273 flops on ``clk_fab`` to the ingress FIFO, which are 256 for the data, one for the valid bit and 16
-for the count of pushed beats and its Gray code, and 16 clock gates in front of the data flops. Layout of release
-1.3 also adds the spare cells, which count as placed cells (see Spare cells).
+The ingress stage has 273 flops on ``clk_fab`` in the ingress FIFO, which are 256 for the data, one for the valid
+bit and 16 for the count of pushed beats and its Gray code, and 16 clock gates in front of the data flops.
 
 Floorplan
 ---------
@@ -798,7 +798,8 @@ stands.
 On ``clk_core`` each gate is fed through a tap buffer (BUFx8) from the latest tree net that should bring the
 memory's clock 50 ps ahead of the hub registers' mean arrival at SS. The tap drives the long wire to its gate, and
 at x4 it left the gate's clock slew over its limit. The tree levels are coarse, so the memories come out unevenly
-early. Their range at SS is to be measured on the 1.3 layout.
+early. In the routed engine they are clocked 44 to 90 ps ahead of the hub registers' mean at SS (313.1 to
+359.2 ps against 403.6 ps).
 
 Fabric clock
 ~~~~~~~~~~~~
@@ -806,16 +807,17 @@ Fabric clock
 ``clk_fab`` has its own tree, three buffers deep, and reaches only the fabric side of the six FIFOs, the ingress
 stage among them, and of the reset control. It has no delay at its root and no buffer whose only job is delay. The
 ingress write is not clocked early either, because it takes its data, address and enable from the stage
-registers (see Ingress FIFO). The clock latency of the fabric registers must stay at or under 170 ps at SS. Its
-figure is to be measured on the 1.3 layout.
+registers (see Ingress FIFO). The clock latency of the fabric registers must stay at or under 170 ps at SS. In
+the routed engine it is 116.3 to 126.7 ps (mean 122.9 ps) at SS and 68.8 ps at FF, against 259 ps and 153 ps in
+release 1.2.
 
 The six fabric memory clock gates hang on the ``clk_fab`` port net itself. They are the write gates of the four
 ingress register files and the read gates of the two egress register files. Each gate is placed by the clock pin
 and drives the long wire to its memory alone, which keeps the port's load light, and it is swapped to the LVT
 ICGx4, since these memories still come late. A memory clock gate costs about 75 ps at SS and the tree is shallow,
-so we estimate that these memories are clocked only about 20 to 35 ps ahead of the fabric registers at SS and 7 to
-17 ps at FF, short of the 50 ps of hold. Their arrival against the fabric registers is to be measured on the 1.3
-layout. The rest of the hold at the 304 register-file input pins on ``clk_fab`` is repaired by delay cells, and
+so these memories are clocked only a little ahead of the fabric registers. In the routed engine they arrive at
+109.8 to 129.0 ps at SS (mean 117.5 ps, 5.4 ps ahead of the registers' mean) and at 64.7 ps at FF (4.1 ps ahead),
+short of the 50 ps of hold. The rest of the hold at the 304 register-file input pins on ``clk_fab`` is repaired by delay cells, and
 each repair cell is counted by its cause. These pins are the write data, address and enable of the four ingress
 register files (72 each) and the read address and enable of the two egress register files (8 each).
 
@@ -857,8 +859,8 @@ ends on the flop nearest its scan output. No chain mixes clocks, and no chain en
 synchronizer.
 
 The ingress stage's flops are on ``clk_fab`` and join the fabric chain. The spare flops are on the chains too (see
-Spare cells). The chain lengths, and with them the shift cycles of a full load, are to be measured on the 1.3
-layout.
+Spare cells). Each tile chain holds 1,676 or 1,677 flops, the hub's core chains 16 to 18 hold 3,042 each and the
+fabric chain 632, so a full load takes 3,042 shift cycles. The chains hold 36,582 flops in all.
 
 Spare cells
 -----------
@@ -950,8 +952,8 @@ cluster sits in a macro halo or in the notch, which the rows leave out.
   legalization and repair. The port buffers come later, so each signal pin counts as a cell on the row nearest to
   it. The soft blockages at the channel mouths keep out global placement alone and may hold clusters.
 
-The tile therefore has 16 clusters (192 spare cells). The hub's count of clusters is to be measured on the 1.3
-layout.
+The tile therefore has 16 clusters (192 spare cells). The hub has 43 clusters (516 spare cells), six of them in
+the crossbar channels.
 
 Rules
 ~~~~~
