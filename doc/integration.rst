@@ -7,12 +7,17 @@ and 18 SRAM and register-file macros inside. It runs on two asynchronous clocks,
 ``clk_fab`` at 1.333 ns, and is signed off at SS 0.63 V 100 C with 5% OCV, with hold also at FF. These notes
 are for the owner of the chip's top level.
 
-These notes describe release 1.2, in which the engine gains a twist selection per run through an ECO on the
-release 1.1 layout and the tile is unchanged. The engine's figures below come from the ECO layout and its
-sign-off run, and the tile's from the layouts of the release 1.1 run, which the README and the run records name.
-``make integration-figures`` measures all of them again from the current build and writes them to
-``build/integration/figures.txt``, in the order of these sections. On the build of the release 1.2 run it gave
-every figure below.
+Release 1.3 is a base-layer revision of both levels, built from RTL by the full flow. Its sources hold the twist
+selection per run, a stage register on the ingress write and spare cells at both levels for metal-only ECOs. At
+the ports the engine behaves as in release 1.2, except that each ingress beat takes one ``clk_fab`` cycle more to
+reach the core side. The clock latencies, the scan chains and some pin places change, so a chip built around 1.2
+needs the new views and must balance its clock tree again.
+
+The figures below come from the layouts and sign-off runs of the release 1.3 run, whose commit the README names.
+``make integration-figures`` measures them again from the current build and writes them to
+``build/integration/figures.txt``. On the build of the release 1.3 run it gave every figure below except the spare
+cell counts, which come from the spare cell check on the same layouts. Figures of release 1.2 are quoted only
+for comparison.
 
 Hand-off views
 --------------
@@ -20,10 +25,13 @@ Hand-off views
 ``make handoff`` builds one folder a level, ``build/handoff/engine`` and ``build/handoff/tile``, from the final
 databases and the sign-off runs that ``make signoff`` left. It stops when a level's run did not give SIGNOFF
 PASS, or when its views or constraints changed after that run. ``HANDOFF_UNSIGNED=1`` hands the level off all
-the same and marks its manifest. In release 1.2 the engine is taken from the ECO database and its sign-off run
-(level ``engine_eco1``), which ``HANDOFF_ENGINE_BUILD`` and ``HANDOFF_ENGINE_RUN`` select, and the tile's views
-are those of release 1.1. The engine's LEF is the same as in release 1.1, so a chip floorplan made for 1.1 takes
-1.2 unchanged.
+the same and marks its manifest. Both levels come from the full flow. ``HANDOFF_ENGINE_BUILD`` and
+``HANDOFF_ENGINE_RUN`` select the engine's database and sign-off run, and by default they take those of level
+``engine``.
+
+The outline and the pins' edges, layers and order are those of release 1.2. Every full build places the pins
+anew, though, and the ingress data and egress pins now lie 0.4 to 1.8 um east of their 1.2 places. A chip
+floorplan made for 1.2 must therefore take the 1.3 LEF.
 
 .. list-table::
    :header-rows: 1
@@ -43,6 +51,8 @@ are those of release 1.1. The engine's LEF is the same as in release 1.1, so a c
      - parasitics of the sign-off run
    * - ``dsl_engine_func_ss.sdc`` and the other mode and corner pairs
      - stand-alone constraints with every port budget as a number
+   * - ``dsl_engine_spare_cells.txt``
+     - every spare cell with its type, cluster, lower left corner and orientation (see Spare cells)
    * - ``signoff.txt``
      - verdict and figures of the sign-off run
    * - ``MANIFEST.txt``
@@ -52,13 +62,13 @@ Each Liberty view is written in a session with one corner loaded and from constr
 cells, so that a fast view does not carry the slow corner's clock-to-output and the clock port's driver is not
 counted into every arc. The kit's extraction rules have a single corner, so the three SPEF files hold the
 same parasitics. The stand-alone SDC comes per corner as well as per mode, because each budget counts from a
-register that is chosen at each corner (see Port budgets).
+clock pin that is chosen at each corner (see Port budgets).
 
-The engine's GDS of release 1.2 leaves out the placement blockages. The 1.1 GDS carried them on layer 31/0,
-which is outside the kit's layer map, and they reached 3 um past the die at the north edge, so that its
-bounding box was 381.456 x 363.72 um. The 1.2 GDS has no shape on 31/0 and the die's own box.
-``make handoff-readback`` reads the GDS of both levels back against their DEF and LEF (top cell, outline, pin
-labels, instances by master and the contents of each cell).
+The engine flow writes no placement blockage into the GDS, which therefore has no shape on layer 31/0 and keeps
+the die's own box. Release 1.1's GDS carried the blockages on 31/0, which is outside the kit's layer map, and
+they reached 3 um past the die at the north edge, so that its bounding box was 381.456 x 363.72 um. Release 1.2
+left them out too. ``make handoff-readback`` reads the GDS of both levels back against their DEF and LEF (top
+cell, outline, pin labels, instances by master and the contents of each cell).
 
 Pins
 ----
@@ -80,7 +90,7 @@ edge of the notch. The south and north pins are on M5 and the west pins on M4.
    * - south
      - ``in_data[255:0]``
      - 256
-     - x 99.56 to 150.16
+     - x 100.62 to 151.98
    * - south
      - ``clk_fab``, ``rst_fab_n``, ``in_valid``, ``in_ready``, ``in_first``
      - 5
@@ -88,7 +98,7 @@ edge of the notch. The south and north pins are on M5 and the west pins on M4.
    * - south
      - ``out_valid``, ``out_ready``, ``out_data[127:0]``
      - 130
-     - x 180.01 to 192.40
+     - x 180.40 to 192.78
    * - south
      - ``scan_in`` and ``scan_out`` of chains 0, 1, 8 to 16 and 19
      - 24
@@ -115,12 +125,13 @@ M6 straps. The four tiles in the southeast quarter are mirrored about the vertic
 Port budgets
 ------------
 
-Every budget counts from the clock at the hub register whose arrival is nearest the mean of the hub's
-registers, as sign-off sets it. That register sees ``clk_fab`` 258.4 ps (SS) and 153.2 ps (FF) after the
-clock edge, and ``clk_core`` 397.3 ps and 241.4 ps, counted as in Clocks. An input budget of 500 ps therefore
-means that the data must reach the pin 500 ps after the clock edge reaches the engine's registers, and an
-output budget of 500 ps leaves 500 ps of the period to the logic outside. With the chip's tree balanced to these latencies (see
-Clocks), the router's registers count from the same edge.
+Every budget counts from the clock at the hub's clock pin whose arrival is nearest the mean of the hub's
+registers, as sign-off sets it. That pin sees ``clk_fab`` 123.4 ps (SS) and 68.8 ps (FF) after the clock edge,
+and ``clk_core`` 403.4 ps and 244.1 ps, counted as in Clocks. At FF the pin nearest the fabric mean is the read
+clock of an egress register file. An input budget of 500 ps therefore means that the data must reach the pin
+500 ps after the clock edge reaches the engine's registers, and an output budget of 500 ps leaves 500 ps of the
+period to the logic outside. With the chip's tree balanced to these latencies (see Clocks), the router's
+registers count from the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -159,52 +170,33 @@ Clocks), the router's registers count from the same edge.
      - held at 1
 
 The minimum delays are 0 on every port. Inputs are driven by a BUFx4_ASAP7_75t_R and outputs load 4 fF.
-Shift mode runs both clocks at 10 ns. The sign-off configuration holds the same numbers as its port limits.
+Shift mode runs both clocks at 10 ns. The budgets are those of release 1.2, and the sign-off configuration holds
+the same numbers as its port limits.
 
-Inside the engine each tile's data inputs have 578 ps (65% of the period), ``stall`` 355 ps and the result
-outputs 533 ps, counted from a tile register at 174.8 ps (SS) and 101.8 ps (FF). These matter only to an
-analysis that times the tiles by their own views.
-
-Release 1.2 leaves the port timing of the ingress and egress ports as it was. We compared every timing arc of
-every pin in the engine's Liberty views of releases 1.1 and 1.2, at each corner. The arcs of ``in_*``,
-``out_*`` and ``clk_fab`` are the same to the last digit, and so is every pin capacitance. The arcs that moved
-are listed below, as the largest change at each corner.
+In release 1.3 every ingress pin ends at a register. ``in_data`` goes into the ingress stage, 256 flops placed by
+the ingress pins, and ``in_valid`` and ``in_first`` go into the FIFO's control flops and the enables of the
+stage's clock gates. The four ingress register files are written from the stage one ``clk_fab`` cycle later, so
+no ingress pin reaches a memory any more. Each ``in_data`` pin's port buffer is a delay cell (HB4), which gives
+the stage's inputs their hold at a minimum input delay of 0. The stage adds one ``clk_fab`` cycle (1.333 ns) to
+the ingress latency:
 
 .. list-table::
    :header-rows: 1
 
-   * - Arcs
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - ``clk_core`` max_clock_tree_path (see Clocks)
-     - +5.84
-     - +4.41
-     - +2.59
-   * - ``clk_core`` minimum_period
-     - -2.61
-     - -0.73
-     - +1.12
-   * - ``clk_core`` min_pulse_width
-     - +0.27
-     - +0.25
-     - +0.24
-   * - ``done`` clock to output
-     - +0.21
-     - +0.15
-     - +0.12
-   * - ``rst_core_n`` setup
-     - -0.19
-     - -0.14
-     - -0.10
-   * - ``scan_in``, ``scan_out``, ``rst_fab_n``
-     - +0.06
-     - +0.04
-     - +0.04
+   * - From the ``clk_fab`` edge that accepts a beat
+     - Release 1.3 (ns)
+   * - to the write into the register files
+     - 1.333
+   * - to the word offered to the packet parser
+     - 4.000 to 4.889
 
-The sign-off runs agree. The budget register's ``clk_core`` arrival moves by 0.2 ps at SS and 0.1 ps at FF,
-the skew of the ``clk_core`` port registers by 0.2 ps, and the worst setup slack from an input or to an output
-by at most 0.26 ps. The ``clk_fab`` port items are unchanged.
+These figures hold in functional mode for a FIFO that the core side is free to read. The host still sees a
+capacity of 128 beats, the staged beat included, and one beat is accepted every ``clk_fab`` cycle while
+``in_ready`` is high. The Engine interface gives the whole ingress timing in its section Ingress timing.
+
+Inside the engine each tile's data inputs have 578 ps (65% of the period), ``stall`` 355 ps and the result
+outputs 533 ps, counted from a tile register at 169.3 ps (SS) and 98.4 ps (FF). These matter only to an
+analysis that times the tiles by their own views.
 
 Clocks
 ------
@@ -212,13 +204,26 @@ Clocks
 ``clk_core`` and ``clk_fab`` are asynchronous. They meet only in the six two-clock FIFOs and the reset
 synchronizers, and every such path is held to one core period by ``set_max_delay``. ``clk_core`` reaches the
 hub registers, the memories' clock gates and each tile's ``clk`` pin, and through the tiles' own trees their
-registers. ``clk_fab`` reaches only the fabric side of the FIFOs and the fabric chain. Its tree starts with eight
-buffers in series at the root, ahead of the register tree.
+registers. ``clk_fab`` reaches only the fabric side of the FIFOs, the ingress stage among them, the fabric side
+of the reset control and the fabric chain.
+
+The fabric tree is three buffers deep and has no delay buffers at its root. Three groups of cells hang on the
+``clk_fab`` port net itself, off the tree:
+
+* the six fabric memory clock gates (LVT ICGx4), placed by the pin, which are the write gates of the four ingress
+  register files and the read gates of the two egress register files
+* a tap buffer of the ingress stage's own (BUFx12f), placed amid the stage, which feeds its 16 clock gates (LVT
+  ICGx4), each driving 16 stage flops with no buffer below it
+* the tree itself, which clocks every other fabric register
+
+The stage is thus clocked ahead of the other fabric registers, and the port delay cells on ``in_data`` give its
+inputs the rest of their hold.
 
 The latencies below were measured in a flat analysis with every tile's netlist and parasitics in place, in
 functional mode. Each is the clock arrival at a register's clock pin, midway between early and late with the
 sign-off derates, from the clock edge at the input of the SDC's driving cell. The driving cell and the port
-wire take 4.7 ps of it on ``clk_core`` and 20.7 ps on ``clk_fab`` at SS, and 10.7 ps at the tile alone.
+wire take 5.1 ps of it on ``clk_core`` and 32.8 ps on ``clk_fab`` at SS, and 8.8 ps at the tile alone. The
+registers include the spare flops.
 
 .. list-table::
    :header-rows: 1
@@ -232,96 +237,132 @@ wire take 4.7 ps of it on ``clk_core`` and 20.7 ps on ``clk_fab`` at SS, and 10.
      - Skew (ps)
    * - ``clk_core``
      - SS
-     - 9,044 hub
-     - 387.1
-     - 397.4
-     - 415.2
-     - 28.1
+     - 9,126 hub
+     - 388.6
+     - 403.6
+     - 418.3
+     - 29.7
    * - ``clk_core``
      - SS
-     - 26,568 in the tiles
-     - 384.1
-     - 396.0
-     - 407.5
-     - 23.4
+     - 26,824 in the tiles
+     - 385.9
+     - 397.5
+     - 409.8
+     - 23.9
    * - ``clk_core``
      - SS
-     - all 35,612
-     - 384.1
-     - 396.4
-     - 415.2
-     - 31.1
+     - all 35,950
+     - 385.9
+     - 399.0
+     - 418.3
+     - 32.4
    * - ``clk_core``
      - FF
-     - 9,044 hub
-     - 234.1
-     - 241.5
-     - 252.1
-     - 18.0
+     - 9,126 hub
+     - 235.1
+     - 244.2
+     - 253.5
+     - 18.4
    * - ``clk_core``
      - FF
-     - 26,568 in the tiles
-     - 233.4
-     - 243.2
-     - 250.2
-     - 16.8
+     - 26,824 in the tiles
+     - 233.9
+     - 243.5
+     - 252.0
+     - 18.1
    * - ``clk_core``
      - FF
-     - all 35,612
-     - 233.4
-     - 242.8
-     - 252.1
-     - 18.7
+     - all 35,950
+     - 233.9
+     - 243.7
+     - 253.5
+     - 19.6
    * - ``clk_fab``
      - SS
-     - 355 hub
-     - 257.7
-     - 258.7
-     - 260.5
-     - 2.8
+     - 632 hub
+     - 116.3
+     - 122.9
+     - 126.7
+     - 10.4
    * - ``clk_fab``
      - FF
-     - 355 hub
-     - 152.4
-     - 153.4
-     - 154.4
-     - 2.0
+     - 632 hub
+     - 62.3
+     - 68.8
+     - 72.5
+     - 10.2
+
+The tiles' registers see ``clk_core`` 6.1 ps before the hub's at SS and 0.7 ps before at FF. The port budgets
+count from the hub registers alone. The same flat analysis gives a worst setup slack of +29.3 ps at SS and
++184.9 ps at FF, and a worst hold slack of +4.4 ps at FF and +7.4 ps at SS. The flat analysis runs in the layout
+tool's timer, because OpenROAD leaves the nets that cross a tile's edge without parasitics (see the flat timing
+run records).
+
+The tile alone, from its own ``clk`` pin, has 3,353 registers at 161.8 to 174.4 ps (mean 169.3, skew 12.6) at SS
+and 92.3 to 103.9 ps (mean 98.4, skew 11.6) at FF.
+
+Memory clocks
+~~~~~~~~~~~~~
 
 Every memory clock pin (the 12 SRAMs and both clocks of the 6 register files) is driven by an ICGx4 clock gate
 of its own. The gate is enabled by the SRAM's chip enable or by the register file port's enable, so a memory is
-clocked only in the cycles that use it. The memories are clocked ahead of the hub registers, because their inputs
-need 50 ps of hold and have setup to spare. The flow hangs each gate, through a tap buffer, on a tree net that
-leads the registers' mean arrival by at least 50 ps at SS, or 140 ps for the write clocks of the ingress register
-files, which take the port data without a register. On ``clk_core`` the memories' clock pins arrive from 324.6
-to 357.3 ps (mean 342.7) at SS and from 190.0 to 215.6 ps (mean 201.9) at FF. On ``clk_fab`` they arrive from
-132.6 to 210.8 ps at SS and from 67.0 to 113.5 ps at FF. The fabric tree is only three buffers deep, so the eight
-buffers at its root delay the fabric registers and leave the port net early enough for the ingress register
-files.
+clocked only in the cycles that use it. The memories' inputs need 50 ps of hold and have setup to spare, so we
+clock them ahead of the registers where the tree allows it.
 
-The tiles' registers see ``clk_core`` about 1 ps before the hub's at SS and 2 ps after at FF. The port budgets
-count from the hub registers alone. The same flat analysis gives a worst setup slack of +35.2 ps at SS, in the hub
-on a path from the twist factor register into the twist unit's products, and a worst hold slack of +5.8 ps at FF,
-also in the hub. The flat analysis runs in the layout tool's timer, because OpenROAD leaves the nets that cross a
-tile's edge without parasitics (see the flat timing run records).
+On ``clk_core`` each gate hangs, through a tap buffer, on the tree net that should bring its clock 50 ps ahead of
+the hub registers' mean at SS. The 18 memory clock pins on ``clk_core`` arrive from 313.1 to 359.2 ps (mean
+338.6) at SS and from 184.5 to 210.4 ps (mean 199.3) at FF.
+
+On ``clk_fab`` the gates already hang on the port net, and the shallow tree leaves them little time ahead of the
+registers. The six fabric memory clock pins arrive from 109.8 to 129.0 ps (mean 117.5) at SS and from 57.1 to
+75.7 ps (mean 64.7) at FF. Against the mean of the fabric registers they come 5.4 ps early at SS and 4.1 ps early
+at FF on average. The earliest is 13.1 ps (SS) and 11.7 ps (FF) ahead of that mean, and the latest 6.1 ps and
+6.9 ps behind it. The engine repairs the rest of the hold at the register files' fabric inputs with delay
+cells.
+
+Balancing the chip's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets assume that the router's registers see ``clk_fab`` as late after the engine's ``clk_fab`` pin
+as the engine's fabric registers do, and that the register taking ``done`` sees ``clk_core`` as late as the hub
+registers. A chip tree balanced for release 1.2 must be balanced again, since both clocks moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Release 1.2 (ps)
+     - Release 1.3 (ps)
+     - Change (ps)
+   * - ``clk_fab``
+     - SS
+     - 258.7
+     - 122.9
+     - -135.8
+   * - ``clk_fab``
+     - FF
+     - 153.4
+     - 68.8
+     - -84.6
+   * - ``clk_core``
+     - SS
+     - 397.4
+     - 403.6
+     - +6.2
+   * - ``clk_core``
+     - FF
+     - 241.5
+     - 244.2
+     - +2.7
+
+These are the mean arrivals at the hub registers, counted as in the latency table above.
 
 The chip's timer takes the insertion delay from the engine's Liberty views. At the slew that the driving cell
-gives the port, their clock tree paths are 316.5 (min) to 420.7 ps (max) for ``clk_core`` and 184.8 to 249.4 ps
-for ``clk_fab`` at SS, and 185.2 to 254.0 ps and 101.0 to 150.2 ps at FF. The port budgets assume that the
-router's registers see ``clk_fab`` about 259 ps (SS) and 153 ps (FF) after the engine's ``clk_fab`` pin, and that
-the register taking ``done`` sees ``clk_core`` about 397 ps and 241 ps after the ``clk_core`` pin. The chip's tree
-should balance to these. Note that the fabric latency is about twice that of release 1.0 (131 ps and 74 ps)
-because of the root buffers, so a chip tree balanced for release 1.0 must be balanced again.
-
-Release 1.2 adds 33 flops to the hub, all on ``clk_core`` and each on the clock leaf of a neighbour. The added
-load delays those leaves, so 160 hub registers on them (in the twist unit, the sum, the ingress feeder and the
-gather) see ``clk_core`` 1 to 14 ps later at SS, and the latest new flop sees it at 415.2 ps. The hub's skew
-grows from 18.3 to 28.1 ps at SS and from 13.0 to 18.0 ps at FF, and its mean moves by 0.2 ps at most. The
-engine's own timing covers this. At the ports it moves only the Liberty views' ``clk_core``
-max_clock_tree_path, by 5.8 ps at SS and 2.6 ps at FF (414.9 and 251.4 ps in release 1.1), and the latencies
-that the chip's tree balances to stay as they were.
-
-The tile alone, from its own ``clk`` pin, has 3,321 registers at 168.0 to 180.3 ps (mean 174.8, skew 12.3) at SS
-and 95.1 to 105.9 ps (mean 101.8, skew 10.8) at FF.
+gives the port, their clock tree paths are 301.6 (min) to 419.4 ps (max) for ``clk_core`` and 81.5 to 99.3 ps for
+``clk_fab`` at SS, and 177.3 to 254.1 ps and 45.3 to 60.6 ps at FF. That slew is 19.9 ps on ``clk_core`` and
+85.4 ps on ``clk_fab`` at SS, and 10.1 ps and 42.7 ps at FF. Note that the ``clk_fab`` pin drives the six
+memory gates, the stage's tap and the tree directly.
 
 Resets
 ------
@@ -336,6 +377,8 @@ domain and in any order, and need no timing beyond the 889 ps bound inside the e
   its logic four ``clk_core`` cycles later, after the fabric side has closed both ports.
 * ``done`` falls as soon as the core side sees a reset request, so it is low from the third ``clk_core`` edge of
   a reset. This holds for the first reset after power-up too.
+* A fabric reset clears the ingress stage with the FIFO's write pointer. A beat still in the stage is lost with
+  the FIFO, as any beat accepted before the ports close may be.
 * The ports reopen when both sides have left reset. The engine is ready for a packet when ``in_ready`` rises,
   and it drops beats until one arrives with ``in_first`` high.
 
@@ -346,11 +389,10 @@ bank. The outcome of each reset alone and in mid-transfer is given in the interf
 Twist selection
 ---------------
 
-Release 1.2 adds two fields to the run packet's header. Bit 5 (``negate_twist``) runs the operator with -a and
+Each run packet selects its own twist in its header. Bit 5 (``negate_twist``) runs the operator with -a and
 bit 6 (``hop_only``) runs the hopping term alone, whatever bit 5 says. Each run keeps its own selection, and runs
 with different selections follow each other with no drain. A host that sends zeros in bits [6:5], as release 1.1
-requires, gets the 1.1 results bit for bit with the same timing at the ports. The Engine interface gives the
-fields in its section Run packets.
+requires, gets the 1.1 results bit for bit. The Engine interface gives the fields in its section Run packets.
 
 Scan
 ----
@@ -359,13 +401,13 @@ Full scan with SDFH flops, which invert at each stage, and ICG clock gates with 
 memories' own clock gates are the exception, with their test pin tied low. Shift mode holds ``scan_en`` high and
 runs every clock at 10 ns. No chain mixes clocks. The chains are stitched by location with the flops of each clock
 gate together, and are regrouped by clock leaf once the tree stands. Each chain ends on the flop nearest its scan
-output. Release 1.2 puts its 33 new flops into the hub's chains, each between two flops of its own clock leaf,
-28 into chain 16 and 5 into chain 17, so chain 17 now inverts. The other chains keep the flops and order of
-release 1.1. Patterns must be generated from the 1.2 netlist of the engine and the 1.1 netlist of the tile. The
-lengths below were traced from the final netlists through the scan input pins, and a shift simulation through
-every chain gives the same lengths and polarities. Chains 0 to 15 run through the tiles' own chains, chain
-``2i`` and ``2i + 1`` through ``u_tile_i``, with only port buffers between the pins and the tile. A chain of odd
-polarity gives back its input inverted.
+output. Chains 0 to 15 run through the tiles' own chains, chain ``2i`` and ``2i + 1`` through ``u_tile_i``, with
+only port buffers between the pins and the tile. A chain of odd polarity gives back its input inverted.
+
+Both levels are new netlists, so patterns must be generated from the 1.3 netlists of the tile and the engine.
+The ingress stage's flops are on the fabric chain (19). Every spare flop is on a chain of its own clock: 32 in
+each tile, 82 in the hub's core chains and 4 in the fabric chain. A spare flop's D is tied low, so it captures 0.
+The lengths below were traced from the final netlists through the scan input pins.
 
 .. list-table::
    :header-rows: 1
@@ -377,38 +419,78 @@ polarity gives back its input inverted.
      - Output
    * - 0, 2, 4, 6, 8, 10, 12, 14
      - ``clk_core``
-     - 1,660
+     - 1,676
      - chain 0 of ``u_tile_0`` to ``u_tile_7``
      - true
    * - 1, 3, 5, 7, 9, 11, 13, 15
      - ``clk_core``
-     - 1,661
+     - 1,677
      - chain 1 of ``u_tile_0`` to ``u_tile_7``
      - inverted
-   * - 16
+   * - 16, 17, 18
      - ``clk_core``
-     - 3,031
-     - hub
-     - inverted
-   * - 17
-     - ``clk_core``
-     - 3,009
-     - hub
-     - inverted
-   * - 18
-     - ``clk_core``
-     - 3,004
+     - 3,042
      - hub
      - true
    * - 19
      - ``clk_fab``
-     - 355
+     - 632
      - hub, fabric side
-     - inverted
+     - true
 
-The chains hold 35,967 flops, and every scan flop of both levels is on one. A full load takes 3,031 shift cycles
-(30.31 us at 10 ns), 27 more than in release 1.1. The tile's chains alone are chain 0 (1,660 flops, true) and
-chain 1 (1,661 flops, inverted).
+The chains hold 36,582 flops, and every scan flop of both levels is on one. A full load takes 3,042 shift cycles
+(30.42 us at 10 ns), 11 more than in release 1.2. The tile's chains alone are chain 0 (1,676 flops, true) and
+chain 1 (1,677 flops, inverted).
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only ECOs, in clusters that all hold the same 12 LVT cells:
+
+* two scan flops (SDFHx1), for a retimed bit or a bit delayed by two cycles
+* an XNOR2x1, for a parity or compare bit
+* an AO22x1, which makes a 2-to-1 multiplexer with an inverter on its select
+* an AO21x1 and an OA21x2, for an enable gated by a condition or a set or clear term
+* a NAND2x1 and a NOR2x1
+* an INVx1 and an INVx2
+* a BUFx2
+* a TIELOx1, which ties every input of the cluster
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Share of placed cells
+     - Farthest logic cell from a cluster
+   * - tile (each copy)
+     - 16
+     - 192
+     - 1.01% of 19,052
+     - 12.87 um (limit 20 um)
+   * - hub
+     - 43
+     - 516
+     - 0.96% of 53,743
+     - 28.60 um (limit 30 um)
+
+The whole engine thus holds 171 clusters and 2,052 spare cells. In the tile the clusters sit on a 4 x 4 grid
+over the core. In the hub one cluster sits in each of the six crossbar channels, at the mid-height of each bank
+row, because the cells at the bank pins are too far from any other place. The hub's other clusters follow the
+logic, several of them along the south edge by the FIFOs and feeders. No spare cell lies in a macro halo or in
+the notch.
+
+The gates and the tie cell are fixed and ``dont_touch``. Every gate input and both flops' D pins are on the
+cluster's own tie net, and every gate output is open. Any spare pin is therefore reconnected by a change of
+metal and vias alone. The spare flops are clocked from a leaf of the tree like any other sink, behind no clock
+gate, so an ECO that takes one needs no clock wiring. Each keeps its place in its scan chain, and an ECO
+rewires only its D and Q. Repair may resize a spare flop, and three of the hub's are now x3 or x4, so an ECO
+should take each cell's type from the hand-off list.
+
+The hand-off lists every spare cell of a level in ``dsl_<level>_spare_cells.txt``, with its type, cluster, lower
+left corner and orientation. A spare cell is named ``spare_<cluster>_<role>`` (for example
+``spare_c27_flop_0``). The Engine specification gives the mix and its reasons in its section Spare cells.
 
 Power
 -----
@@ -419,17 +501,13 @@ pitch off, so that the bumps of the two rails alternate 35 um apart. 52 VDD and 
 outside the notch. Each pad feeds the M9 straps of its own net that it covers, at 540 VDD and 444 VSS feed
 points, which are the sign-off's power sources.
 
-On the workload run of the testbench at the typical corner the engine draws 173.17 mW, which is 247.4 mA on each
-rail at 0.70 V, or 4.76 mA a VDD bump and 6.69 mA a VSS bump on average. Of this, the eight tiles take 74.21 mW
-(9.28 mW, 13.3 mA a rail each), the memories 67.05 mW and the hub's cells 31.92 mW. The 32 engines of the node
-draw 7.92 A a rail. Release 1.1 drew 173.05 mW (247.2 mA a rail), so the ECO adds 0.12 mW, all of it in the
-hub's cells. Release 1.0 drew 220.81 mW, with 114.43 mW in the memories. Nearly all of the difference from
-release 1.0 is memory clock power, which the memory clock gates now save in the cycles that do not use a memory.
+On the workload run of the testbench at the typical corner the engine draws 174.11 mW, which is 248.7 mA on each
+rail at 0.70 V, or 4.78 mA a VDD bump and 6.72 mA a VSS bump on average. Of this, the eight tiles take 74.92 mW
+(9.36 mW, 13.4 mA a rail each), the memories 67.03 mW and the hub's cells 32.16 mW. The 32 engines of the node
+draw 7.96 A a rail. Release 1.2 drew 173.17 mW.
 
 The static drop limit of 2% per rail is split as 0.5% in the tile and 1.5% at the engine, because the drops
 add. The engine's drops are measured from the bump feed points, so the package and the bumps come on top.
-Release 1.2 leaves the worst drops and their places as they were in release 1.1 (the engine's VDD drop grows by
-0.002 mV).
 
 .. list-table::
    :header-rows: 1
@@ -441,28 +519,28 @@ Release 1.2 leaves the worst drops and their places as they were in release 1.1 
      - Where
    * - engine
      - VDD
-     - 8.75 mV, 1.250%
+     - 5.99 mV, 0.856%
      - 1.5%
-     - clock tap buffer of link bank 1, (112.73, 243.81) um
+     - a ``clk_core`` tree buffer at (129.82, 291.33) um
    * - engine
      - VSS
-     - 8.47 mV, 1.209%
+     - 4.72 mV, 0.675%
      - 1.5%
-     - clock tap buffer of link bank 1, (112.73, 243.54) um
+     - a ``clk_fab`` tree buffer at (139.64, 19.98) um
    * - tile
      - VDD
-     - 2.23 mV, 0.319%
+     - 1.96 mV, 0.281%
      - 0.5%
-     - a filler cell at (68.69, 64.53) um in the tile
+     - a clock leaf buffer at (47.68, 69.93) um in the tile
    * - tile
      - VSS
-     - 2.21 mV, 0.316%
+     - 2.05 mV, 0.293%
      - 0.5%
-     - a clock buffer at (68.69, 64.26) um in the tile
+     - a filler cell at (36.40, 63.18) um in the tile
 
 The engine's analysis draws each tile's current at one supply node of the tile. There the engine's drop is at
-most 0.476% on VDD (``u_tile_1``) and 0.465% on VSS (``u_tile_4``). Added to the tile's own worst drop, a tile's
-cells see at most 0.795% on VDD and 0.782% on VSS.
+most 0.481% on VDD (``u_tile_1``) and 0.470% on VSS (``u_tile_4``). Added to the tile's own worst drop, a tile's
+cells see at most 0.762% on VDD and 0.763% on VSS.
 
 Notch keep-out
 --------------
@@ -483,10 +561,10 @@ Free M6 tracks over the tile
 
 The tile routes its signals on M1 to M5, and its LEF obstructs those layers over the whole tile. On M6 it has
 only its supply straps, 14 pairs of 0.288 um VDD and VSS straps at a pitch of 5.4 um, so engine wires can cross
-a tile on M6 between them. Each tile lies under 1,169 horizontal M6 tracks of 0.064 um pitch. Of these, 140 are
-under a strap and 46 more are within the strap's spacing, which leaves 983 free (84.1%), in runs of 71 or 72
-tracks between strap pairs and shorter runs at the tile's north and south edges. All eight copies give the same
-counts within one track.
+a tile on M6 between them. Each tile lies under 1,169 horizontal M6 tracks of 0.064 um pitch (1,168 for
+``u_tile_3``). Of these, 140 are under a strap and 45 or 46 more are within the strap's spacing, which leaves 983
+or 984 free (84.1 to 84.2%), in runs of 71 or 72 tracks between strap pairs and shorter runs at the tile's north
+and south edges.
 
 Estimates
 ---------
@@ -494,9 +572,9 @@ Estimates
 The SRAM and register-file views are typical only, and the constraints derate them by 10% each way. These
 figures rest on them and are estimates:
 
-* every timing arc of the engine's Liberty views that passes through a memory, which includes the ingress data
-  inputs, since the ingress data goes straight from the pins into the register files
-* the memories' clock-pin latencies
-* the memories' power, whose 45.00 mW of the 67.05 mW is the sign-off configuration's estimate of 3.0 mW per
+* every timing arc of the engine's Liberty views that passes through a memory, such as the arcs of ``out_ready``,
+  which enables the egress register files' read (the ingress pins now end at flops and reach no memory)
+* the memories' clock-pin latencies and their arrival against the fabric registers
+* the memories' power, whose 45.00 mW of the 67.03 mW is the sign-off configuration's estimate of 3.0 mW per
   256x128 SRAM and 1.5 mW per 128x64 register file, and with it the engine's power, the rail currents, the
   current per bump and every static drop of the engine.
