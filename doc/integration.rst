@@ -173,12 +173,12 @@ The minimum delays are 0 on every port. Inputs are driven by a BUFx4_ASAP7_75t_R
 Shift mode runs both clocks at 10 ns. The budgets are those of release 1.2, and the sign-off configuration holds
 the same numbers as its port limits.
 
-In release 1.3 every ingress pin ends at a register. ``in_data`` goes into the ingress stage, 256 flops placed by
+In release 1.3 the ingress pins end at flops and clock gates. ``in_data`` goes into the ingress stage, 256 flops placed by
 the ingress pins, and ``in_valid`` and ``in_first`` go into the FIFO's control flops and the enables of the
 stage's clock gates. The four ingress register files are written from the stage one ``clk_fab`` cycle later, so
 no ingress pin reaches a memory any more. Each ``in_data`` pin's port buffer is a delay cell (HB4), which gives
-the stage's inputs their hold at a minimum input delay of 0. The stage adds one ``clk_fab`` cycle (1.333 ns) to
-the ingress latency:
+the stage's inputs their hold at a minimum input delay of 0. The stage adds one ``clk_fab`` cycle to the
+ingress latency:
 
 .. list-table::
    :header-rows: 1
