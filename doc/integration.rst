@@ -566,6 +566,18 @@ a tile on M6 between them. Each tile lies under 1,169 horizontal M6 tracks of 0.
 or 984 free (84.1 to 84.2%), in runs of 71 or 72 tracks between strap pairs and shorter runs at the tile's north
 and south edges.
 
+Timing the shift mode
+---------------------
+
+In shift mode ``scan_en`` is held high. The ingress stage's 256 data flops sit behind 16 clock gates whose test
+pins are on ``scan_en``, and OpenSTA passes no clock edge through a gate whose test pin is held high, so that
+timer leaves those flops unclocked in shift mode: the hold of ``in_data`` into the stage is then not timed, and the
+mean arrival that the stand-alone SDC of shift mode counts its budgets from falls on ``u_egress_fifo.head`` in
+place of the reset synchronizer that sign-off took (about 1 ps apart at FF). The sign-off command times these
+flops, with ``in_data`` hold +8.6 ps at FF in both modes. A chip-level run in shift mode should time the stage
+with a timer that propagates the clock through such gates, or take the func-mode figures for it, which equal the
+sign-off's. The hand-off read-back reports this difference (see the release record).
+
 Estimates
 ---------
 

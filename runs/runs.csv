@@ -29,3 +29,6 @@ spares-01-tile,tile,0a52ef8,final,9.3,0,6.9,0,0,5594,224 spare cells in 16 clust
 spares-01-engine,engine,0a52ef8,final,28.9,0,4.5,0,0,137599,602 spare cells in 43 clusters (1.12%), worst cell 25.5 um from a cluster, six channel clusters; hub cell area 8264.37 um2, 480 hold buffers
 base-01-tile-record,tile,1505c3d,signoff record run,10.8,0,3.3,0,0,5594,--record; SIGNOFF PASS; 192 spare cells in 16 clusters; cell area 3084.52 um2; 79 hold buffers; 9.36 mW
 base-01-engine-record,engine,1505c3d,signoff record run,29.7,0,4.5,0,0,137599,--record; SIGNOFF PASS; fabric registers 122.9 ps SS; 609 hub hold cells; 516 spare cells in 43 clusters; cell area 8249.76 um2; 174.11 mW; flat setup +29.3 hold +4.4
+release-1.3-tile,tile,5b5e7c6,signoff release run,10.8,0,3.3,0,0,5594,make signoff THREADS=8 on a clean checkout; SIGNOFF PASS with the release bars; 192 spare cells; cell area 3084.52 um2; 79 hold cells
+release-1.3-engine,engine,5b5e7c6,signoff release run,29.7,0,4.5,0,0,137599,same run; SIGNOFF PASS with the release bars; fabric registers 122.9 ps SS; 609 hub hold cells; 516 spare cells; 174.11 mW; cell area 8249.76 um2; flat setup +29.3 hold +4.4; 2230 s
+release-1.3-handoff,engine,5b5e7c6,hand-off read-back,,,,,,,LEF and GDS read back equal; netlist and SDC equal to sign-off in func mode; five shift-mode figures differ (stage flops unclocked in OpenSTA behind gates held open by scan_en); target fails

@@ -65,7 +65,7 @@ Closed:
 - The locked release 1.2 bench passes unchanged on the 1.3 RTL and in the sign-off command's gate simulation of
   both netlists. The ingress FIFO's own bench (`make ingress-bench`) covers the staged beat, full rate, the resets
   and the reset sweep referenced at the register-file write, and fails on a copy whose fullness ignores the stage.
-- The engine's GDS carries no placement blockage outside the die; the hand-off's GDS read-back checks it.
+- The engine's GDS carries no placement blockage outside the die; the hand-off's GDS read-back passed on it.
 
 Open and weak points:
 
@@ -77,6 +77,10 @@ Open and weak points:
   and latency moved by tens of cells and picoseconds between layouts that differed only a little, because the tree
   came out with a different depth each time (`runs/base-01-spares-ingress.rst`).
 - The hub's cell area is 24.4 um2 under its bar, within the spread between such layouts.
+- `make handoff-readback` fails: the read-back of the engine's netlist and stand-alone SDC differs from sign-off
+  on five shift-mode figures, because OpenSTA gives no clock to the stage's flops behind clock gates whose test
+  pin is held high in shift mode (`runs/release-04.rst`). The func-mode figures, the LEFs and the GDS files read
+  back equal.
 - The ingress FIFO's mutant draw leaves two survivors that only power shows: a read enable and a stage gate's
   enable stuck on. The FIFO holds 130 words when the core side is not taking them, two in its output slots.
 - The hub's timing repair buffers and its ungated register arrays are unchanged since 1.1.
