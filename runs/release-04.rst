@@ -84,6 +84,11 @@ moves the shift-mode budgets by about 1 ps, and the stage's hold from ``in_data`
 the 19.7 ps. Release 1.2 had no gated register and passed. The check stays as it is, and the integration notes
 say that a timer of this kind leaves the stage untimed in shift mode.
 
+Landing checks
+--------------
+
+``.ci/run`` on a clean clone of 88f27cb, with an empty HOME, passed in 625 s.
+
 What was not run
 ----------------
 
