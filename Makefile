@@ -409,6 +409,31 @@ $(ECO1)/image.stamp: $(ECO1)/finish.stamp FORCE
 	  QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
 	  DEF='$(ECO1)/final.def' PNG='$(ECO1)/engine_eco1.png' openroad -no_init -gui flow/engine/image.tcl)
 
+# METAL-ONLY ECO
+# Release 1.4's change on release 1.3's engine: the patches in eco/ reach a copy of the sources,
+# whose synthesis is the reference of the equivalence check, and the stage builds the change from
+# the hub's spare cells on the engine's final database.
+ECO2 := $(BUILD)/eco2
+ECO2_SOURCE := $(ECO2)/src
+ECO2_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO2_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv models/*.sv))
+ECO2_RTL = $(addprefix $(ECO2_SOURCE)/,$(call design_files,designs/engine.json) $(ENGINE_MODELS))
+
+.PHONY: eco2-source eco2-synth
+eco2-source: $(ECO2)/source.stamp
+eco2-synth: $(ECO2)/synth.stamp
+
+$(ECO2)/source.stamp: FORCE
+	$(call stage,$@,$(ECO2_PATCHES) $(ECO2_COPIED),,\
+	  rm -rf $(ECO2_SOURCE) && mkdir -p $(ECO2_SOURCE) && cp -r rtl tb models $(ECO2_SOURCE)/ && \
+	  for patch in $(ECO2_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO2_SOURCE) < $$patch || exit 1; done)
+
+$(ECO2)/synth.stamp: $(ECO2)/source.stamp FORCE
+	$(call stage,$@,$(ECO2_RTL) $(ENGINE_SDC) tools/synth.tcl,$(ENGINE_PARAMETERS) $(ENGINE_BLACKBOXES),\
+	  mkdir -p $(ECO2)/synth && \
+	  $(call synthesize,$(ENGINE_TOP),$(ECO2_RTL),$(ENGINE_SDC),$(ECO2)/synth,$(ENGINE_PARAMETERS),$(ENGINE_BLACKBOXES)) && \
+	  cp $(ECO2)/synth/synth.v $(ECO2)/synth.v)
+
 # INGRESS FIFO BENCH
 # The ingress FIFO's own bench, one simulator run for each run of its unit design, with the
 # register-file row checker bound in and required by +pins. Every run must end in BENCH PASS.
