@@ -434,6 +434,55 @@ $(ECO2)/synth.stamp: $(ECO2)/source.stamp FORCE
 	  $(call synthesize,$(ENGINE_TOP),$(ECO2_RTL),$(ENGINE_SDC),$(ECO2)/synth,$(ENGINE_PARAMETERS),$(ENGINE_BLACKBOXES)) && \
 	  cp $(ECO2)/synth/synth.v $(ECO2)/synth.v)
 
+# LAYOUT
+# The edit finds every object from the RTL's registers and connects the spare cells; a scratch
+# session routes only the changed nets on M2 to M5 with every other wire held; the splice adds
+# that wiring to the edited layout, which must then pass the router's wiring and rule checks.
+# The engine's own finishing, views and GDS follow.
+ECO2_SETUP := $(ENGINE_SETUP) flow/eco2/setup.tcl
+ECO2_PNR = TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' ECO_START='$(abspath $(ENGINE)/final.odb)' \
+  $(call place_and_route,$(1),$(ECO2),$(ECO2)/synth.v,$(ENGINE_SDC))
+
+.PHONY: eco2 eco2-edit eco2-route eco2-finish
+eco2-edit: $(ECO2)/eco_edit.stamp
+eco2-route: $(ECO2)/eco.stamp
+eco2-finish: $(ECO2)/finish.stamp $(ECO2)/views.stamp $(ECO2)/gds.stamp $(ECO2)/image.stamp
+eco2: engine $(ECO2)/finish.stamp $(ECO2)/views.stamp $(ECO2)/gds.stamp $(ECO2)/image.stamp
+
+$(ECO2)/eco_edit.stamp: $(ENGINE)/finish.stamp $(ECO2)/synth.stamp FORCE
+	$(call stage,$@,$(ENGINE)/final.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ECO2_SETUP) flow/eco2/edit.tcl,,\
+	  $(call ECO2_PNR,flow/eco2/edit.tcl))
+
+$(ECO2)/scratch.stamp: $(ECO2)/eco_edit.stamp FORCE
+	$(call stage,$@,$(ECO2)/eco_edit.def $(ECO2)/eco2_nets.tcl $(ENGINE_TILE_FILES) $(ECO2_SETUP) flow/eco2/route.tcl,,\
+	  $(call ECO2_PNR,flow/eco2/route.tcl))
+
+$(ECO2)/eco.stamp: $(ECO2)/scratch.stamp FORCE
+	$(call stage,$@,$(ECO2)/eco_edit.def $(ECO2)/eco_scratch.def $(ECO2)/eco2_routed_nets.txt $(ECO2)/eco2_taps.txt \
+	  $(ENGINE_TILE_FILES) $(ECO2_SETUP) scripts/def_splice.py flow/eco2/import.tcl tools/hooks/eco_wiring_check.tcl,,\
+	  $(PYTHON) scripts/def_splice.py $(ECO2)/eco_edit.def $(ECO2)/eco_scratch.def --nets $(ECO2)/eco2_routed_nets.txt \
+	    --taps $(ECO2)/eco2_taps.txt --out $(ECO2)/eco_routed.def && \
+	  $(call ECO2_PNR,flow/eco2/import.tcl))
+
+$(ECO2)/finish.stamp: $(ECO2)/eco.stamp FORCE
+	$(call stage,$@,$(ECO2)/eco.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_FINISH_SCRIPTS),,\
+	  FINISH_INPUT=eco $(call ECO2_PNR,flow/engine/finish.tcl))
+
+$(ECO2)/views.stamp: $(ECO2)/finish.stamp FORCE
+	$(call stage,$@,$(ECO2)/final.odb $(ECO2)/final.spef $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_VIEWS_SCRIPTS),,\
+	  $(foreach corner,$(TILE_VIEW_CORNERS),FLOW_CORNERS=$(corner) $(call ECO2_PNR,flow/engine/views.tcl) &&) true)
+
+$(ECO2)/gds.stamp: $(ECO2)/finish.stamp FORCE
+	$(call stage,$@,$(ECO2)/final.def $(ENGINE_MACRO_LEFS) $(ENGINE_TILE_GDS) flow/common/def2gds.py,,\
+	  $(call merge_gds,$(ECO2)/final.def,$(ECO2)/final.gds) $(foreach lef,$(ENGINE_MACRO_LEFS),--lef $(abspath $(lef))) \
+	    --gds $(abspath $(ENGINE_TILE_GDS)) --allow-empty 'fakeram_.*' --allow-empty 'fakeregfile_.*' \
+	    --no-placement-blockages)
+
+$(ECO2)/image.stamp: $(ECO2)/finish.stamp FORCE
+	$(call stage,$@,$(ECO2)/final.def $(ENGINE_TILE_VIEWS).lef flow/engine/image.tcl,,\
+	  QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
+	  DEF='$(ECO2)/final.def' PNG='$(ECO2)/engine_eco2.png' openroad -no_init -gui flow/engine/image.tcl)
+
 # INGRESS FIFO BENCH
 # The ingress FIFO's own bench, one simulator run for each run of its unit design, with the
 # register-file row checker bound in and required by +pins. Every run must end in BENCH PASS.
