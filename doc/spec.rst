@@ -27,6 +27,9 @@ Levels, clocks and modes
    * - Partition
      - ``tile``, module ``dsl_tile``
      - one hardened block, 8 instances, mirrored copies allowed
+   * - ECO level (new in 1.4)
+     - ``engine_eco2``, module ``dsl_engine``
+     - the release 1.3 engine with the two-cycle ``done`` pulse built from the hub's spare cells
    * - Core clock
      - ``clk_core``, 0.889 ns
      - port ``clk_core`` at the engine, port ``clk`` at the tile
@@ -315,7 +318,7 @@ first beat is the header, with the packet type in bits [3:0]. Unused header bits
      - Payload
    * - 1
      - Configuration
-     - [68:4] see below
+     - [69:4] see below
      - none
    * - 2
      - Spinor load
@@ -360,6 +363,11 @@ ignored.
    * - [68]
      - ``plain_map``
      - 0
+   * - [69]
+     - ``long_done``, new in 1.4 (see Done pulse)
+     - 0
+
+Bits [255:70] of a configuration header are unused, must be zero and are ignored.
 
 .. list-table:: Run header
    :header-rows: 1
@@ -394,8 +402,81 @@ each site and direction the address generator computes the neighbor's box coordi
 the face phase of the hop.
 
 The results leave as six egress words a site, in walk order. Word ``r`` (0 to 5) of a site holds color ``r / 2``
-and flavor ``r mod 2``, spin ``s`` at bits [32s+31:32s], each a Q1.14 complex value. ``done`` pulses for one
-``clk_core`` cycle after the last word of the run has left the egress FIFO.
+and flavor ``r mod 2``, spin ``s`` at bits [32s+31:32s], each a Q1.14 complex value. ``done`` pulses once a run,
+in run order, after the last word of the run has left the egress FIFO (see Done pulse).
+
+Done pulse
+----------
+
+The egress feeder keeps the write position just past the last word of each finished run, and raises its run-done
+register (``run_done``) for one cycle when the read pointer, as the core side sees it, reaches that position. The
+read pointer counts the words taken at the egress port and crosses to ``clk_core`` in Gray code through a two-flop
+synchronizer. The port register ``done`` follows ``run_done`` one edge later. ``done`` therefore rises at the
+fifth ``clk_core`` edge after the ``clk_fab`` edge that takes the run's last word at the port, or at the sixth
+when the synchronizer samples the pointer as it changes.
+
+With ``long_done`` clear, ``done`` is high for one ``clk_core`` cycle, as in release 1.3.
+
+Long pulse (new in 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The node's event unit samples ``done`` at every second ``clk_core`` edge, so it misses a one-cycle pulse half of
+the time. With ``long_done`` set, ``done`` is high for two ``clk_core`` cycles, and the first of them is the cycle
+in which the one-cycle pulse is high. A register ``run_done_delayed`` holds ``run_done`` for one more cycle, and
+the done register takes
+
+::
+
+   done <= run_done | long_done & run_done_delayed
+
+under its existing clear. ``long_done`` is set and cleared like the rest of the configuration. A core reset clears
+it, and a fabric reset keeps it.
+
+``done`` is still driven by its register, with no gate after it. Only the register's output inverter (the scan
+flop has only a QN output) and the port buffer lie between it and the pin. We keep it so for three reasons:
+
+* the node's event unit samples ``done`` as a register output on ``clk_core``
+* the chip times the port as a register output against its 400 ps output budget
+* an OR of two registers after the flops could glitch low between the two cycles, where one register falls and
+  the other rises at the same edge
+
+Spacing of pulses (new in 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two runs' pulses never touch. The shortest run is a 2x2x2x2 block of 8 output sites, which gives 48 egress words.
+Each word leaves in a ``clk_fab`` cycle of its own, so the last word of a run leaves at least 48 x 1.333 = 64.0 ns
+after the last word of the run before it. That is 72 ``clk_core`` cycles of 0.889 ns. The synchronizer may see the
+first run's pointer one cycle late and the second run's on time, so the rising edges of two runs' pulses are at
+least 71 ``clk_core`` cycles apart. A long pulse takes two of them, which leaves at least 69 low cycles between two
+long pulses, where one is needed. These figures are bounds derived from the RTL at the specified clock periods,
+not measurements.
+
+Configuration and a pending pulse (new in 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration takes effect once every earlier run has written its last word into the egress FIFO (see
+Packets), but a run's ``done`` comes only after that word has left the FIFO and its pointer has crossed back to
+the core side. A configuration that changes ``long_done`` can therefore take effect while the pulses of one or
+more earlier runs are still to come.
+
+The rule is that a pulse takes the value of ``long_done`` in force during its first cycle. The register equation
+gives it, since the second cycle is decided at the edge that ends the first. A configuration applied at the edge
+at which ``done`` rises, or earlier, sets the length of that pulse, and one applied at the edge that ends the first
+cycle does not.
+
+This is the usual case for a configuration packet that waits behind a run. It takes effect at the edge after the
+run's last word is written. That word is taken at the port after the sixth ``clk_core`` edge from its write at the
+earliest, and ``done`` rises at the fifth edge after that, so the new value sets the length of that run's pulse.
+With ``out_ready`` held low a pulse waits without bound, and the new value sets the length of every earlier pulse
+still to come. A host that needs a known length for the pulse of each run changes ``long_done`` only after it has
+seen the pulses of all earlier runs.
+
+Reset during a pulse (new in 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset request drops ``done`` at the next ``clk_core`` edge in either cycle of a long pulse, as it drops the
+one-cycle pulse, so ``done`` is low from the third ``clk_core`` edge of a reset. The same request clears
+``run_done_delayed``, so a pulse that a reset cuts gets no second cycle after the reset.
 
 Tile operation
 --------------
@@ -987,9 +1068,59 @@ mix on a cell of its kind, every gate input and both D pins are on its own tie n
 both flops are clocked. The check is seen to fail on a copy of the engine layout without the cluster of one
 channel (``make spares-cut``).
 
+An ECO layout is judged by a rule of its own (new in 1.4). The ECO stage writes the list of the spare cells that
+it uses, with their connections. On the ECO layout the check judges that those cells are connected as listed and
+that every other spare cell is still tied and open, and it reports the distance from every logic cell to the
+nearest cluster that still holds a full set of free cells. The 20 and 30 um bars belong to the base layout, since
+every ECO uses up clusters. ``make spares-eco2`` runs this check on the ``engine_eco2`` layout, and
+``make spares-eco2-cut`` must see it fail on a cut copy of that layout.
+
 The other checks that count cells count the spare cells with the rest (the Vt share, the scan flops of the
 floorplan check and the scan shift). The report of the cells that layout adds lists them as a class of their
 own, so no repair count holds them.
+
+Use in release 1.4
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 builds its three new registers and their logic from three of the hub's clusters (new in 1.4). Each
+register is a spare SDFHx1 whose clock pin is on ``clk_core``, which the ECO stage checks by query. A spare flop
+sits behind no clock gate and has only a QN output, so each enabled register is built as a hold multiplexer,
+clear included, from the cluster's gates. The header and configuration registers take a cluster each, because a
+cluster holds one AO22 and one NOR2.
+
+The 1.3 netlist has no net that carries ``fifo_data[69]``. Its only reader in release 1.3 is bit 69 of the load
+data register, and synthesis merged the select between the ingress FIFO's two output slots into that register's
+input multiplexer, one gate in all. The ECO therefore builds the bit with the AO22 of cluster c09 from bit 69 of the
+two output slots and the slot select.
+
+.. list-table:: Planned use of the hub's spare cells (PENDING-RESULT: confirm from the ECO stage's list)
+   :header-rows: 1
+
+   * - Cluster
+     - Register
+     - Cells
+     - Use
+   * - c09
+     - header bit 69
+     - a flop, ``ao22``, ``nor``, ``ao21``
+     - The AO22 selects the head slot's bit 69 (``fifo_data[69]``), and the NOR2 and the AO21 form the header
+       register's hold multiplexer.
+   * - c01
+     - ``cfg_long_done``
+     - a flop, ``ao21``, ``ao22``, ``inv``, ``invx2``
+     - The AO21 serves as an AND, the AO22 is the hold multiplexer, and the inverters give its select and data the
+       polarity they need.
+   * - c14
+     - ``run_done_delayed``
+     - a flop, ``nor``, ``oa21``
+     - The flop is clocked from the run-done register's own leaf net, so the new hop has no skew, and the NOR2
+       applies the clear. The OA21 forms the inverse of ``run_done | long_done & run_done_delayed`` from the three
+       registers' QN outputs and drives the done register's existing NOR2 in place of the run-done register's QN.
+
+A used cell loses its tie only on the pins that it now uses, so the B input of the AO21 that serves as an AND
+stays on the tie net. Used cells keep their names, because sign-off's frozen check would count a renamed cell as
+removed and added, and the equivalence check matches them to the RTL registers. Each used flop keeps its place in
+its scan chain, so the chains and their lengths are those of release 1.3. The hub keeps 40 complete clusters.
 
 RTL freeze and releases
 -----------------------
@@ -1008,3 +1139,10 @@ meet the register files' hold only with eight delay buffers at the root of the f
 fabric register. The stage adds one ``clk_fab`` cycle (1.333 ns) to the ingress latency and changes nothing else
 at the ports. A host that sends zeros in run header bits [6:5], as release 1.1 requires, gets the 1.1 results
 bit for bit.
+
+Release 1.4 adds ``long_done`` as a metal-only ECO on the 1.3 engine (new in 1.4). The frozen sources stay those of
+1.3, so ``make`` rebuilds 1.3, and the RTL change is a patch that the build applies to a copy. The layout change is
+a stage on the 1.3 engine's final database (level ``engine_eco2``). It uses only the hub's spare cells, adds,
+removes, moves and resizes no cell, and routes only the new branches, on M2 to M5, so the wiring on M6, M7, the vias
+V5 to V7 and everything above them stays as it is. The tile does not change. With ``long_done`` clear the engine
+behaves at its ports exactly as release 1.3 does.
