@@ -76,7 +76,8 @@ Ports
      - out
      - 1
      - ``clk_core``
-     - one-cycle pulse per run, after the run's last word has left the egress FIFO
+     - pulse per run, after the run's last word has left the egress FIFO, one cycle long, or two with
+       ``long_done`` (new in 1.4)
    * - ``scan_en``
      - in
      - 1
@@ -105,6 +106,7 @@ Configuration
 
 The configuration packet (type 1) sets every field at once. Fields and reset values are listed in the
 specification's Packets section. The configuration is cleared by a core reset and kept through a fabric reset.
+Bit 69 (``long_done``, new in 1.4) selects a two-cycle ``done`` pulse, and bits [255:70] must be zero.
 
 Run packets
 -----------
@@ -126,6 +128,34 @@ Normal operation
 
 The ingress FIFO holds 128 beats and the egress FIFO 128 words. ``in_ready`` falls only when the ingress FIFO is
 full or the ports are closed by a reset.
+
+Done pulse
+----------
+
+``done`` is driven by a register on ``clk_core`` with no gate after it, and its 400 ps output budget is unchanged.
+It rises once a run, in run order, after the run's last word has been taken at the egress port. The figures below
+hold in functional mode and are derived from the RTL, not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Rise after the ``clk_fab`` edge that takes the run's last word
+     - the fifth ``clk_core`` edge, or the sixth when the synchronizer samples the read pointer as it changes
+   * - Length with ``long_done`` clear
+     - one ``clk_core`` cycle, as in release 1.3
+   * - Length with ``long_done`` set (new in 1.4)
+     - two ``clk_core`` cycles, the first of them where the one-cycle pulse would be
+   * - Value of ``long_done`` that a pulse uses
+     - the value in force during the pulse's first cycle
+   * - Rise to the next run's rise
+     - at least 71 ``clk_core`` cycles, so two long pulses have at least 69 low cycles between them
+   * - Reset
+     - low from the third ``clk_core`` edge of either reset, in either cycle of a long pulse, with no second
+       cycle after the reset
+
+The specification's section Done pulse derives these figures.
 
 Ingress timing
 --------------
@@ -183,6 +213,10 @@ Where requests meet
        run after it uses its own selection with the new ``a``.
    * - Two tiles configured with the same direction code
      - Both compute that direction's term, and the sum counts it twice.
+   * - Configuration that changes ``long_done`` while an earlier run's ``done`` is still to come (new in 1.4)
+     - The pulse takes the value in force during its first cycle. A configuration waiting behind a run takes
+       effect before that run's ``done`` rises, so it sets that pulse's length, and with ``out_ready`` held low
+       the length of every earlier pulse still to come.
    * - Egress back-pressure (``out_ready`` low)
      - The egress FIFO fills, the tiles stall before starting a site that has no room, and no word is lost or
        repeated. Results are the same as without back-pressure, also across a boundary between runs with
@@ -190,8 +224,8 @@ Where requests meet
    * - ``rst_core_n`` alone
      - ``in_ready`` and ``out_valid`` fall within three ``clk_fab`` cycles. Both FIFOs are emptied, the parser,
        the run in progress and every twist selection still queued are cleared, and the configuration returns to
-       its reset values (``a`` = 0). Bank contents are kept. ``done`` does not pulse for the cut run. The first
-       run after the reset uses only the selection in its own header.
+       its reset values (``a`` = 0, ``long_done`` = 0). Bank contents are kept. ``done`` does not pulse for the
+       cut run. The first run after the reset uses only the selection in its own header.
    * - ``rst_fab_n`` alone
      - As for a core reset, except that the configuration is kept.
    * - Reset in the middle of a transfer between clocks
@@ -215,3 +249,7 @@ Release 1.2 added the run header's bits 5 and 6 as a functional ECO on the 1.1 l
 the sources and is built from RTL by the full flow. A host that sends zeros in bits [6:5], as release 1.1
 requires, gets the 1.1 results bit for bit. The ingress stage of release 1.3 adds one ``clk_fab`` cycle to the
 ingress latency, and the ports are otherwise as in release 1.2.
+
+Release 1.4 adds ``long_done`` as a metal-only ECO on the 1.3 engine. Its reset value is 0, so a host that sends
+zeros in configuration bit 69 sees the 1.3 ``done`` pulse bit for bit. The other ports, their timing and the
+pins are those of release 1.3.
