@@ -248,3 +248,82 @@ at the minimum length, the stage in shift mode, setup at the ingress pins, the e
 the cell area headroom (267.9 um2 against about 94 um2 of stage flops, 45 to 75 um2 of spares and the hold cells),
 power, the tile's spare reach, the hub's spare count (259 to 1,038 cells for the share band), tile utilization
 and the IR drop headroom.
+
+Two-cycle done pulse (release 1.4)
+----------------------------------
+
+The change plan of release 1.4, a metal-only ECO on the 1.3 engine, was reviewed in the same way, against the
+requirements, the released specification, interface and integration notes, the feeder and done RTL, the spare
+cell records and scripts, and the sign-off command's frozen and equivalence checks. The D rows carry the findings
+of the design review of ECO 2. Their results come from the release run, and each one still to be filled in is
+marked PENDING-RESULT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The spare check counts a cluster complete only when all its inputs are tied and all its outputs open,
+       measures the reach to complete clusters alone, and fails on any incomplete cluster. The ECO uses three of
+       the hub's clusters, whose reach stood at 28.6 of 30 um, so the check fails on the ECO layout.
+     - high
+     - On an ECO layout the check judges the cells used against the list that the ECO stage writes, and every
+       other spare as still tied and open, and reports the reach to complete clusters. The reach bars belong to
+       the base layout (Spare cells, Rules).
+     - ``make spares-eco2`` on the ``engine_eco2`` layout, and ``make spares-eco2-cut``, which must fail on its
+       cut copy: PENDING-RESULT
+   * - D2
+     - The plan allowed renaming a used spare after its RTL register. Sign-off then sees a removal and an
+       addition, so ``cells_added`` and ``cells_removed`` at 0 fail, and the spare list and check, which find
+       spares by name, lose the cell.
+     - high
+     - Spares keep their names, and the equivalence check matches them to the RTL registers. A trial edit
+       proves this on the design before the stage is built.
+     - the ``[frozen]`` figures and sign-off equivalence of ``engine_eco2``: PENDING-RESULT
+   * - D3
+     - The plan let a spare flop take its clock from a neighbouring clock gate. The header and configuration
+       registers are plain enabled registers behind no clock gate, the nearest ``clk_core`` gates are the
+       register files' read gates, with another enable and 44 to 90 ps early, and the SDFHx1 has only a QN
+       output.
+     - high
+     - Each enabled register is a hold multiplexer built from the cluster's gates, clear included, on a spare
+       flop whose clock pin is on ``clk_core``, checked by query. The three registers take three clusters
+       (Spare cells, Use in release 1.4).
+     - the ECO stage's own checks (``make eco2``), the scan shift check and sign-off timing on the ECO layout:
+       PENDING-RESULT
+   * - D4
+     - The project's ECO routing removed each changed net's whole wire and rerouted it on M2 to M7, rerouted
+       nets named by DRC markers, and could move neighbouring wires and clock trunks. ``run_done``, the done
+       register's D net and the ingress FIFO's slot outputs may already run on M6 or M7, so the held layers
+       would change.
+     - medium
+     - Only the new branches are routed, on M2 to M5, in a scratch session in which every other net is held as
+       special wiring, and they are spliced into the patched DEF. A changed net keeps its wiring and is tapped
+       where it has no wiring on M6 or above, and no net is rerouted because a DRC marker names it.
+     - ``[frozen]`` ``layers`` on M6, M7 and V5 to V7, and the DRC deck of ``engine_eco2``: PENDING-RESULT
+   * - D5
+     - A spare flop is clocked from the leaf of its nearest register at tree time, not from the leaf of the
+       done logic. Hub skew at FF is 12.9 to 17.9 ps, and in the ECO of release 1.2 one new hop between leaves
+       came out 10 ps short of hold at FF. Without delay cells the repair costs spare buffers from farther
+       clusters.
+     - medium
+     - The delay register is clocked from the run-done register's own leaf net, with the core reset clear
+       through a NOR2. The hop is checked at FF on sign-off parasitics before the stage is committed, and one
+       spare buffer nearby is kept for it.
+     - sign-off hold at FF in both modes of ``engine_eco2``: PENDING-RESULT
+
+Checked with no fault shown: the rule for a configuration that meets a pending ``done`` (a pulse takes the value
+in force during its first cycle, which the register equation gives), both resets clearing the port register
+through the reset request, with ``run_done`` held in reset for at least five cycles, the shortest runs (ends at
+least 48 words and about 72 ``clk_core`` cycles apart), the locked bench and reset bench sending zeros in bit 69
+of configuration headers, the ``done`` output budget with no gate after its register, area, power, chain
+lengths, and the crossing check (every new flop and its inputs on ``clk_core``).
+
+The review took ``fifo_data[69]`` to be a net of the 1.3 netlist. It is not one, because synthesis merged the
+ingress FIFO's slot select into the load data multiplexer, so the ECO builds the bit with a spare AO22 (see Use in
+release 1.4 under Spare cells in the specification).
