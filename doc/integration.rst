@@ -394,6 +394,24 @@ bit 6 (``hop_only``) runs the hopping term alone, whatever bit 5 says. Each run 
 with different selections follow each other with no drain. A host that sends zeros in bits [6:5], as release 1.1
 requires, gets the 1.1 results bit for bit. The Engine interface gives the fields in its section Run packets.
 
+Long done pulse (release 1.4)
+-----------------------------
+
+Release 1.4 adds configuration bit 69, ``long_done``, which makes ``done`` two ``clk_core`` cycles long, so that an
+event unit sampling ``done`` at every second edge cannot miss it. The bit resets to 0, a core reset clears it and a
+fabric reset keeps it. A chip that never sets it sees the 1.3 pulse bit for bit. With the bit set, the pulse starts
+in the cycle where the 1.3 pulse starts, and two runs' pulses have at least 69 low cycles between them.
+
+The change is a metal-only ECO on the 1.3 engine, built from three of the hub's spare clusters, and the tile does
+not change. No cell is added, moved or resized, and no wiring on M6 or above changes, so the outline, the pins, the
+LEF and the port budgets stay those of release 1.3. The clock tree keeps its cells, and at most the clock pin of
+one spare flop moves to another leaf net. ``done`` is still driven by its register with no gate after it, and keeps
+its 400 ps output budget. A chip built around 1.3 therefore needs no new floorplan and no new balancing of its
+tree. The hand-off of release 1.4 is built from the ECO level, ``engine_eco2``, and its spare list marks the cells
+that the ECO uses, which a later ECO must leave alone. The figures of these notes are those of release 1.3 until
+the release run of 1.4 has measured them again (PENDING-RESULT). The Engine interface gives the port's behaviour
+in its section Done pulse.
+
 Scan
 ----
 
