@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import json
 import math
 import os
 import re
@@ -62,6 +63,34 @@ def lef_macros(paths):
     return macros
 
 
+# The spares an ECO took into use, by cell, in the order of the list. Every field is required, and a
+# field that is not known stops the check, so a change of the format cannot pass unread.
+def read_used(path):
+    try:
+        used = json.loads(read(path))
+    except json.JSONDecodeError as error:
+        raise ParseError(f"{path}: not JSON ({error})")
+    if not isinstance(used, dict) or set(used) != {"level", "cells"}:
+        raise ParseError(f"{path}: the list must hold exactly 'level' and 'cells'")
+    if not isinstance(used["level"], str) or not isinstance(used["cells"], list) or not used["cells"]:
+        raise ParseError(f"{path}: 'level' must be a name and 'cells' a list of at least one cell")
+    cells = {}
+    for index, entry in enumerate(used["cells"]):
+        where = f"{path}: cell {index + 1}"
+        if not isinstance(entry, dict) or set(entry) != {"cell", "master", "cluster", "pins"}:
+            raise ParseError(f"{where} must hold exactly 'cell', 'master', 'cluster' and 'pins'")
+        if not all(isinstance(entry[key], str) and entry[key] for key in ("cell", "master", "cluster")):
+            raise ParseError(f"{where}: 'cell', 'master' and 'cluster' must be names")
+        pins = entry["pins"]
+        if (not isinstance(pins, dict) or not pins or
+                not all(isinstance(pin, str) and isinstance(net, str) and pin and net for pin, net in pins.items())):
+            raise ParseError(f"{where} ({entry['cell']}): 'pins' must map each connected pin to its net")
+        if entry["cell"] in cells:
+            raise ParseError(f"{path}: {entry['cell']} is listed twice")
+        cells[entry["cell"]] = entry
+    return used["level"], cells
+
+
 def section(text, name):
     match = re.search(rf"^\s*{name}\s+(\d+)\s*;(.*?)^\s*END\s+{name}\b", text, re.S | re.M)
     if not match:
@@ -85,11 +114,22 @@ def main():
     parser.add_argument("--halo", type=float, default=1.08, help="macro halo in um")
     parser.add_argument("--min-share", type=float, default=0.5, help="percent of the placed cells")
     parser.add_argument("--max-share", type=float, default=2.0, help="percent of the placed cells")
+    parser.add_argument("--used", metavar="FILE", help="spares that an ECO took into use (JSON)")
     arguments = parser.parse_args()
     reach = arguments.reach if arguments.reach is not None else LEVELS[arguments.level]["reach"]
     channels_wanted = arguments.channels if arguments.channels is not None else LEVELS[arguments.level]["channels"]
     if not arguments.lef:
         fail("no LEF given (--lef)")
+
+    used = {}
+    title = arguments.level
+    if arguments.used:
+        try:
+            title, used = read_used(arguments.used)
+        except ParseError as error:
+            fail(str(error))
+        if title != arguments.level and not title.startswith(f"{arguments.level}_"):
+            fail(f"{arguments.used} lists the spares of {title}, which is not {arguments.level} or an ECO of it")
 
     try:
         macros = lef_macros(arguments.lef)
@@ -173,8 +213,32 @@ def main():
     # MIX AND WIRING
     # A cluster is complete when every role is there on a cell of its kind, each gate input and
     # each flop's D is on the cluster's tie net, which nothing outside the cluster uses, every gate
-    # output is open, and each flop's clock pin is connected.
+    # output is open, and each flop's clock pin is connected. On an ECO layout a listed cell must
+    # have exactly its listed pins connected, each on its listed net, and a cluster that holds one
+    # is in use rather than incomplete. Its free cells are judged as before.
     complete = {}
+    in_use = {}
+    used_faults = []
+    for name, entry in used.items():
+        spare = SPARE.match(name)
+        if name not in placed:
+            used_faults.append(f"{name} is not a placed cell of the layout")
+        elif not spare:
+            used_faults.append(f"{name} is not named as a spare cell")
+        elif spare.group(1) != entry["cluster"]:
+            used_faults.append(f"{name} is listed in cluster {entry['cluster']}")
+        elif placed[name][0] != entry["master"]:
+            used_faults.append(f"{name} is {placed[name][0]}, listed {entry['master']}")
+        else:
+            master_pins = macros[entry["master"]][2]
+            for pin, net in entry["pins"].items():
+                if pin not in master_pins:
+                    used_faults.append(f"{name} has no pin {pin}")
+                elif spare_pins.get((name, pin)) != net:
+                    used_faults.append(f"{name} {pin} on {spare_pins.get((name, pin), 'no net')}, listed {net}")
+            for pin in master_pins:
+                if pin not in entry["pins"] and (name, pin) in spare_pins:
+                    used_faults.append(f"{name} {pin} on {spare_pins[(name, pin)]}, not listed")
     incomplete = []
     vts = collections.Counter()
     resized = []
@@ -205,7 +269,7 @@ def main():
             if kind:
                 vts[kind.group(3)] += 1
             mix_seen[role][master] += 1
-            if role == "tie":
+            if role == "tie" or name in used:
                 continue
             for pin, direction in macros[master][2].items():
                 net = spare_pins.get((name, pin))
@@ -227,20 +291,39 @@ def main():
             incomplete.append(f"{cluster} ({'; '.join(faults[:3])})")
         else:
             points = [center(entry[1]) for name, entry in members.values()]
-            complete[cluster] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            middle = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+            if any(name in used for name, entry in members.values()):
+                in_use[cluster] = middle
+            else:
+                complete[cluster] = middle
 
     mix_text = ", ".join(f"{role} {'/'.join(sorted(mix_seen[role]))}" for role in MIX if role in mix_seen)
     vt_text = ", ".join(f"{vt}VT {count}" for vt, count in sorted(vts.items()))
-    detail = f"{len(complete)} of {len(clusters)} clusters complete, a mix of {len(MIX)} cells ({vt_text})"
+    detail = f"{len(complete)} of {len(clusters)} clusters complete"
+    if used:
+        detail += f", {len(in_use)} in use ({' '.join(sorted(in_use)) or 'none'})"
+    detail += f", a mix of {len(MIX)} cells ({vt_text})"
     if incomplete:
         detail += f"; incomplete: {', '.join(incomplete[:3])}{' ...' if len(incomplete) > 3 else ''}"
     if strays:
         detail += f"; {len(strays)} spare cells outside any cluster name, first {strays[0]}"
-    verdict("clusters", bool(complete) and not incomplete and not strays, detail)
+    verdict("clusters", bool(complete or in_use) and not incomplete and not strays, detail)
     print(f"        mix: {mix_text}")
     if resized:
         print(f"        flops sized above x2 by repair: {len(resized)} ({', '.join(sorted(resized)[:4])}"
               f"{' ...' if len(resized) > 4 else ''})")
+
+    # USED CELLS
+    if used:
+        used_clusters = sorted({entry["cluster"] for entry in used.values()})
+        detail = (f"{len(used)} cells of {len(used_clusters)} clusters ({' '.join(used_clusters)}) "
+                  f"listed in {os.path.basename(arguments.used)}")
+        if used_faults:
+            detail += (f"; {len(used_faults)} not as listed: {'; '.join(used_faults[:3])}"
+                       f"{' ...' if len(used_faults) > 3 else ''}")
+        else:
+            detail += ", each with exactly its listed pins connected, on the listed nets"
+        verdict("used", not used_faults, detail)
 
     # SHARE
     share = 100.0 * spare_count / len(placed)
@@ -251,7 +334,8 @@ def main():
 
     # DISTANCE
     # From the centre of each placed logic cell to the centre of the nearest complete cluster, the
-    # mean of its cells' centres, in a straight line.
+    # mean of its cells' centres, in a straight line. On an ECO layout the figure is reported and
+    # not judged, because the reach limit is a rule of the base layout.
     if complete:
         worst = (-1.0, "", None, "")
         for name, entry in logic:
@@ -260,10 +344,17 @@ def main():
             if distance > worst[0]:
                 worst = (distance, name, (x, y), nearest)
         distance, name, point, nearest = worst
-        verdict("distance", distance <= reach,
-                f"worst {distance:.2f} um from {name} at ({point[0]:.2f}, {point[1]:.2f}) to cluster {nearest} "
-                f"at ({complete[nearest][0]:.2f}, {complete[nearest][1]:.2f}), over {len(logic)} logic cells, "
-                f"limit {reach:g} um centre to centre")
+        detail = (f"worst {distance:.2f} um from {name} at ({point[0]:.2f}, {point[1]:.2f}) to cluster {nearest} "
+                  f"at ({complete[nearest][0]:.2f}, {complete[nearest][1]:.2f}), over {len(logic)} logic cells")
+        if used:
+            reach_text = f"{distance:.2f} um"
+            print(f"  info  distance: {detail}, to the {len(complete)} clusters with every cell free; not judged "
+                  f"on an ECO layout (base layout limit {reach:g} um)")
+        else:
+            verdict("distance", distance <= reach, f"{detail}, limit {reach:g} um centre to centre")
+    elif used:
+        reach_text = "none"
+        print("  info  distance: no cluster with every cell free")
     else:
         verdict("distance", False, "no complete cluster to measure from")
 
@@ -313,10 +404,10 @@ def main():
                 faults.append(f"{where} holds {len(inside)} clusters {' '.join(inside)}".rstrip())
                 continue
             cluster = inside[0]
-            if cluster not in complete:
+            if cluster not in complete and cluster not in in_use:
                 faults.append(f"{where} holds incomplete cluster {cluster}")
                 continue
-            offset = complete[cluster][1] - (y0 + y1) / 2
+            offset = {**complete, **in_use}[cluster][1] - (y0 + y1) / 2
             held.append(f"{cluster} {offset:+.2f}")
             if abs(offset) > arguments.mid_height:
                 faults.append(f"{cluster} {offset:+.2f} um off the mid-height of {where}")
@@ -330,8 +421,12 @@ def main():
     # VERDICT
     summary = (f"{spare_count} spare cells in {len(clusters)} clusters, {share:.2f}% of {len(placed)} placed cells")
     if failures:
-        print(f"FAIL spares {arguments.level}: {', '.join(failures)}; {summary}")
+        print(f"FAIL spares {title}: {', '.join(failures)}; {summary}")
         sys.exit(1)
+    if used:
+        print(f"PASS spares {title}: {summary}, {len(used)} in use as listed, free cells tied and open, "
+              f"worst reach to a free cluster {reach_text} (not judged)")
+        return
     print(f"PASS spares {arguments.level}: {summary}, every logic cell within {reach:g} um of a complete cluster")
 
 
