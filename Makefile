@@ -583,6 +583,46 @@ spares-cut: $(ENGINE)/finish.stamp $(TILE)/finish.stamp
 	  grep -q '^FAIL spares engine: distance, channels;' $(SPARES_CUT)/check.txt || \
 	  { echo "spares: the engine without cluster channel0 did not fail on its channel and the reach"; exit 1; }
 
+# On the ECO layout the check reads the ECO's list of the spares it took into use. The cut target
+# puts the first listed input back on its tie net in a copy of the ECO's DEF and takes one free gate
+# input of the same cluster off it, and the check must fail on both pins. spares-sample runs the
+# check and the cut on a copy of the engine's final DEF wired as the sample list in tests/cases says.
+.PHONY: spares-eco2 spares-eco2-cut spares-sample
+check_spares_used = $(call check_spares,engine,$(1),$(ENGINE_MACRO_LEFS)) --used $(2)
+
+# $(call spares_used_cut,DEF,used list,folder)
+define spares_used_cut
+mkdir -p $(3)
+$(PYTHON) scripts/rewire_spares.py $(1) --used $(2) --cut --out $(3)/final.def \
+  $(foreach lef,$(CELL_LEFS),--lef $(lef)) > $(3)/cut.txt || { cat $(3)/cut.txt; exit 1; }
+cat $(3)/cut.txt
+! ( $(call check_spares_used,$(3)/final.def,$(2)) > $(3)/check.txt )
+cat $(3)/check.txt
+moved=$$(sed -n 's/^cut: \(\S*\) \(\S*\) moved from \(\S*\) to \(\S*\)$$/\1 \2 on \4, listed \3/p' $(3)/cut.txt) && \
+  untied=$$(sed -n 's/^cut: spare_\([a-z]*[0-9]*\)_\(\S*\) \(\S*\) taken off \S*$$/\1 (\2 \3 not tied)/p' $(3)/cut.txt) && \
+  test -n "$$moved" && test -n "$$untied" && \
+  grep '^  FAIL  used: ' $(3)/check.txt | grep -qF "$$moved" && \
+  grep '^  FAIL  clusters: ' $(3)/check.txt | grep -qF "$$untied" && \
+  grep -q '^FAIL spares [a-z0-9_]*: clusters, used;' $(3)/check.txt || \
+  { echo "spares: the cut copy of $(1) did not fail on the moved listed pin and the untied free pin"; exit 1; }
+endef
+
+spares-eco2: $(TILE)/finish.stamp
+	$(call check_spares_used,$(ECO2)/final.def,$(ECO2)/spares_used.json)
+
+spares-eco2-cut: $(TILE)/finish.stamp
+	$(call spares_used_cut,$(ECO2)/final.def,$(ECO2)/spares_used.json,$(ECO2)/spares_cut)
+
+SPARES_SAMPLE := $(BUILD)/spares_sample
+SPARES_SAMPLE_USED := tests/cases/spares_used_sample.json
+spares-sample: $(ENGINE)/finish.stamp $(TILE)/finish.stamp
+	mkdir -p $(SPARES_SAMPLE)
+	$(PYTHON) scripts/rewire_spares.py $(ENGINE)/final.def --used $(SPARES_SAMPLE_USED) \
+	  --out $(SPARES_SAMPLE)/final.def > $(SPARES_SAMPLE)/rewire.txt || { cat $(SPARES_SAMPLE)/rewire.txt; exit 1; }
+	tail -1 $(SPARES_SAMPLE)/rewire.txt
+	$(call check_spares_used,$(SPARES_SAMPLE)/final.def,$(SPARES_SAMPLE_USED))
+	$(call spares_used_cut,$(SPARES_SAMPLE)/final.def,$(SPARES_SAMPLE_USED),$(SPARES_SAMPLE)/cut)
+
 # The ECO's own checks: the scan shift through every chain of its netlist, and its LEF held equal to
 # the released engine's.
 .PHONY: scan-shift-eco1 lef-compare-eco1 lef-compare-cut
