@@ -586,7 +586,8 @@ spares-cut: $(ENGINE)/finish.stamp $(TILE)/finish.stamp
 # On the ECO layout the check reads the ECO's list of the spares it took into use. The cut target
 # puts the first listed input back on its tie net in a copy of the ECO's DEF and takes one free gate
 # input of the same cluster off it, and the check must fail on both pins. spares-sample runs the
-# check and the cut on a copy of the engine's final DEF wired as the sample list in tests/cases says.
+# check, the marked spare list and the cut on a copy of the engine's final DEF wired as the sample
+# list in tests/cases says.
 .PHONY: spares-eco2 spares-eco2-cut spares-sample
 check_spares_used = $(call check_spares,engine,$(1),$(ENGINE_MACRO_LEFS)) --used $(2)
 
@@ -621,6 +622,8 @@ spares-sample: $(ENGINE)/finish.stamp $(TILE)/finish.stamp
 	  --out $(SPARES_SAMPLE)/final.def > $(SPARES_SAMPLE)/rewire.txt || { cat $(SPARES_SAMPLE)/rewire.txt; exit 1; }
 	tail -1 $(SPARES_SAMPLE)/rewire.txt
 	$(call check_spares_used,$(SPARES_SAMPLE)/final.def,$(SPARES_SAMPLE_USED))
+	$(PYTHON) scripts/spare_list.py $(SPARES_SAMPLE)/final.def --used $(SPARES_SAMPLE_USED) \
+	  --out $(SPARES_SAMPLE)/spare_cells.txt
 	$(call spares_used_cut,$(SPARES_SAMPLE)/final.def,$(SPARES_SAMPLE_USED),$(SPARES_SAMPLE)/cut)
 
 # The ECO's own checks: the scan shift through every chain of its netlist, and its LEF held equal to

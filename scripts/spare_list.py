@@ -4,6 +4,8 @@ import os
 import re
 import sys
 
+from check_spares import ParseError, read_used
+
 SPARE = re.compile(r"^spare_([a-z]+\d+)_(\w+)$")
 
 
@@ -16,7 +18,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file", metavar="DEF", help="final layout of the level")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", metavar="FILE", help="spares that an ECO took into use (JSON)")
     arguments = parser.parse_args()
+    used = {}
+    if arguments.used:
+        try:
+            level, used = read_used(arguments.used)
+        except ParseError as error:
+            fail(str(error))
 
     try:
         with open(arguments.def_file, errors="replace") as source:
@@ -49,6 +58,11 @@ def main():
                      place.group(4)))
     if not rows:
         fail(f"{arguments.def_file}: no spare cells")
+    masters = {row[1]: row[2] for row in rows}
+    for name, entry in used.items():
+        if masters.get(name) != entry["master"]:
+            fail(f"{arguments.used}: {name} is {masters.get(name, 'not a spare cell of the layout')}, "
+                 f"listed {entry['master']}")
 
     clusters = len({row[0] for row in rows})
     lines = [
@@ -57,11 +71,22 @@ def main():
         "# x and y are the lower left corner in um; orientation as in DEF.",
         f"{'instance':<28} {'type':<22} {'cluster':<10} {'x':>9} {'y':>9}  orientation",
     ]
+    if used:
+        lines[2:2] = [f"# {len(used)} cells are used by {level}, each with the net on every pin that it connects "
+                      f"(from {os.path.basename(arguments.used)}). A pin on the cluster's tie net is still tied."]
+        width = len(lines[-1])
+        lines[-1] += "  use"
     for cluster, name, master, x, y, orientation in sorted(rows, key=lambda row: (row[0], row[1])):
-        lines.append(f"{name:<28} {master:<22} {cluster:<10} {x:>9.3f} {y:>9.3f}  {orientation}")
+        line = f"{name:<28} {master:<22} {cluster:<10} {x:>9.3f} {y:>9.3f}  {orientation}"
+        if used:
+            pins = used[name]["pins"] if name in used else None
+            line = f"{line:<{width}}  " + ("used " + " ".join(f"{pin}={net}" for pin, net in pins.items())
+                                           if pins else "free")
+        lines.append(line)
     with open(arguments.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
-    print(f"spare list: {len(rows)} cells in {clusters} clusters written to {arguments.out}")
+    marked = f", {len(used)} of them used," if used else ""
+    print(f"spare list: {len(rows)} cells in {clusters} clusters{marked} written to {arguments.out}")
 
 
 if __name__ == "__main__":
