@@ -162,8 +162,9 @@ def main():
             components[name] = (master, (x, y, x + width, y + height), place.group(4))
 
         # NETS
-        # Only the pins of spare cells are kept: component, pin and net.
+        # Only the nets that reach a spare cell are kept, with the net of every spare pin.
         spare_pins = {}
+        spare_nets = {}
         for statement in section(text, "NETS"):
             match = re.match(r"-\s+(\S+)(.*)$", statement, re.S)
             if not match:
@@ -171,7 +172,9 @@ def main():
             if "spare_" not in statement:
                 continue
             connections = re.split(r"\s\+\s", match.group(2), maxsplit=1)[0]
-            for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
+            members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
+            spare_nets[match.group(1)] = [component for component, pin in members]
+            for component, pin in members:
                 if component.startswith("spare_"):
                     spare_pins[(component, pin)] = match.group(1)
     except ParseError as error:
@@ -283,8 +286,7 @@ def main():
                 elif direction == "INPUT" and (net is None or net != tie_net):
                     faults.append(f"{role} {pin} not tied")
         if tie_net is not None:
-            users = [component for (component, pin), net in spare_pins.items() if net == tie_net]
-            outside = [component for component in users if not component.startswith(f"spare_{cluster}_")]
+            outside = [component for component in spare_nets[tie_net] if not component.startswith(f"spare_{cluster}_")]
             if outside:
                 faults.append(f"tie net {tie_net} reaches {outside[0]}")
         if faults:
