@@ -56,3 +56,21 @@ whose buffer output drives a net, and on a copy of the engine's final DEF withou
       FAIL  channels: 6 channels, clusters at mid-height offsets channel1 +0.06, channel2 +0.04, channel3 +0.06, channel4 +0.02, channel5 +0.06 um; channel (111.33, 45.36) to (132.19, 129.36) holds 0 clusters
 
 It also stopped on a missing DEF and when no LEF was given.
+
+For the metal-only ECO of release 1.4 the spare cell check takes the list of used spares. We ran it on a copy of
+the release 1.3 engine DEF in which the 11 cells of ``tests/cases/spares_used_sample.json`` are wired as listed
+(``make spares-sample``), where it passed with c09, c27 and channel0 in use and a reach of 45.13 um to the free
+clusters, which is reported and not judged. In the cut copy the D pin of ``spare_c09_flop_0`` is back on its tie
+net and the A pin of ``spare_c09_buf``, a free cell, is open. The check failed on both::
+
+    FAIL spares engine_eco2: clusters, used; 516 spare cells in 43 clusters, 0.96% of 53743 placed cells
+      FAIL  clusters: 40 of 43 clusters complete, 2 in use (c27 channel0), a mix of 12 cells (LVT 516); incomplete: c09 (buf A not tied)
+      FAIL  used: 11 cells of 3 clusters (c09 c27 channel0) listed in spares_used_sample.json; 1 not as listed: spare_c09_flop_0 D on spare_c09_low, listed sample_c09_next
+
+With a list that gave one cell another type, one another cluster, one an output pin left out, one a pin that the
+cell does not have and one a cell missing from the layout, it failed on all five. It stopped on a list that was not
+JSON, named a cell twice, had an unknown field or no cells, or belonged to a tile level. The check also failed on
+``tests/cases/spares_tie_shared.def``, a complete cluster whose tie net also drives a logic input::
+
+    FAIL spares tile: clusters, share, distance; 12 spare cells in 1 clusters, 85.71% of 14 placed cells
+      FAIL  clusters: 0 of 1 clusters complete, a mix of 12 cells (LVT 12); incomplete: c00 (tie net spare_c00_low reaches u_logic_near)
