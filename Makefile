@@ -545,7 +545,8 @@ SIGNOFF_JOBS ?= $(THREADS)
 # The floorplan stages write the outline that they derived, and the checks hold the layout to it.
 outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine own-checks
+.PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine signoff-engine_eco2 own-checks \
+  own-checks-eco2 scan-shift-eco2
 ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-mutants clock-tree-cut
 	@echo "ci: every landing check passed"
 
@@ -573,7 +574,7 @@ ci-checks: ci-flow
 # SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command at each level, the tile
 # first, one whole run at a time, then the project's own checks.
-signoff: signoff-tile signoff-engine own-checks
+signoff: signoff-tile signoff-engine signoff-engine_eco2 own-checks own-checks-eco2
 
 # The kit's model of the RVT clock gate, for simulation only.
 CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -587,6 +588,9 @@ signoff-tile: tile
 
 signoff-engine: engine signoff-tile
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-engine_eco2: eco2 signoff-engine
+	$(SIGNOFF) run signoff/engine_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks: tile engine scan-shift-tile scan-shift-engine spares-tile spares-engine spares-cut clock-tree-cut
 	$(PYTHON) scripts/check_clock_tree.py $(ENGINE)/final.def --clock clk_fab
@@ -605,6 +609,23 @@ own-checks: tile engine scan-shift-tile scan-shift-engine spares-tile spares-eng
 	@tail -1 $(BUILD)/reset_xcheck.log
 	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine PLATFORM_DIR='$(PLATFORM_DIR)' \
 	  FLAT_THREADS=$(THREADS) $(call timing_session,scripts/flat_timing.tcl)
+
+# OWN CHECKS OF THE ECO LAYOUT
+# The ECO's layout passes the engine's checks; its reach to free spare clusters is reported alone, and
+# the utilization band is the tile's, whose layout the ECO leaves as it was.
+scan-shift-eco2: $(ECO2)/finish.stamp $(TILE)/finish.stamp
+	PLATFORM_DIR='$(PLATFORM_DIR)' scripts/scan_shift_sim $(ECO2)/final.v $(ECO2)/scan_shift \
+	  --block $(TILE)/final.v $(foreach model,$(ENGINE_MODELS),--model $(model))
+	$(call simulate_netlist,$(ECO2)/scan_shift/files.f,scan_shift_tb,$(ECO2)/scan_shift/sim.log)
+
+own-checks-eco2: eco2 scan-shift-eco2 spares-eco2 spares-eco2-cut
+	CHECK_LEVEL=engine CHECK_DEF=$(ECO2)/final.def CHECK_NOTCH="$(call outline,$(ENGINE),notch)" \
+	  CHECK_LEFS="$(ENGINE_MACRO_LEFS)" CHECK_SIGNAL_LAYERS=M2-M7 \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+	$(PYTHON) scripts/check_channels.py $(ECO2)/final.def --lef $(ENGINE_TILE_VIEWS).lef
+	$(PYTHON) scripts/check_vt_share.py $(ECO2)/final.def
+	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine_eco2 PLATFORM_DIR='$(PLATFORM_DIR)' \
+	  FLAT_THREADS=$(THREADS) FLAT_REPORT_DIR=$(BUILD)/flat_timing_eco2 $(call timing_session,scripts/flat_timing.tcl)
 
 # SPARE CELLS
 # Count, mix, share and reach of the spare clusters on each level's final layout. The cut target
@@ -772,14 +793,15 @@ handoff_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 handoff: handoff-tile handoff-engine
 	@echo "hand-off: views and manifests under $(HANDOFF)/tile and $(HANDOFF)/engine"
 
-# The engine's database and sign-off run; an ECO's may be named instead.
-HANDOFF_ENGINE_BUILD ?= $(ENGINE)
-HANDOFF_ENGINE_RUN ?= engine
+# The engine is handed off from release 1.4's ECO level, whose spare list marks the cells in use.
+HANDOFF_ENGINE_BUILD ?= $(ECO2)
+HANDOFF_ENGINE_RUN ?= engine_eco2
+HANDOFF_ENGINE_USED ?= $(ECO2)/spares_used.json
 
-# $(call handoff_collect,level,build folder,sign-off run)
+# $(call handoff_collect,level,build folder,sign-off run[,list of spares in use])
 # The list of spare cells is written from the final DEF beside the views.
 handoff_collect = mkdir -p $(HANDOFF)/work/$(1) && \
-  $(PYTHON) scripts/spare_list.py $(2)/final.def --out $(HANDOFF)/work/$(1)/spare_cells.txt && \
+  $(PYTHON) scripts/spare_list.py $(2)/final.def $(if $(4),--used $(4)) --out $(HANDOFF)/work/$(1)/spare_cells.txt && \
   $(PYTHON) scripts/handoff.py collect --top dsl_$(1) --signoff $(HANDOFF_SIGNOFF)/$(3) \
   --out $(HANDOFF)/$(1) --work $(HANDOFF)/work/$(1) $(if $(HANDOFF_UNSIGNED),--unsigned) \
   --file $(2)/final.gds=dsl_$(1).gds --file $(2)/dsl_$(1).lef=dsl_$(1).lef --file $(2)/final.v=dsl_$(1).v \
@@ -791,7 +813,7 @@ handoff-collect-tile:
 	$(call handoff_collect,tile,$(TILE),tile)
 
 handoff-collect-engine: handoff-collect-tile
-	$(call handoff_collect,engine,$(HANDOFF_ENGINE_BUILD),$(HANDOFF_ENGINE_RUN))
+	$(call handoff_collect,engine,$(HANDOFF_ENGINE_BUILD),$(HANDOFF_ENGINE_RUN),$(HANDOFF_ENGINE_USED))
 
 # STAND-ALONE SDC
 # One session a mode and corner writes the SDC on the layout and the run's parasitics, with the
