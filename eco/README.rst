@@ -17,3 +17,5 @@ patched RTL and copies the changed cones into the layout. No level uses it now.
    * - ``rtl.patch``
      - Header bit 69, the configuration bit ``cfg_long_done``, the delayed run-done register and
        the done register's new next state
+   * - ``model.patch``
+     - The reference model's configuration bit 69 and its model of the done port, cycle by cycle
