@@ -19,3 +19,6 @@ patched RTL and copies the changed cones into the layout. No level uses it now.
        the done register's new next state
    * - ``model.patch``
      - The reference model's configuration bit 69 and its model of the done port, cycle by cycle
+   * - ``bench.patch``
+     - Every cycle of ``done`` held to the model, the half-rate sampler, the ``long_done`` test and
+       a last reset check run with ``long_done`` set
