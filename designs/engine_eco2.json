@@ -72,9 +72,9 @@
       "+test=reload",
       "+test=config",
       "+test=random",
-      "+test=random +seed=2",
       "+test=select",
-      "+test=reset_shift"
+      "+test=reset_shift",
+      "+test=long_done"
     ]
   },
   "spec": "doc/spec.rst",
