@@ -434,6 +434,67 @@ $(ECO2)/synth.stamp: $(ECO2)/source.stamp FORCE
 	  $(call synthesize,$(ENGINE_TOP),$(ECO2_RTL),$(ENGINE_SDC),$(ECO2)/synth,$(ENGINE_PARAMETERS),$(ENGINE_BLACKBOXES)) && \
 	  cp $(ECO2)/synth/synth.v $(ECO2)/synth.v)
 
+# FUNCTION OF THE ECO
+# Sign-off's function checks on the patched copy, with mutants drawn from the two changed units, and
+# the locked release 1.3 bench on the same RTL.
+.PHONY: eco2-function eco2-bench13 eco2-bench-cut reset-xcheck-eco2
+eco2-function: $(ECO2)/source.stamp
+	$(SIGNOFF) run signoff/engine_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out $(CI)/eco2-function
+
+eco2-bench13: $(ECO2)/source.stamp
+	$(SIGNOFF) run signoff/engine_eco2.toml -D bench_set=_bench13 -j $(SIGNOFF_JOBS) --only design,bench \
+	  --out $(CI)/eco2-bench13
+
+# The long_done test on copies of the patched sources, each with one fault from tests/cases. Every
+# part listed for a copy must build, start and end in BENCH FAIL, and print the line given, which
+# comes from the check that the fault breaks.
+ECO2_CUT := $(ECO2)/cut
+ECO2_BENCH_FILES = $(call design_files,designs/engine_eco2.json) $(addprefix $(ECO2_SOURCE)/,$(ENGINE_MODELS)) \
+  $(CLOCK_GATE_MODEL) $(call bench_field,designs/engine_eco2.json,files)
+ECO2_CUT_RUNS := done_one_cycle.setting done_one_cycle.back_to_back done_one_cycle.reset_in_pulse \
+  done_one_cycle.config_race done_one_cycle.sampler done_always_long.sampler done_held.back_to_back \
+  done_reset_late.reset_in_pulse done_after_reset.reset_in_pulse long_done_fabric_clear.setting \
+  long_done_core_keeps.setting config_waits_done.config_race
+eco2_cut_line.done_one_cycle.setting := done falls after one cycle
+eco2_cut_line.done_one_cycle.back_to_back := back-to-back: pulse 0 lasts 1 cycles
+eco2_cut_line.done_one_cycle.reset_in_pulse := reset request in cycle 2 of a pulse: done lasts 1 cycles
+eco2_cut_line.done_one_cycle.config_race := done falls after one cycle
+eco2_cut_line.done_one_cycle.sampler := missed a two-cycle pulse
+eco2_cut_line.done_always_long.sampler := missed no one-cycle pulse
+eco2_cut_line.done_held.back_to_back := back-to-back: no low cycle between pulses
+eco2_cut_line.done_reset_late.reset_in_pulse := reset request in cycle 1 of a pulse: done lasts 2 cycles
+eco2_cut_line.done_after_reset.reset_in_pulse := done with no run pending
+eco2_cut_line.long_done_fabric_clear.setting := done falls after one cycle
+eco2_cut_line.long_done_core_keeps.setting := done is high for 2 cycles
+eco2_cut_line.config_waits_done.config_race := done falls after one cycle
+
+# $(call eco2_cut_run,copy,part,line)
+eco2_cut_run = log=$(ECO2_CUT)/$(1)/$(2).log; \
+  $(call simulate,$(ECO2_CUT)/$(1)/files.f,dsl_engine_tb,1,+test=long_done +part=$(2)) > $$log 2>&1; \
+  if grep -q "^test " $$log && tail -1 $$log | grep -q "^BENCH FAIL" && grep -qF "$(3)" $$log; \
+  then echo "eco2 bench cut: $(1), part $(2): $$(tail -1 $$log), $(3)"; \
+  else tail -5 $$log; echo "eco2 bench cut: $(1) did not fail part $(2) with: $(3)"; failed=$$((failed + 1)); fi;
+
+eco2-bench-cut: $(ECO2)/source.stamp
+	@rm -rf $(ECO2_CUT)
+	@for copy in $(sort $(basename $(ECO2_CUT_RUNS))); do \
+	  mkdir -p $(ECO2_CUT)/$$copy && cp -r $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/tb $(ECO2_SOURCE)/models $(ECO2_CUT)/$$copy/ && \
+	  patch -s -p1 --no-backup-if-mismatch -d $(ECO2_CUT)/$$copy < tests/cases/eco2_$$copy.patch && \
+	  printf '%s\n' $(patsubst $(ECO2_SOURCE)/%,$(ECO2_CUT)/$$copy/%,$(ECO2_BENCH_FILES)) > $(ECO2_CUT)/$$copy/files.f \
+	  || exit 1; \
+	done
+	@failed=0; $(foreach run,$(ECO2_CUT_RUNS),$(call eco2_cut_run,$(basename $(run)),$(patsubst .%,%,$(suffix $(run))),$(eco2_cut_line.$(run)))) \
+	  test $$failed -eq 0 || { echo "eco2 bench cut: $$failed parts passed a faulty copy"; exit 1; }
+
+# The four-state reset check on the patched copy, whose last run sets long_done.
+reset-xcheck-eco2: $(ECO2)/source.stamp
+	printf '%s\n' $(ECO2_RTL) $(CLOCK_GATE_MODEL) $(ECO2_SOURCE)/tb/dsl_reset_xcheck_tb.sv > $(ECO2)/reset_xcheck.f
+	$(call simulate,$(ECO2)/reset_xcheck.f,dsl_reset_xcheck_tb,1,) > $(ECO2)/reset_xcheck.log 2>&1 && \
+	  [ "$$(tail -1 $(ECO2)/reset_xcheck.log)" = "BENCH PASS" ] || \
+	  { tail $(ECO2)/reset_xcheck.log; echo "reset check on the ECO: failed"; exit 1; }
+	@tail -2 $(ECO2)/reset_xcheck.log
+
 # INGRESS FIFO BENCH
 # The ingress FIFO's own bench, one simulator run for each run of its unit design, with the
 # register-file row checker bound in and required by +pins. Every run must end in BENCH PASS.
@@ -497,7 +558,8 @@ SIGNOFF_JOBS ?= $(THREADS)
 outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine own-checks
-ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-mutants clock-tree-cut
+ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-mutants clock-tree-cut \
+  eco2-function eco2-bench13 eco2-bench-cut
 	@echo "ci: every landing check passed"
 
 ci-function:
