@@ -321,9 +321,9 @@ clean-engine:
 	rm -rf $(ENGINE)
 
 # FUNCTIONAL ECO
-# The tooling of ECO 1, kept for the next functional change of a released engine: the change's
-# patches go in eco/, which holds none now, and reach the engine as patches on a copy of the
-# sources and as a stage on the engine's final database. ECO1_TAKES_PLACE names the new registers
+# The tooling of ECO 1, kept for a functional change that the spare cells cannot take: it applies
+# the patches in eco/ to a copy of the sources, resynthesizes it and copies the changed cones into
+# the engine's final database. ECO1_TAKES_PLACE names the new registers
 # that take the places of old ones. No level of the main build or of the landing checks uses it.
 ECO1 := $(BUILD)/eco1
 ECO1_SOURCE := $(ECO1)/src
@@ -680,7 +680,9 @@ scan-shift-eco2: $(ECO2)/finish.stamp $(TILE)/finish.stamp
 	  --block $(TILE)/final.v $(foreach model,$(ENGINE_MODELS),--model $(model))
 	$(call simulate_netlist,$(ECO2)/scan_shift/files.f,scan_shift_tb,$(ECO2)/scan_shift/sim.log)
 
-own-checks-eco2: eco2 scan-shift-eco2 spares-eco2 spares-eco2-cut
+own-checks-eco2: eco2 scan-shift-eco2 spares-eco2 spares-eco2-cut reset-xcheck-eco2
+	$(SIGNOFF) run signoff/engine_eco2.toml -j $(SIGNOFF_JOBS) -D bench_set=_bench13 --only design,bench,gatesim \
+	  --out $(BUILD)/signoff/engine_eco2_bench13
 	CHECK_LEVEL=engine CHECK_DEF=$(ECO2)/final.def CHECK_NOTCH="$(call outline,$(ENGINE),notch)" \
 	  CHECK_LEFS="$(ENGINE_MACRO_LEFS)" CHECK_SIGNAL_LAYERS=M2-M7 \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
