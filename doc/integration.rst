@@ -404,8 +404,8 @@ in the cycle where the 1.3 pulse starts, and two runs' pulses have at least 69 l
 
 The change is a metal-only ECO on the 1.3 engine, built from three of the hub's spare clusters, and the tile does
 not change. No cell is added, moved or resized, and no wiring on M6 or above changes, so the outline, the pins, the
-LEF and the port budgets stay those of release 1.3. The clock tree keeps its cells, and at most the clock pin of
-one spare flop moves to another leaf net. ``done`` is still driven by its register with no gate after it, and keeps
+LEF and the port budgets stay those of release 1.3. The clock tree keeps its cells and its sinks, because the
+delay register's spare flop already sat on the run-done register's leaf net. ``done`` is still driven by its register with no gate after it, and keeps
 its 400 ps output budget. A chip built around 1.3 therefore needs no new floorplan and no new balancing of its
 tree. The hand-off of release 1.4 is built from the ECO level, ``engine_eco2``, and its spare list marks the cells
 that the ECO uses, which a later ECO must leave alone. The figures of these notes are those of release 1.3 until

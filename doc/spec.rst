@@ -1093,7 +1093,7 @@ data register, and synthesis merged the select between the ingress FIFO's two ou
 input multiplexer, one gate in all. The ECO therefore builds the bit with the AO22 of cluster c09 from bit 69 of the
 two output slots and the slot select.
 
-.. list-table:: Planned use of the hub's spare cells (PENDING-RESULT: confirm from the ECO stage's list)
+.. list-table:: Use of the hub's spare cells in release 1.4
    :header-rows: 1
 
    * - Cluster
@@ -1113,8 +1113,8 @@ two output slots and the slot select.
    * - c14
      - ``run_done_delayed``
      - a flop, ``nor``, ``oa21``
-     - The flop is clocked from the run-done register's own leaf net, so the new hop has no skew, and the NOR2
-       applies the clear. The OA21 forms the inverse of ``run_done | long_done & run_done_delayed`` from the three
+     - The stage takes the nearest cluster whose spare flop already sits on the run-done register's own leaf net,
+       so the new hop has no skew and no clock pin moves. The NOR2 applies the clear. The OA21 forms the inverse of ``run_done | long_done & run_done_delayed`` from the three
        registers' QN outputs and drives the done register's existing NOR2 in place of the run-done register's QN.
 
 A used cell loses its tie only on the pins that it now uses, so the B input of the AO21 that serves as an AND
