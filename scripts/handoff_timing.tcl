@@ -21,19 +21,41 @@ if {[info commands suppress_message] ne ""} { suppress_message STA 1212 } else {
 
 # Every Vt at the corner, RVT first, because the SDC's driving cell is looked up in the first
 # library that holds it. The SRAM and register file views are typical only and serve every corner.
-proc read_cell_libraries {platform corner} {
+# With a folder given, the sequential cells are read from a copy written there with open clock
+# gates (see open_gate_library).
+proc read_cell_libraries {platform corner {open_gates ""}} {
   set folder $platform/lib/NLDM
   set corner [string toupper $corner]
   foreach vt {RVT LVT SLVT} {
+    set sequential [readable $folder/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+    if {$open_gates ne ""} { set sequential [open_gate_library $sequential $open_gates] }
     foreach file [readable [list \
       $folder/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
       $folder/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
       $folder/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
-      $folder/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+      $sequential \
       $folder/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz]] {
       read_liberty $file
     }
   }
+}
+
+# The kit's clock gates carry their rising edge only in the default arc from CLK to GCLK, and a
+# falling arc under the condition that ENA or SE is high. Where a mode holds either pin at 1,
+# the timer takes that condition as true and drops the default arc, so no rising edge passes and
+# the registers behind the gate go untimed. The copy drops the condition, as sign-off does.
+proc open_gate_library {source folder} {
+  set channel [open $source]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {!$count} { stop "no clock gate condition to drop in $source" }
+  file mkdir $folder
+  set copy $folder/[file tail $source]
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  return $copy
 }
 
 proc read_memory_libraries {platform} {

@@ -142,6 +142,28 @@ if {$view eq "netlist"} {
   }
   if {[llength $loaded]} { stop "[llength $loaded] loaded nets without parasitics, first [lindex $loaded 0]" }
 }
+
+# CLOCK GATES
+# Every clock gate must pass a rising edge. A gate input that the SDC leaves at 1 can disable the
+# only rising arc of the kit's gates, and the registers behind the gate are then not timed.
+set closed {}
+foreach gate [get_cells -hierarchical * -filter "is_clock_gate == 1"] {
+  foreach pin [get_pins -of_objects $gate -filter "direction == output"] {
+    set edges [[lindex [$pin vertices] 0] in_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {"rise" ni [lmap arc [$edge timing_arcs] { $arc to_edge_name }]} continue
+      if {[$edge is_disabled_constant]} {
+        lappend closed "[get_full_name $pin] (held by [join [lmap held [$edge disabled_constant_pins] { get_full_name $held }] ", "])"
+      }
+    }
+    $edges finish
+  }
+}
+if {[llength $closed]} {
+  stop "[llength $closed] clock gates pass no rising edge in $mode mode, first [lindex $closed 0]"
+}
+
 check_setup -verbose > $work/check_setup.rpt
 write_sdc -no_timestamp -digits 6 $work/read.sdc
 write_summary $summary $level $work/read.sdc

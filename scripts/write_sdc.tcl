@@ -23,7 +23,8 @@ sta::set_thread_count [environment THREADS 4]
 # LIBRARIES AND LAYOUT
 read_lef [readable $platform/lef/asap7_tech_1x_201209.lef]
 foreach vt {L SL R} { read_lef [readable $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef] }
-read_cell_libraries $platform $corner
+# The sequential cells are read with open clock gates, as sign-off reads them.
+read_cell_libraries $platform $corner [file rootname $summary].liberty
 if {$level eq "engine"} {
   if {$tile_views eq ""} { stop "HANDOFF_TILE_VIEWS is not set" }
   foreach macro {fakeram_256x128 fakeregfile_128x64} { read_lef [readable $platform/lef/$macro.lef] }
@@ -42,6 +43,15 @@ cd $root
 source $sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
+
+# OPEN CLOCK GATES
+# The gate inputs that the mode holds at 1 are handed off as don't care, so that a session on the
+# kit's own libraries keeps the gates' rising arc and times the registers behind them.
+set held {}
+foreach pin [get_pins -of_objects [get_cells -hierarchical * -filter "is_clock_gate == 1"] -filter "direction == input"] {
+  if {[sta::pin_sim_logic_value $pin] eq "1"} { lappend held $pin }
+}
+if {[llength $held]} { set_logic_dc $held }
 
 # RESOLVED BUDGETS
 # The port budgets count from the register nearest the clock's mean arrival, named by
@@ -122,7 +132,16 @@ foreach line $resolved {
     puts $channel "# arrival at the registers. Each input and output delay below holds the arrival at the"
     puts $channel "# register nearest that mean, so that it counts from the clock port:"
     foreach note $notes { puts $channel $note }
+    if {[llength $held]} {
+      puts $channel "# The mode holds [llength $held] clock gate inputs at 1 (test or enable pins). The kit's gates carry"
+      puts $channel "# their rising edge only in a default arc, which OpenSTA (sta 3.1.0 and the timer of OpenROAD 26Q2)"
+      puts $channel "# drops while the condition of the gate's falling arc, ENA or SE high, is true. The set_logic_dc"
+      puts $channel "# lines leave those pins unknown to the timer, so the arc stays and the registers and memories"
+      puts $channel "# behind the gates are timed as in sign-off. A timer that keeps the rising arc with the pin at 1"
+      puts $channel "# can drop these lines."
+    }
   }
 }
 close $channel
 puts "hand-off SDC: [llength [dict keys $arrivals]] reference registers resolved into $output"
+puts "hand-off SDC: [llength $held] clock gate inputs held at 1 set to don't care"
