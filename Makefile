@@ -754,7 +754,24 @@ handoff_readback = mkdir -p $(HANDOFF_READBACK)/$(2)_$(3)_$(4)_$(5) && \
   tail -1 $(HANDOFF_READBACK)/$(2)_$(3)_$(4)_$(5)/log || \
   { tail -20 $(HANDOFF_READBACK)/$(2)_$(3)_$(4)_$(5)/log; echo "read-back: $(2) $(3) $(4) $(5) failed"; exit 1; }
 
-handoff-readback: handoff gds-readback-cut
+# The read-back must stop on a clock gate that passes no rising edge. The cut copy of the engine's
+# shift-mode SDC at FF lacks the lines that leave the gates' held inputs unknown.
+HANDOFF_GATE_CUT := $(HANDOFF)/work/gate_cut
+.PHONY: handoff-gate-cut
+handoff-gate-cut: handoff-engine
+	rm -rf $(HANDOFF_GATE_CUT) && mkdir -p $(HANDOFF_GATE_CUT)/engine
+	grep -q '^set_logic_dc ' $(HANDOFF)/engine/dsl_engine_shift_ff.sdc || \
+	  { echo "read-back cut: dsl_engine_shift_ff.sdc sets no clock gate input to don't care"; exit 1; }
+	grep -v '^set_logic_dc ' $(HANDOFF)/engine/dsl_engine_shift_ff.sdc > $(HANDOFF_GATE_CUT)/engine/dsl_engine_shift_ff.sdc
+	ln -s $(abspath $(HANDOFF)/engine)/dsl_engine.v $(abspath $(HANDOFF)/engine)/dsl_engine_ff.spef $(HANDOFF_GATE_CUT)/engine/
+	! ( PLATFORM_DIR='$(PLATFORM_DIR)' THREADS='$(THREADS)' READBACK_VIEW=netlist READBACK_LEVEL=engine \
+	  READBACK_DIR=$(abspath $(HANDOFF_GATE_CUT)/engine) READBACK_TILE_DIR=$(abspath $(HANDOFF)/tile) \
+	  READBACK_MODE=shift READBACK_CORNER=ff READBACK_SUMMARY=$(abspath $(HANDOFF_GATE_CUT))/work/summary \
+	  sta -no_init -no_splash -exit scripts/readback.tcl > $(HANDOFF_GATE_CUT)/log 2>&1 )
+	grep '^FAIL hand-off: [0-9]* clock gates pass no rising edge in shift mode' $(HANDOFF_GATE_CUT)/log || \
+	  { tail -5 $(HANDOFF_GATE_CUT)/log; echo "read-back cut: the SDC with held clock gates did not fail its check"; exit 1; }
+
+handoff-readback: handoff gds-readback-cut handoff-gate-cut
 	rm -rf $(HANDOFF_READBACK)
 	@$(foreach level,tile engine,$(call handoff_readback,openroad -no_init -exit,lef,$(level),func,ss);) true
 	$(call gds_readback,$(HANDOFF)/tile/dsl_tile.gds,$(TILE)/final.def,$(HANDOFF)/tile/dsl_tile.lef,dsl_tile)
