@@ -398,11 +398,12 @@ Scan
 ----
 
 Full scan with SDFH flops, which invert at each stage, and ICG clock gates with their test pin on ``scan_en``. The
-memories' own clock gates are the exception, with their test pin tied low. Shift mode holds ``scan_en`` high and
-runs every clock at 10 ns. No chain mixes clocks. The chains are stitched by location with the flops of each clock
-gate together, and are regrouped by clock leaf once the tree stands. Each chain ends on the flop nearest its scan
-output. Chains 0 to 15 run through the tiles' own chains, chain ``2i`` and ``2i + 1`` through ``u_tile_i``, with
-only port buffers between the pins and the tile. A chain of odd polarity gives back its input inverted.
+memories' own clock gates have theirs on ``scan_en`` too, since the RTL ties it low and scan insertion connects
+every tied test pin. Shift mode holds ``scan_en`` high and runs every clock at 10 ns. No chain mixes clocks. The
+chains are stitched by location with the flops of each clock gate together, and are regrouped by clock leaf once
+the tree stands. Each chain ends on the flop nearest its scan output. Chains 0 to 15 run through the tiles' own
+chains, chain ``2i`` and ``2i + 1`` through ``u_tile_i``, with only port buffers between the pins and the tile. A
+chain of odd polarity gives back its input inverted.
 
 Both levels are new netlists, so patterns must be generated from the 1.3 netlists of the tile and the engine.
 The ingress stage's flops are on the fabric chain (19). Every spare flop is on a chain of its own clock: 32 in
@@ -569,14 +570,32 @@ and south edges.
 Timing the shift mode
 ---------------------
 
-In shift mode ``scan_en`` is held high. The ingress stage's 256 data flops sit behind 16 clock gates whose test
-pins are on ``scan_en``, and OpenSTA passes no clock edge through a gate whose test pin is held high, so that
-timer leaves those flops unclocked in shift mode: the hold of ``in_data`` into the stage is then not timed, and the
-mean arrival that the stand-alone SDC of shift mode counts its budgets from falls on ``u_egress_fifo.head`` in
-place of the reset synchronizer that sign-off took (about 1 ps apart at FF). The sign-off command times these
-flops, with ``in_data`` hold +8.6 ps at FF in both modes. A chip-level run in shift mode should time the stage
-with a timer that propagates the clock through such gates, or take the func-mode figures for it, which equal the
-sign-off's. The hand-off read-back reports this difference (see the release record).
+In shift mode ``scan_en`` is held high, and so is the test pin (SE) of every clock gate: the 16 gates of the
+ingress stage and the 24 memory gates in the hub, and the 11 gates of each tile. An ICG with its test pin high is
+open, so the 256 stage flops, the memories and the tile registers behind these gates take every clock edge, and
+sign-off times them that way.
+
+The kit's ICG cells give three arcs from CLK to GCLK. The default arc has no condition and is the only one with a
+rising edge. The other two are falling arcs, under the conditions ``ENA | SE`` and ``!ENA & !SE``. The OpenSTA
+installed here (sta 3.1.0, and the timer inside OpenROAD 26Q2) drops a default arc whenever the constants make the
+condition of another arc between the same pins true. With SE at 1, the ``ENA | SE`` arc applies and the default arc
+is dropped. No rising edge then passes the gate, and everything behind it goes untimed in that mode. A gate whose
+ENA is held at 1 behaves the same way. No session setting changes this. Sign-off reads the sequential libraries
+with that one condition removed, and the sessions that write the hand-off SDC and run the flat timing read a copy
+made the same way.
+
+Each shift-mode SDC of the hand-off therefore sets every clock gate input that the mode holds at 1 to don't care
+(``set_logic_dc``), 40 pins at the engine and 11 at the tile, all of them SE, and gives the reason in a comment at
+its top. With these pins unknown, a timer on the kit's own libraries keeps the default arc. The timing checks on
+ENA have the same tables with and without their condition, so the engine's port slacks and the worst slacks of both
+levels come out equal to sign-off's. Only a falling arc at GCLK differs, and no register uses it. The timer warns
+once for each pin (STA-1521) that the propagated 1 differs from the constraint.
+
+A timer that keeps the rising arc with the test pin high can drop these lines. A chip-level run that times the
+engine or the tiles by their netlists in shift mode needs the same lines, or the same change to the library. The
+hand-off read-back stops on any clock gate that passes no rising edge. With these lines the engine's shift-mode
+port slacks equal sign-off's to within 0.001 ps, and ``in_data`` hold into the stage is +8.6 ps at FF in both
+modes.
 
 Estimates
 ---------

@@ -32,3 +32,4 @@ base-01-engine-record,engine,1505c3d,signoff record run,29.7,0,4.5,0,0,137599,--
 release-1.3-tile,tile,5b5e7c6,signoff release run,10.8,0,3.3,0,0,5594,make signoff THREADS=8 on a clean checkout; SIGNOFF PASS with the release bars; 192 spare cells; cell area 3084.52 um2; 79 hold cells
 release-1.3-engine,engine,5b5e7c6,signoff release run,29.7,0,4.5,0,0,137599,same run; SIGNOFF PASS with the release bars; fabric registers 122.9 ps SS; 609 hub hold cells; 516 spare cells; 174.11 mW; cell area 8249.76 um2; flat setup +29.3 hold +4.4; 2230 s
 release-1.3-handoff,engine,5b5e7c6,hand-off read-back,,,,,,,LEF and GDS read back equal; netlist and SDC equal to sign-off in func mode; five shift-mode figures differ (stage flops unclocked in OpenSTA behind gates held open by scan_en); target fails
+handoff-02-shift-gates,engine,a825d06,hand-off read-back,,,,,,,release 1.3 build; shift SDCs set the 40 hub and 11 tile clock gate test pins to don't care and count from sign-off's reference registers; netlist read-back equals sign-off within 0.001 ps in both modes; cut stops on held gates; target passes

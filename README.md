@@ -77,10 +77,13 @@ Open and weak points:
   and latency moved by tens of cells and picoseconds between layouts that differed only a little, because the tree
   came out with a different depth each time (`runs/base-01-spares-ingress.rst`).
 - The hub's cell area is 24.4 um2 under its bar, within the spread between such layouts.
-- `make handoff-readback` fails: the read-back of the engine's netlist and stand-alone SDC differs from sign-off
-  on five shift-mode figures, because OpenSTA gives no clock to the stage's flops behind clock gates whose test
-  pin is held high in shift mode (`runs/release-04.rst`). The func-mode figures, the LEFs and the GDS files read
-  back equal.
+- OpenSTA as installed passes no rising edge through the kit's clock gates while their test pin is held high,
+  which in shift mode leaves the flops and memories behind all 40 hub gates and the 11 gates of each tile
+  untimed. Sign-off, the flat timing and the session that writes the hand-off SDC read the sequential libraries
+  with the condition that causes this removed. The shift-mode hand-off SDCs set those test pins to don't care for
+  integrators on the kit's own libraries, and the read-back uses those libraries. With that,
+  `make handoff-readback` passes, and the engine's netlist read-back equals sign-off in both modes
+  (`runs/handoff-02-shift-gates.rst`). On the release 1.3 commit it failed on five shift-mode figures.
 - The ingress FIFO's mutant draw leaves two survivors that only power shows: a read enable and a stage gate's
   enable stuck on. The FIFO holds 130 words when the core side is not taking them, two in its output slots.
 - The hub's timing repair buffers and its ungated register arrays are unchanged since 1.1.
