@@ -29,7 +29,9 @@ Sign-off's timing sessions read copies of the sequential libraries, one for each
 under ``liberty/`` in its run folder. In each copy the ``when`` line of that first falling arc is blank, in all
 ten ICG cells. The timer
 then finds no true condition, keeps the default arc, and times the gates' registers. The project's flat timing
-already read such a copy. The hand-off sessions read the kit's files as they are.
+already read such a copy. The hand-off sessions read the kit's files as they are. The layout tool's timer, which
+runs the integration figures, keeps the default arc on the kit's own files: the same probe in it found that edge
+enabled with SE at 1.
 
 The fault reached further than the release record said. In the 1.3 layout, scan insertion put the test pin of
 all 40 hub gates on ``scan_en``, not only the stage's 16. Behind the other 24 are the 12 SRAM clocks and both
