@@ -402,7 +402,7 @@ event unit sampling ``done`` at every second edge cannot miss it. The bit resets
 fabric reset keeps it. A chip that never sets it sees the 1.3 pulse bit for bit. With the bit set, the pulse starts
 in the cycle where the 1.3 pulse starts, and two runs' pulses have at least 69 low cycles between them.
 
-The change is a metal-only ECO on the 1.3 engine, built from three of the hub's spare clusters, and the tile does
+The change is a metal-only ECO on the 1.3 engine, built from four of the hub's spare clusters, and the tile does
 not change. No cell is added, moved or resized, and no wiring on M6 or above changes, so the outline, the pins, the
 LEF and the port budgets stay those of release 1.3. The clock tree keeps its cells and its sinks, because the
 delay register's spare flop already sat on the run-done register's leaf net. ``done`` is still driven by its register with no gate after it, and keeps

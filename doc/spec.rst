@@ -1082,7 +1082,8 @@ own, so no repair count holds them.
 Use in release 1.4
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.4 builds its three new registers and their logic from three of the hub's clusters (new in 1.4). Each
+Release 1.4 builds its three new registers and their logic from three of the hub's clusters, and a fourth drives
+the output slots' bit 69 up to the header (new in 1.4). Each
 register is a spare SDFHx1 whose clock pin is on ``clk_core``, which the ECO stage checks by query. A spare flop
 sits behind no clock gate and has only a QN output, so each enabled register is built as a hold multiplexer,
 clear included, from the cluster's gates. The header and configuration registers take a cluster each, because a
@@ -1105,11 +1106,17 @@ two output slots and the slot select.
      - a flop, ``ao22``, ``nor``, ``ao21``
      - The AO22 selects the head slot's bit 69 (``fifo_data[69]``), and the NOR2 and the AO21 form the header
        register's hold multiplexer.
+   * - c12
+     - none
+     - ``buf``, ``invx2``
+     - The cluster lies beside the output slots, about 130 um below the header. The buffer drives slot 0's bit 69
+       and the inverter, on slot 1's QN, drives slot 1's bit 69 up to the AO22 of c09, which the slots' own
+       inverters could not drive within the 320 ps slew limit.
    * - c01
      - ``cfg_long_done``
-     - a flop, ``ao21``, ``ao22``, ``inv``, ``invx2``
+     - a flop, ``ao21``, ``ao22``, ``inv``, ``invx2``, ``buf``
      - The AO21 serves as an AND, the AO22 is the hold multiplexer, and the inverters give its select and data the
-       polarity they need.
+       polarity they need. The buffer drives the flop's QN down to the OA21 of c14, 110 um away.
    * - c14
      - ``run_done_delayed``
      - a flop, ``nor``, ``oa21``
@@ -1120,7 +1127,7 @@ two output slots and the slot select.
 A used cell loses its tie only on the pins that it now uses, so the B input of the AO21 that serves as an AND
 stays on the tie net. Used cells keep their names, because sign-off's frozen check would count a renamed cell as
 removed and added, and the equivalence check matches them to the RTL registers. Each used flop keeps its place in
-its scan chain, so the chains and their lengths are those of release 1.3. The hub keeps 40 complete clusters.
+its scan chain, so the chains and their lengths are those of release 1.3. The hub keeps 39 complete clusters.
 
 RTL freeze and releases
 -----------------------

@@ -125,7 +125,6 @@ if {[pin_net $slot_gate B1] ne [register_value $slot0_68]} { fail "fifo_data\[68
 set select1 [pin_net $slot_gate A1]
 set select0 [pin_net $slot_gate B2]
 set slot0_value [register_value $slot0_69]
-set slot1_value [register_value $slot1_69]
 
 # CONFIGURATION
 # cfg_plain_map's next state is ~hold & ~clear & header[68] | cfg_plain_map & hold.
@@ -184,6 +183,25 @@ proc take_cluster {anchor kinds {clock_net ""}} {
   return [lrange $best 0 1]
 }
 
+# The nearest unused cluster to an anchor that holds the gates, for drivers of long wires.
+proc take_drivers {anchor kinds} {
+  set best ""
+  foreach cluster [dict keys $::clusters] {
+    if {$cluster in $::used_clusters} continue
+    set complete 1
+    foreach kind $kinds {
+      if {![dict exists $::clusters $cluster $kind]} { set complete 0 }
+    }
+    if {!$complete} continue
+    set score [distance $anchor [dict get $::clusters $cluster [lindex $kinds 0]]]
+    if {$best eq "" || $score < [lindex $best 1]} { set best [list $cluster $score] }
+  }
+  if {$best eq ""} { fail "no free cluster with $kinds near [$anchor getName]" }
+  lappend ::used_clusters [lindex $best 0]
+  puts [format "eco2: cluster %s, %.1f um from %s" {*}$best [$anchor getName]]
+  return [lindex $best 0]
+}
+
 proc spare {cluster kind} { dict get $::clusters $cluster $kind }
 
 # EDITS
@@ -225,12 +243,21 @@ proc join_net {inst pin net} {
 
 # HEADER BIT 69
 # header[69] <= load ? fifo_data[69] : hold & header[69], with the clear inside both enables.
+# The output slots lie far from the header, so a cluster beside them drives bit 69 of each slot up
+# to it: a buffer after slot 0's inverter, and an inverter on slot 1's QN.
 lassign [take_cluster $header_register {ao22 nor ao21}] header_cluster header_flop
+set slot_cluster [take_drivers $slot1_69 {buf invx2}]
+set slot0_far [new_net slot0_69]
+join_net [spare $slot_cluster buf] A $slot0_value
+join_net [spare $slot_cluster buf] Y $slot0_far
+set slot1_far [new_net slot1_69]
+join_net [spare $slot_cluster invx2] A [pin_net $slot1_69 QN]
+join_net [spare $slot_cluster invx2] Y $slot1_far
 set fifo_data_69 [new_net fifo_data_69]
 join_net [spare $header_cluster ao22] A1 $select1
-join_net [spare $header_cluster ao22] A2 $slot1_value
+join_net [spare $header_cluster ao22] A2 $slot1_far
 join_net [spare $header_cluster ao22] B1 $select0
-join_net [spare $header_cluster ao22] B2 $slot0_value
+join_net [spare $header_cluster ao22] B2 $slot0_far
 join_net [spare $header_cluster ao22] Y $fifo_data_69
 set header_69_n [pin_net $header_flop QN]
 set header_69_held [new_net header_69_held]
@@ -247,8 +274,13 @@ join_net $header_flop D $header_69_next
 # LONG DONE
 # cfg_long_done <= ~hold & ~clear & header[69] | hold & cfg_long_done; AO21's B stays tied, so it
 # is an AND.
-lassign [take_cluster $config_register {inv invx2 ao21 ao22}] config_cluster config_flop
+lassign [take_cluster $config_register {inv invx2 ao21 ao22 buf}] config_cluster config_flop
 set long_done_n [pin_net $config_flop QN]
+
+# The flop's QN is too weak for the long wire to the done register's cluster, so a buffer drives it.
+set long_done_n_far [new_net long_done_n]
+join_net [spare $config_cluster buf] A $long_done_n
+join_net [spare $config_cluster buf] Y $long_done_n_far
 set header_69 [new_net header_69]
 join_net [spare $config_cluster inv] A $header_69_n
 join_net [spare $config_cluster inv] Y $header_69
@@ -277,7 +309,7 @@ join_net [spare $delay_cluster nor] B $run_done_n
 join_net [spare $delay_cluster nor] Y $delayed_next
 join_net $delay_flop D $delayed_next
 set done_next_n [new_net done_next_n]
-join_net [spare $delay_cluster oa21] A1 $long_done_n
+join_net [spare $delay_cluster oa21] A1 $long_done_n_far
 join_net [spare $delay_cluster oa21] A2 [pin_net $delay_flop QN]
 join_net [spare $delay_cluster oa21] B $run_done_n
 join_net [spare $delay_cluster oa21] Y $done_next_n
