@@ -73,6 +73,43 @@ engine_eco1,site_cycles_times_multipliers,36.858
 engine_eco1,synth_cells,42161
 engine_eco1,timed_endpoints,44068
 engine_eco1,wire_length_um,748939
+engine_eco2,bench_conflict_site_cycles,25.352
+engine_eco2,bench_conflict_sites,64
+engine_eco2,bench_fill_drain_cycles,54
+engine_eco2,bench_multipliers,3
+engine_eco2,bench_plain_conflict_sites,64
+engine_eco2,bench_plain_fill_drain_cycles,67
+engine_eco2,bench_plain_select_series_cycles,2359
+engine_eco2,bench_plain_series_cycles,3245
+engine_eco2,bench_plain_slot_cycles,1536
+engine_eco2,bench_plain_stall_backpressure_cycles,0
+engine_eco2,bench_plain_stall_conflict_cycles,1642
+engine_eco2,bench_plain_stall_link_cycles,0
+engine_eco2,bench_select_runs,6
+engine_eco2,bench_select_series_cycles,2360
+engine_eco2,bench_series_cycles,2358
+engine_eco2,bench_site_cycles,12.281
+engine_eco2,bench_slot_cycles,2304
+engine_eco2,bench_stall_backpressure_cycles,0
+engine_eco2,bench_stall_conflict_cycles,0
+engine_eco2,bench_stall_link_cycles,0
+engine_eco2,bench_workload_end_ns,4889.1
+engine_eco2,bench_workload_start_ns,2793.1
+engine_eco2,cell_area_um2,8249.76
+engine_eco2,core_area_um2,51406.7
+engine_eco2,die_area_um2,137599
+engine_eco2,excepted_endpoints,164
+engine_eco2,exceptions,14
+engine_eco2,hold_slack_ns,0.004566
+engine_eco2,max_delays_ns,0.889
+engine_eco2,period_ns,0.889
+engine_eco2,power_mw,174.114
+engine_eco2,select_cycles_per_run,0.166667
+engine_eco2,setup_slack_ns,0.029925
+engine_eco2,site_cycles_times_multipliers,36.843
+engine_eco2,synth_cells,42782
+engine_eco2,timed_endpoints,45370
+engine_eco2,wire_length_um,764400
 tile,bench_conflict_site_cycles,25.352
 tile,bench_conflict_sites,64
 tile,bench_fill_drain_cycles,54
