@@ -689,7 +689,8 @@ own-checks-eco2: eco2 scan-shift-eco2 spares-eco2 spares-eco2-cut reset-xcheck-e
 	$(PYTHON) scripts/check_channels.py $(ECO2)/final.def --lef $(ENGINE_TILE_VIEWS).lef
 	$(PYTHON) scripts/check_vt_share.py $(ECO2)/final.def
 	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine_eco2 PLATFORM_DIR='$(PLATFORM_DIR)' \
-	  FLAT_THREADS=$(THREADS) FLAT_REPORT_DIR=$(BUILD)/flat_timing_eco2 $(call timing_session,scripts/flat_timing.tcl)
+	  FLAT_THREADS=$(THREADS) FLAT_REPORT_DIR=$(BUILD)/flat_timing_eco2 FLAT_ENDS_FILE=$(ECO2)/eco2_ends.txt \
+	  $(call timing_session,scripts/flat_timing.tcl)
 
 # SPARE CELLS
 # Count, mix, share and reach of the spare clusters on each level's final layout. The cut target

@@ -181,6 +181,28 @@ foreach owner [expr {$level eq "engine" ? $tiles : [list ""]}] {
   }
 }
 
+# OWN ENDS
+# FLAT_ENDS_FILE names further register pins, one a line, such as an ECO's new ends.
+set ends_file [environment FLAT_ENDS_FILE]
+if {$ends_file ne ""} {
+  if {![file readable $ends_file]} { stop "cannot read $ends_file" }
+  set channel [open $ends_file]
+  set ends [split [string trim [read $channel]] \n]
+  close $channel
+  if {![llength $ends]} { stop "$ends_file names no pin" }
+  foreach end $ends {
+    set pin [get_pins -quiet $end]
+    if {![llength $pin]} { stop "no pin $end" }
+    set slacks {}
+    foreach side {max min} {
+      set paths [find_timing_paths -to $pin -path_delay $side]
+      if {![llength $paths]} { stop "no path to $end" }
+      lappend slacks [format %.1f [get_property [lindex $paths 0] slack]]
+    }
+    lappend lines [format "%-6s %-3s %-22s setup slack %8s  hold slack %8s ps" $mode $corner $end {*}$slacks]
+  }
+}
+
 set channel [open $name.summary w]
 puts $channel [join $lines \n]
 close $channel

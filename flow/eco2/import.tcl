@@ -32,6 +32,9 @@ foreach net $eco_new_nets {
     }
   }
 }
+set channel [open $::results/eco2_ends.txt w]
+puts $channel [join [lsort -unique $ends] \n]
+close $channel
 set report [open $::results/reports/eco2_timing.txt w]
 foreach corner $corners {
   foreach {delay name} {max setup min hold} {
