@@ -255,8 +255,7 @@ Two-cycle done pulse (release 1.4)
 The change plan of release 1.4, a metal-only ECO on the 1.3 engine, was reviewed in the same way, against the
 requirements, the released specification, interface and integration notes, the feeder and done RTL, the spare
 cell records and scripts, and the sign-off command's frozen and equivalence checks. The D rows carry the findings
-of the design review of ECO 2. Their results come from the release run, and each one still to be filled in is
-marked PENDING-RESULT.
+of the design review of ECO 2. Their results come from the release run of 1.4 (Release 1.4 in the run records).
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +275,8 @@ marked PENDING-RESULT.
        other spare as still tied and open, and reports the reach to complete clusters. The reach bars belong to
        the base layout (Spare cells, Rules).
      - ``make spares-eco2`` on the ``engine_eco2`` layout, and ``make spares-eco2-cut``, which must fail on its
-       cut copy: PENDING-RESULT
+       cut copy: 15 cells of four clusters connected as listed, every other spare tied and open, 39.4 um to the
+       39 complete clusters; the cut fails on the moved pin and the untied gate
    * - D2
      - The plan allowed renaming a used spare after its RTL register. Sign-off then sees a removal and an
        addition, so ``cells_added`` and ``cells_removed`` at 0 fail, and the spare list and check, which find
@@ -284,7 +284,9 @@ marked PENDING-RESULT.
      - high
      - Spares keep their names, and the equivalence check matches them to the RTL registers. A trial edit
        proves this on the design before the stage is built.
-     - the ``[frozen]`` figures and sign-off equivalence of ``engine_eco2``: PENDING-RESULT
+     - the ``[frozen]`` figures and sign-off equivalence of ``engine_eco2``: 0 cells added, removed, resized or
+       moved, equivalence and the RTL check passed, on a trial layout before the stage was kept and in the
+       release run
    * - D3
      - The plan let a spare flop take its clock from a neighbouring clock gate. The header and configuration
        registers are plain enabled registers behind no clock gate, the nearest ``clk_core`` gates are the
@@ -292,10 +294,10 @@ marked PENDING-RESULT.
        output.
      - high
      - Each enabled register is a hold multiplexer built from the cluster's gates, clear included, on a spare
-       flop whose clock pin is on ``clk_core``, checked by query. The three registers take three clusters
-       (Spare cells, Use in release 1.4).
+       flop whose clock pin is on ``clk_core``, checked by query. The three registers take three clusters,
+       and a fourth drives the slots' bit 69 to the header (Spare cells, Use in release 1.4).
      - the ECO stage's own checks (``make eco2``), the scan shift check and sign-off timing on the ECO layout:
-       PENDING-RESULT
+       every used flop traced to ``clk_core``, all 20 chains shifted, setup +29.9 ps and hold +4.6 ps
    * - D4
      - The project's ECO routing removed each changed net's whole wire and rerouted it on M2 to M7, rerouted
        nets named by DRC markers, and could move neighbouring wires and clock trunks. ``run_done``, the done
@@ -305,7 +307,8 @@ marked PENDING-RESULT.
      - Only the new branches are routed, on M2 to M5, in a scratch session in which every other net is held as
        special wiring, and they are spliced into the patched DEF. A changed net keeps its wiring and is tapped
        where it has no wiring on M6 or above, and no net is rerouted because a DRC marker names it.
-     - ``[frozen]`` ``layers`` on M6, M7 and V5 to V7, and the DRC deck of ``engine_eco2``: PENDING-RESULT
+     - ``[frozen]`` ``layers`` on M6, M7 and V5 to V7, and the DRC deck of ``engine_eco2``: no change on V5 and
+       above, 0 DRC violations; the new wiring is 778 um on M2 to M5
    * - D5
      - A spare flop is clocked from the leaf of its nearest register at tree time, not from the leaf of the
        done logic. Hub skew at FF is 12.9 to 17.9 ps, and in the ECO of release 1.2 one new hop between leaves
@@ -315,7 +318,8 @@ marked PENDING-RESULT.
      - The delay register is clocked from the run-done register's own leaf net, with the core reset clear
        through a NOR2. The hop is checked at FF on sign-off parasitics before the stage is committed, and one
        spare buffer nearby is kept for it.
-     - sign-off hold at FF in both modes of ``engine_eco2``: PENDING-RESULT
+     - sign-off hold at FF in both modes of ``engine_eco2``: +4.6 ps, on 1.3's path; the hop into the delay
+       register keeps +34.9 ps at FF on sign-off's parasitics, and c14's buffer stays free
 
 Checked with no fault shown: the rule for a configuration that meets a pending ``done`` (a pulse takes the value
 in force during its first cycle, which the register equation gives), both resets clearing the port register

@@ -11,61 +11,74 @@ at 1.125 GHz as two levels: the tile (`dsl_tile`, 8 copies) and the engine (`dsl
 
 ## Targets and results
 
-This is release 1.3, a base-layer revision of the tile and the engine built from RTL by the full flow. It takes
-release 1.2's twist selection per run into the sources, registers the ingress write in a stage on `clk_fab` so
-that the fabric clock tree needs no delay at its root, and places spare cells for metal-only ECOs at both levels
-(`runs/base-01-spares-ingress.rst`). At the ports it behaves as release 1.2, with one more `clk_fab` cycle of
-ingress latency.
+This is release 1.4. It adds configuration bit 69, `long_done`, which holds the `done` output for a second
+`clk_core` cycle, so that the node's event unit, which samples `done` at every second edge, sees every pulse.
+With the bit clear, `done` is release 1.3's pulse bit for bit. The change is a metal-only ECO on the 1.3
+engine, level `engine_eco2`, built from 15 cells of four spare clusters with new wiring on M2 to M5 alone
+(`runs/eco-02-long-done.rst`). The tile, the 1.3 engine and the sources in `rtl/`, `tb/` and `models/` are those
+of release 1.3, and the change's RTL, model and bench edits are the patches in `eco/`.
 
-The 1.3 figures come from one run of `make signoff THREADS=8` on a clean checkout of 5b5e7c6 with an empty
-build folder, which gave SIGNOFF PASS at `tile` and `engine` with the sign-off command's release bars and passed
-every own check (`runs/release-04.rst`). The 1.2 figures come from the same command on 79a3609
-(`runs/release-03.rst`), where the engine of 1.2 is the ECO level `engine_eco1`.
+The 1.4 figures come from one run of `make signoff THREADS=8` on a clean checkout of 0ffaee3 with an
+empty build folder, which gave SIGNOFF PASS at `tile`, `engine` and `engine_eco2` with the sign-off command's
+release bars and passed every own check (`runs/release-05.rst`). The 1.3 figures come from the same command on
+5b5e7c6 (`runs/release-04.rst`). The tile of 1.4 is that of 1.3.
 
-| Target | Specification | Tile 1.2 | Tile 1.3 | Engine 1.2 (ECO) | Engine 1.3 |
-|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars |
-| Core clock setup, func | 889 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | +17.2 ps | +10.8 ps | +35.3 ps | +29.7 ps |
-| Hold, func and shift | 8 ps uncertainty, at FF and SS | +7.7 FF, +21.4 SS | +3.3 FF, +19.9 SS | +5.8 FF, +19.1 SS | +4.5 FF, +7.4 SS |
-| Flat timing | tile budgets hold across the hierarchy | | | setup +35.2, hold +5.8 | setup +29.3, hold +4.4 |
-| Throughput | at most 13.2 cycles a site (k = 3), with bank conflicts | | | 12.29 | 12.28 |
-| Alternating twist selections | within one cycle a run of one selection | | | 0 cycles a run | 0.17 cycles a run |
-| Fabric register latency | 1.3: at most 170 ps at SS | | | 259 ps SS, 153 ps FF | 122.9 ps SS, 68.8 ps FF |
-| Hold repair cells | 1.3: tile at most 82; hub at most 630 | 82 | 79 | 69 (1.1) | 609 |
-| Spare cells | 0.5 to 2% of placed cells; every cell within 20 um (tile) or 30 um (hub) of a cluster | | 192 in 16 clusters, 1.01%, 12.9 um | | 516 in 43 clusters, 0.96%, 28.6 um |
-| Outline | tile at most 5,600 um2 at 60%; engine an L, box at most 137,700 um2 | 5,593.5 um2, 58.5% | 5,593.5 um2, 58.9% | 137,598.8 um2 | 137,598.8 um2 |
-| SLVT share | at most 32% at each level | 9.7% | 9.8% | 1.1% | 3.4% |
-| Static IR drop | 2% per rail, 0.5% tile and 1.5% engine | 0.32% | 0.29% | 1.25% | 0.86% |
-| Power on the workload, TT | at most 209.8 mW | 9.28 mW | 9.36 mW | 173.17 mW | 174.11 mW |
-| Cell area (`cell_area_um2`), spares included | 1.3: at most 1.0's, tile 3,135.71 um2, engine 8,274.15 um2 | 3,064.06 um2 | 3,084.52 um2 | 8,006.26 um2 | 8,249.76 um2 |
-| Placed cells | about 235,000 | 18,911 | 19,052 | 51,883 hub | 53,743 hub, 206,159 in all |
-| Scan | full scan and clock gating | 2 chains, 3,321 flops | 2 chains, 3,353 flops | 20 chains, 35,967 flops | 20 chains, 36,582 flops |
+| Target | Specification | Tile 1.3 and 1.4 | Engine 1.3 | Engine 1.4 (ECO) |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at every level | PASS, release bars | PASS, release bars | PASS, release bars |
+| Core clock setup, func | 889 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | +10.8 ps | +29.7 ps | +29.9 ps |
+| Hold, func and shift | 8 ps uncertainty, at FF and SS | +3.3 FF, +19.9 SS | +4.5 FF, +7.4 SS | +4.6 FF, +8.0 SS |
+| ECO paths | 1.4: not the engine's worst | | | setup at least +372.9 ps SS, hold at least +19.1 ps FF |
+| Metal-only change | 1.4: no cell added, removed, resized or moved; V5 and above unchanged | | | 0, 0, 0, 0; unchanged |
+| Flat timing | tile budgets hold across the hierarchy | | setup +29.3, hold +4.4 | setup +29.5, hold +4.5 |
+| Throughput | at most 13.2 cycles a site (k = 3), with bank conflicts | | 12.28 | 12.28 |
+| Alternating twist selections | within one cycle a run of one selection | | 0.17 cycles a run | 0.17 cycles a run |
+| Fabric register latency | 1.3: at most 170 ps at SS | | 122.9 ps SS, 68.8 ps FF | unchanged |
+| Hold repair cells | 1.3: tile at most 82; hub at most 630 | 79 | 609 | 609 |
+| Spare cells | 0.5 to 2% of placed cells; every cell within 20 um (tile) or 30 um (hub) of a cluster | 192 in 16 clusters, 1.01%, 12.9 um | 516 in 43 clusters, 0.96%, 28.6 um | 15 in use, 39 clusters complete, 39.4 um to them (not judged) |
+| Outline | tile at most 5,600 um2 at 60%; engine an L, box at most 137,700 um2 | 5,593.5 um2, 58.9% | 137,598.8 um2 | 137,598.8 um2 |
+| SLVT share | at most 32% at each level | 9.8% | 3.4% | 3.4% |
+| Static IR drop | 2% per rail, 0.5% tile and 1.5% engine | 0.29% | 0.86% | 0.86% |
+| Power on the workload, TT | at most 209.8 mW | 9.36 mW | 174.11 mW | 174.11 mW |
+| Cell area (`cell_area_um2`), spares included | 1.3: at most 1.0's, tile 3,135.71 um2, engine 8,274.15 um2 | 3,084.52 um2 | 8,249.76 um2 | 8,249.76 um2 |
+| Placed cells | about 235,000 | 19,052 | 53,743 hub, 206,159 in all | the same |
+| Scan | full scan and clock gating | 2 chains, 3,353 flops | 20 chains, 36,582 flops | the same chains |
 
 IR drop is the worse rail. The engine's power counts the tiles and the memories; its hold, area, latency and spare
 figures are the hub's. The figures that touch the SRAMs and register files are estimates, because their views are
 typical only. The hold repair cells of 1.3 include the 256 delay cells that serve as the port buffers of `in_data`,
 and the bar of 630 is 1.1's 69 plus one for each of the 304 register-file inputs on `clk_fab` and one for each of
-the 257 stage flops (`make hold-causes`, `make size-report`).
+the 257 stage flops (`make hold-causes`, `make size-report`). The ECO paths are the ends of the three new
+registers and of the done register, timed on sign-off's parasitics by the flat timing. On an ECO layout the
+spare check judges the used cells against the stage's list and reports the reach to the clusters still complete;
+the reach bars belong to the base layout.
 
-To rebuild release 1.2, whose engine is an ECO on the 1.1 database:
+`make` on this release rebuilds the 1.3 tile and engine byte for byte before the ECO. To rebuild release 1.3 as
+it was released:
 
-    git worktree add ../yerres-1.2 79a3609
-    cd ../yerres-1.2 && make signoff THREADS=8
+    git worktree add ../yerres-1.3 5b5e7c6
+    cd ../yerres-1.3 && make signoff THREADS=8
 
 ## Status
 
 Closed:
 
-- Both levels sign off in release 1.3, each in a whole run with the release bars, on the release commit. The
-  figures were recorded in `runs/signoff.csv` by separate whole `--record` runs on the same layouts, because the
-  command takes the release bars and `--record` only in separate runs.
-- The project's own checks passed on the final layouts: floorplan and scan, utilization, channels, SLVT share,
-  the scan shift of all 20 chains, the four-state reset simulation, the flat timing, the spare cells at both
-  levels with their cut, and the fabric clock tree, which holds no buffer whose only load is another buffer.
-- The locked release 1.2 bench passes unchanged on the 1.3 RTL and in the sign-off command's gate simulation of
-  both netlists. The ingress FIFO's own bench (`make ingress-bench`) covers the staged beat, full rate, the resets
-  and the reset sweep referenced at the register-file write, and fails on a copy whose fullness ignores the stage.
-- The engine's GDS carries no placement blockage outside the die; the hand-off's GDS read-back passed on it.
+- All three levels sign off in release 1.4, in one whole run with the release bars on the release commit. The
+  figures were recorded in `runs/signoff.csv` by separate whole `--record` runs on the same layouts (1.3's for
+  the tile and the engine), because the command takes the release bars and `--record` only in separate runs.
+- The ECO is metal-only: sign-off's `[frozen]` check finds no cell added, removed, resized or moved, the ports,
+  pins, outline, placement and base layers unchanged, and no change in the wiring of V5 to V9 and the pad layer.
+  The spares keep their names, and sign-off's equivalence and RTL checks pass on the ECO's netlist.
+- The project's own checks passed on every final layout: floorplan and scan, utilization (tile), channels, SLVT
+  share, the scan shift of all 20 chains, the four-state reset simulation on the RTL of 1.3 and of the ECO, the
+  flat timing with the ECO's own ends, the spare cells at both levels and on the ECO layout with its list, each
+  with its cut, and the fabric clock tree.
+- The locked release 1.3 bench passes unchanged on the ECO's RTL and in the sign-off command's gate simulation of
+  its netlist. The patched bench adds the `long_done` test (setting and resets, back-to-back shortest runs,
+  resets in either cycle of a pulse, configurations that meet a pending pulse, and a half-rate sampler at both
+  phases), each part checked against the model and each seen to fail on a faulty copy (`make eco2-bench-cut`).
+- `make handoff-readback` passes: the hand-off of 1.4 is built from the ECO level, and its spare list marks the
+  15 cells in use.
 
 Open and weak points:
 
@@ -77,6 +90,11 @@ Open and weak points:
   and latency moved by tens of cells and picoseconds between layouts that differed only a little, because the tree
   came out with a different depth each time (`runs/base-01-spares-ingress.rst`).
 - The hub's cell area is 24.4 um2 under its bar, within the spread between such layouts.
+- The ECO's mutant draw leaves two survivors in code that 1.3 already had: a load whose row count is 0, which
+  the specification does not define, and a run accepted during reset, which the core reset clears four cycles
+  later. The reset check fails on the synthesized netlists of both 1.3 and 1.4 (the run stops after 24 of 48
+  words) for a cause not found, so it stands on the RTL only.
+- The hub keeps 39 complete spare clusters; the worst reach from a logic cell to one of them is 39.4 um.
 - OpenSTA as installed passes no rising edge through the kit's clock gates while their test pin is held high,
   which in shift mode leaves the flops and memories behind all 40 hub gates and the 11 gates of each tile
   untimed. Sign-off, the flat timing and the session that writes the hand-off SDC read the sequential libraries
@@ -88,17 +106,22 @@ Open and weak points:
   enable stuck on. The FIFO holds 130 words when the core side is not taking them, two in its output slots.
 - The hub's timing repair buffers and its ungated register arrays are unchanged since 1.1.
 - The tiles' Liberty views are slightly optimistic for hold at the engine's ports; the flat timing covers it.
-- The hub's tightest setup path is now the sum's adder from `u_sum.capture_part` to `u_sum.half_sum` (+29.7 ps at SS); the twist multiply comes close behind.
+- The hub's tightest setup path is the sum's adder from `u_sum.capture_part` to `u_sum.half_sum` (+29.9 ps at SS
+  in 1.4); the twist multiply comes close behind.
 
 The locked limits plan 54,000 cells at the tile and 38,000 at the engine, twice the requirements' estimates; the
 size checks pass against them, and the specification gives the built sizes.
 
-The RTL was frozen at commit 3840c50. Release 1.1 changed it twice, release 1.2 as an ECO, and release 1.3 by the
-merge of that ECO and the ingress stage, each with its reason in `runs/`.
+The RTL was frozen at commit 3840c50. Release 1.1 changed it twice, release 1.2 as an ECO, release 1.3 by the
+merge of that ECO and the ingress stage, and release 1.4 as a metal-only ECO whose RTL change stays a patch, each
+with its reason in `runs/`.
 
 ## Older releases
 
-A checkout of an older release's commit rebuilds it as released. Release 1.2 is built above; 1.1 and 1.0:
+A checkout of an older release's commit rebuilds it as released. Release 1.3 is built above; 1.2, 1.1 and 1.0:
+
+    git worktree add ../yerres-1.2 79a3609
+    cd ../yerres-1.2 && make signoff THREADS=8
 
     git worktree add ../yerres-1.1 8c06460
     cd ../yerres-1.1 && make signoff THREADS=8
@@ -115,14 +138,16 @@ The test command, run by the landing checks:
 
     make ci
 
-It runs the sign-off command's function checks (design, bench, coverage, mutants) at the tile and the engine,
-the ingress FIFO's own bench with its cut and its mutant draw, the tile's flow through global placement with an
+It runs the sign-off command's function checks (design, bench, coverage, mutants) at the tile, the engine and
+the ECO level, the locked 1.3 bench on the ECO's RTL, the `long_done` test's cuts, the ingress FIFO's own bench with its cut and its mutant draw, the tile's flow through global placement with an
 equivalence proof of its netlist, the engine's flow on the tile's views, the early sign-off of both placed
 levels, and the project's floorplan, channel, scan and Vt checks and the clock tree check's cut.
 
     make tile            # tile to GDS, LEF and SS/TT/FF Liberty under build/tile
     make engine          # the tile, then the engine to GDS, LEF and Liberty under build/engine
-    make eco1            # a functional ECO from the patches in eco/ on the engine's final database
+    make eco2-source     # the patches in eco/ applied to a copy of the sources under build/eco2/src
+    make eco2            # the engine, then release 1.4's metal-only ECO on its final database
+    make eco1            # the functional ECO tooling of release 1.2 (resynthesis and cone copy)
     make signoff         # every level from scratch, the sign-off command at each, then the own checks
     make handoff         # the hand-off views of both levels, after make signoff
     make handoff-readback
@@ -138,7 +163,7 @@ levels, and the project's floorplan, channel, scan and Vt checks and the clock t
 ## Hand-off
 
 `make handoff` writes `build/handoff/tile` and `build/handoff/engine` from the final databases and the last
-sign-off runs, and stops unless both gave SIGNOFF PASS. Each folder holds the list of spare cells, the GDS (the
+sign-off runs, the engine's from the ECO level `engine_eco2`, and stops unless both gave SIGNOFF PASS. Each folder holds the list of spare cells, the GDS (the
 engine's with its tiles merged in and its memories as empty cells), the LEF, the Liberty views at SS, TT and FF,
 the final netlist, the SPEF of each sign-off corner, one stand-alone SDC for each mode and corner with every port
 budget resolved to a number, the sign-off verdict and figures (`signoff.txt`), and `MANIFEST.txt` with each file's
@@ -158,10 +183,10 @@ ASAP7 platform comes from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers and package, `tile/`, `engine/` |
 | `models/` | the project's own models of the two memory macros |
-| `tb/` | the reference model and the engine testbench |
+| `tb/` | the reference model and the engine testbench of 1.3 |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, finishing and ECO scripts; `eco1/` the functional ECO stages |
-| `eco/` | the RTL, model and bench changes of a functional ECO as patches (none at present) |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, finishing and ECO scripts; `eco2/` the metal-only ECO of 1.4, `eco1/` the functional ECO stages of 1.2 |
+| `eco/` | release 1.4's RTL, model and bench changes as patches |
 | `designs/`, `signoff/` | sign-off design descriptions and configurations, the locked limits |
 | `scripts/` | own checks (floorplan and scan, utilization, channels, Vt share, scan shift, flat timing), hand-off and reports |
 | `doc/` | specification, interface, integration notes, design review |
