@@ -33,3 +33,9 @@ release-1.3-tile,tile,5b5e7c6,signoff release run,10.8,0,3.3,0,0,5594,make signo
 release-1.3-engine,engine,5b5e7c6,signoff release run,29.7,0,4.5,0,0,137599,same run; SIGNOFF PASS with the release bars; fabric registers 122.9 ps SS; 609 hub hold cells; 516 spare cells; 174.11 mW; cell area 8249.76 um2; flat setup +29.3 hold +4.4; 2230 s
 release-1.3-handoff,engine,5b5e7c6,hand-off read-back,,,,,,,LEF and GDS read back equal; netlist and SDC equal to sign-off in func mode; five shift-mode figures differ (stage flops unclocked in OpenSTA behind gates held open by scan_en); target fails
 handoff-02-shift-gates,engine,a825d06,hand-off read-back,,,,,,,release 1.3 build; shift SDCs set the 40 hub and 11 tile clock gate test pins to don't care and count from sign-off's reference registers; netlist read-back equals sign-off within 0.001 ps in both modes; cut stops on held gates; target passes
+eco-02-three-clusters,engine_eco2,a1141e3,signoff,29.9,0,4.5,0,0,137599,first ECO 2 layout (12 spare cells of three clusters); SIGNOFF FAIL on electrical alone: 10 pins over the 320 ps slew limit at SS (spare_c09_ao22/A2 401 ps) on 110 to 140 um of new wire from the slots' INVx1 and a flop's QN
+eco-02-record,engine_eco2,04e9aa5,signoff record run,29.9,0,4.6,0,0,137599,15 spare cells of four clusters (c12 drives the slots' bit 69; c01's buffer the long_done QN); SIGNOFF PASS with --record; cells added/removed/resized/moved 0; V5 and above unchanged; worst slew 231 ps; 778 um of new wire on M2-M5
+release-1.4-tile,tile,0ffaee3,signoff release run,10.8,0,3.3,0,0,5594,make signoff on a clean checkout; SIGNOFF PASS with the release bars; layout that of 1.3
+release-1.4-engine,engine,0ffaee3,signoff release run,29.7,0,4.5,0,0,137599,same run; SIGNOFF PASS with the release bars; layout that of 1.3
+release-1.4-engine_eco2,engine_eco2,0ffaee3,signoff release run,29.9,0,4.6,0,0,137599,same run; SIGNOFF PASS with the release bars; DEF equal to the record run's; ECO ends at least +372.9 ps setup SS and +19.1 ps hold FF on sign-off parasitics; 4268 s for the whole run
+release-1.4-handoff,engine_eco2,0ffaee3,hand-off read-back,,,,,,,engine handed off from the ECO level with 15 used spares marked; LEF and GDS read back equal; netlist and SPEF equal to sign-off within 0.001 ps in func and shift; shift SDCs carry 40 set_logic_dc lines; target passes in 985 s
