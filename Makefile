@@ -409,140 +409,48 @@ $(ECO1)/image.stamp: $(ECO1)/finish.stamp FORCE
 	  QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
 	  DEF='$(ECO1)/final.def' PNG='$(ECO1)/engine_eco1.png' openroad -no_init -gui flow/engine/image.tcl)
 
-# METAL-ONLY ECO
-# Release 1.4's change on release 1.3's engine: the patches in eco/ reach a copy of the sources,
-# whose synthesis is the reference of the equivalence check, and the stage builds the change from
-# the hub's spare cells on the engine's final database.
-ECO2 := $(BUILD)/eco2
-ECO2_SOURCE := $(ECO2)/src
-ECO2_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO2_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv models/*.sv))
-ECO2_RTL = $(addprefix $(ECO2_SOURCE)/,$(call design_files,designs/engine.json) $(ENGINE_MODELS))
-
-.PHONY: eco2-source eco2-synth
-eco2-source: $(ECO2)/source.stamp
-eco2-synth: $(ECO2)/synth.stamp
-
-$(ECO2)/source.stamp: FORCE
-	$(call stage,$@,$(ECO2_PATCHES) $(ECO2_COPIED),,\
-	  rm -rf $(ECO2_SOURCE) && mkdir -p $(ECO2_SOURCE) && cp -r rtl tb models $(ECO2_SOURCE)/ && \
-	  for patch in $(ECO2_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO2_SOURCE) < $$patch || exit 1; done)
-
-$(ECO2)/synth.stamp: $(ECO2)/source.stamp FORCE
-	$(call stage,$@,$(ECO2_RTL) $(ENGINE_SDC) tools/synth.tcl,$(ENGINE_PARAMETERS) $(ENGINE_BLACKBOXES),\
-	  mkdir -p $(ECO2)/synth && \
-	  $(call synthesize,$(ENGINE_TOP),$(ECO2_RTL),$(ENGINE_SDC),$(ECO2)/synth,$(ENGINE_PARAMETERS),$(ENGINE_BLACKBOXES)) && \
-	  cp $(ECO2)/synth/synth.v $(ECO2)/synth.v)
-
-# LAYOUT
-# The edit finds every object from the RTL's registers and connects the spare cells; a scratch
-# session routes only the changed nets on M2 to M5 with every other wire held; the splice adds
-# that wiring to the edited layout, which must then pass the router's wiring and rule checks.
-# The engine's own finishing, views and GDS follow.
-ECO2_SETUP := $(ENGINE_SETUP) flow/eco2/setup.tcl
-ECO2_PNR = TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' ECO_START='$(abspath $(ENGINE)/final.odb)' \
-  $(call place_and_route,$(1),$(ECO2),$(ECO2)/synth.v,$(ENGINE_SDC))
-
-.PHONY: eco2 eco2-edit eco2-route eco2-finish
-eco2-edit: $(ECO2)/eco_edit.stamp
-eco2-route: $(ECO2)/eco.stamp
-eco2-finish: $(ECO2)/finish.stamp $(ECO2)/views.stamp $(ECO2)/gds.stamp $(ECO2)/image.stamp
-eco2: engine $(ECO2)/finish.stamp $(ECO2)/views.stamp $(ECO2)/gds.stamp $(ECO2)/image.stamp
-
-$(ECO2)/eco_edit.stamp: $(ENGINE)/finish.stamp $(ECO2)/synth.stamp FORCE
-	$(call stage,$@,$(ENGINE)/final.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ECO2_SETUP) flow/eco2/edit.tcl,,\
-	  $(call ECO2_PNR,flow/eco2/edit.tcl))
-
-$(ECO2)/scratch.stamp: $(ECO2)/eco_edit.stamp FORCE
-	$(call stage,$@,$(ECO2)/eco_edit.def $(ECO2)/eco2_nets.tcl $(ENGINE_TILE_FILES) $(ECO2_SETUP) flow/eco2/route.tcl,,\
-	  $(call ECO2_PNR,flow/eco2/route.tcl))
-
-$(ECO2)/eco.stamp: $(ECO2)/scratch.stamp FORCE
-	$(call stage,$@,$(ECO2)/eco_edit.def $(ECO2)/eco_scratch.def $(ECO2)/eco2_routed_nets.txt $(ECO2)/eco2_taps.txt \
-	  $(ENGINE_TILE_FILES) $(ECO2_SETUP) scripts/def_splice.py flow/eco2/import.tcl tools/hooks/eco_wiring_check.tcl,,\
-	  $(PYTHON) scripts/def_splice.py $(ECO2)/eco_edit.def $(ECO2)/eco_scratch.def --nets $(ECO2)/eco2_routed_nets.txt \
-	    --taps $(ECO2)/eco2_taps.txt --out $(ECO2)/eco_routed.def && \
-	  $(call ECO2_PNR,flow/eco2/import.tcl))
-
-$(ECO2)/finish.stamp: $(ECO2)/eco.stamp FORCE
-	$(call stage,$@,$(ECO2)/eco.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_FINISH_SCRIPTS),,\
-	  FINISH_INPUT=eco $(call ECO2_PNR,flow/engine/finish.tcl))
-
-$(ECO2)/views.stamp: $(ECO2)/finish.stamp FORCE
-	$(call stage,$@,$(ECO2)/final.odb $(ECO2)/final.spef $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_VIEWS_SCRIPTS),,\
-	  $(foreach corner,$(TILE_VIEW_CORNERS),FLOW_CORNERS=$(corner) $(call ECO2_PNR,flow/engine/views.tcl) &&) true)
-
-$(ECO2)/gds.stamp: $(ECO2)/finish.stamp FORCE
-	$(call stage,$@,$(ECO2)/final.def $(ENGINE_MACRO_LEFS) $(ENGINE_TILE_GDS) flow/common/def2gds.py,,\
-	  $(call merge_gds,$(ECO2)/final.def,$(ECO2)/final.gds) $(foreach lef,$(ENGINE_MACRO_LEFS),--lef $(abspath $(lef))) \
-	    --gds $(abspath $(ENGINE_TILE_GDS)) --allow-empty 'fakeram_.*' --allow-empty 'fakeregfile_.*' \
-	    --no-placement-blockages)
-
-$(ECO2)/image.stamp: $(ECO2)/finish.stamp FORCE
-	$(call stage,$@,$(ECO2)/final.def $(ENGINE_TILE_VIEWS).lef flow/engine/image.tcl,,\
-	  QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
-	  DEF='$(ECO2)/final.def' PNG='$(ECO2)/engine_eco2.png' openroad -no_init -gui flow/engine/image.tcl)
-
-# FUNCTION OF THE ECO
-# Sign-off's function checks on the patched copy, with mutants drawn from the two changed units, and
-# the locked release 1.3 bench on the same RTL.
-.PHONY: eco2-function eco2-bench13 eco2-bench-cut reset-xcheck-eco2
-eco2-function: $(ECO2)/source.stamp
-	$(SIGNOFF) run signoff/engine_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
-	  --out $(CI)/eco2-function
-
-eco2-bench13: $(ECO2)/source.stamp
-	$(SIGNOFF) run signoff/engine_eco2.toml -D bench_set=_bench13 -j $(SIGNOFF_JOBS) --only design,bench \
-	  --out $(CI)/eco2-bench13
-
-# The long_done test on copies of the patched sources, each with one fault from tests/cases. Every
-# part listed for a copy must build, start and end in BENCH FAIL, and print the line given, which
-# comes from the check that the fault breaks.
-ECO2_CUT := $(ECO2)/cut
-ECO2_BENCH_FILES = $(call design_files,designs/engine_eco2.json) $(addprefix $(ECO2_SOURCE)/,$(ENGINE_MODELS)) \
-  $(CLOCK_GATE_MODEL) $(call bench_field,designs/engine_eco2.json,files)
-ECO2_CUT_RUNS := done_one_cycle.setting done_one_cycle.back_to_back done_one_cycle.reset_in_pulse \
+# LONG_DONE BENCH CUT
+# The long_done test on copies of the sources, each with one fault from tests/cases. Every part
+# listed for a copy must build, start and end in BENCH FAIL, and print the line given, which comes
+# from the check that the fault breaks.
+LONG_DONE_CUT := $(BUILD)/long_done_cut
+LONG_DONE_BENCH_FILES = $(call design_files,designs/engine.json) $(ENGINE_MODELS) $(CLOCK_GATE_MODEL) \
+  $(call bench_field,designs/engine.json,files)
+LONG_DONE_CUT_RUNS := done_one_cycle.setting done_one_cycle.back_to_back done_one_cycle.reset_in_pulse \
   done_one_cycle.config_race done_one_cycle.sampler done_always_long.sampler done_held.back_to_back \
   done_reset_late.reset_in_pulse done_after_reset.reset_in_pulse long_done_fabric_clear.setting \
   long_done_core_keeps.setting config_waits_done.config_race
-eco2_cut_line.done_one_cycle.setting := done falls after one cycle
-eco2_cut_line.done_one_cycle.back_to_back := back-to-back: pulse 0 lasts 1 cycles
-eco2_cut_line.done_one_cycle.reset_in_pulse := reset request in cycle 2 of a pulse: done lasts 1 cycles
-eco2_cut_line.done_one_cycle.config_race := done falls after one cycle
-eco2_cut_line.done_one_cycle.sampler := missed a two-cycle pulse
-eco2_cut_line.done_always_long.sampler := missed no one-cycle pulse
-eco2_cut_line.done_held.back_to_back := back-to-back: no low cycle between pulses
-eco2_cut_line.done_reset_late.reset_in_pulse := reset request in cycle 1 of a pulse: done lasts 2 cycles
-eco2_cut_line.done_after_reset.reset_in_pulse := done with no run pending
-eco2_cut_line.long_done_fabric_clear.setting := done falls after one cycle
-eco2_cut_line.long_done_core_keeps.setting := done is high for 2 cycles
-eco2_cut_line.config_waits_done.config_race := done falls after one cycle
+long_done_cut_line.done_one_cycle.setting := done falls after one cycle
+long_done_cut_line.done_one_cycle.back_to_back := back-to-back: pulse 0 lasts 1 cycles
+long_done_cut_line.done_one_cycle.reset_in_pulse := reset request in cycle 2 of a pulse: done lasts 1 cycles
+long_done_cut_line.done_one_cycle.config_race := done falls after one cycle
+long_done_cut_line.done_one_cycle.sampler := missed a two-cycle pulse
+long_done_cut_line.done_always_long.sampler := missed no one-cycle pulse
+long_done_cut_line.done_held.back_to_back := back-to-back: no low cycle between pulses
+long_done_cut_line.done_reset_late.reset_in_pulse := reset request in cycle 1 of a pulse: done lasts 2 cycles
+long_done_cut_line.done_after_reset.reset_in_pulse := done with no run pending
+long_done_cut_line.long_done_fabric_clear.setting := done falls after one cycle
+long_done_cut_line.long_done_core_keeps.setting := done is high for 2 cycles
+long_done_cut_line.config_waits_done.config_race := done falls after one cycle
 
-# $(call eco2_cut_run,copy,part,line)
-eco2_cut_run = log=$(ECO2_CUT)/$(1)/$(2).log; \
-  $(call simulate,$(ECO2_CUT)/$(1)/files.f,dsl_engine_tb,1,+test=long_done +part=$(2)) > $$log 2>&1; \
+# $(call long_done_cut_run,copy,part,line)
+long_done_cut_run = log=$(LONG_DONE_CUT)/$(1)/$(2).log; \
+  $(call simulate,$(LONG_DONE_CUT)/$(1)/files.f,dsl_engine_tb,1,+test=long_done +part=$(2)) > $$log 2>&1; \
   if grep -q "^test " $$log && tail -1 $$log | grep -q "^BENCH FAIL" && grep -qF "$(3)" $$log; \
-  then echo "eco2 bench cut: $(1), part $(2): $$(tail -1 $$log), $(3)"; \
-  else tail -5 $$log; echo "eco2 bench cut: $(1) did not fail part $(2) with: $(3)"; failed=$$((failed + 1)); fi;
+  then echo "long_done bench cut: $(1), part $(2): $$(tail -1 $$log), $(3)"; \
+  else tail -5 $$log; echo "long_done bench cut: $(1) did not fail part $(2) with: $(3)"; failed=$$((failed + 1)); fi;
 
-eco2-bench-cut: $(ECO2)/source.stamp
-	@rm -rf $(ECO2_CUT)
-	@for copy in $(sort $(basename $(ECO2_CUT_RUNS))); do \
-	  mkdir -p $(ECO2_CUT)/$$copy && cp -r $(ECO2_SOURCE)/rtl $(ECO2_SOURCE)/tb $(ECO2_SOURCE)/models $(ECO2_CUT)/$$copy/ && \
-	  patch -s -p1 --no-backup-if-mismatch -d $(ECO2_CUT)/$$copy < tests/cases/eco2_$$copy.patch && \
-	  printf '%s\n' $(patsubst $(ECO2_SOURCE)/%,$(ECO2_CUT)/$$copy/%,$(ECO2_BENCH_FILES)) > $(ECO2_CUT)/$$copy/files.f \
-	  || exit 1; \
+.PHONY: long-done-bench-cut
+long-done-bench-cut:
+	@rm -rf $(LONG_DONE_CUT)
+	@for copy in $(sort $(basename $(LONG_DONE_CUT_RUNS))); do \
+	  mkdir -p $(LONG_DONE_CUT)/$$copy && cp -r rtl tb models $(LONG_DONE_CUT)/$$copy/ && \
+	  patch -s -p1 --no-backup-if-mismatch -d $(LONG_DONE_CUT)/$$copy < tests/cases/long_done_$$copy.patch && \
+	  printf '%s\n' $(foreach file,$(LONG_DONE_BENCH_FILES),$(if $(filter rtl/% tb/% models/%,$(file)),$(LONG_DONE_CUT)/$$copy/$(file),$(file))) \
+	    > $(LONG_DONE_CUT)/$$copy/files.f || exit 1; \
 	done
-	@failed=0; $(foreach run,$(ECO2_CUT_RUNS),$(call eco2_cut_run,$(basename $(run)),$(patsubst .%,%,$(suffix $(run))),$(eco2_cut_line.$(run)))) \
-	  test $$failed -eq 0 || { echo "eco2 bench cut: $$failed parts passed a faulty copy"; exit 1; }
-
-# The four-state reset check on the patched copy, whose last run sets long_done.
-reset-xcheck-eco2: $(ECO2)/source.stamp
-	printf '%s\n' $(ECO2_RTL) $(CLOCK_GATE_MODEL) $(ECO2_SOURCE)/tb/dsl_reset_xcheck_tb.sv > $(ECO2)/reset_xcheck.f
-	$(call simulate,$(ECO2)/reset_xcheck.f,dsl_reset_xcheck_tb,1,) > $(ECO2)/reset_xcheck.log 2>&1 && \
-	  [ "$$(tail -1 $(ECO2)/reset_xcheck.log)" = "BENCH PASS" ] || \
-	  { tail $(ECO2)/reset_xcheck.log; echo "reset check on the ECO: failed"; exit 1; }
-	@tail -2 $(ECO2)/reset_xcheck.log
+	@failed=0; $(foreach run,$(LONG_DONE_CUT_RUNS),$(call long_done_cut_run,$(basename $(run)),$(patsubst .%,%,$(suffix $(run))),$(long_done_cut_line.$(run)))) \
+	  test $$failed -eq 0 || { echo "long_done bench cut: $$failed parts passed a faulty copy"; exit 1; }
 
 # INGRESS FIFO BENCH
 # The ingress FIFO's own bench, one simulator run for each run of its unit design, with the
@@ -606,10 +514,9 @@ SIGNOFF_JOBS ?= $(THREADS)
 # The floorplan stages write the outline that they derived, and the checks hold the layout to it.
 outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine signoff-engine_eco2 own-checks \
-  own-checks-eco2 scan-shift-eco2
+.PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine own-checks
 ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-mutants clock-tree-cut \
-  eco2-function eco2-bench13 eco2-bench-cut
+  long-done-bench-cut
 	@echo "ci: every landing check passed"
 
 ci-function:
@@ -636,7 +543,7 @@ ci-checks: ci-flow
 # SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command at each level, the tile
 # first, one whole run at a time, then the project's own checks.
-signoff: signoff-tile signoff-engine signoff-engine_eco2 own-checks own-checks-eco2
+signoff: signoff-tile signoff-engine own-checks
 
 # The kit's model of the RVT clock gate, for simulation only.
 CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -650,9 +557,6 @@ signoff-tile: tile
 
 signoff-engine: engine signoff-tile
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
-
-signoff-engine_eco2: eco2 signoff-engine
-	$(SIGNOFF) run signoff/engine_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 own-checks: tile engine scan-shift-tile scan-shift-engine spares-tile spares-engine spares-cut clock-tree-cut
 	$(PYTHON) scripts/check_clock_tree.py $(ENGINE)/final.def --clock clk_fab
@@ -671,26 +575,6 @@ own-checks: tile engine scan-shift-tile scan-shift-engine spares-tile spares-eng
 	@tail -1 $(BUILD)/reset_xcheck.log
 	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine PLATFORM_DIR='$(PLATFORM_DIR)' \
 	  FLAT_THREADS=$(THREADS) $(call timing_session,scripts/flat_timing.tcl)
-
-# OWN CHECKS OF THE ECO LAYOUT
-# The ECO's layout passes the engine's checks; its reach to free spare clusters is reported alone, and
-# the utilization band is the tile's, whose layout the ECO leaves as it was.
-scan-shift-eco2: $(ECO2)/finish.stamp $(TILE)/finish.stamp
-	PLATFORM_DIR='$(PLATFORM_DIR)' scripts/scan_shift_sim $(ECO2)/final.v $(ECO2)/scan_shift \
-	  --block $(TILE)/final.v $(foreach model,$(ENGINE_MODELS),--model $(model))
-	$(call simulate_netlist,$(ECO2)/scan_shift/files.f,scan_shift_tb,$(ECO2)/scan_shift/sim.log)
-
-own-checks-eco2: eco2 scan-shift-eco2 spares-eco2 spares-eco2-cut reset-xcheck-eco2
-	$(SIGNOFF) run signoff/engine_eco2.toml -j $(SIGNOFF_JOBS) -D bench_set=_bench13 --only design,bench,gatesim \
-	  --out $(BUILD)/signoff/engine_eco2_bench13
-	CHECK_LEVEL=engine CHECK_DEF=$(ECO2)/final.def CHECK_NOTCH="$(call outline,$(ENGINE),notch)" \
-	  CHECK_LEFS="$(ENGINE_MACRO_LEFS)" CHECK_SIGNAL_LAYERS=M2-M7 \
-	  openroad -exit -no_init scripts/check_floorplan.tcl
-	$(PYTHON) scripts/check_channels.py $(ECO2)/final.def --lef $(ENGINE_TILE_VIEWS).lef
-	$(PYTHON) scripts/check_vt_share.py $(ECO2)/final.def
-	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine_eco2 PLATFORM_DIR='$(PLATFORM_DIR)' \
-	  FLAT_THREADS=$(THREADS) FLAT_REPORT_DIR=$(BUILD)/flat_timing_eco2 FLAT_ENDS_FILE=$(ECO2)/eco2_ends.txt \
-	  $(call timing_session,scripts/flat_timing.tcl)
 
 # SPARE CELLS
 # Count, mix, share and reach of the spare clusters on each level's final layout. The cut target
@@ -718,12 +602,12 @@ spares-cut: $(ENGINE)/finish.stamp $(TILE)/finish.stamp
 	  grep -q '^FAIL spares engine: distance, channels;' $(SPARES_CUT)/check.txt || \
 	  { echo "spares: the engine without cluster channel0 did not fail on its channel and the reach"; exit 1; }
 
-# On the ECO layout the check reads the ECO's list of the spares it took into use. The cut target
-# puts the first listed input back on its tie net in a copy of the ECO's DEF and takes one free gate
+# After an ECO that uses spare cells, the check reads the list of the spares taken into use. The
+# cut puts the first listed input back on its tie net in a copy of the DEF and takes one free gate
 # input of the same cluster off it, and the check must fail on both pins. spares-sample runs the
 # check, the marked spare list and the cut on a copy of the engine's final DEF wired as the sample
 # list in tests/cases says.
-.PHONY: spares-eco2 spares-eco2-cut spares-sample
+.PHONY: spares-sample
 check_spares_used = $(call check_spares,engine,$(1),$(ENGINE_MACRO_LEFS)) --used $(2)
 
 # $(call spares_used_cut,DEF,used list,folder)
@@ -742,12 +626,6 @@ moved=$$(sed -n 's/^cut: \(\S*\) \(\S*\) moved from \(\S*\) to \(\S*\)$$/\1 \2 o
   grep -q '^FAIL spares [a-z0-9_]*: clusters, used;' $(3)/check.txt || \
   { echo "spares: the cut copy of $(1) did not fail on the moved listed pin and the untied free pin"; exit 1; }
 endef
-
-spares-eco2: $(TILE)/finish.stamp
-	$(call check_spares_used,$(ECO2)/final.def,$(ECO2)/spares_used.json)
-
-spares-eco2-cut: $(TILE)/finish.stamp
-	$(call spares_used_cut,$(ECO2)/final.def,$(ECO2)/spares_used.json,$(ECO2)/spares_cut)
 
 SPARES_SAMPLE := $(BUILD)/spares_sample
 SPARES_SAMPLE_USED := tests/cases/spares_used_sample.json
@@ -858,10 +736,11 @@ handoff_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 handoff: handoff-tile handoff-engine
 	@echo "hand-off: views and manifests under $(HANDOFF)/tile and $(HANDOFF)/engine"
 
-# The engine is handed off from release 1.4's ECO level, whose spare list marks the cells in use.
-HANDOFF_ENGINE_BUILD ?= $(ECO2)
-HANDOFF_ENGINE_RUN ?= engine_eco2
-HANDOFF_ENGINE_USED ?= $(ECO2)/spares_used.json
+# Each level is handed off from its own build and sign-off run. After an ECO that uses spare cells,
+# HANDOFF_ENGINE_USED names its list, which the spare list then marks.
+HANDOFF_ENGINE_BUILD ?= $(ENGINE)
+HANDOFF_ENGINE_RUN ?= engine
+HANDOFF_ENGINE_USED ?=
 
 # $(call handoff_collect,level,build folder,sign-off run[,list of spares in use])
 # The list of spare cells is written from the final DEF beside the views.

@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk_core -period 889 [get_ports clk_core]
+create_clock -name clk_core -period 833 [get_ports clk_core]
 create_clock -name clk_fab -period 1333 [get_ports clk_fab]
 set_clock_uncertainty -setup 27 [get_clocks {clk_core clk_fab}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fab}]
@@ -67,14 +67,14 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_fab [get_ports rst_fab_n]
 set resets [get_ports {rst_core_n rst_fab_n}]
-set_max_delay 889 -ignore_clock_latency -from $resets
+set_max_delay 833 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # CLOCK CROSSINGS
 # The clocks cross only through the Gray pointers of the FIFOs and the reset ready flags, each
 # into a two-flop synchronizer. Every such path is held to one core period, so that no pointer
 # bit lags another by a whole cycle of either clock, and has no hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]

@@ -67,14 +67,14 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[19]}]
 set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_fab [get_ports rst_fab_n]
 set resets [get_ports {rst_core_n rst_fab_n}]
-set_max_delay 889 -ignore_clock_latency -from $resets
+set_max_delay 833 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # CLOCK CROSSINGS
 # The two clocks keep their own pins in shift mode and may not be aligned, and no chain mixes them. They
 # still meet at the Gray pointers of the FIFOs and the reset ready flags, each at a two-flop
 # synchronizer, and these paths keep the functional bound of one core period with no hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]

@@ -1,5 +1,5 @@
 # CLOCK
-create_clock -name clk_core -period 889 [get_ports clk]
+create_clock -name clk_core -period 833 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

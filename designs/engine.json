@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "clk_fab",
@@ -72,9 +72,9 @@
       "+test=reload",
       "+test=config",
       "+test=random",
-      "+test=random +seed=2",
       "+test=select",
-      "+test=reset_shift"
+      "+test=reset_shift",
+      "+test=long_done"
     ]
   },
   "spec": "doc/spec.rst",

@@ -10,8 +10,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "clk_fab",

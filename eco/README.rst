@@ -1,24 +1,17 @@
 Functional ECO patches
 ======================
 
-The patches here are release 1.4's change, the two-cycle done pulse. ``make eco2-source`` applies
-them to a copy of ``rtl/``, ``tb/`` and ``models/`` under ``build/eco2/src``, so that ``rtl/``,
-``tb/`` and ``models/`` stay those of release 1.3 and ``make`` rebuilds 1.3's layouts. ``make eco2``
-builds the change from the hub's spare cells on the 1.3 engine's final database.
+This folder holds no patch. Release 2.0 merged release 1.4's change, the two-cycle done pulse, into
+``rtl/``, ``tb/`` and ``models/``: the RTL patch into ``rtl/engine``, the model and bench patches into
+``tb/``, whose bench is 1.4's. Release 1.4 had no change in ``models/``.
 
-``make eco1-source`` and ``make eco1`` are the tooling of release 1.2's ECO, which resynthesizes the
-patched RTL and copies the changed cones into the layout. No level uses it now.
+The metal-only ECO of 1.4 (level ``engine_eco2``, ``make eco2`` and the scripts under ``flow/eco2``)
+was removed with its level. Its edit finds release 1.3's registers, nets and spare clusters by name on
+1.3's routed engine, so it cannot serve the 2.0 database, whose sources already hold the change.
+Release 1.4's commit 0ffaee3 keeps those scripts and rebuilds ``engine_eco2``. The spare list's
+marking of used cells (``scripts/spare_list.py --used``) and the check of a used list
+(``scripts/check_spares.py --used``, ``make spares-sample``) stay for the next ECO that takes spares.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Patch
-     - Change
-   * - ``rtl.patch``
-     - Header bit 69, the configuration bit ``cfg_long_done``, the delayed run-done register and
-       the done register's new next state
-   * - ``model.patch``
-     - The reference model's configuration bit 69 and its model of the done port, cycle by cycle
-   * - ``bench.patch``
-     - Every cycle of ``done`` held to the model, the half-rate sampler, the ``long_done`` test and
-       a last reset check run with ``long_done`` set
+``make eco1-source`` and ``make eco1`` are the tooling of release 1.2's ECO, which resynthesizes
+patched RTL and copies the changed cones into the layout. With no patch here they apply nothing, and
+no level uses them.

@@ -3,12 +3,12 @@ kit = "asap7"
 cells = 38000
 
 [timing]
-max_delay_ns = 0.889
+max_delay_ns = 0.833
 
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 0.889
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]

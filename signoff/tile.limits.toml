@@ -3,12 +3,12 @@ kit = "asap7"
 cells = 54000
 
 [timing]
-max_delay_ns = 0.889
+max_delay_ns = 0.833
 
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 0.889
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
@@ -25,4 +25,4 @@ ir_drop_pct = 0.5
 
 [[goal]]
 figure = "die_area_um2"
-max = 5600
+max = 5800

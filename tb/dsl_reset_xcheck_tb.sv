@@ -111,7 +111,7 @@ module dsl_reset_xcheck_tb;
   endtask
 
   // The run reads banks that were never written, so its words are unknown and its control is not.
-  task automatic run_once();
+  task automatic run_once(bit long_done);
     logic [255:0] header;
     int earlier;
     header = '0;
@@ -119,6 +119,7 @@ module dsl_reset_xcheck_tb;
     for (int i = 0; i < 8; i++)
       header[3 * i + 4 +: 3] = 3'(i);
     header[63:60] = 4'd2;
+    header[69] = long_done;
     send(header, 1'b1);
     header = '0;
     header[3:0] = 4'd4;
@@ -126,9 +127,10 @@ module dsl_reset_xcheck_tb;
     send(header, 1'b1);
     for (int k = 0; k < 4000 && dones == earlier; k++)
       @(posedge clk_core);
-    if (dones != earlier + 1) begin
+    repeat (4) @(posedge clk_core);
+    if (dones != earlier + (long_done ? 2 : 1)) begin
       errors++;
-      $error("the run gave %0d done pulses", dones - earlier);
+      $error("the run gave %0d cycles of done, with long_done %0d", dones - earlier, long_done);
     end
   endtask
 
@@ -150,7 +152,7 @@ module dsl_reset_xcheck_tb;
     core_checked = 1'b1;
     repeat (100) @(posedge clk_core);
 
-    run_once();
+    run_once(1'b0);
     repeat (50) @(posedge clk_core);
 
     // each reset alone
@@ -162,9 +164,9 @@ module dsl_reset_xcheck_tb;
     #(reset_length);
     rst_fab_n = 1'b1;
     repeat (100) @(posedge clk_core);
-    run_once();
+    run_once(1'b1);
 
-    $display("%0d done pulses, %0.1f ns", dones, $realtime);
+    $display("%0d cycles of done, %0.1f ns", dones, $realtime);
     if (errors == 0)
       $display("BENCH PASS");
     else

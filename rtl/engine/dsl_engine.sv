@@ -76,6 +76,7 @@ module dsl_engine (
   logic [3:0]   cfg_shift;
   logic [3:0]   cfg_extent4;
   logic         cfg_plain_map;
+  logic         cfg_long_done;
   logic         load_valid;
   logic         load_link;
   logic [2:0]   load_bank;
@@ -102,6 +103,7 @@ module dsl_engine (
     .cfg_shift     (cfg_shift),
     .cfg_extent4   (cfg_extent4),
     .cfg_plain_map (cfg_plain_map),
+    .cfg_long_done (cfg_long_done),
     .load_valid    (load_valid),
     .load_link     (load_link),
     .load_bank     (load_bank),
@@ -536,11 +538,17 @@ module dsl_engine (
   // DONE PORT
   // The port falls as soon as a reset request is seen. The core logic resets four cycles later, and
   // until then, after power-up, its state is arbitrary and could raise done.
+  // With long_done set, the register holds done for a second cycle. That cycle takes the setting in
+  // force during the first, and a reset request drops it like the first.
+  logic run_done_delayed;
+
   always_ff @(posedge clk_core) begin
     if (core_rst || core_stopping) begin
+      run_done_delayed <= 1'b0;
       done <= 1'b0;
     end else begin
-      done <= run_done;
+      run_done_delayed <= run_done;
+      done <= run_done | cfg_long_done & run_done_delayed;
     end
   end
 

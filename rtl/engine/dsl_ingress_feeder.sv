@@ -15,6 +15,7 @@ module dsl_ingress_feeder
   output logic [3:0]   cfg_shift,
   output logic [3:0]   cfg_extent4,
   output logic         cfg_plain_map,
+  output logic         cfg_long_done,
   output logic         load_valid,
   output logic         load_link,
   output logic [2:0]   load_bank,
@@ -33,7 +34,7 @@ module dsl_ingress_feeder
   // HEADER REGISTER
   // A header is taken into this register first and acted on from there, so that the pop never depends on the
   // beat's contents.
-  logic [68:4] header;
+  logic [69:4] header;
   logic        config_pending;
   logic        load_pending;
   logic        run_pending;
@@ -66,7 +67,7 @@ module dsl_ingress_feeder
       header <= '0;
       link_header <= 1'b0;
     end else if (header_pop) begin
-      header <= fifo_data[68:4];
+      header <= fifo_data[69:4];
       link_header <= packet_type == PACKET_LINK_LOAD;
     end
   end
@@ -112,6 +113,7 @@ module dsl_ingress_feeder
       cfg_shift <= 4'd0;
       cfg_extent4 <= 4'd0;
       cfg_plain_map <= 1'b0;
+      cfg_long_done <= 1'b0;
     end else if (config_apply && !rst) begin
       cfg_dir <= header[27:4];
       cfg_twist <= header[43:28];
@@ -119,6 +121,7 @@ module dsl_ingress_feeder
       cfg_shift <= header[63:60];
       cfg_extent4 <= header[67:64];
       cfg_plain_map <= header[68];
+      cfg_long_done <= header[69];
     end
   end
 

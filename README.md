@@ -11,7 +11,13 @@ at 1.125 GHz as two levels: the tile (`dsl_tile`, 8 copies) and the engine (`dsl
 
 ## Targets and results
 
-This is release 1.4. It adds configuration bit 69, `long_done`, which holds the `done` output for a second
+Main is release 2.0 under way: the 1.2 GHz speed grade of the same engine, `clk_core` at 833 ps at both levels,
+with 1.4's function and an engine that drops into 1.4's place on the chip with the same outline, pins and LEF.
+Its first step merged ECO 2 into `rtl/`, `tb/` and `models/` and retired level `engine_eco2`; the constraints
+hold `clk_core` at 833 ps. No 2.0 layout is signed off yet, so the figures below are those of release 1.4
+(commit 0ffaee3), which `git worktree add ../yerres-1.4 0ffaee3` rebuilds.
+
+Release 1.4 It adds configuration bit 69, `long_done`, which holds the `done` output for a second
 `clk_core` cycle, so that the node's event unit, which samples `done` at every second edge, sees every pulse.
 With the bit clear, `done` is release 1.3's pulse bit for bit. The change is a metal-only ECO on the 1.3
 engine, level `engine_eco2`, built from 15 cells of four spare clusters with new wiring on M2 to M5 alone
@@ -76,7 +82,7 @@ Closed:
 - The locked release 1.3 bench passes unchanged on the ECO's RTL and in the sign-off command's gate simulation of
   its netlist. The patched bench adds the `long_done` test (setting and resets, back-to-back shortest runs,
   resets in either cycle of a pulse, configurations that meet a pending pulse, and a half-rate sampler at both
-  phases), each part checked against the model and each seen to fail on a faulty copy (`make eco2-bench-cut`).
+  phases), each part checked against the model and each seen to fail on a faulty copy (`make long-done-bench-cut`).
 - `make handoff-readback` passes: the hand-off of 1.4 is built from the ECO level, and its spare list marks the
   15 cells in use.
 
@@ -138,15 +144,13 @@ The test command, run by the landing checks:
 
     make ci
 
-It runs the sign-off command's function checks (design, bench, coverage, mutants) at the tile, the engine and
-the ECO level, the locked 1.3 bench on the ECO's RTL, the `long_done` test's cuts, the ingress FIFO's own bench with its cut and its mutant draw, the tile's flow through global placement with an
+It runs the sign-off command's function checks (design, bench, coverage, mutants) at the tile and the engine,
+the `long_done` test's cuts (`make long-done-bench-cut`), the ingress FIFO's own bench with its cut and its mutant draw, the tile's flow through global placement with an
 equivalence proof of its netlist, the engine's flow on the tile's views, the early sign-off of both placed
 levels, and the project's floorplan, channel, scan and Vt checks and the clock tree check's cut.
 
     make tile            # tile to GDS, LEF and SS/TT/FF Liberty under build/tile
     make engine          # the tile, then the engine to GDS, LEF and Liberty under build/engine
-    make eco2-source     # the patches in eco/ applied to a copy of the sources under build/eco2/src
-    make eco2            # the engine, then release 1.4's metal-only ECO on its final database
     make eco1            # the functional ECO tooling of release 1.2 (resynthesis and cone copy)
     make signoff         # every level from scratch, the sign-off command at each, then the own checks
     make handoff         # the hand-off views of both levels, after make signoff
@@ -163,7 +167,7 @@ levels, and the project's floorplan, channel, scan and Vt checks and the clock t
 ## Hand-off
 
 `make handoff` writes `build/handoff/tile` and `build/handoff/engine` from the final databases and the last
-sign-off runs, the engine's from the ECO level `engine_eco2`, and stops unless both gave SIGNOFF PASS. Each folder holds the list of spare cells, the GDS (the
+sign-off runs, and stops unless both gave SIGNOFF PASS. Each folder holds the list of spare cells, the GDS (the
 engine's with its tiles merged in and its memories as empty cells), the LEF, the Liberty views at SS, TT and FF,
 the final netlist, the SPEF of each sign-off corner, one stand-alone SDC for each mode and corner with every port
 budget resolved to a number, the sign-off verdict and figures (`signoff.txt`), and `MANIFEST.txt` with each file's
@@ -183,10 +187,10 @@ ASAP7 platform comes from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers and package, `tile/`, `engine/` |
 | `models/` | the project's own models of the two memory macros |
-| `tb/` | the reference model and the engine testbench of 1.3 |
+| `tb/` | the reference model and the engine testbench of 1.4, the ingress FIFO's bench, the reset check |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, finishing and ECO scripts; `eco2/` the metal-only ECO of 1.4, `eco1/` the functional ECO stages of 1.2 |
-| `eco/` | release 1.4's RTL, model and bench changes as patches |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, finishing and ECO scripts; `eco1/` the functional ECO stages of 1.2 |
+| `eco/` | no patch: release 2.0 merged release 1.4's patches into the sources |
 | `designs/`, `signoff/` | sign-off design descriptions and configurations, the locked limits |
 | `scripts/` | own checks (floorplan and scan, utilization, channels, Vt share, scan shift, flat timing), hand-off and reports |
 | `doc/` | specification, interface, integration notes, design review |
