@@ -322,11 +322,11 @@ first beat is the header, with the packet type in bits [3:0]. Unused header bits
      - none
    * - 2
      - Spinor load
-     - [6:4] bank, [15:8] first row, [24:16] row count N (1 to 256)
+     - [6:4] bank, [15:8] first row, [24:16] row count N (0 to 256)
      - ceil(N / 2) beats
    * - 3
      - Link load
-     - [5:4] dimension, [15:8] first row, [24:16] row count N (1 to 256)
+     - [5:4] dimension, [15:8] first row, [24:16] row count N (0 to 256)
      - ceil(N / 2) beats
    * - 4
      - Run
@@ -392,6 +392,14 @@ By then every earlier run has also left the selection queue (see Twist selection
 configuration never changes the factor or the selection of a run already accepted. A run packet starts as soon
 as the walker has issued the previous run's last site, so consecutive runs go back to back whatever their
 selections. Packets take effect in order.
+
+Loads of no rows (new in 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spinor or link load header may give a row count of 0. Such a load is a packet of the header alone. It takes
+no payload beat and writes no row, and its bank and first-row fields have no effect, so the beat after the
+header is taken as the next header. It waits behind earlier runs like any load, so the packet behind it takes
+effect only after every earlier run has written its last word into the egress FIFO.
 
 Runs
 ----
