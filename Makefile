@@ -454,15 +454,15 @@ long-done-bench-cut:
 
 # INGRESS FIFO BENCH
 # The ingress FIFO's own bench, one simulator run for each run of its unit design, with the
-# register-file row checker bound in and required by +pins. Every run must end in BENCH PASS.
-# Sign-off's runs of the same bench leave the checker out, because its bench may not look inside
-# the design.
+# register-file row checker and the stage clock-gate checker bound in and required by +pins. Every
+# run must end in BENCH PASS. Sign-off's runs of the same bench leave the checkers out, because its
+# bench may not look inside the design.
 INGRESS := $(BUILD)/ingress_fifo
 INGRESS_DESIGN := designs/ingress_fifo.json
 INGRESS_TOP := dsl_ingress_fifo_tb
 bench_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(item.replace(" ", ",") for item in json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(1) $(2))
 INGRESS_FILES = $(call design_files,$(INGRESS_DESIGN)) models/fakeregfile_128x64.sv $(CLOCK_GATE_MODEL) \
-  $(call bench_field,$(INGRESS_DESIGN),files) tb/dsl_ingress_fifo_rows.sv
+  $(call bench_field,$(INGRESS_DESIGN),files) tb/dsl_ingress_fifo_rows.sv tb/dsl_ingress_fifo_gates.sv
 INGRESS_RUNS = $(call bench_field,$(INGRESS_DESIGN),plusargs)
 
 # $(call ingress_runs,folder,runs,verdict)

@@ -12,7 +12,9 @@ module dsl_ingress_fifo_rows (
   input  logic [63:0] write_data,
   input  logic        read_clk,
   input  logic        read_enable,
-  input  logic [6:0]  read_address
+  input  logic [6:0]  read_address,
+  input  logic        macro_read_enable,   // at the macro's pin
+  input  logic        gate_read_enable     // at the read clock gate's pin
 );
 
   import dsl_ingress_fifo_bench_pkg::*;
@@ -78,6 +80,35 @@ module dsl_ingress_fifo_rows (
     end
   end
 
+  // READ ENABLES
+  // The macro draws clock and read power at every enabled edge, so its read enable and that of its
+  // clock gate must be high at exactly the edges that move a word out, that is, that step the read
+  // address on by one. The core reset clears the address, so the edge that it acts at is not judged.
+  logic [6:0]   previous_address;
+  logic         previous_macro_enable;
+  logic         previous_gate_enable;
+  bit           previous_cleared = 1'b1;
+
+  always @(posedge read_clk) begin
+    if (judging && !previous_cleared) begin
+      bit moved;
+      moved = read_address === previous_address + 7'd1;
+      if (previous_macro_enable !== moved)
+        fail($sformatf("macro read enable %b at an edge that %s", previous_macro_enable,
+                       moved ? $sformatf("moved a word from row %0d", previous_address)
+                             : $sformatf("moved no word, read address %0d", previous_address)));
+      if (previous_gate_enable !== moved)
+        fail($sformatf("read clock gate enable %b at an edge that %s", previous_gate_enable,
+                       moved ? $sformatf("moved a word from row %0d", previous_address)
+                             : $sformatf("moved no word, read address %0d", previous_address)));
+    end
+    previous_address = read_address;
+    previous_macro_enable = macro_read_enable;
+    previous_gate_enable = gate_read_enable;
+    previous_cleared = core_reset;
+  end
+
 endmodule
 
-bind dsl_regfile_128x64 dsl_ingress_fifo_rows u_rows (.*);
+bind dsl_regfile_128x64 dsl_ingress_fifo_rows u_rows (.*, .macro_read_enable (u_macro.ren_in),
+  .gate_read_enable (u_read_gate.ENA));

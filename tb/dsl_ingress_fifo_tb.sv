@@ -15,6 +15,10 @@ package dsl_ingress_fifo_bench_pkg;
   bit       stage_busy = 1'b0;        // write enable, which the stage drives while it holds a beat
   real      tracked_write_time = 0.0;
 
+  // FROM THE STAGE CLOCK GATE CHECKERS
+  int       gates = 0;
+  int       gate_errors = 0;
+
 endpackage
 
 module dsl_ingress_fifo_tb;
@@ -26,6 +30,7 @@ module dsl_ingress_fifo_tb;
   localparam int DEPTH = 128;
   localparam int LANES = 4;
   localparam int SLOTS = 2;           // words the core side reads ahead into its output slots
+  localparam int STAGE_GATES = 16;
 
   // SETTINGS
   real      core_period = 0.889;
@@ -162,17 +167,19 @@ module dsl_ingress_fifo_tb;
   // ERRORS
   int       errors = 0;
 
-  // The register-file checks need the row checker bound to every wrapper, and +pins then requires
-  // it. Sign-off's runs leave both out, since its bench may not look inside the design.
+  // The register-file and clock-gate checks need their checkers bound to every wrapper, and +pins
+  // then requires them. Sign-off's runs leave both out, since its bench may not look inside the design.
   bit       pins = 1'b0;
 
   task automatic finish_test();
     if (pins && lanes != LANES)
       fail($sformatf("%0d register files checked, expected %0d", lanes, LANES));
-    if (errors + row_errors == 0)
+    if (pins && gates != STAGE_GATES)
+      fail($sformatf("%0d stage clock gates checked, expected %0d", gates, STAGE_GATES));
+    if (errors + row_errors + gate_errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL (%0d errors)", errors + row_errors);
+      $display("BENCH FAIL (%0d errors)", errors + row_errors + gate_errors);
     $finish;
   endtask
 
@@ -1006,8 +1013,9 @@ module dsl_ingress_fifo_tb;
     wait_fab(4);
     judging = 1'b1;
     pins = $test$plusargs("pins");
-    if (pins && lanes != LANES) begin
-      fail($sformatf("%0d register files have the row checker, expected %0d", lanes, LANES));
+    if (pins && (lanes != LANES || gates != STAGE_GATES)) begin
+      fail($sformatf("%0d register files have the row checker and %0d stage clock gates the gate checker, expected %0d and %0d",
+                     lanes, gates, LANES, STAGE_GATES));
       finish_test();
     end
 
