@@ -503,6 +503,33 @@ ingress-bench-cut:
 ingress-mutants:
 	$(SIGNOFF) run tests/ingress_fifo.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants --out $(INGRESS)/signoff
 
+# FIFO ENABLES CUT
+# The ingress bench on copies of the RTL whose register-file read enable, read clock gate or one
+# stage clock gate stays on, which only power shows at the ports. Each run must build, start and end
+# in BENCH FAIL with the line given, which comes from the bound checker that the fault breaks.
+ENABLES_CUT := $(INGRESS)/enables_cut
+ENABLES_CUTS := read_enable_on read_gate_on stage_gate_on
+enables_cut_line.read_enable_on := macro read enable 1 at an edge that moved no word
+enables_cut_line.read_gate_on := read clock gate enable 1 at an edge that moved no word
+enables_cut_line.stage_gate_on := stage clock gate enable 1 in a cycle that pushed no beat
+
+# $(call bench_cut,folder,patch,files,top,plusargs,line)
+# The patch goes on a copy of rtl/, and the files under rtl/ are taken from the copy.
+bench_cut = rm -rf $(1) && mkdir -p $(1)/src && cp -r rtl $(1)/src/ && \
+  patch -s -p1 --no-backup-if-mismatch -d $(1)/src < $(strip $(2)) && \
+  printf '%s\n' $(patsubst rtl/%,$(1)/src/rtl/%,$(3)) > $(1)/files.f && \
+  $(call simulate,$(1)/files.f,$(4),1,$(5)) > $(1)/run.log 2>&1; \
+  if grep -q "^test " $(1)/run.log && tail -1 $(1)/run.log | grep -q "^BENCH FAIL" && grep -qF "$(strip $(6))" $(1)/run.log; \
+  then echo "bench cut: $(notdir $(2)), $(strip $(5)): $$(tail -1 $(1)/run.log), $(strip $(6))"; \
+  else tail -5 $(1)/run.log; echo "bench cut: $(notdir $(2)) did not fail $(strip $(5)) with: $(strip $(6))"; \
+    failed=$$((failed + 1)); fi;
+
+.PHONY: ingress-enables-cut
+ingress-enables-cut:
+	@failed=0; $(foreach cut,$(ENABLES_CUTS),$(call bench_cut,$(ENABLES_CUT)/$(cut),tests/cases/ingress_fifo_$(cut).patch,\
+	  $(INGRESS_FILES),$(INGRESS_TOP),+pins +test=full,$(enables_cut_line.$(cut)))) \
+	  test $$failed -eq 0 || { echo "ingress enables cut: $$failed faulty copies passed"; exit 1; }
+
 # LANDING CHECKS
 # The README's test command. Sign-off's function groups at both levels, the tile's flow to
 # global placement with its equivalence proof, the engine's flow to global placement on the
@@ -515,8 +542,8 @@ SIGNOFF_JOBS ?= $(THREADS)
 outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine own-checks
-ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-mutants clock-tree-cut \
-  long-done-bench-cut
+ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-enables-cut ingress-mutants \
+  clock-tree-cut long-done-bench-cut
 	@echo "ci: every landing check passed"
 
 ci-function:
