@@ -530,6 +530,34 @@ ingress-enables-cut:
 	  $(INGRESS_FILES),$(INGRESS_TOP),+pins +test=full,$(enables_cut_line.$(cut)))) \
 	  test $$failed -eq 0 || { echo "ingress enables cut: $$failed faulty copies passed"; exit 1; }
 
+# ENGINE CASES BENCH
+# The engine's second bench, of loads of no rows and of runs offered while the core is in reset,
+# which sign-off counts in its coverage and mutants. Its files and runs are those of its
+# [[extra_bench]] in signoff/engine.toml, and the project's runs add the run checker bound in the
+# gather, which +bound requires. Every run must end in BENCH PASS.
+CASES := $(BUILD)/engine_cases
+CASES_TOP := dsl_engine_cases_tb
+extra_bench_field = $(shell $(PYTHON) -c 'import sys, tomllib; \
+  benches = tomllib.load(open(sys.argv[1], "rb"))["extra_bench"]; \
+  bench = next(bench for bench in benches if bench["top"] == sys.argv[2]); \
+  print(" ".join(item.replace(" ", ",") for item in bench[sys.argv[3]]))' $(1) $(2) $(3))
+CASES_FILES = $(call design_files,designs/engine.json) $(ENGINE_MODELS) $(CLOCK_GATE_MODEL) \
+  $(call extra_bench_field,signoff/engine.toml,$(CASES_TOP),files) tb/dsl_engine_cases_runs.sv
+CASES_RUNS = $(call extra_bench_field,signoff/engine.toml,$(CASES_TOP),plusargs)
+
+.PHONY: engine-cases
+engine-cases:
+	@rm -rf $(CASES)/bench && mkdir -p $(CASES)/bench
+	@printf '%s\n' $(CASES_FILES) > $(CASES)/bench/files.f
+	@test -n "$(CASES_RUNS)" || { echo "engine cases: no runs in signoff/engine.toml"; exit 1; }
+	@failed=0; for run in $(CASES_RUNS); do \
+	  name=$$(echo "$$run" | tr -d +); log=$(CASES)/bench/$$name.log; start=$$(date +%s%N); \
+	  $(call simulate,$(CASES)/bench/files.f,$(CASES_TOP),1,+bound $$(echo "$$run" | tr , ' ')) > $$log 2>&1; status=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "engine cases: $$name BENCH PASS, $$milliseconds ms"; \
+	  else tail -5 $$log; echo "engine cases: $$name failed, log in $$log"; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0 || { echo "engine cases: $$failed runs failed"; exit 1; }
+
 # LANDING CHECKS
 # The README's test command. Sign-off's function groups at both levels, the tile's flow to
 # global placement with its equivalence proof, the engine's flow to global placement on the
@@ -543,7 +571,7 @@ outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine own-checks
 ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-enables-cut ingress-mutants \
-  clock-tree-cut long-done-bench-cut
+  engine-cases clock-tree-cut long-done-bench-cut
 	@echo "ci: every landing check passed"
 
 ci-function:

@@ -62,6 +62,13 @@ figure = "select_cycles_per_run"
 value = "(bench_select_series_cycles - bench_plain_select_series_cycles) / bench_select_runs"
 max = 1
 
+# CASES BENCH
+# Loads of no rows and runs offered while the core is in reset, on the same top.
+[[extra_bench]]
+top = "dsl_engine_cases_tb"
+files = ["tb/dsl_model_pkg.sv", "tb/dsl_engine_cases_tb.sv"]
+plusargs = ["+test=zero_rows", "+test=reset_run", "+test=reset_run +seed=2"]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
