@@ -545,7 +545,7 @@ CASES_FILES = $(call design_files,designs/engine.json) $(ENGINE_MODELS) $(CLOCK_
   $(call extra_bench_field,signoff/engine.toml,$(CASES_TOP),files) tb/dsl_engine_cases_runs.sv
 CASES_RUNS = $(call extra_bench_field,signoff/engine.toml,$(CASES_TOP),plusargs)
 
-.PHONY: engine-cases
+.PHONY: engine-cases engine-cases-cut
 engine-cases:
 	@rm -rf $(CASES)/bench && mkdir -p $(CASES)/bench
 	@printf '%s\n' $(CASES_FILES) > $(CASES)/bench/files.f
@@ -557,6 +557,30 @@ engine-cases:
 	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "engine cases: $$name BENCH PASS, $$milliseconds ms"; \
 	  else tail -5 $$log; echo "engine cases: $$name failed, log in $$log"; failed=$$((failed + 1)); fi; \
 	done; test $$failed -eq 0 || { echo "engine cases: $$failed runs failed"; exit 1; }
+
+# The same bench on copies of the RTL with the two faults that the engine's mutant draw of release
+# 1.4 left alive, a load of no rows that takes the next beat as payload and a run offered to the
+# walker while the core is held, and with two more faults for the bench's own checks: a load that
+# does not wait behind a run, and an ingress port that stays open in a reset. The second fault
+# changes nothing at the ports within the specification's resets, so only the bound run checker
+# sees it.
+ENGINE_CASES_CUT := $(CASES)/cut
+ENGINE_CASES_CUTS := ingress_feeder_zero_rows_loading ingress_feeder_run_in_hold ingress_feeder_load_no_wait \
+  ingress_fifo_open_in_reset
+engine_cases_cut_run.ingress_feeder_zero_rows_loading := +test=zero_rows
+engine_cases_cut_line.ingress_feeder_zero_rows_loading := zero_rows: a run behind a spinor load of no rows: timeout
+engine_cases_cut_run.ingress_feeder_run_in_hold := +bound +test=reset_run
+engine_cases_cut_line.ingress_feeder_run_in_hold := the gather took a run while the core was held
+engine_cases_cut_run.ingress_feeder_load_no_wait := +test=zero_rows
+engine_cases_cut_line.ingress_feeder_load_no_wait := zero_rows: the run behind a load of no rows gave its first word
+engine_cases_cut_run.ingress_fifo_open_in_reset := +test=reset_run
+engine_cases_cut_line.ingress_fifo_open_in_reset := in_ready is high at clk_fab edge
+
+engine-cases-cut:
+	@failed=0; $(foreach cut,$(ENGINE_CASES_CUTS),$(call bench_cut,$(ENGINE_CASES_CUT)/$(cut),\
+	  tests/cases/$(cut).patch,$(CASES_FILES),$(CASES_TOP),$(engine_cases_cut_run.$(cut)),\
+	  $(engine_cases_cut_line.$(cut)))) \
+	  test $$failed -eq 0 || { echo "engine cases cut: $$failed faulty copies passed"; exit 1; }
 
 # LANDING CHECKS
 # The README's test command. Sign-off's function groups at both levels, the tile's flow to
@@ -571,7 +595,7 @@ outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine own-checks
 ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-enables-cut ingress-mutants \
-  engine-cases clock-tree-cut long-done-bench-cut
+  engine-cases engine-cases-cut clock-tree-cut long-done-bench-cut
 	@echo "ci: every landing check passed"
 
 ci-function:
