@@ -145,7 +145,9 @@ The test command, run by the landing checks:
     make ci
 
 It runs the sign-off command's function checks (design, bench, coverage, mutants) at the tile and the engine,
-the `long_done` test's cuts (`make long-done-bench-cut`), the ingress FIFO's own bench with its cut and its mutant draw, the tile's flow through global placement with an
+the `long_done` test's cuts (`make long-done-bench-cut`), the engine's second bench of loads of no rows and runs
+offered during a reset with its cuts (`make engine-cases`, `make engine-cases-cut`), the ingress FIFO's own bench
+with its cuts and its mutant draw, the tile's flow through global placement with an
 equivalence proof of its netlist, the engine's flow on the tile's views, the early sign-off of both placed
 levels, and the project's floorplan, channel, scan and Vt checks and the clock tree check's cut.
 
@@ -157,6 +159,7 @@ levels, and the project's floorplan, channel, scan and Vt checks and the clock t
     make handoff-readback
     make size-report     # cells by unit, what layout added with its area, and the hold repair goals
     make ingress-bench   # the ingress FIFO's own bench
+    make engine-cases    # the engine's second bench, with the run checker bound in the gather
     make power-breakdown # power by unit and group from the last sign-off runs
     make hold-causes     # every hold buffer chain by cause
     make pictures        # doc/images from the final layouts
