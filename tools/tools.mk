@@ -49,9 +49,9 @@ TIMING_SESSION_PROGRAM = $(LAYPNR)
 # $(call simulate,file list,top,seed,further options)
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3) $(4)
 
-# $(call simulate_netlist,file list,top,log)
+# $(call simulate_netlist,file list,top,log[,further options])
 # A netlist runs from X on the kit's cell models, without their timing paths and checks.
-simulate_netlist = $(POPPY) sim -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ns/1ps > $(3) 2>&1; \
+simulate_netlist = $(POPPY) sim -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ns/1ps $(4) > $(3) 2>&1; \
   status=$$?; tail -5 $(3); exit $$status
 
 # EQUIVALENCE
