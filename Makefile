@@ -602,6 +602,41 @@ spares-cut: $(ENGINE)/finish.stamp $(TILE)/finish.stamp
 	  grep -q '^FAIL spares engine: distance, channels;' $(SPARES_CUT)/check.txt || \
 	  { echo "spares: the engine without cluster channel0 did not fail on its channel and the reach"; exit 1; }
 
+# RESET CHECK ON NETLISTS
+# The four-state reset check on the engine's synthesized netlist, with the tile's netlist in every
+# tile and the models of the SRAMs and register files, at the core period given. The final target
+# takes both final netlists. RESET_XCHECK_ENGINE and RESET_XCHECK_TILE name other netlists, such as
+# a release's, and then nothing is built. The cut copy takes the reset off the done register, and
+# the check must fail on done.
+.PHONY: reset-xcheck-netlist reset-xcheck-final reset-xcheck-netlist-cut
+RESET_XCHECK_PERIOD ?= 0.833
+RESET_XCHECK_ENGINE ?=
+RESET_XCHECK_TILE ?=
+RESET_XCHECK_BUILT = $(if $(RESET_XCHECK_ENGINE)$(RESET_XCHECK_TILE),,$(ENGINE)/$(1).stamp $(TILE)/$(1).stamp)
+
+# $(call reset_xcheck_files,engine netlist,tile netlist,folder[,--cut])
+reset_xcheck_files = PLATFORM_DIR='$(PLATFORM_DIR)' scripts/reset_xcheck_netlist $(1) $(3) --block $(2) \
+  $(foreach model,$(ENGINE_MODELS),--model $(model)) --bench tb/dsl_reset_xcheck_tb.sv $(4)
+reset_xcheck_run = $(call simulate_netlist,$(1)/files.f,dsl_reset_xcheck_tb,$(1)/sim.log,+period_ns=$(RESET_XCHECK_PERIOD))
+reset_xcheck_verdict = ( $(call reset_xcheck_run,$(2)) ) && [ "$$(tail -1 $(2)/sim.log)" = "BENCH PASS" ] && \
+  echo "reset check on $(1): passed" || { echo "reset check on $(1): failed"; exit 1; }
+RESET_XCHECK_SYNTH = $(or $(RESET_XCHECK_ENGINE),$(ENGINE)/synth.v) $(or $(RESET_XCHECK_TILE),$(TILE)/synth.v)
+RESET_XCHECK_FINAL = $(or $(RESET_XCHECK_ENGINE),$(ENGINE)/final.v) $(or $(RESET_XCHECK_TILE),$(TILE)/final.v)
+
+reset-xcheck-netlist: $(call RESET_XCHECK_BUILT,synth)
+	$(call reset_xcheck_files,$(word 1,$(RESET_XCHECK_SYNTH)),$(word 2,$(RESET_XCHECK_SYNTH)),$(ENGINE)/reset_xcheck)
+	$(call reset_xcheck_verdict,$(word 1,$(RESET_XCHECK_SYNTH)),$(ENGINE)/reset_xcheck)
+
+reset-xcheck-final: $(call RESET_XCHECK_BUILT,finish)
+	$(call reset_xcheck_files,$(word 1,$(RESET_XCHECK_FINAL)),$(word 2,$(RESET_XCHECK_FINAL)),$(ENGINE)/reset_xcheck_final)
+	$(call reset_xcheck_verdict,$(word 1,$(RESET_XCHECK_FINAL)),$(ENGINE)/reset_xcheck_final)
+
+reset-xcheck-netlist-cut: $(call RESET_XCHECK_BUILT,synth)
+	$(call reset_xcheck_files,$(word 1,$(RESET_XCHECK_SYNTH)),$(word 2,$(RESET_XCHECK_SYNTH)),$(ENGINE)/reset_xcheck_cut,--cut)
+	! ( $(call reset_xcheck_run,$(ENGINE)/reset_xcheck_cut) )
+	grep -q "done is unknown" $(ENGINE)/reset_xcheck_cut/sim.log || \
+	  { echo "reset check: the cut netlist did not fail on done"; exit 1; }
+
 # After an ECO that uses spare cells, the check reads the list of the spares taken into use. The
 # cut puts the first listed input back on its tie net in a copy of the DEF and takes one free gate
 # input of the same cluster off it, and the check must fail on both pins. spares-sample runs the
