@@ -558,7 +558,8 @@ signoff-tile: tile
 signoff-engine: engine signoff-tile
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-own-checks: tile engine scan-shift-tile scan-shift-engine spares-tile spares-engine spares-cut clock-tree-cut
+own-checks: tile engine scan-shift-tile scan-shift-engine spares-tile spares-engine spares-cut clock-tree-cut \
+  reset-xcheck-final reset-xcheck-netlist-cut
 	$(PYTHON) scripts/check_clock_tree.py $(ENGINE)/final.def --clock clk_fab
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/final.def CHECK_DIE="$(call outline,$(TILE),die)" \
 	  CHECK_SIGNAL_LAYERS=M2-M5 openroad -exit -no_init scripts/check_floorplan.tcl
@@ -570,7 +571,7 @@ own-checks: tile engine scan-shift-tile scan-shift-engine spares-tile spares-eng
 	$(PYTHON) scripts/check_vt_share.py $(TILE)/final.def
 	$(PYTHON) scripts/check_vt_share.py $(ENGINE)/final.def
 	printf '%s\n' $(ENGINE_RTL) $(CLOCK_GATE_MODEL) tb/dsl_reset_xcheck_tb.sv > $(BUILD)/reset_xcheck.f
-	$(call simulate,$(BUILD)/reset_xcheck.f,dsl_reset_xcheck_tb,1,) > $(BUILD)/reset_xcheck.log 2>&1 || \
+	$(call simulate,$(BUILD)/reset_xcheck.f,dsl_reset_xcheck_tb,1,+period_ns=$(RESET_XCHECK_PERIOD)) > $(BUILD)/reset_xcheck.log 2>&1 || \
 	  { tail $(BUILD)/reset_xcheck.log; echo "reset check: failed"; exit 1; }
 	@tail -1 $(BUILD)/reset_xcheck.log
 	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine PLATFORM_DIR='$(PLATFORM_DIR)' \
