@@ -23,6 +23,7 @@ module dsl_tile #(
 
   localparam int STORE_GROUPS = 12 / MULTIPLIERS;
 
+  logic                      rst_n_q;
   logic [2:0]                cfg_dir_q;
   logic                      clk_pipe;
   logic                      clk_row;
@@ -37,6 +38,7 @@ module dsl_tile #(
   logic [5:0]                row_pointer;
   logic [2:0]                group_pointer;
   logic [6/MULTIPLIERS-1:0]  cycle;
+  logic [2*MULTIPLIERS-1:0]  operand_high;
   logic                      product_first;
   logic                      emit_start;
   logic [5:0]                emit_row;
@@ -44,6 +46,13 @@ module dsl_tile #(
   logic [67:0]               half_spinor;
   logic [1:0]                site_phase;
   logic [72*MULTIPLIERS-1:0] sums;
+
+  // RESET REGISTER
+  // The hub's reset is registered here, ahead of its fan-out to every clock gate enable, so that
+  // the port keeps a full period. It costs one cycle of reset latency at either edge of the reset.
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
 
   // CONFIGURATION REGISTER
   always_ff @(posedge clk) begin
@@ -58,7 +67,7 @@ module dsl_tile #(
     .MULTIPLIERS (MULTIPLIERS)
   ) u_sequencer (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_q),
     .stall         (stall),
     .scan_en       (scan_en),
     .site_start    (site_start),
@@ -75,6 +84,7 @@ module dsl_tile #(
     .group_pointer (group_pointer),
     .link_load     (link_load),
     .cycle         (cycle),
+    .operand_high  (operand_high),
     .product_first (product_first),
     .emit_start    (emit_start),
     .emit_row      (emit_row),
@@ -88,7 +98,7 @@ module dsl_tile #(
     .clk         (clk),
     .clk_row     (clk_row),
     .clk_half    (clk_half),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n_q),
     .cfg_dir     (cfg_dir_q),
     .spin_valid  (spin_valid),
     .spin_beat   (spin_beat),
@@ -107,14 +117,14 @@ module dsl_tile #(
     .clk_link      (clk_link),
     .clk_product   (clk_product),
     .clk_chain     (clk_chain),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_q),
     .backward      (cfg_dir_q[0]),
     .link_valid    (link_valid),
     .link_beat     (link_beat),
     .link_data     (link_data),
     .group_pointer (group_pointer),
     .link_load     (link_load),
-    .cycle         (cycle),
+    .operand_high  (operand_high),
     .product_first (product_first),
     .half_spinor   (half_spinor),
     .sums          (sums)

@@ -15,7 +15,7 @@ module dsl_tile_multiplier #(
 
   input  logic [2:0]                    group_pointer,
   input  logic                          link_load,
-  input  logic [6/MULTIPLIERS-1:0]      cycle,
+  input  logic [2*MULTIPLIERS-1:0]      operand_high,
   input  logic                          product_first,
   input  logic [67:0]                   half_spinor,
   output logic [72*MULTIPLIERS-1:0]     sums
@@ -97,7 +97,10 @@ module dsl_tile_multiplier #(
     logic [31:0] u_operand;
 
     if (MULTIPLIERS == 3) begin : select
-      assign u_operand = cycle[1] ? link_column[32 * ((3 + m) / 2) +: 32] : link_column[32 * (m / 2) +: 32];
+      for (genvar half = 0; half < 2; half++) begin : part
+        assign u_operand[16 * half +: 16] = operand_high[2 * m + half] ? link_column[32 * ((3 + m) / 2) + 16 * half +: 16]
+                                                                      : link_column[32 * (m / 2) + 16 * half +: 16];
+      end
     end else begin : first
       assign u_operand = link_column[31:0];
     end

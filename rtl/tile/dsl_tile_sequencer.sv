@@ -22,6 +22,7 @@ module dsl_tile_sequencer #(
   output logic [2:0]                    group_pointer,     // link group read at the next group strobe
   output logic                          link_load,
   output logic [6/MULTIPLIERS-1:0]      cycle,             // cycle within the row, one-hot
+  output logic [2*MULTIPLIERS-1:0]      operand_high,      // copies of cycle[1], one for each lane half
   output logic                          product_first,     // product belongs to color 0
   output logic                          emit_start,
   output logic [5:0]                    emit_row,
@@ -71,6 +72,17 @@ module dsl_tile_sequencer #(
         row <= row + 3'd1;
       if (last_cycle)
         active <= 1'b0;
+    end
+  end
+
+  // OPERAND SELECTS
+  // The lanes select their link operand by cycle[1]. Each lane half has a copy of it, so that
+  // the select does not wait on a buffer tree across all lanes ahead of the multiply.
+  always_ff @(posedge clk_pipe) begin
+    if (!rst_n || start) begin
+      operand_high <= '0;
+    end else if (active) begin
+      operand_high <= {2 * MULTIPLIERS{cycle[0]}};
     end
   end
 
