@@ -16,7 +16,7 @@ module dsl_twist (
 
   localparam int PARTS = 4;          // spin A real, spin A imaginary, spin B real, spin B imaginary
   localparam int SUM_BITS = 27;
-  localparam int PRODUCT_BITS = 43;
+  localparam int PARTIAL_BITS = 35;
   localparam int WIDE_BITS = 44;
   localparam int QUOTIENT_BITS = 24;
   localparam int OUT_BITS = 16;
@@ -123,11 +123,14 @@ module dsl_twist (
   // PRODUCT STAGE
   // The run's factor is held in a register of its own, loaded with zero for a run
   // without twist, so that no gate lies on an operand. -a flips the sign of the product term.
+  // Each product is kept as two partial products, of the factor's signed high byte and of its
+  // unsigned low byte, whose sum the twist stage takes, so that the multiply fits the period.
   logic signed [15:0]             twist_factor;
   logic                           product_valid;
   logic                           product_negative;
   logic signed [SUM_BITS-1:0]     delayed_sum [PARTS];
-  logic signed [PRODUCT_BITS-1:0] product [PARTS];
+  logic signed [PARTIAL_BITS-1:0] product_high [PARTS];
+  logic signed [PARTIAL_BITS-1:0] product_low [PARTS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -153,10 +156,12 @@ module dsl_twist (
     always_ff @(posedge clk) begin
       if (rst) begin
         delayed_sum[part] <= '0;
-        product[part] <= '0;
+        product_high[part] <= '0;
+        product_low[part] <= '0;
       end else if (sum_valid) begin
         delayed_sum[part] <= own;
-        product[part] <= twist_factor * partner;
+        product_high[part] <= $signed(twist_factor[15:8]) * partner;
+        product_low[part] <= $signed({1'b0, twist_factor[7:0]}) * partner;
       end
     end
   end
@@ -181,7 +186,7 @@ module dsl_twist (
 
     assign subtract = product_negative ^ (part % 2 == 1);
     assign scaled = WIDE_BITS'(delayed_sum[part]) <<< 15;
-    assign term = WIDE_BITS'(product[part]);
+    assign term = (WIDE_BITS'(product_high[part]) <<< 8) + WIDE_BITS'(product_low[part]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
