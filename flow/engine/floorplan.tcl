@@ -6,21 +6,22 @@ link_design $top_module
 read_constraints
 
 # OUTLINE
-# The south-east quarter holds two columns of two tiles at the tile pitch, whose outer edges
-# set the die's east edge and the notch's south edge. The core is the L itself, so rows, taps,
-# grid and pins all stay out of the notch.
+# The L is the engine's abstract on the chip and stays as released, so the tile pitch is what
+# the outline leaves: the south-east quarter holds two columns of two tiles, one margin inside
+# the east edge and the notch's south edge. A larger tile narrows the channels between tiles.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-proc grid_ceil {microns grid} {
+proc grid_floor {microns grid} {
   set step [expr {round($grid * $::dbu)}]
-  expr {int(ceil(round($microns * $::dbu) / double($step))) * $step / double($::dbu)}
+  expr {int(floor(round($microns * $::dbu) / double($step))) * $step / double($::dbu)}
 }
 set tile_master [[ord::get_db] findMaster dsl_tile]
 set tile_width [expr {[$tile_master getWidth] / double($dbu)}]
 set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
-set tile_pitch_x [grid_ceil [expr {$tile_width + $tile_channel}] $column_grid]
-set tile_pitch_y [grid_ceil [expr {$tile_height + $tile_channel}] $row_grid]
-set die_width [grid_ceil [expr {$notch_x + $tile_pitch_x + $tile_width + $tile_margin}] $column_grid]
-set notch_y [grid_ceil [expr {$tile_margin + $tile_pitch_y + $tile_height + $tile_margin}] $row_grid]
+set tile_pitch_x [grid_floor [expr {$die_width - $tile_margin - $tile_width - $notch_x}] $column_grid]
+set tile_pitch_y [grid_floor [expr {$notch_y - 2 * $tile_margin - $tile_height}] $row_grid]
+if {$tile_pitch_x <= $tile_width || $tile_pitch_y <= $tile_height} {
+  error "floorplan: tiles of $tile_width x $tile_height um leave no channel inside the outline"
+}
 
 set die_area [list 0 0 $die_width 0 $die_width $notch_y $notch_x $notch_y $notch_x $die_height 0 $die_height]
 set core_area {}

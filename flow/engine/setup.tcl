@@ -20,11 +20,13 @@ set top_module dsl_engine
 
 # FLOORPLAN
 # An L whose height the hub's macro stack sets, with the hub band ending at the notch's west edge.
-# floorplan.tcl sizes the east edge and the notch's south edge from the tile outline, so that
-# the south-east tiles sit one margin inside both. The core keeps four rows and twenty sites off
-# every edge.
+# The outline is the engine's abstract on the chip and stays release 1.4's: the
+# tiles fit inside it, and floorplan.tcl takes their pitch from it. The core keeps four rows and
+# twenty sites off every edge.
+set die_width 381.456
 set die_height 360.72
 set notch_x 220.32
+set notch_y 164.16
 set core_margin 1.08
 set site asap7sc7p5t
 
@@ -35,7 +37,6 @@ set row_grid 2.16
 
 # Tiles keep a margin to the die edge and plain channels between them.
 set tile_margin 2.16
-set tile_channel 8.64
 
 # TAPS
 set tap_cell TAPCELL_ASAP7_75t_L
