@@ -595,7 +595,7 @@ outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine own-checks
 ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-enables-cut ingress-mutants \
-  engine-cases engine-cases-cut clock-tree-cut long-done-bench-cut
+  engine-cases engine-cases-cut clock-tree-cut long-done-bench-cut lef-compare-cut
 	@echo "ci: every landing check passed"
 
 ci-function:
@@ -637,8 +637,15 @@ signoff-tile: tile
 signoff-engine: engine signoff-tile
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# The flat timing splits every path into the tiles' spinor, control, link and gate ports at the
+# tile pin, by the hub registers that launch it, in func mode at SS: the low and high beats from the
+# bank data and hold registers, the selects, and the registered spinor controls.
+FLAT_SPLIT := low spin_data* u_gather.u_crossbar.data_register* high spin_data* u_gather.u_crossbar.hold_register* \
+  select spin_data* u_gather.u_crossbar.select* control spin_* u_gather.u_crossbar.spin_* \
+  start site_start * stall stall * reset rst_n * link link_* * config cfg_dir* *
+
 own-checks: tile engine scan-shift-tile scan-shift-engine spares-tile spares-engine spares-cut clock-tree-cut \
-  reset-xcheck-final reset-xcheck-netlist-cut
+  reset-xcheck-final reset-xcheck-netlist-cut lef-compare lef-compare-cut
 	$(PYTHON) scripts/check_clock_tree.py $(ENGINE)/final.def --clock clk_fab
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/final.def CHECK_DIE="$(call outline,$(TILE),die)" \
 	  CHECK_SIGNAL_LAYERS=M2-M5 openroad -exit -no_init scripts/check_floorplan.tcl
@@ -654,7 +661,7 @@ own-checks: tile engine scan-shift-tile scan-shift-engine spares-tile spares-eng
 	  { tail $(BUILD)/reset_xcheck.log; echo "reset check: failed"; exit 1; }
 	@tail -1 $(BUILD)/reset_xcheck.log
 	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine PLATFORM_DIR='$(PLATFORM_DIR)' \
-	  FLAT_THREADS=$(THREADS) $(call timing_session,scripts/flat_timing.tcl)
+	  FLAT_THREADS=$(THREADS) FLAT_SPLIT='$(FLAT_SPLIT)' $(call timing_session,scripts/flat_timing.tcl)
 
 # SPARE CELLS
 # Count, mix, share and reach of the spare clusters on each level's final layout. The cut target
@@ -785,11 +792,26 @@ gds-readback-cut: $(ENGINE)/gds.stamp $(TILE)/finish.stamp
 	grep -qxF 'gds read-back: 4 failures' $(ENGINE)/gds_readback_cut.txt || \
 	  { echo "gds read-back: the mismatched pair did not fail exactly its 4 checks"; exit 1; }
 
-lef-compare-cut: $(ENGINE)/finish.stamp
-	! ( $(PYTHON) scripts/compare_lef.py $(ENGINE)/dsl_engine.lef tests/cases/engine_lef_changed.lef \
-	  --macro dsl_engine > $(ENGINE)/lef_compare_cut.txt )
-	cat $(ENGINE)/lef_compare_cut.txt
-	grep -qxF 'lef compare: 2 differences' $(ENGINE)/lef_compare_cut.txt || \
+# The engine's abstract equals release 1.4's, from which the floorplan places its ports. The cut
+# moves the done pin by one M4 track and drops the first obstruction in a copy of that abstract,
+# and the check must report exactly those two.
+ENGINE_ABSTRACT := flow/engine/abstract_1.4.lef
+LEF_CUT := $(BUILD)/lef_cut
+.PHONY: lef-compare
+lef-compare: $(ENGINE)/finish.stamp
+	$(PYTHON) scripts/compare_lef.py $(ENGINE_ABSTRACT) $(ENGINE)/dsl_engine.lef --macro dsl_engine
+
+lef-compare-cut:
+	mkdir -p $(LEF_CUT)
+	awk '/^  PIN done$$/ { pin = 1 } pin && /^ *RECT / && !moved { sub(/ 77.952 /, " 78.048 "); sub(/ 77.976 /, " 78.072 "); moved = 1 } \
+	  /^  END done$$/ { pin = 0 } /^  OBS$$/ { obstruction = 1 } obstruction && /^ *RECT / && !dropped { dropped = 1; next } { print }' \
+	  $(ENGINE_ABSTRACT) > $(LEF_CUT)/dsl_engine.lef
+	test $$(diff $(ENGINE_ABSTRACT) $(LEF_CUT)/dsl_engine.lef | grep -c '^[<>]') -eq 3 || \
+	  { echo "lef compare: the cut copy does not hold the two changes"; exit 1; }
+	! ( $(PYTHON) scripts/compare_lef.py $(ENGINE_ABSTRACT) $(LEF_CUT)/dsl_engine.lef \
+	  --macro dsl_engine > $(LEF_CUT)/compare.txt )
+	cat $(LEF_CUT)/compare.txt
+	grep -qxF 'lef compare: 2 differences' $(LEF_CUT)/compare.txt || \
 	  { echo "lef compare: the changed abstract did not give exactly its 2 differences"; exit 1; }
 
 scan-shift-eco1: $(ECO1)/finish.stamp $(TILE)/finish.stamp
