@@ -203,6 +203,55 @@ if {$ends_file ne ""} {
   }
 }
 
+# BUDGET SPLIT
+# FLAT_SPLIT names tile input pins and the hub registers that launch into them, as a list of
+# {label pin-pattern start-pattern}, for func mode at SS. For each copy, pin and launch group the
+# worst setup path is split at the tile pin: the hub's share is the arrival at the pin after the
+# mean clock arrival at the copy's registers, the tile's share the rest of the path to the capture
+# register's input. The table goes to NAME.split.txt.
+set split [environment FLAT_SPLIT]
+if {$split ne "" && $level eq "engine" && $mode eq "func" && $corner eq "SS"} {
+  set table [open $name.split.txt w]
+  puts $table [format "%-8s %-18s %-6s %9s %9s %9s %9s" copy pin launch hub_ps tile_ps reference slack]
+  foreach owner $tiles {
+    set arrivals {}
+    foreach clock_pin [get_pins -quiet $owner/*/CLK] {
+      if {[string match ICG* [get_property [get_property $clock_pin instance] ref_name]]} continue
+      lappend arrivals [get_property $clock_pin arrival_max_rise]
+    }
+    if {![llength $arrivals]} { stop "no clocked register in $owner" }
+    set reference [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    foreach {label pattern starts} $split {
+      set launch [get_cells -quiet $starts]
+      if {![llength $launch]} { stop "no register matches $starts" }
+      foreach pin [get_pins $owner/$pattern] {
+        # The report lists input pins too, so the copy's first cell input stands for its port.
+        with_output_to_variable text {
+          report_checks -from $launch -through $pin -path_delay max -fields {input_pin} -digits 1 -format full
+        }
+        if {[string match "*No paths found*" $text]} continue
+        set at_pin ""
+        set at_end ""
+        set slack ""
+        foreach line [split $text \n] {
+          if {$at_pin eq "" && [regexp {^\s*-?[\d.]+\s+(-?[\d.]+)\s+[\^v]\s+(\S+)} $line - time point] &&
+              [string first $owner/ $point] == 0} {
+            set at_pin $time
+          }
+          if {$at_end eq ""} { regexp {^\s+(-?[\d.]+)\s+data arrival time} $line - at_end }
+          regexp {^\s+(-?[\d.]+)\s+slack} $line - slack
+        }
+        set pin_name [string range [get_full_name $pin] [string length $owner/] end]
+        if {$at_pin eq "" || $at_end eq "" || $slack eq ""} { stop "cannot read the path through [get_full_name $pin]" }
+        set hub [expr {$at_pin - $reference}]
+        puts $table [format "%-8s %-18s %-6s %9.1f %9.1f %9.1f %9.1f" $owner $pin_name $label \
+          $hub [expr {$at_end - $at_pin}] $reference $slack]
+      }
+    }
+  }
+  close $table
+}
+
 set channel [open $name.summary w]
 puts $channel [join $lines \n]
 close $channel
