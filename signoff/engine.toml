@@ -44,15 +44,31 @@ output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# GOALS OF RELEASE 1.1
-# Workload power 5% below release 1.0's 220.8 mW, and cell area below its 8,274.15 um2.
+# GOAL OF RELEASE 1.1
+# Workload power 5% below release 1.0's 220.8 mW.
 [[goal]]
 figure = "power_mw"
 max = 209.8
 
+# GOALS OF RELEASE 2.0
+# Cell area at most 5% above release 1.4's 8,249.76 um2. It replaces release 1.1's bar of 8,274.1 um2,
+# which the 1.2 GHz grade cannot keep: the twist's split products and the timing repair at 833 ps
+# add cells that 1.1 did not have. A site takes at most 12.45 cycles, 10.38 ns at 833 ps, against
+# 1.4's 10.92 ns, and its energy, workload power times site time, stays within 1.03 times 1.4's
+# 1.901 nJ.
 [[goal]]
 figure = "cell_area_um2"
-max = 8274.1
+max = 8662.2
+
+[[goal]]
+figure = "site_ns"
+value = "bench_site_cycles * 0.833"
+max = 10.38
+
+[[goal]]
+figure = "site_energy_nj"
+value = "power_mw * bench_site_cycles * 0.833 / 1000"
+max = 1.958
 
 # GOAL OF THE TWIST SELECTION PER RUN
 # Runs that alternate all three selections take at most one cycle a run more than the same runs
