@@ -59,8 +59,9 @@ set macro_orientations {R0 MY}
 
 # REPAIR MARGINS
 # Hold repair mends only the ends that miss this margin, which covers the difference between
-# the flow's extraction and sign-off's.
+# the flow's extraction and sign-off's. Setup repair keeps 10 ps in hand at 833 ps, as the tile does.
 set hold_margin 5
+set setup_margin 10
 
 # At the stage's input pins the flow's extraction reads hold about 1.5 ps better than sign-off,
 # so the ECO stage repairs any end under 2 ps.

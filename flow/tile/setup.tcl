@@ -46,8 +46,10 @@ set macro_orientations {R0 MY}
 
 # REPAIR MARGINS
 # Flat timing of the engine reads hold inside a tile a few picoseconds worse than the tile alone,
-# so the tile keeps 10 ps of hold in hand.
+# so the tile keeps 10 ps of hold in hand. At 833 ps repair stopped at +1.6 ps on the spinor inputs
+# with no setup margin, and reached +11.9 ps with 10 ps for 12 um2 less area, by more SLVT cells.
 set hold_margin 10
+set setup_margin 10
 
 # CLOCK TREE
 set clock_max_skew 25
