@@ -792,14 +792,19 @@ gds-readback-cut: $(ENGINE)/gds.stamp $(TILE)/finish.stamp
 	grep -qxF 'gds read-back: 4 failures' $(ENGINE)/gds_readback_cut.txt || \
 	  { echo "gds read-back: the mismatched pair did not fail exactly its 4 checks"; exit 1; }
 
+# ABSTRACTS
 # The engine's abstract equals release 1.4's, from which the floorplan places its ports. The cut
 # moves the done pin by one M4 track and drops the first obstruction in a copy of that abstract,
 # and the check must report exactly those two.
 ENGINE_ABSTRACT := flow/engine/abstract_1.4.lef
 LEF_CUT := $(BUILD)/lef_cut
+# The tile may grow, and keeps 1.4's pin rows: names, layers, sizes, order and steps along the edge.
+# Its cut moves the stall pin by half a step, which must change exactly two steps.
+TILE_ABSTRACT := tests/fixtures/dsl_tile_1.4.lef
 .PHONY: lef-compare
-lef-compare: $(ENGINE)/finish.stamp
+lef-compare: $(ENGINE)/finish.stamp $(TILE)/finish.stamp
 	$(PYTHON) scripts/compare_lef.py $(ENGINE_ABSTRACT) $(ENGINE)/dsl_engine.lef --macro dsl_engine
+	$(PYTHON) scripts/compare_lef.py $(TILE_ABSTRACT) $(TILE)/dsl_tile.lef --macro dsl_tile --pin-rows
 
 lef-compare-cut:
 	mkdir -p $(LEF_CUT)
@@ -813,6 +818,15 @@ lef-compare-cut:
 	cat $(LEF_CUT)/compare.txt
 	grep -qxF 'lef compare: 2 differences' $(LEF_CUT)/compare.txt || \
 	  { echo "lef compare: the changed abstract did not give exactly its 2 differences"; exit 1; }
+	awk '/^  PIN stall$$/ { pin = 1 } pin && /^ *RECT / && !moved { sub(/ 35.52 /, " 35.64 "); sub(/ 35.544 /, " 35.664 "); moved = 1 } \
+	  /^  END stall$$/ { pin = 0 } { print }' $(TILE_ABSTRACT) > $(LEF_CUT)/dsl_tile.lef
+	test $$(diff $(TILE_ABSTRACT) $(LEF_CUT)/dsl_tile.lef | grep -c '^[<>]') -eq 2 || \
+	  { echo "lef compare: the cut tile copy does not hold the moved pin"; exit 1; }
+	! ( $(PYTHON) scripts/compare_lef.py $(TILE_ABSTRACT) $(LEF_CUT)/dsl_tile.lef \
+	  --macro dsl_tile --pin-rows > $(LEF_CUT)/compare_tile.txt )
+	cat $(LEF_CUT)/compare_tile.txt
+	grep -qxF 'lef compare: 2 pin row differences' $(LEF_CUT)/compare_tile.txt || \
+	  { echo "lef compare: the moved tile pin did not give exactly its 2 step differences"; exit 1; }
 
 scan-shift-eco1: $(ECO1)/finish.stamp $(TILE)/finish.stamp
 	PLATFORM_DIR='$(PLATFORM_DIR)' scripts/scan_shift_sim $(ECO1)/final.v $(ECO1)/scan_shift \

@@ -211,11 +211,62 @@ def summary(role, path, pins, obstructions):
     return f"{role} {path}: {len(pins)} pins, {shapes} pin shapes, {len(obstructions)} obstruction shapes"
 
 
+def plain(value):
+    text = format(value.normalize(), "f")
+    return "0" if text == "-0" else text
+
+
+# Signal pins by die edge, in order along it: name, layer, shape size, and the step from the
+# pin before. The place of the row along the edge and the outline do not count.
+def edge_rows(outline, pins, tokens_path):
+    width, height = (Decimal(value) for value in outline["SIZE"].split(" BY "))
+    rows = {}
+    for name, pin in pins.items():
+        if pin["USE"] in ("POWER", "GROUND"):
+            continue
+        if len(pin["shapes"]) != 1:
+            raise ParseError(f"{tokens_path}: PIN {name} has {len(pin['shapes'])} shapes, one expected")
+        layer, shape = next(iter(pin["shapes"]))
+        kind, *values = shape.split()
+        if kind != "RECT":
+            raise ParseError(f"{tokens_path}: PIN {name} is not a rectangle")
+        x1, y1, x2, y2 = (Decimal(value) for value in values)
+        edges = [edge for edge, on in (("west", x1 == 0), ("east", x2 == width), ("south", y1 == 0),
+                                        ("north", y2 == height)) if on]
+        if len(edges) != 1:
+            raise ParseError(f"{tokens_path}: PIN {name} lies on {len(edges)} die edges")
+        along = (y1 + y2) / 2 if edges[0] in ("west", "east") else (x1 + x2) / 2
+        rows.setdefault(edges[0], []).append((along, name, layer, x2 - x1, y2 - y1, pin["DIRECTION"], pin["USE"]))
+    table = {}
+    for edge, row in rows.items():
+        row.sort()
+        table[edge] = [(name, layer, f"{plain(w)} x {plain(h)}", direction, use,
+                        "-" if index == 0 else plain(along - row[index - 1][0]))
+                       for index, (along, name, layer, w, h, direction, use) in enumerate(row)]
+    return table
+
+
+def compare_pin_rows(reference, candidate, arguments):
+    differences = []
+    old_rows = edge_rows(reference[0], reference[1], arguments.reference)
+    new_rows = edge_rows(candidate[0], candidate[1], arguments.candidate)
+    for edge in sorted(set(old_rows) | set(new_rows)):
+        old, new = old_rows.get(edge, []), new_rows.get(edge, [])
+        if len(old) != len(new):
+            differences.append(f"{edge} edge: {len(old)} pins -> {len(new)}")
+        for index, (first, second) in enumerate(zip(old, new)):
+            if first != second:
+                differences.append(f"{edge} edge pin {index}: {' '.join(first)} -> {' '.join(second)}")
+    return differences
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference", metavar="REFERENCE.lef")
     parser.add_argument("candidate", metavar="CANDIDATE.lef")
     parser.add_argument("--macro", required=True)
+    parser.add_argument("--pin-rows", action="store_true",
+                        help="compare only the signal pins' names, layers, sizes, order and steps along each edge")
     arguments = parser.parse_args()
 
     try:
@@ -226,6 +277,20 @@ def main():
         sys.exit(2)
     print(summary("reference", arguments.reference, reference[1], reference[2]))
     print(summary("candidate", arguments.candidate, candidate[1], candidate[2]))
+
+    if arguments.pin_rows:
+        try:
+            differences = compare_pin_rows(reference, candidate, arguments)
+        except ParseError as error:
+            print(f"lef compare: cannot run: {error}", file=sys.stderr)
+            sys.exit(2)
+        for line in differences:
+            print(f"  {line}")
+        if differences:
+            print(f"lef compare: {len(differences)} pin row differences")
+            sys.exit(1)
+        print("lef compare: pin rows equal")
+        return
 
     # OUTLINE
     differences = []
