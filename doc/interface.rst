@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 0.889 ns
+     - core clock, 0.833 ns (new in 2.0; 0.889 ns in 1.4)
    * - ``clk_fab``
      - in
      - 1
@@ -99,7 +99,8 @@ it is taken. ``in_ready`` and ``out_valid`` are registered in the fabric domain.
 
 Timing budgets at the ports (clk_fab): 500 ps input delay on ``in_valid``, ``in_first``, ``in_data`` and
 ``out_ready``, and 500 ps output delay on ``in_ready``, ``out_valid`` and ``out_data``. ``done`` has a 400 ps
-output delay on ``clk_core``. Scan ports have 3 ns budgets in shift mode at 10 ns.
+output delay on ``clk_core``. Scan ports have 3 ns budgets in shift mode at 10 ns. Release 2.0 keeps every one of
+these budgets in ns, although ``clk_core`` is faster.
 
 Configuration
 -------------
@@ -150,7 +151,7 @@ hold in functional mode and are derived from the RTL, not measured.
    * - Value of ``long_done`` that a pulse uses
      - the value in force during the pulse's first cycle
    * - Rise to the next run's rise
-     - at least 71 ``clk_core`` cycles, so two long pulses have at least 69 low cycles between them
+     - at least 75 ``clk_core`` cycles at 0.833 ns, so two long pulses have at least 73 low cycles between them
    * - Reset
      - low from the third ``clk_core`` edge of either reset, in either cycle of a long pulse, with no second
        cycle after the reset
@@ -180,9 +181,9 @@ side is free to read, counted from the ``clk_fab`` edge that accepts the beat. T
    * - Acceptance to the write into the FIFO
      - one ``clk_fab`` cycle, 1.333 ns
    * - Acceptance to the first read on the core side
-     - 3.111 to 4.000 ns (the third ``clk_core`` edge after the write)
+     - 2.999 to 3.832 ns (the third ``clk_core`` edge after the write)
    * - Acceptance to the word offered to the packet parser
-     - 4.000 to 4.889 ns (the fourth ``clk_core`` edge after the write)
+     - 3.832 to 4.665 ns (the fourth ``clk_core`` edge after the write)
    * - Read on the core side to ``in_ready`` rising in a full FIFO
      - the third ``clk_fab`` edge after the read
    * - Beats dropped after a reset, before the first header
@@ -242,6 +243,11 @@ Each reset must be held low for at least four cycles of the slower clock (5.33 n
 shift mode). Either reset may be asserted at any time and in any order. The engine is ready for a packet when
 ``in_ready`` rises.
 
+Inside the engine the tiles now enter and leave reset one ``clk_core`` cycle later than in release 1.4, two cycles
+after the hub's core logic, because each tile registers its reset (new in 2.0). No port shows the change. The
+ports close before any core logic enters reset, as before, and a packet accepted after they reopen reaches the
+tiles only after the tiles have left reset. The minimum reset length is unchanged.
+
 Releases
 --------
 
@@ -253,3 +259,9 @@ ingress latency, and the ports are otherwise as in release 1.2.
 Release 1.4 adds ``long_done`` as a metal-only ECO on the 1.3 engine. Its reset value is 0, so a host that sends
 zeros in configuration bit 69 sees the 1.3 ``done`` pulse bit for bit. The other ports, their timing and the
 pins are those of release 1.3.
+
+Release 2.0 runs ``clk_core`` at 0.833 ns (1.2 GHz) with the function of release 1.4, ``long_done`` included
+(new in 2.0). The outline, the pins and the LEF are those of 1.4, and the port budgets are unchanged in ns.
+Latencies counted in ``clk_core`` cycles are those of 1.4, so the figures in ns that depend on the core period
+are shorter. A host sees the same words in the same order, and a site takes at most 10.38 ns on the sustained
+workload against 10.92 ns in 1.4.

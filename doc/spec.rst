@@ -7,7 +7,11 @@ the eight directions. All tiles work on the same output site in lockstep, and th
 results, applies the twist and streams the result out. Each run chooses its own twist (the configured factor, its
 opposite or none), so that a solver can alternate the operator with its conjugate or with the hopping term alone
 without draining the pipeline. The engine is one of 32 on the node chip and is hardened in ASAP7 as two levels,
-the tile and the engine, closed at 1.125 GHz at SS 0.63 V 100 C.
+the tile and the engine, closed at 1.2 GHz (833 ps) at SS 0.63 V 100 C.
+
+Release 2.0 is the 1.2 GHz speed grade of release 1.4 (new in 2.0). It has 1.4's function and drops into 1.4's
+place on the chip with the same outline, pins and abstract. Release 1.4 closed at 1.125 GHz (889 ps). Release
+2.0's RTL changes are listed in the section RTL freeze and releases.
 
 This document is the specification that the reference model, the RTL and the testbench are written from. The
 port-level view for an integrator is in the interface description.
@@ -27,11 +31,11 @@ Levels, clocks and modes
    * - Partition
      - ``tile``, module ``dsl_tile``
      - one hardened block, 8 instances, mirrored copies allowed
-   * - ECO level (new in 1.4)
+   * - ECO level of release 1.4
      - ``engine_eco2``, module ``dsl_engine``
-     - the release 1.3 engine with the two-cycle ``done`` pulse built from the hub's spare cells
+     - retired in 2.0, since the sources now hold 1.4's function; the release 1.4 commit (0ffaee3) rebuilds it
    * - Core clock
-     - ``clk_core``, 0.889 ns
+     - ``clk_core``, 0.833 ns at both levels (new in 2.0; 0.889 ns in 1.4)
      - port ``clk_core`` at the engine, port ``clk`` at the tile
    * - Fabric clock
      - ``clk_fab``, 1.333 ns
@@ -41,7 +45,8 @@ Levels, clocks and modes
      - ``shift`` runs every clock at 10 ns with ``scan_en`` = 1
    * - Resets
      - ``rst_core_n``, ``rst_fab_n``
-     - active low, asynchronous at the engine; the tile gets a synchronous ``rst_n``
+     - active low, asynchronous at the engine; the tile gets a synchronous ``rst_n`` and registers it (new in
+       2.0)
 
 Uncertainty is 27 ps for setup and 8 ps for hold, with 5% OCV on cells and nets. Hold is signed off at FF and SS.
 
@@ -453,11 +458,11 @@ Spacing of pulses (new in 1.4)
 
 Two runs' pulses never touch. The shortest run is a 2x2x2x2 block of 8 output sites, which gives 48 egress words.
 Each word leaves in a ``clk_fab`` cycle of its own, so the last word of a run leaves at least 48 x 1.333 = 64.0 ns
-after the last word of the run before it. That is 72 ``clk_core`` cycles of 0.889 ns. The synchronizer may see the
-first run's pointer one cycle late and the second run's on time, so the rising edges of two runs' pulses are at
-least 71 ``clk_core`` cycles apart. A long pulse takes two of them, which leaves at least 69 low cycles between two
-long pulses, where one is needed. These figures are bounds derived from the RTL at the specified clock periods,
-not measurements.
+after the last word of the run before it. That is 76 whole ``clk_core`` cycles of 0.833 ns (72 of 0.889 ns in
+1.4). The synchronizer may see the first run's pointer one cycle late and the second run's on time, so the rising
+edges of two runs' pulses are at least 75 ``clk_core`` cycles apart. A long pulse takes two of them, which leaves
+at least 73 low cycles between two long pulses, where one is needed. These figures are bounds derived from the RTL
+at the specified clock periods, not measurements.
 
 Configuration and a pending pulse (new in 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -500,8 +505,11 @@ one that ``stall`` did not suppress. The hub keeps a copy of this schedule.
   The next slot can start at the next enabled edge.
 * Every data input (``spin_*`` and ``link_*``) is captured in an input register at the tile's edge, and written
   into the ring or the link buffer at the next edge. A beat is usable by an enabled edge that comes at least two
-  edges after its capture. ``site_start``, ``stall`` and ``rst_n`` drive the start and clock-gate logic directly,
-  because the hub's copy of the schedule counts the edge at which the port itself is high.
+  edges after its capture. ``site_start`` and ``stall`` drive the start and clock-gate logic directly, because the
+  hub's copy of the schedule counts the edge at which the port itself is high.
+* ``rst_n`` is registered at the tile's edge (``rst_n_q``, new in 2.0) ahead of its fan-out to the eleven
+  clock-gate enables and the control, because at 833 ps that fan-out does not fit behind the hub's share of the
+  period. The reset follows no schedule, so the register costs only one cycle of reset latency (see Resets).
 * Row ``r`` of the ring is read at edge ``E(r * R)``, with ``R = 6 / k``. A write to ring row ``r`` for the next
   site may land at that edge or later.
 * Link elements are read in three groups at edges ``E(2g * R)``, g = 0 to 2. Group g holds elements
@@ -512,7 +520,10 @@ one that ``stall`` did not suppress. The hub keeps a copy of this schedule.
   so at three multipliers the beats of back-to-back sites are continuous. ``res_valid`` comes from a register outside the gated clock, so each beat is valid for
   exactly one cycle however long a stall lasts. Beat ``b`` holds spins ``2(b mod 2)`` and ``2(b mod 2) + 1`` of
   row ``b / 2``, the first in bits [47:0] and the second in bits [95:48], each a 24-bit complex value.
-* While ``rst_n`` is low every clock-gate enable is forced on.
+* While ``rst_n_q`` is low every clock-gate enable is forced on.
+* Each lane half selects its link operand by a register of its own (``operand_high``, new in 2.0), which holds
+  the value of ``cycle[1]`` and is loaded at the same edges. At three multipliers these are six registers in
+  place of one signal with a buffer tree ahead of the multipliers. The schedule does not change.
 
 Gather and stall
 ----------------
@@ -555,12 +566,39 @@ Rules:
 The stall register is set before an enabled edge at which the tiles would read a ring row that is not complete
 in every ring, or a link group that is not complete in every link buffer, or start a site while the egress FIFO
 has fewer free words than the words still in flight plus six. The hub replicates the stall register once per
-tile, at the hub edge that faces the tile. The gather, the write sides of the ring and the link buffer, the sum,
-the twist and the egress feeder carry valid bits and do not stop during a stall.
+tile (``tile_stall``). The gather, the write sides of the ring and the link buffer, the sum, the twist and the
+egress feeder carry valid bits and do not stop during a stall.
 
 The link feeder of dimension mu reads the three rows of ``U_mu(x)`` for the forward tile of that dimension and the
 three rows of ``U_mu(x - mu)`` for the backward tile, and sends the elements in group order. Each tile selects
 the stream of its own direction code, so any permutation of the codes is served.
+
+Words in flight
+~~~~~~~~~~~~~~~
+
+The gather control counts the egress words in flight (``in_flight``). A site's start adds six, and each write into
+the egress FIFO takes one away. Beat ``b`` of a site is loaded into the tile's result register at ``E(P + b)``. The
+sum (capture, half sums, final sum), the twist (product, twist, rounding, saturation) and the egress feeder's
+packing never stall, so word ``w`` of the site, which holds beats ``2w`` and ``2w + 1``, is written nine
+``clk_core`` edges after ``E(P + 2w + 1)``.
+
+We derive the largest count again for release 2.0 (new in 2.0). At k = 3 and without stalls, word ``w`` is written
+22 + 2w edges after its site's start, and sites start every 12 edges. The third site therefore starts at the edge
+that writes the second word of the first, and at most three sites have words in flight. Just before that edge the
+count is 5 + 6 = 11, so the start needs 17 free words, and after it the count is 16. A stall holds the tiles but
+not the hub's pipeline, so it can only lower these figures. At most 16 of the FIFO's 128 words are in flight, and
+no site needs more than 17 free words to start. No stage was added to the tile, the sum or the twist in release
+2.0, so the figures are those of 1.4 and do not depend on the clock period.
+
+Placement of the crossbar registers and stall replicas (new in 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No placement constraint holds the bank data and hold registers or the stall replicas. Timing-driven global placement
+puts the data and hold registers in and around the two crossbar channels, near the mean height of the tiles' ports,
+rather than at the bank pins. The SRAM read has time to spare for the wire from the pins. Placement puts each stall
+replica on the hub edge that faces its tile, at x of about 79 um for the west column and about 217 um for the
+southeast tiles. What holds these paths at 833 ps is the flat timing of the release run, which times every
+``spin_*`` and ``stall`` end at SS against the tile port budgets (see Tile port budgets).
 
 Twist selection
 ---------------
@@ -570,6 +608,13 @@ and the beat's sign), twist (``Y``), rounding and saturation. None of them stall
 site and ``V / 2`` sites, so 96, 192 or 384 beats for a volume of 16, 32 or 64. The configured ``a`` is shared by
 every run, while the selection belongs to one run, so the twist unit tracks where each run starts
 and ends at the product stage.
+
+The product stage keeps each product as two partial products (new in 2.0). ``product_high`` is the signed high byte
+of ``twist_factor`` times the partner part, ``product_low`` the unsigned low byte times the partner part, 35 bits
+each, and the twist stage adds ``product_high * 2^8 + product_low`` to the scaled sum. At 833 ps the full multiply
+from the sum's output register did not fit the period. The split adds no stage and no latency. The factor still
+enters at the product edge, the selection still pops there, and ``product_negative`` and ``delayed_sum`` travel
+with their beat as before, because no edge moved.
 
 * Selection queue. The ingress feeder holds the run header and presents bits 5 and 6 as ``run_negate`` and
   ``run_hop_only`` beside ``run_parity`` while ``run_valid`` is high. The twist unit keeps a queue of two entries
@@ -661,13 +706,13 @@ core side can see the word one ``clk_core`` cycle later.
      - 1.333
    * - second ``clk_core``
      - synchronized write pointer reaches the core side, FIFO not empty
-     - 2.222 to 3.111
+     - 2.166 to 2.999
    * - third ``clk_core``
      - register-file read, the first read on the core side
-     - 3.111 to 4.000
+     - 2.999 to 3.832
    * - fourth ``clk_core``
      - word caught in an output slot and offered to the packet parser
-     - 4.000 to 4.889
+     - 3.832 to 4.665
 
 Resets
 ------
@@ -678,8 +723,13 @@ Resets
   ``clk_fab`` cycle later.
 * The core side stops popping the ingress FIFO, pushing the egress FIFO and writing banks as soon as its request
   is seen, and resets its logic four ``clk_core`` cycles later. The core logic therefore enters reset after the
-  fabric side has closed both ports (5.3 ns against at most 4.0 ns in func mode). ``done`` falls with the
-  request too, so it is low from the third ``clk_core`` edge of a reset, also after power-up.
+  fabric side has closed both ports (at the earliest 6 cycles or 5.0 ns after the raw reset falls, against at most
+  4.0 ns in func mode). ``done`` falls with the request too, so it is low from the third ``clk_core`` edge of a
+  reset, also after power-up.
+* The hub drives each tile's ``rst_n`` from a register of its own, one edge after the core reset, and the tile
+  registers it once more (new in 2.0). The tile logic therefore enters and leaves reset two ``clk_core`` cycles
+  after the hub's core logic, where release 1.4 took one. It enters reset at the earliest 8 cycles (6.7 ns) after
+  the raw reset falls.
 * Either reset clears both sides of every FIFO, the packet parser and the run in progress. Only the core reset
   request clears the configuration, and a fabric reset leaves it. No reset clears a bank.
 * The fabric reset clears the ingress stage with the write pointer, so a staged beat is lost with the FIFO, as any
@@ -697,6 +747,29 @@ Resets
 * Each raw reset must be held low for at least four cycles of the slower clock: 5.33 ns in func mode and 40 ns in
   shift mode.
 
+Tile reset latency (new in 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The extra cycle of tile reset changes no outcome at either end of a reset.
+
+* At the start, the tile's control inputs (``site_start``, ``stall`` and the valid bits of the spinor and link
+  ports) come from hub registers that are already in reset, so the tile can only run on for two cycles and emit a
+  beat or two. The sum is in reset then and drops them.
+* At the end, the tile stays in reset for two cycles after the hub has left it, with ``res_valid`` held low. The
+  ports reopen only after the core side's ready flag has crossed to the fabric side, and the first site can start
+  only after a run packet has crossed the ingress FIFO (see Ingress FIFO). No ``site_start`` or gather beat can
+  therefore reach a tile before it has left reset.
+* The tile's reset lasts as many cycles as the core request, since every stage from the synchronizer to
+  ``rst_n_q`` is a plain register. The tile's reset starts before the hub's ends whenever the request lasts three
+  cycles or more. Every tile register with a reset takes it at the first edge of the tile's reset, because every
+  clock-gate enable is forced on from that edge.
+
+A raw reset of the minimum length keeps the core request up for at least 6 ``clk_core`` cycles in func mode (5.33
+ns at 0.833 ns) and 3 in shift mode (40 ns at 10 ns), which covers the tile's pipeline with room to spare. The
+longest handshake is still the exchange of the ready flags between the two sides, and the fabric side's
+synchronizers must still see the reset, so the minimum length stays four cycles of the slower clock, as in
+release 1.4, and the reset tests run at that length.
+
 Throughput
 ----------
 
@@ -710,13 +783,38 @@ In the bank mapping above the two tiles of each dimension read one bank for ever
 the workload is a site with a bank conflict. The workload run counts these sites and fails if there are none, and
 it splits the stall cycles of the run by cause: bank conflict, back-pressure and link data.
 
+Time and energy a site (new in 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade must shorten the time a site takes, not only the period. The time a site is
+
+::
+
+   site_ns = site_cycles x 0.833
+
+and must be at most 10.38 ns, which is 12.45 cycles at 1.2 GHz, against release 1.4's 12.28 cycles x 0.889 ns =
+10.92 ns. The workload run at 833 ps gives 12.292 cycles a site, which is 10.24 ns. The cycle count exceeds 1.4's
+only in the fill and drain, whose crossings at the unchanged ``clk_fab`` take more of the shorter core cycles. The
+locked bound in cycles still holds (``site_cycles`` x k = 36.9 against 39.6).
+
+The energy a site is the workload power times the time a site,
+
+::
+
+   site_energy_nj = power_mw x site_cycles x 0.833 / 1000
+
+and must be at most 1.03 times release 1.4's 174.11 mW x 10.92 ns = 1.901 nJ, that is 1.958 nJ. At 10.24 ns a site
+this allows 191.2 mW on the workload, below the power goal of 209.8 mW. The power comes from the release run's
+workload power analysis, and the measured figure is in the release record.
+
 Size
 ----
 
 The requirements give 27,000 cells a tile and 19,000 at the top as estimates. We build the tile at its largest
 sizing parameter (k = 3), and the planned sizes are those of the built design, neither padded nor cut. The hub's
 synthesized cells are split by unit in a synthesis run that keeps each module whole with its own ports
-(``make engine-unit-cells``). Its total equals that of the flat run that the layout uses.
+(``make engine-unit-cells``). Its total equals that of the flat run that the layout uses. The table gives release
+1.4's split.
 
 .. list-table::
    :header-rows: 1
@@ -763,8 +861,8 @@ synthesized cells are split by unit in a synthesis run that keeps each module wh
      - 9,673
      -
 
-Layout adds buffers and the spare cells to both levels. The figures below are from the routed databases of the
-sign-off run that the README names (``make size-report``). The hub's hold repair cells include the 256 delay cells
+Layout adds buffers and the spare cells to both levels. The figures below are release 1.4's, from the routed
+databases of its sign-off run (``make size-report``). The hub's hold repair cells include the 256 delay cells
 that serve as the port buffers of ``in_data``, which the port buffer row leaves out.
 
 .. list-table::
@@ -807,6 +905,45 @@ register files need hold delay (see Clocking), and the spare cells.
 The ingress stage has 273 flops on ``clk_fab`` in the ingress FIFO, which are 256 for the data, one for the valid
 bit and 16 for the count of pushed beats and its Gray code, and 16 clock gates in front of the data flops.
 
+Area and hold repair in release 2.0 (new in 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell area of each level may be at most 5% above release 1.4's: 3,238.7 um2 for the tile (1.4: 3,084.52 um2)
+and 8,662.2 um2 for the hub (1.4: 8,249.76 um2). These goals replace release 1.1's bars of 3,135.7 and 8,274.1
+um2 in the sign-off configurations, because the 1.2 GHz grade adds registers and timing repair that 1.1 did not
+have. We count the growth from 1.4 by cause. The stage flops are counted from the RTL, and every other cause is
+measured on the routed databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Tile
+     - Hub
+   * - Flops added
+     - 7: the reset register and 6 operand select registers, 2.6 um2 as SDFHx1 (0.3645 um2 each)
+     - 108: the product registers grow from 4 x 43 to 4 x 70 bits, 39.4 um2 as SDFHx1
+   * - Logic changed
+     - the operand select split by lane half, no other gate
+     - two byte-wide partial multipliers in place of one 16-bit multiplier, and one more term in the twist adder
+   * - Clock
+     - no clock gate added; 1 sink more on ``clk`` and 6 behind the pipeline gate
+     - no clock gate added; 108 sinks more on the twist's leaves
+   * - Hold repair
+     - at most one cell on the data input and one on the scan input of each new flop; the reset register's data
+       comes from a port, and is counted under the port cause
+     - at most one cell on the data input and one on the scan input of each new flop
+   * - Scan
+     - 7 flops more a tile, 1,680 in each of its two chains
+     - 108 flops more in the core chains 16 to 18
+   * - Timing repair at 833 ps
+     - measured
+     - measured
+
+The size report (``make size-report``) gives the cells that layout adds by kind and area, and ``make
+hold-causes`` gives every hold repair cell by cause. Their figures for the release's layouts, against 1.4's
+table above, are in the release record.
+
 Floorplan
 ---------
 
@@ -821,25 +958,26 @@ southeast tiles.
      - Size or place
      - Derivation
    * - Tile
-     - 74.79 x 74.79 um, 217 pins on the east edge at 0.24 um
+     - 75.60 x 75.60 um (new in 2.0; 74.79 um in 1.4), 217 pins on the east edge at 0.24 um
      - synthesized area with every flop at its scan flop's size, plus 6.3% for the tree, port buffers and
-       repair, at 60% of the core; rounded up to whole rows
+       repair, at 60% of the core; rounded up to whole rows (see Tile outline)
    * - Engine outline
-     - an L in a 381.46 x 360.72 um box; the notch is x > 220.32 um and y > 164.16 um
-     - the hub's macro stack sets the height; the southeast tiles set the notch's south edge and the east edge
+     - an L in a 381.456 x 360.72 um box; the notch is x > 220.32 um and y > 164.16 um
+     - release 1.4's abstract, which the floorplan reads from 1.4's LEF and keeps (new in 2.0)
    * - West column
      - ``u_tile_0`` to ``u_tile_3``, R0, ports east, at a pitch of 84.24 um
-     -
+     - what the notch's south edge leaves for two tiles and their margins
    * - Southeast quarter
-     - ``u_tile_4`` to ``u_tile_7``, MY, ports west, two columns at a pitch of 83.81 um
-     - channels of 9.02 and 9.45 um, wires only
+     - ``u_tile_4`` to ``u_tile_7``, MY, ports west, two columns at a pitch of 83.376 um (new in 2.0; 83.81 um in
+       1.4)
+     - channels of 7.78 and 8.64 um (new in 2.0; 9.02 and 9.45 um in 1.4), wires only, at most 10 um
    * - Hub band
-     - x from 76.95 to 220.32 um, the full height
+     - x from 77.76 to 220.32 um, the full height (new in 2.0; from 76.95 um in 1.4)
      -
    * - Spinor banks
      - two rows of four at y = 45.36 and 183.6 um, mirrored pairs facing two crossbar channels
-     - the tile ports' mean height is 123.35 um; the corridor between the rows carries the traffic between the
-       two channels
+     - the tile ports' mean height is 123.7 um (123.35 um in 1.4); the corridor between the rows carries the
+       traffic between the two channels
    * - Link banks
      - one row of four at y = 274.32 um, pins on the same channels
      -
@@ -850,10 +988,32 @@ southeast tiles.
        cells go only where the margin needs them
    * - Pins
      - ingress and egress on the south edge, ``done`` on the west edge, each tile's scan pins on the edge nearest it
-     - no pin on the notch edges
+     - every pin placed as in 1.4's LEF (new in 2.0); no pin on the notch edges
 
 Every memory is placed R0 or MY, so its pins (on its left edge) face a logic channel. The notch holds no cell, pin
 or wire: it is outside the die polygon, and a placement blockage and routing obstructions on every layer cover it.
+
+Tile outline (new in 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile is built at 60% utilization in every release, so its outline is derived again from 2.0's area. The
+floorplan takes the side as
+
+::
+
+   side = sqrt(A x 1.063 / (0.60 - 0.0045)) + 2 x 1.08
+
+rounded up to whole rows of 0.27 um, where ``A`` is the synthesized area with every flop at its scan flop's size,
+1.063 covers the tree, the port buffers and repair, 0.0045 is the share of the taps and 1.08 um is the core margin.
+Release 2.0's tile has ``A`` = 3,008.2 um2, which gives 73.28 + 2.16 = 75.44 um and 280 rows, a side of 75.60 um
+and a die of 5,715 um2 against the limit of 5,800 um2. Held at 1.4's 74.79 um, the core would be 72.63 um square
+(5,275 um2), and the 3,197.7 um2 expected after routing, with the taps, would fill 61.1% of it.
+
+The tile keeps its pin names, layer (M4), order and pitch (every fifth track, 0.24 um) on the east edge, so the
+engine's wiring to it changes only by the growth. The engine's outline, pins and obstructions are release 1.4's,
+so the tile pitch is what the fixed outline leaves: 381.456 - 2.16 - 75.60 - 220.32 = 83.376 um in x and 164.16 -
+4.32 - 75.60 = 84.24 um in y, each on its placement grid. The larger tile narrows the channels to 7.78 and 8.64 um,
+which carry wires only and stay under the 10 um of the requirements.
 
 Power
 ~~~~~
@@ -874,6 +1034,89 @@ Clocking
 SS. The engine's tree feeds each tile's ``clk`` pin early by that delay, so that the tile registers and the hub
 registers see one balanced clock.
 
+Tile port budgets (new in 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A tile port budget is the hub's share of the 833 ps period at that port, given as the input or output delay at
+the tile and counted from the mean clock arrival at the tile's registers. The tile gets the rest of the period
+less the 27 ps of uncertainty. We derived every budget again at 833 ps from the hub's share measured on release
+1.4's layout, timed flat at 833 ps at SS in func mode. The flat timing splits each path at the tile pin by the hub
+registers that launch it. The hub's share runs from the mean clock arrival at the launching copy's registers to
+the first cell input inside the tile, and the tile's share from there to the capture register's input.
+
+.. list-table:: Tile port budgets at 833 ps, with the worst shares measured on 1.4's layout
+   :header-rows: 1
+
+   * - Port
+     - Hub share (ps)
+     - Tile share (ps)
+     - Budget 1.4 (ps)
+     - Budget 2.0 (ps)
+   * - ``spin_data``, from the bank selects
+     - 614.4 (``u_tile_6``)
+     - 125.6
+     - 578
+     - 615
+   * - ``spin_data``, low beat from the bank data register
+     - 561.7
+     - 123.5
+     - 578
+     - 615
+   * - ``spin_data``, high beat from the bank hold register
+     - 563.3
+     - 125.6
+     - 578
+     - 615
+   * - ``spin_valid``, ``spin_beat``, ``spin_phase``
+     - 314.5
+     - 113.1
+     - 578
+     - 615
+   * - ``link_*``
+     - 360.0
+     - 113.5
+     - 578
+     - 578
+   * - ``cfg_dir``
+     - 504.5
+     - 111.8
+     - 578
+     - 578
+   * - ``rst_n``, registered in the tile in 2.0
+     - 132.5
+     - 142.9
+     - 578
+     - 578
+   * - ``stall``
+     - 155.8
+     - 230.2
+     - 355
+     - 300
+   * - ``site_start``
+     - 128.1
+     - 129.9
+     - 578
+     - 300
+   * - ``res_*`` (outputs)
+     -
+     -
+     - 533
+     - 533
+
+* The spinor port takes 615 ps, because the bank select of the far column (``u_tile_6``) takes 614.4 ps of the
+  hub, most of it the wire from the banks. That leaves the tile 833 - 615 - 27 = 191 ps, of which its worst input
+  path takes 125.6 ps before setup. Both beats and the spinor controls come from registers and need less.
+* The link, configuration and reset inputs keep 578 ps, above their hub shares (at most 504.5 ps).
+* ``stall`` and ``site_start`` drive clock-gate enables. The gates are clocked ahead of the registers that they
+  feed and need about 65 ps of setup, so these ports leave the tile more of the period. With ``site_start`` at
+  578 ps its paths to ``u_gate_link`` missed by 54 ps. At 300 ps both keep the hub's shares (155.8 and 128.1 ps)
+  with room and give the tile 506 ps.
+* The results keep 533 ps after the output, for the wire to the hub's capture registers, which take the result
+  streams before any logic.
+
+The worst slack of these paths on 1.4's layout at 833 ps was +30.8 ps, at the bank select into ``u_tile_6``. The
+flat timing of the release run holds every budget across the hierarchy, every ``spin_*`` end included.
+
 Memory clocks
 ~~~~~~~~~~~~~
 
@@ -887,7 +1130,7 @@ stands.
 On ``clk_core`` each gate is fed through a tap buffer (BUFx8) from the latest tree net that should bring the
 memory's clock 50 ps ahead of the hub registers' mean arrival at SS. The tap drives the long wire to its gate, and
 at x4 it left the gate's clock slew over its limit. The tree levels are coarse, so the memories come out unevenly
-early. In the routed engine they are clocked 44 to 90 ps ahead of the hub registers' mean at SS (313.1 to
+early. In release 1.4's routed engine they are clocked 44 to 90 ps ahead of the hub registers' mean at SS (313.1 to
 359.2 ps against 403.6 ps).
 
 Fabric clock
@@ -895,18 +1138,18 @@ Fabric clock
 
 ``clk_fab`` has its own tree, three buffers deep, and reaches only the fabric side of the six FIFOs, the ingress
 stage among them, and of the reset control. It has no delay at its root and no buffer whose only job is delay. The
-ingress write is not clocked early either, because it takes its data, address and enable from the stage
-registers (see Ingress FIFO). The clock latency of the fabric registers must stay at or under 170 ps at SS. In
-the routed engine it is 116.3 to 126.7 ps (mean 122.9 ps) at SS and 68.8 ps at FF, against 259 ps and 153 ps in
-release 1.2.
+ingress write is not clocked early either, because it takes its data, address and enable from the stage registers
+(see Ingress FIFO). The clock latency of the fabric registers must stay at or under 170 ps at SS. In release 1.4's
+routed engine it is 116.3 to 126.7 ps (mean 122.9 ps) at SS and 68.8 ps at FF, against 259 ps and 153 ps in release
+1.2.
 
 The six fabric memory clock gates hang on the ``clk_fab`` port net itself. They are the write gates of the four
 ingress register files and the read gates of the two egress register files. Each gate is placed by the clock pin
 and drives the long wire to its memory alone, which keeps the port's load light, and it is swapped to the LVT
 ICGx4, since these memories still come late. A memory clock gate costs about 75 ps at SS and the tree is shallow,
-so these memories are clocked only a little ahead of the fabric registers. In the routed engine they arrive at
-109.8 to 129.0 ps at SS (mean 117.5 ps, 5.4 ps ahead of the registers' mean) and at 64.7 ps at FF (4.1 ps ahead),
-short of the 50 ps of hold. The rest of the hold at the 304 register-file input pins on ``clk_fab`` is repaired by delay cells, and
+so these memories are clocked only a little ahead of the fabric registers. In release 1.4's routed engine they
+arrive at 109.8 to 129.0 ps at SS (mean 117.5 ps, 5.4 ps ahead of the registers' mean) and at 64.7 ps at FF (4.1 ps
+ahead), short of the 50 ps of hold. The rest of the hold at the 304 register-file input pins on ``clk_fab`` is repaired by delay cells, and
 each repair cell is counted by its cause. These pins are the write data, address and enable of the four ingress
 register files (72 each) and the read address and enable of the two egress register files (8 each).
 
@@ -948,8 +1191,9 @@ ends on the flop nearest its scan output. No chain mixes clocks, and no chain en
 synchronizer.
 
 The ingress stage's flops are on ``clk_fab`` and join the fabric chain. The spare flops are on the chains too (see
-Spare cells). Each tile chain holds 1,676 or 1,677 flops, the hub's core chains 16 to 18 hold 3,042 each and the
-fabric chain 632, so a full load takes 3,042 shift cycles. The chains hold 36,582 flops in all.
+Spare cells). In release 1.4 each tile chain holds 1,676 or 1,677 flops, the hub's core chains 16 to 18 hold 3,042
+each and the fabric chain 632, so a full load takes 3,042 shift cycles. The chains hold 36,582 flops in all.
+Release 2.0 adds 7 flops to each tile, whose chains hold 1,680 each, and 108 to the hub's core chains (new in 2.0).
 
 Spare cells
 -----------
@@ -1029,8 +1273,8 @@ Placement
 The flow places the clusters right after global placement and finds the rows, macros and blockages by query. No
 cluster sits in a macro halo or in the notch, which the rows leave out.
 
-* The tile takes a 4 x 4 grid over its 72.6 um core, each cluster at the legal place nearest to its grid point.
-  The grid pitch is 18.2 um, so no cell is more than 12.8 um from a grid point. That leaves room in the 20 um
+* The tile takes a 4 x 4 grid over its 73.4 um core, each cluster at the legal place nearest to its grid point.
+  The grid pitch is 18.4 um, so no cell is more than 13.0 um from a grid point. That leaves room in the 20 um
   reach for a cluster's shift to a legal place and for legalization.
 * The hub first takes one cluster in each of the two crossbar channels at the mid-height of each bank row (the
   two spinor rows and the link row), six in all. The memory input buffers and crossbar registers at the bank pins
@@ -1080,8 +1324,9 @@ An ECO layout is judged by a rule of its own (new in 1.4). The ECO stage writes 
 it uses, with their connections. On the ECO layout the check judges that those cells are connected as listed and
 that every other spare cell is still tied and open, and it reports the distance from every logic cell to the
 nearest cluster that still holds a full set of free cells. The 20 and 30 um bars belong to the base layout, since
-every ECO uses up clusters. ``make spares-eco2`` runs this check on the ``engine_eco2`` layout, and
-``make spares-eco2-cut`` must see it fail on a cut copy of that layout.
+every ECO uses up clusters. In release 1.4 ``make spares-eco2`` ran this check on the ``engine_eco2`` layout, and
+``make spares-eco2-cut`` saw it fail on a cut copy of that layout. Release 2.0 retires that level and its targets
+(new in 2.0), and the release 1.4 commit (0ffaee3) rebuilds them.
 
 The other checks that count cells count the spare cells with the rest (the Vt share, the scan flops of the
 floorplan check and the scan shift). The report of the cells that layout adds lists them as a class of their
@@ -1137,13 +1382,16 @@ stays on the tie net. Used cells keep their names, because sign-off's frozen che
 removed and added, and the equivalence check matches them to the RTL registers. Each used flop keeps its place in
 its scan chain, so the chains and their lengths are those of release 1.3. The hub keeps 39 complete clusters.
 
+Release 2.0 builds these registers from the sources by the full flow, like every other register, so its layouts
+use no spare cell (new in 2.0).
+
 RTL freeze and releases
 -----------------------
 
-The RTL is frozen at commit 3840c50, with three multipliers a tile. From then on an RTL change needs a reason from
-a report, a review or a failing test, and is recorded in the run records. Release 1.1 made two such changes,
-both recorded in the power and area recovery record. The memory clock gates come from the power breakdown of
-release 1.0. The ``done`` register now clears as soon as a reset request is seen, after a gate-level simulation
+The RTL of release 1.0 is frozen at commit 3840c50, with three multipliers a tile. From then on an RTL change needs
+a reason from a report, a review or a failing test, and is recorded in the run records. Release 1.1 made two such
+changes, both recorded in the power and area recovery record. The memory clock gates come from the power breakdown
+of release 1.0. The ``done`` register now clears as soon as a reset request is seen, after a gate-level simulation
 raised it before the first reset had acted. Neither changes a latency or a behaviour at the ports that this
 specification states.
 
@@ -1161,3 +1409,46 @@ a stage on the 1.3 engine's final database (level ``engine_eco2``). It uses only
 removes, moves and resizes no cell, and routes only the new branches, on M2 to M5, so the wiring on M6, M7, the vias
 V5 to V7 and everything above them stays as it is. The tile does not change. With ``long_done`` clear the engine
 behaves at its ports exactly as release 1.3 does.
+
+Release 2.0 (new in 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 closes the same engine at 833 ps. Its first step merged the ECO's RTL, model and bench patches into
+the sources, so they hold 1.4's function, ``long_done`` included, and the locked 1.4 bench runs on them. Level
+``engine_eco2`` is retired with its ECO scripts and targets (among them ``make spares-eco2``), and the release 1.4
+commit (0ffaee3) rebuilds 1.4 with them. The RTL of release 2.0 is frozen at the commit that the release names.
+
+Three RTL changes were needed at 833 ps, each called for by a timing report from a synthesis and layout at that
+period. They are recorded in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Reason
+     - Latency
+   * - Tile (``dsl_tile``)
+     - ``rst_n`` is registered in the tile (``rst_n_q``) ahead of its fan-out to the eleven clock-gate enables and
+       the control
+     - ``rst_n`` to the enable of ``u_sequencer.u_gate_product`` at -49.4 ps after routing (the flow's
+       extraction, SS) and -63.6 ps after the tree, at the 578 ps budget
+     - one more cycle of reset latency inside the tile at each edge of the reset (see Resets), none on data
+   * - Tile sequencer and multiplier
+     - ``operand_high``, one copy of ``cycle[1]`` for each lane half (6 registers at k = 3), selects the link
+       operand in place of ``cycle[1]``
+     - ``cycle[1]`` through its buffer tree, the operand select, the Booth encoding and the carry-save tree at
+       -54.5 ps in synthesis, and 2,900.7 um2 synthesized, which routed at 77.22 um square, over the die-area
+       limit of 5,800 um2; after the change 2,765.7 um2 and 75.60 um
+     - none, beat ``b`` still at ``E(P + b)``
+   * - Twist (``dsl_twist``)
+     - each product kept as two partial products, of the factor's signed high byte and unsigned low byte, which
+       the twist stage adds to the scaled sum (see Twist selection)
+     - ``u_sum.sum_data`` to ``u_twist.product`` at -5.0 ps on 14 ends after routing; +8.4 ps after the change
+     - none, the factor, the pop and the sign keep their edges
+
+No stage was added anywhere. The sum's adder (``capture_part`` to ``half_sum``) had +10 to +23 ps after routing at
+833 ps, so no report called for a stage in the sum, and the tile's multiply closed without one. The latencies of
+the tile, the sum and the twist, the result schedule, the hub's copy of the schedule and the egress credit rule
+are therefore those of 1.4. At the engine's ports release 2.0 differs from 1.4 only in its clock period and its
+timing views.
