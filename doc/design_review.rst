@@ -331,3 +331,99 @@ lengths, and the crossing check (every new flop and its inputs on ``clk_core``).
 The review took ``fifo_data[69]`` to be a net of the 1.3 netlist. It is not one, because synthesis merged the
 ingress FIFO's slot select into the load data multiplexer, so the ECO builds the bit with a spare AO22 (see Use in
 release 1.4 under Spare cells in the specification).
+
+1.2 GHz speed grade (release 2.0)
+---------------------------------
+
+The change plan of release 2.0, the same engine at 833 ps, was reviewed in the same way, against the requirements,
+the released specification, interface and integration notes, the sign-off records and worst paths of 1.3 and 1.4,
+the constraints and configurations, the sum, twist, gather control and tile RTL, the bench's model and the patches
+of ECO 2. The G rows carry the findings of the design review of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan's bars of 5% more area and 10% more hold cells (87 and 670) contradicted the goals that sign-off
+       and ``make signoff`` already held: release 1.1's hub cell-area goal of 8,274.1 um2, 24.3 um2 above 1.4's
+       8,249.76, and release 1.3's hold bars of 82 and 630. One more sum stage alone is at least 400 flops
+       (146 um2), so the release would fail, or three goals would be raised without a reason.
+     - high
+     - The cell-area goal of each level is 5% above 1.4 (tile 3,238.7 um2, engine 8,662.2 um2) in place of 1.1's
+       bars, with the reason in the sign-off configurations. The specification counts the growth and the hold
+       repair by cause, from the stage flops that the RTL adds (7 a tile, 108 in the twist) and the measured
+       repair (Size, Area and hold repair in release 2.0).
+     - the size report by cause (``make size-report``, ``make hold-causes``) and the cell-area goals of both
+       levels in the release run
+   * - G2
+     - The plan moved the hub's copy of the schedule with a new tile stage. That copy (``plan_row``,
+       ``plan_group``, ``plan_end``) times only the ring and link reads, the stall and the slot end, so the stall
+       would guard row r at E(2r + 1) while the tile reads it at E(2r), and a row held back by a bank conflict
+       would be read incomplete. The bench's model encodes the result schedule, and a schedule moved by one edge
+       fails its stall accounting on a correct design.
+     - high
+     - No tile stage. The multiply path closes with a copy of ``cycle[1]`` for each lane half
+       (``operand_high``), which takes the select's buffer tree off it, and the reset is registered ahead of the
+       clock gates. The result schedule (beat b at E(P + b)) and the hub's copy are unchanged (Tile operation).
+     - the locked bench on the RTL and the netlists, and the conflict run's stall breakdown
+   * - G3
+     - The plan's +69 ps for the crossbar-to-tile path came from the first flat run, which left 943 hub drivers
+       of tile inputs partly unannotated. The later flat timing gave +29.5 ps at worst, so the path lies between
+       -26 and +13 ps at 833 ps. No stage is allowed, and moving the 16-to-1 selects does not shorten the wire
+       from the bank pins.
+     - medium
+     - Every ``spin_*`` end was measured on 1.4's layout at 833 ps and split at the tile pin: the bank select
+       takes up to 614.4 ps of the hub and the beats up to 563.3 ps, with +30.8 ps at worst. The spinor budget is
+       615 ps, and every other port budget is derived again (Tile port budgets). No placement constraint was
+       added, because timing-driven placement already puts the bank data and hold registers in the crossbar
+       channels.
+     - the measured split (``runs/rtl-01-833ps.rst``) and the flat timing of every ``spin_*`` end at SS in the
+       release run
+   * - G4
+     - The floorplan sizes the tile from its synthesized area (x 1.063 / 0.5955), so 96 more operand flops
+       (+35 um2) give a 75.33 um die and the LEF comparison fails. Held at 74.79 um instead, the plan's 3,238.7 um2
+       would be 61.8% utilization against the 60% of the requirements.
+     - medium
+     - The tile stays at 60% and grows by whole rows to 75.60 um (3,008.2 um2 with scan flops, a die of
+       5,715 um2 against the limit of 5,800 um2). The engine keeps 1.4's abstract, so the channels narrow to 7.78
+       and 8.64 um. The tile keeps its pin names, layer, order and pitch (Floorplan, Tile outline).
+     - the outline derivation, the utilization check, the channel check, ``make lef-compare`` with its cut
+       ``make lef-compare-cut``, and the die-area goal in the release run
+   * - G5
+     - ``twist_factor`` is reloaded at the edge where a run's last summed beat pops its selection, and
+       ``product_negative`` takes ``select_negate[0]`` at that edge. A stage that splits the multiply loads the
+       sign one edge later, so run A (``negate_twist``) followed by run B on a 2x2x2x2 block gives A's last beat
+       B's sign, and a retimed factor gives B's first beat A's factor (finding E2 again).
+     - medium
+     - No twist stage. Each product is kept as two partial products in the product register (``product_high``,
+       ``product_low``), which the twist stage adds, so no edge moved: the factor enters at the product edge,
+       the selection pops there, and ``product_negative`` and ``delayed_sum`` travel with their beat (Twist
+       selection).
+     - ``test=select`` of the locked bench, back-to-back runs with different selections
+
+We did not follow the plan in four places, and each time a timing report decided it:
+
+* No sum stage. The sum's adder from ``capture_part`` to ``half_sum`` had +10 to +23 ps after routing at 833 ps,
+  so no report called for a stage.
+* No twist stage. The multiply from the sum into the products missed by 5.0 ps on 14 ends, and the split into two
+  partial products in the same register brought it to +8.4 ps with no latency.
+* No tile stage. The multiply path missed by 54.5 ps in synthesis through the buffer tree of ``cycle[1]``. The
+  copies for each lane half removed that tree and closed the multiply at +20 ps after routing, and the reset
+  register closed the clock-gate enables.
+* No placement rule for the bank data and hold registers. Timing-driven placement already puts them in the
+  crossbar channels, away from the bank pins, and the spinor paths met their measured split without a rule.
+
+Since no stage was added, the rules of the plan for new stages had nothing to act on. The result schedule, the
+egress credit rule and its count, and the selection queue's margin are those of 1.4.
+
+Checked with no fault shown: throughput (at most 10.38 ns a site, 12.45 cycles at 1.2 GHz), energy a site (1.03 x
+1.901 = 1.958 nJ), the egress credit (at most 16 of 128 words in flight, whatever the period), the selection queue,
+the ``done`` spacing (rising edges at least 75 ``clk_core`` cycles apart) and its output budget, the resets (core
+logic reset from 5.0 ns against ports closed by 4.0 ns, and a second tile reset cycle that changes no outcome), the
+memory clock lead at the SRAM inputs, IR drop, the SLVT share, the fabric register latency and the stall budget.
