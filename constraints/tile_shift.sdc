@@ -24,13 +24,18 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
 
 # Data inputs
-set data_inputs [get_ports {rst_n cfg_dir* site_start spin_* link_*}]
+set data_inputs [get_ports {rst_n cfg_dir* link_*}]
 set_input_delay {*}$core -max 578 $data_inputs
 set_input_delay {*}$core -min 0 $data_inputs
 
-# Stall
-set_input_delay {*}$core -max 355 [get_ports stall]
-set_input_delay {*}$core -min 0 [get_ports stall]
+# Spinor port
+set_input_delay {*}$core -max 615 [get_ports spin_*]
+set_input_delay {*}$core -min 0 [get_ports spin_*]
+
+# Stall and site start
+set gate_inputs [get_ports {stall site_start}]
+set_input_delay {*}$core -max 300 $gate_inputs
+set_input_delay {*}$core -min 0 $gate_inputs
 
 # Results
 set_output_delay {*}$core -max 533 [get_ports res_*]
