@@ -14,6 +14,27 @@ if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
 }
 report_stage eco_before
 
+# ROUTING
+# The router can leave a few markers where new cells crowd a pin. The nets that the markers name
+# lose their wires and are routed again, at most five times.
+proc route_again {} {
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  for {set round 1} {1} {incr round} {
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+      -output_drc $::results/reports/eco_drc.rpt -verbose 0
+    set channel [open $::results/reports/eco_drc.rpt]
+    set marked [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+    close $channel
+    if {![llength $marked]} break
+    if {$round == 5} { error "eco: routing markers remain on [llength $marked] nets: $marked" }
+    foreach entry $marked {
+      set net [[ord::get_db_block] findNet [string range $entry 4 end]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: round $round left markers on [llength $marked] nets, routed again"
+  }
+}
+
 # Each signal net's pins and their places, to find the wiring that the repair invalidates.
 proc net_signatures {} {
   set signatures {}
@@ -76,27 +97,50 @@ if {$misses} {
   puts "eco: $changed cells new or changed, $rewired nets to route again"
   global_route -end_incremental
 
-  # ROUTING
-  # The router can leave a few markers where new cells crowd a pin. The nets that the markers name
-  # lose their wires and are routed again, at most five times.
-  lassign [split $signal_layers -] bottom_layer top_layer
-  for {set round 1} {1} {incr round} {
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-      -output_drc $results/reports/eco_drc.rpt -verbose 0
-    set channel [open $results/reports/eco_drc.rpt]
-    set marked [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
-    close $channel
-    if {![llength $marked]} break
-    if {$round == 5} { error "eco: routing markers remain on [llength $marked] nets: $marked" }
-    foreach entry $marked {
-      set net [[ord::get_db_block] findNet [string range $entry 4 end]]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "eco: round $round left markers on [llength $marked] nets, routed again"
-  }
+  route_again
   check_placement
 } else {
   puts "eco: no timing or design rule misses, the routed layout stands"
+}
+
+# SIGN-OFF DRC MARKERS
+# The router's own check does not model every via rule of the kit. A level lists the markers that
+# sign-off's DRC found on its routed layout as drc_swaps, a point in microns and a master each: the
+# logic cell under the point takes that master, another drive of its function whose pins the
+# router reaches differently, and its nets lose their wires and are routed again.
+if {[info exists drc_swaps] && [llength $drc_swaps]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rewired {}
+  global_route -start_incremental
+  foreach swap $drc_swaps {
+    lassign $swap x y master_name
+    set point_x [expr {round($x * $dbu)}]
+    set point_y [expr {round($y * $dbu)}]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "eco: no master $master_name for a DRC swap" }
+    set found {}
+    foreach inst [$block getInsts] {
+      set bounds [$inst getBBox]
+      if {[[$inst getMaster] isFiller] || $point_x < [$bounds xMin] || $point_x > [$bounds xMax] ||
+          $point_y < [$bounds yMin] || $point_y > [$bounds yMax]} continue
+      lappend found $inst
+    }
+    if {[llength $found] != 1} { error "eco: [llength $found] cells under the DRC marker at ($x, $y)" }
+    set inst [lindex $found 0]
+    puts "eco: [$inst getName] [[$inst getMaster] getName] becomes $master_name for the marker at ($x, $y)"
+    $inst swapMaster $master
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      lappend rewired [$net getName]
+    }
+  }
+  check_placement
+  global_route -end_incremental
+  puts "eco: [llength $drc_swaps] cells swapped for sign-off DRC markers, [llength $rewired] nets routed again"
+  route_again
 }
 
 write_stage eco
