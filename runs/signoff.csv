@@ -1,11 +1,11 @@
 name,figure,value
 engine,bench_conflict_site_cycles,25.352
 engine,bench_conflict_sites,64
-engine,bench_fill_drain_cycles,54
+engine,bench_fill_drain_cycles,56
 engine,bench_multipliers,3
 engine,bench_plain_conflict_sites,64
 engine,bench_plain_fill_drain_cycles,67
-engine,bench_plain_select_series_cycles,2359
+engine,bench_plain_select_series_cycles,2360
 engine,bench_plain_series_cycles,3245
 engine,bench_plain_slot_cycles,1536
 engine,bench_plain_stall_backpressure_cycles,0
@@ -13,29 +13,31 @@ engine,bench_plain_stall_conflict_cycles,1642
 engine,bench_plain_stall_link_cycles,0
 engine,bench_select_runs,6
 engine,bench_select_series_cycles,2360
-engine,bench_series_cycles,2358
-engine,bench_site_cycles,12.281
+engine,bench_series_cycles,2360
+engine,bench_site_cycles,12.292
 engine,bench_slot_cycles,2304
 engine,bench_stall_backpressure_cycles,0
 engine,bench_stall_conflict_cycles,0
 engine,bench_stall_link_cycles,0
-engine,bench_workload_end_ns,4889.1
-engine,bench_workload_start_ns,2793.1
-engine,cell_area_um2,8249.76
-engine,core_area_um2,51406.7
+engine,bench_workload_end_ns,4583.6
+engine,bench_workload_start_ns,2618.5
+engine,cell_area_um2,8462.71
+engine,core_area_um2,51116.3
 engine,die_area_um2,137599
 engine,excepted_endpoints,164
 engine,exceptions,14
-engine,hold_slack_ns,0.004462
-engine,max_delays_ns,0.889
-engine,period_ns,0.889
-engine,power_mw,174.108
-engine,select_cycles_per_run,0.166667
-engine,setup_slack_ns,0.029704
-engine,site_cycles_times_multipliers,36.843
-engine,synth_cells,42885
-engine,timed_endpoints,45364
-engine,wire_length_um,763668
+engine,hold_slack_ns,0.003898
+engine,max_delays_ns,0.833
+engine,period_ns,0.833
+engine,power_mw,184.058
+engine,select_cycles_per_run,0
+engine,setup_slack_ns,0.00806
+engine,site_cycles_times_multipliers,36.876
+engine,site_energy_nj,1.88461
+engine,site_ns,10.2392
+engine,synth_cells,44681
+engine,timed_endpoints,45824
+engine,wire_length_um,752886
 engine_eco1,bench_conflict_site_cycles,25.336
 engine_eco1,bench_conflict_sites,64
 engine_eco1,bench_fill_drain_cycles,55
@@ -112,7 +114,7 @@ engine_eco2,timed_endpoints,45370
 engine_eco2,wire_length_um,764400
 tile,bench_conflict_site_cycles,25.352
 tile,bench_conflict_sites,64
-tile,bench_fill_drain_cycles,54
+tile,bench_fill_drain_cycles,56
 tile,bench_multipliers,3
 tile,bench_plain_conflict_sites,64
 tile,bench_plain_fill_drain_cycles,67
@@ -121,23 +123,23 @@ tile,bench_plain_slot_cycles,1536
 tile,bench_plain_stall_backpressure_cycles,0
 tile,bench_plain_stall_conflict_cycles,1642
 tile,bench_plain_stall_link_cycles,0
-tile,bench_series_cycles,2358
-tile,bench_site_cycles,12.281
+tile,bench_series_cycles,2360
+tile,bench_site_cycles,12.292
 tile,bench_slot_cycles,2304
 tile,bench_stall_backpressure_cycles,0
 tile,bench_stall_conflict_cycles,0
 tile,bench_stall_link_cycles,0
-tile,bench_workload_end_ns,4889.1
-tile,bench_workload_start_ns,2793.1
-tile,cell_area_um2,3084.52
-tile,core_area_um2,5275.12
-tile,die_area_um2,5593.54
+tile,bench_workload_end_ns,4583.6
+tile,bench_workload_start_ns,2618.5
+tile,cell_area_um2,3146.68
+tile,core_area_um2,5393.43
+tile,die_area_um2,5715.36
 tile,excepted_endpoints,0
 tile,exceptions,2
-tile,hold_slack_ns,0.003259
-tile,period_ns,0.889
-tile,power_mw,9.36478
-tile,setup_slack_ns,0.010781
-tile,synth_cells,18028
-tile,timed_endpoints,13568
-tile,wire_length_um,91373.8
+tile,hold_slack_ns,0.007592
+tile,period_ns,0.833
+tile,power_mw,10.1474
+tile,setup_slack_ns,0.020716
+tile,synth_cells,18880
+tile,timed_endpoints,13596
+tile,wire_length_um,94344.6
