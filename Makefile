@@ -185,12 +185,16 @@ engine-unit-cells:
 
 # What layout added to each level's synthesized netlist, by kind with its area, and where the
 # hold buffers sit. The whole engine's placed cells stay below release 1.0's 213,192. Hold
-# buffers stay at most at half of 1.0's area (tile 87.95 um2, hub 198.68 um2), and in count at
-# release 1.1's 82 in the tile and, in the hub, at 1.1's 69 plus one for each register file input
-# on clk_fab (four write ports of 72 pins, two read ports of 8) and one for each stage flop (257),
-# which is 630, under half of 1.0's 2,690.
+# buffers stay at most at half of 1.0's area (tile 87.95 um2, hub 198.68 um2). In count the hub
+# keeps 1.1's 69 plus one for each register file input on clk_fab (four write ports of 72 pins,
+# two read ports of 8) and one for each stage flop (257), which is 630, since release 2.0 adds no
+# hub flop that needs hold delay. The tile's bar of release 2.0 replaces 1.1's 82: at 833 ps its
+# setup repair puts faster cells on the input ports, whose registers take data with no delay
+# while their clock comes about 100 ps late at FF, so 90 port ends take 116 cells and 25 scan hops
+# one each (141 against 1.4's 79), and the bar is that count with a tenth more for the spread
+# between layouts, 156.
 CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SIZE_GOALS := --max-placed 213192 --max-hold 82 43.97 630 99.34
+SIZE_GOALS := --max-placed 213192 --max-hold 156 43.97 630 99.34
 .PHONY: size-report
 size-report: engine-unit-cells tile engine
 	$(PYTHON) scripts/added_cells.py --synth $(TILE)/synth.v --final $(TILE)/final.v --def $(TILE)/final.def \
