@@ -2,22 +2,39 @@ Integration notes
 =================
 
 The engine (``dsl_engine``) is one hardened block of the node chip, which holds 32 copies of it. It is an L
-in a 381.456 x 360.72 um box, with eight copies of the hardened hopping tile (``dsl_tile``, 74.79 x 74.79 um)
-and 18 SRAM and register-file macros inside. It runs on two asynchronous clocks, ``clk_core`` at 0.889 ns and
+in a 381.456 x 360.72 um box, with eight copies of the hardened hopping tile (``dsl_tile``, 75.60 x 75.60 um)
+and 18 SRAM and register-file macros inside. It runs on two asynchronous clocks, ``clk_core`` at 0.833 ns and
 ``clk_fab`` at 1.333 ns, and is signed off at SS 0.63 V 100 C with 5% OCV, with hold also at FF. These notes
 are for the owner of the chip's top level.
 
-Release 1.3 is a base-layer revision of both levels, built from RTL by the full flow. Its sources hold the twist
-selection per run, a stage register on the ingress write and spare cells at both levels for metal-only ECOs. At
-the ports the engine behaves as in release 1.2, except that each ingress beat takes one ``clk_fab`` cycle more to
-reach the core side. The clock latencies, the scan chains and some pin places change, so a chip built around 1.2
-needs the new views and must balance its clock tree again.
+Release 2.0 is the 1.2 GHz speed grade of release 1.4. It has 1.4's function, ``long_done`` included, and drops
+into 1.4's place on the chip. Both levels are new layouts, built from RTL by the full flow with ``clk_core`` at
+833 ps (889 ps in 1.4). ``clk_fab``, the scan shift at 10 ns, the uncertainty, the OCV and the corners are those of
+1.4. No register stage was added in the sum, the twist or the tile, so every latency counted in ``clk_core`` cycles
+is 1.4's, and the engine gives the same words in the same order. Inside, the tiles grew to 75.60 um square and
+moved closer together (see Pins).
 
-The figures below come from the layouts and sign-off runs of the release 1.3 run, whose commit the README names.
-``make integration-figures`` measures them again from the current build and writes them to
-``build/integration/figures.txt``. On the build of the release 1.3 run it gave every figure below except the spare
-cell counts, which come from the spare cell check on the same layouts. Figures of release 1.2 are quoted only
-for comparison.
+What changes for the chip:
+
+* the timing views (Liberty at SS, TT and FF, each written in a session with one corner) and the parasitics
+* the constraints, with ``clk_core`` at 833 ps and the reset and crossing bounds at 833 ps (``set_max_delay 833``)
+* every latency in ns that counts ``clk_core`` cycles, which is shorter by the ratio of the periods
+* the clock latencies at the engine's registers, so the chip's tree must be balanced again
+* the power, 184.06 mW on the workload against 174.11 mW in 1.4
+* the scan chains, so patterns must be generated again
+
+What does not:
+
+* the LEF abstract, whose outline, notch, pins (name, layer, shape and place) and obstructions equal 1.4's, so the
+  chip floorplan and the pin order stay
+* every port budget in ns
+* every latency counted in ``clk_core`` cycles, and the minimum reset length
+
+The figures below come from the release 2.0 build at commit 995c66f and from the 2.0 record runs of sign-off on both
+levels of that build, which gave SIGNOFF PASS. ``make integration-figures`` measured them from that build and wrote
+them to ``build/integration/figures.txt``. It gave every figure below except the spare cell counts, which come from
+the spare cell check on the same layouts, and the ingress latencies, which are derived from their cycle counts.
+Figures of release 1.4 are quoted only for comparison.
 
 Hand-off views
 --------------
@@ -27,11 +44,13 @@ databases and the sign-off runs that ``make signoff`` left. It stops when a leve
 PASS, or when its views or constraints changed after that run. ``HANDOFF_UNSIGNED=1`` hands the level off all
 the same and marks its manifest. Both levels come from the full flow. ``HANDOFF_ENGINE_BUILD`` and
 ``HANDOFF_ENGINE_RUN`` select the engine's database and sign-off run, and by default they take those of level
-``engine``.
+``engine``. Release 2.0 is handed off from level ``engine`` again. Level ``engine_eco2``, from which release 1.4
+was handed off, is retired, because the sources now hold its change, and the release 1.4 commit (0ffaee3) rebuilds
+it.
 
-The outline and the pins' edges, layers and order are those of release 1.2. Every full build places the pins
-anew, though, and the ingress data and egress pins now lie 0.4 to 1.8 um east of their 1.2 places. A chip
-floorplan made for 1.2 must therefore take the 1.3 LEF.
+The engine's floorplan places every port from release 1.4's LEF. ``make lef-compare`` compares the built LEF with
+1.4's and finds them equal in size, pins (name, layer, shape and place) and obstructions. A chip floorplan made
+for 1.4 therefore takes the 2.0 LEF as it is.
 
 .. list-table::
    :header-rows: 1
@@ -122,16 +141,22 @@ M9: 52 VDD and 53 VSS straps, 2 um wide, which run over the whole L outside the 
 The tile has its 217 signal pins on its east edge, on M4 at a pitch of 0.24 um, and its supply pins are its
 M6 straps. The four tiles in the southeast quarter are mirrored about the vertical axis and face west.
 
+In release 2.0 the tile is 75.60 um square (74.79 um in 1.4), because its outline is derived again at 60%
+utilization from 2.0's area. It keeps its pin names, layer, order and pitch. Inside the fixed L the west column
+has a pitch of 84.24 um and the two southeast columns a pitch of 83.376 um, which leaves channels of 7.78 and
+8.64 um between the tiles, and the hub band starts at x = 77.76 um. None of this is seen at the engine's pins.
+
 Port budgets
 ------------
 
-Every budget counts from the clock at the hub's clock pin whose arrival is nearest the mean of the hub's
-registers, as sign-off sets it. That pin sees ``clk_fab`` 123.4 ps (SS) and 68.8 ps (FF) after the clock edge,
-and ``clk_core`` 403.4 ps and 244.1 ps, counted as in Clocks. At FF the pin nearest the fabric mean is the read
-clock of an egress register file. An input budget of 500 ps therefore means that the data must reach the pin
-500 ps after the clock edge reaches the engine's registers, and an output budget of 500 ps leaves 500 ps of the
-period to the logic outside. With the chip's tree balanced to these latencies (see Clocks), the router's
-registers count from the same edge.
+Every budget counts from the clock at the hub's clock pin whose arrival is nearest the mean of the hub's registers,
+as sign-off sets it. That pin sees ``clk_fab`` 128.7 ps (SS) and 71.8 ps (FF) after the clock edge, and ``clk_core``
+420.6 ps and 253.7 ps, counted as in Clocks. On ``clk_fab`` it is one register at both corners, a flop of the
+ingress FIFO's read pointer synchronizer (``u_ingress_fifo.u_read_gray_sync``). On ``clk_core`` it is an ingress
+feeder register at SS and a link feeder register at FF. An input budget of 500 ps therefore means that the data must
+reach the pin 500 ps after the clock edge reaches the engine's registers, and an output budget of 500 ps leaves
+500 ps of the period to the logic outside. With the chip's tree balanced to these latencies (see Clocks), the
+router's registers count from the same edge.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +187,7 @@ registers count from the same edge.
      - input and output 3000 ps
    * - ``rst_core_n``, ``rst_fab_n``
      - none
-     - 889 ps from the pin to the synchronizers, no hold check
+     - 833 ps from the pin to the synchronizers, no hold check
      - the same
    * - ``scan_en``
      - none
@@ -170,42 +195,49 @@ registers count from the same edge.
      - held at 1
 
 The minimum delays are 0 on every port. Inputs are driven by a BUFx4_ASAP7_75t_R and outputs load 4 fF.
-Shift mode runs both clocks at 10 ns. The budgets are those of release 1.2, and the sign-off configuration holds
-the same numbers as its port limits.
+Shift mode runs both clocks at 10 ns. The budgets are those of release 1.4 in ns, although ``clk_core`` is
+faster, and the sign-off configuration holds the same numbers as its port limits. Only the reset bound follows the
+core period.
 
-In release 1.3 the ingress pins end at flops and clock gates. ``in_data`` goes into the ingress stage, 256 flops placed by
-the ingress pins, and ``in_valid`` and ``in_first`` go into the FIFO's control flops and the enables of the
-stage's clock gates. The four ingress register files are written from the stage one ``clk_fab`` cycle later, so
-no ingress pin reaches a memory any more. Each ``in_data`` pin's port buffer is a delay cell (HB4), which gives
-the stage's inputs their hold at a minimum input delay of 0. The stage adds one ``clk_fab`` cycle to the
-ingress latency:
+Since release 1.3 the ingress pins end at flops and clock gates. ``in_data`` goes into the ingress stage, 256 flops
+placed by the ingress pins, and ``in_valid`` and ``in_first`` go into the FIFO's control flops and the enables of
+the stage's clock gates. The four ingress register files are written from the stage one ``clk_fab`` cycle later, so
+no ingress pin reaches a memory any more. Each ``in_data`` pin's port buffer is a delay cell (HB4), which gives the
+stage's inputs their hold at a minimum input delay of 0. The stage adds one ``clk_fab`` cycle to the ingress
+latency:
 
 .. list-table::
    :header-rows: 1
 
    * - From the ``clk_fab`` edge that accepts a beat
-     - Release 1.3 (ns)
+     - Release 1.4 (ns)
+     - Release 2.0 (ns)
    * - to the write into the register files
+     - 1.333
      - 1.333
    * - to the word offered to the packet parser
      - 4.000 to 4.889
+     - 3.832 to 4.665
 
-These figures hold in functional mode for a FIFO that the core side is free to read. The host still sees a
-capacity of 128 beats, the staged beat included, and one beat is accepted every ``clk_fab`` cycle while
-``in_ready`` is high. The Engine interface gives the whole ingress timing in its section Ingress timing.
+These figures hold in functional mode for a FIFO that the core side is free to read. The cycle counts are those of
+1.4, so the write keeps its ``clk_fab`` cycle and the core side's part is shorter at 0.833 ns. The figures are
+derived from the cycle counts, not measured. The host still sees a capacity of 128 beats, the staged beat included,
+and one beat is accepted every ``clk_fab`` cycle while ``in_ready`` is high. The Engine interface gives the whole
+ingress timing in its section Ingress timing.
 
-Inside the engine each tile's data inputs have 578 ps (65% of the period), ``stall`` 355 ps and the result
-outputs 533 ps, counted from a tile register at 169.3 ps (SS) and 98.4 ps (FF). These matter only to an
-analysis that times the tiles by their own views.
+Inside the engine each tile's spinor inputs have 615 ps, its link, configuration and reset inputs 578 ps,
+``stall`` and ``site_start`` 300 ps, and its result outputs 533 ps, counted from a tile register at 176.0 ps (SS)
+and 101.7 ps (FF). These matter only to an analysis that times the tiles by their own views. The Engine
+specification derives them in its section Tile port budgets.
 
 Clocks
 ------
 
 ``clk_core`` and ``clk_fab`` are asynchronous. They meet only in the six two-clock FIFOs and the reset
-synchronizers, and every such path is held to one core period by ``set_max_delay``. ``clk_core`` reaches the
-hub registers, the memories' clock gates and each tile's ``clk`` pin, and through the tiles' own trees their
-registers. ``clk_fab`` reaches only the fabric side of the FIFOs, the ingress stage among them, the fabric side
-of the reset control and the fabric chain.
+synchronizers, and every such path is held to one core period (833 ps) by ``set_max_delay``. ``clk_core`` reaches
+the hub registers, the memories' clock gates and each tile's ``clk`` pin, and through the tiles' own trees their
+registers. ``clk_fab`` reaches only the fabric side of the FIFOs, the ingress stage among them, the fabric side of
+the reset control and the fabric chain.
 
 The fabric tree is three buffers deep and has no delay buffers at its root. Three groups of cells hang on the
 ``clk_fab`` port net itself, off the tree:
@@ -222,7 +254,7 @@ inputs the rest of their hold.
 The latencies below were measured in a flat analysis with every tile's netlist and parasitics in place, in
 functional mode. Each is the clock arrival at a register's clock pin, midway between early and late with the
 sign-off derates, from the clock edge at the input of the SDC's driving cell. The driving cell and the port
-wire take 5.1 ps of it on ``clk_core`` and 32.8 ps on ``clk_fab`` at SS, and 8.8 ps at the tile alone. The
+wire take 6.4 ps of it on ``clk_core`` and 38.2 ps on ``clk_fab`` at SS, and 16.4 ps at the tile alone. The
 registers include the spare flops.
 
 .. list-table::
@@ -237,69 +269,70 @@ registers include the spare flops.
      - Skew (ps)
    * - ``clk_core``
      - SS
-     - 9,126 hub
-     - 388.6
-     - 403.6
-     - 418.3
-     - 29.7
+     - 9,249 hub
+     - 407.0
+     - 420.7
+     - 431.7
+     - 24.7
    * - ``clk_core``
      - SS
-     - 26,824 in the tiles
-     - 385.9
-     - 397.5
-     - 409.8
-     - 23.9
+     - 26,880 in the tiles
+     - 393.6
+     - 415.7
+     - 434.8
+     - 41.2
    * - ``clk_core``
      - SS
-     - all 35,950
-     - 385.9
-     - 399.0
-     - 418.3
-     - 32.4
+     - all 36,129
+     - 393.6
+     - 417.0
+     - 434.8
+     - 41.2
    * - ``clk_core``
      - FF
-     - 9,126 hub
-     - 235.1
-     - 244.2
-     - 253.5
-     - 18.4
+     - 9,249 hub
+     - 246.4
+     - 253.8
+     - 259.8
+     - 13.4
    * - ``clk_core``
      - FF
-     - 26,824 in the tiles
-     - 233.9
-     - 243.5
-     - 252.0
-     - 18.1
+     - 26,880 in the tiles
+     - 241.4
+     - 254.9
+     - 268.5
+     - 27.1
    * - ``clk_core``
      - FF
-     - all 35,950
-     - 233.9
-     - 243.7
-     - 253.5
-     - 19.6
+     - all 36,129
+     - 241.4
+     - 254.6
+     - 268.5
+     - 27.1
    * - ``clk_fab``
      - SS
-     - 632 hub
-     - 116.3
-     - 122.9
-     - 126.7
-     - 10.4
+     - 628 hub
+     - 122.1
+     - 128.3
+     - 132.4
+     - 10.3
    * - ``clk_fab``
      - FF
-     - 632 hub
-     - 62.3
-     - 68.8
-     - 72.5
-     - 10.2
+     - 628 hub
+     - 64.4
+     - 70.5
+     - 75.7
+     - 11.3
 
-The tiles' registers see ``clk_core`` 6.1 ps before the hub's at SS and 0.7 ps before at FF. The port budgets
-count from the hub registers alone. The same flat analysis gives a worst setup slack of +29.3 ps at SS and
-+184.9 ps at FF, and a worst hold slack of +4.4 ps at FF and +7.4 ps at SS. The flat analysis runs in the layout
-tool's timer, because OpenROAD leaves the nets that cross a tile's edge without parasitics (see the flat timing
-run records).
+The fabric registers see ``clk_fab`` 128.3 ps after the edge at SS and 70.5 ps at FF, within the specification's
+170 ps at SS. The tiles' registers see ``clk_core`` 5.0 ps before the hub's at SS and 1.1 ps after them at FF. The
+port budgets count from the hub registers alone. The same flat analysis gives a worst setup slack of +9.8 ps at SS
+and +135.3 ps at FF, and a worst hold slack of +3.9 ps at FF and +12.7 ps at SS. The flat analysis runs in the
+layout tool's timer, because OpenROAD leaves the nets that cross a tile's edge without parasitics (see the flat
+timing run records).
 
-The tile alone, from its own ``clk`` pin, has 3,353 registers at 161.8 to 174.4 ps (mean 169.3, skew 12.6) at SS
-and 92.3 to 103.9 ps (mean 98.4, skew 11.6) at FF.
+The tile alone, from its own ``clk`` pin, has 3,360 registers at 169.7 to 181.6 ps (mean 176.0, skew 11.9) at SS
+and 94.5 to 107.1 ps (mean 101.7, skew 12.6) at FF.
 
 Memory clocks
 ~~~~~~~~~~~~~
@@ -310,14 +343,14 @@ clocked only in the cycles that use it. The memories' inputs need 50 ps of hold 
 clock them ahead of the registers where the tree allows it.
 
 On ``clk_core`` each gate hangs, through a tap buffer, on the tree net that should bring its clock 50 ps ahead of
-the hub registers' mean at SS. The 18 memory clock pins on ``clk_core`` arrive from 313.1 to 359.2 ps (mean
-338.6) at SS and from 184.5 to 210.4 ps (mean 199.3) at FF.
+the hub registers' mean at SS. The 18 memory clock pins on ``clk_core`` arrive from 335.8 to 384.8 ps (mean
+363.8) at SS and from 198.0 to 224.4 ps (mean 212.8) at FF.
 
 On ``clk_fab`` the gates already hang on the port net, and the shallow tree leaves them little time ahead of the
-registers. The six fabric memory clock pins arrive from 109.8 to 129.0 ps (mean 117.5) at SS and from 57.1 to
-75.7 ps (mean 64.7) at FF. Against the mean of the fabric registers they come 5.4 ps early at SS and 4.1 ps early
-at FF on average. The earliest is 13.1 ps (SS) and 11.7 ps (FF) ahead of that mean, and the latest 6.1 ps and
-6.9 ps behind it. The engine repairs the rest of the hold at the register files' fabric inputs with delay
+registers. The six fabric memory clock pins arrive from 116.9 to 135.5 ps (mean 124.4) at SS and from 59.6 to
+78.1 ps (mean 67.2) at FF. Against the mean of the fabric registers they come 3.9 ps early at SS and 3.3 ps early
+at FF on average. The earliest is 11.4 ps (SS) and 10.9 ps (FF) ahead of that mean, and the latest 7.2 ps and
+7.6 ps behind it. The engine repairs the rest of the hold at the register files' fabric inputs with delay
 cells.
 
 Balancing the chip's tree
@@ -325,43 +358,44 @@ Balancing the chip's tree
 
 The port budgets assume that the router's registers see ``clk_fab`` as late after the engine's ``clk_fab`` pin
 as the engine's fabric registers do, and that the register taking ``done`` sees ``clk_core`` as late as the hub
-registers. A chip tree balanced for release 1.2 must be balanced again, since both clocks moved:
+registers. A chip tree balanced for release 1.4 must be balanced again, since both clocks moved:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Release 1.2 (ps)
-     - Release 1.3 (ps)
+     - Release 1.4 (ps)
+     - Release 2.0 (ps)
      - Change (ps)
    * - ``clk_fab``
      - SS
-     - 258.7
      - 122.9
-     - -135.8
+     - 128.3
+     - +5.4
    * - ``clk_fab``
      - FF
-     - 153.4
      - 68.8
-     - -84.6
+     - 70.5
+     - +1.7
    * - ``clk_core``
      - SS
-     - 397.4
      - 403.6
-     - +6.2
+     - 420.7
+     - +17.1
    * - ``clk_core``
      - FF
-     - 241.5
      - 244.2
-     - +2.7
+     - 253.8
+     - +9.6
 
-These are the mean arrivals at the hub registers, counted as in the latency table above.
+These are the mean arrivals at the hub registers, counted as in the latency table above. Release 1.4's figures
+were measured on the 1.3 layout, whose tree cells and sinks the 1.4 ECO kept.
 
 The chip's timer takes the insertion delay from the engine's Liberty views. At the slew that the driving cell
-gives the port, their clock tree paths are 301.6 (min) to 419.4 ps (max) for ``clk_core`` and 81.5 to 99.3 ps for
-``clk_fab`` at SS, and 177.3 to 254.1 ps and 45.3 to 60.6 ps at FF. That slew is 19.9 ps on ``clk_core`` and
-85.4 ps on ``clk_fab`` at SS, and 10.1 ps and 42.7 ps at FF. Note that the ``clk_fab`` pin drives the six
+gives the port, their clock tree paths are 326.9 (min) to 440.0 ps (max) for ``clk_core`` and 81.1 to 99.0 ps for
+``clk_fab`` at SS, and 192.7 to 269.7 ps and 44.7 to 60.4 ps at FF. That slew is 21.9 ps on ``clk_core`` and
+97.6 ps on ``clk_fab`` at SS, and 11.2 ps and 47.9 ps at FF. Note that the ``clk_fab`` pin drives the six
 memory gates, the stage's tap and the tree directly.
 
 Resets
@@ -369,12 +403,15 @@ Resets
 
 ``rst_core_n`` and ``rst_fab_n`` are active low and asynchronous at the pins. Each is synchronized into both
 clocks by two-flop synchronizers, and each side resets on the OR of the two. They may come from any clock
-domain and in any order, and need no timing beyond the 889 ps bound inside the engine.
+domain and in any order, and need no timing beyond the 833 ps bound inside the engine.
 
 * The fabric side closes ``in_ready`` and ``out_valid`` as soon as it sees a reset request and resets its logic
   one ``clk_fab`` cycle later.
 * The core side stops popping the ingress FIFO, pushing the egress FIFO and writing banks at once, and resets
   its logic four ``clk_core`` cycles later, after the fabric side has closed both ports.
+* The tiles enter and leave reset two ``clk_core`` cycles after the hub's core logic, one cycle later than in
+  release 1.4, because each tile registers its reset. No port shows this, and a packet accepted after the ports
+  reopen reaches the tiles only after they have left reset.
 * ``done`` falls as soon as the core side sees a reset request, so it is low from the third ``clk_core`` edge of
   a reset. This holds for the first reset after power-up too.
 * A fabric reset clears the ingress stage with the FIFO's write pointer. A beat still in the stage is lost with
@@ -382,8 +419,8 @@ domain and in any order, and need no timing beyond the 889 ps bound inside the e
 * The ports reopen when both sides have left reset. The engine is ready for a packet when ``in_ready`` rises,
   and it drops beats until one arrives with ``in_first`` high.
 
-Each reset must be held low for at least four cycles of the slower clock: 5.33 ns in functional mode and
-40 ns in shift mode. A core reset clears the configuration and a fabric reset keeps it. No reset clears a
+Each reset must be held low for at least four cycles of the slower clock: 5.33 ns in functional mode and 40 ns in
+shift mode, as in release 1.4. A core reset clears the configuration and a fabric reset keeps it. No reset clears a
 bank. The outcome of each reset alone and in mid-transfer is given in the interface description.
 
 Twist selection
@@ -400,17 +437,21 @@ Long done pulse (release 1.4)
 Release 1.4 adds configuration bit 69, ``long_done``, which makes ``done`` two ``clk_core`` cycles long, so that an
 event unit sampling ``done`` at every second edge cannot miss it. The bit resets to 0, a core reset clears it and a
 fabric reset keeps it. A chip that never sets it sees the 1.3 pulse bit for bit. With the bit set, the pulse starts
-in the cycle where the 1.3 pulse starts, and two runs' pulses have at least 69 low cycles between them.
+in the cycle where the 1.3 pulse starts. Two runs' pulses have at least 73 low cycles between them at 0.833 ns (69
+at 0.889 ns), because the spacing is set by the run's egress words on ``clk_fab``.
 
-The change is a metal-only ECO on the 1.3 engine, built from four of the hub's spare clusters, and the tile does
-not change. No cell is added, moved or resized, and no wiring on M6 or above changes, so the outline, the pins, the
-LEF and the port budgets stay those of release 1.3. The clock tree keeps its cells and its sinks, because the
-delay register's spare flop already sat on the run-done register's leaf net. ``done`` is still driven by its register with no gate after it, and keeps
-its 400 ps output budget. A chip built around 1.3 therefore needs no new floorplan and no new balancing of its
-tree. The hand-off of release 1.4 is built from the ECO level, ``engine_eco2``, and its spare list marks the cells
-that the ECO uses, which a later ECO must leave alone. The release run of 1.4 measured the engine's timing, power and drop
-again on the ECO level, and they are those of release 1.3 within 0.6 ps and 0.01 mW. The Engine interface gives the port's behaviour
-in its section Done pulse.
+The change is a metal-only ECO on the 1.3 engine, built from four of the hub's spare clusters, and the tile does not
+change. No cell is added, moved or resized, and no wiring on M6 or above changes, so the outline, the pins, the LEF
+and the port budgets stay those of release 1.3. The clock tree keeps its cells and its sinks, because the delay
+register's spare flop already sat on the run-done register's leaf net. ``done`` is still driven by its register with
+no gate after it, and keeps its 400 ps output budget. A chip built around 1.3 therefore needs no new floorplan and
+no new balancing of its tree. The hand-off of release 1.4 was built from the ECO level, ``engine_eco2``, and its
+spare list marked the cells that the ECO used. The release run of 1.4 measured the engine's timing, power and drop
+again on the ECO level, and they are those of release 1.3 within 0.6 ps and 0.01 mW. The Engine interface gives the
+port's behaviour in its section Done pulse.
+
+Release 2.0 holds the change in its sources and is built by the full flow, so its ``done`` pulse is 1.4's and every
+spare cell is free.
 
 Scan
 ----
@@ -423,9 +464,11 @@ the tree stands. Each chain ends on the flop nearest its scan output. Chains 0 t
 chains, chain ``2i`` and ``2i + 1`` through ``u_tile_i``, with only port buffers between the pins and the tile. A
 chain of odd polarity gives back its input inverted.
 
-Both levels are new netlists, so patterns must be generated from the 1.3 netlists of the tile and the engine.
+Both levels are new netlists, so patterns must be generated from the 2.0 netlists of the tile and the engine.
 The ingress stage's flops are on the fabric chain (19). Every spare flop is on a chain of its own clock: 32 in
-each tile, 82 in the hub's core chains and 4 in the fabric chain. A spare flop's D is tied low, so it captures 0.
+each tile and 94 in the hub's core chains. Each spare flop takes the clock of the register nearest to it, and in
+release 2.0 every hub cluster took ``clk_core``, so the fabric chain holds no spare flop. A spare flop's D is tied
+low, so it captures 0.
 The lengths below were traced from the final netlists through the scan input pins.
 
 .. list-table::
@@ -438,28 +481,28 @@ The lengths below were traced from the final netlists through the scan input pin
      - Output
    * - 0, 2, 4, 6, 8, 10, 12, 14
      - ``clk_core``
-     - 1,676
+     - 1,680
      - chain 0 of ``u_tile_0`` to ``u_tile_7``
      - true
    * - 1, 3, 5, 7, 9, 11, 13, 15
      - ``clk_core``
-     - 1,677
+     - 1,680
      - chain 1 of ``u_tile_0`` to ``u_tile_7``
-     - inverted
+     - true
    * - 16, 17, 18
      - ``clk_core``
-     - 3,042
+     - 3,083
      - hub
-     - true
+     - inverted
    * - 19
      - ``clk_fab``
-     - 632
+     - 628
      - hub, fabric side
      - true
 
-The chains hold 36,582 flops, and every scan flop of both levels is on one. A full load takes 3,042 shift cycles
-(30.42 us at 10 ns), 11 more than in release 1.2. The tile's chains alone are chain 0 (1,676 flops, true) and
-chain 1 (1,677 flops, inverted).
+The chains hold 36,757 flops, and every scan flop of both levels is on one. A full load takes 3,083 shift cycles
+(30.83 us at 10 ns), 41 more than in release 1.4. The tile's chains alone are chain 0 and chain 1, of 1,680 flops
+each, both true.
 
 Spare cells
 -----------
@@ -486,15 +529,15 @@ Both levels carry spare cells for metal-only ECOs, in clusters that all hold the
    * - tile (each copy)
      - 16
      - 192
-     - 1.01% of 19,052
-     - 12.87 um (limit 20 um)
+     - 0.96% of 20,018
+     - 12.97 um (limit 20 um)
    * - hub
-     - 43
-     - 516
-     - 0.96% of 53,743
-     - 28.60 um (limit 30 um)
+     - 47
+     - 564
+     - 1.00% of 56,345
+     - 25.86 um (limit 30 um)
 
-The whole engine thus holds 171 clusters and 2,052 spare cells. In the tile the clusters sit on a 4 x 4 grid
+The whole engine thus holds 175 clusters and 2,100 spare cells. In the tile the clusters sit on a 4 x 4 grid
 over the core. In the hub one cluster sits in each of the six crossbar channels, at the mid-height of each bank
 row, because the cells at the bank pins are too far from any other place. The hub's other clusters follow the
 logic, several of them along the south edge by the FIFOs and feeders. No spare cell lies in a macro halo or in
@@ -504,7 +547,7 @@ The gates and the tie cell are fixed and ``dont_touch``. Every gate input and bo
 cluster's own tie net, and every gate output is open. Any spare pin is therefore reconnected by a change of
 metal and vias alone. The spare flops are clocked from a leaf of the tree like any other sink, behind no clock
 gate, so an ECO that takes one needs no clock wiring. Each keeps its place in its scan chain, and an ECO
-rewires only its D and Q. Repair may resize a spare flop, and three of the hub's are now x3 or x4, so an ECO
+rewires only its D and Q. Repair may resize a spare flop, and two of the hub's are now x4, so an ECO
 should take each cell's type from the hand-off list.
 
 The hand-off lists every spare cell of a level in ``dsl_<level>_spare_cells.txt``, with its type, cluster, lower
@@ -520,10 +563,13 @@ pitch off, so that the bumps of the two rails alternate 35 um apart. 52 VDD and 
 outside the notch. Each pad feeds the M9 straps of its own net that it covers, at 540 VDD and 444 VSS feed
 points, which are the sign-off's power sources.
 
-On the workload run of the testbench at the typical corner the engine draws 174.11 mW, which is 248.7 mA on each
-rail at 0.70 V, or 4.78 mA a VDD bump and 6.72 mA a VSS bump on average. Of this, the eight tiles take 74.92 mW
-(9.36 mW, 13.4 mA a rail each), the memories 67.03 mW and the hub's cells 32.16 mW. The 32 engines of the node
-draw 7.96 A a rail. Release 1.2 drew 173.17 mW.
+On the workload run of the testbench at the typical corner the engine draws 184.06 mW in the 2.0 record run,
+which is 262.9 mA on each rail at 0.70 V, or 5.06 mA a VDD bump and 7.11 mA a VSS bump on average. Of this, the
+eight tiles take 81.18 mW (10.15 mW, 14.5 mA a rail each), the memories 68.33 mW and the hub's cells 34.55 mW.
+The 32 engines of the node draw 8.41 A a rail. Release 1.4 drew 174.11 mW.
+
+The workload takes 12.292 ``clk_core`` cycles a site, which is 10.24 ns at 0.833 ns against 10.92 ns in release
+1.4. A site therefore costs 1.88 nJ, against 1.90 nJ in 1.4.
 
 The static drop limit of 2% per rail is split as 0.5% in the tile and 1.5% at the engine, because the drops
 add. The engine's drops are measured from the bump feed points, so the package and the bumps come on top.
@@ -538,28 +584,28 @@ add. The engine's drops are measured from the bump feed points, so the package a
      - Where
    * - engine
      - VDD
-     - 5.99 mV, 0.856%
+     - 4.28 mV, 0.611%
      - 1.5%
-     - a ``clk_core`` tree buffer at (129.82, 291.33) um
+     - a ``clk_core`` tree buffer at (79.87, 112.59) um
    * - engine
      - VSS
-     - 4.72 mV, 0.675%
+     - 4.06 mV, 0.580%
      - 1.5%
-     - a ``clk_fab`` tree buffer at (139.64, 19.98) um
+     - a ``clk_core`` tree buffer at (177.07, 150.66) um
    * - tile
      - VDD
-     - 1.96 mV, 0.281%
+     - 1.69 mV, 0.241%
      - 0.5%
-     - a clock leaf buffer at (47.68, 69.93) um in the tile
+     - a clock leaf buffer at (36.02, 57.51) um in the tile
    * - tile
      - VSS
-     - 2.05 mV, 0.293%
+     - 2.24 mV, 0.320%
      - 0.5%
-     - a filler cell at (36.40, 63.18) um in the tile
+     - the same clock leaf buffer, at (36.02, 57.78) um
 
 The engine's analysis draws each tile's current at one supply node of the tile. There the engine's drop is at
-most 0.481% on VDD (``u_tile_1``) and 0.470% on VSS (``u_tile_4``). Added to the tile's own worst drop, a tile's
-cells see at most 0.762% on VDD and 0.763% on VSS.
+most 0.531% on VDD (``u_tile_1``) and 0.533% on VSS (``u_tile_4``). Added to the tile's own worst drop, a tile's
+cells see at most 0.772% on VDD and 0.853% on VSS.
 
 Notch keep-out
 --------------
@@ -580,10 +626,9 @@ Free M6 tracks over the tile
 
 The tile routes its signals on M1 to M5, and its LEF obstructs those layers over the whole tile. On M6 it has
 only its supply straps, 14 pairs of 0.288 um VDD and VSS straps at a pitch of 5.4 um, so engine wires can cross
-a tile on M6 between them. Each tile lies under 1,169 horizontal M6 tracks of 0.064 um pitch (1,168 for
-``u_tile_3``). Of these, 140 are under a strap and 45 or 46 more are within the strap's spacing, which leaves 983
-or 984 free (84.1 to 84.2%), in runs of 71 or 72 tracks between strap pairs and shorter runs at the tile's north
-and south edges.
+a tile on M6 between them. Each tile lies under 1,181 or 1,182 horizontal M6 tracks of 0.064 um pitch. Of these,
+140 are under a strap and 45 or 46 more are within the strap's spacing, which leaves 995 to 997 free (84.3%), in
+runs of 71 or 72 tracks between strap pairs and shorter runs at the tile's north and south edges.
 
 Timing the shift mode
 ---------------------
@@ -611,9 +656,9 @@ once for each pin (STA-1521) that the propagated 1 differs from the constraint.
 
 A timer that keeps the rising arc with the test pin high can drop these lines. A chip-level run that times the
 engine or the tiles by their netlists in shift mode needs the same lines, or the same change to the library. The
-hand-off read-back stops on any clock gate that passes no rising edge. With these lines the engine's shift-mode
-port slacks equal sign-off's to within 0.001 ps, and ``in_data`` hold into the stage is +8.6 ps at FF in both
-modes.
+hand-off read-back stops on any clock gate that passes no rising edge. On release 1.3's hand-off the read-back
+with these lines gave the engine's shift-mode port slacks equal to sign-off's within 0.001 ps, and ``in_data``
+hold into the stage at +8.6 ps at FF in both modes. The read-back of the 2.0 hand-off has not been run yet.
 
 Estimates
 ---------
@@ -624,6 +669,6 @@ figures rest on them and are estimates:
 * every timing arc of the engine's Liberty views that passes through a memory, such as the arcs of ``out_ready``,
   which enables the egress register files' read (the ingress pins now end at flops and reach no memory)
 * the memories' clock-pin latencies and their arrival against the fabric registers
-* the memories' power, whose 45.00 mW of the 67.03 mW is the sign-off configuration's estimate of 3.0 mW per
+* the memories' power, whose 45.00 mW of the 68.33 mW is the sign-off configuration's estimate of 3.0 mW per
   256x128 SRAM and 1.5 mW per 128x64 register file, and with it the engine's power, the rail currents, the
   current per bump and every static drop of the engine.
