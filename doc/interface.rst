@@ -260,8 +260,8 @@ Release 1.4 adds ``long_done`` as a metal-only ECO on the 1.3 engine. Its reset 
 zeros in configuration bit 69 sees the 1.3 ``done`` pulse bit for bit. The other ports, their timing and the
 pins are those of release 1.3.
 
-Release 2.0 runs ``clk_core`` at 0.833 ns (1.2 GHz) with the function of release 1.4, ``long_done`` included
-(new in 2.0). The outline, the pins and the LEF are those of 1.4, and the port budgets are unchanged in ns.
+Release 2.0 runs ``clk_core`` at 0.833 ns (1.2 GHz, new in 2.0) with the function of release 1.4, ``long_done``
+included. The outline, the pins and the LEF are those of 1.4, and the port budgets are unchanged in ns.
 Latencies counted in ``clk_core`` cycles are those of 1.4, so the figures in ns that depend on the core period
 are shorter. A host sees the same words in the same order, and a site takes at most 10.38 ns on the sustained
 workload against 10.92 ns in 1.4.

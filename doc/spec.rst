@@ -935,7 +935,7 @@ measured on the routed databases.
      - at most one cell on the data input and one on the scan input of each new flop
    * - Scan
      - 7 flops more a tile, 1,680 in each of its two chains
-     - 108 flops more in the core chains 16 to 18
+     - 108 flops more in the core chains 16 to 18, with the spare flops 123 more
    * - Timing repair at 833 ps
      - measured
      - measured
@@ -1193,7 +1193,9 @@ synchronizer.
 The ingress stage's flops are on ``clk_fab`` and join the fabric chain. The spare flops are on the chains too (see
 Spare cells). In release 1.4 each tile chain holds 1,676 or 1,677 flops, the hub's core chains 16 to 18 hold 3,042
 each and the fabric chain 632, so a full load takes 3,042 shift cycles. The chains hold 36,582 flops in all.
-Release 2.0 adds 7 flops to each tile, whose chains hold 1,680 each, and 108 to the hub's core chains (new in 2.0).
+In release 2.0 (new in 2.0) each tile chain holds 1,680 flops, the hub's core chains 3,083 each and the fabric chain
+628, 36,757 flops in all. Each tile adds 7 flops. The hub's core chains add 123, of which 108 are the twist's product
+bits and the rest spare flops, whose clusters follow the cell count.
 
 Spare cells
 -----------
