@@ -356,9 +356,11 @@ of ECO 2. The G rows carry the findings of the design review of release 2.0.
        (146 um2), so the release would fail, or three goals would be raised without a reason.
      - high
      - The cell-area goal of each level is 5% above 1.4 (tile 3,238.7 um2, engine 8,662.2 um2) in place of 1.1's
-       bars, with the reason in the sign-off configurations. The specification counts the growth and the hold
-       repair by cause, from the stage flops that the RTL adds (7 a tile, 108 in the twist) and the measured
-       repair (Size, Area and hold repair in release 2.0).
+       bars, with the reason in the sign-off configurations. The size report's hold bars are the tile's 2.0
+       count by cause with a tenth more (156 in place of 82) and the hub's 630, whose causes 2.0 keeps (614
+       measured). The specification counts the growth and the hold repair by cause, from the stage flops that
+       the RTL adds (7 a tile, 108 in the twist) and the measured repair (Size, Area and hold repair in release
+       2.0). The area goals and the tile's hold bar changed in two commits, not one.
      - the size report by cause (``make size-report``, ``make hold-causes``) and the cell-area goals of both
        levels in the release run
    * - G2

@@ -940,9 +940,50 @@ measured on the routed databases.
      - measured
      - measured
 
-The size report (``make size-report``) gives the cells that layout adds by kind and area, and ``make
-hold-causes`` gives every hold repair cell by cause. Their figures for the release's layouts, against 1.4's
-table above, are in the release record.
+The hold repair cells by cause, as ``make hold-causes`` counts them at FF on the sign-off parasitics of 1.4's and
+2.0's record runs, set the size report's bars. No new flop needed a hold cell of its own but the tile's reset
+register, whose data comes from a port. The tile's port cause grew because setup repair at 833 ps puts faster
+cells on the input ports, while the input registers see their clock about 100 ps after the tile's clock pin at
+FF and take their data with no delay. Its bar is the 2.0 count with a tenth more for the spread between layouts.
+The hub's causes are 1.4's, so it keeps the bar of 630 (1.1's 69, one for each of the 304 register file inputs on
+``clk_fab`` and one for each of the 257 stage flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Tile 1.4
+     - Tile 2.0
+     - Hub 1.4
+     - Hub 2.0
+   * - Ports
+     - 72
+     - 116 (90 ends; ``spin_data`` 74, ``link_data`` 22)
+     - 261
+     - 262 (256 ``in_data`` delay cells)
+   * - Memory pins
+     - 0
+     - 0
+     - 307
+     - 313
+   * - Scan hops
+     - 7
+     - 25
+     - 26
+     - 19
+   * - Other flop to flop
+     - 0
+     - 0
+     - 15
+     - 20
+   * - Total, bar
+     - 79, 82
+     - 141, 156
+     - 609, 630
+     - 614, 630
+
+The size report (``make size-report``) gives the cells that layout adds by kind and area. Its figures for the
+release's layouts are in the release record.
 
 Floorplan
 ---------

@@ -4,127 +4,119 @@ The engine applies the inverse twisted term times the Wilson hopping term to one
 doublet, for a block of the local lattice held in on-chip banks. It is one of 32 engines on a lattice QCD node
 chip. Eight identical hopping tiles each take one of the eight directions and work on the same output site in
 lockstep, and the hub sums their results, applies the twist and streams the result out. It is hardened in ASAP7
-at 1.125 GHz as two levels: the tile (`dsl_tile`, 8 copies) and the engine (`dsl_engine`, an L-shaped top with
+at 1.2 GHz (1.125 GHz up to release 1.4) as two levels: the tile (`dsl_tile`, 8 copies) and the engine (`dsl_engine`, an L-shaped top with
 18 SRAM macros).
 
 <img src="doc/images/engine_placement.png" width="360" alt="Engine placement: the west tile column, the hub band with the spinor and link banks, and the four mirrored tiles in the southeast quarter; the northeast notch is empty">
 
 ## Targets and results
 
-Main is release 2.0 under way: the 1.2 GHz speed grade of the same engine, `clk_core` at 833 ps at both levels,
-with 1.4's function and an engine that drops into 1.4's place on the chip with the same outline, pins and LEF.
-Its first step merged ECO 2 into `rtl/`, `tb/` and `models/` and retired level `engine_eco2`; the constraints
-hold `clk_core` at 833 ps. No 2.0 layout is signed off yet, so the figures below are those of release 1.4
-(commit 0ffaee3), which `git worktree add ../yerres-1.4 0ffaee3` rebuilds.
+This is release 2.0, the 1.2 GHz speed grade of release 1.4. `clk_core` runs at 833 ps at both levels, and the
+function is 1.4's, `long_done` included. The engine drops into 1.4's place on the chip: its outline, pins and
+obstructions equal 1.4's LEF (`make lef-compare`), and only the timing views change. ECO 2 is merged into `rtl/`
+and `tb/`, so level `engine_eco2` is retired, and the locked bench is 1.4's.
 
-Release 1.4 It adds configuration bit 69, `long_done`, which holds the `done` output for a second
-`clk_core` cycle, so that the node's event unit, which samples `done` at every second edge, sees every pulse.
-With the bit clear, `done` is release 1.3's pulse bit for bit. The change is a metal-only ECO on the 1.3
-engine, level `engine_eco2`, built from 15 cells of four spare clusters with new wiring on M2 to M5 alone
-(`runs/eco-02-long-done.rst`). The tile, the 1.3 engine and the sources in `rtl/`, `tb/` and `models/` are those
-of release 1.3, and the change's RTL, model and bench edits are the patches in `eco/`.
+Three RTL changes close the period, each for the path that a run at 833 ps reported (`runs/rtl-01-833ps.rst`).
+The tile registers its reset ahead of the fan-out to its clock gates, each lane half selects its link operand
+by a register of its own, and the twist keeps each product as two partial products. None adds a stage or a
+cycle of latency, so the tile's result schedule, the hub's copy of it and the egress credit are 1.4's. The tile
+port budgets were derived again from the hub's measured share on 1.4's layout. The tile grows to 75.60 um so
+that it stays at 60% utilization, and the engine's channels absorb the growth inside the same L. One cell of the
+tile is swapped in the ECO stage for a via rule that the router does not model.
 
-The 1.4 figures come from one run of `make signoff THREADS=8` on a clean checkout of 0ffaee3 with an
-empty build folder, which gave SIGNOFF PASS at `tile`, `engine` and `engine_eco2` with the sign-off command's
-release bars and passed every own check (`runs/release-05.rst`). The 1.3 figures come from the same command on
-5b5e7c6 (`runs/release-04.rst`). The tile of 1.4 is that of 1.3.
+The 2.0 figures were recorded by whole `--record` runs on the layouts of 995c66f, which gave SIGNOFF PASS at
+`tile` and `engine`. The release run (`runs/release-06.rst`) is `make signoff THREADS=8` on a clean checkout of
+2e20d61 with an empty build folder and the release bars. The 1.4 figures come from the same command on
+0ffaee3 (`runs/release-05.rst`), where the engine was level `engine_eco2`.
 
-| Target | Specification | Tile 1.3 and 1.4 | Engine 1.3 | Engine 1.4 (ECO) |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | PASS, release bars | PASS, release bars | PASS, release bars |
-| Core clock setup, func | 889 ps at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | +10.8 ps | +29.7 ps | +29.9 ps |
-| Hold, func and shift | 8 ps uncertainty, at FF and SS | +3.3 FF, +19.9 SS | +4.5 FF, +7.4 SS | +4.6 FF, +8.0 SS |
-| ECO paths | 1.4: not the engine's worst | | | setup at least +372.9 ps SS, hold at least +19.1 ps FF |
-| Metal-only change | 1.4: no cell added, removed, resized or moved; V5 and above unchanged | | | 0, 0, 0, 0; unchanged |
-| Flat timing | tile budgets hold across the hierarchy | | setup +29.3, hold +4.4 | setup +29.5, hold +4.5 |
-| Throughput | at most 13.2 cycles a site (k = 3), with bank conflicts | | 12.28 | 12.28 |
-| Alternating twist selections | within one cycle a run of one selection | | 0.17 cycles a run | 0.17 cycles a run |
-| Fabric register latency | 1.3: at most 170 ps at SS | | 122.9 ps SS, 68.8 ps FF | unchanged |
-| Hold repair cells | 1.3: tile at most 82; hub at most 630 | 79 | 609 | 609 |
-| Spare cells | 0.5 to 2% of placed cells; every cell within 20 um (tile) or 30 um (hub) of a cluster | 192 in 16 clusters, 1.01%, 12.9 um | 516 in 43 clusters, 0.96%, 28.6 um | 15 in use, 39 clusters complete, 39.4 um to them (not judged) |
-| Outline | tile at most 5,600 um2 at 60%; engine an L, box at most 137,700 um2 | 5,593.5 um2, 58.9% | 137,598.8 um2 | 137,598.8 um2 |
-| SLVT share | at most 32% at each level | 9.8% | 3.4% | 3.4% |
-| Static IR drop | 2% per rail, 0.5% tile and 1.5% engine | 0.29% | 0.86% | 0.86% |
-| Power on the workload, TT | at most 209.8 mW | 9.36 mW | 174.11 mW | 174.11 mW |
-| Cell area (`cell_area_um2`), spares included | 1.3: at most 1.0's, tile 3,135.71 um2, engine 8,274.15 um2 | 3,084.52 um2 | 8,249.76 um2 | 8,249.76 um2 |
-| Placed cells | about 235,000 | 19,052 | 53,743 hub, 206,159 in all | the same |
-| Scan | full scan and clock gating | 2 chains, 3,353 flops | 20 chains, 36,582 flops | the same chains |
+| Target | Specification | Tile 1.4 | Tile 2.0 | Engine 1.4 | Engine 2.0 |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS at every level | PASS | PASS (record run) | PASS | PASS (record run) |
+| Core clock | 889 ps in 1.4, 833 ps in 2.0, at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 889 ps | 833 ps | 889 ps | 833 ps |
+| Setup, func SS | at least 0 | +10.8 ps | +20.7 ps | +29.9 ps | +8.1 ps, a scan input in func mode; +9.8 ps flat |
+| Hold, func and shift | 8 ps uncertainty, at FF and SS | +3.3 FF, +19.9 SS | +7.6 FF, +25.8 SS | +4.6 FF, +8.0 SS | +3.9 FF, +12.7 SS |
+| Flat timing | tile budgets hold across the hierarchy, SS and FF | | | setup +29.5, hold +4.5 | setup +9.8, hold +3.9 |
+| Worst spinor path into a tile | every `spin_*` end at SS, flat | | | | +89.7 ps, hub share 558.3 ps of the 615 ps budget |
+| Throughput | at most 12.45 cycles and 10.38 ns a site in 2.0; the locked bound | | | 12.28 cycles, 10.92 ns | 12.292 cycles, 10.24 ns |
+| Energy a site | workload power times site time, at most 1.958 nJ | | | 1.901 nJ | 1.885 nJ |
+| Power on the workload, TT | at most 209.8 mW | 9.36 mW | 10.15 mW | 174.11 mW | 184.06 mW |
+| Cell area (`cell_area_um2`), spares included | 2.0: at most 5% above 1.4 (tile 3,238.7, engine 8,662.2 um2) | 3,084.52 um2 | 3,146.68 um2 | 8,249.76 um2 | 8,462.71 um2 |
+| Hold repair cells | 2.0: tile at most 156, hub at most 630 | 79 | 141 | 609 | 614 |
+| Utilization | tile 60% | 58.9% | 58.8% | | |
+| Outline | tile at most 5,800 um2 at 60%; engine 1.4's L | 74.79 um, 5,593.5 um2 | 75.60 um, 5,715.4 um2 | 137,598.8 um2 | 137,598.8 um2, LEF equal to 1.4's |
+| Spare cells | 0.5 to 2%; every cell within 20 um (tile) or 30 um (hub) of a cluster | 192, 1.01%, 12.9 um | 192, 0.96%, 13.0 um | 516, 0.96%, 28.6 um | 564, 1.00%, 25.9 um |
+| Fabric register latency | at most 170 ps at SS | | | 122.9 ps | 128.3 ps |
+| Static IR drop | 0.5% tile, 1.5% engine | 0.29% | 0.32% | 0.86% | 0.61% |
+| SLVT share | at most 32% | 9.8% | 11.6% | 3.4% | 6.9% |
+| Alternating twist selections | within one cycle a run | | | 0.17 cycles a run | 0.00 cycles a run |
+| Placed cells | about 235,000 | 19,052 | 20,018 | 53,743 hub, 206,159 in all | 56,345 hub, 216,489 in all |
+| Scan | full scan and clock gating | 2 chains, 3,353 flops | 2 chains, 3,360 flops | 20 chains, 36,582 flops | 20 chains, 36,757 flops |
 
-IR drop is the worse rail. The engine's power counts the tiles and the memories; its hold, area, latency and spare
-figures are the hub's. The figures that touch the SRAMs and register files are estimates, because their views are
-typical only. The hold repair cells of 1.3 include the 256 delay cells that serve as the port buffers of `in_data`,
-and the bar of 630 is 1.1's 69 plus one for each of the 304 register-file inputs on `clk_fab` and one for each of
-the 257 stage flops (`make hold-causes`, `make size-report`). The ECO paths are the ends of the three new
-registers and of the done register, timed on sign-off's parasitics by the flat timing. On an ECO layout the
-spare check judges the used cells against the stage's list and reports the reach to the clusters still complete;
-the reach bars belong to the base layout.
+IR drop is the worse rail. The engine's power counts the tiles and the memories; its hold, area, latency and
+spare figures are the hub's. The figures that touch the SRAMs and register files are estimates, because their
+views are typical only. The engine's worst setup end is a scan input timed in func mode with the fabric ports'
+500 ps budget; its worst register-to-register end is in the flat timing. The hold repair counts are by cause in
+`make hold-causes`: the tile's 141 are 116 on 90 port ends and 25 scan hops, and the hub's 614 are 262 at ports
+(the 256 `in_data` delay cells among them), 313 at memory pins, 19 scan hops and 20 others.
 
-`make` on this release rebuilds the 1.3 tile and engine byte for byte before the ECO. To rebuild release 1.3 as
-it was released:
+To rebuild release 1.4 as it was released:
 
-    git worktree add ../yerres-1.3 5b5e7c6
-    cd ../yerres-1.3 && make signoff THREADS=8
+    git worktree add ../yerres-1.4 0ffaee3
+    cd ../yerres-1.4 && make signoff THREADS=8
 
 ## Status
 
 Closed:
 
-- All three levels sign off in release 1.4, in one whole run with the release bars on the release commit. The
-  figures were recorded in `runs/signoff.csv` by separate whole `--record` runs on the same layouts (1.3's for
-  the tile and the engine), because the command takes the release bars and `--record` only in separate runs.
-- The ECO is metal-only: sign-off's `[frozen]` check finds no cell added, removed, resized or moved, the ports,
-  pins, outline, placement and base layers unchanged, and no change in the wiring of V5 to V9 and the pad layer.
-  The spares keep their names, and sign-off's equivalence and RTL checks pass on the ECO's netlist.
-- The project's own checks passed on every final layout: floorplan and scan, utilization (tile), channels, SLVT
-  share, the scan shift of all 20 chains, the four-state reset simulation on the RTL of 1.3 and of the ECO, the
-  flat timing with the ECO's own ends, the spare cells at both levels and on the ECO layout with its list, each
-  with its cut, and the fabric clock tree.
-- The locked release 1.3 bench passes unchanged on the ECO's RTL and in the sign-off command's gate simulation of
-  its netlist. The patched bench adds the `long_done` test (setting and resets, back-to-back shortest runs,
-  resets in either cycle of a pulse, configurations that meet a pending pulse, and a half-rate sampler at both
-  phases), each part checked against the model and each seen to fail on a faulty copy (`make long-done-bench-cut`).
-- `make handoff-readback` passes: the hand-off of 1.4 is built from the ECO level, and its spare list marks the
-  15 cells in use.
+- Both levels sign off at 833 ps by whole `--record` runs, which wrote `runs/signoff.csv`. The release run with
+  the release bars and the hand-off read-back are in `runs/release-06.rst`.
+- The engine's LEF equals release 1.4's in outline, pins and obstructions, and the tile's pin rows (names,
+  layers, sizes, order and steps) equal 1.4's; each comparison is seen to fail on a cut copy (`make lef-compare`,
+  `make lef-compare-cut`).
+- The locked 1.4 bench passes unchanged on the RTL and in the sign-off command's gate simulation of each netlist.
+  The reset check passes on the RTL and on both final netlists at 833 ps (`runs/reset-01-netlist.rst`).
+- A load with a row count of 0 is specified and tested, a test shows that no run is accepted while the core is
+  in reset, and the ingress FIFO's own bench holds its read enable and stage gate enables low when no word
+  moves, each seen to fail on its mutant (`runs/bench-03-survivors.rst`).
+- Every own check passed on the 2.0 layouts: floorplan and scan, utilization, channels, Vt share, the scan shift
+  of all 20 chains, spares with their cut, the fabric clock tree, flat timing with the split of every tile input
+  path, and the LEF comparison.
 
 Open and weak points:
 
+- The engine's setup margin is thin: +8.1 ps at a func-mode scan input, +9.8 ps in the flat timing, against
+  +29.9 ps in 1.4. The twist and the sum are within 10 ps of it.
+- The whole engine places 216,489 cells, 1.5% over the size report's goal of release 1.0's 213,192, because
+  timing repair at 833 ps added cells to both levels. `make size-report` fails on it, the area goals hold.
+- A run accepted while the core is in reset (the ingress feeder's hold stuck at 0) changes no port, since the core
+  reset clears it before any word leaves. Only the run checker bound in the project's own runs catches it
+  (`make engine-cases`), and the FIFO's two enables stuck on are caught only by its bench's bound checkers. Sign-off's
+  benches may not look into the design, so these stay listed misses for its mutant draws.
+- The netlist reset check runs at zero delay but for the flops' 10 ps, with no SDF, and only `done` has a cut.
+- No placement rule holds the bank data and hold registers or the stall replicas; timing-driven placement puts
+  them near the tiles' ports and on the hub edge facing each tile, and the flat timing covers their paths.
 - The memory views are typical only, so every figure that rests on them is an estimate.
-- The sign-off command's RTL check proves the twist products and the sum's half sums only on random runs
-  (`runs/equivalence-01-twist.rst`).
-- The fabric memories are clocked only about 5 ps ahead of the fabric registers at SS, so the register files'
-  inputs on `clk_fab` take 307 delay cells; the stage's inputs take 256 more, as port buffers. Every hold count
-  and latency moved by tens of cells and picoseconds between layouts that differed only a little, because the tree
-  came out with a different depth each time (`runs/base-01-spares-ingress.rst`).
-- The hub's cell area is 24.4 um2 under its bar, within the spread between such layouts.
-- The ECO's mutant draw leaves two survivors in code that 1.3 already had: a load whose row count is 0, which
-  the specification does not define, and a run accepted during reset, which the core reset clears four cycles
-  later. The reset check fails on the synthesized netlists of both 1.3 and 1.4 (the run stops after 24 of 48
-  words) for a cause not found, so it stands on the RTL only.
-- The hub keeps 39 complete spare clusters; the worst reach from a logic cell to one of them is 39.4 um.
-- OpenSTA as installed passes no rising edge through the kit's clock gates while their test pin is held high,
-  which in shift mode leaves the flops and memories behind all 40 hub gates and the 11 gates of each tile
-  untimed. Sign-off, the flat timing and the session that writes the hand-off SDC read the sequential libraries
-  with the condition that causes this removed. The shift-mode hand-off SDCs set those test pins to don't care for
-  integrators on the kit's own libraries, and the read-back uses those libraries. With that,
-  `make handoff-readback` passes, and the engine's netlist read-back equals sign-off in both modes
-  (`runs/handoff-02-shift-gates.rst`). On the release 1.3 commit it failed on five shift-mode figures.
-- The ingress FIFO's mutant draw leaves two survivors that only power shows: a read enable and a stage gate's
-  enable stuck on. The FIFO holds 130 words when the core side is not taking them, two in its output slots.
-- The hub's timing repair buffers and its ungated register arrays are unchanged since 1.1.
-- The tiles' Liberty views are slightly optimistic for hold at the engine's ports; the flat timing covers it.
-- The hub's tightest setup path is the sum's adder from `u_sum.capture_part` to `u_sum.half_sum` (+29.9 ps at SS
-  in 1.4); the twist multiply comes close behind.
+- The sign-off command's RTL check proves the twist's partial products and the sum's half sums only on random
+  runs.
+- OpenSTA as installed passes no rising edge through the kit's clock gates while their test pin is held high;
+  sign-off, the flat timing and the hand-off SDC writer read the sequential libraries with that condition removed
+  (`runs/handoff-02-shift-gates.rst`).
+- The hub's timing repair buffers and its ungated register arrays are unchanged since 1.1, and the tiles'
+  Liberty views are slightly optimistic for hold at the engine's ports; the flat timing covers it.
 
 The locked limits plan 54,000 cells at the tile and 38,000 at the engine, twice the requirements' estimates; the
 size checks pass against them, and the specification gives the built sizes.
 
 The RTL was frozen at commit 3840c50. Release 1.1 changed it twice, release 1.2 as an ECO, release 1.3 by the
-merge of that ECO and the ingress stage, and release 1.4 as a metal-only ECO whose RTL change stays a patch, each
-with its reason in `runs/`.
+merge of that ECO and the ingress stage, release 1.4 as a metal-only ECO, and release 2.0 by the merge of that
+ECO and the three changes for 833 ps, each with its reason in `runs/`.
 
 ## Older releases
 
-A checkout of an older release's commit rebuilds it as released. Release 1.3 is built above; 1.2, 1.1 and 1.0:
+A checkout of an older release's commit rebuilds it as released. Release 1.4 is built above; 1.3 to 1.0:
+
+    git worktree add ../yerres-1.3 5b5e7c6
+    cd ../yerres-1.3 && make signoff THREADS=8
 
     git worktree add ../yerres-1.2 79a3609
     cd ../yerres-1.2 && make signoff THREADS=8
@@ -149,7 +141,8 @@ the `long_done` test's cuts (`make long-done-bench-cut`), the engine's second be
 offered during a reset with its cuts (`make engine-cases`, `make engine-cases-cut`), the ingress FIFO's own bench
 with its cuts and its mutant draw, the tile's flow through global placement with an
 equivalence proof of its netlist, the engine's flow on the tile's views, the early sign-off of both placed
-levels, and the project's floorplan, channel, scan and Vt checks and the clock tree check's cut.
+levels, the project's floorplan, channel, scan and Vt checks, the clock tree check's cut and the LEF
+comparison's cut.
 
     make tile            # tile to GDS, LEF and SS/TT/FF Liberty under build/tile
     make engine          # the tile, then the engine to GDS, LEF and Liberty under build/engine
@@ -158,6 +151,7 @@ levels, and the project's floorplan, channel, scan and Vt checks and the clock t
     make handoff         # the hand-off views of both levels, after make signoff
     make handoff-readback
     make size-report     # cells by unit, what layout added with its area, and the hold repair goals
+    make lef-compare     # the engine's LEF against 1.4's and the tile's pin rows against 1.4's
     make ingress-bench   # the ingress FIFO's own bench
     make engine-cases    # the engine's second bench, with the run checker bound in the gather
     make power-breakdown # power by unit and group from the last sign-off runs
@@ -190,12 +184,13 @@ ASAP7 platform comes from `$FLOW_HOME/platforms/asap7`.
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers and package, `tile/`, `engine/` |
 | `models/` | the project's own models of the two memory macros |
-| `tb/` | the reference model and the engine testbench of 1.4, the ingress FIFO's bench, the reset check |
+| `tb/` | the reference model and the engine testbench of 1.4 (locked), the engine's cases bench, the ingress FIFO's bench, the reset check |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing, finishing and ECO scripts; `eco1/` the functional ECO stages of 1.2 |
+| `flow/` | floorplan, grid, scan, placement, clock tree, routing, finishing and ECO scripts; `engine/abstract_1.4.lef` the engine's abstract that 2.0 keeps; `eco1/` the functional ECO stages of 1.2 |
 | `eco/` | no patch: release 2.0 merged release 1.4's patches into the sources |
 | `designs/`, `signoff/` | sign-off design descriptions and configurations, the locked limits |
 | `scripts/` | own checks (floorplan and scan, utilization, channels, Vt share, scan shift, flat timing), hand-off and reports |
 | `doc/` | specification, interface, integration notes, design review |
+| `tests/` | cut copies and patches for the project's checks (`cases/`), release 1.4's tile abstract (`fixtures/`) |
 | `runs/` | run table and records |
 | `tools/` | everything that names the tools |
