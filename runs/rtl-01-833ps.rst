@@ -165,4 +165,4 @@ Not done or not checked
 - No sum stage, no twist stage and no tile multiply stage was added, because after these changes no report
   called for one. The sum adder stayed at +10 to +23 ps in every run.
 - The runs' slacks come from the flow's extraction; only the release record has sign-off's.
-- Runs 833-a to 833-f were made from the working tree between commits; run 833-g is the layout of commit e710b12.
+- Run 833-a is commit 02d3bf7's layout; runs 833-b to 833-f were made from the working tree between commits (after 28440c1 and a7bd324), and run 833-g is the layout of commit e710b12.

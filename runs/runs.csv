@@ -39,3 +39,14 @@ release-1.4-tile,tile,0ffaee3,signoff release run,10.8,0,3.3,0,0,5594,make signo
 release-1.4-engine,engine,0ffaee3,signoff release run,29.7,0,4.5,0,0,137599,same run; SIGNOFF PASS with the release bars; layout that of 1.3
 release-1.4-engine_eco2,engine_eco2,0ffaee3,signoff release run,29.9,0,4.6,0,0,137599,same run; SIGNOFF PASS with the release bars; DEF equal to the record run's; ECO ends at least +372.9 ps setup SS and +19.1 ps hold FF on sign-off parasitics; 4268 s for the whole run
 release-1.4-handoff,engine_eco2,0ffaee3,hand-off read-back,,,,,,,engine handed off from the ECO level with 15 used spares marked; LEF and GDS read back equal; netlist and SPEF equal to sign-off within 0.001 ps in func and shift; shift SDCs carry 40 set_logic_dc lines; target passes in 985 s
+833-a-tile,tile,02d3bf7,route,-49.4,-221.2,3.9,0,0,5838,1.4 RTL at 833 ps; rst_n to the product gate's enable; die 76.41 um from the synthesized area
+833-a-engine,engine,02d3bf7,route,7.8,0,2.6,0,0,137599,1.4 RTL at 833 ps; twist factor into the product; hub area with 76.41 um tiles
+833-b-tile,tile,working tree after 28440c1,route,-54.1,,,0,0,5921,reset registered in the tile; site_start to the link gate's enable
+833-b-engine,engine,working tree after 28440c1,route,-5.0,,,0,0,137599,sum output into the twist product on 14 ends; tiles 76.95 um in the fixed L
+833-c-tile,tile,working tree after 28440c1,route,25.1,0,6.6,0,0,5963,stall and site_start budgets 300 ps; die 77.22 um over the 5800 um2 limit
+833-f-tile,tile,working tree after a7bd324,route,1.8,0,5.0,0,0,5715,operand selects by lane half; synthesized 2765.7 um2; die 75.60 um
+833-f-engine,engine,working tree after a7bd324,route,5.0,0,4.3,0,0,137599,twist products in two parts; engine LEF equal to 1.4's
+833-g-tile,tile,e710b12,route,11.7,0,7.4,0,0,5715,spinor budget 615 ps and 10 ps setup margin
+833-g-engine,engine,e710b12,final,11.1,0,5.4,0,0,137599,10 ps setup margin; +20.7 ps at route
+record-2.0-tile,tile,995c66f,signoff record run,20.7,0,7.6,0,0,5715,SIGNOFF PASS; XOR2x2 swapped for the V0.M1.AUX.3 marker; 3146.68 um2 cells; 10.15 mW
+record-2.0-engine,engine,995c66f,signoff record run,8.1,0,3.9,0,0,137599,SIGNOFF PASS; worst end a func-mode scan input; 8462.71 um2 cells; 184.06 mW; 10.24 ns and 1.885 nJ a site; flat +9.8 and +3.9 ps
