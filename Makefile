@@ -599,8 +599,13 @@ outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine own-checks
 ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-enables-cut ingress-mutants \
-  engine-cases engine-cases-cut clock-tree-cut long-done-bench-cut lef-compare-cut
+  engine-cases engine-cases-cut clock-tree-cut long-done-bench-cut lef-compare-cut mutants-changed
 	@echo "ci: every landing check passed"
+
+# The mutant draw of the units that release 2.0 changed, with every other unit simulated as written.
+.PHONY: mutants-changed
+mutants-changed:
+	$(SIGNOFF) run tests/engine_changed.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants --out $(CI)/engine-changed
 
 ci-function:
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/tile-function

@@ -1459,7 +1459,8 @@ Release 2.0 (new in 2.0)
 Release 2.0 closes the same engine at 833 ps. Its first step merged the ECO's RTL, model and bench patches into
 the sources, so they hold 1.4's function, ``long_done`` included, and the locked 1.4 bench runs on them. Level
 ``engine_eco2`` is retired with its ECO scripts and targets (among them ``make spares-eco2``), and the release 1.4
-commit (0ffaee3) rebuilds 1.4 with them. The RTL of release 2.0 is frozen at the commit that the release names.
+commit (0ffaee3) rebuilds 1.4 with them. The RTL of release 2.0 is frozen at commit 9769d39, the last of its
+three changes, and the release commit 2e20d61 builds it.
 
 Three RTL changes were needed at 833 ps, each called for by a timing report from a synthesis and layout at that
 period. They are recorded in the run records.

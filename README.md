@@ -25,13 +25,14 @@ that it stays at 60% utilization, and the engine's channels absorb the growth in
 tile is swapped in the ECO stage for a via rule that the router does not model.
 
 The 2.0 figures were recorded by whole `--record` runs on the layouts of 995c66f, which gave SIGNOFF PASS at
-`tile` and `engine`. The release run (`runs/release-06.rst`) is `make signoff THREADS=8` on a clean checkout of
-2e20d61 with an empty build folder and the release bars. The 1.4 figures come from the same command on
-0ffaee3 (`runs/release-05.rst`), where the engine was level `engine_eco2`.
+`tile` and `engine`. One run of `make signoff THREADS=8` on a clean checkout of the release commit 2e20d61 with an
+empty build folder then gave SIGNOFF PASS at both levels with the sign-off command's release bars and passed every
+own check in 2,066 s, on layouts byte for byte those of the record runs (`runs/release-06.rst`). The 1.4 figures
+come from the same command on 0ffaee3 (`runs/release-05.rst`), where the engine was level `engine_eco2`.
 
 | Target | Specification | Tile 1.4 | Tile 2.0 | Engine 1.4 | Engine 2.0 |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | PASS | PASS (record run) | PASS | PASS (record run) |
+| Sign-off verdict | SIGNOFF PASS at every level | PASS, release bars | PASS, release bars | PASS, release bars | PASS, release bars |
 | Core clock | 889 ps in 1.4, 833 ps in 2.0, at SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty | 889 ps | 833 ps | 889 ps | 833 ps |
 | Setup, func SS | at least 0 | +10.8 ps | +20.7 ps | +29.9 ps | +8.1 ps, a scan input in func mode; +9.8 ps flat |
 | Hold, func and shift | 8 ps uncertainty, at FF and SS | +3.3 FF, +19.9 SS | +7.6 FF, +25.8 SS | +4.6 FF, +8.0 SS | +3.9 FF, +12.7 SS |
@@ -68,13 +69,17 @@ To rebuild release 1.4 as it was released:
 
 Closed:
 
-- Both levels sign off at 833 ps by whole `--record` runs, which wrote `runs/signoff.csv`. The release run with
-  the release bars and the hand-off read-back are in `runs/release-06.rst`.
+- Both levels sign off at 833 ps in one whole run with the release bars on the release commit. The figures were
+  recorded in `runs/signoff.csv` by separate whole `--record` runs on the same layouts, because the command takes
+  the release bars and `--record` only in separate runs.
 - The engine's LEF equals release 1.4's in outline, pins and obstructions, and the tile's pin rows (names,
   layers, sizes, order and steps) equal 1.4's; each comparison is seen to fail on a cut copy (`make lef-compare`,
   `make lef-compare-cut`).
 - The locked 1.4 bench passes unchanged on the RTL and in the sign-off command's gate simulation of each netlist.
   The reset check passes on the RTL and on both final netlists at 833 ps (`runs/reset-01-netlist.rst`).
+- The mutant draw over the units that 2.0 changed (the tile, the twist, the top and the ingress feeder, every
+  other unit simulated as written) is caught in full: 50 of 50, one more proved equivalent (`make
+  mutants-changed`, in CI). Of the new lines only the tile's reset register was drawn.
 - A load with a row count of 0 is specified and tested, a test shows that no run is accepted while the core is
   in reset, and the ingress FIFO's own bench holds its read enable and stage gate enables low when no word
   moves, each seen to fail on its mutant (`runs/bench-03-survivors.rst`).
@@ -141,8 +146,8 @@ the `long_done` test's cuts (`make long-done-bench-cut`), the engine's second be
 offered during a reset with its cuts (`make engine-cases`, `make engine-cases-cut`), the ingress FIFO's own bench
 with its cuts and its mutant draw, the tile's flow through global placement with an
 equivalence proof of its netlist, the engine's flow on the tile's views, the early sign-off of both placed
-levels, the project's floorplan, channel, scan and Vt checks, the clock tree check's cut and the LEF
-comparison's cut.
+levels, the project's floorplan, channel, scan and Vt checks, the clock tree check's cut, the LEF
+comparison's cut and the mutant draw over the units that 2.0 changed.
 
     make tile            # tile to GDS, LEF and SS/TT/FF Liberty under build/tile
     make engine          # the tile, then the engine to GDS, LEF and Liberty under build/engine
@@ -152,6 +157,7 @@ comparison's cut.
     make handoff-readback
     make size-report     # cells by unit, what layout added with its area, and the hold repair goals
     make lef-compare     # the engine's LEF against 1.4's and the tile's pin rows against 1.4's
+    make mutants-changed # sign-off's mutant draw over the units that release 2.0 changed
     make ingress-bench   # the ingress FIFO's own bench
     make engine-cases    # the engine's second bench, with the run checker bound in the gather
     make power-breakdown # power by unit and group from the last sign-off runs
