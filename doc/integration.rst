@@ -656,9 +656,9 @@ once for each pin (STA-1521) that the propagated 1 differs from the constraint.
 
 A timer that keeps the rising arc with the test pin high can drop these lines. A chip-level run that times the
 engine or the tiles by their netlists in shift mode needs the same lines, or the same change to the library. The
-hand-off read-back stops on any clock gate that passes no rising edge. On release 1.3's hand-off the read-back
-with these lines gave the engine's shift-mode port slacks equal to sign-off's within 0.001 ps, and ``in_data``
-hold into the stage at +8.6 ps at FF in both modes. The read-back of the 2.0 hand-off has not been run yet.
+hand-off read-back stops on any clock gate that passes no rising edge. On the 2.0 hand-off the read-back with
+these lines gives the engine's port slacks in both modes equal to sign-off's within 0.001 ps, and ``in_data``
+hold into the stage at +9.8 ps at FF in both modes.
 
 Estimates
 ---------

@@ -50,3 +50,6 @@ release-1.4-handoff,engine_eco2,0ffaee3,hand-off read-back,,,,,,,engine handed o
 833-g-engine,engine,e710b12,final,11.1,0,5.4,0,0,137599,10 ps setup margin; +20.7 ps at route
 record-2.0-tile,tile,995c66f,signoff record run,20.7,0,7.6,0,0,5715,SIGNOFF PASS; XOR2x2 swapped for the V0.M1.AUX.3 marker; 3146.68 um2 cells; 10.15 mW
 record-2.0-engine,engine,995c66f,signoff record run,8.1,0,3.9,0,0,137599,SIGNOFF PASS; worst end a func-mode scan input; 8462.71 um2 cells; 184.06 mW; 10.24 ns and 1.885 nJ a site; flat +9.8 and +3.9 ps
+release-2.0-tile,tile,2e20d61,signoff release run,20.7,0,7.6,0,0,5715,SIGNOFF PASS with the release bars; DEF equal to the record run's
+release-2.0-engine,engine,2e20d61,signoff release run,8.1,0,3.9,0,0,137599,SIGNOFF PASS with the release bars; DEF and LEF equal to the record run's; every own check passed; 2066 s for the whole run
+release-2.0-handoff,engine,2e20d61,hand-off read-back,,,,,,,both levels handed off from their own builds; LEF and GDS read back equal; netlist and SPEF equal to sign-off within 0.001 ps in func and shift; 842 s

@@ -83,6 +83,9 @@ Closed:
 - A load with a row count of 0 is specified and tested, a test shows that no run is accepted while the core is
   in reset, and the ingress FIFO's own bench holds its read enable and stage gate enables low when no word
   moves, each seen to fail on its mutant (`runs/bench-03-survivors.rst`).
+- `make handoff-readback` passes on the release build: both levels are handed off from their own builds, the LEF
+  and GDS read back equal, and the engine's netlist with its SPEF reads back equal to sign-off within 0.001 ps in
+  both modes.
 - Every own check passed on the 2.0 layouts: floorplan and scan, utilization, channels, Vt share, the scan shift
   of all 20 chains, spares with their cut, the fabric clock tree, flat timing with the split of every tile input
   path, and the LEF comparison.
