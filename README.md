@@ -92,15 +92,26 @@ Closed:
 
 Open and weak points:
 
-- The engine's setup margin is thin: +8.1 ps at a func-mode scan input, +9.8 ps in the flat timing, against
-  +29.9 ps in 1.4. The twist and the sum are within 10 ps of it.
+- The engine's setup margin is thin at its scan inputs: +8.1 ps at `scan_in[14]` into the far tile in func mode,
+  +9.8 ps in the flat timing, against +29.9 ps in 1.4. Its register-to-register ends are at +27 ps or more in the
+  flat timing.
 - The whole engine places 216,489 cells, 1.5% over the size report's goal of release 1.0's 213,192, because
   timing repair at 833 ps added cells to both levels. `make size-report` fails on it, the area goals hold.
 - A run accepted while the core is in reset (the ingress feeder's hold stuck at 0) changes no port, since the core
   reset clears it before any word leaves. Only the run checker bound in the project's own runs catches it
   (`make engine-cases`), and the FIFO's two enables stuck on are caught only by its bench's bound checkers. Sign-off's
   benches may not look into the design, so these stay listed misses for its mutant draws.
-- The netlist reset check runs at zero delay but for the flops' 10 ps, with no SDF, and only `done` has a cut.
+- The netlist reset check runs at zero delay but for the flops' 10 ps, with no SDF, and only `done` has a cut. It
+  passes on the 2.0 netlists. The base netlists of 1.3 and 1.4 lack `long_done`, which 1.4 added only at the ECO
+  level, and the run of 1.3 that stopped after 24 of 48 words was not reproduced (`runs/reset-01-netlist.rst`).
+- The tile's hold repair rose from 79 to 141 cells, 116 of them at the input ports; its bar of 156 is the
+  measured count with a tenth more, not a count derived before layout. The area goals and this bar changed in
+  two commits, not in one.
+- The cases bench leans on timing assumptions: its check that a load of no rows waits behind a run needs more
+  than 20 core cycles (40.5 measured), and its reset sweep assumes the ingress crossing's latency
+  (`runs/bench-03-survivors.rst`).
+- The integration notes derive the ingress latencies in ns from their cycle counts; `make integration-figures`
+  does not measure them.
 - No placement rule holds the bank data and hold registers or the stall replicas; timing-driven placement puts
   them near the tiles' ports and on the hub edge facing each tile, and the flat timing covers their paths.
 - The memory views are typical only, so every figure that rests on them is an estimate.
