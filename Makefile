@@ -324,6 +324,92 @@ equivalence-engine: $(ENGINE)/global_place.stamp
 clean-engine:
 	rm -rf $(ENGINE)
 
+# DERIVATIVE
+# The rectangular engine of the second node chip: the L's netlist, constraints and tile views on
+# a floorplan of its own, and the L's stages from global placement on.
+ENGINE_RECT := $(BUILD)/engine_rect
+ENGINE_RECT_PNR = TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
+  $(call place_and_route,$(1),$(ENGINE_RECT),$(ENGINE)/synth.v,$(ENGINE_SDC))
+ENGINE_RECT_SETUP := $(ENGINE_SETUP) flow/engine_rect/setup.tcl
+ENGINE_RECT_FLOORPLAN_SCRIPTS := $(ENGINE_RECT_SETUP) flow/common/scan.tcl flow/engine_rect/floorplan.tcl \
+  flow/engine_rect/macros.tcl flow/engine_rect/pins.tcl flow/engine_rect/pdn.tcl flow/engine/abstract_1.4.lef
+
+.PHONY: engine_rect engine-rect-floorplan engine-rect-global-place engine-rect-place engine-rect-cts \
+  engine-rect-route engine-rect-finish ci-engine-rect clean-engine-rect
+engine_rect: tile $(ENGINE_RECT)/finish.stamp $(ENGINE_RECT)/views.stamp $(ENGINE_RECT)/gds.stamp \
+  $(ENGINE_RECT)/image.stamp
+engine-rect-floorplan: $(ENGINE_RECT)/floorplan.stamp
+engine-rect-global-place: $(ENGINE_RECT)/global_place.stamp
+engine-rect-place: $(ENGINE_RECT)/place.stamp
+engine-rect-cts: $(ENGINE_RECT)/cts.stamp
+engine-rect-route: $(ENGINE_RECT)/route.stamp
+engine-rect-finish: $(ENGINE_RECT)/finish.stamp $(ENGINE_RECT)/views.stamp $(ENGINE_RECT)/gds.stamp \
+  $(ENGINE_RECT)/image.stamp
+
+$(ENGINE_RECT)/floorplan.stamp: $(ENGINE)/synth.stamp FORCE
+	$(call stage,$@,$(ENGINE)/synth.v $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_RECT_FLOORPLAN_SCRIPTS),,\
+	  $(call ENGINE_RECT_PNR,flow/engine_rect/floorplan.tcl))
+
+$(ENGINE_RECT)/global_place.stamp: $(ENGINE_RECT)/floorplan.stamp FORCE
+	$(call stage,$@,$(ENGINE_RECT)/floorplan.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_GLOBAL_PLACE_SCRIPTS),,\
+	  $(call ENGINE_RECT_PNR,flow/engine/global_place.tcl))
+
+$(ENGINE_RECT)/place.stamp: $(ENGINE_RECT)/global_place.stamp FORCE
+	$(call stage,$@,$(ENGINE_RECT)/global_place.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_PLACE_SCRIPTS),,\
+	  $(call ENGINE_RECT_PNR,flow/engine/place.tcl))
+
+$(ENGINE_RECT)/cts.stamp: $(ENGINE_RECT)/place.stamp FORCE
+	$(call stage,$@,$(ENGINE_RECT)/place.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_CTS_SCRIPTS),,\
+	  $(call ENGINE_RECT_PNR,flow/engine/cts.tcl))
+
+$(ENGINE_RECT)/route.stamp: $(ENGINE_RECT)/cts.stamp FORCE
+	$(call stage,$@,$(ENGINE_RECT)/cts.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_ROUTE_SCRIPTS),,\
+	  $(call ENGINE_RECT_PNR,flow/engine/route.tcl))
+
+$(ENGINE_RECT)/eco.stamp: $(ENGINE_RECT)/route.stamp FORCE
+	$(call stage,$@,$(ENGINE_RECT)/route.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_ECO_SCRIPTS),,\
+	  ECO_SPEF_DIR= $(call ENGINE_RECT_PNR,flow/engine/eco.tcl))
+
+$(ENGINE_RECT)/finish.stamp: $(ENGINE_RECT)/eco.stamp FORCE
+	$(call stage,$@,$(ENGINE_RECT)/eco.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_FINISH_SCRIPTS),,\
+	  FINISH_INPUT=eco $(call ENGINE_RECT_PNR,flow/engine/finish.tcl))
+
+$(ENGINE_RECT)/views.stamp: $(ENGINE_RECT)/finish.stamp FORCE
+	$(call stage,$@,$(ENGINE_RECT)/final.odb $(ENGINE_RECT)/final.spef $(ENGINE_SDC) $(ENGINE_TILE_FILES) \
+	  $(ENGINE_VIEWS_SCRIPTS),,\
+	  $(foreach corner,$(TILE_VIEW_CORNERS),FLOW_CORNERS=$(corner) $(call ENGINE_RECT_PNR,flow/engine/views.tcl) &&) true)
+
+$(ENGINE_RECT)/gds.stamp: $(ENGINE_RECT)/finish.stamp FORCE
+	$(call stage,$@,$(ENGINE_RECT)/final.def $(ENGINE_MACRO_LEFS) $(ENGINE_TILE_GDS) flow/common/def2gds.py,,\
+	  $(call merge_gds,$(ENGINE_RECT)/final.def,$(ENGINE_RECT)/final.gds) \
+	    $(foreach lef,$(ENGINE_MACRO_LEFS),--lef $(abspath $(lef))) \
+	    --gds $(abspath $(ENGINE_TILE_GDS)) --allow-empty 'fakeram_.*' --allow-empty 'fakeregfile_.*' \
+	    --no-placement-blockages)
+
+$(ENGINE_RECT)/image.stamp: $(ENGINE_RECT)/finish.stamp FORCE
+	$(call stage,$@,$(ENGINE_RECT)/final.def $(ENGINE_TILE_VIEWS).lef flow/engine/image.tcl,,\
+	  QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
+	  DEF='$(ENGINE_RECT)/final.def' PNG='$(ENGINE_RECT)/engine_rect.png' openroad -no_init -gui flow/engine/image.tcl)
+
+# GLOBAL ROUTE PROBE
+# Global routing of each engine's placed database, for comparing floorplans before any detailed
+# routing: overflow, congestion markers by third of the die, and timing on global routes.
+.PHONY: route-probe
+route_probe = PROBE_SETUP=$(abspath flow/$(1)/setup.tcl) PROBE_STAGE=place \
+  $(call place_and_route,flow/common/route_probe.tcl,$(2),$(ENGINE)/synth.v,$(ENGINE_SDC))
+route-probe: $(ENGINE)/place.stamp $(ENGINE_RECT)/place.stamp
+	$(foreach level,engine engine_rect,TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
+	  $(call route_probe,$(level),$(BUILD)/$(level)) > $(BUILD)/$(level)/logs/probe_place.log 2>&1 || \
+	  { tail $(BUILD)/$(level)/logs/probe_place.log; exit 1; };)
+	@for level in engine engine_rect; do echo "$$level:"; grep -A11 'GRT-0096' $(BUILD)/$$level/logs/probe_place.log | tail -1; \
+	  cat $(BUILD)/$$level/reports/probe_place_summary.txt; sed -n '3,8p' $(BUILD)/$$level/reports/probe_place.txt; done
+
+# Through global placement, as for the L.
+ci-engine-rect: $(TILE)/views.stamp $(ENGINE_RECT)/global_place.stamp
+
+clean-engine-rect:
+	rm -rf $(ENGINE_RECT)
+
 # FUNCTIONAL ECO
 # The tooling of ECO 1, kept for a functional change that the spare cells cannot take: it applies
 # the patches in eco/ to a copy of the sources, resynthesizes it and copies the changed cones into
