@@ -184,7 +184,10 @@ engine-unit-cells:
 	@cat $(ENGINE_UNITS)/unit_cells.txt
 
 # What layout added to each level's synthesized netlist, by kind with its area, and where the
-# hold buffers sit. The whole engine's placed cells stay below release 1.0's 213,192. Hold
+# hold buffers sit. The whole engine, eight tiles and the hub, places at most 227,313 cells at
+# either engine level: release 2.0's 216,489 and 5% more. Release 1.0's 213,192 stood as the bar
+# until 2.0, whose timing repair at 833 ps adds cells that 1.0 did not have, as its area goal
+# records. Hold
 # buffers stay at most at half of 1.0's area (tile 87.95 um2, hub 198.68 um2). In count the hub
 # keeps 1.1's 69 plus one for each register file input on clk_fab (four write ports of 72 pins,
 # two read ports of 8) and one for each stage flop (257), which is 630, since release 2.0 adds no
@@ -194,16 +197,18 @@ engine-unit-cells:
 # one each (141 against 1.4's 79), and the bar is that count with a tenth more for the spread
 # between layouts, 156.
 CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SIZE_GOALS := --max-placed 213192 --max-hold 156 43.97 630 99.34
+SIZE_GOALS := --max-placed 227313 --max-hold 156 43.97 630 99.34
 .PHONY: size-report
-size-report: engine-unit-cells tile engine
+size-report: engine-unit-cells tile engine engine_rect
 	$(PYTHON) scripts/added_cells.py --synth $(TILE)/synth.v --final $(TILE)/final.v --def $(TILE)/final.def \
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) > $(TILE)/reports/added_cells.txt
-	$(PYTHON) scripts/added_cells.py --synth $(ENGINE)/synth.v --final $(ENGINE)/final.v --def $(ENGINE)/final.def \
-	  $(foreach lef,$(CELL_LEFS) $(ENGINE_MACRO_LEFS),--lef $(lef)) > $(ENGINE)/reports/added_cells.txt
-	@cat $(TILE)/reports/added_cells.txt $(ENGINE)/reports/added_cells.txt
-	$(PYTHON) scripts/size_goals.py --tile $(TILE)/reports/added_cells.txt --engine $(ENGINE)/reports/added_cells.txt \
-	  $(SIZE_GOALS)
+	@cat $(TILE)/reports/added_cells.txt
+	$(foreach level,$(ENGINE) $(ENGINE_RECT),\
+	  $(PYTHON) scripts/added_cells.py --synth $(ENGINE)/synth.v --final $(level)/final.v --def $(level)/final.def \
+	    $(foreach lef,$(CELL_LEFS) $(ENGINE_MACRO_LEFS),--lef $(lef)) > $(level)/reports/added_cells.txt && \
+	  echo "$(notdir $(level)):" && cat $(level)/reports/added_cells.txt && \
+	  $(PYTHON) scripts/size_goals.py --tile $(TILE)/reports/added_cells.txt --engine $(level)/reports/added_cells.txt \
+	    $(SIZE_GOALS) &&) true
 
 # POWER AND HOLD CAUSES
 # Power by unit and by group from each level's last sign-off run, and the cause of every hold

@@ -32,7 +32,7 @@ def main():
     parser.add_argument("--tile", required=True, help="the tile's added-cells report")
     parser.add_argument("--engine", required=True, help="the hub's added-cells report")
     parser.add_argument("--tiles", type=int, default=8, help="tile instances in the engine")
-    parser.add_argument("--max-placed", type=int, required=True, help="whole engine's placed cells, below")
+    parser.add_argument("--max-placed", type=int, required=True, help="whole engine's placed cells, at most")
     parser.add_argument("--max-hold", nargs=4, type=float, required=True,
                         metavar=("TILE_CELLS", "TILE_UM2", "HUB_CELLS", "HUB_UM2"), help="hold repair, at most")
     arguments = parser.parse_args()
@@ -42,7 +42,7 @@ def main():
     placed = arguments.tiles * tile["final cells"][0] + engine["final cells"][0]
     tile_cells, tile_area, hub_cells, hub_area = arguments.max_hold
     goals = [
-        ("whole engine placed cells", placed, arguments.max_placed, placed < arguments.max_placed),
+        ("whole engine placed cells", placed, arguments.max_placed, placed <= arguments.max_placed),
         ("tile hold buffers", tile["added hold buffers"][0], tile_cells, tile["added hold buffers"][0] <= tile_cells),
         ("tile hold buffer area um2", tile["added hold buffers"][1], tile_area, tile["added hold buffers"][1] <= tile_area),
         ("hub hold buffers", engine["added hold buffers"][0], hub_cells, engine["added hold buffers"][0] <= hub_cells),
