@@ -398,7 +398,8 @@ $(ENGINE_RECT)/image.stamp: $(ENGINE_RECT)/finish.stamp FORCE
 
 # GLOBAL ROUTE PROBE
 # Global routing of each engine's placed database, for comparing floorplans before any detailed
-# routing: overflow, congestion markers by third of the die, and timing on global routes.
+# routing: overflow, congestion markers by third of the die and as a picture, and timing on
+# global routes.
 .PHONY: route-probe
 route_probe = PROBE_SETUP=$(abspath flow/$(1)/setup.tcl) PROBE_STAGE=place \
   $(call place_and_route,flow/common/route_probe.tcl,$(2),$(ENGINE)/synth.v,$(ENGINE_SDC))
@@ -406,6 +407,9 @@ route-probe: $(ENGINE)/place.stamp $(ENGINE_RECT)/place.stamp
 	$(foreach level,engine engine_rect,TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
 	  $(call route_probe,$(level),$(BUILD)/$(level)) > $(BUILD)/$(level)/logs/probe_place.log 2>&1 || \
 	  { tail $(BUILD)/$(level)/logs/probe_place.log; exit 1; };)
+	$(foreach level,engine engine_rect,$(PYTHON) scripts/congestion_map.py $(BUILD)/$(level)/place.def \
+	  $(BUILD)/$(level)/reports/probe_place_congestion.rpt doc/images/congestion_place_$(level).png --width 500 \
+	  $(foreach lef,$(ENGINE_MACRO_LEFS),--lef $(lef)) &&) true
 	@for level in engine engine_rect; do echo "$$level:"; grep -A11 'GRT-0096' $(BUILD)/$$level/logs/probe_place.log | tail -1; \
 	  cat $(BUILD)/$$level/reports/probe_place_summary.txt; sed -n '3,8p' $(BUILD)/$$level/reports/probe_place.txt; done
 

@@ -53,3 +53,6 @@ record-2.0-engine,engine,995c66f,signoff record run,8.1,0,3.9,0,0,137599,SIGNOFF
 release-2.0-tile,tile,2e20d61,signoff release run,20.7,0,7.6,0,0,5715,SIGNOFF PASS with the release bars; DEF equal to the record run's
 release-2.0-engine,engine,2e20d61,signoff release run,8.1,0,3.9,0,0,137599,SIGNOFF PASS with the release bars; DEF and LEF equal to the record run's; every own check passed; 2066 s for the whole run
 release-2.0-handoff,engine,2e20d61,hand-off read-back,,,,,,,both levels handed off from their own builds; LEF and GDS read back equal; netlist and SPEF equal to sign-off within 0.001 ps in func and shift; 842 s
+probe-2.1-engine,engine,c500d76,global route at placement,16.3,0,-13.6,45,,,the L's placement of 2.0 by the same probe as the derivative's; markers south/middle/north 37/7/1
+rect-01-first,engine_rect,c500d76,global route at placement,48.9,0,-13.7,27,,,first macro plan of the rectangle: corridor 41.28 um and hub strips 19.70 um; markers 5/19/3; accepted
+rect-01-first,engine_rect,c500d76,route,23.6,0,1.9,33,0,,global route after the tree 33 overflowed edges (the L 22); hold before the ECO stage
