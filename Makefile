@@ -413,6 +413,31 @@ route-probe: $(ENGINE)/place.stamp $(ENGINE_RECT)/place.stamp
 	@for level in engine engine_rect; do echo "$$level:"; grep -A11 'GRT-0096' $(BUILD)/$$level/logs/probe_place.log | tail -1; \
 	  cat $(BUILD)/$$level/reports/probe_place_summary.txt; sed -n '3,8p' $(BUILD)/$$level/reports/probe_place.txt; done
 
+# RELEASE 2.0 COMPARISON
+# The tile's final views and the L's DEF against a build of release 2.0 (git worktree of 2e20d61,
+# make engine THREADS=8), byte for byte. GDS files differ in the dates of their library and
+# cell records alone, which the comparison skips.
+REFERENCE_BUILD ?=
+REFERENCE_VIEWS := tile/final.def tile/dsl_tile.lef tile/final.gds $(foreach corner,ss tt ff,tile/dsl_tile_$(corner).lib) \
+  engine/final.def engine/dsl_engine.lef engine/final.gds
+.PHONY: release-compare release-compare-cut
+release-compare: tile engine
+	@test -n "$(REFERENCE_BUILD)" || { echo "release-compare: set REFERENCE_BUILD to a build folder of release 2.0"; exit 1; }
+	$(PYTHON) scripts/compare_builds.py $(REFERENCE_BUILD) $(BUILD) $(REFERENCE_VIEWS)
+
+# Two one-box libraries that differ in their dates alone compare equal, and one with a box moved
+# by one unit does not.
+release-compare-cut:
+	rm -rf $(CI)/compare && mkdir -p $(CI)/compare/old/x $(CI)/compare/new/x
+	$(PYTHON) tests/cases/gds_dates.py $(CI)/compare/old/x/same.gds 2024 100
+	$(PYTHON) tests/cases/gds_dates.py $(CI)/compare/new/x/same.gds 2026 100
+	$(PYTHON) tests/cases/gds_dates.py $(CI)/compare/old/x/moved.gds 2024 100
+	$(PYTHON) tests/cases/gds_dates.py $(CI)/compare/new/x/moved.gds 2026 101
+	$(PYTHON) scripts/compare_builds.py $(CI)/compare/old $(CI)/compare/new x/same.gds
+	! $(PYTHON) scripts/compare_builds.py $(CI)/compare/old $(CI)/compare/new x/moved.gds > $(CI)/compare/cut.txt 2>&1
+	cat $(CI)/compare/cut.txt
+	grep -q '^FAIL x/moved.gds: record 9 ' $(CI)/compare/cut.txt || { echo "release-compare: the moved box was not found"; exit 1; }
+
 # Through global placement, as for the L.
 ci-engine-rect: $(TILE)/views.stamp $(ENGINE_RECT)/global_place.stamp
 
@@ -694,7 +719,7 @@ outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine own-checks
 ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-enables-cut ingress-mutants \
-  engine-cases engine-cases-cut clock-tree-cut long-done-bench-cut lef-compare-cut mutants-changed
+  engine-cases engine-cases-cut clock-tree-cut long-done-bench-cut lef-compare-cut mutants-changed release-compare-cut
 	@echo "ci: every landing check passed"
 
 # The mutant draw of the units that release 2.0 changed, with every other unit simulated as written.
