@@ -413,6 +413,27 @@ route-probe: $(ENGINE)/place.stamp $(ENGINE_RECT)/place.stamp
 	@for level in engine engine_rect; do echo "$$level:"; grep -A11 'GRT-0096' $(BUILD)/$$level/logs/probe_place.log | tail -1; \
 	  cat $(BUILD)/$$level/reports/probe_place_summary.txt; sed -n '3,8p' $(BUILD)/$$level/reports/probe_place.txt; done
 
+# STALL REPLICAS
+# Each tile's stall replica stands within 10 um of the hub edge that faces the tile, level with
+# it. The L's layout of release 2.0 has no rule for them, and the replicas of u_tile_0 and u_tile_3
+# stand on the right edge but beside the channels next to their tiles; those two misses are
+# expected there, so any change to the L shows. The cut moves the derivative's replica of u_tile_5
+# into the middle of the hub.
+.PHONY: stall-replicas stall-replicas-cut
+stall_replicas = $(PYTHON) scripts/check_stall_replicas.py $(1) --tile-lef $(ENGINE_TILE_VIEWS).lef $(2)
+stall-replicas: $(ENGINE)/finish.stamp $(ENGINE_RECT)/finish.stamp
+	$(call stall_replicas,$(ENGINE)/final.def,--known-misses 0$(comma)3)
+	$(call stall_replicas,$(ENGINE_RECT)/final.def)
+
+stall-replicas-cut: $(ENGINE_RECT)/finish.stamp
+	mkdir -p $(ENGINE_RECT)/stall_cut
+	sed -E 's/^( *- u_gather\.u_gather_control\.tile_stall\\\[5\\\]\S* \S+ \+ PLACED \( )[0-9]+ /\1150000 /' \
+	  $(ENGINE_RECT)/final.def > $(ENGINE_RECT)/stall_cut/final.def
+	! $(call stall_replicas,$(ENGINE_RECT)/stall_cut/final.def) > $(ENGINE_RECT)/stall_cut/check.txt
+	cat $(ENGINE_RECT)/stall_cut/check.txt
+	grep -q '^FAIL stall replicas: tiles \[5\] miss' $(ENGINE_RECT)/stall_cut/check.txt || \
+	  { echo "stall replicas: the moved replica of u_tile_5 was not found"; exit 1; }
+
 # RELEASE 2.0 COMPARISON
 # The tile's final views and the L's DEF against a build of release 2.0 (git worktree of 2e20d61,
 # make engine THREADS=8), byte for byte. GDS files differ in the dates of their library and
