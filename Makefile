@@ -340,7 +340,7 @@ ENGINE_RECT_FLOORPLAN_SCRIPTS := $(ENGINE_RECT_SETUP) flow/common/scan.tcl flow/
   flow/engine_rect/macros.tcl flow/engine_rect/pins.tcl flow/engine_rect/pdn.tcl flow/engine/abstract_1.4.lef
 
 .PHONY: engine_rect engine-rect-floorplan engine-rect-global-place engine-rect-place engine-rect-cts \
-  engine-rect-route engine-rect-finish ci-engine-rect clean-engine-rect
+  engine-rect-route engine-rect-finish ci-engine-rect equivalence-engine-rect clean-engine-rect
 engine_rect: tile $(ENGINE_RECT)/finish.stamp $(ENGINE_RECT)/views.stamp $(ENGINE_RECT)/gds.stamp \
   $(ENGINE_RECT)/image.stamp
 engine-rect-floorplan: $(ENGINE_RECT)/floorplan.stamp
@@ -461,6 +461,10 @@ release-compare-cut:
 
 # Through global placement, as for the L.
 ci-engine-rect: $(TILE)/views.stamp $(ENGINE_RECT)/global_place.stamp
+
+equivalence-engine-rect: $(ENGINE_RECT)/global_place.stamp
+	$(call equivalence,$(ENGINE_TOP),$(ENGINE_RTL),$(ENGINE_RECT)/global_place.v,$(ENGINE)/stages,$(ENGINE_RECT)/equivalence,\
+	  $(ENGINE_PARAMETERS),$(ENGINE_BLACKBOXES),scan_out,scan_en=0,clk_core clk_fab,asynchronous)
 
 clean-engine-rect:
 	rm -rf $(ENGINE_RECT)
@@ -752,11 +756,12 @@ ci-function:
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/tile-function
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/engine-function
 
-ci-flow: ci-tile equivalence-tile ci-engine $(TILE)/place.stamp $(ENGINE)/place.stamp
+ci-flow: ci-tile equivalence-tile ci-engine ci-engine-rect equivalence-engine-rect $(TILE)/place.stamp $(ENGINE)/place.stamp $(ENGINE_RECT)/place.stamp
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --early $(TILE)/place.def --out $(CI)/tile-early
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --early $(ENGINE)/place.def --out $(CI)/engine-early
+	$(SIGNOFF) run signoff/engine_rect.toml -j $(SIGNOFF_JOBS) --early $(ENGINE_RECT)/place.def --out $(CI)/engine-rect-early
 
 ci-checks: ci-flow
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/place.def CHECK_DIE="$(call outline,$(TILE),die)" \
