@@ -756,7 +756,7 @@ ci-function:
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/tile-function
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/engine-function
 
-ci-flow: ci-tile equivalence-tile ci-engine ci-engine-rect equivalence-engine-rect $(TILE)/place.stamp $(ENGINE)/place.stamp $(ENGINE_RECT)/place.stamp
+ci-flow: ci-tile equivalence-tile ci-engine equivalence-engine ci-engine-rect equivalence-engine-rect $(TILE)/place.stamp $(ENGINE)/place.stamp $(ENGINE_RECT)/place.stamp
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --early $(TILE)/place.def --out $(CI)/tile-early
