@@ -48,33 +48,47 @@ proc numbers {name count default {type double}} {
 
 # SETTINGS
 set level [environment CHECK_LEVEL]
-if {$level ni {tile engine}} { stop "CHECK_LEVEL must be tile or engine, not '$level'" }
+if {$level ni {tile engine engine_rect}} { stop "CHECK_LEVEL must be tile, engine or engine_rect, not '$level'" }
 set signal_layers [environment CHECK_SIGNAL_LAYERS]
 if {$signal_layers eq ""} { stop "CHECK_SIGNAL_LAYERS (the flow's signal_layers) is not set" }
-set top_layer [environment CHECK_TOP_LAYER [dict get {tile M5 engine M7} $level]]
+set top_layer [environment CHECK_TOP_LAYER [dict get {tile M5 engine M7 engine_rect M7} $level]]
 set tile_master [environment CHECK_TILE_MASTER dsl_tile]
 set halo [numbers CHECK_HALO 1 1.08]          ;# um, the engine flow's macro_halo
 set tiles_expected [numbers CHECK_TILES 1 8 integer]
-set chains_expected [numbers CHECK_CHAINS 1 [dict get {tile 2 engine 20} $level] integer]
+set chains_expected [numbers CHECK_CHAINS 1 [dict get {tile 2 engine 20 engine_rect 20} $level] integer]
 set sync_patterns [environment CHECK_SYNC_PATTERN {*sync*stage1*}]
 
 set scan_state [environment CHECK_SCAN stitched]
 if {$scan_state ni {stitched pre-stitch}} { stop "CHECK_SCAN must be stitched or pre-stitch, not '$scan_state'" }
 
-set pin_sides [environment CHECK_PIN_SIDES [dict get {tile {east *} engine {south {in_* out_*} west done}} $level]]
+set pin_sides [environment CHECK_PIN_SIDES [dict get {
+  tile {east *}
+  engine {south {in_* out_*} west done}
+  engine_rect {south {in_* out_* clk_fab rst_fab_n} west done}
+} $level]]
 if {[llength $pin_sides] % 2} { stop "CHECK_PIN_SIDES '$pin_sides' is not pairs of edge and patterns" }
 dict for {edge patterns} $pin_sides {
   if {$edge ni {north south east west}} { stop "CHECK_PIN_SIDES names edge '$edge'" }
 }
 
-# The outline that the floorplan stage wrote: the tile's width and height, or the engine's notch
-# as x0 y0 x1 y1, in um.
+# The outline that the floorplan stage wrote: the tile's or the rectangle's width and height, or
+# the engine's notch as x0 y0 x1 y1, in um.
 if {$level eq "tile"} {
   set die_expected [numbers CHECK_DIE 2 ""]
   set low [numbers CHECK_UTILIZATION_MIN 1 55]
   set high [numbers CHECK_UTILIZATION_MAX 1 65]
-} else {
+} elseif {$level eq "engine"} {
   set notch [numbers CHECK_NOTCH 4 ""]
+} else {
+  set die_expected [numbers CHECK_DIE 2 ""]
+  set tile_margin [numbers CHECK_TILE_MARGIN 1 2.16]       ;# um, tile to die edge
+  set column_grid [numbers CHECK_COLUMN_GRID 1 0.432]      ;# um, macro grid in x
+  set row_grid [numbers CHECK_ROW_GRID 1 2.16]             ;# um, macro grid in y
+  set channel_limit [numbers CHECK_CHANNEL_MAX 1 10]       ;# um
+  set edge_layers [environment CHECK_EDGE_LAYERS {west M4 east M4 south M5 north M5}]
+  if {[llength $edge_layers] % 2 || [lsort [dict keys $edge_layers]] ne {east north south west}} {
+    stop "CHECK_EDGE_LAYERS '$edge_layers' is not a layer for each of the four edges"
+  }
 }
 
 # DESIGN
@@ -125,6 +139,13 @@ if {$level eq "tile"} {
   set ok [expr {abs(($die_x1 - $die_x0) - $width * $dbu) <= 1 && abs(($die_y1 - $die_y0) - $height * $dbu) <= 1 &&
                 [llength $outline] == 8 && abs([polygon_area $outline] - $die_area) < 1}]
   verdict die $ok "$found, [expr {[llength $outline] / 2}] corners, $width x $height um expected"
+} elseif {$level eq "engine_rect"} {
+  lassign $die_expected width height
+  set ok [expr {$die_x0 == 0 && $die_y0 == 0 && abs($die_x1 - $width * $dbu) <= 1 && abs($die_y1 - $height * $dbu) <= 1 &&
+                [llength $outline] == 8 && abs([polygon_area $outline] - $die_area) < 1}]
+  verdict outline $ok [format "%d corners, %s x %s um from (%s, %s), a %g x %g um rectangle expected" \
+    [expr {[llength $outline] / 2}] [microns [expr {$die_x1 - $die_x0}]] [microns [expr {$die_y1 - $die_y0}]] \
+    [microns $die_x0] [microns $die_y0] $width $height]
 } else {
   set notch [lmap value $notch { expr {round($value * $dbu)} }]
   lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
@@ -148,6 +169,23 @@ proc on_edge {box edge} {
     east  { expr {$x1 == $::die_x1} }
     west  { expr {$x0 == $::die_x0} }
   }
+}
+
+# At the rectangle each pin stands on exactly one edge, on that edge's layer.
+set edge_faults {}
+set edge_counts [dict create]
+proc judge_edge {name box layer} {
+  set edges {}
+  foreach edge {south west north east} {
+    if {[on_edge $box $edge]} { lappend edges $edge }
+  }
+  if {[llength $edges] != 1} {
+    lappend ::edge_faults "$name on [expr {[llength $edges] ? "both the [join $edges { and }] edges" : "no edge"}]"
+    return
+  }
+  set edge [lindex $edges 0]
+  dict incr ::edge_counts "$edge $layer"
+  if {$layer ne [dict get $::edge_layers $edge]} { lappend ::edge_faults "$name on $layer at the $edge edge" }
 }
 
 set unplaced {}
@@ -177,6 +215,7 @@ foreach bterm [$block getBTerms] {
         set pin_top_name [$layer getName]
       }
       if {[$layer getRoutingLevel] > $top_level} { lappend high_pins "$name on [$layer getName]" }
+      if {$level eq "engine_rect"} { judge_edge $name [lindex $boxes end] [$layer getName] }
     }
   }
   if {![llength $boxes]} {
@@ -215,6 +254,14 @@ if {[llength $unplaced]} { append detail "; [llength $unplaced] unplaced: [first
 if {[llength $misplaced]} { append detail "; [llength $misplaced] misplaced: [first_few $misplaced]" }
 if {[llength $empty]} { append detail "; no pin matches [join $empty {, }]" }
 verdict pins $ok $detail
+
+if {$level eq "engine_rect"} {
+  set counts [lmap {key count} $edge_counts { format "%d %s on %s" $count {*}$key }]
+  set wanted [lmap {edge layer} $edge_layers { format "%s %s" $layer $edge }]
+  set detail "pin shapes [join $counts {, }]; [join $wanted {, }] wanted"
+  if {[llength $edge_faults]} { append detail "; [llength $edge_faults] wrong: [first_few $edge_faults]" }
+  verdict pin-layers [expr {[dict size $edge_counts] && ![llength $edge_faults]}] $detail
+}
 
 # ROUTING LAYERS
 # Wires of a routed design are left to the sign-off's own routing check.
@@ -319,6 +366,131 @@ if {$level eq "engine"} {
   } else {
     verdict notch 1 "every placed cell and all $shape_count wire shapes outside it"
   }
+} elseif {$level eq "engine_rect"} {
+  # The hub band lies between the two tile columns, each one margin in from its die edge.
+  set master [[ord::get_db] findMaster $tile_master]
+  if {$master eq "NULL"} { stop "no LEF in CHECK_LEFS gives $tile_master" }
+  set margin [expr {round($tile_margin * $dbu)}]
+  set hub_west [expr {$die_x0 + $margin + [$master getWidth]}]
+  set hub_east [expr {$die_x1 - $margin - [$master getWidth]}]
+  set middle [expr {($die_x0 + $die_x1) / 2}]
+
+  # ORIENTATION
+  # Tiles west of the middle face the hub with their east edge (R0), those east of it with their
+  # west edge (MY). The ports are M4 pins on one vertical edge, so a rotated tile never passes.
+  set tiles {}
+  set wrong {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set orientation [$inst getOrient]
+    set box [box_list [$inst getBBox]]
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      lappend wrong "$name unplaced"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $tile_master} {
+      if {$orientation ni {R0 MY}} { lappend wrong "$name in $orientation" }
+      continue
+    }
+    set west [expr {([lindex $box 0] + [lindex $box 2]) / 2 < $middle}]
+    lappend tiles [list $name [expr {$west ? "west" : "east"}] $box]
+    set wanted [expr {$west ? "R0" : "MY"}]
+    if {$orientation ne $wanted} {
+      lappend wrong "$name in $orientation, $wanted wanted"
+      continue
+    }
+    set edge_x [lindex $box [expr {$west ? 2 : 0}]]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set pin [box_list [$iterm getBBox]]
+      if {[lindex $pin [expr {$west ? 2 : 0}]] != $edge_x} {
+        lappend wrong "$name pin [[$iterm getMTerm] getName] off its [expr {$west ? "east" : "west"}] edge"
+        break
+      }
+    }
+  }
+  if {[llength $tiles] != $tiles_expected} { lappend wrong "[llength $tiles] tiles, $tiles_expected expected" }
+  set detail "[llength $tiles] tiles and [expr {[llength $macros] - [llength $tiles]}] SRAM macros"
+  if {[llength $wrong]} { append detail "; [first_few $wrong]" }
+  verdict orientation [expr {![llength $wrong]}] $detail
+
+  # TILE COLUMNS
+  # The first half of the tiles by index stand in the west column and the rest in the east
+  # column, each from south to north, on the macro grid and one margin in from the die edges.
+  set grid_x [expr {round($column_grid * $dbu)}]
+  set grid_y [expr {round($row_grid * $dbu)}]
+  set half [expr {$tiles_expected / 2}]
+  set columns {west {} east {}}
+  set wrong {}
+  foreach tile $tiles {
+    lassign $tile name side box
+    lassign $box x0 y0 x1 y1
+    if {![regexp {(\d+)$} $name -> index]} {
+      lappend wrong "$name has no index"
+      continue
+    }
+    dict lappend columns $side [list [scan $index %d] $name $box]
+    if {($x0 - $die_x0) % $grid_x || ($y0 - $die_y0) % $grid_y} {
+      lappend wrong "$name at ([microns $x0], [microns $y0]) off the grid"
+    }
+    set edge_gap [expr {$side eq "west" ? $x0 - $die_x0 : $die_x1 - $x1}]
+    if {$edge_gap != $margin} { lappend wrong "$name [microns $edge_gap] um from the $side edge" }
+    if {$y0 - $die_y0 < $margin || $die_y1 - $y1 < $margin} {
+      lappend wrong "$name closer than $tile_margin um to the south or north edge"
+    }
+  }
+  set indices {}
+  for {set index 0} {$index < $tiles_expected} {incr index} { lappend indices $index }
+  set found {}
+  dict for {side column} $columns {
+    set column [lsort -integer -index {2 1} $column]
+    set order [lmap entry $column { lindex $entry 0 }]
+    set wanted [expr {$side eq "west" ? [lrange $indices 0 [expr {$half - 1}]] : [lrange $indices $half end]}]
+    if {$order ne $wanted} { lappend wrong "$side column holds tiles [join $order {, }] from south to north" }
+    lappend found "$side [lindex $column 0 1] to [lindex $column end 1]"
+  }
+  set detail [format "%s from south to north, %s um in from the die edges, grid %g x %g um" \
+    [join $found { and }] $tile_margin $column_grid $row_grid]
+  if {[llength $wrong]} { append detail "; [first_few $wrong]" }
+  verdict tiles [expr {![llength $wrong]}] $detail
+
+  # CHANNELS
+  set widths {}
+  set wrong {}
+  set widest {0 none}
+  dict for {side column} $columns {
+    set column [lsort -integer -index {2 1} $column]
+    foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
+      set width [expr {[lindex $upper 2 1] - [lindex $lower 2 3]}]
+      set pair "[lindex $lower 1] | [lindex $upper 1]"
+      lappend widths $width
+      if {$width > [lindex $widest 0]} { set widest [list $width $pair] }
+      if {$width <= 0} {
+        lappend wrong "$pair overlap"
+      } elseif {$width > round($channel_limit * $dbu)} {
+        lappend wrong "$pair [microns $width] um apart"
+      }
+    }
+  }
+  set detail [format "%d channels, widest %s um (%s), limit %g um" [llength $widths] [microns [lindex $widest 0]] \
+    [lindex $widest 1] $channel_limit]
+  if {[llength $wrong]} { append detail "; [first_few $wrong]" }
+  verdict channels [expr {[llength $widths] == $tiles_expected - 2 && ![llength $wrong]}] $detail
+
+  # HUB BAND
+  set cells 0
+  set memories 0
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] getName] eq $tile_master} continue
+    if {[[$inst getMaster] isBlock]} { incr memories } else { incr cells }
+    lassign [box_list [$inst getBBox]] x0 - x1 -
+    if {$x0 < $hub_west || $x1 > $hub_east} { lappend outside [$inst getName] }
+  }
+  set detail [format "%d placed cells and %d memories between x = %s and %s um (%s um wide)" $cells $memories \
+    [microns $hub_west] [microns $hub_east] [microns [expr {$hub_east - $hub_west}]]]
+  if {[llength $outside]} { append detail "; [llength $outside] outside: [first_few $outside]" }
+  verdict hub-band [expr {![llength $outside]}] $detail
 }
 
 # KEEP-OUTS
