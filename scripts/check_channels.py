@@ -64,6 +64,7 @@ def main():
     parser.add_argument("--master", default="dsl_tile")
     parser.add_argument("--limit", type=float, default=10.0, help="widest channel in microns")
     parser.add_argument("--tiles", type=int, default=8, help="tile instances expected")
+    parser.add_argument("--channels", type=int, help="channels expected, where the floorplan sets their number")
     arguments = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
@@ -166,6 +167,8 @@ def main():
     crowded = [gap for gap in channels if gap[5]]
     if widest[0] > arguments.limit + 1e-6:
         fail(summary)
+    if arguments.channels is not None and len(channels) != arguments.channels:
+        fail(f"{len(channels)} channels, {arguments.channels} expected; {summary}")
     if crowded:
         fail(f"{len(crowded)} channels hold cells, first {crowded[0][1]} | {crowded[0][2]}; {summary}")
     print(f"PASS channels: {summary}")
