@@ -2,6 +2,7 @@
 """Compare two LEF abstracts of one macro in pins, outline and obstructions."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from decimal import Decimal
@@ -217,7 +218,8 @@ def plain(value):
 
 
 # Signal pins by die edge, in order along it: name, layer, shape size, and the step from the
-# pin before. The place of the row along the edge and the outline do not count.
+# pin before. The place of the row along the edge and the outline do not count. Returns the
+# rows and the place of each row's first pin.
 def edge_rows(outline, pins, tokens_path):
     width, height = (Decimal(value) for value in outline["SIZE"].split(" BY "))
     rows = {}
@@ -238,20 +240,36 @@ def edge_rows(outline, pins, tokens_path):
         along = (y1 + y2) / 2 if edges[0] in ("west", "east") else (x1 + x2) / 2
         rows.setdefault(edges[0], []).append((along, name, layer, x2 - x1, y2 - y1, pin["DIRECTION"], pin["USE"]))
     table = {}
+    starts = {}
     for edge, row in rows.items():
         row.sort()
         table[edge] = [(name, layer, f"{plain(w)} x {plain(h)}", direction, use,
                         "-" if index == 0 else plain(along - row[index - 1][0]))
                        for index, (along, name, layer, w, h, direction, use) in enumerate(row)]
-    return table
+        starts[edge] = row[0][0]
+    return table, starts
+
+
+def selected(pins, patterns):
+    if not patterns:
+        return pins
+    return {name: pin for name, pin in pins.items() if any(fnmatch.fnmatchcase(name, item) for item in patterns)}
 
 
 def compare_pin_rows(reference, candidate, arguments):
     differences = []
-    old_rows = edge_rows(reference[0], reference[1], arguments.reference)
-    new_rows = edge_rows(candidate[0], candidate[1], arguments.candidate)
+    old_pins = selected(reference[1], arguments.pins)
+    new_pins = selected(candidate[1], arguments.pins)
+    if not old_pins:
+        raise ParseError(f"{arguments.reference}: no pin matches {' '.join(arguments.pins)}")
+    old_rows, old_starts = edge_rows(reference[0], old_pins, arguments.reference)
+    new_rows, new_starts = edge_rows(candidate[0], new_pins, arguments.candidate)
     for edge in sorted(set(old_rows) | set(new_rows)):
         old, new = old_rows.get(edge, []), new_rows.get(edge, [])
+        if old and new:
+            offset = new_starts[edge] - old_starts[edge]
+            print(f"{edge} edge: {len(old)} pins -> {len(new)}, first at {plain(old_starts[edge])} -> "
+                  f"{plain(new_starts[edge])} um, offset {'+' if offset > 0 else ''}{plain(offset)} um")
         if len(old) != len(new):
             differences.append(f"{edge} edge: {len(old)} pins -> {len(new)}")
         for index, (first, second) in enumerate(zip(old, new)):
@@ -267,7 +285,11 @@ def main():
     parser.add_argument("--macro", required=True)
     parser.add_argument("--pin-rows", action="store_true",
                         help="compare only the signal pins' names, layers, sizes, order and steps along each edge")
+    parser.add_argument("--pins", nargs="+", metavar="PATTERN",
+                        help="with --pin-rows, only the pins whose names match one of these patterns")
     arguments = parser.parse_args()
+    if arguments.pins and not arguments.pin_rows:
+        parser.error("--pins needs --pin-rows")
 
     try:
         reference = read_macro(arguments.reference, arguments.macro)
@@ -287,7 +309,7 @@ def main():
         for line in differences:
             print(f"  {line}")
         if differences:
-            print(f"lef compare: {len(differences)} pin row differences")
+            print(f"lef compare: {len(differences)} pin row difference{'s' if len(differences) > 1 else ''}")
             sys.exit(1)
         print("lef compare: pin rows equal")
         return
