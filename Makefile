@@ -708,16 +708,56 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --early $(TILE)/place.def --out $(CI)/tile-early
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --early $(ENGINE)/place.def --out $(CI)/engine-early
 
-ci-checks: ci-flow
+ci-checks: ci-flow ci-engine-rect $(ENGINE_RECT)/place.stamp floorplan-cut
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/place.def CHECK_DIE="$(call outline,$(TILE),die)" \
 	  CHECK_SIGNAL_LAYERS=M2-M5 CHECK_UTILIZATION_MIN=50 CHECK_UTILIZATION_MAX=65 \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 	CHECK_LEVEL=engine CHECK_DEF=$(ENGINE)/place.def CHECK_NOTCH="$(call outline,$(ENGINE),notch)" \
 	  CHECK_LEFS="$(ENGINE_MACRO_LEFS)" CHECK_SIGNAL_LAYERS=M2-M7 \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
+	$(call check_rect_floorplan,$(ENGINE_RECT)/place.def)
 	$(PYTHON) scripts/check_channels.py $(ENGINE)/place.def --lef $(ENGINE_TILE_VIEWS).lef
+	$(PYTHON) scripts/check_channels.py $(ENGINE_RECT)/place.def --lef $(ENGINE_TILE_VIEWS).lef --channels 6
 	$(PYTHON) scripts/check_vt_share.py $(TILE)/place.def
 	$(PYTHON) scripts/check_vt_share.py $(ENGINE)/place.def
+
+# The rectangle's floorplan check, on a DEF given.
+check_rect_floorplan = CHECK_LEVEL=engine_rect CHECK_DEF=$(1) CHECK_DIE="$(call outline,$(ENGINE_RECT),die)" \
+  CHECK_LEFS="$(ENGINE_MACRO_LEFS)" CHECK_SIGNAL_LAYERS=M2-M7 openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The floorplan check must fail on a copy of the rectangle's placed DEF with u_tile_1 turned to
+# R90, and on its orientation alone. The channel check must fail on a copy with u_tile_3 moved
+# one row grid north, which widens its channel to 10.8 um. On that copy the floorplan check fails
+# on the channel and on the keep-outs too, since the tile's halo then covers the taps that end
+# the hub rows beside the channel.
+FLOORPLAN_CUT := $(ENGINE_RECT)/floorplan_cut
+.PHONY: floorplan-cut
+floorplan-cut: $(ENGINE_RECT)/place.stamp
+	mkdir -p $(FLOORPLAN_CUT)
+	awk '$$1 == "-" && $$2 == "u_tile_1" && $$3 == "dsl_tile" && $$10 == "N" { $$10 = "W"; $$0 = "    " $$0 } { print }' \
+	  $(ENGINE_RECT)/place.def > $(FLOORPLAN_CUT)/rotated.def
+	test $$(diff $(ENGINE_RECT)/place.def $(FLOORPLAN_CUT)/rotated.def | grep -c '^[<>]') -eq 2 || \
+	  { echo "floorplan cut: the copy does not hold the rotated tile"; exit 1; }
+	! ( $(call check_rect_floorplan,$(FLOORPLAN_CUT)/rotated.def) > $(FLOORPLAN_CUT)/rotated.txt )
+	grep FAIL $(FLOORPLAN_CUT)/rotated.txt
+	grep -qE '^FAIL floorplan engine_rect: orientation \(1 of [0-9]+ items\)$$' $(FLOORPLAN_CUT)/rotated.txt && \
+	  grep -qF 'u_tile_1 in R90, R0 wanted' $(FLOORPLAN_CUT)/rotated.txt || \
+	  { echo "floorplan cut: the rotated tile did not fail the orientation alone"; exit 1; }
+	awk '/^UNITS DISTANCE MICRONS / { step = 2.16 * $$4 } \
+	  $$1 == "-" && $$2 == "u_tile_3" && $$3 == "dsl_tile" { $$8 += step; $$0 = "    " $$0 } { print }' \
+	  $(ENGINE_RECT)/place.def > $(FLOORPLAN_CUT)/moved.def
+	test $$(diff $(ENGINE_RECT)/place.def $(FLOORPLAN_CUT)/moved.def | grep -c '^[<>]') -eq 2 || \
+	  { echo "floorplan cut: the copy does not hold the moved tile"; exit 1; }
+	! ( $(PYTHON) scripts/check_channels.py $(FLOORPLAN_CUT)/moved.def --lef $(ENGINE_TILE_VIEWS).lef --channels 6 \
+	  > $(FLOORPLAN_CUT)/moved_channels.txt )
+	tail -1 $(FLOORPLAN_CUT)/moved_channels.txt
+	grep -qxF 'FAIL channels: widest 10.800 um (u_tile_2 | u_tile_3, vertical) of 6 channels, limit 10 um' \
+	  $(FLOORPLAN_CUT)/moved_channels.txt || { echo "channel cut: the moved tile did not fail its channel"; exit 1; }
+	! ( $(call check_rect_floorplan,$(FLOORPLAN_CUT)/moved.def) > $(FLOORPLAN_CUT)/moved.txt )
+	grep FAIL $(FLOORPLAN_CUT)/moved.txt
+	grep -qE '^FAIL floorplan engine_rect: channels, keep-outs \(2 of [0-9]+ items\)$$' $(FLOORPLAN_CUT)/moved.txt && \
+	  grep -qF 'u_tile_2 | u_tile_3 10.800 um apart' $(FLOORPLAN_CUT)/moved.txt || \
+	  { echo "floorplan cut: the moved tile did not fail the channels and keep-outs alone"; exit 1; }
 
 # SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command at each level, the tile
@@ -744,16 +784,18 @@ FLAT_SPLIT := low spin_data* u_gather.u_crossbar.data_register* high spin_data* 
   select spin_data* u_gather.u_crossbar.select* control spin_* u_gather.u_crossbar.spin_* \
   start site_start * stall stall * reset rst_n * link link_* * config cfg_dir* *
 
-own-checks: tile engine scan-shift-tile scan-shift-engine spares-tile spares-engine spares-cut clock-tree-cut \
-  reset-xcheck-final reset-xcheck-netlist-cut lef-compare lef-compare-cut
+own-checks: tile engine engine_rect scan-shift-tile scan-shift-engine spares-tile spares-engine spares-cut \
+  clock-tree-cut reset-xcheck-final reset-xcheck-netlist-cut lef-compare lef-compare-cut floorplan-cut
 	$(PYTHON) scripts/check_clock_tree.py $(ENGINE)/final.def --clock clk_fab
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/final.def CHECK_DIE="$(call outline,$(TILE),die)" \
 	  CHECK_SIGNAL_LAYERS=M2-M5 openroad -exit -no_init scripts/check_floorplan.tcl
 	CHECK_LEVEL=engine CHECK_DEF=$(ENGINE)/final.def CHECK_NOTCH="$(call outline,$(ENGINE),notch)" \
 	  CHECK_LEFS="$(ENGINE_MACRO_LEFS)" CHECK_SIGNAL_LAYERS=M2-M7 \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
+	$(call check_rect_floorplan,$(ENGINE_RECT)/final.def)
 	CHECK_DEF=$(TILE)/final.def openroad -exit -no_init scripts/check_utilization.tcl
 	$(PYTHON) scripts/check_channels.py $(ENGINE)/final.def --lef $(ENGINE_TILE_VIEWS).lef
+	$(PYTHON) scripts/check_channels.py $(ENGINE_RECT)/final.def --lef $(ENGINE_TILE_VIEWS).lef --channels 6
 	$(PYTHON) scripts/check_vt_share.py $(TILE)/final.def
 	$(PYTHON) scripts/check_vt_share.py $(ENGINE)/final.def
 	printf '%s\n' $(ENGINE_RTL) $(CLOCK_GATE_MODEL) tb/dsl_reset_xcheck_tb.sv > $(BUILD)/reset_xcheck.f
