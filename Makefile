@@ -943,10 +943,17 @@ LEF_CUT := $(BUILD)/lef_cut
 # The tile may grow, and keeps 1.4's pin rows: names, layers, sizes, order and steps along the edge.
 # Its cut moves the stall pin by half a step, which must change exactly two steps.
 TILE_ABSTRACT := tests/fixtures/dsl_tile_1.4.lef
+# The rectangle keeps the L's south row of fabric ports at an offset of its own. Its cut is a copy
+# of the L's abstract with that row moved 2.592 um east, as the rectangle's floorplan moves it,
+# and out_data[127], the row's last pin, one step further, so that CI needs no routed rectangle.
+# The check must report exactly that pin's step.
+SOUTH_ROW_PINS := 'in_*' 'out_*' clk_fab rst_fab_n
 .PHONY: lef-compare
-lef-compare: $(ENGINE)/finish.stamp $(TILE)/finish.stamp
+lef-compare: $(ENGINE)/finish.stamp $(TILE)/finish.stamp $(ENGINE_RECT)/finish.stamp
 	$(PYTHON) scripts/compare_lef.py $(ENGINE_ABSTRACT) $(ENGINE)/dsl_engine.lef --macro dsl_engine
 	$(PYTHON) scripts/compare_lef.py $(TILE_ABSTRACT) $(TILE)/dsl_tile.lef --macro dsl_tile --pin-rows
+	$(PYTHON) scripts/compare_lef.py $(ENGINE_ABSTRACT) $(ENGINE_RECT)/dsl_engine.lef --macro dsl_engine --pin-rows \
+	  --pins $(SOUTH_ROW_PINS)
 
 lef-compare-cut:
 	mkdir -p $(LEF_CUT)
@@ -969,6 +976,18 @@ lef-compare-cut:
 	cat $(LEF_CUT)/compare_tile.txt
 	grep -qxF 'lef compare: 2 pin row differences' $(LEF_CUT)/compare_tile.txt || \
 	  { echo "lef compare: the moved tile pin did not give exactly its 2 step differences"; exit 1; }
+	awk '/^  PIN / { pin = $$2; row = pin ~ /^(in|out)_/ || pin == "clk_fab" || pin == "rst_fab_n" } /^  (END|OBS)/ { row = 0 } \
+	  row && $$1 == "RECT" { shift = 2.592 + (pin == "out_data[127]" ? 0.096 : 0); \
+	  $$0 = sprintf("        RECT  %.3f %s %.3f %s ;", $$2 + shift, $$3, $$4 + shift, $$5) } { print }' \
+	  $(ENGINE_ABSTRACT) > $(LEF_CUT)/south_row.lef
+	test $$(diff $(ENGINE_ABSTRACT) $(LEF_CUT)/south_row.lef | grep -c '^>') -eq 391 || \
+	  { echo "lef compare: the cut copy does not move the 391 pins of the south row"; exit 1; }
+	! ( $(PYTHON) scripts/compare_lef.py $(ENGINE_ABSTRACT) $(LEF_CUT)/south_row.lef \
+	  --macro dsl_engine --pin-rows --pins $(SOUTH_ROW_PINS) > $(LEF_CUT)/compare_south_row.txt )
+	cat $(LEF_CUT)/compare_south_row.txt
+	grep -qxF 'lef compare: 1 pin row difference' $(LEF_CUT)/compare_south_row.txt && \
+	  grep -qE '^  south edge pin 390: out_data\[127\] .* 0\.096 -> out_data\[127\] .* 0\.192$$' $(LEF_CUT)/compare_south_row.txt || \
+	  { echo "lef compare: the moved south row pin did not give exactly its step difference"; exit 1; }
 
 scan-shift-eco1: $(ECO1)/finish.stamp $(TILE)/finish.stamp
 	PLATFORM_DIR='$(PLATFORM_DIR)' scripts/scan_shift_sim $(ECO1)/final.v $(ECO1)/scan_shift \
