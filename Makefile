@@ -775,6 +775,7 @@ ci-checks: ci-flow ci-engine-rect $(ENGINE_RECT)/place.stamp floorplan-cut
 	$(PYTHON) scripts/check_channels.py $(ENGINE_RECT)/place.def --lef $(ENGINE_TILE_VIEWS).lef --channels 6
 	$(PYTHON) scripts/check_vt_share.py $(TILE)/place.def
 	$(PYTHON) scripts/check_vt_share.py $(ENGINE)/place.def
+	$(PYTHON) scripts/check_vt_share.py $(ENGINE_RECT)/place.def
 
 # The rectangle's floorplan check, on a DEF given.
 check_rect_floorplan = CHECK_LEVEL=engine_rect CHECK_DEF=$(1) CHECK_DIE="$(call outline,$(ENGINE_RECT),die)" \
