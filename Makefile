@@ -371,9 +371,11 @@ $(ENGINE_RECT)/route.stamp: $(ENGINE_RECT)/cts.stamp FORCE
 	$(call stage,$@,$(ENGINE_RECT)/cts.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_ROUTE_SCRIPTS),,\
 	  $(call ENGINE_RECT_PNR,flow/engine/route.tcl))
 
+# The L's ECO, then a repair of the scan enable tree that the L's layout did not need.
 $(ENGINE_RECT)/eco.stamp: $(ENGINE_RECT)/route.stamp FORCE
-	$(call stage,$@,$(ENGINE_RECT)/route.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_ECO_SCRIPTS),,\
-	  ECO_SPEF_DIR= $(call ENGINE_RECT_PNR,flow/engine/eco.tcl))
+	$(call stage,$@,$(ENGINE_RECT)/route.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_ECO_SCRIPTS) \
+	  flow/engine_rect/setup.tcl flow/engine_rect/eco.tcl,,\
+	  ECO_SPEF_DIR= $(call ENGINE_RECT_PNR,flow/engine_rect/eco.tcl))
 
 $(ENGINE_RECT)/finish.stamp: $(ENGINE_RECT)/eco.stamp FORCE
 	$(call stage,$@,$(ENGINE_RECT)/eco.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_FINISH_SCRIPTS),,\
