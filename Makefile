@@ -213,16 +213,20 @@ size-report: engine-unit-cells tile engine engine_rect
 # POWER AND HOLD CAUSES
 # Power by unit and by group from each level's last sign-off run, and the cause of every hold
 # buffer from a fast-corner session on the final database and that run's parasitics.
+# The tile is always taken. BREAKDOWN_ENGINES can name a single engine level when only that
+# level's sign-off run is at hand.
 BREAKDOWN_SIGNOFF ?= $(BUILD)/signoff
+BREAKDOWN_ENGINES ?= engine engine_rect
 .PHONY: power-breakdown hold-causes
 power-breakdown:
-	@mkdir -p $(TILE)/reports $(ENGINE)/reports
+	@mkdir -p $(foreach level,tile $(BREAKDOWN_ENGINES),$(BUILD)/$(level)/reports)
 	$(PYTHON) scripts/power_breakdown.py --run $(BREAKDOWN_SIGNOFF)/tile --config signoff/tile.toml \
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) > $(TILE)/reports/power_breakdown.txt
-	$(PYTHON) scripts/power_breakdown.py --run $(BREAKDOWN_SIGNOFF)/engine --config signoff/engine.toml \
-	  --block dsl_tile=$(BREAKDOWN_SIGNOFF)/tile --expand u_gather \
-	  $(foreach lef,$(CELL_LEFS) $(ENGINE_MACRO_LEFS),--lef $(lef)) > $(ENGINE)/reports/power_breakdown.txt
-	@cat $(TILE)/reports/power_breakdown.txt $(ENGINE)/reports/power_breakdown.txt
+	$(foreach level,$(BREAKDOWN_ENGINES),\
+	  $(PYTHON) scripts/power_breakdown.py --run $(BREAKDOWN_SIGNOFF)/$(level) --config signoff/$(level).toml \
+	    --block dsl_tile=$(BREAKDOWN_SIGNOFF)/tile --expand u_gather \
+	    $(foreach lef,$(CELL_LEFS) $(ENGINE_MACRO_LEFS),--lef $(lef)) > $(BUILD)/$(level)/reports/power_breakdown.txt &&) true
+	@cat $(foreach level,tile $(BREAKDOWN_ENGINES),$(BUILD)/$(level)/reports/power_breakdown.txt)
 
 # $(call hold_causes,level,build folder)
 hold_causes = mkdir -p $(2)/logs $(2)/reports && PLATFORM_DIR='$(PLATFORM_DIR)' HOLD_THREADS='$(THREADS)' \
@@ -233,8 +237,8 @@ hold_causes = mkdir -p $(2)/logs $(2)/reports && PLATFORM_DIR='$(PLATFORM_DIR)' 
 
 hold-causes:
 	$(call hold_causes,tile,$(TILE))
-	$(call hold_causes,engine,$(ENGINE))
-	@cat $(TILE)/reports/hold_causes.txt $(ENGINE)/reports/hold_causes.txt
+	$(foreach level,$(BREAKDOWN_ENGINES),$(call hold_causes,$(level),$(BUILD)/$(level)) &&) true
+	@cat $(foreach level,tile $(BREAKDOWN_ENGINES),$(BUILD)/$(level)/reports/hold_causes.txt)
 
 # LAYOUT
 # The tile's views are read as they stand in the tile's build folder; `make engine` builds the

@@ -10,11 +10,12 @@ proc stop {reason} {
 
 # SETTINGS
 # HOLD_DB is the level's final database from its build folder, HOLD_RUN the sign-off run whose
-# fast-corner parasitics are read. The engine reads each tile through its fast Liberty view.
+# fast-corner parasitics are read. Both engines read each tile through its fast Liberty view, and
+# the rectangle takes the L's constraints, since it lays out the L's netlist.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set build [file normalize [environment HOLD_BUILD $root/build]]
 set level [environment HOLD_LEVEL]
-if {$level ni {tile engine}} { stop "HOLD_LEVEL must be tile or engine, not '$level'" }
+if {$level ni {tile engine engine_rect}} { stop "HOLD_LEVEL must be tile, engine or engine_rect, not '$level'" }
 set platform [environment PLATFORM_DIR [environment FLOW_HOME]/platforms/asap7]
 set database [file normalize [environment HOLD_DB $build/$level/final.odb]]
 set run [file normalize [environment HOLD_RUN $build/signoff/$level]]
@@ -34,11 +35,11 @@ foreach vt {LVT SLVT RVT} {
   lappend cell_libs $libs/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 set macro_libs {}
-if {$level eq "engine"} {
+if {$level ne "tile"} {
   foreach macro $memory_masters { lappend macro_libs $libs/$macro.lib }
   lappend macro_libs ${tile_views}_[string tolower $corner].lib
 }
-set sdc $root/constraints/${level}_$mode.sdc
+set sdc $root/constraints/[expr {$level eq "tile" ? "tile" : "engine"}]_$mode.sdc
 set spef $run/parasitics/$corner.spef
 foreach file [concat $cell_libs $macro_libs [list $database $spef $sdc]] {
   if {![file readable $file]} { stop "cannot read $file" }
