@@ -6,12 +6,14 @@ doublet, for a block of the local lattice held in on-chip banks. Eight identical
 the eight directions. All tiles work on the same output site in lockstep, and the top level (the hub) sums their
 results, applies the twist and streams the result out. Each run chooses its own twist (the configured factor, its
 opposite or none), so that a solver can alternate the operator with its conjugate or with the hopping term alone
-without draining the pipeline. The engine is one of 32 on the node chip and is hardened in ASAP7 as two levels,
-the tile and the engine, closed at 1.2 GHz (833 ps) at SS 0.63 V 100 C.
+without draining the pipeline. The engine is one of 32 on the node chip. It is hardened in ASAP7 and closed at
+1.2 GHz (833 ps) at SS 0.63 V 100 C as three levels: the tile, the engine in the L outline of the first node
+chip, and the same engine in a rectangular outline for a second node chip (level ``engine_rect``, new in 2.1).
 
 Release 2.0 is the 1.2 GHz speed grade of release 1.4 (new in 2.0). It has 1.4's function and drops into 1.4's
 place on the chip with the same outline, pins and abstract. Release 1.4 closed at 1.125 GHz (889 ps). Release
-2.0's RTL changes are listed in the section RTL freeze and releases.
+2.0's RTL changes are listed in the section RTL freeze and releases. Release 2.1 adds the rectangular level
+and leaves the tile and the L as released in 2.0 (new in 2.1).
 
 This document is the specification that the reference model, the RTL and the testbench are written from. The
 port-level view for an integrator is in the interface description.
@@ -28,6 +30,10 @@ Levels, clocks and modes
    * - Top level
      - ``engine``, module ``dsl_engine``
      - L-shaped outline, 8 tile instances, 18 SRAM macros
+   * - Rectangular top level (new in 2.1)
+     - ``engine_rect``, module ``dsl_engine``
+     - the engine's netlist on a 303.264 x 347.76 um rectangle for a second node chip (see Rectangular
+       derivative)
    * - Partition
      - ``tile``, module ``dsl_tile``
      - one hardened block, 8 instances, mirrored copies allowed
@@ -35,7 +41,7 @@ Levels, clocks and modes
      - ``engine_eco2``, module ``dsl_engine``
      - retired in 2.0, since the sources now hold 1.4's function; the release 1.4 commit (0ffaee3) rebuilds it
    * - Core clock
-     - ``clk_core``, 0.833 ns at both levels (new in 2.0; 0.889 ns in 1.4)
+     - ``clk_core``, 0.833 ns at every level (new in 2.0; 0.889 ns in 1.4)
      - port ``clk_core`` at the engine, port ``clk`` at the tile
    * - Fabric clock
      - ``clk_fab``, 1.333 ns
@@ -990,7 +996,8 @@ Floorplan
 
 Tile ports sit on one edge and the ASAP7 layers have fixed directions, so tiles are mirrored and never rotated,
 and every tile faces the hub along the x axis. The hub is a vertical band between the west tile column and the
-southeast tiles.
+southeast tiles. This section gives the L of level ``engine``, and the rectangle of level ``engine_rect`` follows
+in Rectangular derivative (new in 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -1067,6 +1074,341 @@ first bump rows lie at the south edge, beside the register files and feeders, wh
 and each register file has five M5 straps a net of its own. The
 feed points are written by the floorplan and are the sign-off's power sources. The static drop limit of 2% per
 rail is split as 0.5% in the tile and 1.5% at the engine, since the drops add.
+
+Rectangular derivative (new in 2.1)
+-----------------------------------
+
+A second node chip keeps its torus-link controller outside the row of engines, so its engine slot is a plain
+rectangle. Level ``engine_rect`` lays out the engine of level ``engine`` in that slot: the same synthesized
+netlist, the same tile views, constraints and port budgets, and the same bench. Everything in this
+specification but the L's floorplan, pins and power grid holds for it unchanged. The rectangle has its own
+floorplan, macro placement, pins and power grid, and its ECO stage adds one repair to the L's (see Clock tree
+and scan enable). From global placement to finishing it runs the L's stages with the L's settings.
+
+The L stays as released in 2.0. The rectangle's floorplan files are used by no other level, and a change to a
+file that the tile or the L also reads must leave the tile's final DEF, LEF, GDS and three Liberty views and
+the L's DEF, LEF and GDS equal to release 2.0's build (``make release-compare``, GDS files but for their date
+records). Otherwise every level is signed off again and its figures are recorded again. On the build that the
+sign-off run below used, ``make release-compare`` found all nine views equal to those of release 2.0's build.
+
+The figures in this section come from the sign-off run of ``engine_rect`` on commit dc93858, a ``--record`` run
+without the release bars, which gave SIGNOFF PASS, and from the flow's own reports of the layout that it signed
+off. The L's figures are those of release 2.0's layout (Release 2.0 in the run records).
+
+Outline and tile columns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size or place
+     - Derivation
+   * - Outline
+     - 303.264 x 347.76 um, 105,463.1 um2
+     - 702 steps of the 0.432 um column grid by 161 steps of the 2.16 um row grid, under the die-area goal of
+       105,500 um2
+   * - West column
+     - ``u_tile_0`` to ``u_tile_3``, R0, ports east, x = 2.16 um
+     - one margin from the west edge
+   * - East column
+     - ``u_tile_4`` to ``u_tile_7``, MY, ports west, x = 225.504 um
+     - one margin from the east edge
+   * - Tile rows
+     - y = 2.16 + 84.24 n um for tiles n and n + 4 (n = 0 to 3), channels of 8.64 um
+     - one margin from the south edge, four rows between tiles
+   * - Hub band
+     - x from 77.76 to 225.504 um (147.744 um), the full height
+     - every standard cell and memory stands in it, and the tiles, channels and margins hold wires only
+
+The width is two tile columns with their margins and the hub band between them:
+
+::
+
+   2 x (2.16 + 75.60) + 147.744 = 303.264 um
+
+The hub band is the widest on the column grid whose area stays within that of the L's band (147.744 x 347.76 =
+51,379 um2 against 142.56 x 360.72 = 51,424 um2), so the hub has the room that it has in the L. The height is
+the largest on the row grid that keeps the die within its goal, since a 162nd row would give 106,118 um2.
+
+The tile is 35 rows of 2.16 um tall and stands on the row grid, so a channel between tiles is a whole number of
+rows. Four rows (8.64 um) is the widest channel under the limit of 10 um, because five rows would be 10.80 um.
+The pitch is therefore 84.24 um, as in the L's west column, and a column of four tiles is
+
+::
+
+   4 x 75.60 + 3 x 8.64 = 328.32 um
+
+Both columns start one margin above the south edge, level with the FIFO row, so of the 19.44 um that a column
+leaves, 2.16 um lie south of it and 17.28 um north of it, beside the link row.
+
+Every tile faces the hub along x. The tile's 217 signal pins stand on M4 on one vertical edge, and R0, MY, MX
+and R180 all keep them on a vertical edge. A tile north or south of the hub would need R90 or R270, which the
+layer directions exclude (see Floorplan), so the tiles stand in the two columns alone.
+
+Macro plan
+~~~~~~~~~~
+
+The memories keep the L's order from south to north: the FIFO row over the ingress and egress pins, two rows of
+spinor banks, and the link row. Each bank row is two mirrored pairs, and each pair faces one of the two crossbar
+channels, the western channel serving the west column and the eastern channel the east column. No link bank
+needs to stand near particular tiles, because every tile's link register selects any of the eight link streams
+in a full cycle (see Gather and stall).
+
+Across the hub band a bank row holds four banks of 16.72 um (``fakeram_256x128`` is 16.72 x 84.0 um) and the two
+crossbar channels of 20.736 um, as in the L. The rest is split between the two hub strips beside the bank
+columns:
+
+::
+
+   hub strip = (147.744 - 4 x 16.72 - 2 x 20.736) / 2 = 19.696 um
+
+against 17.104 um in the L. The bank columns are then rounded to the column grid, which places them at x =
+97.632 (MY), 135.216 (R0), 152.064 (MY) and 189.648 um (R0), leaves channels of 20.864 um and strips of 19.872 um
+on the west and 19.136 um on the east.
+
+The FIFO row holds the six register files (``fakeregfile_128x64`` is 8.36 x 33.6 um) as three mirrored pairs with
+channels of 21.6 um, as in the L. The row spans 6 x 8.36 + 3 x 21.6 = 114.96 um, centred in the hub band, and
+stands at y = 4.32 um, so its top is at 37.92 um.
+
+The height of the stack is fixed from both ends. The link row stands one margin below the north edge, spinor row
+1 one gap of 5.4 um below the link row, and spinor row 0 one gap above the FIFO row. Each is rounded to the row
+grid away from its neighbour:
+
+::
+
+   link row      floor(347.76 - 2.16 - 84.0)  = 261.36 um
+   spinor row 1  floor(261.36 - 5.4 - 84.0)   = 170.64 um
+   spinor row 0  ceil(37.92 + 5.4)            =  45.36 um
+   corridor      170.64 - (45.36 + 84.0)      =  41.28 um
+
+The corridor between the spinor rows carries the traffic between the two crossbar channels and takes whatever
+height is left, 41.28 um against the L's 54.24 um. The L centres its spinor rows on the tiles' mean port height.
+Here that height is 165.84 um, and a stack centred on it would end 14.9 um beyond the north margin, so we hold
+the rows at the edges and the corridor's centre (150.0 um) lies 15.8 um below it.
+
+We accepted the narrower corridor on its first placed run, whose global route overflowed on 27 gcell edges
+against the L's 45 from the same stages and settings (``make route-probe``, Macro plan of the rectangular
+engine in the run records). The layout of dc93858 routes with no router violation, no open and no short, and
+sign-off's DRC deck finds no violation outside the rules that stock blocks break too, on the 217 of 1,085
+windows that it draws.
+
+Pins
+~~~~
+
+The rectangle keeps the ports of the L's abstract, release 1.4's LEF, which the L keeps: their names, layers and
+sizes, and their order and steps along each edge. The L's hub band ends at the notch (x = 220.32 um) and the
+rectangle's at 225.504 um, so the hub's pins move east with the band's centre, by (225.504 - 220.32) / 2 =
+2.592 um on the column grid. The fabric channel's wiring to the NoC router keeps its steps. A pin on the L's
+north edge (y = 360.72 um) stands on the rectangle's north edge at the same x, or 2.592 um further east for the
+hub's own scan ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Count
+     - Edge and layer
+     - Place
+   * - ``in_*``, ``out_*``, ``clk_fab``, ``rst_fab_n``
+     - 391
+     - south, M5
+     - the L's, 2.592 um east
+   * - ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_in[16]``, ``scan_out[16]``, ``scan_in[19]``,
+       ``scan_out[19]``
+     - 7
+     - south, M5
+     - the L's, 2.592 um east
+   * - ``scan_in[17]``, ``scan_out[17]``, ``scan_in[18]``, ``scan_out[18]``
+     - 4
+     - north, M5
+     - the L's x plus 2.592 um
+   * - ``done``
+     - 1
+     - west, M4
+     - the L's
+   * - ``scan_in[7:0]``, ``scan_out[7:0]`` (tiles 0 to 3)
+     - 16
+     - south for tile 0, west (M4) for tiles 1 and 2, north for tile 3, M5 on south and north
+     - the L's, on the rectangle's north edge for tile 3
+   * - ``scan_in[15:8]``, ``scan_out[15:8]`` (tiles 4 to 7)
+     - 16
+     - south for tile 4, east (M4) for tiles 5 and 6, north for tile 7, M5 on south and north
+     - mirrored about x = 151.632 um from the pin of the same chain of tile n - 4, an M4 pin onto the east edge
+       and an M5 pin onto the M5 track nearest to its mirrored centre
+
+The 435 ports are all the L's, and no port is added. ``make lef-compare`` holds the rectangle's south row of 391
+fabric ports to the L's abstract in names, layers, sizes, order and steps, with the row's offset free.
+``make lef-compare-cut`` sees it fail on a copy of the abstract whose row is moved as the rectangle moves it and
+whose last pin is one step further.
+
+Clock tree and scan enable
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock trees are built by the L's stage with its settings (see Clocking): the tiles' ``clk`` pins fed early by
+the tile's own insertion delay, the core memories' clock gates hung on tap buffers 50 ps ahead of the hub
+registers, and the fabric tree with no delay buffer. The flow's report after routing, at SS on the flow's
+extraction, gives these arrivals:
+
+.. list-table:: Clock arrival at SS after routing (ps)
+   :header-rows: 1
+
+   * - Sinks
+     - Rectangle
+     - L, release 2.0
+   * - ``clk_core``, hub registers
+     - 432.1 to 467.0, mean 457.2 (9,251)
+     - 437.9 to 461.4, mean 452.0 (9,249)
+   * - ``clk_core``, memories
+     - 370.0 to 418.9, mean 395.1
+     - 359.2 to 410.0, mean 387.0
+   * - ``clk_core``, tile registers (``clk`` pin and the tile's own tree)
+     - 444.5 to 461.8, mean 450.2 (pins 270.4 to 287.6)
+     - 429.8 to 459.9, mean 447.0 (pins 252.3 to 285.8)
+   * - ``clk_fab``, registers
+     - 136.2 to 154.7, mean 146.7 (636)
+     - 139.7 to 148.9, mean 145.0 (628)
+   * - ``clk_fab``, memories
+     - 123.5 to 142.4, mean 131.3
+     - 128.7 to 148.0, mean 136.3
+
+The memories are clocked 38 to 87 ps ahead of the hub registers' mean, and the tile registers' mean lies 7.0 ps
+before it. Every fabric register is under the limit of 170 ps. In the sign-off run the mean arrival at the port
+registers is 428.7 ps on ``clk_core`` and 129.7 ps on ``clk_fab`` at SS, and the worst clock slew at TT is 26.0 ps
+against 60 ps.
+
+Both modes hold ``scan_en`` constant, so the timer gives the scan enable tree no slew and no repair in the L's
+stages sees it, while sign-off judges the slew at every SE pin. Before commit dc93858, sign-off found 45 SE pins
+of the crossbar's bank registers in the rectangle at up to 329.8 ps against the limit of 320 ps. The
+rectangle's ECO stage therefore repairs that tree after the L's ECO, with the case analysis on ``scan_en``
+lifted and a margin of 10 ps for the difference between the flow's extraction and sign-off's, and routes again
+only the nets that the new and resized cells change. In the sign-off run no pin is over its slew limit in either
+mode at any corner.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rectangle has the L's grid (see Power) laid over the whole outline: M1 and M2 rails in the hub band, where
+the rows are, M5 and M6 straps cut over the tiles, M7 straps over the whole engine landing on the tiles' M6
+pins, M8 and M9 straps of 2 um, and five M5 straps a net over each register file. It is fed by the same model of
+the node's micro-bumps, each rail on a 50 um square pitch with 16 um pads, the VDD array starting at (12.5, 8.0)
+um and the VSS array at (37.5, 33.0) um. The floorplan writes the feed points, which sign-off reads as its
+power sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rectangle
+     - L, release 2.0
+   * - Bumps, VDD and VSS
+     - 42 and 42
+     - 52 and 37
+   * - Feed points on M9, VDD and VSS
+     - 476 and 504
+     - 540 and 444
+   * - Static IR drop, worse rail (limit 1.5%)
+     - 0.83% (VDD, 5.78 mV), VSS 0.80%
+     - 0.61%
+
+Power, time and area
+~~~~~~~~~~~~~~~~~~~~
+
+The rectangle runs the same netlist on the same bench, so its cycles a site are the L's, and its power differs
+from the L's only by the layout. The power is that of the workload at TT, with every tile at the 10.15 mW of its
+own run and the memories estimated from their typical views and the SRAM powers of the requirements.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Rectangle
+     - L, release 2.0
+   * - Setup, func SS
+     - at least 0
+     - +30.0 ps, ``u_sum.half_sum`` to ``u_sum.sum_data``
+     - +8.1 ps, a scan input in func mode
+   * - Hold, FF and SS
+     - at least 0
+     - +3.8 ps FF, +16.7 ps SS
+     - +3.9 ps FF, +12.7 ps SS
+   * - Cycles a site
+     - at most 12.45
+     - 12.292
+     - 12.292
+   * - Time a site
+     - at most 10.38 ns
+     - 10.24 ns
+     - 10.24 ns
+   * - Power on the workload, TT
+     - at most 209.8 mW
+     - 183.70 mW
+     - 184.06 mW
+   * - Energy a site
+     - at most 1.958 nJ
+     - 1.881 nJ
+     - 1.885 nJ
+   * - Hub cell area (``cell_area_um2``), spares included
+     - at most 8,662.2 um2
+     - 8,417.72 um2
+     - 8,462.71 um2
+   * - Hub placed cells
+     -
+     - 55,758
+     - 56,345
+   * - Whole engine placed cells
+     - at most 227,313
+     - 215,902
+     - 216,489
+
+Of the rectangle's 183.70 mW the eight tiles take 81.18 mW, the memories 68.28 mW, the hub registers 16.41 mW,
+its logic 10.37 mW and its clock network 7.46 mW (``make power-breakdown``). The hub's cells that layout adds,
+as the size report's script counts them on the final databases, are 8,378 timing repair buffers against the
+L's 8,568, 548 clock tree cells against 573, 494 slew, load and length repair cells against 915, and 624 spare
+cells in 52 clusters against 564 in 47.
+
+Hold repair
+~~~~~~~~~~~
+
+``make hold-causes`` counts the rectangle's hold repair cells by cause at FF on the sign-off run's parasitics,
+as it counts the L's. The tile is the same layout and keeps its 141.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Hub, L 2.0
+     - Hub, rectangle
+   * - Ports
+     - 262 (256 ``in_data`` delay cells)
+     - 261 (256 ``in_data`` delay cells, 5 on scan inputs)
+   * - Memory pins
+     - 313
+     - 320 (302 at the ingress files' write side, 18 at the egress files' read side)
+   * - Scan hops
+     - 19
+     - 17
+   * - Other flop to flop
+     - 20
+     - 44 (39 into the crossbar's hold registers)
+   * - Total, bar
+     - 614, 630
+     - 642, 630
+
+The rectangle misses the hub's bar of 630 by 12 cells, so the size report's hold goal fails at this level. The
+growth is in the other cause. 39 of its 44 cells sit on the hops from the crossbar's bank data registers to its
+hold registers, which keep 12.1 to 44.3 ps of hold at FF with the cells in place. Sign-off hold passes at both
+corners, and the cell area goal holds.
+
+Stall replicas
+~~~~~~~~~~~~~~
+
+No placement constraint holds the stall replicas in the rectangle either. Timing-driven placement puts all eight
+on the hub edge that faces their tile and level with it, those of the west column 1.19 um and those of the east
+column 2.59 to 2.70 um from the edge (``make stall-replicas``). In the L six of the eight stand so.
+``make stall-replicas-cut`` moves the rectangle's replica of ``u_tile_5`` into the middle of the hub, where the
+check must fail.
 
 Clocking
 --------
@@ -1241,7 +1583,7 @@ bits and the rest spare flops, whose clusters follow the cell count.
 Spare cells
 -----------
 
-Both levels carry spare cells for metal-only ECOs, in clusters that all hold one fixed mix of 12 LVT cells. The
+Every level carries spare cells for metal-only ECOs, in clusters that all hold one fixed mix of 12 LVT cells. The
 mix follows the changes that an ECO of this design is likely to need: an inverted or gated enable, a multiplexer
 select, a parity or compare bit, and a bit retimed through two flops.
 
