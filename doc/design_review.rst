@@ -429,3 +429,72 @@ Checked with no fault shown: throughput (at most 10.38 ns a site, 12.45 cycles a
 the ``done`` spacing (rising edges at least 75 ``clk_core`` cycles apart) and its output budget, the resets (core
 logic reset from 5.0 ns against ports closed by 4.0 ns, and a second tile reset cycle that changes no outcome), the
 memory clock lead at the SRAM inputs, IR drop, the SLVT share, the fabric register latency and the stall budget.
+
+Rectangular derivative (release 2.1)
+------------------------------------
+
+The plan of release 2.1, which lays out the engine of release 2.0 on a rectangular outline for a second node
+chip (level ``engine_rect``), was reviewed in the same way. The F rows carry the findings on the derivative's
+plan. Their fixes are in the specification (Rectangular derivative) and in the derivative's own floorplan
+scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - In an outline 334.80 um tall the hub's core is 332.64 um. The L's stack (the FIFO row up to 37.92 um,
+       spinor row 0 at 45.36 um, two spinor rows and the link row) then leaves at most 28.3 um between the
+       spinor rows, or about 39 um with the gaps cut to the halos, against the L's 54 um, and the L's corridor
+       record had 43 overflowed gcells at 32.4 um. Six bank columns leave 18 um for both hub strips, and link
+       banks beside the FIFO row cover the pins of ``u_tile_0``. The rule that keeps each link bank near its
+       tiles gains nothing, because every tile's link register selects any of the eight streams in a full
+       cycle.
+     - high
+     - An outline of 303.264 x 347.76 um (105,463.1 um2) with a hub band of 147.744 x 347.76 um. The L's stack
+       fits with a corridor of 41.28 um, and the hub strips are 19.70 um (17.10 um in the L). The link bank
+       rule is dropped. The macro plan is accepted only after a placed run whose global route overflows on no
+       more gcell edges than the L's (Rectangular derivative, Macro plan).
+     - ``make route-probe`` on both placed engines before detailed routing: 27 overflowed gcell edges against
+       the L's 45 (Macro plan of the rectangular engine, in the run records); the routing and DRC checks of the
+       sign-off run of ``engine_rect`` on dc93858: no router violation, open or short, and no DRC violation on
+       217 of the 1,085 windows, which the deck draws
+   * - F2
+     - Channels of 9.36 um are not on the 2.16 um macro grid (4.33 rows). Tiles 1 and 2 would start at 87.12
+       and 172.08 um, and the flow's rounding to the grid gives a pitch of 84.24 um, not 84.96 um. The only
+       pitches on the grid near it are 84.24 um (8.64 um channels) and 86.40 um (10.8 um channels, over the
+       limit).
+     - medium
+     - A pitch of 84.24 um with channels of 8.64 um. A column is 328.32 um, and the margins take the remaining
+       19.44 um (Rectangular derivative, Outline and tile columns).
+     - the channel check (six channels) and the floorplan check of ``engine_rect`` on the placed DEF in CI and
+       on the final DEF in ``make own-checks``; ``make floorplan-cut`` moves ``u_tile_3`` one row north in a
+       copy, where both must fail on the 10.8 um channel
+   * - F3
+     - The plan allowed tiles on three sides of the hub. The unchanged tile has its 217 signal pins on M4 on
+       one vertical edge, and R0, MY, MX and R180 keep them on a vertical edge. A tile north or south of the
+       hub needs R90 or R270, which the layer directions and the specification's floorplan rule exclude.
+     - medium
+     - Every tile faces the hub along x, the west column R0 and the east column MY.
+     - the floorplan check's orientation rule on ``engine_rect``, in CI and ``make own-checks``;
+       ``make floorplan-cut`` turns ``u_tile_1`` to R90 in a copy, where the check must fail on the orientation
+       alone
+   * - F4
+     - Every tile stage hashes the shared flow files, so a shared edit made for the derivative rebuilds the
+       tile. The L's DEF, which holds the tile as a macro, can then stay equal while the L's GDS, timing, IR
+       drop and power change. The floorplan check accepted only the levels ``tile`` and ``engine`` and required
+       the L's six-corner outline with the notch, so a rectangle failed it.
+     - medium
+     - The rectangle's floorplan, macros, pins and power grid stand in a folder of their own. If a shared file
+       changes, the tile's final DEF, LEF, GDS and Liberty views and the L's DEF stay byte-equal, or every level
+       is signed off again and its figures are recorded again. The floorplan check gets a rectangle mode that
+       leaves the L's verdicts unchanged and fails once on a changed copy.
+     - ``make release-compare`` (the tile's DEF, LEF, GDS and three Liberty views and the L's DEF, LEF and GDS
+       against release 2.0's build), with its cut ``make release-compare-cut`` in CI: all nine views equal on
+       the build of the sign-off run of dc93858; the floorplan check of ``engine_rect`` and
+       ``make floorplan-cut``
