@@ -122,7 +122,8 @@ scan-shift-tile-cut: $(TILE)/finish.stamp
 # and the run must fail on exactly the chains that these break. ENGINE is set further down, so
 # the prerequisites name its folder in full.
 .PHONY: scan-shift-engine scan-shift-engine-cut
-SCAN_SHIFT_ENGINE = PLATFORM_DIR='$(PLATFORM_DIR)' scripts/scan_shift_sim $(ENGINE)/final.v $(1) \
+# $(call SCAN_SHIFT_ENGINE,folder[,options[,engine netlist]])
+SCAN_SHIFT_ENGINE = PLATFORM_DIR='$(PLATFORM_DIR)' scripts/scan_shift_sim $(or $(3),$(ENGINE)/final.v) $(1) \
   --block $(TILE)/final.v $(foreach model,$(ENGINE_MODELS),--model $(model)) $(2)
 
 scan-shift-engine: $(BUILD)/engine/finish.stamp $(TILE)/finish.stamp
@@ -134,6 +135,13 @@ scan-shift-engine-cut: $(BUILD)/engine/finish.stamp $(TILE)/finish.stamp
 	! ( $(call simulate_netlist,$(ENGINE)/scan_shift_cut/files.f,scan_shift_tb,$(ENGINE)/scan_shift_cut/sim.log) )
 	grep -qxF -f $(ENGINE)/scan_shift_cut/expected_failure.txt $(ENGINE)/scan_shift_cut/sim.log || \
 	  { echo "scan shift: the cut engine did not fail on exactly its cut chains"; exit 1; }
+
+# The same through the rectangular engine, whose layout stitches its own chains. The cut stays on
+# the L, because the check reads both netlists alike.
+.PHONY: scan-shift-engine-rect
+scan-shift-engine-rect: $(BUILD)/engine_rect/finish.stamp $(TILE)/finish.stamp
+	$(call SCAN_SHIFT_ENGINE,$(ENGINE_RECT)/scan_shift,,$(ENGINE_RECT)/final.v)
+	$(call simulate_netlist,$(ENGINE_RECT)/scan_shift/files.f,scan_shift_tb,$(ENGINE_RECT)/scan_shift/sim.log)
 
 # CI
 # Through global placement, where the stage stops on an unconstrained endpoint, a constraint
@@ -842,8 +850,9 @@ FLAT_SPLIT := low spin_data* u_gather.u_crossbar.data_register* high spin_data* 
   select spin_data* u_gather.u_crossbar.select* control spin_* u_gather.u_crossbar.spin_* \
   start site_start * stall stall * reset rst_n * link link_* * config cfg_dir* *
 
-own-checks: tile engine engine_rect scan-shift-tile scan-shift-engine spares-tile spares-engine spares-cut \
-  clock-tree-cut reset-xcheck-final reset-xcheck-netlist-cut lef-compare lef-compare-cut floorplan-cut
+own-checks: tile engine engine_rect scan-shift-tile scan-shift-engine scan-shift-engine-rect spares-tile spares-engine \
+  spares-engine-rect spares-cut clock-tree-cut reset-xcheck-final reset-xcheck-netlist-cut lef-compare lef-compare-cut \
+  floorplan-cut
 	$(PYTHON) scripts/check_clock_tree.py $(ENGINE)/final.def --clock clk_fab
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/final.def CHECK_DIE="$(call outline,$(TILE),die)" \
 	  CHECK_SIGNAL_LAYERS=M2-M5 openroad -exit -no_init scripts/check_floorplan.tcl
@@ -867,7 +876,7 @@ own-checks: tile engine engine_rect scan-shift-tile scan-shift-engine spares-til
 # Count, mix, share and reach of the spare clusters on each level's final layout. The cut target
 # removes the first channel cluster from a copy of the engine's final DEF, and the check must fail
 # on that channel and on the reach of the cells around it.
-.PHONY: spares-tile spares-engine spares-cut
+.PHONY: spares-tile spares-engine spares-engine-rect spares-cut
 check_spares = $(PYTHON) scripts/check_spares.py $(2) --level $(1) $(foreach lef,$(CELL_LEFS) $(3),--lef $(lef))
 
 spares-tile: $(TILE)/finish.stamp
@@ -875,6 +884,10 @@ spares-tile: $(TILE)/finish.stamp
 
 spares-engine: $(ENGINE)/finish.stamp $(TILE)/finish.stamp
 	$(call check_spares,engine,$(ENGINE)/final.def,$(ENGINE_MACRO_LEFS))
+
+# The rectangular engine keeps the L's six crossbar channels and hub reach.
+spares-engine-rect: $(ENGINE_RECT)/finish.stamp $(TILE)/finish.stamp
+	$(call check_spares,engine_rect,$(ENGINE_RECT)/final.def,$(ENGINE_MACRO_LEFS))
 
 SPARES_CUT := $(ENGINE)/spares_cut
 spares-cut: $(ENGINE)/finish.stamp $(TILE)/finish.stamp

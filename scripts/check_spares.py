@@ -21,7 +21,11 @@ MIX = {
     "nand": "NAND2", "nor": "NOR2",
     "inv": "INV", "invx2": "INV", "buf": "BUF", "tie": "TIELO",
 }
-LEVELS = {"tile": {"reach": 20.0, "channels": 0}, "engine": {"reach": 30.0, "channels": 6}}
+LEVELS = {
+    "tile": {"reach": 20.0, "channels": 0},
+    "engine": {"reach": 30.0, "channels": 6},
+    "engine_rect": {"reach": 30.0, "channels": 6},
+}
 
 
 class ParseError(Exception):
