@@ -851,8 +851,8 @@ FLAT_SPLIT := low spin_data* u_gather.u_crossbar.data_register* high spin_data* 
   start site_start * stall stall * reset rst_n * link link_* * config cfg_dir* *
 
 own-checks: tile engine engine_rect scan-shift-tile scan-shift-engine scan-shift-engine-rect spares-tile spares-engine \
-  spares-engine-rect spares-cut clock-tree-cut reset-xcheck-final reset-xcheck-netlist-cut lef-compare lef-compare-cut \
-  floorplan-cut
+  spares-engine-rect spares-cut clock-tree-cut reset-xcheck-final reset-xcheck-final-rect reset-xcheck-netlist-cut \
+  lef-compare lef-compare-cut floorplan-cut
 	$(PYTHON) scripts/check_clock_tree.py $(ENGINE)/final.def --clock clk_fab
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/final.def CHECK_DIE="$(call outline,$(TILE),die)" \
 	  CHECK_SIGNAL_LAYERS=M2-M5 openroad -exit -no_init scripts/check_floorplan.tcl
@@ -908,7 +908,7 @@ spares-cut: $(ENGINE)/finish.stamp $(TILE)/finish.stamp
 # takes both final netlists. RESET_XCHECK_ENGINE and RESET_XCHECK_TILE name other netlists, such as
 # a release's, and then nothing is built. The cut copy takes the reset off the done register, and
 # the check must fail on done.
-.PHONY: reset-xcheck-netlist reset-xcheck-final reset-xcheck-netlist-cut
+.PHONY: reset-xcheck-netlist reset-xcheck-final reset-xcheck-final-rect reset-xcheck-netlist-cut
 RESET_XCHECK_PERIOD ?= 0.833
 RESET_XCHECK_ENGINE ?=
 RESET_XCHECK_TILE ?=
@@ -930,6 +930,11 @@ reset-xcheck-netlist: $(call RESET_XCHECK_BUILT,synth)
 reset-xcheck-final: $(call RESET_XCHECK_BUILT,finish)
 	$(call reset_xcheck_files,$(word 1,$(RESET_XCHECK_FINAL)),$(word 2,$(RESET_XCHECK_FINAL)),$(ENGINE)/reset_xcheck_final)
 	$(call reset_xcheck_verdict,$(word 1,$(RESET_XCHECK_FINAL)),$(ENGINE)/reset_xcheck_final)
+
+# The rectangular engine's final netlist, with the tile's final netlist or RESET_XCHECK_TILE.
+reset-xcheck-final-rect: $(ENGINE_RECT)/finish.stamp $(TILE)/finish.stamp
+	$(call reset_xcheck_files,$(ENGINE_RECT)/final.v,$(word 2,$(RESET_XCHECK_FINAL)),$(ENGINE_RECT)/reset_xcheck_final)
+	$(call reset_xcheck_verdict,$(ENGINE_RECT)/final.v,$(ENGINE_RECT)/reset_xcheck_final)
 
 reset-xcheck-netlist-cut: $(call RESET_XCHECK_BUILT,synth)
 	$(call reset_xcheck_files,$(word 1,$(RESET_XCHECK_SYNTH)),$(word 2,$(RESET_XCHECK_SYNTH)),$(ENGINE)/reset_xcheck_cut,--cut)
