@@ -854,6 +854,7 @@ own-checks: tile engine engine_rect scan-shift-tile scan-shift-engine scan-shift
   spares-engine-rect spares-cut clock-tree-cut reset-xcheck-final reset-xcheck-final-rect reset-xcheck-netlist-cut \
   lef-compare lef-compare-cut floorplan-cut
 	$(PYTHON) scripts/check_clock_tree.py $(ENGINE)/final.def --clock clk_fab
+	$(PYTHON) scripts/check_clock_tree.py $(ENGINE_RECT)/final.def --clock clk_fab
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/final.def CHECK_DIE="$(call outline,$(TILE),die)" \
 	  CHECK_SIGNAL_LAYERS=M2-M5 openroad -exit -no_init scripts/check_floorplan.tcl
 	CHECK_LEVEL=engine CHECK_DEF=$(ENGINE)/final.def CHECK_NOTCH="$(call outline,$(ENGINE),notch)" \
@@ -865,6 +866,7 @@ own-checks: tile engine engine_rect scan-shift-tile scan-shift-engine scan-shift
 	$(PYTHON) scripts/check_channels.py $(ENGINE_RECT)/final.def --lef $(ENGINE_TILE_VIEWS).lef --channels 6
 	$(PYTHON) scripts/check_vt_share.py $(TILE)/final.def
 	$(PYTHON) scripts/check_vt_share.py $(ENGINE)/final.def
+	$(PYTHON) scripts/check_vt_share.py $(ENGINE_RECT)/final.def
 	printf '%s\n' $(ENGINE_RTL) $(CLOCK_GATE_MODEL) tb/dsl_reset_xcheck_tb.sv > $(BUILD)/reset_xcheck.f
 	$(call simulate,$(BUILD)/reset_xcheck.f,dsl_reset_xcheck_tb,1,+period_ns=$(RESET_XCHECK_PERIOD)) > $(BUILD)/reset_xcheck.log 2>&1 || \
 	  { tail $(BUILD)/reset_xcheck.log; echo "reset check: failed"; exit 1; }
