@@ -845,7 +845,8 @@ signoff-engine: engine signoff-tile
 
 # The flat timing splits every path into the tiles' spinor, control, link and gate ports at the
 # tile pin, by the hub registers that launch it, in func mode at SS: the low and high beats from the
-# bank data and hold registers, the selects, and the registered spinor controls.
+# bank data and hold registers, the selects, and the registered spinor controls. It runs on each
+# engine's sign-off run with the tile's, the rectangle's from build/signoff/engine_rect.
 FLAT_SPLIT := low spin_data* u_gather.u_crossbar.data_register* high spin_data* u_gather.u_crossbar.hold_register* \
   select spin_data* u_gather.u_crossbar.select* control spin_* u_gather.u_crossbar.spin_* \
   start site_start * stall stall * reset rst_n * link link_* * config cfg_dir* *
@@ -873,6 +874,9 @@ own-checks: tile engine engine_rect scan-shift-tile scan-shift-engine scan-shift
 	@tail -1 $(BUILD)/reset_xcheck.log
 	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine PLATFORM_DIR='$(PLATFORM_DIR)' \
 	  FLAT_THREADS=$(THREADS) FLAT_SPLIT='$(FLAT_SPLIT)' $(call timing_session,scripts/flat_timing.tcl)
+	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine_rect PLATFORM_DIR='$(PLATFORM_DIR)' \
+	  FLAT_REPORT_DIR=$(ENGINE_RECT)/flat_timing FLAT_THREADS=$(THREADS) FLAT_SPLIT='$(FLAT_SPLIT)' \
+	  $(call timing_session,scripts/flat_timing.tcl)
 
 # SPARE CELLS
 # Count, mix, share and reach of the spare clusters on each level's final layout. The cut target

@@ -17,6 +17,8 @@ set path_count [environment FLAT_PATHS 20]
 set tile_master dsl_tile
 set level [expr {$engine_dir eq "" ? "tile" : "engine"}]
 set top [dict get {tile dsl_tile engine dsl_engine} $level]
+# An engine is named by its run folder, such as engine_rect, which is timed as level engine.
+set run_name [expr {$level eq "tile" ? "tile" : [file tail [file normalize $engine_dir]]}]
 
 proc stop {reason} {
   puts "FAIL flat timing: $reason"
@@ -56,10 +58,10 @@ if {![info exists ::env(FLAT_SESSION)]} {
   set negative [regexp {slack +-[0-9]} $summary]
   if {$failed || $negative} {
     set reason [expr {$failed ? "$failed sessions failed" : "negative slack"}]
-    puts "FAIL flat timing: $level, $reason; reports in $report_dir"
+    puts "FAIL flat timing: $run_name, $reason; reports in $report_dir"
     exit 1
   }
-  puts "PASS flat timing: $level, modes $modes at corners $corners; reports in $report_dir"
+  puts "PASS flat timing: $run_name, modes $modes at corners $corners; reports in $report_dir"
   exit 0
 }
 
@@ -208,11 +210,13 @@ if {$ends_file ne ""} {
 # {label pin-pattern start-pattern}, for func mode at SS. For each copy, pin and launch group the
 # worst setup path is split at the tile pin: the hub's share is the arrival at the pin after the
 # mean clock arrival at the copy's registers, the tile's share the rest of the path to the capture
-# register's input. The table goes to NAME.split.txt.
+# register's input. The table goes to NAME.split.txt, and the summary names the spinor pin with
+# the largest hub share.
 set split [environment FLAT_SPLIT]
 if {$split ne "" && $level eq "engine" && $mode eq "func" && $corner eq "SS"} {
   set table [open $name.split.txt w]
   puts $table [format "%-8s %-18s %-6s %9s %9s %9s %9s" copy pin launch hub_ps tile_ps reference slack]
+  set spinor {}
   foreach owner $tiles {
     set arrivals {}
     foreach clock_pin [get_pins -quiet $owner/*/CLK] {
@@ -246,10 +250,17 @@ if {$split ne "" && $level eq "engine" && $mode eq "func" && $corner eq "SS"} {
         set hub [expr {$at_pin - $reference}]
         puts $table [format "%-8s %-18s %-6s %9.1f %9.1f %9.1f %9.1f" $owner $pin_name $label \
           $hub [expr {$at_end - $at_pin}] $reference $slack]
+        if {[string match spin_* $pin_name] && (![llength $spinor] || $hub > [lindex $spinor 0])} {
+          set spinor [list $hub [expr {$at_end - $at_pin}] $slack "$owner/$pin_name" $label]
+        }
       }
     }
   }
   close $table
+  if {![llength $spinor]} { stop "no path into a spin_* pin of a tile" }
+  lassign $spinor hub tile slack pin_name label
+  lappend lines [format "%-6s %-3s %-22s %8.1f ps  tile share %.1f ps  slack %.1f ps  %s from %s" $mode $corner \
+    "worst spin_* hub share" $hub $tile $slack $pin_name $label]
 }
 
 set channel [open $name.summary w]
