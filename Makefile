@@ -1092,13 +1092,29 @@ FIGURES_ENGINE_VIEWS ?= $(ENGINE)
 FIGURES_ENGINE_RUN ?= $(BUILD)/signoff/engine
 FIGURES_ENGINE_DIR := $(BUILD)/integration/engine
 .PHONY: integration-figures
-integration-figures:
+integration-figures: integration-figures-engine-rect
 	rm -rf $(FIGURES_ENGINE_DIR) && mkdir -p $(FIGURES_ENGINE_DIR)
 	ln -s $(abspath $(FIGURES_ENGINE_VIEWS))/dsl_engine.lef $(abspath $(FIGURES_ENGINE_VIEWS))/dsl_engine_*.lib \
 	  $(abspath $(ENGINE))/bumps_*.csv $(abspath $(ENGINE))/feed_points.toml $(FIGURES_ENGINE_DIR)/
 	FIGURES_BUILD='$(abspath $(BUILD))' FIGURES_OUT='$(abspath $(BUILD))/integration/figures.txt' \
 	  FIGURES_ENGINE_DIR='$(abspath $(FIGURES_ENGINE_DIR))' FIGURES_ENGINE_RUN='$(abspath $(FIGURES_ENGINE_RUN))' \
 	  FIGURES_THREADS='$(THREADS)' PLATFORM_DIR='$(PLATFORM_DIR)' FIGURES_SESSION_PROGRAM='$(TIMING_SESSION_PROGRAM)' \
+	  openroad -no_init -no_splash -exit scripts/integration_figures.tcl
+
+# The rectangular engine's figures, from its views, floorplan and sign-off run, go to a folder of their
+# own beside the L's.
+FIGURES_RECT_VIEWS ?= $(ENGINE_RECT)
+FIGURES_RECT_RUN ?= $(BUILD)/signoff/engine_rect
+FIGURES_RECT := $(BUILD)/integration/engine_rect
+.PHONY: integration-figures-engine-rect
+integration-figures-engine-rect:
+	rm -rf $(FIGURES_RECT) && mkdir -p $(FIGURES_RECT)/views
+	ln -s $(abspath $(FIGURES_RECT_VIEWS))/dsl_engine.lef $(abspath $(FIGURES_RECT_VIEWS))/dsl_engine_*.lib \
+	  $(abspath $(ENGINE_RECT))/bumps_*.csv $(abspath $(ENGINE_RECT))/feed_points.toml $(FIGURES_RECT)/views/
+	FIGURES_BUILD='$(abspath $(BUILD))' FIGURES_OUT='$(abspath $(FIGURES_RECT))/figures.txt' \
+	  FIGURES_ENGINE_DIR='$(abspath $(FIGURES_RECT))/views' FIGURES_ENGINE_RUN='$(abspath $(FIGURES_RECT_RUN))' \
+	  FIGURES_ENGINE_CONFIG='$(abspath signoff/engine_rect.toml)' FIGURES_THREADS='$(THREADS)' \
+	  PLATFORM_DIR='$(PLATFORM_DIR)' FIGURES_SESSION_PROGRAM='$(TIMING_SESSION_PROGRAM)' \
 	  openroad -no_init -no_splash -exit scripts/integration_figures.tcl
 
 # PICTURES

@@ -10,7 +10,8 @@ proc stop {reason} {
 
 # SETTINGS
 # FIGURES_TILE_RUN and FIGURES_ENGINE_RUN are sign-off run folders, with layout/, parasitics/, ir/,
-# power/ and report.json. The views, bumps and feed points come from the build folders.
+# power/ and report.json. The views, bumps and feed points come from the build folders. The engine
+# may be the L or the rectangular derivative, whose configuration FIGURES_ENGINE_CONFIG names.
 set root [file normalize [file join [file dirname [info script]] ..]]
 set build [file normalize [environment FIGURES_BUILD $root/build]]
 set platform [environment PLATFORM_DIR [environment FLOW_HOME]/platforms/asap7]
@@ -19,6 +20,8 @@ set engine_run [file normalize [environment FIGURES_ENGINE_RUN $build/signoff/en
 set tile_views [file normalize [environment FIGURES_TILE_VIEWS $build/tile/dsl_tile]]
 set engine_folder [file normalize [environment FIGURES_ENGINE_DIR $build/engine]]
 set output [file normalize [environment FIGURES_OUT $build/integration/figures.txt]]
+set configurations [dict create tile $root/signoff/tile.toml \
+  engine [file normalize [environment FIGURES_ENGINE_CONFIG $root/signoff/engine.toml]]]
 set work [file dirname $output]/sessions
 # The timing sessions may run in another program than this script, which needs Tcl's json package.
 set session_program [environment FIGURES_SESSION_PROGRAM [info nameofexecutable]]
@@ -28,7 +31,7 @@ set memory_masters {fakeram_256x128 fakeregfile_128x64}
 set supply_nets {VDD VSS}
 
 set inputs [list $tile_views.lef $engine_folder/dsl_engine.lef $engine_folder/feed_points.toml \
-  $root/signoff/tile.toml $root/signoff/engine.toml $engine_run/power/instances.tsv]
+  {*}[dict values $configurations] $engine_run/power/instances.tsv]
 foreach run [list $tile_run $engine_run] {
   lappend inputs $run/report.json $run/layout/final.v
   foreach corner $corners { lappend inputs $run/parasitics/$corner.spef }
@@ -417,7 +420,7 @@ package require json
 
 # A level's sign-off configuration with its included files ahead of it.
 proc configuration {level} {
-  set main [read_lines $::root/signoff/$level.toml]
+  set main [read_lines [dict get $::configurations $level]]
   set lines {}
   foreach line $main {
     if {[regexp {^include\s*=\s*(.*)$} $line -> files]} {
@@ -672,7 +675,8 @@ foreach net $supply_nets {
 
 # LAYOUT OF THE ENGINE
 # The outline, the notch's blockages, the tiles' places and the M6 tracks come from the DEF of
-# the sign-off run, read as text up to its nets.
+# the sign-off run, read as text up to its nets. A rectangle has no notch, and its notch figures
+# are left out.
 set die {}
 set tracks {}
 set tile_places {}
@@ -700,7 +704,14 @@ while {[gets $channel def_line] >= 0} {
   }
 }
 close $channel
-if {[llength $die] != 12} { stop "the DEF outline has [expr {[llength $die] / 2}] corners, an L has 6" }
+# A rectangle's DIEAREA gives two corners, which are written out as four in the L's order.
+if {[llength $die] == 4} {
+  lassign $die x0 y0 x1 y1
+  set die [list $x0 $y0 $x0 $y1 $x1 $y1 $x1 $y0]
+}
+if {[llength $die] ni {8 12}} {
+  stop "the DEF outline has [expr {[llength $die] / 2}] corners, a rectangle has 4 and an L 6"
+}
 if {![llength $tracks] || [dict size $tile_places] != 8} { stop "the DEF gives no M6 tracks or not eight tiles" }
 
 set xs [lmap {x y} $die { set x }]
@@ -709,22 +720,25 @@ set die_x0 [tcl::mathfunc::min {*}$xs]
 set die_y0 [tcl::mathfunc::min {*}$ys]
 set die_x1 [tcl::mathfunc::max {*}$xs]
 set die_y1 [tcl::mathfunc::max {*}$ys]
-foreach {x y} $die {
-  if {$x != $die_x0 && $x != $die_x1 && $y != $die_y0 && $y != $die_y1} { set inner [list $x $y] }
-}
-if {![info exists inner]} { stop "the DEF outline has no inner corner" }
-lassign $inner notch_x notch_y
-
-# The notch runs from the inner corner to the corner of the box that the outline leaves out.
-set corner_pairs [lmap {x y} $die { list $x $y }]
-foreach x [list $die_x0 $die_x1] {
-  foreach y [list $die_y0 $die_y1] {
-    if {[list $x $y] ni $corner_pairs} { set outer [list $x $y] }
+set notch {}
+if {[llength $die] == 12} {
+  foreach {x y} $die {
+    if {$x != $die_x0 && $x != $die_x1 && $y != $die_y0 && $y != $die_y1} { set inner [list $x $y] }
   }
+  if {![info exists inner]} { stop "the DEF outline has no inner corner" }
+  lassign $inner notch_x notch_y
+
+  # The notch runs from the inner corner to the corner of the box that the outline leaves out.
+  set corner_pairs [lmap {x y} $die { list $x $y }]
+  foreach x [list $die_x0 $die_x1] {
+    foreach y [list $die_y0 $die_y1] {
+      if {[list $x $y] ni $corner_pairs} { set outer [list $x $y] }
+    }
+  }
+  lassign $outer outer_x outer_y
+  set notch [list [expr {min($notch_x, $outer_x)}] [expr {min($notch_y, $outer_y)}] \
+    [expr {max($notch_x, $outer_x)}] [expr {max($notch_y, $outer_y)}]]
 }
-lassign $outer outer_x outer_y
-set notch [list [expr {min($notch_x, $outer_x)}] [expr {min($notch_y, $outer_y)}] \
-  [expr {max($notch_x, $outer_x)}] [expr {max($notch_y, $outer_y)}]]
 
 proc covers {box area} {
   expr {[lindex $box 0] <= [lindex $area 0] && [lindex $box 1] <= [lindex $area 1] &&
@@ -735,24 +749,28 @@ proc overlaps {a b} {
         [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
 }
 
-section "NOTCH (um)"
+section [expr {[llength $notch] ? "NOTCH (um)" : "OUTLINE (um)"}]
 line "outline box [microns $die_x0] [microns $die_y0] [microns $die_x1] [microns $die_y1]," \
   "polygon [join [lmap {x y} $die { format "(%s, %s)" [microns $x] [microns $y] }] { }]"
-lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
-set notch_area [expr {($notch_x1 - $notch_x0) * ($notch_y1 - $notch_y0) / 1e6}]
-line "notch [join [lmap value $notch { microns $value }] { }], [format %.1f $notch_area] um2"
-set routing_layers {}
-set placement hard-missing
-foreach blockage $blockages {
-  lassign $blockage layer soft x0 y0 x1 y1
-  if {![covers [list $x0 $y0 $x1 $y1] $notch]} continue
-  if {$layer eq "placement"} {
-    set placement [expr {$soft ? "soft" : "hard"}]
-  } else {
-    lappend routing_layers $layer
+if {[llength $notch]} {
+  lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
+  set notch_area [expr {($notch_x1 - $notch_x0) * ($notch_y1 - $notch_y0) / 1e6}]
+  line "notch [join [lmap value $notch { microns $value }] { }], [format %.1f $notch_area] um2"
+  set routing_layers {}
+  set placement hard-missing
+  foreach blockage $blockages {
+    lassign $blockage layer soft x0 y0 x1 y1
+    if {![covers [list $x0 $y0 $x1 $y1] $notch]} continue
+    if {$layer eq "placement"} {
+      set placement [expr {$soft ? "soft" : "hard"}]
+    } else {
+      lappend routing_layers $layer
+    }
   }
+  line "layout blockages over the notch: placement $placement, routing [join [lsort -dictionary $routing_layers] ,]"
+} else {
+  line [format "rectangle, %.1f um2" [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0) / 1e6}]]
 }
-line "layout blockages over the notch: placement $placement, routing [join [lsort -dictionary $routing_layers] ,]"
 
 # Views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -763,16 +781,20 @@ set lef_units [$tech getDbUnitsPerMicron]
 if {$lef_units != 1000} { stop "the technology LEF has $lef_units units a micron, the DEF 1000" }
 
 set engine_master [[ord::get_db] findMaster dsl_engine]
-set abstract_layers {}
-foreach box [$engine_master getObstructions] {
-  if {[covers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $notch]} {
-    lappend abstract_layers [[$box getTechLayer] getName]
+set size "SIZE [microns [$engine_master getWidth]] x [microns [$engine_master getHeight]]"
+if {[llength $notch]} {
+  set abstract_layers {}
+  foreach box [$engine_master getObstructions] {
+    if {[covers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $notch]} {
+      lappend abstract_layers [[$box getTechLayer] getName]
+    }
   }
+  set covered [lsort -dictionary -unique $abstract_layers]
+  if {![llength $covered]} { set covered none }
+  line "abstract (dsl_engine.lef) $size, obstructions over the notch on [join $covered ,]"
+} else {
+  line "abstract (dsl_engine.lef) $size"
 }
-set covered [lsort -dictionary -unique $abstract_layers]
-if {![llength $covered]} { set covered none }
-line "abstract (dsl_engine.lef) SIZE [microns [$engine_master getWidth]] x [microns [$engine_master getHeight]]," \
-  "obstructions over the notch on [join $covered ,]"
 
 # PINS BY EDGE
 # Each pin is given to the outline edge that its shape touches. The notch edges are named by
@@ -833,12 +855,18 @@ foreach key [lsort -dictionary [dict keys $pin_groups]] {
   line [format "%-11s %-3s %-16s %4d  %s to %s" $edge $layer [bus_label $base $bits] [llength $members] \
     [microns [tcl::mathfunc::min {*}$places]] [microns [tcl::mathfunc::max {*}$places]]]
 }
-foreach edge {south west north east notch_south notch_west inside} {
+set edge_names {south west north east inside}
+if {[llength $notch]} { set edge_names {south west north east notch_south notch_west inside} }
+foreach edge $edge_names {
   set count [expr {[dict exists $edge_totals $edge] ? [dict get $edge_totals $edge] : 0}]
   line "total $edge $count"
 }
 dict for {net shapes} $supply_shapes {
   set layers [lsort -unique [lmap shape $shapes { lindex $shape 0 }]]
+  if {![llength $notch]} {
+    line "supply $net [llength $shapes] straps on [join $layers ,]"
+    continue
+  }
   set in_notch 0
   foreach shape $shapes {
     if {[overlaps [lrange $shape 1 4] $notch]} { incr in_notch }
