@@ -1132,7 +1132,8 @@ pictures: tile engine
 # The views for chip integration, one folder a level under $(HANDOFF), from the final databases and
 # the last sign-off runs. A level whose run did not give SIGNOFF PASS, or whose views or constraints
 # changed since that run, stops the target; HANDOFF_UNSIGNED=1 hands it off all the same and marks
-# its manifest. Nothing under $(HANDOFF) is committed.
+# its manifest. Nothing under $(HANDOFF) is committed. The rectangular engine has a folder of its
+# own, engine_rect, which holds dsl_engine's views like the L's.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_UNSIGNED ?=
@@ -1140,28 +1141,34 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_SCRIPTS := scripts/handoff.py scripts/handoff_timing.tcl scripts/write_sdc.tcl scripts/readback.tcl
 handoff_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+# The level of a folder is its name up to the first underscore, and its top is dsl_ and the level.
+handoff_level = $(firstword $(subst _, ,$(1)))
+handoff_top = dsl_$(call handoff_level,$(1))
 
-.PHONY: handoff handoff-readback $(foreach level,tile engine,handoff-$(level) handoff-collect-$(level))
+.PHONY: handoff handoff-readback $(foreach level,tile engine engine-rect,handoff-$(level) handoff-collect-$(level))
 
-handoff: handoff-tile handoff-engine
-	@echo "hand-off: views and manifests under $(HANDOFF)/tile and $(HANDOFF)/engine"
+handoff: handoff-tile handoff-engine handoff-engine-rect
+	@echo "hand-off: views and manifests under $(HANDOFF)/tile, $(HANDOFF)/engine and $(HANDOFF)/engine_rect"
 
 # Each level is handed off from its own build and sign-off run. After an ECO that uses spare cells,
 # HANDOFF_ENGINE_USED names its list, which the spare list then marks.
 HANDOFF_ENGINE_BUILD ?= $(ENGINE)
 HANDOFF_ENGINE_RUN ?= engine
 HANDOFF_ENGINE_USED ?=
+HANDOFF_ENGINE_RECT_BUILD ?= $(ENGINE_RECT)
+HANDOFF_ENGINE_RECT_RUN ?= engine_rect
 
-# $(call handoff_collect,level,build folder,sign-off run[,list of spares in use])
+# $(call handoff_collect,folder,build folder,sign-off run[,list of spares in use])
 # The list of spare cells is written from the final DEF beside the views.
 handoff_collect = mkdir -p $(HANDOFF)/work/$(1) && \
   $(PYTHON) scripts/spare_list.py $(2)/final.def $(if $(4),--used $(4)) --out $(HANDOFF)/work/$(1)/spare_cells.txt && \
-  $(PYTHON) scripts/handoff.py collect --top dsl_$(1) --signoff $(HANDOFF_SIGNOFF)/$(3) \
+  $(PYTHON) scripts/handoff.py collect --top $(call handoff_top,$(1)) --signoff $(HANDOFF_SIGNOFF)/$(3) \
   --out $(HANDOFF)/$(1) --work $(HANDOFF)/work/$(1) $(if $(HANDOFF_UNSIGNED),--unsigned) \
-  --file $(2)/final.gds=dsl_$(1).gds --file $(2)/dsl_$(1).lef=dsl_$(1).lef --file $(2)/final.v=dsl_$(1).v \
-  --file $(HANDOFF)/work/$(1)/spare_cells.txt=dsl_$(1)_spare_cells.txt \
-  $(foreach corner,$(HANDOFF_CORNERS),--file $(2)/dsl_$(1)_$(corner).lib=dsl_$(1)_$(corner).lib \
-    --file $(HANDOFF_SIGNOFF)/$(3)/parasitics/$(call handoff_corner,$(corner)).spef=dsl_$(1)_$(corner).spef)
+  --file $(2)/final.gds=$(call handoff_top,$(1)).gds --file $(2)/$(call handoff_top,$(1)).lef=$(call handoff_top,$(1)).lef \
+  --file $(2)/final.v=$(call handoff_top,$(1)).v \
+  --file $(HANDOFF)/work/$(1)/spare_cells.txt=$(call handoff_top,$(1))_spare_cells.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),--file $(2)/$(call handoff_top,$(1))_$(corner).lib=$(call handoff_top,$(1))_$(corner).lib \
+    --file $(HANDOFF_SIGNOFF)/$(3)/parasitics/$(call handoff_corner,$(corner)).spef=$(call handoff_top,$(1))_$(corner).spef)
 
 handoff-collect-tile:
 	$(call handoff_collect,tile,$(TILE),tile)
@@ -1169,34 +1176,42 @@ handoff-collect-tile:
 handoff-collect-engine: handoff-collect-tile
 	$(call handoff_collect,engine,$(HANDOFF_ENGINE_BUILD),$(HANDOFF_ENGINE_RUN),$(HANDOFF_ENGINE_USED))
 
+handoff-collect-engine-rect: handoff-collect-tile
+	$(call handoff_collect,engine_rect,$(HANDOFF_ENGINE_RECT_BUILD),$(HANDOFF_ENGINE_RECT_RUN))
+
 # STAND-ALONE SDC
 # One session a mode and corner writes the SDC on the layout and the run's parasitics, with the
 # port budgets resolved to numbers. A fresh session then reads it alone with the handed-off netlist
 # and SPEF, and must find the same constraints and slacks.
-# $(call handoff_sdc,level,build folder,mode,corner)
+# $(call handoff_sdc,folder,build folder,mode,corner)
 define handoff_sdc
-$(HANDOFF)/work/$(1)/sdc_$(3)_$(4).stamp: handoff-collect-$(1) handoff-collect-tile FORCE
-	$$(call stage,$$@,$(2)/final.def $(HANDOFF)/$(1)/dsl_$(1)_$(4).spef $(HANDOFF)/$(1)/dsl_$(1).v \
-	  constraints/$(1)_$(3).sdc $(HANDOFF)/tile/dsl_tile.lef $(HANDOFF)/tile/dsl_tile_$(4).lib $(HANDOFF_SCRIPTS),,\
-	  PLATFORM_DIR='$$(PLATFORM_DIR)' THREADS='$$(THREADS)' HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) \
-	    HANDOFF_DEF=$$(abspath $(2)/final.def) HANDOFF_SPEF=$$(abspath $(HANDOFF)/$(1)/dsl_$(1)_$(4).spef) \
+$(HANDOFF)/work/$(1)/sdc_$(3)_$(4).stamp: handoff-collect-$(subst _,-,$(1)) handoff-collect-tile FORCE
+	$$(call stage,$$@,$(2)/final.def $(HANDOFF)/$(1)/$(call handoff_top,$(1))_$(4).spef $(HANDOFF)/$(1)/$(call handoff_top,$(1)).v \
+	  constraints/$(call handoff_level,$(1))_$(3).sdc $(HANDOFF)/tile/dsl_tile.lef $(HANDOFF)/tile/dsl_tile_$(4).lib \
+	  $(HANDOFF_SCRIPTS),,\
+	  PLATFORM_DIR='$$(PLATFORM_DIR)' THREADS='$$(THREADS)' HANDOFF_LEVEL=$(call handoff_level,$(1)) HANDOFF_MODE=$(3) \
+	    HANDOFF_CORNER=$(4) HANDOFF_DEF=$$(abspath $(2)/final.def) \
+	    HANDOFF_SPEF=$$(abspath $(HANDOFF)/$(1)/$(call handoff_top,$(1))_$(4).spef) \
 	    HANDOFF_TILE_VIEWS=$$(abspath $(HANDOFF)/tile/dsl_tile) \
-	    HANDOFF_SDC_OUT=$$(abspath $(HANDOFF)/$(1)/dsl_$(1)_$(3)_$(4).sdc) \
+	    HANDOFF_SDC_OUT=$$(abspath $(HANDOFF)/$(1)/$(call handoff_top,$(1))_$(3)_$(4).sdc) \
 	    HANDOFF_SUMMARY=$$(abspath $(HANDOFF)/work/$(1)/$(3)_$(4).written) \
 	    openroad -no_init -exit scripts/write_sdc.tcl && \
-	  PLATFORM_DIR='$$(PLATFORM_DIR)' THREADS='$$(THREADS)' READBACK_VIEW=netlist READBACK_LEVEL=$(1) \
+	  PLATFORM_DIR='$$(PLATFORM_DIR)' THREADS='$$(THREADS)' READBACK_VIEW=netlist READBACK_LEVEL=$(call handoff_level,$(1)) \
 	    READBACK_DIR=$$(abspath $(HANDOFF)/$(1)) READBACK_TILE_DIR=$$(abspath $(HANDOFF)/tile) READBACK_MODE=$(3) \
 	    READBACK_CORNER=$(4) READBACK_SUMMARY=$$(abspath $(HANDOFF)/work/$(1)/$(3)_$(4)/summary) \
 	    sta -no_init -no_splash -exit scripts/readback.tcl && \
 	  $$(PYTHON) scripts/handoff.py compare $(HANDOFF)/work/$(1)/$(3)_$(4).written $(HANDOFF)/work/$(1)/$(3)_$(4)/summary \
-	    --sdc $(HANDOFF)/$(1)/dsl_$(1)_$(3)_$(4).sdc $(HANDOFF)/work/$(1)/$(3)_$(4)/read.sdc --label "$(1) $(3) $(4)")
+	    --sdc $(HANDOFF)/$(1)/$(call handoff_top,$(1))_$(3)_$(4).sdc $(HANDOFF)/work/$(1)/$(3)_$(4)/read.sdc \
+	    --label "$(1) $(3) $(4)")
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc,tile,$(TILE),$(mode),$(corner)))\
-  $(eval $(call handoff_sdc,engine,$(HANDOFF_ENGINE_BUILD),$(mode),$(corner)))))
+  $(eval $(call handoff_sdc,engine,$(HANDOFF_ENGINE_BUILD),$(mode),$(corner)))\
+  $(eval $(call handoff_sdc,engine_rect,$(HANDOFF_ENGINE_RECT_BUILD),$(mode),$(corner)))))
 
 # MANIFESTS
-handoff_sdc_names = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),dsl_$(1)_$(mode)_$(corner).sdc))
+handoff_sdc_names = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(call handoff_top,$(1))_$(mode)_$(corner).sdc))
 handoff_sdc_stamps = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF)/work/$(1)/sdc_$(mode)_$(corner).stamp))
 handoff_manifest = $(PYTHON) scripts/handoff.py manifest --out $(HANDOFF)/$(1) --work $(HANDOFF)/work/$(1) \
@@ -1208,19 +1223,24 @@ handoff-tile: handoff-collect-tile $(call handoff_sdc_stamps,tile)
 handoff-engine: handoff-collect-engine $(call handoff_sdc_stamps,engine)
 	$(call handoff_manifest,engine)
 
+handoff-engine-rect: handoff-collect-engine-rect $(call handoff_sdc_stamps,engine_rect)
+	$(call handoff_manifest,engine_rect)
+
 # READ-BACK
 # Fresh sessions on the hand-off folders alone: each LEF with the kit's technology LEF, then the
 # engine at SS and at FF in each mode, once by its Liberty in a top of its own and once by its
 # netlist and SPEF. The table sets the engine's port slacks beside those of its sign-off run.
 HANDOFF_READBACK := $(HANDOFF)/readback
-# $(call handoff_readback,tool,view,level,mode,corner)
-handoff_readback = mkdir -p $(HANDOFF_READBACK)/$(2)_$(3)_$(4)_$(5) && \
-  PLATFORM_DIR='$(PLATFORM_DIR)' THREADS='$(THREADS)' READBACK_VIEW=$(2) READBACK_LEVEL=$(3) \
+# $(call handoff_readback,tool,view,folder,mode,corner[,read-back folder])
+# Each session writes VIEW_LEVEL_MODE_CORNER under the read-back folder, by default $(HANDOFF_READBACK).
+handoff_readback_dir = $(or $(6),$(HANDOFF_READBACK))/$(2)_$(call handoff_level,$(3))_$(4)_$(5)
+handoff_readback = mkdir -p $(handoff_readback_dir) && \
+  PLATFORM_DIR='$(PLATFORM_DIR)' THREADS='$(THREADS)' READBACK_VIEW=$(2) READBACK_LEVEL=$(call handoff_level,$(3)) \
   READBACK_DIR=$(abspath $(HANDOFF)/$(3)) READBACK_TILE_DIR=$(abspath $(HANDOFF)/tile) READBACK_MODE=$(4) \
-  READBACK_CORNER=$(5) READBACK_SUMMARY=$(abspath $(HANDOFF_READBACK)/$(2)_$(3)_$(4)_$(5))/summary \
-  $(1) scripts/readback.tcl > $(HANDOFF_READBACK)/$(2)_$(3)_$(4)_$(5)/log 2>&1 && \
-  tail -1 $(HANDOFF_READBACK)/$(2)_$(3)_$(4)_$(5)/log || \
-  { tail -20 $(HANDOFF_READBACK)/$(2)_$(3)_$(4)_$(5)/log; echo "read-back: $(2) $(3) $(4) $(5) failed"; exit 1; }
+  READBACK_CORNER=$(5) READBACK_SUMMARY=$(abspath $(handoff_readback_dir))/summary \
+  $(1) scripts/readback.tcl > $(handoff_readback_dir)/log 2>&1 && \
+  tail -1 $(handoff_readback_dir)/log || \
+  { tail -20 $(handoff_readback_dir)/log; echo "read-back: $(2) $(3) $(4) $(5) failed"; exit 1; }
 
 # The read-back must stop on a clock gate that passes no rising edge. The cut copy of the engine's
 # shift-mode SDC at FF lacks the lines that leave the gates' held inputs unknown.
@@ -1239,7 +1259,7 @@ handoff-gate-cut: handoff-engine
 	grep '^FAIL hand-off: [0-9]* clock gates pass no rising edge in shift mode' $(HANDOFF_GATE_CUT)/log || \
 	  { tail -5 $(HANDOFF_GATE_CUT)/log; echo "read-back cut: the SDC with held clock gates did not fail its check"; exit 1; }
 
-handoff-readback: handoff gds-readback-cut handoff-gate-cut
+handoff-readback: handoff gds-readback-cut handoff-gate-cut handoff-readback-engine-rect
 	rm -rf $(HANDOFF_READBACK)
 	@$(foreach level,tile engine,$(call handoff_readback,openroad -no_init -exit,lef,$(level),func,ss);) true
 	$(call gds_readback,$(HANDOFF)/tile/dsl_tile.gds,$(TILE)/final.def,$(HANDOFF)/tile/dsl_tile.lef,dsl_tile)
@@ -1249,3 +1269,17 @@ handoff-readback: handoff gds-readback-cut handoff-gate-cut
 	  $(call handoff_readback,sta -no_init -no_splash -exit,$(view),engine,$(mode),$(corner));))) true
 	$(PYTHON) scripts/handoff.py table --signoff $(HANDOFF_SIGNOFF)/$(HANDOFF_ENGINE_RUN) --readback $(HANDOFF_READBACK) \
 	  --modes $(HANDOFF_MODES) --out $(HANDOFF_READBACK)/port_slacks.txt
+
+# The rectangular engine's views, read back alike into a folder of their own, with its table against
+# its own sign-off run. The read-back's cuts stay on the L.
+HANDOFF_READBACK_RECT := $(HANDOFF)/readback_engine_rect
+.PHONY: handoff-readback-engine-rect
+handoff-readback-engine-rect: handoff-tile handoff-engine-rect
+	rm -rf $(HANDOFF_READBACK_RECT)
+	@$(call handoff_readback,openroad -no_init -exit,lef,engine_rect,func,ss,$(HANDOFF_READBACK_RECT))
+	$(call gds_readback,$(HANDOFF)/engine_rect/dsl_engine.gds,$(HANDOFF_ENGINE_RECT_BUILD)/final.def,\
+	  $(HANDOFF)/engine_rect/dsl_engine.lef,dsl_engine,$(GDS_BLACK_BOXES))
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(foreach view,liberty netlist,\
+	  $(call handoff_readback,sta -no_init -no_splash -exit,$(view),engine_rect,$(mode),$(corner),$(HANDOFF_READBACK_RECT));))) true
+	$(PYTHON) scripts/handoff.py table --signoff $(HANDOFF_SIGNOFF)/$(HANDOFF_ENGINE_RECT_RUN) \
+	  --readback $(HANDOFF_READBACK_RECT) --modes $(HANDOFF_MODES) --out $(HANDOFF_READBACK_RECT)/port_slacks.txt
