@@ -756,7 +756,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 # The floorplan stages write the outline that they derived, and the checks hold the layout to it.
 outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine own-checks
+.PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine signoff-engine-rect own-checks
 ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-enables-cut ingress-mutants \
   engine-cases engine-cases-cut clock-tree-cut long-done-bench-cut lef-compare-cut mutants-changed release-compare-cut
 	@echo "ci: every landing check passed"
@@ -832,7 +832,7 @@ floorplan-cut: $(ENGINE_RECT)/place.stamp
 # SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command at each level, the tile
 # first, one whole run at a time, then the project's own checks.
-signoff: signoff-tile signoff-engine own-checks
+signoff: signoff-tile signoff-engine signoff-engine-rect own-checks
 
 # The kit's model of the RVT clock gate, for simulation only.
 CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -847,6 +847,9 @@ signoff-tile: tile
 signoff-engine: engine signoff-tile
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+signoff-engine-rect: engine_rect signoff-tile
+	$(SIGNOFF) run signoff/engine_rect.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 # The flat timing splits every path into the tiles' spinor, control, link and gate ports at the
 # tile pin, by the hub registers that launch it, in func mode at SS: the low and high beats from the
 # bank data and hold registers, the selects, and the registered spinor controls. It runs on each
@@ -857,7 +860,7 @@ FLAT_SPLIT := low spin_data* u_gather.u_crossbar.data_register* high spin_data* 
 
 own-checks: tile engine engine_rect scan-shift-tile scan-shift-engine scan-shift-engine-rect spares-tile spares-engine \
   spares-engine-rect spares-cut clock-tree-cut reset-xcheck-final reset-xcheck-final-rect reset-xcheck-netlist-cut \
-  lef-compare lef-compare-cut floorplan-cut
+  lef-compare lef-compare-cut floorplan-cut stall-replicas stall-replicas-cut size-report
 	$(PYTHON) scripts/check_clock_tree.py $(ENGINE)/final.def --clock clk_fab
 	$(PYTHON) scripts/check_clock_tree.py $(ENGINE_RECT)/final.def --clock clk_fab
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/final.def CHECK_DIE="$(call outline,$(TILE),die)" \
