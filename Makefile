@@ -696,8 +696,8 @@ ingress-enables-cut:
 # ENGINE CASES BENCH
 # The engine's second bench, of loads of no rows and of runs offered while the core is in reset,
 # which sign-off counts in its coverage and mutants. Its files and runs are those of its
-# [[extra_bench]] in signoff/engine.toml, and the project's runs add the run checker bound in the
-# gather, which +bound requires. Every run must end in BENCH PASS.
+# [[extra_bench]] in signoff/engine_common.toml, which both engines include, and the project's runs
+# add the run checker bound in the gather, which +bound requires. Every run must end in BENCH PASS.
 CASES := $(BUILD)/engine_cases
 CASES_TOP := dsl_engine_cases_tb
 extra_bench_field = $(shell $(PYTHON) -c 'import sys, tomllib; \
@@ -705,14 +705,14 @@ extra_bench_field = $(shell $(PYTHON) -c 'import sys, tomllib; \
   bench = next(bench for bench in benches if bench["top"] == sys.argv[2]); \
   print(" ".join(item.replace(" ", ",") for item in bench[sys.argv[3]]))' $(1) $(2) $(3))
 CASES_FILES = $(call design_files,designs/engine.json) $(ENGINE_MODELS) $(CLOCK_GATE_MODEL) \
-  $(call extra_bench_field,signoff/engine.toml,$(CASES_TOP),files) tb/dsl_engine_cases_runs.sv
-CASES_RUNS = $(call extra_bench_field,signoff/engine.toml,$(CASES_TOP),plusargs)
+  $(call extra_bench_field,signoff/engine_common.toml,$(CASES_TOP),files) tb/dsl_engine_cases_runs.sv
+CASES_RUNS = $(call extra_bench_field,signoff/engine_common.toml,$(CASES_TOP),plusargs)
 
 .PHONY: engine-cases engine-cases-cut
 engine-cases:
 	@rm -rf $(CASES)/bench && mkdir -p $(CASES)/bench
 	@printf '%s\n' $(CASES_FILES) > $(CASES)/bench/files.f
-	@test -n "$(CASES_RUNS)" || { echo "engine cases: no runs in signoff/engine.toml"; exit 1; }
+	@test -n "$(CASES_RUNS)" || { echo "engine cases: no runs in signoff/engine_common.toml"; exit 1; }
 	@failed=0; for run in $(CASES_RUNS); do \
 	  name=$$(echo "$$run" | tr -d +); log=$(CASES)/bench/$$name.log; start=$$(date +%s%N); \
 	  $(call simulate,$(CASES)/bench/files.f,$(CASES_TOP),1,+bound $$(echo "$$run" | tr , ' ')) > $$log 2>&1; status=$$?; \
