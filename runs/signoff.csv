@@ -134,7 +134,7 @@ engine_rect,bench_stall_conflict_cycles,0
 engine_rect,bench_stall_link_cycles,0
 engine_rect,bench_workload_end_ns,4583.6
 engine_rect,bench_workload_start_ns,2618.5
-engine_rect,cell_area_um2,8417.72
+engine_rect,cell_area_um2,8415.96
 engine_rect,core_area_um2,51060.3
 engine_rect,die_area_um2,105463
 engine_rect,excepted_endpoints,164
@@ -142,15 +142,15 @@ engine_rect,exceptions,14
 engine_rect,hold_slack_ns,0.003807
 engine_rect,max_delays_ns,0.833
 engine_rect,period_ns,0.833
-engine_rect,power_mw,183.696
+engine_rect,power_mw,183.694
 engine_rect,select_cycles_per_run,0
 engine_rect,setup_slack_ns,0.030016
 engine_rect,site_cycles_times_multipliers,36.876
-engine_rect,site_energy_nj,1.8809
+engine_rect,site_energy_nj,1.88089
 engine_rect,site_ns,10.2392
 engine_rect,synth_cells,44681
 engine_rect,timed_endpoints,45844
-engine_rect,wire_length_um,726213
+engine_rect,wire_length_um,726209
 tile,bench_conflict_site_cycles,25.352
 tile,bench_conflict_sites,64
 tile,bench_fill_drain_cycles,56
