@@ -462,7 +462,7 @@ scripts.
        more gcell edges than the L's (Rectangular derivative, Macro plan).
      - ``make route-probe`` on both placed engines before detailed routing: 27 overflowed gcell edges against
        the L's 45 (Macro plan of the rectangular engine, in the run records); the routing and DRC checks of the
-       sign-off run of ``engine_rect`` on dc93858: no router violation, open or short, and no DRC violation on
+       sign-off run of ``engine_rect`` on c533ea4: no router violation, open or short, and no DRC violation on
        217 of the 1,085 windows, which the deck draws
    * - F2
      - Channels of 9.36 um are not on the 2.16 um macro grid (4.33 rows). Tiles 1 and 2 would start at 87.12
@@ -496,5 +496,5 @@ scripts.
        leaves the L's verdicts unchanged and fails once on a changed copy.
      - ``make release-compare`` (the tile's DEF, LEF, GDS and three Liberty views and the L's DEF, LEF and GDS
        against release 2.0's build), with its cut ``make release-compare-cut`` in CI: all nine views equal on
-       the build of the sign-off run of dc93858; the floorplan check of ``engine_rect`` and
+       the build of the sign-off run of c533ea4; the floorplan check of ``engine_rect`` and
        ``make floorplan-cut``

@@ -1082,8 +1082,8 @@ A second node chip keeps its torus-link controller outside the row of engines, s
 rectangle. Level ``engine_rect`` lays out the engine of level ``engine`` in that slot: the same synthesized
 netlist, the same tile views, constraints and port budgets, and the same bench. Everything in this
 specification but the L's floorplan, pins and power grid holds for it unchanged. The rectangle has its own
-floorplan, macro placement, pins and power grid, and its ECO stage adds one repair to the L's (see Clock tree
-and scan enable). From global placement to finishing it runs the L's stages with the L's settings.
+floorplan, macro placement, pins and power grid, and its ECO stage adds two steps to the L's (see Clock tree
+and scan enable, and Hold repair). From global placement to finishing it runs the L's stages with the L's settings.
 
 The L stays as released in 2.0. The rectangle's floorplan files are used by no other level, and a change to a
 file that the tile or the L also reads must leave the tile's final DEF, LEF, GDS and three Liberty views and
@@ -1091,7 +1091,7 @@ the L's DEF, LEF and GDS equal to release 2.0's build (``make release-compare``,
 records). Otherwise every level is signed off again and its figures are recorded again. On the build that the
 sign-off run below used, ``make release-compare`` found all nine views equal to those of release 2.0's build.
 
-The figures in this section come from the sign-off run of ``engine_rect`` on commit dc93858, a ``--record`` run
+The figures in this section come from the sign-off run of ``engine_rect`` on commit c533ea4, a ``--record`` run
 without the release bars, which gave SIGNOFF PASS, and from the flow's own reports of the layout that it signed
 off. The L's figures are those of release 2.0's layout (Release 2.0 in the run records).
 
@@ -1189,7 +1189,7 @@ the rows at the edges and the corridor's centre (150.0 um) lies 15.8 um below it
 
 We accepted the narrower corridor on its first placed run, whose global route overflowed on 27 gcell edges
 against the L's 45 from the same stages and settings (``make route-probe``, Macro plan of the rectangular
-engine in the run records). The layout of dc93858 routes with no router violation, no open and no short, and
+engine in the run records). The layout of c533ea4 routes with no router violation, no open and no short, and
 sign-off's DRC deck finds no violation outside the rules that stock blocks break too, on the 217 of 1,085
 windows that it draws.
 
@@ -1343,7 +1343,7 @@ own run and the memories estimated from their typical views and the SRAM powers 
      - 10.24 ns
    * - Power on the workload, TT
      - at most 209.8 mW
-     - 183.70 mW
+     - 183.69 mW
      - 184.06 mW
    * - Energy a site
      - at most 1.958 nJ
@@ -1351,18 +1351,18 @@ own run and the memories estimated from their typical views and the SRAM powers 
      - 1.885 nJ
    * - Hub cell area (``cell_area_um2``), spares included
      - at most 8,662.2 um2
-     - 8,417.72 um2
+     - 8,415.96 um2
      - 8,462.71 um2
    * - Hub placed cells
      -
-     - 55,758
+     - 55,738
      - 56,345
    * - Whole engine placed cells
      - at most 227,313
-     - 215,902
+     - 215,882
      - 216,489
 
-Of the rectangle's 183.70 mW the eight tiles take 81.18 mW, the memories 68.28 mW, the hub registers 16.41 mW,
+Of the rectangle's 183.69 mW the eight tiles take 81.18 mW, the memories 68.28 mW, the hub registers 16.41 mW,
 its logic 10.37 mW and its clock network 7.46 mW (``make power-breakdown``). The hub's cells that layout adds,
 as the size report's script counts them on the final databases, are 8,378 timing repair buffers against the
 L's 8,568, 548 clock tree cells against 573, 494 slew, load and length repair cells against 915, and 624 spare
@@ -1385,21 +1385,25 @@ as it counts the L's. The tile is the same layout and keeps its 141.
      - 261 (256 ``in_data`` delay cells, 5 on scan inputs)
    * - Memory pins
      - 313
-     - 320 (302 at the ingress files' write side, 18 at the egress files' read side)
+     - 318 (301 at the ingress files' write side, 17 at the egress files' read side)
    * - Scan hops
      - 19
-     - 17
+     - 16
    * - Other flop to flop
      - 20
-     - 44 (39 into the crossbar's hold registers)
+     - 27, the worst into the crossbar's hold registers
    * - Total, bar
      - 614, 630
-     - 642, 630
+     - 622, 630
 
-The rectangle misses the hub's bar of 630 by 12 cells, so the size report's hold goal fails at this level. The
-growth is in the other cause. 39 of its 44 cells sit on the hops from the crossbar's bank data registers to its
-hold registers, which keep 12.1 to 44.3 ps of hold at FF with the cells in place. Sign-off hold passes at both
-corners, and the cell area goal holds.
+The L's stages left the rectangle 642 cells, 12 over the bar. The growth was in the other cause, 44 cells of
+which 39 sat on the hops from the crossbar's bank data registers to its hold registers, and those hops kept 12.1
+to 44.3 ps of hold at FF with the cells in place. Hold repair on the tree and on global routes pads ends by
+estimates that the routed wires later beat, so the rectangle's ECO stage ends with a hold recovery. A lone delay
+cell is removed where every end behind it keeps 10 ps of hold at FF without it, by the flow's extraction of the
+routed layout, which leaves room for sign-off reading hold a few picoseconds worse. The port delay cells stay,
+and a chain of cells is left whole. The recovery removed 20 cells, hold stayed at +5.3 ps FF in the flow and
++3.8 ps in sign-off, and the size report's hold goal holds at both engines.
 
 Stall replicas
 ~~~~~~~~~~~~~~
