@@ -1128,10 +1128,13 @@ integration-figures-engine-rect:
 # The committed pictures under doc/images are written by this target from the final layouts.
 IMAGE = QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' openroad -no_init -gui flow/engine/image.tcl
 .PHONY: pictures
-pictures: tile engine
+pictures: tile engine engine_rect
 	TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' DEF=$(ENGINE)/final.def PNG=doc/images/engine_placement.png \
 	  IMAGE_CELLS_ONLY=1 IMAGE_WIDTH=1600 $(IMAGE)
 	TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' DEF=$(ENGINE)/final.def PNG=doc/images/engine_routing.png $(IMAGE)
+	TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' DEF=$(ENGINE_RECT)/final.def PNG=doc/images/engine_rect_placement.png \
+	  IMAGE_CELLS_ONLY=1 IMAGE_WIDTH=1300 $(IMAGE)
+	TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' DEF=$(ENGINE_RECT)/final.def PNG=doc/images/engine_rect_routing.png $(IMAGE)
 	DEF=$(TILE)/final.def PNG=doc/images/tile_placement.png IMAGE_CELLS_ONLY=1 IMAGE_WIDTH=400 $(IMAGE)
 	DEF=$(TILE)/final.def PNG=doc/images/tile_routing.png IMAGE_WIDTH=600 $(IMAGE)
 
