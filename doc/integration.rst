@@ -7,6 +7,9 @@ and 18 SRAM and register-file macros inside. It runs on two asynchronous clocks,
 ``clk_fab`` at 1.333 ns, and is signed off at SS 0.63 V 100 C with 5% OCV, with hold also at FF. These notes
 are for the owner of the chip's top level.
 
+Release 2.1 adds the engine for a second node chip, whose engine slot is a rectangle (see The rectangular
+engine). The L is unchanged from release 2.0.
+
 Release 2.0 is the 1.2 GHz speed grade of release 1.4. It has 1.4's function, ``long_done`` included, and drops
 into 1.4's place on the chip. Both levels are new layouts, built from RTL by the full flow with ``clk_core`` at
 833 ps (889 ps in 1.4). ``clk_fab``, the scan shift at 10 ns, the uncertainty, the OCV and the corners are those of
@@ -659,6 +662,128 @@ engine or the tiles by their netlists in shift mode needs the same lines, or the
 hand-off read-back stops on any clock gate that passes no rising edge. On the 2.0 hand-off the read-back with
 these lines gives the engine's port slacks in both modes equal to sign-off's within 0.001 ps, and ``in_data``
 hold into the stage at +9.8 ps at FF in both modes.
+
+The rectangular engine (new in 2.1)
+-----------------------------------
+
+The second node chip keeps its torus-link controller outside the row of engines, so its engine slot is a plain
+rectangle of 303.264 x 347.76 um (105,463.1 um2). Level ``engine_rect`` is the same engine as the L: the same
+netlist (``dsl_engine``), tile views, constraints, port budgets and bench, on a floorplan of its own. Everything
+in these notes holds for it except the outline, the notch, the pins' places and the figures of this section.
+``make handoff`` writes its views to ``build/handoff/engine_rect`` with the same file names as the L's, and
+``make handoff-readback`` reads them back into ``build/handoff/readback_engine_rect``.
+
+The figures below come from the build of commit c533ea4 and the ``--record`` sign-off run of ``engine_rect`` on
+that layout, which gave SIGNOFF PASS, measured by ``make integration-figures`` into
+``build/integration/engine_rect/figures.txt``. The L's figures are those above.
+
+Abstract and pins
+~~~~~~~~~~~~~~~~~
+
+The LEF's ``SIZE`` is the die, 303.264 by 347.76 um, and its obstructions cover the whole die on M1 to M8, with
+the M9 straps as supply pins, as over the L's body. The tiles stand in two columns at the west and east edges,
+ports facing the hub between them. The engine keeps the L's 435 signal ports with their names, layers and shapes. Pins on the south and
+north edges are on M5, those on the west and east edges on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place in the rectangle
+   * - ``in_*``, ``out_*``, ``clk_fab``, ``rst_fab_n`` (391)
+     - south
+     - the L's row, 2.592 um further east: ``in_data`` 103.212 to 154.572 um, ``out_data`` 183.180 to
+       195.372 um, with the L's order and steps
+   * - ``clk_core``, ``rst_core_n``, ``scan_en``, hub scan chains 16 and 19
+     - south
+     - the L's places, 2.592 um further east
+   * - hub scan chains 17 and 18
+     - north
+     - the L's places, 2.592 um further east
+   * - ``done``
+     - west
+     - y = 77.964 um, as in the L
+   * - scan chains 0 to 7 (tiles 0 to 3)
+     - south, west, north
+     - as in the L
+   * - scan chains 8 to 15 (tiles 4 to 7)
+     - south, east, north
+     - mirrored from chains 0 to 7 about the middle of the die, M4 on the east edge at y = 162.252 to
+       169.548 um
+
+The fabric channel's wiring from the NoC router therefore keeps its pitch and order and only moves with the
+engine's slot. ``make lef-compare`` holds the south row to the L's abstract with the offset free, and its cut
+sees one moved pin fail.
+
+Budgets and clocks
+~~~~~~~~~~~~~~~~~~
+
+The port budgets and the constraints are the L's, and the hand-off SDC of each mode and corner differs only in the
+reference registers' latencies below. The rectangle's clock arrivals, counted as in the latency table of Clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Rectangle mean, skew (ps)
+     - L mean, skew (ps)
+   * - ``clk_core``
+     - SS
+     - hub
+     - 428.7, 33.5
+     - 420.7, 24.7
+   * - ``clk_core``
+     - SS
+     - all
+     - 423.9, 33.5
+     - 417.0, 41.2
+   * - ``clk_core``
+     - FF
+     - hub
+     - 261.7, 15.0
+     - 253.8, 13.4
+   * - ``clk_fab``
+     - SS
+     - hub
+     - 129.6, 19.0
+     - 128.3, 10.3
+   * - ``clk_fab``
+     - FF
+     - hub
+     - 72.4, 14.7
+     - 70.5, 11.3
+
+A chip tree balanced for the L must be balanced again for the rectangle, by +8.0 ps on ``clk_core`` and +1.3 ps
+on ``clk_fab`` at SS. The fabric registers see ``clk_fab`` at most 137.5 ps after the edge at SS, within the
+170 ps of the specification. The Liberty views' clock tree paths at the port's slew are 337.7 to 441.0 ps for
+``clk_core`` and 82.4 to 109.6 ps for ``clk_fab`` at SS.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The bump model is the L's laid over the rectangle: 42 VDD bumps from (12.5, 8.0) um and 42 VSS bumps from
+(37.5, 33.0) um, at 476 and 504 feed points on M9. On the workload at TT the rectangle draws 183.69 mW, 262.4 mA
+a rail at 0.70 V or 6.25 mA a bump, of which the tiles take 81.18 mW and the memories 68.28 mW. The 32 engines of
+such a node draw 8.40 A a rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop at the engine (limit 1.5%)
+     - At a tile's supply node
+     - With the tile's own drop (limit 2%)
+   * - VDD
+     - 5.78 mV, 0.826%, a ``clk_core`` tree buffer at (188.14, 285.39) um
+     - 0.530% (``u_tile_1``)
+     - 0.771%
+   * - VSS
+     - 5.60 mV, 0.800%, a ``clk_core`` leaf buffer at (142.88, 19.44) um
+     - 0.526% (``u_tile_4``)
+     - 0.846%
 
 Estimates
 ---------
