@@ -56,3 +56,8 @@ release-2.0-handoff,engine,2e20d61,hand-off read-back,,,,,,,both levels handed o
 probe-2.1-engine,engine,c500d76,global route at placement,16.3,0,-13.6,45,,,the L's placement of 2.0 by the same probe as the derivative's; markers south/middle/north 37/7/1
 rect-01-first,engine_rect,c500d76,global route at placement,48.9,0,-13.7,27,,,first macro plan of the rectangle: corridor 41.28 um and hub strips 19.70 um; markers 5/19/3; accepted
 rect-01-first,engine_rect,c500d76,route,23.6,0,1.9,33,0,,global route after the tree 33 overflowed edges (the L 22); hold before the ECO stage
+rect-02-scan-enable,engine_rect,dc93858,signoff,30.0,0,3.8,,0,105463,ECO stage repairs the scan enable tree's slew with scan_en's case analysis lifted: 45 SE pins at 329.8 ps against 320 ps before; SIGNOFF PASS in the --record run
+rect-03-hold-recovery,engine_rect,c533ea4,signoff,30.0,0,3.8,,0,105463,ECO stage removes 20 lone delay cells with 10 ps of hold to spare without them: hub hold repair 642 to 622 (bar 630); SIGNOFF PASS in the --record run
+release-2.1-tile,tile,ae8c340,signoff release run,20.7,0,7.6,0,0,5715,SIGNOFF PASS with the release bars; DEF LEF GDS and Liberty equal to a build of 2e20d61
+release-2.1-engine,engine,ae8c340,signoff release run,8.1,0,3.9,0,0,137599,SIGNOFF PASS with the release bars; DEF LEF and GDS equal to a build of 2e20d61
+release-2.1-engine_rect,engine_rect,ae8c340,signoff release run,30.0,0,3.8,0,0,105463,SIGNOFF PASS with the release bars; DEF LEF and netlist equal to the record run's; every own check passed at both engines; 5895 s for the whole run
