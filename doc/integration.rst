@@ -42,8 +42,8 @@ Figures of release 1.4 are quoted only for comparison.
 Hand-off views
 --------------
 
-``make handoff`` builds one folder a level, ``build/handoff/engine`` and ``build/handoff/tile``, from the final
-databases and the sign-off runs that ``make signoff`` left. It stops when a level's run did not give SIGNOFF
+``make handoff`` builds one folder a level, ``build/handoff/engine``, ``build/handoff/engine_rect`` (new in 2.1)
+and ``build/handoff/tile``, from the final databases and the sign-off runs that ``make signoff`` left. It stops when a level's run did not give SIGNOFF
 PASS, or when its views or constraints changed after that run. ``HANDOFF_UNSIGNED=1`` hands the level off all
 the same and marks its manifest. Both levels come from the full flow. ``HANDOFF_ENGINE_BUILD`` and
 ``HANDOFF_ENGINE_RUN`` select the engine's database and sign-off run, and by default they take those of level
@@ -671,7 +671,9 @@ rectangle of 303.264 x 347.76 um (105,463.1 um2). Level ``engine_rect`` is the s
 netlist (``dsl_engine``), tile views, constraints, port budgets and bench, on a floorplan of its own. Everything
 in these notes holds for it except the outline, the notch, the pins' places and the figures of this section.
 ``make handoff`` writes its views to ``build/handoff/engine_rect`` with the same file names as the L's, and
-``make handoff-readback`` reads them back into ``build/handoff/readback_engine_rect``.
+``make handoff-readback`` reads them back into ``build/handoff/readback_engine_rect``. On the release build of
+ae8c340 the rectangle's GDS and LEF read back equal to its DEF, and its netlist with the SPEF gives sign-off's
+port slacks within 0.001 ps in both modes (``in_*`` hold +13.8 ps at FF, ``scan_*`` setup +46.9 ps at SS).
 
 The figures below come from the build of commit c533ea4 and the ``--record`` sign-off run of ``engine_rect`` on
 that layout, which gave SIGNOFF PASS, measured by ``make integration-figures`` into

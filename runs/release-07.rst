@@ -103,4 +103,18 @@ Not run
 The release run does not run the global route probe. Its figures come from ``make route-probe`` on the placement
 of c500d76's flow, which no later commit changed, since the rectangle's later changes are in its ECO stage
 (``runs/rect-01-macro-plan.rst``). ``make handoff`` and ``make handoff-readback`` ran after the release run on
-its build (see below).
+its build (see Hand-off).
+
+Hand-off
+--------
+
+``make handoff handoff-readback THREADS=8`` on the release build passed in 3,380 s, with a CI run sharing the
+machine. It wrote ``build/handoff/tile``, ``build/handoff/engine`` and ``build/handoff/engine_rect``, 17 files
+each, every level from a run that gave SIGNOFF PASS. The GDS and LEF of each level read back equal to its DEF,
+the cuts of the GDS read-back and of the shift-mode clock gates failed as they must, and each engine's netlist with
+its SPEF gives sign-off's port slacks within 0.001 ps in both modes::
+
+    engine_rect  func  in_*    hold FF   13.766  (sign-off 13.766)
+    engine_rect  func  scan_*  setup SS  46.855  (sign-off 46.856)
+    engine       func  scan_*  setup SS   8.060  (sign-off  8.060)
+    engine       func  in_*    hold FF    9.811  (sign-off  9.811)

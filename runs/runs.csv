@@ -61,3 +61,4 @@ rect-03-hold-recovery,engine_rect,c533ea4,signoff,30.0,0,3.8,,0,105463,ECO stage
 release-2.1-tile,tile,ae8c340,signoff release run,20.7,0,7.6,0,0,5715,SIGNOFF PASS with the release bars; DEF LEF GDS and Liberty equal to a build of 2e20d61
 release-2.1-engine,engine,ae8c340,signoff release run,8.1,0,3.9,0,0,137599,SIGNOFF PASS with the release bars; DEF LEF and GDS equal to a build of 2e20d61
 release-2.1-engine_rect,engine_rect,ae8c340,signoff release run,30.0,0,3.8,0,0,105463,SIGNOFF PASS with the release bars; DEF LEF and netlist equal to the record run's; every own check passed at both engines; 5895 s for the whole run
+release-2.1-handoff,engine_rect,ae8c340,hand-off read-back,,,,,,,all three levels handed off from the release build; LEF and GDS read back equal; both engines' netlist and SPEF equal to sign-off within 0.001 ps in func and shift; 3380 s beside a CI run
