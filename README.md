@@ -114,6 +114,9 @@ Open and weak points:
   (`u_tile_0`'s and `u_tile_3`'s stand on the facing edge but beside the channel next to their tile).
 - The rectangle's scan enable repair and hold recovery are ECO steps of its own. The L's stages have the same
   blind spot for the scan enable tree's slew, which its 2.0 layout passes.
+- CI takes 1,650 s, over the aim of about 20 minutes (763 s in 2.0). The rectangle's flow to placement, its
+  early sign-off and the equivalence proofs add a few minutes; the three mutant draws of the sign-off command
+  take most of the run, and no run was made to shorten them.
 - The engine's setup margin is thin at its scan inputs in the L: +8.1 ps at `scan_in[14]` in func mode.
 - The tile's hold bar of 156 is its measured 141 with a tenth more, not a count derived before layout, and 2.0
   changed the area goals and that bar in two commits, not one.
@@ -169,7 +172,9 @@ offered during a reset with its cuts (`make engine-cases`, `make engine-cases-cu
 with its cuts and its mutant draw, the flow of the tile and of both engines through global placement with an
 equivalence proof of each netlist there, the early sign-off of all three placed levels, the project's floorplan
 (with the rectangle's cut), channel, scan and Vt checks, the clock tree check's cut, the LEF comparison's cut,
-the release comparison's cut and the mutant draw over the units that 2.0 changed.
+the release comparison's cut and the mutant draw over the units that 2.0 changed. It passed on a clean clone of
+24cd616 with an empty HOME in 1,650 s on an otherwise idle machine, over the requirements' aim of about 20
+minutes; the sign-off command's mutant draws take about 14 of those minutes.
 
     make tile            # tile to GDS, LEF and SS/TT/FF Liberty under build/tile
     make engine          # the tile, then the L to GDS, LEF and Liberty under build/engine
