@@ -8,8 +8,9 @@ set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fab}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The SRAM and register file views are typical only, so their delays carry 10% each way.
-set memories [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+# The SRAM and register file views are typical only, so their delays carry 10% each way. The
+# memories are found by name pattern, since the engine levels use different register files.
+set memories [get_lib_cells {*/fakeram_* */fakeregfile_*}]
 set_timing_derate -cell_delay -early 0.90 $memories
 set_timing_derate -cell_delay -late 1.10 $memories
 

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] memory_masters.tcl]
+
 proc environment {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   return $default
@@ -103,7 +105,7 @@ foreach vt {LVT SLVT RVT} {
   read_liberty [open_gate_library $libs/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib $report_dir/liberty]
 }
 if {$level eq "engine"} {
-  foreach macro {fakeram_256x128 fakeregfile_128x64} {
+  foreach macro [memory_masters_in $engine_dir/layout/final.v] {
     read_lef $platform/lef/$macro.lef
     read_liberty $libs/$macro.lib
   }

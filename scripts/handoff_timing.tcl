@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] memory_masters.tcl]
+
 proc environment {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   return $default
@@ -58,8 +60,8 @@ proc open_gate_library {source folder} {
   return $copy
 }
 
-proc read_memory_libraries {platform} {
-  foreach macro {fakeram_256x128 fakeregfile_128x64} {
+proc read_memory_libraries {platform masters} {
+  foreach macro $masters {
     read_liberty [readable $platform/lib/NLDM/$macro.lib]
   }
 }

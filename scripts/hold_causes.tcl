@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] memory_masters.tcl]
+
 proc environment {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   return $default
@@ -15,7 +17,9 @@ proc stop {reason} {
 set root [file normalize [file join [file dirname [info script]] ..]]
 set build [file normalize [environment HOLD_BUILD $root/build]]
 set level [environment HOLD_LEVEL]
-if {$level ni {tile engine engine_rect}} { stop "HOLD_LEVEL must be tile, engine or engine_rect, not '$level'" }
+if {$level ni {tile engine engine_rect engine_rf64}} {
+  stop "HOLD_LEVEL must be tile, engine, engine_rect or engine_rf64, not '$level'"
+}
 set platform [environment PLATFORM_DIR [environment FLOW_HOME]/platforms/asap7]
 set database [file normalize [environment HOLD_DB $build/$level/final.odb]]
 set run [file normalize [environment HOLD_RUN $build/signoff/$level]]
@@ -25,7 +29,6 @@ set endpoint_limit [environment HOLD_ENDPOINTS 100]
 set example_count [environment HOLD_EXAMPLES 3]
 set corner FF
 set mode func
-set memory_masters {fakeram_256x128 fakeregfile_128x64}
 
 set libs $platform/lib/NLDM
 set cell_libs {}
@@ -35,7 +38,9 @@ foreach vt {LVT SLVT RVT} {
   lappend cell_libs $libs/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 set macro_libs {}
+set memory_masters {}
 if {$level ne "tile"} {
+  if {[catch {memory_masters_in [file rootname $database].def} memory_masters]} { stop $memory_masters }
   foreach macro $memory_masters { lappend macro_libs $libs/$macro.lib }
   lappend macro_libs ${tile_views}_[string tolower $corner].lib
 }

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] memory_masters.tcl]
+
 proc environment {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   return $default
@@ -27,8 +29,8 @@ set work [file dirname $output]/sessions
 set session_program [environment FIGURES_SESSION_PROGRAM [info nameofexecutable]]
 set corners {SS FF}
 set tile_master dsl_tile
-set memory_masters {fakeram_256x128 fakeregfile_128x64}
 set supply_nets {VDD VSS}
+if {[catch {memory_masters_in $engine_run/layout/final.v} memory_masters]} { stop $memory_masters }
 
 set inputs [list $tile_views.lef $engine_folder/dsl_engine.lef $engine_folder/feed_points.toml \
   {*}[dict values $configurations] $engine_run/power/instances.tsv]

@@ -64,7 +64,7 @@ if {$view eq "lef"} {
 
 if {$view ni {liberty netlist}} { stop "no view $view" }
 read_cell_libraries $platform $corner
-if {$level eq "engine"} { read_memory_libraries $platform }
+if {$level eq "engine"} { read_memory_libraries $platform [memory_masters_in [readable $folder/$top.v]] }
 
 # TIMING VIEW IN A TOP
 # The top has the block's ports and passes each straight to one instance, so that the block's

@@ -27,8 +27,9 @@ foreach vt {L SL R} { read_lef [readable $platform/lef/asap7sc7p5t_28_${vt}_1x_2
 read_cell_libraries $platform $corner [file rootname $summary].liberty
 if {$level eq "engine"} {
   if {$tile_views eq ""} { stop "HANDOFF_TILE_VIEWS is not set" }
-  foreach macro {fakeram_256x128 fakeregfile_128x64} { read_lef [readable $platform/lef/$macro.lef] }
-  read_memory_libraries $platform
+  set memories [memory_masters_in $def]
+  foreach macro $memories { read_lef [readable $platform/lef/$macro.lef] }
+  read_memory_libraries $platform $memories
   read_lef [readable $tile_views.lef]
   read_liberty [readable ${tile_views}_$corner.lib]
 }

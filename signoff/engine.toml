@@ -11,3 +11,8 @@ gds = "build/engine/final.gds"
 [[rebuilt]]
 committed = "signoff/engine_power.toml"
 built = "build/engine/feed_points.toml"
+
+# REGISTER FILES
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]

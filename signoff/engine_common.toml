@@ -83,10 +83,6 @@ name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
 [[macro]]
-name = "fakeregfile_128x64"
-model = ["models/fakeregfile_128x64.sv"]
-
-[[macro]]
 name = "dsl_tile"
 lef = "build/tile/dsl_tile.lef"
 gds = "build/tile/final.gds"

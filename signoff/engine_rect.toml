@@ -12,3 +12,8 @@ gds = "build/engine_rect/final.gds"
 [[rebuilt]]
 committed = "signoff/engine_rect_power.toml"
 built = "build/engine_rect/feed_points.toml"
+
+# REGISTER FILES
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]

@@ -3,8 +3,12 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
+# The memories are those that the DEF places, by name pattern.
+set channel [open $::env(DEF)]
+foreach master [lsort -unique [regexp -all -inline {\mfake(?:ram|regfile)_\w+} [read $channel]]] {
+  read_lef $platform/lef/$master.lef
+}
+close $channel
 if {[info exists ::env(TILE_VIEWS)]} {
   read_lef $::env(TILE_VIEWS).lef
 }

@@ -2,7 +2,7 @@
 # Every port keeps the place, layer and shapes that it has in release 1.4's abstract, so that the
 # engine drops into the chip's floorplan as before. The tiles and the hub move inside the outline,
 # and the routing finds the ports where they are.
-set abstract [file join $flow_level abstract_1.4.lef]
+set abstract [file join [file dirname [file normalize [info script]]] abstract_1.4.lef]
 set channel [open $abstract]
 set text [read $channel]
 close $channel

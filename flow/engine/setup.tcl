@@ -3,15 +3,21 @@ set flow_level [file dirname [file normalize [info script]]]
 # MACRO VIEWS
 # TILE_VIEWS is the stem of the tile's finished views, such as build/tile/dsl_tile for
 # dsl_tile.lef and dsl_tile_ss.lib. The SRAM and register file views are typical only, so the same
-# Liberty serves every corner, with the derate that the SDC puts on them.
+# Liberty serves every corner, with the derate that the SDC puts on them. The memories are those
+# that the netlist instantiates, found by name pattern, since the engine levels use different
+# register files.
 set tile_views $::env(TILE_VIEWS)
 set platform_libs $::env(PLATFORM_DIR)/lib/NLDM
-set macro_lefs [list $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef $::env(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-  $tile_views.lef]
+set channel [open $::env(NETLIST)]
+set memory_masters [lsort -unique [regexp -all -inline {\mfake(?:ram|regfile)_\w+} [read $channel]]]
+close $channel
+if {![llength $memory_masters]} { error "setup: no fakeram_* or fakeregfile_* instance in $::env(NETLIST)" }
+set macro_lefs [concat [lmap master $memory_masters { set _ $::env(PLATFORM_DIR)/lef/$master.lef }] \
+  [list $tile_views.lef]]
 set macro_libs {}
 foreach corner {ss tt ff} {
-  dict set macro_libs $corner [list $platform_libs/fakeram_256x128.lib $platform_libs/fakeregfile_128x64.lib \
-    ${tile_views}_$corner.lib]
+  dict set macro_libs $corner [concat [lmap master $memory_masters { set _ $platform_libs/$master.lib }] \
+    [list ${tile_views}_$corner.lib]]
 }
 source [file join $flow_level .. common setup.tcl]
 source $flow_common/checks.tcl
@@ -84,7 +90,6 @@ set port_delay_count 256
 # The memories' clock pins stay off the tree while it is built and join its leaves after.
 set clock_max_skew 25
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set memory_masters {fakeram_256x128 fakeregfile_128x64}
 set memory_clock_pin_names {clk wclk rclk}
 
 # Memory clock lead over the mean register arrival at SS. The memories' inputs need 50 ps of hold
