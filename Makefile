@@ -415,16 +415,19 @@ $(ENGINE_RECT)/image.stamp: $(ENGINE_RECT)/finish.stamp FORCE
 # routing: overflow, congestion markers by third of the die and as a picture, and timing on
 # global routes.
 .PHONY: route-probe
+ROUTE_PROBE_LEVELS ?= engine engine_rect engine_rf64
+probe_netlist = $(if $(filter engine_rf64,$(1)),$(BUILD)/engine_rf64/synth.v,$(ENGINE)/synth.v)
+probe_lefs = $(if $(filter engine_rf64,$(1)),$(ENGINE_RF64_MACRO_LEFS),$(ENGINE_MACRO_LEFS))
 route_probe = PROBE_SETUP=$(abspath flow/$(1)/setup.tcl) PROBE_STAGE=place \
-  $(call place_and_route,flow/common/route_probe.tcl,$(2),$(ENGINE)/synth.v,$(ENGINE_SDC))
-route-probe: $(ENGINE)/place.stamp $(ENGINE_RECT)/place.stamp
-	$(foreach level,engine engine_rect,TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
+  $(call place_and_route,flow/common/route_probe.tcl,$(2),$(call probe_netlist,$(1)),$(ENGINE_SDC))
+route-probe: $(foreach level,$(ROUTE_PROBE_LEVELS),$(BUILD)/$(level)/place.stamp)
+	$(foreach level,$(ROUTE_PROBE_LEVELS),TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
 	  $(call route_probe,$(level),$(BUILD)/$(level)) > $(BUILD)/$(level)/logs/probe_place.log 2>&1 || \
 	  { tail $(BUILD)/$(level)/logs/probe_place.log; exit 1; };)
-	$(foreach level,engine engine_rect,$(PYTHON) scripts/congestion_map.py $(BUILD)/$(level)/place.def \
+	$(foreach level,$(ROUTE_PROBE_LEVELS),$(PYTHON) scripts/congestion_map.py $(BUILD)/$(level)/place.def \
 	  $(BUILD)/$(level)/reports/probe_place_congestion.rpt doc/images/congestion_place_$(level).png --width 500 \
-	  $(foreach lef,$(ENGINE_MACRO_LEFS),--lef $(lef)) &&) true
-	@for level in engine engine_rect; do echo "$$level:"; grep -A11 'GRT-0096' $(BUILD)/$$level/logs/probe_place.log | tail -1; \
+	  $(foreach lef,$(call probe_lefs,$(level)),--lef $(lef)) &&) true
+	@for level in $(ROUTE_PROBE_LEVELS); do echo "$$level:"; grep -A11 'GRT-0096' $(BUILD)/$$level/logs/probe_place.log | tail -1; \
 	  cat $(BUILD)/$$level/reports/probe_place_summary.txt; sed -n '3,8p' $(BUILD)/$$level/reports/probe_place.txt; done
 
 # STALL REPLICAS
@@ -482,6 +485,97 @@ equivalence-engine-rect: $(ENGINE_RECT)/global_place.stamp
 
 clean-engine-rect:
 	rm -rf $(ENGINE_RECT)
+
+# DERIVATIVE ON 64-WORD REGISTER FILES
+# The engine of the first node chip's second lot: the L's sources with the register file wrapper
+# exchanged for one of two 64-word halves, synthesized on their own, on a floorplan of their own
+# in the L's outline and pins, and the L's stages from global placement on.
+ENGINE_RF64 := $(BUILD)/engine_rf64
+ENGINE_RF64_BLACKBOXES := dsl_tile fakeram_256x128 fakeregfile_64x64
+ENGINE_RF64_MODELS := models/fakeram_256x128.sv models/fakeregfile_64x64.sv
+ENGINE_RF64_RTL = $(call design_files,designs/engine_rf64.json) $(ENGINE_RF64_MODELS)
+ENGINE_RF64_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+  $(ENGINE_TILE_VIEWS).lef
+ENGINE_RF64_PNR = TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
+  $(call place_and_route,$(1),$(ENGINE_RF64),$(ENGINE_RF64)/synth.v,$(ENGINE_SDC))
+ENGINE_RF64_SETUP := $(ENGINE_SETUP) flow/engine_rf64/setup.tcl
+ENGINE_RF64_FLOORPLAN_SCRIPTS := $(ENGINE_RF64_SETUP) flow/common/scan.tcl flow/engine_rf64/floorplan.tcl \
+  flow/engine_rf64/macros.tcl flow/engine/pins.tcl flow/engine_rf64/pdn.tcl flow/engine/abstract_1.4.lef
+
+.PHONY: engine_rf64 engine-rf64-synth engine-rf64-floorplan engine-rf64-global-place engine-rf64-place \
+  engine-rf64-cts engine-rf64-route engine-rf64-finish ci-engine-rf64 equivalence-engine-rf64 clean-engine-rf64
+engine_rf64: tile $(ENGINE_RF64)/finish.stamp $(ENGINE_RF64)/views.stamp $(ENGINE_RF64)/gds.stamp \
+  $(ENGINE_RF64)/image.stamp
+engine-rf64-synth: $(ENGINE_RF64)/synth.stamp
+engine-rf64-floorplan: $(ENGINE_RF64)/floorplan.stamp
+engine-rf64-global-place: $(ENGINE_RF64)/global_place.stamp
+engine-rf64-place: $(ENGINE_RF64)/place.stamp
+engine-rf64-cts: $(ENGINE_RF64)/cts.stamp
+engine-rf64-route: $(ENGINE_RF64)/route.stamp
+engine-rf64-finish: $(ENGINE_RF64)/finish.stamp $(ENGINE_RF64)/views.stamp $(ENGINE_RF64)/gds.stamp \
+  $(ENGINE_RF64)/image.stamp
+
+$(ENGINE_RF64)/synth.stamp: FORCE
+	$(call stage,$@,$(ENGINE_RF64_RTL) $(ENGINE_SDC) tools/synth.tcl,$(ENGINE_PARAMETERS) $(ENGINE_RF64_BLACKBOXES),\
+	  rm -rf $(ENGINE_RF64)/stages && \
+	  $(call synthesize,$(ENGINE_TOP),$(ENGINE_RF64_RTL),$(ENGINE_SDC),$(ENGINE_RF64),$(ENGINE_PARAMETERS),$(ENGINE_RF64_BLACKBOXES)))
+
+$(ENGINE_RF64)/floorplan.stamp: $(ENGINE_RF64)/synth.stamp FORCE
+	$(call stage,$@,$(ENGINE_RF64)/synth.v $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_RF64_FLOORPLAN_SCRIPTS),,\
+	  $(call ENGINE_RF64_PNR,flow/engine_rf64/floorplan.tcl))
+
+$(ENGINE_RF64)/global_place.stamp: $(ENGINE_RF64)/floorplan.stamp FORCE
+	$(call stage,$@,$(ENGINE_RF64)/floorplan.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_GLOBAL_PLACE_SCRIPTS),,\
+	  $(call ENGINE_RF64_PNR,flow/engine/global_place.tcl))
+
+$(ENGINE_RF64)/place.stamp: $(ENGINE_RF64)/global_place.stamp FORCE
+	$(call stage,$@,$(ENGINE_RF64)/global_place.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_PLACE_SCRIPTS),,\
+	  $(call ENGINE_RF64_PNR,flow/engine/place.tcl))
+
+$(ENGINE_RF64)/cts.stamp: $(ENGINE_RF64)/place.stamp FORCE
+	$(call stage,$@,$(ENGINE_RF64)/place.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_CTS_SCRIPTS),,\
+	  $(call ENGINE_RF64_PNR,flow/engine/cts.tcl))
+
+$(ENGINE_RF64)/route.stamp: $(ENGINE_RF64)/cts.stamp FORCE
+	$(call stage,$@,$(ENGINE_RF64)/cts.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_ROUTE_SCRIPTS),,\
+	  $(call ENGINE_RF64_PNR,flow/engine/route.tcl))
+
+# The L's ECO with the rectangle's repair of the scan enable tree and its hold recovery.
+$(ENGINE_RF64)/eco.stamp: $(ENGINE_RF64)/route.stamp FORCE
+	$(call stage,$@,$(ENGINE_RF64)/route.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_ECO_SCRIPTS) \
+	  flow/engine_rf64/setup.tcl flow/engine_rf64/eco.tcl,,\
+	  ECO_SPEF_DIR= $(call ENGINE_RF64_PNR,flow/engine_rf64/eco.tcl))
+
+$(ENGINE_RF64)/finish.stamp: $(ENGINE_RF64)/eco.stamp FORCE
+	$(call stage,$@,$(ENGINE_RF64)/eco.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_FINISH_SCRIPTS),,\
+	  FINISH_INPUT=eco $(call ENGINE_RF64_PNR,flow/engine/finish.tcl))
+
+$(ENGINE_RF64)/views.stamp: $(ENGINE_RF64)/finish.stamp FORCE
+	$(call stage,$@,$(ENGINE_RF64)/final.odb $(ENGINE_RF64)/final.spef $(ENGINE_SDC) $(ENGINE_TILE_FILES) \
+	  $(ENGINE_VIEWS_SCRIPTS),,\
+	  $(foreach corner,$(TILE_VIEW_CORNERS),FLOW_CORNERS=$(corner) $(call ENGINE_RF64_PNR,flow/engine/views.tcl) &&) true)
+
+$(ENGINE_RF64)/gds.stamp: $(ENGINE_RF64)/finish.stamp FORCE
+	$(call stage,$@,$(ENGINE_RF64)/final.def $(ENGINE_RF64_MACRO_LEFS) $(ENGINE_TILE_GDS) flow/common/def2gds.py,,\
+	  $(call merge_gds,$(ENGINE_RF64)/final.def,$(ENGINE_RF64)/final.gds) \
+	    $(foreach lef,$(ENGINE_RF64_MACRO_LEFS),--lef $(abspath $(lef))) \
+	    --gds $(abspath $(ENGINE_TILE_GDS)) --allow-empty 'fakeram_.*' --allow-empty 'fakeregfile_.*' \
+	    --no-placement-blockages)
+
+$(ENGINE_RF64)/image.stamp: $(ENGINE_RF64)/finish.stamp FORCE
+	$(call stage,$@,$(ENGINE_RF64)/final.def $(ENGINE_TILE_VIEWS).lef flow/engine/image.tcl,,\
+	  QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' \
+	  DEF='$(ENGINE_RF64)/final.def' PNG='$(ENGINE_RF64)/engine_rf64.png' openroad -no_init -gui flow/engine/image.tcl)
+
+# Through global placement, as for the L.
+ci-engine-rf64: $(TILE)/views.stamp $(ENGINE_RF64)/global_place.stamp
+
+equivalence-engine-rf64: $(ENGINE_RF64)/global_place.stamp
+	$(call equivalence,$(ENGINE_TOP),$(ENGINE_RF64_RTL),$(ENGINE_RF64)/global_place.v,$(ENGINE_RF64)/stages,\
+	  $(ENGINE_RF64)/equivalence,$(ENGINE_PARAMETERS),$(ENGINE_RF64_BLACKBOXES),scan_out,scan_en=0,clk_core clk_fab,asynchronous)
+
+clean-engine-rf64:
+	rm -rf $(ENGINE_RF64)
 
 # FUNCTIONAL ECO
 # The tooling of ECO 1, kept for a functional change that the spare cells cannot take: it applies
