@@ -207,13 +207,15 @@ engine-unit-cells:
 CELL_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SIZE_GOALS := --max-placed 227313 --max-hold 156 43.97 630 99.34
 .PHONY: size-report
-size-report: engine-unit-cells tile engine engine_rect
+size-report: engine-unit-cells tile engine engine_rect engine_rf64
 	$(PYTHON) scripts/added_cells.py --synth $(TILE)/synth.v --final $(TILE)/final.v --def $(TILE)/final.def \
 	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) > $(TILE)/reports/added_cells.txt
 	@cat $(TILE)/reports/added_cells.txt
-	$(foreach level,$(ENGINE) $(ENGINE_RECT),\
-	  $(PYTHON) scripts/added_cells.py --synth $(ENGINE)/synth.v --final $(level)/final.v --def $(level)/final.def \
-	    $(foreach lef,$(CELL_LEFS) $(ENGINE_MACRO_LEFS),--lef $(lef)) > $(level)/reports/added_cells.txt && \
+	$(foreach level,$(ENGINE) $(ENGINE_RECT) $(ENGINE_RF64),\
+	  $(PYTHON) scripts/added_cells.py --synth $(if $(filter $(ENGINE_RF64),$(level)),$(ENGINE_RF64),$(ENGINE))/synth.v \
+	    --final $(level)/final.v --def $(level)/final.def \
+	    $(foreach lef,$(CELL_LEFS) $(ENGINE_MACRO_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef,--lef $(lef)) \
+	    > $(level)/reports/added_cells.txt && \
 	  echo "$(notdir $(level)):" && cat $(level)/reports/added_cells.txt && \
 	  $(PYTHON) scripts/size_goals.py --tile $(TILE)/reports/added_cells.txt --engine $(level)/reports/added_cells.txt \
 	    $(SIZE_GOALS) &&) true
@@ -224,7 +226,7 @@ size-report: engine-unit-cells tile engine engine_rect
 # The tile is always taken. BREAKDOWN_ENGINES can name a single engine level when only that
 # level's sign-off run is at hand.
 BREAKDOWN_SIGNOFF ?= $(BUILD)/signoff
-BREAKDOWN_ENGINES ?= engine engine_rect
+BREAKDOWN_ENGINES ?= engine engine_rect engine_rf64
 .PHONY: power-breakdown hold-causes
 power-breakdown:
 	@mkdir -p $(foreach level,tile $(BREAKDOWN_ENGINES),$(BUILD)/$(level)/reports)
@@ -233,7 +235,8 @@ power-breakdown:
 	$(foreach level,$(BREAKDOWN_ENGINES),\
 	  $(PYTHON) scripts/power_breakdown.py --run $(BREAKDOWN_SIGNOFF)/$(level) --config signoff/$(level).toml \
 	    --block dsl_tile=$(BREAKDOWN_SIGNOFF)/tile --expand u_gather \
-	    $(foreach lef,$(CELL_LEFS) $(ENGINE_MACRO_LEFS),--lef $(lef)) > $(BUILD)/$(level)/reports/power_breakdown.txt &&) true
+	    $(foreach lef,$(CELL_LEFS) $(ENGINE_MACRO_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef,--lef $(lef)) \
+      > $(BUILD)/$(level)/reports/power_breakdown.txt &&) true
 	@cat $(foreach level,tile $(BREAKDOWN_ENGINES),$(BUILD)/$(level)/reports/power_breakdown.txt)
 
 # $(call hold_causes,level,build folder)
@@ -247,6 +250,17 @@ hold-causes:
 	$(call hold_causes,tile,$(TILE))
 	$(foreach level,$(BREAKDOWN_ENGINES),$(call hold_causes,$(level),$(BUILD)/$(level)) &&) true
 	@cat $(foreach level,tile $(BREAKDOWN_ENGINES),$(BUILD)/$(level)/reports/hold_causes.txt)
+
+# The derivative's hold cells by cause on a trial after the clock tree, before routing, on wires
+# estimated from placement.
+.PHONY: hold-causes-trial
+hold-causes-trial: $(BUILD)/engine_rf64/cts.stamp
+	PLATFORM_DIR='$(PLATFORM_DIR)' HOLD_THREADS='$(THREADS)' HOLD_LEVEL=engine_rf64 HOLD_ESTIMATE=1 \
+	  HOLD_DB=$(abspath $(ENGINE_RF64)/cts.odb) HOLD_TILE_VIEWS=$(abspath $(ENGINE_TILE_VIEWS)) \
+	  HOLD_OUT=$(abspath $(ENGINE_RF64)/reports/hold_causes_cts.txt) \
+	  $(call timing_session,scripts/hold_causes.tcl) > $(ENGINE_RF64)/logs/hold_causes_cts.log 2>&1 || \
+	  { tail -5 $(ENGINE_RF64)/logs/hold_causes_cts.log; echo "hold causes: the trial failed"; exit 1; }
+	@cat $(ENGINE_RF64)/reports/hold_causes_cts.txt
 
 # LAYOUT
 # The tile's views are read as they stand in the tile's build folder; `make engine` builds the
@@ -438,9 +452,10 @@ route-probe: $(foreach level,$(ROUTE_PROBE_LEVELS),$(BUILD)/$(level)/place.stamp
 # into the middle of the hub.
 .PHONY: stall-replicas stall-replicas-cut
 stall_replicas = $(PYTHON) scripts/check_stall_replicas.py $(1) --tile-lef $(ENGINE_TILE_VIEWS).lef $(2)
-stall-replicas: $(ENGINE)/finish.stamp $(ENGINE_RECT)/finish.stamp
+stall-replicas: $(ENGINE)/finish.stamp $(ENGINE_RECT)/finish.stamp $(BUILD)/engine_rf64/finish.stamp
 	$(call stall_replicas,$(ENGINE)/final.def,--known-misses 0$(comma)3)
 	$(call stall_replicas,$(ENGINE_RECT)/final.def)
+	$(call stall_replicas,$(ENGINE_RF64)/final.def)
 
 stall-replicas-cut: $(ENGINE_RECT)/finish.stamp
 	mkdir -p $(ENGINE_RECT)/stall_cut
@@ -864,14 +879,16 @@ ci-function:
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/tile-function
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(CI)/engine-function
 
-ci-flow: ci-tile equivalence-tile ci-engine equivalence-engine ci-engine-rect equivalence-engine-rect $(TILE)/place.stamp $(ENGINE)/place.stamp $(ENGINE_RECT)/place.stamp
+ci-flow: ci-tile equivalence-tile ci-engine equivalence-engine ci-engine-rect equivalence-engine-rect ci-engine-rf64 \
+  equivalence-engine-rf64 $(TILE)/place.stamp $(ENGINE)/place.stamp $(ENGINE_RECT)/place.stamp $(ENGINE_RF64)/place.stamp
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --early $(TILE)/place.def --out $(CI)/tile-early
 	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --early $(ENGINE)/place.def --out $(CI)/engine-early
 	$(SIGNOFF) run signoff/engine_rect.toml -j $(SIGNOFF_JOBS) --early $(ENGINE_RECT)/place.def --out $(CI)/engine-rect-early
+	$(SIGNOFF) run signoff/engine_rf64.toml -j $(SIGNOFF_JOBS) --early $(ENGINE_RF64)/place.def --out $(CI)/engine-rf64-early
 
-ci-checks: ci-flow ci-engine-rect $(ENGINE_RECT)/place.stamp floorplan-cut
+ci-checks: ci-flow ci-engine-rect $(ENGINE_RECT)/place.stamp $(ENGINE_RF64)/place.stamp floorplan-cut
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/place.def CHECK_DIE="$(call outline,$(TILE),die)" \
 	  CHECK_SIGNAL_LAYERS=M2-M5 CHECK_UTILIZATION_MIN=50 CHECK_UTILIZATION_MAX=65 \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
@@ -884,6 +901,11 @@ ci-checks: ci-flow ci-engine-rect $(ENGINE_RECT)/place.stamp floorplan-cut
 	$(PYTHON) scripts/check_vt_share.py $(TILE)/place.def
 	$(PYTHON) scripts/check_vt_share.py $(ENGINE)/place.def
 	$(PYTHON) scripts/check_vt_share.py $(ENGINE_RECT)/place.def
+	CHECK_LEVEL=engine CHECK_DEF=$(ENGINE_RF64)/place.def CHECK_NOTCH="$(call outline,$(ENGINE_RF64),notch)" \
+	  CHECK_LEFS="$(ENGINE_RF64_MACRO_LEFS)" CHECK_SIGNAL_LAYERS=M2-M7 \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+	$(PYTHON) scripts/check_channels.py $(ENGINE_RF64)/place.def --lef $(ENGINE_TILE_VIEWS).lef
+	$(PYTHON) scripts/check_vt_share.py $(ENGINE_RF64)/place.def
 
 # The rectangle's floorplan check, on a DEF given.
 check_rect_floorplan = CHECK_LEVEL=engine_rect CHECK_DEF=$(1) CHECK_DIE="$(call outline,$(ENGINE_RECT),die)" \
@@ -926,7 +948,7 @@ floorplan-cut: $(ENGINE_RECT)/place.stamp
 # SIGN-OFF
 # Every level from the committed files to GDS, then the sign-off command at each level, the tile
 # first, one whole run at a time, then the project's own checks.
-signoff: signoff-tile signoff-engine signoff-engine-rect own-checks
+signoff: signoff-tile signoff-engine signoff-engine-rect signoff-engine-rf64 own-checks
 
 # The kit's model of the RVT clock gate, for simulation only.
 CLOCK_GATE_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -944,6 +966,9 @@ signoff-engine: engine signoff-tile
 signoff-engine-rect: engine_rect signoff-tile
 	$(SIGNOFF) run signoff/engine_rect.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+signoff-engine-rf64: engine_rf64 signoff-tile
+	$(SIGNOFF) run signoff/engine_rf64.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
 # The flat timing splits every path into the tiles' spinor, control, link and gate ports at the
 # tile pin, by the hub registers that launch it, in func mode at SS: the low and high beats from the
 # bank data and hold registers, the selects, and the registered spinor controls. It runs on each
@@ -952,7 +977,7 @@ FLAT_SPLIT := low spin_data* u_gather.u_crossbar.data_register* high spin_data* 
   select spin_data* u_gather.u_crossbar.select* control spin_* u_gather.u_crossbar.spin_* \
   start site_start * stall stall * reset rst_n * link link_* * config cfg_dir* *
 
-own-checks: tile engine engine_rect scan-shift-tile scan-shift-engine scan-shift-engine-rect spares-tile spares-engine \
+own-checks: own-checks-rf64 tile engine engine_rect scan-shift-tile scan-shift-engine scan-shift-engine-rect spares-tile spares-engine \
   spares-engine-rect spares-cut clock-tree-cut reset-xcheck-final reset-xcheck-final-rect reset-xcheck-netlist-cut \
   lef-compare lef-compare-cut floorplan-cut stall-replicas stall-replicas-cut size-report
 	$(PYTHON) scripts/check_clock_tree.py $(ENGINE)/final.def --clock clk_fab
@@ -978,6 +1003,36 @@ own-checks: tile engine engine_rect scan-shift-tile scan-shift-engine scan-shift
 	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine_rect PLATFORM_DIR='$(PLATFORM_DIR)' \
 	  FLAT_REPORT_DIR=$(ENGINE_RECT)/flat_timing FLAT_THREADS=$(THREADS) FLAT_SPLIT='$(FLAT_SPLIT)' \
 	  $(call timing_session,scripts/flat_timing.tcl)
+
+# OWN CHECKS OF THE ENGINE ON 64-WORD FILES
+# The L's checks on the derivative's final layout, netlist and sign-off run. It has the L's outline,
+# pins and tiles, so the floorplan check judges it by the L's rules. The scan shift and reset check
+# take its own models of the register file halves.
+.PHONY: own-checks-rf64 scan-shift-engine-rf64 spares-engine-rf64 reset-xcheck-final-rf64
+own-checks-rf64: engine_rf64 scan-shift-engine-rf64 spares-engine-rf64 reset-xcheck-final-rf64
+	$(PYTHON) scripts/check_clock_tree.py $(ENGINE_RF64)/final.def --clock clk_fab
+	CHECK_LEVEL=engine CHECK_DEF=$(ENGINE_RF64)/final.def CHECK_NOTCH="$(call outline,$(ENGINE_RF64),notch)" \
+	  CHECK_LEFS="$(ENGINE_RF64_MACRO_LEFS)" CHECK_SIGNAL_LAYERS=M2-M7 \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+	$(PYTHON) scripts/check_channels.py $(ENGINE_RF64)/final.def --lef $(ENGINE_TILE_VIEWS).lef
+	$(PYTHON) scripts/check_vt_share.py $(ENGINE_RF64)/final.def
+	FLAT_TILE_DIR=$(BUILD)/signoff/tile FLAT_ENGINE_DIR=$(BUILD)/signoff/engine_rf64 PLATFORM_DIR='$(PLATFORM_DIR)' \
+	  FLAT_REPORT_DIR=$(ENGINE_RF64)/flat_timing FLAT_THREADS=$(THREADS) FLAT_SPLIT='$(FLAT_SPLIT)' \
+	  $(call timing_session,scripts/flat_timing.tcl)
+
+scan-shift-engine-rf64: $(BUILD)/engine_rf64/finish.stamp $(TILE)/finish.stamp
+	PLATFORM_DIR='$(PLATFORM_DIR)' scripts/scan_shift_sim $(ENGINE_RF64)/final.v $(ENGINE_RF64)/scan_shift \
+	  --block $(TILE)/final.v $(foreach model,$(ENGINE_RF64_MODELS),--model $(model))
+	$(call simulate_netlist,$(ENGINE_RF64)/scan_shift/files.f,scan_shift_tb,$(ENGINE_RF64)/scan_shift/sim.log)
+
+spares-engine-rf64: $(BUILD)/engine_rf64/finish.stamp $(TILE)/finish.stamp
+	$(call check_spares,engine,$(ENGINE_RF64)/final.def,$(ENGINE_RF64_MACRO_LEFS))
+
+reset-xcheck-final-rf64: $(BUILD)/engine_rf64/finish.stamp $(TILE)/finish.stamp
+	PLATFORM_DIR='$(PLATFORM_DIR)' scripts/reset_xcheck_netlist $(ENGINE_RF64)/final.v $(ENGINE_RF64)/reset_xcheck_final \
+	  --block $(word 2,$(RESET_XCHECK_FINAL)) $(foreach model,$(ENGINE_RF64_MODELS),--model $(model)) \
+	  --bench tb/dsl_reset_xcheck_tb.sv
+	$(call reset_xcheck_verdict,$(ENGINE_RF64)/final.v,$(ENGINE_RF64)/reset_xcheck_final)
 
 # SPARE CELLS
 # Count, mix, share and reach of the spare clusters on each level's final layout. The cut target
@@ -1132,8 +1187,10 @@ TILE_ABSTRACT := tests/fixtures/dsl_tile_1.4.lef
 # The check must report exactly that pin's step.
 SOUTH_ROW_PINS := 'in_*' 'out_*' clk_fab rst_fab_n
 .PHONY: lef-compare
-lef-compare: $(ENGINE)/finish.stamp $(TILE)/finish.stamp $(ENGINE_RECT)/finish.stamp
+lef-compare: $(ENGINE)/finish.stamp $(TILE)/finish.stamp $(ENGINE_RECT)/finish.stamp $(BUILD)/engine_rf64/finish.stamp
 	$(PYTHON) scripts/compare_lef.py $(ENGINE_ABSTRACT) $(ENGINE)/dsl_engine.lef --macro dsl_engine
+	$(PYTHON) scripts/compare_lef.py $(ENGINE_ABSTRACT) $(ENGINE_RF64)/dsl_engine.lef --macro dsl_engine
+	cmp $(ENGINE)/dsl_engine.lef $(ENGINE_RF64)/dsl_engine.lef && echo "lef compare: engine_rf64's LEF is byte-equal to the L's"
 	$(PYTHON) scripts/compare_lef.py $(TILE_ABSTRACT) $(TILE)/dsl_tile.lef --macro dsl_tile --pin-rows
 	$(PYTHON) scripts/compare_lef.py $(ENGINE_ABSTRACT) $(ENGINE_RECT)/dsl_engine.lef --macro dsl_engine --pin-rows \
 	  --pins $(SOUTH_ROW_PINS)

@@ -45,8 +45,10 @@ if {$level ne "tile"} {
   lappend macro_libs ${tile_views}_[string tolower $corner].lib
 }
 set sdc $root/constraints/[expr {$level eq "tile" ? "tile" : "engine"}]_$mode.sdc
-set spef $run/parasitics/$corner.spef
-foreach file [concat $cell_libs $macro_libs [list $database $spef $sdc]] {
+# A trial before routing has no sign-off run, and HOLD_ESTIMATE=1 takes its wires from placement.
+set estimate [expr {[environment HOLD_ESTIMATE 0] eq "1"}]
+set spef [expr {$estimate ? "" : "$run/parasitics/$corner.spef"}]
+foreach file [concat $cell_libs $macro_libs [list $database $sdc] [expr {$estimate ? {} : [list $spef]}]] {
   if {![file readable $file]} { stop "cannot read $file" }
 }
 
@@ -55,7 +57,7 @@ set_thread_count [environment HOLD_THREADS 4]
 suppress_message STA 1212
 foreach lib [concat $cell_libs $macro_libs] { read_liberty $lib }
 read_db $database
-read_spef $spef
+if {!$estimate} { read_spef $spef }
 
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
@@ -64,6 +66,11 @@ set ::clock_tree_built 1
 cd $root
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+if {$estimate} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -248,7 +255,7 @@ proc values {records key} {
 }
 
 line "hold buffers by cause, $level, $mode mode at $corner, from the worst hold path through each chain"
-line "database $database, parasitics $spef"
+line "database $database, parasitics [expr {$estimate ? "estimated from placement" : $spef}]"
 line "causes, first match: scan hop (flop QN to flop SI), port (from an input port), memory pin, other"
 line "endpoints: distinct timing endpoints of the chains' hold paths, at most $endpoint_limit a chain"
 set at_limit [llength [lmap record $records { if {[llength [dict get $record endpoints]] >= $endpoint_limit} { set record } else continue }]]
