@@ -625,7 +625,8 @@ INGRESS_DESIGN := designs/ingress_fifo.json
 INGRESS_TOP := dsl_ingress_fifo_tb
 bench_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(item.replace(" ", ",") for item in json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(1) $(2))
 INGRESS_FILES = $(call design_files,$(INGRESS_DESIGN)) models/fakeregfile_128x64.sv $(CLOCK_GATE_MODEL) \
-  $(call bench_field,$(INGRESS_DESIGN),files) tb/dsl_ingress_fifo_rows.sv tb/dsl_ingress_fifo_gates.sv
+  $(call bench_field,$(INGRESS_DESIGN),files) tb/dsl_ingress_fifo_rows.sv tb/dsl_ingress_fifo_data.sv \
+  tb/dsl_ingress_fifo_gates.sv tb/dsl_ingress_fifo_bind.sv
 INGRESS_RUNS = $(call bench_field,$(INGRESS_DESIGN),plusargs)
 
 # $(call ingress_runs,folder,runs,verdict)

@@ -50,7 +50,8 @@
       "+test=sweep +seed=2",
       "+test=random",
       "+test=random +seed=2",
-      "+test=random +seed=3 +core_ns=2.0"
+      "+test=random +seed=3 +core_ns=2.0",
+      "+test=halves"
     ]
   },
   "spec": "doc/spec.rst",

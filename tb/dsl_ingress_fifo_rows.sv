@@ -109,6 +109,3 @@ module dsl_ingress_fifo_rows (
   end
 
 endmodule
-
-bind dsl_regfile_128x64 dsl_ingress_fifo_rows u_rows (.*, .macro_read_enable (u_macro.ren_in),
-  .gate_read_enable (u_read_gate.ENA));

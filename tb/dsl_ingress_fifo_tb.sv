@@ -19,6 +19,24 @@ package dsl_ingress_fifo_bench_pkg;
   int       gates = 0;
   int       gate_errors = 0;
 
+  // FROM THE READ DATA CHECKERS
+  localparam int LONG_IDLE = 200;     // read clock edges with no read that count as a long gap
+  int       data_lanes = 0;
+  int       data_errors = 0;
+  string    wrappers [$];             // instance path of every wrapper checked
+  int       wrapper_halves [string];  // address bit 6 values that each wrapper's accesses used, as a mask
+  int       back_to_back [2];         // reads of row 63 then 64, and of 127 then 0, at consecutive edges
+  int       across_gap [2];           // the same pairs a long gap apart
+  int       held_gaps [2];            // long gaps after a read of the low or the high half
+  int       held_written [2];         // the same gaps with both halves written in them
+  int       write_read_cycles [2][2]; // fabric cycles with a write of one half and a read of one half
+  int       same_offset_cycles = 0;   // a write and a read of the same row of different halves
+
+  // FROM THE HALF CHECKERS
+  int       halves = 0;
+  int       half_errors = 0;
+  int       half_bits [string];       // address bit 6 of each half's accesses, -1 before the first
+
 endpackage
 
 module dsl_ingress_fifo_tb;
@@ -122,13 +140,19 @@ module dsl_ingress_fifo_tb;
   logic     direct_fab_rst = 1'b0;
   logic     direct_fab_open = 1'b1;
   logic     hold_core = 1'b0;         // the bench keeps the core side from reading
+  logic     hold_core_applied = 1'b0;
+
+  // The bench's hold is applied at a falling clk_core edge. Set at a rising edge, it would race the
+  // read clock gate's latch, which could close on the old value while the read pointer takes the new.
+  always @(negedge clk_core)
+    hold_core_applied <= hold_core;
 
   logic     core_hold;
   logic     core_rst;
   logic     fab_rst;
   logic     fab_open;
 
-  assign core_hold = (direct ? direct_core_hold : control_core_hold) || hold_core;
+  assign core_hold = (direct ? direct_core_hold : control_core_hold) || hold_core_applied;
   assign core_rst = direct ? direct_core_rst : control_core_rst;
   assign fab_rst = direct ? direct_fab_rst : control_fab_rst;
   assign fab_open = direct ? direct_fab_open : control_fab_open;
@@ -169,17 +193,52 @@ module dsl_ingress_fifo_tb;
 
   // The register-file and clock-gate checks need their checkers bound to every wrapper, and +pins
   // then requires them. Sign-off's runs leave both out, since its bench may not look inside the design.
+  // +split adds the half checkers, bound to both halves of every wrapper of two 64-row files.
   bit       pins = 1'b0;
+  bit       split = 1'b0;
+
+  // Each wrapper must hold two checked halves, and the accesses of each value of address bit 6 that
+  // the test made must have gone to exactly one of them.
+  task automatic check_halves();
+    if (halves != 2 * LANES)
+      fail($sformatf("%0d register file halves checked, expected %0d", halves, 2 * LANES));
+    foreach (wrappers[w]) begin
+      int found [2];
+      int held;
+      int used;
+      found = '{0, 0};
+      held = 0;
+      used = wrapper_halves.exists(wrappers[w]) ? wrapper_halves[wrappers[w]] : 0;
+      foreach (half_bits[place])
+        if (place.len() > wrappers[w].len() && place.substr(0, wrappers[w].len()) == {wrappers[w], "."}) begin
+          held++;
+          if (half_bits[place] >= 0)
+            found[half_bits[place]]++;
+        end
+      if (held != 2)
+        fail($sformatf("%s: %0d halves checked, expected 2", wrappers[w], held));
+      for (int half = 0; half < 2; half++)
+        if (found[half] != int'(used[half]))
+          fail($sformatf("%s: %0d halves took the accesses of rows %s, expected %0d", wrappers[w], found[half],
+                         (half == 0) ? "0 to 63" : "64 to 127", int'(used[half])));
+    end
+  endtask
 
   task automatic finish_test();
+    int all_errors;
     if (pins && lanes != LANES)
       fail($sformatf("%0d register files checked, expected %0d", lanes, LANES));
+    if (pins && data_lanes != LANES)
+      fail($sformatf("%0d register files with their read data checked, expected %0d", data_lanes, LANES));
     if (pins && gates != STAGE_GATES)
       fail($sformatf("%0d stage clock gates checked, expected %0d", gates, STAGE_GATES));
-    if (errors + row_errors + gate_errors == 0)
+    if (pins && split)
+      check_halves();
+    all_errors = errors + row_errors + gate_errors + data_errors + half_errors;
+    if (all_errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL (%0d errors)", errors + row_errors + gate_errors);
+      $display("BENCH FAIL (%0d errors)", all_errors);
     $finish;
   endtask
 
@@ -271,6 +330,10 @@ module dsl_ingress_fifo_tb;
     return pushed_since_reset - rows_read;
   endfunction
 
+  // Both sides of the FIFO start at row 0 after any reset, so a beat's row is its push count since
+  // the reset, modulo the depth.
+  int       row_of_serial [int];
+
   // a beat whose acceptance and register-file write are timed
   real      tracked_accept_time = 0.0;
   bit       tracked_delivered = 1'b0;
@@ -312,6 +375,7 @@ module dsl_ingress_fifo_tb;
         expected.push_back(in_data);
         pushed++;
         pushed_since_reset++;
+        row_of_serial[int'(in_data[31:0])] = (pushed_since_reset - 1) % DEPTH;
         if (first_push_edge < 0)
           first_push_edge = fab_edges;
         last_push_edge = fab_edges;
@@ -374,7 +438,29 @@ module dsl_ingress_fifo_tb;
   bit       core_rst_previous = 1'b0;
   int       pops_since_reset = 2;     // words taken since the last core reset, counted up to two
 
+  // rows of consecutive words across each half boundary, 63 then 64 and 127 then 0, taken in
+  // consecutive clk_core cycles or a long gap apart
+  longint   core_edges = 0;
+  longint   delivered_edge = 0;
+  int       delivered_row = -1;
+  int       boundary_words [2][2];
+
+  function automatic void track_row(int serial_number);
+    int row;
+    row = row_of_serial.exists(serial_number) ? row_of_serial[serial_number] : -1;
+    row_of_serial.delete(serial_number);
+    if (delivered_row >= 0 && row >= 0 && row % 64 == 0 && row == (delivered_row + 1) % DEPTH) begin
+      if (core_edges - delivered_edge == 1)
+        boundary_words[row / 64 == 1 ? 0 : 1][0]++;
+      else if (core_edges - delivered_edge > LONG_IDLE)
+        boundary_words[row / 64 == 1 ? 0 : 1][1]++;
+    end
+    delivered_row = row;
+    delivered_edge = core_edges;
+  endfunction
+
   always @(posedge clk_core) begin
+    core_edges++;
     if (!core_rst_previous && core_rst === 1'b1 && stage_busy)
       staged_at_core_reset++;
     core_rst_previous = core_rst === 1'b1;
@@ -396,6 +482,7 @@ module dsl_ingress_fifo_tb;
       end
       if (int'(rd_data[31:0]) == tracked_serial)
         tracked_delivered = 1'b1;
+      track_row(int'(rd_data[31:0]));
       delivered++;
       if (pops_since_reset < SLOTS)
         pops_since_reset++;
@@ -406,9 +493,19 @@ module dsl_ingress_fifo_tb;
       flushed += expected.size();
       expected.delete();
       pops_since_reset = 0;
+      delivered_row = -1;
     end
     rd_ready <= (pops_allowed != 0) && chance(drain_percent);
   end
+
+  // PACING
+  // While pacing is on, the core side may take one word for each clk_fab edge, so a stream keeps
+  // the FIFO at the fill it started with.
+  bit       pacing = 1'b0;
+
+  always @(posedge clk_fab)
+    if (pacing)
+      pops_allowed++;
 
   // WAITING
   task automatic wait_fab(int cycles);
@@ -986,6 +1083,141 @@ module dsl_ingress_fifo_tb;
              accepted, pushed, dropped, flushed, resets, delivered);
   endtask
 
+  // TEST: HALVES
+  // A register file may be built of two 64-row halves on address bit 6, so the traffic reaches
+  // both boundaries. The first steps read 63 then 64 and 127 then 0 back to back, and then each
+  // across a long gap in which the core side is held and both halves are written. Streams at
+  // several fills make writes of each half meet reads of each half in one clk_fab cycle, at a
+  // fill of 66 also of the same row of the other half. Last, each reset alone and each order of
+  // the FIFO's own resets act with the pointers in each half, and a packet is offered at the
+  // first edge after the ports reopen.
+  task automatic send_held(int beats);
+    hold_core = 1'b1;
+    queue_packet(beats);
+    while (send_queue.size() > 0 || in_valid)
+      @(posedge clk_fab);
+    wait_fab(4);
+  endtask
+
+  task automatic read_back_to_back(int beats);
+    send_held(beats);
+    hold_core = 1'b0;
+    wait_drained();
+  endtask
+
+  task automatic hold_after_read(int beats);
+    hold_core = 1'b1;
+    wait_core(LONG_IDLE / 2);
+    send_held(beats);
+    wait_core(LONG_IDLE);
+    hold_core = 1'b0;
+    wait_drained();
+  endtask
+
+  task automatic stream_paced(int fill, int beats);
+    send_held(fill);
+    pops_allowed = 0;
+    pacing = 1'b1;
+    hold_core = 1'b0;
+    queue_packet(beats);
+    while (send_queue.size() > 0 || in_valid)
+      @(posedge clk_fab);
+    pacing = 1'b0;
+    pops_allowed = -1;
+    wait_drained();
+  endtask
+
+  // kind 0 resets the core alone, 1 the fabric alone, 2 and 3 the FIFO's inputs with the fabric side
+  // or the core side first
+  task automatic reset_in_half(int kind, int position);
+    send_held(20);
+    pops_allowed = 0;
+    pacing = 1'b1;
+    hold_core = 1'b0;
+    queue_packet(position + 100);
+    while (pushed_since_reset < position)
+      @(posedge clk_fab);
+    if (kind >= 2)
+      use_direct(1'b1);
+    fork
+      if (kind < 2)
+        reset_of_kind(kind, reset_length);
+      else
+        module_reset(kind - 2, 1, 1);
+      offer_while_closed(1'b0);
+    join
+    if (kind >= 2)
+      use_direct(1'b0);
+    pacing = 1'b0;
+    pops_allowed = -1;
+    queue_packet(5, 1'b0);
+    queue_packet(4);
+    wait_drained();
+  endtask
+
+  task automatic test_halves();
+    int fills [3];
+    int positions [4];
+    fills = '{8, 67, 100};
+    positions = '{40, 70, 100, 140};
+
+    // across each boundary, back to back: rows 0 to 99, then 100 to 127 and 0 to 31
+    read_back_to_back(100);
+    read_back_to_back(60);
+
+    // across each boundary with a long gap: rows 32 to 63, then 64 to 127 and 0 to 5 while the core
+    // side is held; rows 6 to 127, then 0 to 69 while held
+    queue_packet(32);
+    wait_drained();
+    hold_after_read(70);
+    queue_packet(122);
+    wait_drained();
+    hold_after_read(70);
+    $display("halves: words of rows 63 and 64 taken %0d times in consecutive cycles and %0d times a long gap apart, of rows 127 and 0 %0d and %0d times",
+             boundary_words[0][0], boundary_words[0][1], boundary_words[1][0], boundary_words[1][1]);
+
+    // writes and reads in one clk_fab cycle
+    foreach (fills[k])
+      stream_paced(fills[k], 300);
+
+    // resets with the pointers in each half
+    reset_of_kind(2, reset_length);
+    for (int kind = 0; kind < 4; kind++)
+      foreach (positions[k])
+        reset_in_half(kind, positions[k]);
+    $display("halves: %0d resets, each alone or on the FIFO's inputs at push counts 40, 70, 100 and 140, a packet offered at the first edge after each",
+             resets);
+
+    for (int pair = 0; pair < 2; pair++)
+      for (int spacing = 0; spacing < 2; spacing++)
+        if (boundary_words[pair][spacing] == 0)
+          fail($sformatf("no words of rows %s taken %s", (pair == 0) ? "63 and 64" : "127 and 0",
+                         (spacing == 0) ? "in consecutive cycles" : "a long gap apart"));
+    if (pins) begin
+      $display("halves: register-file reads of 63 then 64 at consecutive edges %0d times and a long gap apart %0d times, of 127 then 0 %0d and %0d times",
+               back_to_back[0], across_gap[0], back_to_back[1], across_gap[1]);
+      $display("halves: long gaps with read data held after a read of the low half %0d, of the high half %0d, with both halves written %0d and %0d",
+               held_gaps[0], held_gaps[1], held_written[0], held_written[1]);
+      $display("halves: clk_fab cycles with a write and a read of low and low %0d, low and high %0d, high and low %0d, high and high %0d, of the same row of the other half %0d",
+               write_read_cycles[0][0], write_read_cycles[0][1], write_read_cycles[1][0], write_read_cycles[1][1],
+               same_offset_cycles);
+      for (int pair = 0; pair < 2; pair++) begin
+        if (back_to_back[pair] == 0 || across_gap[pair] == 0)
+          fail($sformatf("register-file reads of rows %s not seen both back to back and a long gap apart",
+                         (pair == 0) ? "63 and 64" : "127 and 0"));
+        if (held_written[pair] == 0)
+          fail($sformatf("no long gap after a read of the %s half with both halves written in it",
+                         (pair == 0) ? "low" : "high"));
+        for (int read_half = 0; read_half < 2; read_half++)
+          if (write_read_cycles[pair][read_half] == 0)
+            fail($sformatf("no clk_fab cycle with a write of the %s half and a read of the %s half",
+                           (pair == 0) ? "low" : "high", (read_half == 0) ? "low" : "high"));
+      end
+      if (same_offset_cycles == 0)
+        fail("no clk_fab cycle with a write and a read of the same row of different halves");
+    end
+  endtask
+
   // MAIN
   initial begin
     seed = seed_setting();
@@ -1013,9 +1245,10 @@ module dsl_ingress_fifo_tb;
     wait_fab(4);
     judging = 1'b1;
     pins = $test$plusargs("pins");
-    if (pins && (lanes != LANES || gates != STAGE_GATES)) begin
-      fail($sformatf("%0d register files have the row checker and %0d stage clock gates the gate checker, expected %0d and %0d",
-                     lanes, gates, LANES, STAGE_GATES));
+    split = $test$plusargs("split");
+    if (pins && (lanes != LANES || data_lanes != LANES || gates != STAGE_GATES || (split && halves != 2 * LANES))) begin
+      fail($sformatf("%0d register files have the row checker, %0d the read data checker, %0d halves the half checker and %0d stage clock gates the gate checker, expected %0d, %0d, %0d and %0d",
+                     lanes, data_lanes, halves, gates, LANES, LANES, split ? 2 * LANES : 0, STAGE_GATES));
       finish_test();
     end
 
@@ -1028,6 +1261,7 @@ module dsl_ingress_fifo_tb;
       "reset_both": test_reset(2);
       "sweep": test_sweep();
       "random": test_random();
+      "halves": test_halves();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();
