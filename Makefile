@@ -694,6 +694,60 @@ ingress-enables-cut:
 	  $(INGRESS_FILES),$(INGRESS_TOP),+pins +test=full,$(enables_cut_line.$(cut)))) \
 	  test $$failed -eq 0 || { echo "ingress enables cut: $$failed faulty copies passed"; exit 1; }
 
+# INGRESS FIFO ON 64-ROW HALVES
+# The same bench on the unit design whose register files are each two fakeregfile_64x64 halves.
+# The row and read data checkers bind to the wrapper's ports, and +split adds a half checker to
+# each macro, which requires its enables and clock gates to open only for an access to its half.
+INGRESS_RF64 := $(BUILD)/ingress_fifo_rf64
+INGRESS_RF64_DESIGN := designs/ingress_fifo_rf64.json
+INGRESS_RF64_FILES = $(call design_files,$(INGRESS_RF64_DESIGN)) models/fakeregfile_64x64.sv $(CLOCK_GATE_MODEL) \
+  $(call bench_field,$(INGRESS_RF64_DESIGN),files) tb/dsl_ingress_fifo_rows.sv tb/dsl_ingress_fifo_data.sv \
+  tb/dsl_ingress_fifo_half.sv tb/dsl_ingress_fifo_gates.sv tb/dsl_ingress_fifo_bind_split.sv
+INGRESS_RF64_RUNS = $(call bench_field,$(INGRESS_RF64_DESIGN),plusargs)
+
+.PHONY: ingress-bench-rf64 ingress-mutants-rf64
+ingress-bench-rf64:
+	@rm -rf $(INGRESS_RF64)/bench && mkdir -p $(INGRESS_RF64)/bench
+	@printf '%s\n' $(INGRESS_RF64_FILES) > $(INGRESS_RF64)/bench/files.f
+	$(call ingress_runs,$(INGRESS_RF64)/bench,$(addsuffix $(comma)+split,$(INGRESS_RF64_RUNS)),\
+	  [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log)
+
+# Sign-off's function checks on that unit design, with its mutants drawn in the FIFO and the
+# wrapper of the halves.
+ingress-mutants-rf64:
+	$(SIGNOFF) run tests/ingress_fifo_rf64.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants --out $(INGRESS_RF64)/signoff
+
+# The halves test on copies of the RTL with one fault each, as a patch in tests/cases. In the
+# wrapper of the halves: the read select loaded on every read clock edge, the low half's write
+# clock gate on the inverted clock, the low half's read clock gate, the high half's read clock and
+# enable, or its macro read or write enable open for no access to the half, and the low half
+# written for every row. In the FIFO: one stage clock gate always open. All but the last wrapper
+# fault change nothing at the FIFO's ports, so the bound checkers alone see them, among them the
+# survivors of the unit's mutant draw. The low half written for every row must fail without the
+# checkers. Each run must build, start and end in BENCH FAIL with the line given.
+HALVES_CUT := $(INGRESS_RF64)/halves_cut
+HALVES_CUTS := regfile_split_select_every_edge regfile_split_write_gate_low_inverted regfile_split_read_gate_low_on \
+  regfile_split_read_high_any_edge regfile_split_read_enable_high_on regfile_split_write_enable_high_on \
+  regfile_split_write_low_any_row ingress_fifo_stage_gate_on
+INGRESS_RF64_PORT_FILES = $(call design_files,$(INGRESS_RF64_DESIGN)) models/fakeregfile_64x64.sv $(CLOCK_GATE_MODEL) \
+  $(call bench_field,$(INGRESS_RF64_DESIGN),files)
+halves_cut_line.regfile_split_select_every_edge := at no enabled read, last read of row 63
+halves_cut_line.regfile_split_write_gate_low_inverted := u_macro_low.u_half: write clock gate closed with macro write enable 1 at a write edge that writes row 0
+halves_cut_line.regfile_split_read_gate_low_on := u_macro_low.u_half: read clock gate open at a read edge with no read of the half
+halves_cut_line.regfile_split_read_high_any_edge := u_macro_high.u_half: read clock gate open at a read edge with no read of the half
+halves_cut_line.regfile_split_read_enable_high_on := u_macro_high.u_half: read clock gate closed with macro read enable 1 at a read edge with no read
+halves_cut_line.regfile_split_write_enable_high_on := u_macro_high.u_half: write clock gate closed with macro write enable 1 at a write edge that writes row 0
+halves_cut_line.regfile_split_write_low_any_row := beat 64 delivered, expected beat 0
+halves_cut_line.ingress_fifo_stage_gate_on := stage clock gate enable 1 in a cycle that pushed no beat
+halves_cut_files = $(if $(filter %_any_row,$(1)),$(INGRESS_RF64_PORT_FILES),$(INGRESS_RF64_FILES))
+halves_cut_run = $(if $(filter %_any_row,$(1)),+test=halves,+pins +split +test=halves)
+
+.PHONY: ingress-halves-cut
+ingress-halves-cut:
+	@failed=0; $(foreach cut,$(HALVES_CUTS),$(call bench_cut,$(HALVES_CUT)/$(cut),tests/cases/$(cut).patch,\
+	  $(call halves_cut_files,$(cut)),$(INGRESS_TOP),$(call halves_cut_run,$(cut)),$(halves_cut_line.$(cut)))) \
+	  test $$failed -eq 0 || { echo "ingress halves cut: $$failed faulty copies passed"; exit 1; }
+
 # ENGINE CASES BENCH
 # The engine's second bench, of loads of no rows and of runs offered while the core is in reset,
 # which sign-off counts in its coverage and mutants. Its files and runs are those of its
