@@ -748,6 +748,45 @@ ingress-halves-cut:
 	  $(call halves_cut_files,$(cut)),$(INGRESS_TOP),$(call halves_cut_run,$(cut)),$(halves_cut_line.$(cut)))) \
 	  test $$failed -eq 0 || { echo "ingress halves cut: $$failed faulty copies passed"; exit 1; }
 
+# REGISTER FILE SPLIT EQUIVALENCE
+# The wrapper of two 64-row halves against the one-macro wrapper, both driven by the same random
+# traffic on two unrelated clocks, with the read data compared at and between the edges. Both
+# modules are named dsl_regfile_128x64, so the one-macro wrapper is simulated from a copy under a
+# name of its own, written here from rtl/common. Every seed must end in BENCH PASS.
+SPLIT := $(BUILD)/regfile_split
+SPLIT_TOP := dsl_regfile_split_tb
+SPLIT_SEEDS := 1 2 3 4 5 6 7 8
+SPLIT_ONE := $(SPLIT)/dsl_regfile_128x64_one.sv
+SPLIT_FILES = models/fakeregfile_64x64.sv models/fakeregfile_128x64.sv $(CLOCK_GATE_MODEL) \
+  rtl/engine_rf64/dsl_regfile_128x64.sv $(SPLIT_ONE) tb/dsl_regfile_split_tb.sv
+
+.PHONY: regfile-split-one regfile-split-equivalence regfile-split-equivalence-cut
+regfile-split-one:
+	@mkdir -p $(SPLIT)
+	sed 's/^module dsl_regfile_128x64 (/module dsl_regfile_128x64_one (/' rtl/common/dsl_regfile_128x64.sv > $(SPLIT_ONE)
+	@test "$$(grep -c '^module ' $(SPLIT_ONE))" = 1 && grep -q '^module dsl_regfile_128x64_one ($$' $(SPLIT_ONE) || \
+	  { echo "split equivalence: the one-macro wrapper was not renamed"; exit 1; }
+
+regfile-split-equivalence: regfile-split-one
+	@rm -rf $(SPLIT)/bench && mkdir -p $(SPLIT)/bench
+	@printf '%s\n' $(SPLIT_FILES) > $(SPLIT)/bench/files.f
+	@failed=0; for seed in $(SPLIT_SEEDS); do \
+	  log=$(SPLIT)/bench/seed$$seed.log; start=$$(date +%s%N); \
+	  $(call simulate,$(SPLIT)/bench/files.f,$(SPLIT_TOP),1,+seed=$$seed) > $$log 2>&1; status=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    grep "^split equivalence: [0-9]* comparisons" $$log; echo "split equivalence: seed $$seed BENCH PASS, $$milliseconds ms"; \
+	  else tail -5 $$log; echo "split equivalence: seed $$seed failed, log in $$log"; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0 || { echo "split equivalence: $$failed seeds failed"; exit 1; }
+
+# The same bench on a copy of the RTL whose split wrapper loads its read select on every read clock
+# edge. The read data then leaves the word last read at the first edge with no read of its half,
+# which must end the run in BENCH FAIL with a difference between edges.
+regfile-split-equivalence-cut: regfile-split-one
+	@failed=0; $(call bench_cut,$(SPLIT)/cut,tests/cases/regfile_split_select_every_edge.patch,$(SPLIT_FILES),\
+	  $(SPLIT_TOP),+seed=1,read data differs between clock edges) \
+	  test $$failed -eq 0 || { echo "split equivalence cut: the faulty copy passed"; exit 1; }
+
 # ENGINE CASES BENCH
 # The engine's second bench, of loads of no rows and of runs offered while the core is in reset,
 # which sign-off counts in its coverage and mutants. Its files and runs are those of its
