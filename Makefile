@@ -852,6 +852,7 @@ outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine signoff-engine-rect own-checks
 ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-enables-cut ingress-mutants \
+  ingress-bench-rf64 ingress-halves-cut ingress-mutants-rf64 regfile-split-equivalence regfile-split-equivalence-cut \
   engine-cases engine-cases-cut clock-tree-cut long-done-bench-cut lef-compare-cut mutants-changed release-compare-cut
 	@echo "ci: every landing check passed"
 
