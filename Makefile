@@ -734,7 +734,8 @@ INGRESS_DESIGN := designs/ingress_fifo.json
 INGRESS_TOP := dsl_ingress_fifo_tb
 bench_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(item.replace(" ", ",") for item in json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(1) $(2))
 INGRESS_FILES = $(call design_files,$(INGRESS_DESIGN)) models/fakeregfile_128x64.sv $(CLOCK_GATE_MODEL) \
-  $(call bench_field,$(INGRESS_DESIGN),files) tb/dsl_ingress_fifo_rows.sv tb/dsl_ingress_fifo_gates.sv
+  $(call bench_field,$(INGRESS_DESIGN),files) tb/dsl_ingress_fifo_rows.sv tb/dsl_ingress_fifo_data.sv \
+  tb/dsl_ingress_fifo_gates.sv tb/dsl_ingress_fifo_bind.sv
 INGRESS_RUNS = $(call bench_field,$(INGRESS_DESIGN),plusargs)
 
 # $(call ingress_runs,folder,runs,verdict)
@@ -802,6 +803,99 @@ ingress-enables-cut:
 	  $(INGRESS_FILES),$(INGRESS_TOP),+pins +test=full,$(enables_cut_line.$(cut)))) \
 	  test $$failed -eq 0 || { echo "ingress enables cut: $$failed faulty copies passed"; exit 1; }
 
+# INGRESS FIFO ON 64-ROW HALVES
+# The same bench on the unit design whose register files are each two fakeregfile_64x64 halves.
+# The row and read data checkers bind to the wrapper's ports, and +split adds a half checker to
+# each macro, which requires its enables and clock gates to open only for an access to its half.
+INGRESS_RF64 := $(BUILD)/ingress_fifo_rf64
+INGRESS_RF64_DESIGN := designs/ingress_fifo_rf64.json
+INGRESS_RF64_FILES = $(call design_files,$(INGRESS_RF64_DESIGN)) models/fakeregfile_64x64.sv $(CLOCK_GATE_MODEL) \
+  $(call bench_field,$(INGRESS_RF64_DESIGN),files) tb/dsl_ingress_fifo_rows.sv tb/dsl_ingress_fifo_data.sv \
+  tb/dsl_ingress_fifo_half.sv tb/dsl_ingress_fifo_gates.sv tb/dsl_ingress_fifo_bind_split.sv
+INGRESS_RF64_RUNS = $(call bench_field,$(INGRESS_RF64_DESIGN),plusargs)
+
+.PHONY: ingress-bench-rf64 ingress-mutants-rf64
+ingress-bench-rf64:
+	@rm -rf $(INGRESS_RF64)/bench && mkdir -p $(INGRESS_RF64)/bench
+	@printf '%s\n' $(INGRESS_RF64_FILES) > $(INGRESS_RF64)/bench/files.f
+	$(call ingress_runs,$(INGRESS_RF64)/bench,$(addsuffix $(comma)+split,$(INGRESS_RF64_RUNS)),\
+	  [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log)
+
+# Sign-off's function checks on that unit design, with its mutants drawn in the FIFO and the
+# wrapper of the halves.
+ingress-mutants-rf64:
+	$(SIGNOFF) run tests/ingress_fifo_rf64.toml -j $(SIGNOFF_JOBS) --only design,bench,coverage,mutants --out $(INGRESS_RF64)/signoff
+
+# The halves test on copies of the RTL with one fault each, as a patch in tests/cases. In the
+# wrapper of the halves: the read select loaded on every read clock edge, the low half's write
+# clock gate on the inverted clock, the low half's read clock gate, the high half's read clock and
+# enable, or its macro read or write enable open for no access to the half, and the low half
+# written for every row. In the FIFO: one stage clock gate always open. All but the last wrapper
+# fault change nothing at the FIFO's ports, so the bound checkers alone see them, among them the
+# survivors of the unit's mutant draw. The low half written for every row must fail without the
+# checkers. Each run must build, start and end in BENCH FAIL with the line given.
+HALVES_CUT := $(INGRESS_RF64)/halves_cut
+HALVES_CUTS := regfile_split_select_every_edge regfile_split_write_gate_low_inverted regfile_split_read_gate_low_on \
+  regfile_split_read_high_any_edge regfile_split_read_enable_high_on regfile_split_write_enable_high_on \
+  regfile_split_write_low_any_row ingress_fifo_stage_gate_on
+INGRESS_RF64_PORT_FILES = $(call design_files,$(INGRESS_RF64_DESIGN)) models/fakeregfile_64x64.sv $(CLOCK_GATE_MODEL) \
+  $(call bench_field,$(INGRESS_RF64_DESIGN),files)
+halves_cut_line.regfile_split_select_every_edge := at no enabled read, last read of row 63
+halves_cut_line.regfile_split_write_gate_low_inverted := u_macro_low.u_half: write clock gate closed with macro write enable 1 at a write edge that writes row 0
+halves_cut_line.regfile_split_read_gate_low_on := u_macro_low.u_half: read clock gate open at a read edge with no read of the half
+halves_cut_line.regfile_split_read_high_any_edge := u_macro_high.u_half: read clock gate open at a read edge with no read of the half
+halves_cut_line.regfile_split_read_enable_high_on := u_macro_high.u_half: read clock gate closed with macro read enable 1 at a read edge with no read
+halves_cut_line.regfile_split_write_enable_high_on := u_macro_high.u_half: write clock gate closed with macro write enable 1 at a write edge that writes row 0
+halves_cut_line.regfile_split_write_low_any_row := beat 64 delivered, expected beat 0
+halves_cut_line.ingress_fifo_stage_gate_on := stage clock gate enable 1 in a cycle that pushed no beat
+halves_cut_files = $(if $(filter %_any_row,$(1)),$(INGRESS_RF64_PORT_FILES),$(INGRESS_RF64_FILES))
+halves_cut_run = $(if $(filter %_any_row,$(1)),+test=halves,+pins +split +test=halves)
+
+.PHONY: ingress-halves-cut
+ingress-halves-cut:
+	@failed=0; $(foreach cut,$(HALVES_CUTS),$(call bench_cut,$(HALVES_CUT)/$(cut),tests/cases/$(cut).patch,\
+	  $(call halves_cut_files,$(cut)),$(INGRESS_TOP),$(call halves_cut_run,$(cut)),$(halves_cut_line.$(cut)))) \
+	  test $$failed -eq 0 || { echo "ingress halves cut: $$failed faulty copies passed"; exit 1; }
+
+# REGISTER FILE SPLIT EQUIVALENCE
+# The wrapper of two 64-row halves against the one-macro wrapper, both driven by the same random
+# traffic on two unrelated clocks, with the read data compared at and between the edges. Both
+# modules are named dsl_regfile_128x64, so the one-macro wrapper is simulated from a copy under a
+# name of its own, written here from rtl/common. Every seed must end in BENCH PASS.
+SPLIT := $(BUILD)/regfile_split
+SPLIT_TOP := dsl_regfile_split_tb
+SPLIT_SEEDS := 1 2 3 4 5 6 7 8
+SPLIT_ONE := $(SPLIT)/dsl_regfile_128x64_one.sv
+SPLIT_FILES = models/fakeregfile_64x64.sv models/fakeregfile_128x64.sv $(CLOCK_GATE_MODEL) \
+  rtl/engine_rf64/dsl_regfile_128x64.sv $(SPLIT_ONE) tb/dsl_regfile_split_tb.sv
+
+.PHONY: regfile-split-one regfile-split-equivalence regfile-split-equivalence-cut
+regfile-split-one:
+	@mkdir -p $(SPLIT)
+	sed 's/^module dsl_regfile_128x64 (/module dsl_regfile_128x64_one (/' rtl/common/dsl_regfile_128x64.sv > $(SPLIT_ONE)
+	@test "$$(grep -c '^module ' $(SPLIT_ONE))" = 1 && grep -q '^module dsl_regfile_128x64_one ($$' $(SPLIT_ONE) || \
+	  { echo "split equivalence: the one-macro wrapper was not renamed"; exit 1; }
+
+regfile-split-equivalence: regfile-split-one
+	@rm -rf $(SPLIT)/bench && mkdir -p $(SPLIT)/bench
+	@printf '%s\n' $(SPLIT_FILES) > $(SPLIT)/bench/files.f
+	@failed=0; for seed in $(SPLIT_SEEDS); do \
+	  log=$(SPLIT)/bench/seed$$seed.log; start=$$(date +%s%N); \
+	  $(call simulate,$(SPLIT)/bench/files.f,$(SPLIT_TOP),1,+seed=$$seed) > $$log 2>&1; status=$$?; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    grep "^split equivalence: [0-9]* comparisons" $$log; echo "split equivalence: seed $$seed BENCH PASS, $$milliseconds ms"; \
+	  else tail -5 $$log; echo "split equivalence: seed $$seed failed, log in $$log"; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0 || { echo "split equivalence: $$failed seeds failed"; exit 1; }
+
+# The same bench on a copy of the RTL whose split wrapper loads its read select on every read clock
+# edge. The read data then leaves the word last read at the first edge with no read of its half,
+# which must end the run in BENCH FAIL with a difference between edges.
+regfile-split-equivalence-cut: regfile-split-one
+	@failed=0; $(call bench_cut,$(SPLIT)/cut,tests/cases/regfile_split_select_every_edge.patch,$(SPLIT_FILES),\
+	  $(SPLIT_TOP),+seed=1,read data differs between clock edges) \
+	  test $$failed -eq 0 || { echo "split equivalence cut: the faulty copy passed"; exit 1; }
+
 # ENGINE CASES BENCH
 # The engine's second bench, of loads of no rows and of runs offered while the core is in reset,
 # which sign-off counts in its coverage and mutants. Its files and runs are those of its
@@ -867,6 +961,7 @@ outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine signoff-engine-rect own-checks
 ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-enables-cut ingress-mutants \
+  ingress-bench-rf64 ingress-halves-cut ingress-mutants-rf64 regfile-split-equivalence regfile-split-equivalence-cut \
   engine-cases engine-cases-cut clock-tree-cut long-done-bench-cut lef-compare-cut mutants-changed release-compare-cut
 	@echo "ci: every landing check passed"
 
