@@ -13,7 +13,8 @@ chip, and the same engine in a rectangular outline for a second node chip (level
 Release 2.0 is the 1.2 GHz speed grade of release 1.4 (new in 2.0). It has 1.4's function and drops into 1.4's
 place on the chip with the same outline, pins and abstract. Release 1.4 closed at 1.125 GHz (889 ps). Release
 2.0's RTL changes are listed in the section RTL freeze and releases. Release 2.1 adds the rectangular level
-and leaves the tile and the L as released in 2.0 (new in 2.1).
+and leaves the tile and the L as released in 2.0 (new in 2.1). Release 2.2 adds level ``engine_rf64``, the L's
+engine on register files of 64 words for the first node chip's second production lot (new in 2.2).
 
 This document is the specification that the reference model, the RTL and the testbench are written from. The
 port-level view for an integrator is in the interface description.
@@ -34,6 +35,10 @@ Levels, clocks and modes
      - ``engine_rect``, module ``dsl_engine``
      - the engine's netlist on a 303.264 x 347.76 um rectangle for a second node chip (see Rectangular
        derivative)
+   * - Top level on 64-word register files (new in 2.2)
+     - ``engine_rf64``, module ``dsl_engine``
+     - the L's engine, outline, pins and abstract, with each FIFO register file built of two
+       ``fakeregfile_64x64`` (see Engine on 64-word register files)
    * - Partition
      - ``tile``, module ``dsl_tile``
      - one hardened block, 8 instances, mirrored copies allowed
@@ -1413,6 +1418,402 @@ on the hub edge that faces their tile and level with it, those of the west colum
 column 2.59 to 2.70 um from the edge (``make stall-replicas``). In the L six of the eight stand so.
 ``make stall-replicas-cut`` moves the rectangle's replica of ``u_tile_5`` into the middle of the hub, where the
 check must fail.
+
+Engine on 64-word register files (new in 2.2)
+---------------------------------------------
+
+The second production lot of the first node chip takes its two-clock register files from a memory compiler whose
+largest two-clock file is 64 words of 64 bits (``fakeregfile_64x64``, 8.36 x 28.0 um, 229.3 um2 in the kit's
+views). It offers no 128-word file. Level ``engine_rf64`` is the L's engine (level ``engine``, release 2.0's
+layout) with each of the six 128x64 FIFO register files built of two 64-word halves, and it drops into the L's
+slot on the chip. Everything in this specification holds for it as written, except the register files, the
+floorplan and the hold and power figures that this section gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - L (``engine``)
+     - ``engine_rf64``
+     - Reason
+   * - FIFO register files
+     - 6 ``fakeregfile_128x64`` (8.36 x 33.6 um)
+     - 12 ``fakeregfile_64x64``, two for each file
+     - the compiler's largest two-clock file
+   * - Register file wrapper
+     - one macro behind two clock gates
+     - two halves behind four clock gates, and a read select
+     - the FIFOs see a 128-word file at the wrapper's ports
+   * - FIFO rows
+     - one, at y = 4.32 um
+     - two, at y = 4.32 and 34.56 um
+     - twelve halves do not fit across the hub band in one row
+   * - Spinor rows and corridor
+     - y = 45.36 and 183.6 um, corridor 54.24 um
+     - y = 69.12 and 183.6 um, corridor 30.48 um
+     - the FIFO stack ends at 62.56 um, 24.64 um above the L's
+   * - Stall replicas
+     - no rule
+     - fixed at the hub edge facing each tile
+     - the FIFO rows fill the south of the hub
+   * - Register file inputs on ``clk_fab``
+     - 304
+     - 596
+     - each half has its own data, address and enable pins
+   * - Register file power in the sign-off configuration
+     - 1.5 mW a file
+     - 1.25 mW a half
+     - scaled by area (see Power)
+   * - ECO stage
+     - the L's
+     - the L's, then the rectangle's scan enable repair and hold recovery
+     - power recovery (see Power)
+
+One source file differs from the L's: the register file wrapper ``dsl_regfile_128x64`` in ``rtl/engine_rf64``,
+which the design file ``designs/engine_rf64.json`` names in place of the one in ``rtl/common``. The FIFOs, their
+pointers and the feeders are the L's. The L and the rectangle keep the one-macro wrapper, so their netlists do
+not change. The derivative is synthesized on its own and has its own floorplan, macro placement, power grid and
+ECO stage in ``flow/engine_rf64``, which find the halves and the other memories by query. Its outline, pins and
+tiles are the L's, and from global placement to routing it runs the L's stages with the L's settings.
+
+The shared constraints and scripts find the memories by master pattern (``fakeram_*``, ``fakeregfile_*``), so the
+halves get the 10% memory derate and the timing scripts see them as they see the L's files (design review, H4).
+That change reaches inputs of the tile, the L and the rectangle, so their final views must equal a build of
+release 2.1 byte for byte (``make release-compare``, GDS files but for their date records), or every level is
+signed off again and its figures are recorded again.
+
+Register file wrapper
+~~~~~~~~~~~~~~~~~~~~~
+
+The wrapper keeps the module name and ports of the one-macro wrapper, and the FIFOs use it as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``write_clk``
+     - in
+     - 1
+     - write clock, ``clk_fab`` in the ingress FIFO and ``clk_core`` in the egress FIFO
+   * - ``write_enable``
+     - in
+     - 1
+     - writes row ``write_address`` at the rising edge
+   * - ``write_address``
+     - in
+     - 7
+     - row 0 to 127
+   * - ``write_data``
+     - in
+     - 64
+     - word to write
+   * - ``write_mask``
+     - in
+     - 64
+     - bits to write, tied to ones by both FIFOs
+   * - ``read_clk``
+     - in
+     - 1
+     - read clock, ``clk_core`` in the ingress FIFO and ``clk_fab`` in the egress FIFO
+   * - ``read_enable``
+     - in
+     - 1
+     - reads row ``read_address`` at the rising edge
+   * - ``read_address``
+     - in
+     - 7
+     - row 0 to 127
+   * - ``read_data``
+     - out
+     - 64
+     - the row of the last enabled read, from the access time after its edge until the access of the next
+       enabled read
+
+Address bit 6 chooses the half. Rows 0 to 63 are in the low half (``u_macro_low``) and rows 64 to 127 in the high
+half (``u_macro_high``). The write data, the mask and address bits [5:0] go to both halves.
+
+* Write. A half's write enable and write clock gate are open only for a write to that half, that is when
+  ``write_enable`` is high and ``write_address[6]`` names the half.
+* Read. A half's read enable and read clock gate are open only for a read from that half, in the same way.
+* Select. A register on ``read_clk`` (``read_select_high``) is loaded with ``read_address[6]`` at an enabled read,
+  at the edge that reads the half, and holds at every other edge. It chooses the half whose output is
+  ``read_data``.
+
+A macro's output changes only at an enabled read of its own half, and the select changes only at an enabled
+read. The read data therefore holds the last word read between reads, as the one macro's output does, and
+neither a write to either half nor an idle read edge changes it. A half's output is never chosen after the other
+half was read, because that read moves the select at its own edge.
+
+Each half's clocks run only in the cycles that use it, so the two halves see between them the edges that the one
+macro saw. The cost is one idle clock gate more on each port of each file.
+
+The select has no reset. Before the first read its output is unknown, as the one macro's read data is, and no
+reset changes it, so after a reset the read data is the word last read, again as with one macro. The FIFOs take
+read data only after a read. The select is a scan flop on a chain of its read clock, a core chain for the ingress
+files and the fabric chain for the egress files.
+
+The read data passes the 2:1 select after the macro's access (218 ps, 240 ps with the memory derate) into a
+``clk_core`` register in the ingress FIFO or a ``clk_fab`` register in the egress FIFO. The select register
+switches at the read edge, long before the access ends, so the path grows by one 2:1 select, on a path that is
+not among the hub's worst in the L.
+
+The diagram shows a read of row 63, a read of row 64, two idle read edges and a read of row 0. The enables and
+addresses come from registers on ``read_clk``, and each half's read clock is the gated clock at its macro.
+
+::
+
+   read_clk edge               1         2         3         4         5         6
+                                ____      ____      ____      ____      ____      ____
+   read_clk                ____|    |____|    |____|    |____|    |____|    |____|    |____
+                           _______________                     _________
+   read_enable                            |___________________|         |__________________
+   read_address            = 63 X== 64 ===X-------------------X== 0 ====X------------------
+                                ____                                    ____
+   low half read clock     ____|    |__________________________________|    |______________
+                                          ____
+   high half read clock    ______________|    |____________________________________________
+                                           _____________________________
+   read_select_high        _______________|                             |__________________
+   low half read data      -------X=============== row 63 ================X==== row 0 =====
+   high half read data     -----------------X================== row 64 ====================
+   read_data               -------X row 63 =X======= row 64, held ========X==== row 0 =====
+
+The project's model of ``fakeregfile_64x64`` (``models/fakeregfile_64x64.sv``) is written from the macro's LEF
+pins and Liberty arcs, as the models of the other two macros are. It writes under the mask at the write clock and
+loads its output only at an enabled read.
+
+Equivalence at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We hold the wrapper of two halves equal to the one-macro wrapper at its ports by simulation. The testbench
+``tb/dsl_regfile_split_tb.sv`` drives both wrappers, the one-macro wrapper from a renamed copy, from the same
+random traffic on two unrelated clocks. From the first enabled read on it compares ``read_data`` at every edge of
+either clock and at points between the edges, so a word that differs for part of a cycle is seen.
+
+The traffic runs in segments. Each segment picks periods from 0.6 to 3.0 ns for each port (ratios from 1:5 to
+5:1, some equal or nearly equal, some near the engine's 1.333 and 0.833 ns), and for each port an enable pattern
+(idle, every edge, at random, or the clock stopped) and an address pattern (random, counting up or down, the rows
+at the half boundaries 63, 64, 127 and 0, the other port's row or the same row of the other half, or the row last
+read). Masks are all ones, random, or at times none. Every fourth segment ends in a read gap of at least 100
+read edges in which both halves and the row last read are written, and every second such gap stops the read
+clock. A seed fails unless every row was written and read, every pair of write and read enables occurred, a write
+and a read of one row met in consecutive edges in both orders, a read of one row met a write of the same row of
+the other half, and a long gap followed a read of each half and one stopped the read clock.
+
+``make regfile-split-equivalence`` runs seeds 1 to 8, and each must end in BENCH PASS.
+``make regfile-split-equivalence-cut`` runs seed 1 on a copy whose select loads at every read clock edge, which
+must end in BENCH FAIL with a difference between clock edges. This is a simulation over random traffic, not a
+proof. It shows the two wrappers equal on the sequences that the eight seeds reach, and the reach conditions above
+are its only measure of coverage.
+
+Inside the FIFO, the ingress FIFO's unit bench also runs on the halves (``make ingress-bench-rf64``). A checker
+bound to each macro requires its enables and gated clocks to open only for an access to its own half, because
+such a fault changes nothing at the ports and shows only in power. ``make ingress-halves-cut`` runs the halves
+test on eight copies with one fault each, and ``make ingress-mutants-rf64`` draws sign-off's mutants in the FIFO
+and the wrapper.
+
+Floorplan
+~~~~~~~~~
+
+The L's south end is the hub band between the west tile column (east face at 77.76 um) and the notch (220.32 um),
+142.56 um wide. Twelve halves in one row as mirrored pairs, each pair facing a channel of 21.6 um for the hold
+cells of its lane, need 12 x 8.36 + 6 x 21.6 = 229.9 um, and the eight ingress halves alone need 153.3 um. The
+halves therefore stand in two rows in the L's FIFO columns. The low halves take the L's FIFO row and the high
+halves stand above them in the same columns and orientations, so each pair of halves faces one of the L's FIFO
+channels. The columns are x = 91.584, 121.392, 130.032, 159.84, 168.48 and 198.288 um, three pairs of 114.96 um
+centred in the band, with the R0 halves half an M5 pitch east of the grid as in the L. The bank columns are the
+L's, x = 95.04, 132.624, 149.472 and 187.056 um.
+
+Each row is rounded to the 2.16 um row grid away from its neighbour, as in the rectangle. The gap between the two
+FIFO rows is 2.16 um, the halos of the two rows, and the gaps above the FIFOs and below the link row are the L's
+5.4 um:
+
+::
+
+   FIFO row 0     the L's                           =   4.32 um
+   FIFO row 1     ceil(4.32 + 28.0 + 2.16)          =  34.56 um, top at 62.56 um
+   spinor row 0   ceil(62.56 + 5.4)                 =  69.12 um
+   link row       floor(360.72 - 2.16 - 84.0)       = 274.32 um
+   spinor row 1   floor(274.32 - 5.4 - 84.0)        = 183.60 um
+   corridor       183.60 - (69.12 + 84.0)           =  30.48 um
+
+The corridor carries the traffic between the two crossbar channels. At 30.48 um it is narrower than the 32.4 um
+at which the L's first floorplan still overflowed 43 gcells, so it is the plan's main risk (design review, H1).
+The L's spinor row 0 already stands on the FIFO stack, and the ingress halves alone stand two high, so the only
+plans that widen it lower the stack's top or cut the gaps. A plan is accepted when its global route at placement
+overflows on no more gcell edges than the L's from the same stages (45) and its setup at SS after placement is
+within 5% of the period.
+
+.. list-table:: Global route at placement (``make route-probe``, layouts of commit 57a366b)
+   :header-rows: 1
+
+   * - Plan
+     - Corridor (um)
+     - Overflowed gcell edges
+     - Markers south / middle / north third
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - L (``engine``)
+     - 54.24
+     - 45
+     - 37 / 7 / 1
+     - +16.3
+     - -13.6
+   * - A, the stack above
+     - 30.48
+     - 18
+     - 9 / 9 / 0
+     - +6.0
+     - -10.8
+   * - B, both 5.4 um gaps cut to 2.16 um
+     - 39.12
+     - 36
+     - 9 / 27 / 0
+     - +5.3
+     - -10.1
+
+Plan A was accepted on its first run. Plan B, with spinor rows at 64.8 and 187.92 um, was run beside it for the
+record. Its wider corridor overflows on twice as many edges, the extra ones in the middle third at the channel
+mouths, so the narrower corridor stands. Hold before the tree is mended on the tree and on global routes, as in
+the L. The run is recorded as Macro plan of the engine on 64-word files in the run records. The routing and DRC of
+the accepted plan are judged in the release run.
+
+The power grid is the L's, with five M5 straps a net over each half as over each of the L's files.
+
+Stall replicas
+~~~~~~~~~~~~~~
+
+The floorplan fixes each tile's stall replica (``u_gather.u_gather_control.tile_stall[n]``) before placement, at
+the hub edge that faces the tile. It takes the first free site between 2.16 and 6.48 um in from that edge, in the
+row nearest the tile's stall pin that has one. Without the rule, placement of the layout of commit 57a366b drew the
+replicas of ``u_tile_0``, ``u_tile_4`` and ``u_tile_6`` north of their tiles, because the two FIFO rows fill the
+south of the hub beside those tiles. With it all eight stand on the facing edge at placement.
+``make stall-replicas`` holds them within 10 um of that edge and level with the tile on the final layout.
+
+Hold repair
+~~~~~~~~~~~
+
+The halves' inputs on ``clk_fab`` are the write side of the ingress files and the read side of the egress files.
+The ingress side has 4 files x 2 halves x 71 pins (64 data, 6 address and the enable), 568 pins, and the egress
+side 2 x 2 x 7 pins (6 address and the enable), 28 pins. The write mask is tied and needs no repair.
+
+.. list-table:: Register file inputs on ``clk_fab``
+   :header-rows: 1
+
+   * - Inputs
+     - L, pins
+     - ``engine_rf64``, pins
+     - ``engine_rf64``, nets in the RTL
+   * - Ingress write data
+     - 256
+     - 512
+     - 256
+   * - Ingress write address
+     - 28
+     - 48
+     - 6
+   * - Ingress write enables
+     - 4
+     - 8
+     - 8
+   * - Egress read address
+     - 14
+     - 24
+     - 6
+   * - Egress read enables
+     - 2
+     - 4
+     - 4
+   * - Total
+     - 304
+     - 596
+     - 280
+
+Each data bit forks to the two halves of its lane, which stand one above the other in one column, and each
+pointer bit forks to every half on its side (8 pins at the ingress files, 4 at the egress files). Each half's
+enable is a net of its own. A hold cell before a fork delays every pin behind it, so one cell serves them all
+where they need about the same delay.
+
+We derived the count by cause before layout, at the L's rate of 313 memory-pin cells for 304 pins (1.03 a pin) and
+with the L's other causes (262 port, 19 scan hop and 20 other cells, see Area and hold repair in release 2.0):
+
+* repaired pin by pin, as the L's stages do: 596 x 1.03 = 614 memory-pin cells, about 915 in all
+* data repaired before the fork, the 84 address and enable pins pin by pin: 340 x 1.03 = 350, about 651 in all
+* every fork repaired before it: 280 x 1.03 = 288, about 589 in all
+
+The bar stays 630 (design review, H3), which only the third way meets. Hold cells must therefore go before the
+forks, and the files' clocks must not arrive late against the registers that launch into them. The twelve
+fabric-side clock gates (the write gates of the eight ingress halves and the read gates of the four egress
+halves) hang on the ``clk_fab`` port net as the L's six do, the earliest point of the fabric tree (see Fabric
+clock).
+
+We counted the hold cells by cause on a trial after the clock tree, before routing, on wires estimated from
+placement (``make hold-causes-trial`` on the layout of commit 57a366b):
+
+.. list-table:: Hold cells by cause
+   :header-rows: 1
+
+   * - Cause
+     - Trial after the tree, 57a366b
+     - Rectangle, sign-off
+   * - Ports
+     - 259
+     - 261
+   * - Memory pins
+     - 346 (ingress write side 328 over 296 endpoints, egress read side 18)
+     - 318
+   * - Scan hops
+     - 8
+     - 16
+   * - Other flop to flop
+     - 0
+     - 27
+   * - Total, bar
+     - 613, 630
+     - 622, 630
+
+On the trial the ingress files' write clock arrives on average 37.5 ps after the clock of the registers that
+launch into them, where the rectangle's signed-off layout has it 3.2 ps ahead. Part of that is the estimate,
+which takes the wires from the clock pin to the files' clock gates as longer than they route (see Clocking, Hold
+repair). The tree stage mends only the misses beyond 30 ps and routing mends the rest, so the trial is not the
+final count. The final count is that of ``make hold-causes`` at FF on the sign-off run's parasitics, which the
+size report holds to the bar of 630.
+
+Power
+~~~~~
+
+Each ``fakeregfile_64x64`` counts 1.25 mW in the locked limits, which sign-off uses for the power and the static
+drop. It is the 1.5 mW that the requirements give the 128x64 file, scaled by the areas of the kit's views
+(229.3 / 275.2 um2), since the compiler gives no figure. The twelve halves count 15.0 mW against the six files'
+9.0 mW. Each half's view also leaks 128.9 uW, so the six more macros add 0.77 mW, and the write data and address
+toggle the idle half's pins too, about 0.5 mW. From the L's 184.06 mW on the workload the derivative is estimated
+at
+
+::
+
+   184.06 + 6.0 + 0.77 + 0.49 = 191.3 mW
+   191.3 mW x 10.24 ns = 1.959 nJ a site
+
+against the bar of 1.958 nJ, which allows 191.2 mW at 10.24 ns (design review, H2). No limit is eased. The
+derivative recovers the power in its own stages with at least 1 mW of margin, so it must draw at most 190.2 mW on
+the workload (1.948 nJ a site). These figures rest on the register files' typical views and the estimated macro
+power, so they are estimates.
+
+The recovery is in the ECO stage, which runs the L's ECO and then the rectangle's two steps, the repair of the
+scan enable tree and the hold recovery (see Rectangular derivative, Hold repair). Hold repair on the tree and on
+global routes pads ends by estimates that the routed wires later beat, and the derivative has almost twice the
+L's register file inputs on ``clk_fab``, so more of its delay cells end with hold to spare. A lone delay cell is
+removed where every end behind it keeps 10 ps of hold at FF without it, by the flow's extraction of the routed
+layout. The port delay cells stay, and a chain of cells is left whole. If hold then falls under the ECO's trigger
+of 2 ps, the stage repairs the missed ends again. Each removed cell saves its leakage and the switching of its
+net, which at the ingress files follows the write data.
+
+The workload power, the energy a site and the power by unit (``make power-breakdown``) come from the sign-off run
+of ``engine_rf64``, and the static drop from the same run against 1.5% at the engine. The release record gives
+them with the number of cells that the recovery removed.
 
 Clocking
 --------
