@@ -498,3 +498,84 @@ scripts.
        against release 2.0's build), with its cut ``make release-compare-cut`` in CI: all nine views equal on
        the build of the sign-off run of c533ea4; the floorplan check of ``engine_rect`` and
        ``make floorplan-cut``
+
+Engine on 64-word register files (release 2.2)
+----------------------------------------------
+
+The plan of release 2.2, which builds each FIFO register file of the L's engine from two ``fakeregfile_64x64``
+halves for the first node chip's second production lot (level ``engine_rf64``), was reviewed in the same way,
+against the requirements, the derivative's plan, the register file wrapper and its two FIFOs, the L's floorplan,
+macro, setup and power grid scripts, the specification's FIFO, floorplan, power and hold sections, the corridor
+run records, the README, the kit's views of both register files and the engine's locked limits. The H rows carry
+the findings. Their fixes are in the specification (Engine on 64-word register files) and in the derivative's own
+flow scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The plan's corridor of about 33 um left out the row grid. The second FIFO row cannot stand at 34.48 um,
+       which is off the 2.16 um grid, so it goes to 34.56 um and the stack's top to 62.56 um. Spinor row 0 is
+       then ceil(67.96) = 69.12 um, the link row 274.32 um and spinor row 1 183.6 um, a corridor of 30.48 um,
+       below the 32.4 um at which the L's first floorplan still overflowed 43 gcells. Two of the three fallbacks
+       gain nothing: the L's spinor row 0 already stands on the FIFO floor, and the eight ingress halves alone
+       need 153 um in one row against the band's 142.56 um.
+     - high
+     - The corridor is stated as 30.48 um, about 39 um with the gaps cut to the halo. The fallbacks are those
+       that lower the FIFO stack's top or cut gaps, each checked for fit before placement. A plan is accepted at
+       global route no worse than the L's (45 gcell edges) with setup at SS after placement within 5% of the
+       period. After three misses the best goes on only if detailed routing converges clean with timing met, or
+       the drop-in is recorded as not feasible (Engine on 64-word register files, Floorplan).
+     - ``make route-probe`` on the layouts of 57a366b beside the L: plan A (corridor 30.48 um) 18 overflowed
+       gcell edges and +6.0 ps, accepted, plan B (39.12 um) 36 edges, against the L's 45 (Macro plan of the
+       engine on 64-word files, in the run records); the routing and DRC checks of the release run of
+       ``engine_rf64``
+   * - H2
+     - The energy estimate left out each file's leakage (128.9 uW in the kit's view, six more files, 0.77 mW)
+       and the idle half's data and address pins (about 0.5 mW). 184.06 + 6.0 + 0.77 + 0.49 = 191.3 mW is
+       1.959 nJ a site at 10.24 ns, over the bar of 1.958 nJ.
+     - high
+     - The estimate is restated at 1.959 nJ. Power is measured on the workload at the first placement and
+       recovered in the derivative's own stages with at least 1 mW of margin, each step recorded with its gain.
+       No limit is eased (Engine on 64-word register files, Power).
+     - workload power and energy a site from the sign-off run of ``engine_rf64``; the power breakdown by unit
+       (``make power-breakdown``)
+   * - H3
+     - Hold repair passes the bar of 630. The L's stages repair at each pin, and the files' inputs on
+       ``clk_fab`` grow from 304 to 596 pins: about 900 hold cells if repaired pin by pin, and about 650 even
+       with one cell before each data fork, since the address and enable pins grow from 48 to 84. The L's
+       thinnest hold end (+3.9 ps at FF, a write pointer bit into a write address) is such a net and reaches 8
+       pins in the derivative.
+     - high
+     - The count is derived by cause for the 596 inputs before layout. The files' clocks are fed so that they do
+       not arrive late against the launching registers, and hold cells go before the fork. Hold cells are
+       counted by cause on a placed trial after the clock tree. The bar stays 630 (Engine on 64-word register
+       files, Hold repair).
+     - ``make hold-causes-trial`` after the tree on the layout of 57a366b: 613 cells, 346 of them at memory
+       pins; ``make hold-causes`` on the sign-off run; the size report's hold bar of 630
+   * - H4
+     - The shared constraints and scripts named ``fakeregfile_128x64`` by master: the 10% memory derate in both
+       engine SDCs, the flow's memory masters used by the clock tree stage, and the hold cause, flat timing, SDC
+       writer and hand-off timing scripts. On the derivative the derate matches nothing, so sign-off's
+       constraint check fails and the twelve files are timed at 218 ps, not 240 ps. Adding the new master to the
+       shared SDC fails the same check at the L and the rectangle.
+     - medium
+     - The shared constraints and scripts find the memories by query (``fakeram_*``, ``fakeregfile_*``). The
+       L's and the rectangle's inputs then change, so their views equal a build of release 2.1 byte for byte, or
+       every level is signed off again.
+     - sign-off's constraint checks at all three engines; ``make release-compare`` against a build of release
+       2.1
+
+Checked with no fault shown: the wrapper at its ports (read latency, read data held between reads, the select
+loaded at the macro's read edge, the wraps from row 63 to 64 and from 127 to 0, a read of one half while the
+other is written, on both clocks), either reset alone and the first read after it, the select's power-up state,
+scan shift with the select on a chain of its own clock, the Gray pointers and the feeders, the 1.25 mW scaling,
+pin access at the 64x64 file's pin pitch of 0.096 um, the select's timing (240 ps and one 2:1 select within
+833 ps), the hub cell area (about 60 um2 of the 199.5 um2 left), the static drop, and the LEF staying equal to
+the L's (blanket obstructions and the grid's M9 straps).
