@@ -102,6 +102,10 @@ Timing budgets at the ports (clk_fab): 500 ps input delay on ``in_valid``, ``in_
 output delay on ``clk_core``. Scan ports have 3 ns budgets in shift mode at 10 ns. Release 2.0 keeps every one of
 these budgets in ns, although ``clk_core`` is faster.
 
+Level ``engine_rf64`` (new in 2.2), the engine on 64-word register files, changes nothing at the ports. Its LEF is
+the L's, byte for byte (``make lef-compare``), so its ports, their budgets and every outcome in this note are
+those of the L. The ingress and egress FIFOs still hold 128 entries each, with the L's latencies.
+
 Configuration
 -------------
 
@@ -265,3 +269,6 @@ included. The outline, the pins and the LEF are those of 1.4, and the port budge
 Latencies counted in ``clk_core`` cycles are those of 1.4, so the figures in ns that depend on the core period
 are shorter. A host sees the same words in the same order, and a site takes at most 10.38 ns on the sustained
 workload against 10.92 ns in 1.4.
+
+Release 2.2 adds the engine on 64-word register files for the first node chip's second production lot. Inside it
+each FIFO register file is two macros of 64 words, and at the ports it is the engine of release 2.0 (see Ports).
