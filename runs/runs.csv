@@ -62,3 +62,5 @@ release-2.1-tile,tile,ae8c340,signoff release run,20.7,0,7.6,0,0,5715,SIGNOFF PA
 release-2.1-engine,engine,ae8c340,signoff release run,8.1,0,3.9,0,0,137599,SIGNOFF PASS with the release bars; DEF LEF and GDS equal to a build of 2e20d61
 release-2.1-engine_rect,engine_rect,ae8c340,signoff release run,30.0,0,3.8,0,0,105463,SIGNOFF PASS with the release bars; DEF LEF and netlist equal to the record run's; every own check passed at both engines; 5895 s for the whole run
 release-2.1-handoff,engine_rect,ae8c340,hand-off read-back,,,,,,,all three levels handed off from the release build; LEF and GDS read back equal; both engines' netlist and SPEF equal to sign-off within 0.001 ps in func and shift; 3380 s beside a CI run
+rf64-01-plan-a,engine_rf64,57a366b,route probe at placement,6.0,0,-10.8,18,,,first macro plan of the engine on 64-word files: FIFO rows at 4.32 and 34.56 um, spinor rows at 69.12 and 183.6 um, corridor 30.48 um; markers 9/9/0; accepted (the L 45 edges from the same stages)
+rf64-01-plan-b,engine_rf64,57a366b,route probe at placement,5.3,0,-10.1,36,,,plan A with the gaps above the FIFO stack and below the link row cut from 5.4 to 2.16 um: spinor rows at 64.8 and 187.92 um, corridor 39.12 um; markers 9/27/0; worse than A, run for the record
