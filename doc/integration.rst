@@ -10,6 +10,9 @@ are for the owner of the chip's top level.
 Release 2.1 adds the engine for a second node chip, whose engine slot is a rectangle (see The rectangular
 engine). The L is unchanged from release 2.0.
 
+Release 2.2 adds the engine for the first node chip's second production lot, whose register files have 64 words
+(see The engine on 64-word register files). It takes the L's slot with the L's abstract.
+
 Release 2.0 is the 1.2 GHz speed grade of release 1.4. It has 1.4's function, ``long_done`` included, and drops
 into 1.4's place on the chip. Both levels are new layouts, built from RTL by the full flow with ``clk_core`` at
 833 ps (889 ps in 1.4). ``clk_fab``, the scan shift at 10 ns, the uncertainty, the OCV and the corners are those of
@@ -786,6 +789,40 @@ such a node draw 8.40 A a rail.
      - 5.60 mV, 0.800%, a ``clk_core`` leaf buffer at (142.88, 19.44) um
      - 0.526% (``u_tile_4``)
      - 0.846%
+
+The engine on 64-word register files (new in 2.2)
+-------------------------------------------------
+
+The first node chip's second production lot takes its two-clock register files from a memory compiler whose
+largest file has 64 words. For that lot, level ``engine_rf64`` builds each of the L's six FIFO register files from
+two ``fakeregfile_64x64`` macros. It is otherwise the L's engine (``dsl_engine``) with the L's outline, tiles,
+pins, constraints, port budgets and bench, and it drops into the L's slot. Everything in these notes holds for it
+except the figures that its own views and sign-off run give.
+
+What does not change for the chip:
+
+* the LEF abstract, which is the L's byte for byte (``make lef-compare``), so the chip floorplan, the pin order,
+  the notch keep-out and the bump model stay
+* the ports, every port budget in ns, every latency counted in ``clk_core`` or ``clk_fab`` cycles, and the minimum
+  reset length
+* the clocks, corners and modes
+
+What changes:
+
+* the netlist and the timing views, whose arcs through a memory (those of ``out_ready``, which enables the egress
+  files' read) now pass the halves and the read select
+* the clock latencies at the engine's registers, so a chip tree balanced for the L must be balanced again, and the
+  reference latencies in the hand-off SDC
+* the power, the rail currents and the static drop, with twelve register files in place of six
+* the scan chains, which are stitched on the derivative's own layout and hold the six read select flops as well,
+  so patterns must be generated again
+
+The derivative's figures are measured as the L's are: the port slacks in both modes, the clock arrivals and skew
+at the port registers, the workload power with its rail currents and current a bump, and the static drop at the
+engine and with the tile's own drop. They come from the sign-off run of ``engine_rf64`` and are given in the
+release record. Each half counts 1.25 mW in the sign-off configuration, the 128x64 file's 1.5 mW scaled by the
+areas of the kit's views, and the halves' views are typical only, so the memory power and every figure that rests
+on it are estimates, as for the L (see Estimates).
 
 Estimates
 ---------
