@@ -1466,8 +1466,8 @@ floorplan and the hold and power figures that this section gives.
      - scaled by area (see Power)
    * - ECO stage
      - the L's
-     - the L's, then the rectangle's scan enable repair and hold recovery
-     - power recovery (see Power)
+     - the L's, then the rectangle's scan enable repair, a power recovery and the hold recovery
+     - the halves' power (see Power)
 
 One source file differs from the L's: the register file wrapper ``dsl_regfile_128x64`` in ``rtl/engine_rf64``,
 which the design file ``designs/engine_rf64.json`` names in place of the one in ``rtl/common``. The FIFOs, their
@@ -1802,18 +1802,23 @@ derivative recovers the power in its own stages with at least 1 mW of margin, so
 the workload (1.948 nJ a site). These figures rest on the register files' typical views and the estimated macro
 power, so they are estimates.
 
-The recovery is in the ECO stage, which runs the L's ECO and then the rectangle's two steps, the repair of the
-scan enable tree and the hold recovery (see Rectangular derivative, Hold repair). Hold repair on the tree and on
-global routes pads ends by estimates that the routed wires later beat, and the derivative has almost twice the
-L's register file inputs on ``clk_fab``, so more of its delay cells end with hold to spare. A lone delay cell is
-removed where every end behind it keeps 10 ps of hold at FF without it, by the flow's extraction of the routed
-layout. The port delay cells stay, and a chain of cells is left whole. If hold then falls under the ECO's trigger
-of 2 ps, the stage repairs the missed ends again. Each removed cell saves its leakage and the switching of its
-net, which at the ingress files follows the write data.
+The recovery is in the ECO stage. It runs the L's ECO and the rectangle's repair of the scan enable tree (see
+Rectangular derivative, Clock tree and scan enable), and then two recovery steps on the routed layout:
+
+* Power recovery. Cells off the critical paths are sized down or moved to a slower threshold voltage wherever
+  setup keeps the 10 ps repair margin on the routed wires, and only the nets that the changed cells touch are
+  routed again. Slower cells also move the hold ends, so the hold recovery comes after it.
+* Hold recovery, as in the rectangle (see Rectangular derivative, Hold repair). Hold repair on the tree and on
+  global routes pads ends by estimates that the routed wires later beat, and the derivative has almost twice the
+  L's register file inputs on ``clk_fab``, so more of its delay cells end with hold to spare. A lone delay cell
+  is removed where every end behind it keeps 10 ps of hold at FF without it, by the flow's extraction of the
+  routed layout. The port delay cells stay, and a chain of cells is left whole. If hold then falls under the
+  ECO's trigger of 2 ps, the stage repairs the missed ends again. Each removed cell saves its leakage and the
+  switching of its net, which at the ingress files follows the write data.
 
 The workload power, the energy a site and the power by unit (``make power-breakdown``) come from the sign-off run
 of ``engine_rf64``, and the static drop from the same run against 1.5% at the engine. The release record gives
-them with the number of cells that the recovery removed.
+them with the gain of each recovery step.
 
 Clocking
 --------
