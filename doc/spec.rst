@@ -1471,9 +1471,9 @@ floorplan and the hold and power figures that this section gives.
 
 One source file differs from the L's: the register file wrapper ``dsl_regfile_128x64`` in ``rtl/engine_rf64``,
 which the design file ``designs/engine_rf64.json`` names in place of the one in ``rtl/common``. The FIFOs, their
-pointers and the feeders are the L's. The L and the rectangle keep the one-macro wrapper, so their netlists do
-not change. The derivative is synthesized on its own and has its own floorplan, macro placement, power grid and
-ECO stage in ``flow/engine_rf64``, which find the halves and the other memories by query. Its outline, pins and
+pointers and the feeders are the L's. The L and the rectangle keep the one-macro wrapper, so their netlists do not
+change. The derivative is synthesized separately, and its floorplan, macro placement, power grid and ECO stage
+stand in ``flow/engine_rf64``, whose scripts find the halves and the other memories by query. Its outline, pins and
 tiles are the L's, and from global placement to routing it runs the L's stages with the L's settings.
 
 The shared constraints and scripts find the memories by master pattern (``fakeram_*``, ``fakeregfile_*``), so the
@@ -1539,13 +1539,13 @@ half (``u_macro_high``). The write data, the mask and address bits [5:0] go to b
   ``write_enable`` is high and ``write_address[6]`` names the half.
 * Read. A half's read enable and read clock gate are open only for a read from that half, in the same way.
 * Select. A register on ``read_clk`` (``read_select_high``) is loaded with ``read_address[6]`` at an enabled read,
-  at the edge that reads the half, and holds at every other edge. It chooses the half whose output is
+  at the edge that reads the half, and holds otherwise. It chooses the half whose output is
   ``read_data``.
 
-A macro's output changes only at an enabled read of its own half, and the select changes only at an enabled
+A macro's output changes only at an enabled read of its half, and the select changes only at an enabled
 read. The read data therefore holds the last word read between reads, as the one macro's output does, and
 neither a write to either half nor an idle read edge changes it. A half's output is never chosen after the other
-half was read, because that read moves the select at its own edge.
+half was read, because that read moves the select at its edge.
 
 Each half's clocks run only in the cycles that use it, so the two halves see between them the edges that the one
 macro saw. The cost is one idle clock gate more on each port of each file.
@@ -1598,19 +1598,19 @@ The traffic runs in segments. Each segment picks periods from 0.6 to 3.0 ns for 
 (idle, every edge, at random, or the clock stopped) and an address pattern (random, counting up or down, the rows
 at the half boundaries 63, 64, 127 and 0, the other port's row or the same row of the other half, or the row last
 read). Masks are all ones, random, or at times none. Every fourth segment ends in a read gap of at least 100
-read edges in which both halves and the row last read are written, and every second such gap stops the read
-clock. A seed fails unless every row was written and read, every pair of write and read enables occurred, a write
+read edges in which both halves and the row last read are written, and alternate gaps stop the read clock. A
+seed fails unless all 128 rows were written and read, all four pairs of write and read enables occurred, a write
 and a read of one row met in consecutive edges in both orders, a read of one row met a write of the same row of
 the other half, and a long gap followed a read of each half and one stopped the read clock.
 
 ``make regfile-split-equivalence`` runs seeds 1 to 8, and each must end in BENCH PASS.
-``make regfile-split-equivalence-cut`` runs seed 1 on a copy whose select loads at every read clock edge, which
+``make regfile-split-equivalence-cut`` runs seed 1 on a copy whose select loads at each read clock edge, which
 must end in BENCH FAIL with a difference between clock edges. This is a simulation over random traffic, not a
 proof. It shows the two wrappers equal on the sequences that the eight seeds reach, and the reach conditions above
 are its only measure of coverage.
 
 Inside the FIFO, the ingress FIFO's unit bench also runs on the halves (``make ingress-bench-rf64``). A checker
-bound to each macro requires its enables and gated clocks to open only for an access to its own half, because
+bound to each macro requires its enables and gated clocks to open only for an access to its half, because
 such a fault changes nothing at the ports and shows only in power. ``make ingress-halves-cut`` runs the halves
 test on eight copies with one fault each, and ``make ingress-mutants-rf64`` draws sign-off's mutants in the FIFO
 and the wrapper.
@@ -1733,8 +1733,8 @@ side 2 x 2 x 7 pins (6 address and the enable), 28 pins. The write mask is tied 
      - 280
 
 Each data bit forks to the two halves of its lane, which stand one above the other in one column, and each
-pointer bit forks to every half on its side (8 pins at the ingress files, 4 at the egress files). Each half's
-enable is a net of its own. A hold cell before a fork delays every pin behind it, so one cell serves them all
+pointer bit forks to all halves on its side (8 pins at the ingress files, 4 at the egress files). Each half's
+enable is a separate net. A hold cell before a fork delays every pin behind it, so one cell serves them all
 where they need about the same delay.
 
 We derived the count by cause before layout, at the L's rate of 313 memory-pin cells for 304 pins (1.03 a pin) and
@@ -1742,7 +1742,7 @@ with the L's other causes (262 port, 19 scan hop and 20 other cells, see Area an
 
 * repaired pin by pin, as the L's stages do: 596 x 1.03 = 614 memory-pin cells, about 915 in all
 * data repaired before the fork, the 84 address and enable pins pin by pin: 340 x 1.03 = 350, about 651 in all
-* every fork repaired before it: 280 x 1.03 = 288, about 589 in all
+* each fork repaired before it: 280 x 1.03 = 288, about 589 in all
 
 The bar stays 630 (design review, H3), which only the third way meets. Hold cells must therefore go before the
 forks, and the files' clocks must not arrive late against the registers that launch into them. The twelve
@@ -1798,7 +1798,7 @@ at
    191.3 mW x 10.24 ns = 1.959 nJ a site
 
 against the bar of 1.958 nJ, which allows 191.2 mW at 10.24 ns (design review, H2). No limit is eased. The
-derivative recovers the power in its own stages with at least 1 mW of margin, so it must draw at most 190.2 mW on
+derivative recovers the power in its stages with at least 1 mW of margin, so it must draw at most 190.2 mW on
 the workload (1.948 nJ a site). These figures rest on the register files' typical views and the estimated macro
 power, so they are estimates.
 
