@@ -448,14 +448,17 @@ route-probe: $(foreach level,$(ROUTE_PROBE_LEVELS),$(BUILD)/$(level)/place.stamp
 # Each tile's stall replica stands within 10 um of the hub edge that faces the tile, level with
 # it. The L's layout of release 2.0 has no rule for them, and the replicas of u_tile_0 and u_tile_3
 # stand on the right edge but beside the channels next to their tiles; those two misses are
-# expected there, so any change to the L shows. The cut moves the derivative's replica of u_tile_5
-# into the middle of the hub.
+# expected there, so any change to the L shows. The engine on 64-word files has no rule either:
+# its two FIFO rows fill the south of the hub, and the replicas of the south tiles u_tile_0,
+# u_tile_4 and u_tile_6 stand on their edges but north of their tiles. A rule that fixed all eight
+# at their tiles' stall pins cost 0.25 mW in the clock tree. The cut moves the rectangle's replica
+# of u_tile_5 into the middle of the hub.
 .PHONY: stall-replicas stall-replicas-cut
 stall_replicas = $(PYTHON) scripts/check_stall_replicas.py $(1) --tile-lef $(ENGINE_TILE_VIEWS).lef $(2)
 stall-replicas: $(ENGINE)/finish.stamp $(ENGINE_RECT)/finish.stamp $(BUILD)/engine_rf64/finish.stamp
 	$(call stall_replicas,$(ENGINE)/final.def,--known-misses 0$(comma)3)
 	$(call stall_replicas,$(ENGINE_RECT)/final.def)
-	$(call stall_replicas,$(ENGINE_RF64)/final.def)
+	$(call stall_replicas,$(ENGINE_RF64)/final.def,--known-misses 0$(comma)4$(comma)6)
 
 stall-replicas-cut: $(ENGINE_RECT)/finish.stamp
 	mkdir -p $(ENGINE_RECT)/stall_cut
@@ -543,22 +546,26 @@ $(ENGINE_RF64)/global_place.stamp: $(ENGINE_RF64)/floorplan.stamp FORCE
 	$(call stage,$@,$(ENGINE_RF64)/floorplan.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_GLOBAL_PLACE_SCRIPTS),,\
 	  $(call ENGINE_RF64_PNR,flow/engine/global_place.tcl))
 
+# The L's placement, then the hold cells before the forks to the halves.
 $(ENGINE_RF64)/place.stamp: $(ENGINE_RF64)/global_place.stamp FORCE
-	$(call stage,$@,$(ENGINE_RF64)/global_place.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_PLACE_SCRIPTS),,\
-	  $(call ENGINE_RF64_PNR,flow/engine/place.tcl))
+	$(call stage,$@,$(ENGINE_RF64)/global_place.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_PLACE_SCRIPTS) \
+	  $(ENGINE_RF64_SETUP) flow/engine_rf64/fork.tcl,,\
+	  $(call ENGINE_RF64_PNR,flow/engine/place.tcl) && $(call ENGINE_RF64_PNR,flow/engine_rf64/fork.tcl))
 
 $(ENGINE_RF64)/cts.stamp: $(ENGINE_RF64)/place.stamp FORCE
 	$(call stage,$@,$(ENGINE_RF64)/place.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_CTS_SCRIPTS),,\
 	  $(call ENGINE_RF64_PNR,flow/engine/cts.tcl))
 
+# The L's routing and ECO, with design repair held to the nets that miss a limit, then the
+# rectangle's repair of the scan enable tree, held to that tree, and its hold recovery.
 $(ENGINE_RF64)/route.stamp: $(ENGINE_RF64)/cts.stamp FORCE
-	$(call stage,$@,$(ENGINE_RF64)/cts.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_ROUTE_SCRIPTS),,\
-	  $(call ENGINE_RF64_PNR,flow/engine/route.tcl))
+	$(call stage,$@,$(ENGINE_RF64)/cts.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_ROUTE_SCRIPTS) \
+	  $(ENGINE_RF64_SETUP) flow/engine_rf64/held_repair.tcl flow/engine_rf64/route.tcl,,\
+	  $(call ENGINE_RF64_PNR,flow/engine_rf64/route.tcl))
 
-# The L's ECO with the rectangle's repair of the scan enable tree and its hold recovery.
 $(ENGINE_RF64)/eco.stamp: $(ENGINE_RF64)/route.stamp FORCE
 	$(call stage,$@,$(ENGINE_RF64)/route.odb $(ENGINE_SDC) $(ENGINE_TILE_FILES) $(ENGINE_ECO_SCRIPTS) \
-	  flow/engine_rf64/setup.tcl flow/engine_rf64/eco.tcl,,\
+	  $(ENGINE_RF64_SETUP) flow/engine_rf64/held_repair.tcl flow/engine_rf64/eco.tcl,,\
 	  ECO_SPEF_DIR= $(call ENGINE_RF64_PNR,flow/engine_rf64/eco.tcl))
 
 $(ENGINE_RF64)/finish.stamp: $(ENGINE_RF64)/eco.stamp FORCE
@@ -977,11 +984,19 @@ ci-function:
 ci-flow: ci-tile equivalence-tile ci-engine equivalence-engine ci-engine-rect equivalence-engine-rect ci-engine-rf64 \
   equivalence-engine-rf64 $(TILE)/place.stamp $(ENGINE)/place.stamp $(ENGINE_RECT)/place.stamp $(ENGINE_RF64)/place.stamp
 
+# The four early runs go side by side, each with a share of the threads, since each spends most
+# of its time in one timing session.
+EARLY_RUNS := tile:$(TILE) engine:$(ENGINE) engine_rect:$(ENGINE_RECT) engine_rf64:$(ENGINE_RF64)
+EARLY_JOBS ?= $(shell echo $$(( ($(SIGNOFF_JOBS) + 3) / 4 )))
 ci-early: ci-flow
-	$(SIGNOFF) run signoff/tile.toml -j $(SIGNOFF_JOBS) --early $(TILE)/place.def --out $(CI)/tile-early
-	$(SIGNOFF) run signoff/engine.toml -j $(SIGNOFF_JOBS) --early $(ENGINE)/place.def --out $(CI)/engine-early
-	$(SIGNOFF) run signoff/engine_rect.toml -j $(SIGNOFF_JOBS) --early $(ENGINE_RECT)/place.def --out $(CI)/engine-rect-early
-	$(SIGNOFF) run signoff/engine_rf64.toml -j $(SIGNOFF_JOBS) --early $(ENGINE_RF64)/place.def --out $(CI)/engine-rf64-early
+	@mkdir -p $(CI)
+	@for run in $(EARLY_RUNS); do level=$${run%%:*}; folder=$${run#*:}; \
+	  ( $(SIGNOFF) run signoff/$$level.toml -j $(EARLY_JOBS) --early $$folder/place.def --out $(CI)/$$level-early \
+	    > $(CI)/$$level-early.log 2>&1; echo $$? > $(CI)/$$level-early.status ) & \
+	done; wait; failed=0; \
+	for run in $(EARLY_RUNS); do level=$${run%%:*}; cat $(CI)/$$level-early.log; \
+	  test "$$(cat $(CI)/$$level-early.status 2>/dev/null)" = 0 || { echo "ci-early: $$level failed"; failed=1; }; \
+	done; test $$failed -eq 0
 
 ci-checks: ci-flow ci-engine-rect $(ENGINE_RECT)/place.stamp $(ENGINE_RF64)/place.stamp floorplan-cut
 	CHECK_LEVEL=tile CHECK_DEF=$(TILE)/place.def CHECK_DIE="$(call outline,$(TILE),die)" \
@@ -1345,7 +1360,7 @@ FIGURES_ENGINE_VIEWS ?= $(ENGINE)
 FIGURES_ENGINE_RUN ?= $(BUILD)/signoff/engine
 FIGURES_ENGINE_DIR := $(BUILD)/integration/engine
 .PHONY: integration-figures
-integration-figures: integration-figures-engine-rect
+integration-figures: integration-figures-engine-rect integration-figures-engine-rf64
 	rm -rf $(FIGURES_ENGINE_DIR) && mkdir -p $(FIGURES_ENGINE_DIR)
 	ln -s $(abspath $(FIGURES_ENGINE_VIEWS))/dsl_engine.lef $(abspath $(FIGURES_ENGINE_VIEWS))/dsl_engine_*.lib \
 	  $(abspath $(ENGINE))/bumps_*.csv $(abspath $(ENGINE))/feed_points.toml $(FIGURES_ENGINE_DIR)/
@@ -1370,17 +1385,35 @@ integration-figures-engine-rect:
 	  PLATFORM_DIR='$(PLATFORM_DIR)' FIGURES_SESSION_PROGRAM='$(TIMING_SESSION_PROGRAM)' \
 	  openroad -no_init -no_splash -exit scripts/integration_figures.tcl
 
+# The engine on 64-word files alike.
+FIGURES_RF64_VIEWS ?= $(ENGINE_RF64)
+FIGURES_RF64_RUN ?= $(BUILD)/signoff/engine_rf64
+FIGURES_RF64 := $(BUILD)/integration/engine_rf64
+.PHONY: integration-figures-engine-rf64
+integration-figures-engine-rf64:
+	rm -rf $(FIGURES_RF64) && mkdir -p $(FIGURES_RF64)/views
+	ln -s $(abspath $(FIGURES_RF64_VIEWS))/dsl_engine.lef $(abspath $(FIGURES_RF64_VIEWS))/dsl_engine_*.lib \
+	  $(abspath $(ENGINE_RF64))/bumps_*.csv $(abspath $(ENGINE_RF64))/feed_points.toml $(FIGURES_RF64)/views/
+	FIGURES_BUILD='$(abspath $(BUILD))' FIGURES_OUT='$(abspath $(FIGURES_RF64))/figures.txt' \
+	  FIGURES_ENGINE_DIR='$(abspath $(FIGURES_RF64))/views' FIGURES_ENGINE_RUN='$(abspath $(FIGURES_RF64_RUN))' \
+	  FIGURES_ENGINE_CONFIG='$(abspath signoff/engine_rf64.toml)' FIGURES_THREADS='$(THREADS)' \
+	  PLATFORM_DIR='$(PLATFORM_DIR)' FIGURES_SESSION_PROGRAM='$(TIMING_SESSION_PROGRAM)' \
+	  openroad -no_init -no_splash -exit scripts/integration_figures.tcl
+
 # PICTURES
 # The committed pictures under doc/images are written by this target from the final layouts.
 IMAGE = QT_QPA_PLATFORM=offscreen PLATFORM_DIR='$(PLATFORM_DIR)' openroad -no_init -gui flow/engine/image.tcl
 .PHONY: pictures
-pictures: tile engine engine_rect
+pictures: tile engine engine_rect engine_rf64
 	TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' DEF=$(ENGINE)/final.def PNG=doc/images/engine_placement.png \
 	  IMAGE_CELLS_ONLY=1 IMAGE_WIDTH=1600 $(IMAGE)
 	TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' DEF=$(ENGINE)/final.def PNG=doc/images/engine_routing.png $(IMAGE)
 	TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' DEF=$(ENGINE_RECT)/final.def PNG=doc/images/engine_rect_placement.png \
 	  IMAGE_CELLS_ONLY=1 IMAGE_WIDTH=1300 $(IMAGE)
 	TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' DEF=$(ENGINE_RECT)/final.def PNG=doc/images/engine_rect_routing.png $(IMAGE)
+	TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' DEF=$(ENGINE_RF64)/final.def PNG=doc/images/engine_rf64_placement.png \
+	  IMAGE_CELLS_ONLY=1 IMAGE_WIDTH=1600 $(IMAGE)
+	TILE_VIEWS='$(abspath $(ENGINE_TILE_VIEWS))' DEF=$(ENGINE_RF64)/final.def PNG=doc/images/engine_rf64_routing.png $(IMAGE)
 	DEF=$(TILE)/final.def PNG=doc/images/tile_placement.png IMAGE_CELLS_ONLY=1 IMAGE_WIDTH=400 $(IMAGE)
 	DEF=$(TILE)/final.def PNG=doc/images/tile_routing.png IMAGE_WIDTH=600 $(IMAGE)
 
@@ -1401,10 +1434,10 @@ handoff_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 handoff_level = $(firstword $(subst _, ,$(1)))
 handoff_top = dsl_$(call handoff_level,$(1))
 
-.PHONY: handoff handoff-readback $(foreach level,tile engine engine-rect,handoff-$(level) handoff-collect-$(level))
+.PHONY: handoff handoff-readback $(foreach level,tile engine engine-rect engine-rf64,handoff-$(level) handoff-collect-$(level))
 
-handoff: handoff-tile handoff-engine handoff-engine-rect
-	@echo "hand-off: views and manifests under $(HANDOFF)/tile, $(HANDOFF)/engine and $(HANDOFF)/engine_rect"
+handoff: handoff-tile handoff-engine handoff-engine-rect handoff-engine-rf64
+	@echo "hand-off: views and manifests under $(HANDOFF)/tile, $(HANDOFF)/engine, $(HANDOFF)/engine_rect and $(HANDOFF)/engine_rf64"
 
 # Each level is handed off from its own build and sign-off run. After an ECO that uses spare cells,
 # HANDOFF_ENGINE_USED names its list, which the spare list then marks.
@@ -1413,6 +1446,8 @@ HANDOFF_ENGINE_RUN ?= engine
 HANDOFF_ENGINE_USED ?=
 HANDOFF_ENGINE_RECT_BUILD ?= $(ENGINE_RECT)
 HANDOFF_ENGINE_RECT_RUN ?= engine_rect
+HANDOFF_ENGINE_RF64_BUILD ?= $(ENGINE_RF64)
+HANDOFF_ENGINE_RF64_RUN ?= engine_rf64
 
 # $(call handoff_collect,folder,build folder,sign-off run[,list of spares in use])
 # The list of spare cells is written from the final DEF beside the views.
@@ -1434,6 +1469,9 @@ handoff-collect-engine: handoff-collect-tile
 
 handoff-collect-engine-rect: handoff-collect-tile
 	$(call handoff_collect,engine_rect,$(HANDOFF_ENGINE_RECT_BUILD),$(HANDOFF_ENGINE_RECT_RUN))
+
+handoff-collect-engine-rf64: handoff-collect-tile
+	$(call handoff_collect,engine_rf64,$(HANDOFF_ENGINE_RF64_BUILD),$(HANDOFF_ENGINE_RF64_RUN))
 
 # STAND-ALONE SDC
 # One session a mode and corner writes the SDC on the layout and the run's parasitics, with the
@@ -1463,7 +1501,8 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc,tile,$(TILE),$(mode),$(corner)))\
   $(eval $(call handoff_sdc,engine,$(HANDOFF_ENGINE_BUILD),$(mode),$(corner)))\
-  $(eval $(call handoff_sdc,engine_rect,$(HANDOFF_ENGINE_RECT_BUILD),$(mode),$(corner)))))
+  $(eval $(call handoff_sdc,engine_rect,$(HANDOFF_ENGINE_RECT_BUILD),$(mode),$(corner)))\
+  $(eval $(call handoff_sdc,engine_rf64,$(HANDOFF_ENGINE_RF64_BUILD),$(mode),$(corner)))))
 
 # MANIFESTS
 handoff_sdc_names = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -1481,6 +1520,9 @@ handoff-engine: handoff-collect-engine $(call handoff_sdc_stamps,engine)
 
 handoff-engine-rect: handoff-collect-engine-rect $(call handoff_sdc_stamps,engine_rect)
 	$(call handoff_manifest,engine_rect)
+
+handoff-engine-rf64: handoff-collect-engine-rf64 $(call handoff_sdc_stamps,engine_rf64)
+	$(call handoff_manifest,engine_rf64)
 
 # READ-BACK
 # Fresh sessions on the hand-off folders alone: each LEF with the kit's technology LEF, then the
@@ -1515,7 +1557,7 @@ handoff-gate-cut: handoff-engine
 	grep '^FAIL hand-off: [0-9]* clock gates pass no rising edge in shift mode' $(HANDOFF_GATE_CUT)/log || \
 	  { tail -5 $(HANDOFF_GATE_CUT)/log; echo "read-back cut: the SDC with held clock gates did not fail its check"; exit 1; }
 
-handoff-readback: handoff gds-readback-cut handoff-gate-cut handoff-readback-engine-rect
+handoff-readback: handoff gds-readback-cut handoff-gate-cut handoff-readback-engine-rect handoff-readback-engine-rf64
 	rm -rf $(HANDOFF_READBACK)
 	@$(foreach level,tile engine,$(call handoff_readback,openroad -no_init -exit,lef,$(level),func,ss);) true
 	$(call gds_readback,$(HANDOFF)/tile/dsl_tile.gds,$(TILE)/final.def,$(HANDOFF)/tile/dsl_tile.lef,dsl_tile)
@@ -1539,3 +1581,16 @@ handoff-readback-engine-rect: handoff-tile handoff-engine-rect
 	  $(call handoff_readback,sta -no_init -no_splash -exit,$(view),engine_rect,$(mode),$(corner),$(HANDOFF_READBACK_RECT));))) true
 	$(PYTHON) scripts/handoff.py table --signoff $(HANDOFF_SIGNOFF)/$(HANDOFF_ENGINE_RECT_RUN) \
 	  --readback $(HANDOFF_READBACK_RECT) --modes $(HANDOFF_MODES) --out $(HANDOFF_READBACK_RECT)/port_slacks.txt
+
+# The engine on 64-word files alike, into a folder of its own.
+HANDOFF_READBACK_RF64 := $(HANDOFF)/readback_engine_rf64
+.PHONY: handoff-readback-engine-rf64
+handoff-readback-engine-rf64: handoff-tile handoff-engine-rf64
+	rm -rf $(HANDOFF_READBACK_RF64)
+	@$(call handoff_readback,openroad -no_init -exit,lef,engine_rf64,func,ss,$(HANDOFF_READBACK_RF64))
+	$(call gds_readback,$(HANDOFF)/engine_rf64/dsl_engine.gds,$(HANDOFF_ENGINE_RF64_BUILD)/final.def,\
+	  $(HANDOFF)/engine_rf64/dsl_engine.lef,dsl_engine,$(GDS_BLACK_BOXES))
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,$(foreach view,liberty netlist,\
+	  $(call handoff_readback,sta -no_init -no_splash -exit,$(view),engine_rf64,$(mode),$(corner),$(HANDOFF_READBACK_RF64));))) true
+	$(PYTHON) scripts/handoff.py table --signoff $(HANDOFF_SIGNOFF)/$(HANDOFF_ENGINE_RF64_RUN) \
+	  --readback $(HANDOFF_READBACK_RF64) --modes $(HANDOFF_MODES) --out $(HANDOFF_READBACK_RF64)/port_slacks.txt

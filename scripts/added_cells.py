@@ -12,7 +12,7 @@ from collections import Counter
 # their own, so that no repair count holds them.
 CLASSES = [
     ("spare cells", re.compile(r"^spare_")),
-    ("hold buffers", re.compile(r"^hold(\d|_port_)")),
+    ("hold buffers", re.compile(r"^hold(\d|_port_|_fork_)")),
     ("timing repair buffers", re.compile(r"^rebuffer\d")),
     ("clock tree", re.compile(r"^clk(buf|load)")),
     ("port buffers", re.compile(r"^(input|output|port_)")),

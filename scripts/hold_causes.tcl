@@ -96,7 +96,7 @@ proc driver_of {net} {
   return NULL
 }
 
-proc is_hold {inst} { regexp {^hold(\d+|_port_\w+)$} [$inst getName] }
+proc is_hold {inst} { regexp {^hold(\d+|_port_\w+|_fork_\d+)$} [$inst getName] }
 
 # The clock gate above a leaf clock net, through the tree's buffers and inverters.
 proc clock_gate {net_name} {
@@ -137,7 +137,7 @@ proc microns2 {master} {
 # HOLD CHAINS
 # A chain is a hold buffer whose driver is no hold buffer, with every hold buffer that it drives
 # through other hold buffers.
-set holds [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] {^hold(\d+|_port_\w+)$}]
+set holds [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] {^hold(\d+|_port_\w+|_fork_\d+)$}]
 if {![llength $holds]} { stop "no hold buffers named hold<N> in $database" }
 set chains {}
 foreach name $holds {

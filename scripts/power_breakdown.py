@@ -22,7 +22,7 @@ PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 LAYOUT_ADDED = re.compile(r"^(hold|rebuffer|input|output|remap|max_length|load_slew|split|wire|clkload)\d+$"
                           r"|^port_\w+\d+$")
 ADDED_CLASSES = [
-    ("hold buffers", re.compile(r"^hold\d")),
+    ("hold buffers", re.compile(r"^hold(\d|_fork_)")),
     ("timing repair buffers", re.compile(r"^rebuffer\d")),
     ("clock tree", re.compile(r"^clk(buf|load)_")),
     ("port buffers", re.compile(r"^(input|output)\d|^port_")),

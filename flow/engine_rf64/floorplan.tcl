@@ -107,66 +107,6 @@ source $flow_level/pdn.tcl
 scan_replace_flops $scan_enable
 connect_supplies
 
-# STALL REPLICAS
-# Each tile's stall replica is fixed at the hub edge that faces the tile, level with the tile's
-# stall pin. The two FIFO rows fill the south of the hub, and placement otherwise draws the south
-# tiles' replicas north of their tiles, away from the pins that they drive.
-set stall_reach 2.16
-set taken {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
-  set other [$inst getBBox]
-  lappend taken [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
-}
-proc free_at {box} {
-  lassign $box x0 y0 x1 y1
-  foreach other $::taken {
-    lassign $other ox0 oy0 ox1 oy1
-    if {$ox0 < $x1 && $ox1 > $x0 && $oy0 < $y1 && $oy1 > $y0} { return 0 }
-  }
-  return 1
-}
-set replicas {}
-foreach inst [$block getInsts] {
-  if {[regexp {^u_gather\.u_gather_control\.tile_stall\\?\[(\d)\\?\]} [$inst getName] -> index]} {
-    dict set replicas $index $inst
-  }
-}
-foreach tile $tiles index {0 1 2 3 4 5 6 7} {
-  if {![dict exists $replicas $index]} { error "floorplan: no stall replica of u_tile_$index" }
-  set replica [dict get $replicas $index]
-  set pin [[$tile findITerm stall] getBBox]
-  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set width [[$replica getMaster] getWidth]
-  set placed 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] < $pin_y - 5 * [$box dy] || [$box yMin] > $pin_y + 5 * [$box dy]} continue
-    lappend candidates [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}] $row]
-  }
-  foreach entry [lsort -real -index 0 $candidates] {
-    set row [lindex $entry 1]
-    set box [$row getBBox]
-    set step [$row getSpacing]
-    for {set offset [expr {round($stall_reach * $dbu)}]} {$offset < round(3 * $stall_reach * $dbu)} {incr offset $step} {
-      set x [expr {$index < 4 ? round($hub_west * $dbu) + $offset : round($hub_east * $dbu) - $offset - $width}]
-      set x [expr {[$box xMin] + ($x - [$box xMin]) / $step * $step}]
-      if {[free_at [list $x [$box yMin] [expr {$x + $width}] [$box yMax]]]} {
-        $replica setOrient [$row getOrient]
-        $replica setLocation $x [$box yMin]
-        $replica setPlacementStatus FIRM
-        lappend taken [list $x [$box yMin] [expr {$x + $width}] [$box yMax]]
-        set placed 1
-        break
-      }
-    }
-    if {$placed} break
-  }
-  unset candidates
-  if {!$placed} { error "floorplan: no free site for the stall replica of u_tile_$index" }
-}
-puts "floorplan: 8 stall replicas fixed at the hub edges"
-
 check_macros $macro_orientations
 write_stage floorplan
 report_stage floorplan
