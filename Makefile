@@ -469,16 +469,16 @@ stall-replicas-cut: $(ENGINE_RECT)/finish.stamp
 	grep -q '^FAIL stall replicas: tiles \[5\] miss' $(ENGINE_RECT)/stall_cut/check.txt || \
 	  { echo "stall replicas: the moved replica of u_tile_5 was not found"; exit 1; }
 
-# RELEASE 2.0 COMPARISON
-# The tile's final views and the L's DEF against a build of release 2.0 (git worktree of 2e20d61,
-# make engine THREADS=8), byte for byte. GDS files differ in the dates of their library and
-# cell records alone, which the comparison skips.
+# RELEASE 2.1 COMPARISON
+# The tile's final views and the L's and the rectangle's DEF, LEF and GDS against a build of
+# release 2.1 (git worktree of ae8c340, make engine engine_rect THREADS=8), byte for byte. GDS files
+# differ in the dates of their library and cell records alone, which the comparison skips.
 REFERENCE_BUILD ?=
 REFERENCE_VIEWS := tile/final.def tile/dsl_tile.lef tile/final.gds $(foreach corner,ss tt ff,tile/dsl_tile_$(corner).lib) \
-  engine/final.def engine/dsl_engine.lef engine/final.gds
+  $(foreach level,engine engine_rect,$(level)/final.def $(level)/dsl_engine.lef $(level)/final.gds)
 .PHONY: release-compare release-compare-cut
-release-compare: tile engine
-	@test -n "$(REFERENCE_BUILD)" || { echo "release-compare: set REFERENCE_BUILD to a build folder of release 2.0"; exit 1; }
+release-compare: tile engine engine_rect
+	@test -n "$(REFERENCE_BUILD)" || { echo "release-compare: set REFERENCE_BUILD to a build folder of release 2.1"; exit 1; }
 	$(PYTHON) scripts/compare_builds.py $(REFERENCE_BUILD) $(BUILD) $(REFERENCE_VIEWS)
 
 # Two one-box libraries that differ in their dates alone compare equal, and one with a box moved

@@ -572,7 +572,7 @@ flow scripts.
      - sign-off's constraint checks at all three engines; ``make release-compare`` against a build of release
        2.1
 
-Checked with no fault shown: the wrapper at its ports (read latency, read data held between reads, the select
+The review of release 2.2 found no fault in the wrapper at its ports (read latency, read data held between reads, the select
 loaded at the macro's read edge, the wraps from row 63 to 64 and from 127 to 0, a read of one half while the
 other is written, on both clocks), either reset alone and the first read after it, the select's power-up state,
 scan shift with the select on a chain of its own clock, the Gray pointers and the feeders, the 1.25 mW scaling,

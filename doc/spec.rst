@@ -1453,9 +1453,9 @@ floorplan and the hold and power figures that this section gives.
      - y = 69.12 and 183.6 um, corridor 30.48 um
      - the FIFO stack ends at 62.56 um, 24.64 um above the L's
    * - Stall replicas
-     - no rule
-     - fixed at the hub edge facing each tile
-     - the FIFO rows fill the south of the hub
+     - no rule, two known misses
+     - no rule, three known misses
+     - a rule cost 0.25 mW in the clock tree
    * - Register file inputs on ``clk_fab``
      - 304
      - 596
@@ -1464,9 +1464,17 @@ floorplan and the hold and power figures that this section gives.
      - 1.5 mW a file
      - 1.25 mW a half
      - scaled by area (see Power)
+   * - Hold cells before the forks
+     - none
+     - one on each ingress data and write address net
+     - each such net reaches two halves (see Hold repair)
+   * - Design repair in routing and ECO
+     - on every net once a limit is missed
+     - on the nets that miss a limit
+     - the halves' power (see Power)
    * - ECO stage
      - the L's
-     - the L's, then the rectangle's scan enable repair, a power recovery and the hold recovery
+     - the L's, the rectangle's scan enable repair held to its tree, a power recovery and the hold recovery
      - the halves' power (see Power)
 
 One source file differs from the L's: the register file wrapper ``dsl_regfile_128x64`` in ``rtl/engine_rf64``,
@@ -1686,12 +1694,13 @@ The power grid is the L's, with five M5 straps a net over each half as over each
 Stall replicas
 ~~~~~~~~~~~~~~
 
-The floorplan fixes each tile's stall replica (``u_gather.u_gather_control.tile_stall[n]``) before placement, at
-the hub edge that faces the tile. It takes the first free site between 2.16 and 6.48 um in from that edge, in the
-row nearest the tile's stall pin that has one. Without the rule, placement of the layout of commit 57a366b drew the
-replicas of ``u_tile_0``, ``u_tile_4`` and ``u_tile_6`` north of their tiles, because the two FIFO rows fill the
-south of the hub beside those tiles. With it all eight stand on the facing edge at placement.
-``make stall-replicas`` holds them within 10 um of that edge and level with the tile on the final layout.
+The derivative has no placement rule for the tiles' stall replicas (``u_gather.u_gather_control.tile_stall[n]``),
+as the L has none. The two FIFO rows fill the south of the hub beside ``u_tile_0``, ``u_tile_4`` and ``u_tile_6``,
+so placement puts those three replicas on the facing hub edge but north of their tiles, 45 to 85 um from their
+stall pins on the layout of commit 0351d5a. ``make stall-replicas`` lists them as known misses, as it lists two at
+the L. A rule that fixed all eight at the hub edge level with their tiles' stall pins placed them as asked, but
+the clock tree that must reach eight flops at the hub edges drew 0.25 mW more, which the power bar cannot spare
+(see Power).
 
 Hold repair
 ~~~~~~~~~~~
@@ -1776,11 +1785,48 @@ placement (``make hold-causes-trial`` on the layout of commit 57a366b):
      - 622, 630
 
 On the trial the ingress files' write clock arrives on average 37.5 ps after the clock of the registers that
-launch into them, where the rectangle's signed-off layout has it 3.2 ps ahead. Part of that is the estimate,
-which takes the wires from the clock pin to the files' clock gates as longer than they route (see Clocking, Hold
-repair). The tree stage mends only the misses beyond 30 ps and routing mends the rest, so the trial is not the
-final count. The final count is that of ``make hold-causes`` at FF on the sign-off run's parasitics, which the
-size report holds to the bar of 630.
+launch into them, where the rectangle's signed-off layout has it 3.2 ps ahead. Most of that is the estimate,
+which takes the wires from the clock port to the files' clock gates as longer than they route (see Clocking, Hold
+repair). The trial came from a first layout that repaired each pin on its own branch, and that layout's sign-off
+run counted 775 hub hold cells, 464 of them at memory pins.
+
+The released layout therefore does two things. After placement, ``flow/engine_rf64/fork.tcl`` puts one delay cell
+(``HB4xp67``, named ``hold_fork_<n>``) on each net that reaches two or more ingress halves' data, address or enable
+pins, at its driver, so that the net forks to the halves behind it: 276 cells, for the 256 data bits and the
+write address. The tree stage then mends only the misses beyond 45 ps (the L's stage 30 ps), since placement reads
+the files' clocks about 35 ps late against the stage registers where sign-off reads 4 ps. Routing mends the rest
+on global routes. The files' clock gates stay on the fabric port net, the earliest point of the tree. A wider gate
+there (``ICGx8DC``) and forks at the egress read ports were tried and saved nothing (see Hold and power of the
+engine on 64-word files in the run records).
+
+.. list-table:: Hold cells by cause at FF (``make hold-causes`` on the sign-off runs)
+   :header-rows: 1
+
+   * - Cause
+     - ``engine_rf64``, 0351d5a
+     - L (2.0)
+   * - Ports (the 256 ``in_data`` delay cells among them)
+     - 260
+     - 262
+   * - Memory pins, ingress write side (fork cells among them)
+     - 275 over 562 endpoints
+     - 301 over 270 endpoints
+   * - Memory pins, egress read side
+     - 24
+     - 12
+   * - Scan hops
+     - 22
+     - 19
+   * - Other flop to flop
+     - 23
+     - 20
+   * - Total, bar
+     - 604, 630
+     - 614, 630
+
+On the release layout the ingress files' write clock arrives 4.0 ps after the stage registers' on average
+(-14.8 to +9.0 ps), and the egress files' read clock 8.1 ps after the registers that launch the read address.
+The worst hold end of the hub at FF is +4.6 ps, a write address pin behind its fork cell.
 
 Power
 ~~~~~
@@ -1802,19 +1848,56 @@ derivative recovers the power in its stages with at least 1 mW of margin, so it 
 the workload (1.948 nJ a site). These figures rest on the register files' typical views and the estimated macro
 power, so they are estimates.
 
-The recovery is in the ECO stage. It runs the L's ECO and the rectangle's repair of the scan enable tree (see
-Rectangular derivative, Clock tree and scan enable), and then two recovery steps on the routed layout:
+The derivative's own stages recover what they can. The release layout was reached in the runs recorded as Hold and
+power of the engine on 64-word files, which give each step's gain against its neighbours:
 
-* Power recovery. Cells off the critical paths are sized down or moved to a slower threshold voltage wherever
-  setup keeps the 10 ps repair margin on the routed wires, and only the nets that the changed cells touch are
-  routed again. Slower cells also move the hold ends, so the hold recovery comes after it.
-* Hold recovery, as in the rectangle (see Rectangular derivative, Hold repair). Hold repair on the tree and on
-  global routes pads ends by estimates that the routed wires later beat, and the derivative has almost twice the
-  L's register file inputs on ``clk_fab``, so more of its delay cells end with hold to spare. A lone delay cell
-  is removed where every end behind it keeps 10 ps of hold at FF without it, by the flow's extraction of the
-  routed layout. The port delay cells stay, and a chain of cells is left whole. If hold then falls under the
-  ECO's trigger of 2 ps, the stage repairs the missed ends again. Each removed cell saves its leakage and the
-  switching of its net, which at the ingress files follows the write data.
+* Design repair held to the nets that miss a limit. Whenever a slew, load or fanout limit is missed, the repair of
+  the routing and ECO stages also buffers every net that crosses a macro for sharper edges, 700 to 1,000 buffers
+  here, which no limit asks for. At this level the repair may change only the nets that miss a limit and their
+  drivers (``flow/engine_rf64/held_repair.tcl``), and the rectangle's scan enable repair only the scan enable
+  tree. The ECO's part saved 0.12 mW.
+* Power recovery in the ECO stage. A timing repair buffer goes where the worst setup paths through it and through
+  its driver keep 150 ps at SS on the routed wires, its hold paths keep 40 ps, its driver is at least as wide as
+  it is and it drives at most six pins, and of two buffers in series only the first goes. On the release layout
+  2,042 of 9,677 timing repair buffers went, for 0.3 to 0.65 mW.
+* No stall replica rule (see Stall replicas), which saves 0.25 mW of clock power.
+* Hold recovery, as in the rectangle (see Rectangular derivative, Hold repair). A lone delay cell is removed where
+  every end behind it keeps 10 ps of hold at FF without it; 29 went on the release layout.
+
+Two more steps gave nothing and were dropped: sizing down and slower threshold voltages by
+``repair_timing -recover_power`` in the ECO, and placement and setup repair that spend spare slack on power.
+
+.. list-table:: Power on the workload at TT (sign-off runs)
+   :header-rows: 1
+
+   * - Figure
+     - ``engine_rf64``, 0351d5a
+     - L (2.0)
+   * - Workload power
+     - 190.78 mW
+     - 184.06 mW
+   * - Energy a site (bar 1.958 nJ)
+     - 1.953 nJ
+     - 1.885 nJ
+   * - Register files, Liberty and locked power
+     - 26.10 mW (12 halves: 11.10 + 15.0)
+     - 19.34 mW (6 files: 10.34 + 9.0)
+   * - SRAMs
+     - 48.97 mW
+     - 48.99 mW
+   * - Tiles
+     - 81.18 mW
+     - 81.18 mW
+   * - Clock network, registers, logic
+     - 7.50, 16.72, 10.31 mW
+     - 7.52, 16.34, 10.68 mW
+   * - Static drop, worse rail (limit 1.5%)
+     - 0.71%
+     - 0.61%
+
+The derivative meets the bar of 1.958 nJ with 0.45 mW to spare, under the 1 mW margin that this section asks.
+Layouts that differ only in such details spread by about 0.5 mW, so the margin is not held, and the item stays
+open with this figure.
 
 The workload power, the energy a site and the power by unit (``make power-breakdown``) come from the sign-off run
 of ``engine_rf64``, and the static drop from the same run against 1.5% at the engine. The release record gives
