@@ -151,6 +151,45 @@ engine_rect,site_ns,10.2392
 engine_rect,synth_cells,44681
 engine_rect,timed_endpoints,45844
 engine_rect,wire_length_um,726209
+engine_rf64,bench_conflict_site_cycles,25.352
+engine_rf64,bench_conflict_sites,64
+engine_rf64,bench_fill_drain_cycles,56
+engine_rf64,bench_multipliers,3
+engine_rf64,bench_plain_conflict_sites,64
+engine_rf64,bench_plain_fill_drain_cycles,67
+engine_rf64,bench_plain_select_series_cycles,2360
+engine_rf64,bench_plain_series_cycles,3245
+engine_rf64,bench_plain_slot_cycles,1536
+engine_rf64,bench_plain_stall_backpressure_cycles,0
+engine_rf64,bench_plain_stall_conflict_cycles,1642
+engine_rf64,bench_plain_stall_link_cycles,0
+engine_rf64,bench_select_runs,6
+engine_rf64,bench_select_series_cycles,2360
+engine_rf64,bench_series_cycles,2360
+engine_rf64,bench_site_cycles,12.292
+engine_rf64,bench_slot_cycles,2304
+engine_rf64,bench_stall_backpressure_cycles,0
+engine_rf64,bench_stall_conflict_cycles,0
+engine_rf64,bench_stall_link_cycles,0
+engine_rf64,bench_workload_end_ns,4583.6
+engine_rf64,bench_workload_start_ns,2618.5
+engine_rf64,cell_area_um2,8462.01
+engine_rf64,core_area_um2,51116.3
+engine_rf64,die_area_um2,137599
+engine_rf64,excepted_endpoints,164
+engine_rf64,exceptions,14
+engine_rf64,hold_slack_ns,0.00476
+engine_rf64,max_delays_ns,0.833
+engine_rf64,period_ns,0.833
+engine_rf64,power_mw,190.775
+engine_rf64,select_cycles_per_run,0
+engine_rf64,setup_slack_ns,0.0323
+engine_rf64,site_cycles_times_multipliers,36.876
+engine_rf64,site_energy_nj,1.95339
+engine_rf64,site_ns,10.2392
+engine_rf64,synth_cells,44816
+engine_rf64,timed_endpoints,46780
+engine_rf64,wire_length_um,770349
 tile,bench_conflict_site_cycles,25.352
 tile,bench_conflict_sites,64
 tile,bench_fill_drain_cycles,56
