@@ -534,8 +534,8 @@ flow scripts.
        the drop-in is recorded as not feasible (Engine on 64-word register files, Floorplan).
      - ``make route-probe`` on the layouts of 57a366b beside the L: plan A (corridor 30.48 um) 18 overflowed
        gcell edges and +6.0 ps, accepted, plan B (39.12 um) 36 edges, against the L's 45 (Macro plan of the
-       engine on 64-word files, in the run records); the routing and DRC checks of the release run of
-       ``engine_rf64``
+       engine on 64-word files, in the run records); the routing and DRC checks of the sign-off runs of
+       ``engine_rf64`` (no router violation, no DRC violation)
    * - H2
      - The energy estimate left out each file's leakage (128.9 uW in the kit's view, six more files, 0.77 mW)
        and the idle half's data and address pins (about 0.5 mW). 184.06 + 6.0 + 0.77 + 0.49 = 191.3 mW is
@@ -544,8 +544,9 @@ flow scripts.
      - The estimate is restated at 1.959 nJ. Power is measured on the workload at the first placement and
        recovered in the derivative's own stages with at least 1 mW of margin, each step recorded with its gain.
        No limit is eased (Engine on 64-word register files, Power).
-     - workload power and energy a site from the sign-off run of ``engine_rf64``; the power breakdown by unit
-       (``make power-breakdown``)
+     - workload power and energy a site from the sign-off run of ``engine_rf64`` (190.78 mW, 1.953 nJ, 0.45 mW
+       under the bar, so the 1 mW margin is open); the recovery steps and their gains (Hold and power of the
+       engine on 64-word files, in the run records); the power breakdown by unit (``make power-breakdown``)
    * - H3
      - Hold repair passes the bar of 630. The L's stages repair at each pin, and the files' inputs on
        ``clk_fab`` grow from 304 to 596 pins: about 900 hold cells if repaired pin by pin, and about 650 even
@@ -558,7 +559,8 @@ flow scripts.
        counted by cause on a placed trial after the clock tree. The bar stays 630 (Engine on 64-word register
        files, Hold repair).
      - ``make hold-causes-trial`` after the tree on the layout of 57a366b: 613 cells, 346 of them at memory
-       pins; ``make hold-causes`` on the sign-off run; the size report's hold bar of 630
+       pins; ``make hold-causes`` on the sign-off run of 0351d5a: 604 cells, 299 at memory pins, with the delay
+       cells before the forks; the size report's hold bar of 630
    * - H4
      - The shared constraints and scripts named ``fakeregfile_128x64`` by master: the 10% memory derate in both
        engine SDCs, the flow's memory masters used by the clock tree stage, and the hold cause, flat timing, SDC
@@ -569,8 +571,8 @@ flow scripts.
      - The shared constraints and scripts find the memories by query (``fakeram_*``, ``fakeregfile_*``). The
        L's and the rectangle's inputs then change, so their views equal a build of release 2.1 byte for byte, or
        every level is signed off again.
-     - sign-off's constraint checks at all three engines; ``make release-compare`` against a build of release
-       2.1
+     - sign-off's constraint checks at all three engines; ``make release-compare`` against the release build
+       of 2.1: the tile's, the L's and the rectangle's 12 views equal
 
 The review of release 2.2 found no fault in the wrapper at its ports (read latency, read data held between reads, the select
 loaded at the macro's read edge, the wraps from row 63 to 64 and from 127 to 0, a read of one half while the

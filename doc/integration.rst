@@ -817,12 +817,97 @@ What changes:
 * the scan chains, which are stitched on the derivative's own layout and hold the six read select flops as well,
   so patterns must be generated again
 
-The derivative's figures are measured as the L's are: the port slacks in both modes, the clock arrivals and skew
-at the port registers, the workload power with its rail currents and current a bump, and the static drop at the
-engine and with the tile's own drop. They come from the sign-off run of ``engine_rf64`` and are given in the
-release record. Each half counts 1.25 mW in the sign-off configuration, the 128x64 file's 1.5 mW scaled by the
+The derivative's figures below come from ``make integration-figures`` on the layout of commit 0351d5a and its
+whole sign-off run. Each half counts 1.25 mW in the sign-off configuration, the 128x64 file's 1.5 mW scaled by the
 areas of the kit's views, and the halves' views are typical only, so the memory power and every figure that rests
 on it are estimates, as for the L (see Estimates).
+
+``make handoff-readback`` read the derivative's hand-off folder back in fresh sessions on the layout of 0351d5a. Its
+netlist with SPEF gives the sign-off run's port slacks within 0.001 ps in both modes, and its Liberty views give
+them within 6 ps, but for the resets' setup, which they give 86.6 ps larger. In func mode the ports keep these
+slacks (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at FF
+   * - ``in_*``
+     - 451.0
+     - 6.2
+   * - ``out_*``
+     - 429.0
+     - 5.6
+   * - ``done``
+     - 273.4
+     - 52.8
+   * - ``scan_*``
+     - 32.3
+     - 7.1
+
+Clock arrivals, counted as in the latency table of Clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - ``engine_rf64`` mean, skew (ps)
+     - L mean, skew (ps)
+   * - ``clk_core``
+     - SS
+     - hub
+     - 385.0, 26.6
+     - 420.7, 24.7
+   * - ``clk_core``
+     - SS
+     - all
+     - 378.4, 31.8
+     - 417.0, 41.2
+   * - ``clk_core``
+     - FF
+     - hub
+     - 230.6, 19.2
+     - 253.8, 13.4
+   * - ``clk_fab``
+     - SS
+     - hub
+     - 148.9, 11.2
+     - 128.3, 10.3
+   * - ``clk_fab``
+     - FF
+     - hub
+     - 81.1, 10.6
+     - 70.5, 11.3
+
+A chip tree balanced for the L must be balanced again for the derivative, by -35.7 ps on ``clk_core`` and +20.6 ps
+on ``clk_fab`` at SS. The ``clk_fab`` pin drives twelve register file clock gates in place of six, and its slew at
+SS is 142.0 ps, so the fabric registers see ``clk_fab`` at most 153.2 ps after the edge at SS, within the 170 ps
+of the specification. The Liberty views' clock tree paths at the port's slew are 299.4 to 400.9 ps for
+``clk_core`` and 85.6 to 116.2 ps for ``clk_fab`` at SS.
+
+On the workload at TT the derivative draws 190.78 mW, 272.5 mA a rail at 0.70 V, of which the tiles take 81.18 mW
+and the memories 75.07 mW (views 24.07 mW, the sign-off configuration's estimates 51.00 mW). With the L's bump
+model that is 5.24 mA a VDD bump and 7.37 mA a VSS bump on average, and the 32 engines of a node draw 8.72 A a
+rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop at the engine (limit 1.5%)
+     - At a tile's supply node
+     - With the tile's own drop (limit 2%)
+   * - VDD
+     - 4.59 mV, 0.656%, a ``clk_core`` tree buffer at (140.08, 48.87) um
+     - 0.531% (``u_tile_1``)
+     - 0.772%
+   * - VSS
+     - 4.99 mV, 0.713%, a ``clk_core`` tree buffer at (113.45, 257.58) um
+     - 0.533% (``u_tile_4``)
+     - 0.853%
 
 Estimates
 ---------
@@ -833,6 +918,7 @@ figures rest on them and are estimates:
 * every timing arc of the engine's Liberty views that passes through a memory, such as the arcs of ``out_ready``,
   which enables the egress register files' read (the ingress pins now end at flops and reach no memory)
 * the memories' clock-pin latencies and their arrival against the fabric registers
-* the memories' power, whose 45.00 mW of the 68.33 mW is the sign-off configuration's estimate of 3.0 mW per
-  256x128 SRAM and 1.5 mW per 128x64 register file, and with it the engine's power, the rail currents, the
-  current per bump and every static drop of the engine.
+* the memories' power, whose 45.00 mW of the L's 68.33 mW (51.00 mW of the derivative's 75.07 mW) is the sign-off
+  configuration's estimate of 3.0 mW per 256x128 SRAM, 1.5 mW per 128x64 register file and 1.25 mW per 64x64
+  half, and with it the engine's power, the rail currents, the current per bump and every static drop of the
+  engine.

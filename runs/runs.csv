@@ -64,3 +64,5 @@ release-2.1-engine_rect,engine_rect,ae8c340,signoff release run,30.0,0,3.8,0,0,1
 release-2.1-handoff,engine_rect,ae8c340,hand-off read-back,,,,,,,all three levels handed off from the release build; LEF and GDS read back equal; both engines' netlist and SPEF equal to sign-off within 0.001 ps in func and shift; 3380 s beside a CI run
 rf64-01-plan-a,engine_rf64,57a366b,route probe at placement,6.0,0,-10.8,18,,,first macro plan of the engine on 64-word files: FIFO rows at 4.32 and 34.56 um, spinor rows at 69.12 and 183.6 um, corridor 30.48 um; markers 9/9/0; accepted (the L 45 edges from the same stages)
 rf64-01-plan-b,engine_rf64,57a366b,route probe at placement,5.3,0,-10.1,36,,,plan A with the gaps above the FIFO stack and below the link row cut from 5.4 to 2.16 um: spinor rows at 64.8 and 187.92 um, corridor 39.12 um; markers 9/27/0; worse than A, run for the record
+rf64-02-first,engine_rf64,57a366b,signoff,28.4,0,0.6,0,0,8489,first layout of plan A; every check passed but the record; 775 hub hold cells; 190.73 mW
+rf64-02-release-candidate,engine_rf64,0351d5a,signoff record run,32.3,0,4.8,0,0,8462,SIGNOFF PASS; fork cells and held repairs; 604 hub hold cells; 190.78 mW and 1.953 nJ a site
