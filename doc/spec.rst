@@ -1793,7 +1793,7 @@ run counted 775 hub hold cells, 464 of them at memory pins.
 The released layout therefore does two things. After placement, ``flow/engine_rf64/fork.tcl`` puts one delay cell
 (``HB4xp67``, named ``hold_fork_<n>``) on each net that reaches two or more ingress halves' data, address or enable
 pins, at its driver, so that the net forks to the halves behind it: 276 cells, for the 256 data bits and the
-write address. The tree stage then mends only the misses beyond 45 ps (the L's stage 30 ps), since placement reads
+write address, of which the ECO's hold recovery removed 8. The tree stage then mends only the misses beyond 45 ps (the L's stage 30 ps), since placement reads
 the files' clocks about 35 ps late against the stage registers where sign-off reads 4 ps. Routing mends the rest
 on global routes. The files' clock gates stay on the fabric port net, the earliest point of the tree. A wider gate
 there (``ICGx8DC``) and forks at the egress read ports were tried and saved nothing (see Hold and power of the

@@ -66,3 +66,5 @@ rf64-01-plan-a,engine_rf64,57a366b,route probe at placement,6.0,0,-10.8,18,,,fir
 rf64-01-plan-b,engine_rf64,57a366b,route probe at placement,5.3,0,-10.1,36,,,plan A with the gaps above the FIFO stack and below the link row cut from 5.4 to 2.16 um: spinor rows at 64.8 and 187.92 um, corridor 39.12 um; markers 9/27/0; worse than A, run for the record
 rf64-02-first,engine_rf64,57a366b,signoff,28.4,0,0.6,0,0,8489,first layout of plan A; every check passed but the record; 775 hub hold cells; 190.73 mW
 rf64-02-release-candidate,engine_rf64,0351d5a,signoff record run,32.3,0,4.8,0,0,8462,SIGNOFF PASS; fork cells and held repairs; 604 hub hold cells; 190.78 mW and 1.953 nJ a site
+release-2.2-engine_rf64,engine_rf64,8143c37,signoff release run,32.3,0,4.8,0,0,8462,SIGNOFF PASS at all four levels with the release bars; DEF LEF and netlist equal to the record run's; tile L and rectangle equal to the 2.1 release build; every own check passed at the three engines; 7702 s for the whole run
+release-2.2-handoff,engine_rf64,0351d5a,hand-off read-back,,,,,,,the derivative handed off from the development build of 0351d5a and read back; netlist and SPEF equal to sign-off within 0.001 ps in func and shift
