@@ -469,16 +469,19 @@ stall-replicas-cut: $(ENGINE_RECT)/finish.stamp
 	grep -q '^FAIL stall replicas: tiles \[5\] miss' $(ENGINE_RECT)/stall_cut/check.txt || \
 	  { echo "stall replicas: the moved replica of u_tile_5 was not found"; exit 1; }
 
-# RELEASE 2.1 COMPARISON
-# The tile's final views and the L's and the rectangle's DEF, LEF and GDS against a build of
-# release 2.1 (git worktree of ae8c340, make engine engine_rect THREADS=8), byte for byte. GDS files
-# differ in the dates of their library and cell records alone, which the comparison skips.
+# BUILD COMPARISON
+# The views of the tile and of the engines in REFERENCE_LEVELS against another build folder, byte for
+# byte: the synthesized and final netlists, DEF, LEF, GDS and the tile's Liberty. GDS files differ in
+# the dates of their library and cell records alone, which the comparison skips. Release 2.1 has no
+# engine_rf64, so compare against its build with REFERENCE_LEVELS='engine engine_rect'.
 REFERENCE_BUILD ?=
-REFERENCE_VIEWS := tile/final.def tile/dsl_tile.lef tile/final.gds $(foreach corner,ss tt ff,tile/dsl_tile_$(corner).lib) \
-  $(foreach level,engine engine_rect,$(level)/final.def $(level)/dsl_engine.lef $(level)/final.gds)
+REFERENCE_LEVELS ?= engine engine_rect engine_rf64
+REFERENCE_VIEWS = $(foreach view,synth.v final.v final.def dsl_tile.lef final.gds,tile/$(view)) \
+  $(foreach corner,ss tt ff,tile/dsl_tile_$(corner).lib) \
+  $(foreach level,$(REFERENCE_LEVELS),$(foreach view,synth.v final.v final.def dsl_engine.lef final.gds,$(level)/$(view)))
 .PHONY: release-compare release-compare-cut
-release-compare: tile engine engine_rect
-	@test -n "$(REFERENCE_BUILD)" || { echo "release-compare: set REFERENCE_BUILD to a build folder of release 2.1"; exit 1; }
+release-compare: tile $(REFERENCE_LEVELS)
+	@test -n "$(REFERENCE_BUILD)" || { echo "release-compare: set REFERENCE_BUILD to another build folder"; exit 1; }
 	$(PYTHON) scripts/compare_builds.py $(REFERENCE_BUILD) $(BUILD) $(REFERENCE_VIEWS)
 
 # Two one-box libraries that differ in their dates alone compare equal, and one with a box moved
@@ -731,6 +734,35 @@ long-done-bench-cut:
 	@failed=0; $(foreach run,$(LONG_DONE_CUT_RUNS),$(call long_done_cut_run,$(basename $(run)),$(patsubst .%,%,$(suffix $(run))),$(long_done_cut_line.$(run)))) \
 	  test $$failed -eq 0 || { echo "long_done bench cut: $$failed parts passed a faulty copy"; exit 1; }
 
+# TILE CHECKS CUT
+# The engine bench on copies of the sources, each with a fault at the tile's inputs or in its result
+# beats that the hub cannot produce. Every copy must stop on the tile's assertion given for it.
+TILE_CHECKS_CUT := $(BUILD)/tile_checks_cut
+TILE_CHECKS_CUTS := spin_beat_12 link_beat_9 start_mid_slot stray_res_valid beat_repeated
+tile_check.spin_beat_12 := u_projector.spin_beat_range
+tile_check.link_beat_9 := u_multiplier.link_beat_range
+tile_check.start_mid_slot := u_sequencer.site_start_in_slot
+tile_check.stray_res_valid := u_sequencer.beat_once
+tile_check.beat_repeated := u_sequencer.beat_advances
+
+.PHONY: tile-checks-cut
+tile-checks-cut:
+	@rm -rf $(TILE_CHECKS_CUT)
+	@for copy in $(TILE_CHECKS_CUTS); do \
+	  mkdir -p $(TILE_CHECKS_CUT)/$$copy && cp -r rtl tb models $(TILE_CHECKS_CUT)/$$copy/ && \
+	  patch -s -p1 --no-backup-if-mismatch -d $(TILE_CHECKS_CUT)/$$copy < tests/cases/tile_$$copy.patch && \
+	  printf '%s\n' $(foreach file,$(LONG_DONE_BENCH_FILES),$(if $(filter rtl/% tb/% models/%,$(file)),$(TILE_CHECKS_CUT)/$$copy/$(file),$(file))) \
+	    > $(TILE_CHECKS_CUT)/$$copy/files.f || exit 1; \
+	done
+	@$(foreach copy,$(TILE_CHECKS_CUTS),( $(call simulate,$(TILE_CHECKS_CUT)/$(copy)/files.f,dsl_engine_tb,1,+test=workload) \
+	  > $(TILE_CHECKS_CUT)/$(copy)/run.log 2>&1; echo $$? > $(TILE_CHECKS_CUT)/$(copy)/status ) &) wait
+	@failed=0; $(foreach copy,$(TILE_CHECKS_CUTS),log=$(TILE_CHECKS_CUT)/$(copy)/run.log; \
+	  if grep -q "^test " $$log && [ "$$(cat $(TILE_CHECKS_CUT)/$(copy)/status)" != 0 ] && \
+	    grep -qF "$(tile_check.$(copy))" $$log; \
+	  then echo "tile checks cut: $(copy) stopped on $(tile_check.$(copy))"; \
+	  else tail -5 $$log; echo "tile checks cut: $(copy) did not stop on $(tile_check.$(copy))"; failed=$$((failed + 1)); fi;) \
+	  test $$failed -eq 0 || { echo "tile checks cut: $$failed faulty copies passed their check"; exit 1; }
+
 # INGRESS FIFO BENCH
 # The ingress FIFO's own bench, one simulator run for each run of its unit design, with the
 # register-file row checker and the stage clock-gate checker bound in and required by +pins. Every
@@ -969,7 +1001,8 @@ outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 .PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine signoff-engine-rect own-checks
 ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-enables-cut ingress-mutants \
   ingress-bench-rf64 ingress-halves-cut ingress-mutants-rf64 regfile-split-equivalence regfile-split-equivalence-cut \
-  engine-cases engine-cases-cut clock-tree-cut long-done-bench-cut lef-compare-cut mutants-changed release-compare-cut
+  engine-cases engine-cases-cut clock-tree-cut long-done-bench-cut tile-checks-cut lef-compare-cut mutants-changed \
+  release-compare-cut
 	@echo "ci: every landing check passed"
 
 # The mutant draw of the units that release 2.0 changed, with every other unit simulated as written.

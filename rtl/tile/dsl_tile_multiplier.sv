@@ -118,4 +118,22 @@ module dsl_tile_multiplier #(
     );
   end
 
+  // CHECKS
+  // A register may start random in simulation, and so may the hub's and the tile's reset registers
+  // ahead of rst_n, so a low rst_n is taken as the hub's reset only from the third edge on. The
+  // checks start once the unit has seen such a reset. Synthesis drops these two registers, which
+  // load nothing but the assertions.
+  logic [1:0] check_edges = 2'd0;
+  logic       check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (check_edges != 2'd2)
+      check_edges <= check_edges + 2'd1;
+    else if (!rst_n)
+      check_armed <= 1'b1;
+  end
+
+  link_beat_range: assert property (@(posedge clk) disable iff (!rst_n || !check_armed)
+    link_valid_q |-> link_beat_q < 4'd9);
+
 endmodule

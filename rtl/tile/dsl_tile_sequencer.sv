@@ -244,4 +244,28 @@ module dsl_tile_sequencer #(
     .gated_clk   (clk_result)
   );
 
+  // CHECKS
+  // A register may start random in simulation, and so may the hub's and the tile's reset registers
+  // ahead of rst_n, so a low rst_n is taken as the hub's reset only from the third edge on. The
+  // checks start once the unit has seen such a reset. Synthesis drops these two registers, which
+  // load nothing but the assertions.
+  logic [1:0] check_edges = 2'd0;
+  logic       check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (check_edges != 2'd2)
+      check_edges <= check_edges + 2'd1;
+    else if (!rst_n)
+      check_armed <= 1'b1;
+  end
+
+  site_start_in_slot: assert property (@(posedge clk) disable iff (!rst_n || !check_armed)
+    !stall && site_start && active |-> last_cycle);
+
+  beat_once: assert property (@(posedge clk) disable iff (!rst_n || !check_armed)
+    res_valid |-> $past(!stall && emit_active));
+
+  beat_advances: assert property (@(posedge clk) disable iff (!rst_n || !check_armed)
+    res_valid && $past(res_valid) |-> {emit_row, emit_odd} != $past({emit_row, emit_odd}));
+
 endmodule
