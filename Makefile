@@ -473,12 +473,14 @@ stall-replicas-cut: $(ENGINE_RECT)/finish.stamp
 # The views of the tile and of the engines in REFERENCE_LEVELS against another build folder, byte for
 # byte: the synthesized and final netlists, DEF, LEF, GDS and the tile's Liberty. GDS files differ in
 # the dates of their library and cell records alone, which the comparison skips. Release 2.1 has no
-# engine_rf64, so compare against its build with REFERENCE_LEVELS='engine engine_rect'.
+# engine_rf64, so compare against its build with REFERENCE_LEVELS='engine engine_rect'. The rectangle
+# is laid out from the L's synthesized netlist.
 REFERENCE_BUILD ?=
 REFERENCE_LEVELS ?= engine engine_rect engine_rf64
 REFERENCE_VIEWS = $(foreach view,synth.v final.v final.def dsl_tile.lef final.gds,tile/$(view)) \
   $(foreach corner,ss tt ff,tile/dsl_tile_$(corner).lib) \
-  $(foreach level,$(REFERENCE_LEVELS),$(foreach view,synth.v final.v final.def dsl_engine.lef final.gds,$(level)/$(view)))
+  $(foreach level,$(REFERENCE_LEVELS),$(if $(filter engine_rect,$(level)),,$(level)/synth.v) \
+    $(foreach view,final.v final.def dsl_engine.lef final.gds,$(level)/$(view)))
 .PHONY: release-compare release-compare-cut
 release-compare: tile $(REFERENCE_LEVELS)
 	@test -n "$(REFERENCE_BUILD)" || { echo "release-compare: set REFERENCE_BUILD to another build folder"; exit 1; }
