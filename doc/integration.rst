@@ -443,7 +443,7 @@ Long done pulse (release 1.4)
 Release 1.4 adds configuration bit 69, ``long_done``, which makes ``done`` two ``clk_core`` cycles long, so that an
 event unit sampling ``done`` at every second edge cannot miss it. The bit resets to 0, a core reset clears it and a
 fabric reset keeps it. A chip that never sets it sees the 1.3 pulse bit for bit. With the bit set, the pulse starts
-in the cycle where the 1.3 pulse starts. Two runs' pulses have at least 73 low cycles between them at 0.833 ns (69
+in the cycle where the 1.3 pulse starts. Two runs' pulses have at least 73 low cycles between them at 0.833 ns (68
 at 0.889 ns), because the spacing is set by the run's egress words on ``clk_fab``.
 
 The change is a metal-only ECO on the 1.3 engine, built from four of the hub's spare clusters, and the tile does not

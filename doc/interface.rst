@@ -134,6 +134,10 @@ Normal operation
 The ingress FIFO holds 128 beats and the egress FIFO 128 words. ``in_ready`` falls only when the ingress FIFO is
 full or the ports are closed by a reset.
 
+The host must keep taking egress words while it sends. Packets behind a run wait for it, so with ``out_ready``
+held low a run of more words than the egress FIFO holds cannot finish, and ``in_ready`` stays low once 131 beats
+have followed the run packet, until the host takes words again.
+
 Done pulse
 ----------
 
@@ -158,7 +162,8 @@ hold in functional mode and are derived from the RTL, not measured.
      - at least 75 ``clk_core`` cycles at 0.833 ns, so two long pulses have at least 73 low cycles between them
    * - Reset
      - low from the third ``clk_core`` edge of either reset, in either cycle of a long pulse, with no second
-       cycle after the reset
+       cycle after the reset. A pulse that has not risen before the third ``clk_core`` edge of a reset is lost,
+       and no pulse comes for its run after the reset.
 
 The specification's section Done pulse derives these figures.
 
@@ -179,7 +184,8 @@ side is free to read, counted from the ``clk_fab`` edge that accepts the beat. T
      - Value
    * - Capacity seen by the host
      - 128 beats, the staged beat included, so ``in_ready`` falls after the edge that accepts the beat that fills
-       the 128th entry
+       the 128th entry. The core side holds up to three beats more (the two output slots and a header that waits
+       behind a run), so up to 131 beats can be accepted after a run packet while the packet behind it waits.
    * - Throughput
      - one beat a ``clk_fab`` cycle while ``in_ready`` is high
    * - Acceptance to the write into the FIFO
@@ -188,6 +194,11 @@ side is free to read, counted from the ``clk_fab`` edge that accepts the beat. T
      - 2.999 to 3.832 ns (the third ``clk_core`` edge after the write)
    * - Acceptance to the word offered to the packet parser
      - 3.832 to 4.665 ns (the fourth ``clk_core`` edge after the write)
+   * - Word offered to the parser to a configuration in force, with no run ahead
+     - two ``clk_core`` edges
+   * - Word offered to the parser to a load's first row written, with no run ahead and its first payload beat
+       waiting
+     - five ``clk_core`` edges, then one row a ``clk_core`` cycle, the lower row of each beat first
    * - Read on the core side to ``in_ready`` rising in a full FIFO
      - the third ``clk_fab`` edge after the read
    * - Beats dropped after a reset, before the first header
@@ -220,8 +231,9 @@ Where requests meet
      - Both compute that direction's term, and the sum counts it twice.
    * - Configuration that changes ``long_done`` while an earlier run's ``done`` is still to come (new in 1.4)
      - The pulse takes the value in force during its first cycle. A configuration waiting behind a run takes
-       effect before that run's ``done`` rises, so it sets that pulse's length, and with ``out_ready`` held low
-       the length of every earlier pulse still to come.
+       effect before that run's ``done`` rises, so it sets that pulse's length. With ``out_ready`` held low it
+       also sets the length of every earlier pulse still to come, provided the words of every earlier run fit
+       in the egress FIFO together.
    * - Egress back-pressure (``out_ready`` low)
      - The egress FIFO fills, the tiles stall before starting a site that has no room, and no word is lost or
        repeated. Results are the same as without back-pressure, also across a boundary between runs with
@@ -237,8 +249,9 @@ Where requests meet
      - A beat accepted before the ports close may be lost with the FIFO, a beat still in the ingress stage
        included. No beat is accepted after they close.
    * - First beats after a reset
-     - The ports reopen when both sides have left reset. Beats are then accepted and dropped until a beat with
-       ``in_first`` high arrives, which is taken as a header.
+     - The ports reopen when both sides have left reset, and ``in_ready`` rises within ten ``clk_fab`` cycles
+       after the later reset is released, in functional mode. Beats are then accepted and dropped until a beat
+       with ``in_first`` high arrives, which is taken as a header.
 
 Resets
 ------

@@ -143,62 +143,62 @@ The halving of ``C[d0]`` is dense because the source sites alternate in parity a
    * - Extents (x y z t)
      - Order
      - Q1, Q2
-     - Largest row used
+     - Largest row of the box (read by runs)
      - Most tiles on one bank
    * - 2 2 2 2
      - x y z t
      - 5, 4
-     - 179
+     - 179 (167)
      - 2
    * - 2 2 2 4
      - t x y z
      - 5, 4
-     - 179
+     - 179 (167)
      - 2
    * - 2 2 4 2
      - z x y t
      - 5, 4
-     - 179
+     - 179 (167)
      - 2
    * - 2 2 4 4
      - z t x y
      - 7, 4
-     - 251
+     - 251 (233)
      - 2
    * - 2 4 2 2
      - y x z t
      - 5, 4
-     - 179
+     - 179 (167)
      - 2
    * - 2 4 2 4
      - y t x z
      - 7, 4
-     - 251
+     - 251 (233)
      - 2
    * - 2 4 4 2
      - y z x t
      - 7, 4
-     - 251
+     - 251 (233)
      - 2
    * - 4 2 2 2
      - x y z t
      - 5, 4
-     - 179
+     - 179 (167)
      - 2
    * - 4 2 2 4
      - x t y z
      - 7, 4
-     - 251
+     - 251 (233)
      - 2
    * - 4 2 4 2
      - x z y t
      - 7, 4
-     - 251
+     - 251 (233)
      - 2
    * - 4 4 2 2
      - x y z t
      - 7, 4
-     - 251
+     - 251 (233)
      - 2
 
 In every shape the two tiles that share a bank are served by that bank in 12 reads per site, which fits the
@@ -469,7 +469,7 @@ Spacing of pulses (new in 1.4)
 
 Two runs' pulses never touch. The shortest run is a 2x2x2x2 block of 8 output sites, which gives 48 egress words.
 Each word leaves in a ``clk_fab`` cycle of its own, so the last word of a run leaves at least 48 x 1.333 = 64.0 ns
-after the last word of the run before it. That is 76 whole ``clk_core`` cycles of 0.833 ns (72 of 0.889 ns in
+after the last word of the run before it. That is 76 whole ``clk_core`` cycles of 0.833 ns (71 of 0.889 ns in
 1.4). The synchronizer may see the first run's pointer one cycle late and the second run's on time, so the rising
 edges of two runs' pulses are at least 75 ``clk_core`` cycles apart. A long pulse takes two of them, which leaves
 at least 73 low cycles between two long pulses, where one is needed. These figures are bounds derived from the RTL
@@ -492,8 +492,10 @@ This is the usual case for a configuration packet that waits behind a run. It ta
 run's last word is written. That word is taken at the port after the sixth ``clk_core`` edge from its write at the
 earliest, and ``done`` rises at the fifth edge after that, so the new value sets the length of that run's pulse.
 With ``out_ready`` held low a pulse waits without bound, and the new value sets the length of every earlier pulse
-still to come. A host that needs a known length for the pulse of each run changes ``long_done`` only after it has
-seen the pulses of all earlier runs.
+still to come, provided the words of every earlier run fit in the egress FIFO together (128 words). Otherwise the
+run ahead of the configuration cannot write its last word until the host takes words, so earlier pulses can come
+with the old length. A host that needs a known length for the pulse of each run changes ``long_done`` only after it
+has seen the pulses of all earlier runs.
 
 Reset during a pulse (new in 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -508,6 +510,59 @@ Tile operation
 A tile handles one doublet site in a slot of ``P = 36 / k`` enabled cycles, where ``k`` is the parameter
 ``MULTIPLIERS`` (1 to 3, planned 2). An enabled edge is a ``clk`` edge that the compute pipeline sees, that is,
 one that ``stall`` did not suppress. The hub keeps a copy of this schedule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``clk``
+     - 1
+     - ``clk_core``
+   * - ``rst_n``
+     - 1
+     - reset from the hub, active low
+   * - ``cfg_dir``
+     - 3
+     - direction code (bits [2:1] the dimension mu, bit 0 the sign)
+   * - ``site_start``
+     - 1
+     - start of a slot
+   * - ``stall``
+     - 1
+     - the next edge is not an enabled edge
+   * - ``spin_valid``
+     - 1
+     - a spinor beat is on ``spin_beat``, ``spin_phase`` and ``spin_data``
+   * - ``spin_beat``
+     - 4
+     - beat number ``b`` of the site, 0 to 11
+   * - ``spin_phase``
+     - 2
+     - quarter-turn code of the hop, taken with beat 0
+   * - ``spin_data``
+     - 64
+     - beat ``b``, that is spins ``2(b mod 2)`` and ``2(b mod 2) + 1`` of row ``b / 2`` in bits [31:0] and [63:32]
+   * - ``link_valid``
+     - 1
+     - a link element is on ``link_beat`` and ``link_data``
+   * - ``link_beat``
+     - 4
+     - element number ``e = 3 row + col`` of U as stored in the link bank, 0 to 8. A backward tile transposes
+       the matrix itself.
+   * - ``link_data``
+     - 32
+     - element ``e``, real part in bits [15:0]
+   * - ``res_valid``
+     - 1
+     - a result beat is on ``res_data``
+   * - ``res_data``
+     - 96
+     - result beat (see below)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 2, 2
+     - scan enable and two chains
 
 * ``stall`` is registered in the hub. When it is high before an edge, the compute pipeline does not see that
   edge. The input registers, the ring's write side and the link buffer's write side see every edge.
@@ -532,6 +587,12 @@ one that ``stall`` did not suppress. The hub keeps a copy of this schedule.
   exactly one cycle however long a stall lasts. Beat ``b`` holds spins ``2(b mod 2)`` and ``2(b mod 2) + 1`` of
   row ``b / 2``, the first in bits [47:0] and the second in bits [95:48], each a 24-bit complex value.
 * While ``rst_n_q`` is low every clock-gate enable is forced on.
+* In simulation the tile asserts the rules of its ports once it has seen a reset of the hub. Its units arm their
+  checks at the first low ``rst_n_q`` from their third ``clk`` edge on, because the two reset registers ahead of it
+  can start low in a random start state while the hub runs. The checks are ``spin_beat`` below 12 and
+  ``link_beat`` below 9 with their valid bits, ``site_start`` at an enabled edge of a busy tile only in the last
+  cycle of its slot, ``res_valid`` only after an enabled edge of the emit cycles, and no two result beats in a row
+  with the same beat number. Synthesis drops them.
 * Each lane half selects its link operand by a register of its own (``operand_high``, new in 2.0), which holds
   the value of ``cycle[1]`` and is loaded at the same edges. At three multipliers these are six registers in
   place of one signal with a buffer tree ahead of the multipliers. The schedule does not change.
@@ -755,6 +816,7 @@ Resets
 * While the core reset is active every clock-gate enable is forced on, so registers behind a closed gate see it.
   The ingress stage's gates are the exception. The push alone enables them, and the data flops behind them have
   no reset.
+* A load that a reset cuts has written a prefix of its rows, in row order, and no other row.
 * Each raw reset must be held low for at least four cycles of the slower clock: 5.33 ns in func mode and 40 ns in
   shift mode.
 
