@@ -40,7 +40,9 @@ findings on the built design at closure.
      - high
      - ``res_valid`` comes from a register on the free clock loaded with valid and enable, so each beat is valid
        for one cycle. The write sides of the ring and the link buffer do not stop.
-     - RTL assertion at the engine on every tile's ``res_valid``; ``test=backpressure`` (300 cycles from each beat of a site)
+     - RTL assertions in the tile's sequencer that each result beat follows an enabled edge of the emit cycles
+       and differs from the beat before, and at the engine that no beat follows a stalled edge;
+       ``test=backpressure`` (300 cycles from each beat of a site); ``make tile-checks-cut``
    * - R5
      - Each reset reached only its own domain, so a fabric reset alone left a stale read pointer, and a core
        reset left ``in_ready`` high with the parser in reset.

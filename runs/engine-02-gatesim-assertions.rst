@@ -12,14 +12,15 @@ is itself random until the raw reset has passed the synchronizers and the four-c
 the assertions judged random inputs. No register can tell a tile that a reset has been seen, because it starts
 random too.
 
-Fix (an RTL change after the freeze, for this failing check): the five assertions inside the tile were removed.
-The ranges of ``spin_beat`` and ``link_beat`` and the start rule are checked at their source by the gather's own
-assertions. The result-beat rule of finding R4 moved to the engine top, where it is written on the tile ports:
-a tile whose edge the stall suppressed presents no beat in the next cycle. It is disabled while the core reset or
-hold is active, and the hub's registers that it reads are simulated as a netlist in the engine's gatesim, so it
-does not run there.
+Fix (an RTL change after the freeze, for this failing check): the five assertions inside the tile were removed. No
+other assertion bounded ``spin_beat`` or ``link_beat`` or held ``site_start`` to the end of a slot, so the removal
+weakened the checks. The five are back in the tile, armed only after a reset that the hub's own reset explains (run
+record Tile checks restored). The result-beat rule of finding R4 was written again at the engine top, on the tile
+ports: a tile whose edge the stall suppressed presents no beat in the next cycle. It is disabled while the core
+reset or hold is active, and the hub's registers that it reads are simulated as a netlist in the engine's gatesim,
+so it does not run there.
 
-The moved assertion was seen to fail on a copy of the design in which ``res_valid`` ignores the stall::
+The engine's assertion was seen to fail on a copy of the design in which ``res_valid`` ignores the stall::
 
     fail run/test=conflict: %Error: dsl_engine.sv:539: Assertion failed in dsl_engine_tb.dut.g_beat_check[0].beat_once
 

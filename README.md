@@ -25,7 +25,9 @@ The figures come from whole `--record` runs of the sign-off command: the tile's 
 the rectangle's from 2.1's, and the derivative's from the run on the layout of 0351d5a. One run of `make signoff THREADS=8` on a clean checkout of the release commit 8143c37 with an empty build
 folder then built all four levels from RTL, gave SIGNOFF PASS at `tile`, `engine`, `engine_rect` and `engine_rf64`
 with the sign-off command's release bars, and passed every own check at the three engines in 7,702 s
-(`runs/release-08.rst`).
+(`runs/release-08.rst`). After the tile's checks were restored, `make signoff THREADS=8` on f9bc0fb with an empty
+build folder gave SIGNOFF PASS at all four levels with the release bars again, with every own check passing, in
+4,651 s on another machine (`runs/tile-03-checks.rst`).
 
 | Target | Specification | Tile | L (2.0) | Rectangle (2.1) | 64-word files (2.2) |
 |---|---|---|---|---|---|
@@ -71,7 +73,8 @@ build of 2.1 (commit ae8c340), byte for byte, GDS files but for their date recor
 again for the shared change beyond the release run. The release build's derivative (DEF, LEF and netlist) is byte
 for byte the layout whose figures were recorded.
 
-To rebuild release 2.1 as it was released:
+Against a build of 2.1, which has no derivative, `make release-compare` needs
+`REFERENCE_LEVELS='engine engine_rect'`. To rebuild release 2.1 as it was released:
 
     git worktree add ../yerres-2.1 ae8c340
     cd ../yerres-2.1 && make signoff THREADS=8
@@ -95,6 +98,9 @@ Closed:
 - Hub hold repair within the bar at the derivative: 604 cells against 630.
 - `make handoff` and `make handoff-readback` cover the derivative, and the integration notes have a section for
   the second lot.
+- The tile asserts its port rules again in simulation: beat index ranges, the start rule and the two result beat
+  rules, armed once the tile has seen a reset of the hub. Five faulty copies, each stopped by one of them, run in
+  CI (`make tile-checks-cut`). They stay quiet in every sign-off run, gatesim from random starts included.
 
 Open and weak points:
 
@@ -121,6 +127,8 @@ Open and weak points:
   the L and the rectangle keep the repair that buffers every net over a macro, to stay byte-equal to 2.1.
 - CI takes 1,382 s on an idle machine (clean clone of df71a76), within 1,800 s but over the aim of about 20
   minutes; the sign-off command's function checks and mutant draws take about 800 s of it.
+- The hub's gather assertions are disabled only by the hub's own reset, so they fire before it when the hub's RTL
+  starts from random states (12 of 24 probe runs). No sign-off or project run starts the hub's RTL at random.
 - Carried from 2.1: the rectangle's thin FF hold and 0.83% drop; no placement rule for the bank data and hold
   registers; the L's stall replicas 6 of 8 and its scan enable blind spot; thin L setup at its scan inputs
   (+8.1 ps); the tile hold bar from a measured count; the reset-run and FIFO enable faults caught only by bound
@@ -131,8 +139,10 @@ Open and weak points:
 The locked limits plan 54,000 cells at the tile and 38,000 at each engine, twice the requirements' estimates; the
 size checks pass against them, and the specification gives the built sizes.
 
-Release 2.2 changes one RTL file at one level: the register file wrapper of `engine_rf64`. The RTL of the tile,
-the L and the rectangle was last changed by release 2.0 (9769d39).
+Release 2.2 changes one RTL file at one level: the register file wrapper of `engine_rf64`. The logic of the tile,
+the L and the rectangle was last changed by release 2.0 (9769d39). After 2.2 the tile's RTL gained back its five
+simulation checks (beat index ranges, the start rule and the two result beat rules), which synthesis drops: the
+builds before and after are byte-equal in 22 views of the four levels (`runs/tile-03-checks.rst`).
 
 ## Older releases
 
@@ -165,18 +175,18 @@ The test command, run by the landing checks:
 
     make ci
 
-It runs the sign-off command's function checks (design, bench, coverage, mutants) at the tile and the engine,
-the `long_done` test's cuts, the engine's cases bench with its cuts, the ingress FIFO's own bench with its cuts and
-mutant draw on the one-macro wrapper and on the halves (`make ingress-bench-rf64`, `make ingress-halves-cut`,
-`make ingress-mutants-rf64`), the wrapper's port equivalence with its cut, the flow of the tile and of all three
-engines through global placement with an equivalence proof of each netlist there, the early sign-off of all four
-placed levels side by side, the project's floorplan (with the rectangle's cut), channel, scan and Vt checks, the
-clock tree check's cut, the LEF comparison's cut, the release comparison's cut and the mutant draw over the units
-that 2.0 changed. It passed on a clean clone of df71a76 with an empty HOME in 1,382 s on an otherwise idle machine,
-within 1,800 s but over the requirements' aim of about 20 minutes. By the sign-off command's own timings, its
-function checks at the tile and the engine took about 490 s, the four early runs side by side about 245 s, the
-mutant draw over 2.0's units about 230 s and the two ingress draws about 90 s; the flows to placement with their
-equivalence proofs, the benches, cuts and own checks took the remaining 330 s or so.
+It runs the sign-off command's function checks (design, bench, coverage, mutants) at the tile and the engine, the
+`long_done` test's cuts, the tile checks' cuts, the engine's cases bench with its cuts, the ingress FIFO's own bench
+with its cuts and mutant draw on the one-macro wrapper and on the halves (`make ingress-bench-rf64`,
+`make ingress-halves-cut`, `make ingress-mutants-rf64`), the wrapper's port equivalence with its cut, the flow of
+the tile and of all three engines through global placement with an equivalence proof of each netlist there, the early
+sign-off of all four placed levels side by side, the project's floorplan (with the rectangle's cut), channel, scan
+and Vt checks, the clock tree check's cut, the LEF comparison's cut, the release comparison's cut and the mutant
+draw over the units that 2.0 changed. It passed on a clean clone of df71a76 with an empty HOME in 1,382 s on an
+otherwise idle machine, within 1,800 s but over the requirements' aim of about 20 minutes. By the sign-off command's
+own timings, its function checks at the tile and the engine took about 490 s, the four early runs side by side about
+245 s, the mutant draw over 2.0's units about 230 s and the two ingress draws about 90 s; the flows to placement
+with their equivalence proofs, the benches, cuts and own checks took the remaining 330 s or so.
 
     make tile            # tile to GDS, LEF and SS/TT/FF Liberty under build/tile
     make engine          # the tile, then the L to GDS, LEF and Liberty under build/engine
@@ -189,7 +199,8 @@ equivalence proofs, the benches, cuts and own checks took the remaining 330 s or
     make handoff-readback
     make size-report     # cells by unit, what layout added with its area, and the hold repair goals
     make lef-compare     # the L's and the derivative's LEF and the rectangle's south row against 1.4's, the tile's pin rows
-    make release-compare REFERENCE_BUILD=DIR  # the tile's, the L's and the rectangle's views against a build of 2.1
+    make release-compare REFERENCE_BUILD=DIR  # every level's netlists, DEF, LEF and GDS against another build
+    make tile-checks-cut # the engine bench on five faulty copies, each stopped by one of the tile's checks
     make stall-replicas  # each tile's stall replica on the hub edge facing it, at the three engines
     make hold-causes-trial  # the derivative's hold cells by cause after the clock tree, on placement wires
     make regfile-split-equivalence  # the two-half wrapper against the one-macro wrapper at its ports
