@@ -125,8 +125,9 @@ Open and weak points:
   cell.
 - The derivative's flow holds its design repair to nets that miss a limit, and its scan enable repair to its tree;
   the L and the rectangle keep the repair that buffers every net over a macro, to stay byte-equal to 2.1.
-- CI takes 1,382 s on an idle machine (clean clone of df71a76), within 1,800 s but over the aim of about 20
-  minutes; the sign-off command's function checks and mutant draws take about 800 s of it.
+- CI takes 950 s on an idle machine (clean clone of baff9eb), within the aim of about 20 minutes, but took
+  1,382 s on the machine of release 2.2 (df71a76), where the sign-off command's function checks and mutant draws
+  took about 800 s of it.
 - The hub's gather assertions are disabled only by the hub's own reset, so they fire before it when the hub's RTL
   starts from random states (12 of 24 probe runs). No sign-off or project run starts the hub's RTL at random.
 - Carried from 2.1: the rectangle's thin FF hold and 0.83% drop; no placement rule for the bank data and hold
@@ -182,11 +183,11 @@ with its cuts and mutant draw on the one-macro wrapper and on the halves (`make 
 the tile and of all three engines through global placement with an equivalence proof of each netlist there, the early
 sign-off of all four placed levels side by side, the project's floorplan (with the rectangle's cut), channel, scan
 and Vt checks, the clock tree check's cut, the LEF comparison's cut, the release comparison's cut and the mutant
-draw over the units that 2.0 changed. It passed on a clean clone of df71a76 with an empty HOME in 1,382 s on an
-otherwise idle machine, within 1,800 s but over the requirements' aim of about 20 minutes. By the sign-off command's
+draw over the units that 2.0 changed. It passed on a clean clone of baff9eb with an empty HOME in 950 s on an
+otherwise idle machine. On the machine of release 2.2 it took 1,382 s (df71a76). There, by the sign-off command's
 own timings, its function checks at the tile and the engine took about 490 s, the four early runs side by side about
-245 s, the mutant draw over 2.0's units about 230 s and the two ingress draws about 90 s; the flows to placement
-with their equivalence proofs, the benches, cuts and own checks took the remaining 330 s or so.
+245 s, the mutant draw over 2.0's units about 230 s and the two ingress draws about 90 s, and the flows to
+placement with their equivalence proofs, the benches, cuts and own checks the remaining 330 s or so.
 
     make tile            # tile to GDS, LEF and SS/TT/FF Liberty under build/tile
     make engine          # the tile, then the L to GDS, LEF and Liberty under build/engine
