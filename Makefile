@@ -765,6 +765,55 @@ tile-checks-cut:
 	  else tail -5 $$log; echo "tile checks cut: $(copy) did not stop on $(tile_check.$(copy))"; failed=$$((failed + 1)); fi;) \
 	  test $$failed -eq 0 || { echo "tile checks cut: $$failed faulty copies passed their check"; exit 1; }
 
+# BENCH AT ONE AND TWO MULTIPLIERS
+# The requirements accept one to three multipliers a tile, and every layout has three. The engine bench
+# runs each of its tests on copies of the sources with one and with two, which build branches of the
+# tile that three leaves out. A run passes only with BENCH PASS and the count in its first line.
+MULTIPLIERS_BENCH := $(BUILD)/multipliers_bench
+MULTIPLIERS_COUNTS := 1 2
+MULTIPLIERS_RUNS = $(call bench_field,designs/engine.json,plusargs)
+MULTIPLIERS_LINE := localparam int MULTIPLIERS = 3;
+
+# $(call multipliers_copy,folder,count[,patch])
+multipliers_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb models $(1)/ && \
+  { test "$$(grep -cF '$(MULTIPLIERS_LINE)' $(1)/rtl/common/dsl_pkg.sv)" = 1 || \
+    { echo "multipliers bench: no single line '$(MULTIPLIERS_LINE)' in rtl/common/dsl_pkg.sv"; exit 1; }; } && \
+  sed -i "s/$(MULTIPLIERS_LINE)/localparam int MULTIPLIERS = $(2);/" $(1)/rtl/common/dsl_pkg.sv && \
+  $(if $(3),patch -s -p1 --no-backup-if-mismatch -d $(1) < $(3) &&) \
+  printf '%s\n' $(foreach file,$(LONG_DONE_BENCH_FILES),$(if $(filter rtl/% tb/% models/%,$(file)),$(1)/$(file),$(file))) \
+    > $(1)/files.f
+
+# $(call multipliers_run,folder,count,test)
+multipliers_run = $(call simulate,$(1)/files.f,dsl_engine_tb,1,$(3)) > $(1)/$(subst +test=,,$(3)).log 2>&1; \
+  log=$(1)/$(subst +test=,,$(3)).log; \
+  if grep -q "^test .*, $(2) multipliers$$" $$log && tail -1 $$log | grep -q "^BENCH PASS"; \
+  then echo "multipliers bench: $(2), $(3): $$(tail -1 $$log)"; \
+  else tail -5 $$log; echo "multipliers bench: $(2), $(3) failed, log in $$log"; fi
+
+.PHONY: multipliers-bench multipliers-bench-cut
+multipliers-bench:
+	@$(foreach count,$(MULTIPLIERS_COUNTS),$(call multipliers_copy,$(MULTIPLIERS_BENCH)/$(count),$(count)) && ) true
+	@test -n "$(MULTIPLIERS_RUNS)" || { echo "multipliers bench: no runs in designs/engine.json"; exit 1; }
+	@printf '%s\n' $(foreach count,$(MULTIPLIERS_COUNTS),$(foreach run,$(MULTIPLIERS_RUNS),'$(call multipliers_run,$(MULTIPLIERS_BENCH)/$(count),$(count),$(run))')) \
+	  | xargs -d '\n' -P $(THREADS) -I {} sh -c {} > $(MULTIPLIERS_BENCH)/summary.txt
+	@sort $(MULTIPLIERS_BENCH)/summary.txt
+	@runs=$$(grep -c "^multipliers bench: .*BENCH PASS$$" $(MULTIPLIERS_BENCH)/summary.txt); \
+	  wanted=$(words $(foreach count,$(MULTIPLIERS_COUNTS),$(MULTIPLIERS_RUNS))); \
+	  test "$$runs" -eq "$$wanted" || { echo "multipliers bench: $$runs of $$wanted runs passed"; exit 1; }
+
+# A copy with a fault in the link register's turns at each count must fail the workload run.
+MULTIPLIERS_CUTS := link_turn_pairs:1 link_turn_every:2
+
+multipliers-bench-cut:
+	@failed=0; for cut in $(MULTIPLIERS_CUTS); do name=$${cut%%:*}; count=$${cut#*:}; \
+	  folder=$(MULTIPLIERS_BENCH)/cut_$$name; log=$$folder/workload.log; \
+	  $(call multipliers_copy,$$folder,$$count,tests/cases/tile_$$name.patch) || exit 1; \
+	  $(call simulate,$$folder/files.f,dsl_engine_tb,1,+test=workload) > $$log 2>&1; \
+	  if grep -q "^test .*, $$count multipliers$$" $$log && tail -1 $$log | grep -q "^BENCH FAIL"; \
+	  then echo "multipliers bench cut: $$name at $$count: $$(tail -1 $$log)"; \
+	  else tail -5 $$log; echo "multipliers bench cut: $$name at $$count did not fail"; failed=$$((failed + 1)); fi; \
+	done; test $$failed -eq 0 || { echo "multipliers bench cut: $$failed faulty copies passed"; exit 1; }
+
 # INGRESS FIFO BENCH
 # The ingress FIFO's own bench, one simulator run for each run of its unit design, with the
 # register-file row checker and the stage clock-gate checker bound in and required by +pins. Every
@@ -1003,8 +1052,8 @@ outline = $(shell sed -n 's/^$(2) //p' $(1)/reports/outline.txt 2>/dev/null)
 .PHONY: ci ci-function ci-flow ci-early ci-checks signoff signoff-tile signoff-engine signoff-engine-rect own-checks
 ci: ci-function ci-flow ci-early ci-checks ingress-bench ingress-bench-cut ingress-enables-cut ingress-mutants \
   ingress-bench-rf64 ingress-halves-cut ingress-mutants-rf64 regfile-split-equivalence regfile-split-equivalence-cut \
-  engine-cases engine-cases-cut clock-tree-cut long-done-bench-cut tile-checks-cut lef-compare-cut mutants-changed \
-  release-compare-cut
+  engine-cases engine-cases-cut clock-tree-cut long-done-bench-cut tile-checks-cut multipliers-bench \
+  multipliers-bench-cut lef-compare-cut mutants-changed release-compare-cut
 	@echo "ci: every landing check passed"
 
 # The mutant draw of the units that release 2.0 changed, with every other unit simulated as written.
