@@ -206,7 +206,8 @@ In every shape the two tiles that share a bank are served by that bank in 12 rea
 
 The configuration bit ``plain_map`` selects a plain mapping that exists to exercise the stall: the order is
 x, y, z, t with ``n = ((C[t] * (L[z] + 2) + C[z]) * (L[y] + 2) + C[y]) * ((L[x] + 2) / 2) + (C[x] >> 1)``, the
-same bank and slot rule, and up to five tiles on one bank.
+same bank and slot rule, and up to five tiles on one bank. Five tiles need 30 reads of a bank in a site, which fit
+the 36-cycle site at one multiplier, so there the plain mapping causes no stall.
 
 Link rows
 ~~~~~~~~~

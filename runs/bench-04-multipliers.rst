@@ -1,0 +1,77 @@
+Bench at one and two multipliers
+================================
+
+The requirements accept one to three multipliers a tile. Every layout has three, and every bench, gate-level and
+sign-off run elaborated the tile with ``dsl_pkg::MULTIPLIERS`` at 3. The branches that one and two multipliers
+build were never simulated: the link register's turns in the sequencer (``link_pairs``, ``link_every``) and the
+multiplier (``turn``, ``first``), the projector's half-spinor register at two multipliers (``hold``) and the half
+clock gate at one. A fault in ``link_turn`` at one multiplier (``cycle[3] || cycle[5]`` written as
+``cycle[3] && cycle[5]``) passed every test in CI.
+
+Fix
+---
+
+``make multipliers-bench`` (in CI) copies the sources twice, sets ``MULTIPLIERS`` to 1 and to 2 in the copies'
+package, and runs each of the engine bench's twelve tests on both at seed 1. A run passes only when it ends in
+BENCH PASS and its first line names the count. ``make multipliers-bench-cut`` (in CI) requires the workload run to
+fail on a copy at one multiplier with the fault above and on a copy at two with ``link_turn`` stuck low.
+
+The first run of the new target failed one test on correct RTL. The conflict test required the plain mapping to be
+slower than the skewed one, but at one multiplier a bank serves the 30 reads of five tiles within the 36-cycle
+slot and the schedule gives no conflict stall. The test now requires the plain mapping to be slower only where
+the schedule gives it conflict stalls, and the two mappings to agree within half a cycle otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Multipliers
+     - Plain mapping (cycles a site)
+     - Skewed mapping
+     - Conflict stall cycles in the schedule
+   * - 1
+     - 36.430
+     - 36.430
+     - 0
+   * - 2
+     - 25.352
+     - 18.430
+     - 875
+   * - 3
+     - 25.352
+     - 12.438
+     - 1,642
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - ``make multipliers-bench``
+     - 23 of 24 runs passed (``conflict`` at one multiplier failed on the test's expectation)
+     - 24 of 24 BENCH PASS
+   * - ``link_turn_pairs`` cut, one multiplier
+     - passed every test in CI
+     - BENCH FAIL (672 errors)
+   * - ``link_turn_every`` cut, two multipliers
+     - passed every test in CI
+     - BENCH FAIL (896 errors)
+
+The guard of the copy step was seen to fail once on a package whose count line had been changed.
+
+Faults that no port shows
+-------------------------
+
+A probe outside the repository ran 22 one-line faults in the branches that only one or two multipliers build,
+each through the workload and random tests at seed 1. 18 failed both. Four passed both:
+
+* ``link_turn`` without ``active``, at one and at two multipliers (``1'b1`` at two), and ``half_turn`` without
+  ``active`` at one. These enable the link or half-spinor register's clock in idle cycles, where its load select
+  is high and it loads its input again. The first edge of every slot loads it as well, so the data that reaches
+  the products is the same and only the clock power differs.
+* ``half_load`` stuck at ``!active`` at two multipliers, where no register reads ``half_load``.
+
+That no port shows the first three rests on this reasoning and on the two tests, not on a proof.

@@ -101,6 +101,11 @@ Closed:
 - The tile asserts its port rules again in simulation: beat index ranges, the start rule and the two result beat
   rules, armed once the tile has seen a reset of the hub. Five faulty copies, each stopped by one of them, run in
   CI (`make tile-checks-cut`). They stay quiet in every sign-off run, gatesim from random starts included.
+- The engine bench runs all twelve tests at one and at two multipliers a tile, on copies of the sources
+  (`make multipliers-bench`, in CI), so the tile's branches for those counts are simulated. Two faulty copies,
+  one at each count, fail it (`make multipliers-bench-cut`, in CI). The conflict test now expects the plain
+  mapping to be slower only where the schedule gives it stalls, which it does not at one multiplier
+  (`runs/bench-04-multipliers.rst`).
 
 Open and weak points:
 
@@ -128,6 +133,10 @@ Open and weak points:
 - CI takes 950 s on an idle machine (clean clone of baff9eb), within the aim of about 20 minutes, but took
   1,382 s on the machine of release 2.2 (df71a76), where the sign-off command's function checks and mutant draws
   took about 800 s of it.
+- At one and two multipliers the bench runs in the simulator at seed 1 only. No sign-off run, netlist simulation,
+  coverage count or mutant draw covers those counts. Three faults found by a probe there only enable a turning
+  register's clock in idle cycles and pass the bench (power only, by reasoning, not proved), and a fourth is in a
+  signal that nothing reads at two multipliers.
 - The hub's gather assertions are disabled only by the hub's own reset, so they fire before it when the hub's RTL
   starts from random states (12 of 24 probe runs). No sign-off or project run starts the hub's RTL at random.
 - Carried from 2.1: the rectangle's thin FF hold and 0.83% drop; no placement rule for the bank data and hold
@@ -177,7 +186,8 @@ The test command, run by the landing checks:
     make ci
 
 It runs the sign-off command's function checks (design, bench, coverage, mutants) at the tile and the engine, the
-`long_done` test's cuts, the tile checks' cuts, the engine's cases bench with its cuts, the ingress FIFO's own bench
+`long_done` test's cuts, the tile checks' cuts, the engine bench at one and two multipliers with its cut, the
+engine's cases bench with its cuts, the ingress FIFO's own bench
 with its cuts and mutant draw on the one-macro wrapper and on the halves (`make ingress-bench-rf64`,
 `make ingress-halves-cut`, `make ingress-mutants-rf64`), the wrapper's port equivalence with its cut, the flow of
 the tile and of all three engines through global placement with an equivalence proof of each netlist there, the early
@@ -202,6 +212,7 @@ placement with their equivalence proofs, the benches, cuts and own checks the re
     make lef-compare     # the L's and the derivative's LEF and the rectangle's south row against 1.4's, the tile's pin rows
     make release-compare REFERENCE_BUILD=DIR  # every level's netlists, DEF, LEF and GDS against another build
     make tile-checks-cut # the engine bench on five faulty copies, each stopped by one of the tile's checks
+    make multipliers-bench  # the engine bench at one and two multipliers a tile, on copies of the sources
     make stall-replicas  # each tile's stall replica on the hub edge facing it, at the three engines
     make hold-causes-trial  # the derivative's hold cells by cause after the clock tree, on placement wires
     make regfile-split-equivalence  # the two-half wrapper against the one-macro wrapper at its ports
