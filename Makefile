@@ -768,7 +768,8 @@ tile-checks-cut:
 # BENCH AT ONE AND TWO MULTIPLIERS
 # The requirements accept one to three multipliers a tile, and every layout has three. The engine bench
 # runs each of its tests on copies of the sources with one and with two, which build branches of the
-# tile that three leaves out. A run passes only with BENCH PASS and the count in its first line.
+# tile that three leaves out. A run passes only with BENCH PASS, the count in its first line and no
+# failed assertion.
 MULTIPLIERS_BENCH := $(BUILD)/multipliers_bench
 MULTIPLIERS_COUNTS := 1 2
 MULTIPLIERS_RUNS = $(call bench_field,designs/engine.json,plusargs)
@@ -785,8 +786,8 @@ multipliers_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb models $(1)/ && 
 
 # $(call multipliers_run,folder,count,test)
 multipliers_run = $(call simulate,$(1)/files.f,dsl_engine_tb,1,$(3)) > $(1)/$(subst +test=,,$(3)).log 2>&1; \
-  log=$(1)/$(subst +test=,,$(3)).log; \
-  if grep -q "^test .*, $(2) multipliers$$" $$log && tail -1 $$log | grep -q "^BENCH PASS"; \
+  status=$$?; log=$(1)/$(subst +test=,,$(3)).log; \
+  if [ $$status = 0 ] && grep -q "^test .*, $(2) multipliers$$" $$log && tail -1 $$log | grep -q "^BENCH PASS"; \
   then echo "multipliers bench: $(2), $(3): $$(tail -1 $$log)"; \
   else tail -5 $$log; echo "multipliers bench: $(2), $(3) failed, log in $$log"; fi
 
