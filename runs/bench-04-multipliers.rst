@@ -13,13 +13,16 @@ Fix
 
 ``make multipliers-bench`` (in CI) copies the sources twice, sets ``MULTIPLIERS`` to 1 and to 2 in the copies'
 package, and runs each of the engine bench's twelve tests on both at seed 1. A run passes only when it ends in
-BENCH PASS and its first line names the count. ``make multipliers-bench-cut`` (in CI) requires the workload run to
-fail on a copy at one multiplier with the fault above and on a copy at two with ``link_turn`` stuck low.
+BENCH PASS, its first line names the count and its exit status is zero. ``make multipliers-bench-cut`` (in CI)
+requires the workload run to fail on a copy at one multiplier with the fault above and on a copy at two with
+``link_turn`` stuck low.
 
-The first run of the new target failed one test on correct RTL. The conflict test required the plain mapping to be
-slower than the skewed one, but at one multiplier a bank serves the 30 reads of five tiles within the 36-cycle
-slot and the schedule gives no conflict stall. The test now requires the plain mapping to be slower only where
-the schedule gives it conflict stalls, and the two mappings to agree within half a cycle otherwise.
+The conflict test fails at one multiplier on correct RTL. It requires the plain mapping to be slower than the
+skewed one, but at one multiplier a bank serves the 30 reads of five tiles within the 36-cycle slot, and the
+stall breakdown gives the plain mapping no conflict stall. Every other check of the run passes. The bench is
+locked, so the project cannot change the test. The run stays in as a listed miss: the target requires it to end
+in BENCH FAIL with exactly that one error, so a data error in the same run still fails the target, and so does a
+corrected test that passes.
 
 .. list-table::
    :header-rows: 1
@@ -27,19 +30,23 @@ the schedule gives it conflict stalls, and the two mappings to agree within half
    * - Multipliers
      - Plain mapping (cycles a site)
      - Skewed mapping
-     - Conflict stall cycles in the schedule
+     - Plain conflict stall cycles
+     - Conflict test
    * - 1
      - 36.430
      - 36.430
      - 0
+     - BENCH FAIL (1 errors), listed miss
    * - 2
      - 25.352
      - 18.430
      - 875
+     - BENCH PASS
    * - 3
      - 25.352
      - 12.438
      - 1,642
+     - BENCH PASS
 
 Results
 -------
@@ -51,8 +58,8 @@ Results
      - Before
      - After
    * - ``make multipliers-bench``
-     - 23 of 24 runs passed (``conflict`` at one multiplier failed on the test's expectation)
-     - 24 of 24 BENCH PASS
+     - not run
+     - 23 of 24 runs BENCH PASS, the conflict test at one multiplier a listed miss
    * - ``link_turn_pairs`` cut, one multiplier
      - passed every test in CI
      - BENCH FAIL (672 errors)
@@ -60,7 +67,8 @@ Results
      - passed every test in CI
      - BENCH FAIL (896 errors)
 
-The guard of the copy step was seen to fail once on a package whose count line had been changed.
+The target was seen to fail on a package whose count line had been changed, on a bench whose conflict test passes
+at one multiplier, and on the sources with the first cut's fault (12 of 24 runs passed).
 
 Faults that no port shows
 -------------------------

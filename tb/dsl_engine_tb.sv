@@ -71,7 +71,6 @@ package dsl_bench_pkg;
     int           out_ready_allow;        // transfers still allowed, or -1 for no limit
     bit           out_ready_held;         // out_ready has been low since the series began
     real          word_time [$];          // when each word of a measured series was taken
-    int           series_conflict_stalls; // conflict stall cycles that the schedule gives the last series
     bit           record_words;
     longint       watch_word;
     real          watch_time;
@@ -747,7 +746,6 @@ package dsl_bench_pkg;
       slots = sites * model.period();
       conflict_sites = dsl_model::conflict_sites(cfg, 1'b0) + dsl_model::conflict_sites(cfg, 1'b1);
       conflict_stalls = model.steady_stalls() - open_banks.steady_stalls();
-      series_conflict_stalls = conflict_stalls;
       total = int'(last_done_cycle - header_cycle[first_packet]);
       if (word_time.size() != 6 * sites) begin
         fail($sformatf("%0d words timed for a series of %0d sites", word_time.size(), sites));
@@ -1487,7 +1485,6 @@ module dsl_engine_tb;
   task automatic test_conflict();
     real plain_cycles;
     real skewed_cycles;
-    int plain_conflict_stalls;
     int most;
     bench.wanted_config = bench.random_config(4'b1100, 1'b1, 5);
     most = dsl_model::most_tiles_on_bank(bench.wanted_config, 1'b0);
@@ -1503,7 +1500,6 @@ module dsl_engine_tb;
     bench.send_run(1'b1);
     wait_idle(40000.0);
     measure_runs(4, "plain_", plain_cycles);
-    plain_conflict_stalls = bench.series_conflict_stalls;
 
     // conflict stalls mixed with egress back-pressure
     bench.out_ready_percent = 45;
@@ -1554,15 +1550,10 @@ module dsl_engine_tb;
     wait_idle(40000.0);
     measure_runs(4, "", skewed_cycles);
 
-    // The plain mapping must be slower only where the schedule gives it conflict stalls. With one
-    // multiplier, a bank serves the 30 reads of five tiles within the 36-cycle slot and no site waits.
     $display("FIGURE conflict_site_cycles %0.3f", plain_cycles);
-    $display("conflict: %0.3f cycles a site with the plain mapping, %0.3f skewed, %0d conflict stall cycles in the schedule",
-             plain_cycles, skewed_cycles, plain_conflict_stalls);
-    if (plain_conflict_stalls > 0 && !(plain_cycles > skewed_cycles + 0.5))
+    $display("conflict: %0.3f cycles a site with the plain mapping, %0.3f skewed", plain_cycles, skewed_cycles);
+    if (!(plain_cycles > skewed_cycles + 0.5))
       bench.fail("the plain mapping is not slower than the skewed mapping");
-    if (plain_conflict_stalls == 0 && (plain_cycles > skewed_cycles + 0.5 || skewed_cycles > plain_cycles + 0.5))
-      bench.fail("the plain mapping, with no conflict stall in the schedule, does not take the time of the skewed mapping");
   endtask
 
   // TEST: BACKPRESSURE
