@@ -17,12 +17,12 @@ BENCH PASS, its first line names the count and its exit status is zero. ``make m
 requires the workload run to fail on a copy at one multiplier with the fault above and on a copy at two with
 ``link_turn`` stuck low.
 
-The conflict test fails at one multiplier on correct RTL. It requires the plain mapping to be slower than the
-skewed one, but at one multiplier a bank serves the 30 reads of five tiles within the 36-cycle slot, and the
-stall breakdown gives the plain mapping no conflict stall. Every other check of the run passes. The bench is
-locked, so the project cannot change the test. The run stays in as a listed miss: the target requires it to end
-in BENCH FAIL with exactly that one error, so a data error in the same run still fails the target, and so does a
-corrected test that passes.
+The conflict test fails at one multiplier on correct RTL. It requires the plain mapping to be slower than the skewed
+one, but at one multiplier a bank serves the 30 reads of five tiles within the 36-cycle slot, and the stall
+breakdown gives the plain mapping no conflict stall. Every other check of the run passes. The bench is locked. A
+copy with the test corrected failed the sign-off command's lock check, so the project's bench stays equal to the
+locked one. The run stays in as a listed miss: the target requires it to end in BENCH FAIL with exactly that one
+error, so a data error in the same run still fails the target, and so does a corrected test that passes.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +69,18 @@ Results
 
 The target was seen to fail on a package whose count line had been changed, on a bench whose conflict test passes
 at one multiplier, and on the sources with the first cut's fault (12 of 24 runs passed).
+
+Sign-off
+--------
+
+No sign-off input changed. ``make signoff THREADS=8`` on 6962555, on a build of the same sources, gave SIGNOFF PASS
+at ``tile``, ``engine``, ``engine_rect`` and ``engine_rf64`` with the release bars and passed every own check, in
+6,290 s::
+
+    SIGNOFF PASS tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS engine: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS engine_rect: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS engine_rf64: 31 passed; not applicable: frozen, antenna, faults
 
 Faults that no port shows
 -------------------------

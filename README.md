@@ -27,7 +27,9 @@ folder then built all four levels from RTL, gave SIGNOFF PASS at `tile`, `engine
 with the sign-off command's release bars, and passed every own check at the three engines in 7,702 s
 (`runs/release-08.rst`). After the tile's checks were restored, `make signoff THREADS=8` on f9bc0fb with an empty
 build folder gave SIGNOFF PASS at all four levels with the release bars again, with every own check passing, in
-4,651 s on another machine (`runs/tile-03-checks.rst`).
+4,651 s on another machine (`runs/tile-03-checks.rst`). With the bench at one and two multipliers added to CI,
+`make signoff THREADS=8` on 6962555 gave SIGNOFF PASS at all four levels with the release bars, and every own
+check passed, in 6,290 s on a third machine (`runs/bench-04-multipliers.rst`).
 
 | Target | Specification | Tile | L (2.0) | Rectangle (2.1) | 64-word files (2.2) |
 |---|---|---|---|---|---|
@@ -128,9 +130,10 @@ Open and weak points:
   cell.
 - The derivative's flow holds its design repair to nets that miss a limit, and its scan enable repair to its tree;
   the L and the rectangle keep the repair that buffers every net over a macro, to stay byte-equal to 2.1.
-- CI takes 950 s on an idle machine (clean clone of baff9eb), within the aim of about 20 minutes, but took
-  1,382 s on the machine of release 2.2 (df71a76), where the sign-off command's function checks and mutant draws
-  took about 800 s of it.
+- CI took 1,270 s on a clean clone of 6962555, on the machine of the 6,290 s sign-off run, which is 70 s over the
+  aim of about 20 minutes. The two targets at one and two multipliers take 26 s of it. On another idle machine it
+  took 950 s (baff9eb), and on the machine of release 2.2 1,382 s (df71a76), where the sign-off command's function
+  checks and mutant draws took about 800 s.
 - The locked bench's conflict test fails at one multiplier (listed miss, BENCH FAIL with 1 error). It requires the
   plain mapping to be slower than the skewed one, but at one multiplier a bank serves the 30 reads of five tiles
   within the 36-cycle slot, so both take 36.430 cycles a site. Every other check of that run passes, and
@@ -189,17 +192,17 @@ The test command, run by the landing checks:
 
 It runs the sign-off command's function checks (design, bench, coverage, mutants) at the tile and the engine, the
 `long_done` test's cuts, the tile checks' cuts, the engine bench at one and two multipliers with its cut, the
-engine's cases bench with its cuts, the ingress FIFO's own bench
-with its cuts and mutant draw on the one-macro wrapper and on the halves (`make ingress-bench-rf64`,
-`make ingress-halves-cut`, `make ingress-mutants-rf64`), the wrapper's port equivalence with its cut, the flow of
-the tile and of all three engines through global placement with an equivalence proof of each netlist there, the early
-sign-off of all four placed levels side by side, the project's floorplan (with the rectangle's cut), channel, scan
-and Vt checks, the clock tree check's cut, the LEF comparison's cut, the release comparison's cut and the mutant
-draw over the units that 2.0 changed. It passed on a clean clone of baff9eb with an empty HOME in 950 s on an
-otherwise idle machine. On the machine of release 2.2 it took 1,382 s (df71a76). There, by the sign-off command's
-own timings, its function checks at the tile and the engine took about 490 s, the four early runs side by side about
-245 s, the mutant draw over 2.0's units about 230 s and the two ingress draws about 90 s, and the flows to
-placement with their equivalence proofs, the benches, cuts and own checks the remaining 330 s or so.
+engine's cases bench with its cuts, the ingress FIFO's own bench with its cuts and mutant draw on the one-macro
+wrapper and on the halves (`make ingress-bench-rf64`, `make ingress-halves-cut`, `make ingress-mutants-rf64`), the
+wrapper's port equivalence with its cut, the flow of the tile and of all three engines through global placement with
+an equivalence proof of each netlist there, the early sign-off of all four placed levels side by side, the project's
+floorplan (with the rectangle's cut), channel, scan and Vt checks, the clock tree check's cut, the LEF comparison's
+cut, the release comparison's cut and the mutant draw over the units that 2.0 changed. It passed on a clean clone of
+6962555 with an empty HOME in 1,270 s, and on a clean clone of baff9eb in 950 s on another idle machine. On the
+machine of release 2.2 it took 1,382 s (df71a76). There, by the sign-off command's own timings, its function checks
+at the tile and the engine took about 490 s, the four early runs side by side about 245 s, the mutant draw over
+2.0's units about 230 s and the two ingress draws about 90 s, and the flows to placement with their equivalence
+proofs, the benches, cuts and own checks the remaining 330 s or so.
 
     make tile            # tile to GDS, LEF and SS/TT/FF Liberty under build/tile
     make engine          # the tile, then the L to GDS, LEF and Liberty under build/engine
