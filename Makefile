@@ -784,22 +784,12 @@ multipliers_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl tb models $(1)/ && 
   printf '%s\n' $(foreach file,$(LONG_DONE_BENCH_FILES),$(if $(filter rtl/% tb/% models/%,$(file)),$(1)/$(file),$(file))) \
     > $(1)/files.f
 
-# The conflict test requires the plain mapping to be slower than the skewed one. At one multiplier a
-# bank serves the 30 reads of five tiles within the 36-cycle slot, so no mapping stalls and the run
-# fails that check alone. It is a listed miss, which must end in BENCH FAIL with that one error.
-MULTIPLIERS_MISSES := 1:+test=conflict
-MULTIPLIERS_MISS_LINE := the plain mapping is not slower than the skewed mapping
-
 # $(call multipliers_run,folder,count,test)
 multipliers_run = $(call simulate,$(1)/files.f,dsl_engine_tb,1,$(3)) > $(1)/$(subst +test=,,$(3)).log 2>&1; \
   status=$$?; log=$(1)/$(subst +test=,,$(3)).log; \
-  if [ $$status = 0 ] && grep -q "^test .*, $(2) multipliers$$" $$log && \
-    $(call $(if $(filter $(2):$(3),$(MULTIPLIERS_MISSES)),multipliers_miss,multipliers_pass),$(2),$(3)); \
+  if [ $$status = 0 ] && grep -q "^test .*, $(2) multipliers$$" $$log && tail -1 $$log | grep -q "^BENCH PASS"; \
+  then echo "multipliers bench: $(2), $(3): $$(tail -1 $$log)"; \
   else tail -5 $$log; echo "multipliers bench: $(2), $(3) failed, log in $$log"; fi
-multipliers_pass = tail -1 $$log | grep -q "^BENCH PASS"; \
-  then echo "multipliers bench: $(1), $(2): $$(tail -1 $$log)"
-multipliers_miss = tail -1 $$log | grep -qx "BENCH FAIL (1 errors)" && grep -q "^ERROR .*: $(MULTIPLIERS_MISS_LINE)$$" $$log; \
-  then echo "multipliers bench: $(1), $(2): listed miss, $$(tail -1 $$log): $(MULTIPLIERS_MISS_LINE)"
 
 .PHONY: multipliers-bench multipliers-bench-cut
 multipliers-bench:
@@ -808,12 +798,10 @@ multipliers-bench:
 	@printf '%s\n' $(foreach count,$(MULTIPLIERS_COUNTS),$(foreach run,$(MULTIPLIERS_RUNS),'$(call multipliers_run,$(MULTIPLIERS_BENCH)/$(count),$(count),$(run))')) \
 	  | xargs -d '\n' -P $(THREADS) -I {} sh -c {} > $(MULTIPLIERS_BENCH)/summary.txt
 	@sort $(MULTIPLIERS_BENCH)/summary.txt
-	@runs=$$(grep -c "^multipliers bench: .*BENCH PASS$$" $(MULTIPLIERS_BENCH)/summary.txt); \
-	  misses=$$(grep -c "^multipliers bench: .*: listed miss, " $(MULTIPLIERS_BENCH)/summary.txt); \
+	@runs=$$(grep -c "^multipliers bench: .*BENCH PASS" $(MULTIPLIERS_BENCH)/summary.txt); \
 	  wanted=$(words $(foreach count,$(MULTIPLIERS_COUNTS),$(MULTIPLIERS_RUNS))); \
-	  test "$$misses" -eq $(words $(MULTIPLIERS_MISSES)) && test "$$((runs + misses))" -eq "$$wanted" || \
-	    { echo "multipliers bench: $$runs of $$wanted runs passed, $$misses of $(words $(MULTIPLIERS_MISSES)) listed misses as listed"; exit 1; }
-	@echo "multipliers bench: $(words $(MULTIPLIERS_MISSES)) listed miss: $(MULTIPLIERS_MISSES)"
+	  test "$$runs" -eq "$$wanted" || { echo "multipliers bench: $$runs of $$wanted runs passed"; exit 1; }; \
+	  echo "multipliers bench: all $$wanted runs passed"
 
 # A copy with a fault in the link register's turns at each count must fail the workload run.
 MULTIPLIERS_CUTS := link_turn_pairs:1 link_turn_every:2

@@ -1552,8 +1552,13 @@ module dsl_engine_tb;
 
     $display("FIGURE conflict_site_cycles %0.3f", plain_cycles);
     $display("conflict: %0.3f cycles a site with the plain mapping, %0.3f skewed", plain_cycles, skewed_cycles);
-    if (!(plain_cycles > skewed_cycles + 0.5))
+
+    // At one multiplier a bank serves the 30 reads of five tiles within the 36-cycle site, so the
+    // plain mapping waits for no bank and takes the time of the skewed one.
+    if (dsl_pkg::MULTIPLIERS > 1 && !(plain_cycles > skewed_cycles + 0.5))
       bench.fail("the plain mapping is not slower than the skewed mapping");
+    if (dsl_pkg::MULTIPLIERS == 1 && (plain_cycles > skewed_cycles + 0.5 || skewed_cycles > plain_cycles + 0.5))
+      bench.fail("the plain mapping at one multiplier does not take the time of the skewed mapping");
   endtask
 
   // TEST: BACKPRESSURE
