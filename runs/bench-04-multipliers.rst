@@ -17,12 +17,19 @@ BENCH PASS, its first line names the count and its exit status is zero. ``make m
 requires the workload run to fail on a copy at one multiplier with the fault above and on a copy at two with
 ``link_turn`` stuck low.
 
-The conflict test fails at one multiplier on correct RTL. It requires the plain mapping to be slower than the skewed
-one, but at one multiplier a bank serves the 30 reads of five tiles within the 36-cycle slot, and the stall
-breakdown gives the plain mapping no conflict stall. Every other check of the run passes. The bench is locked. A
-copy with the test corrected failed the sign-off command's lock check, so the project's bench stays equal to the
-locked one. The run stays in as a listed miss: the target requires it to end in BENCH FAIL with exactly that one
-error, so a data error in the same run still fails the target, and so does a corrected test that passes.
+The conflict test at one multiplier
+-----------------------------------
+
+At one multiplier a bank serves the 30 reads of five tiles within the 36-cycle slot, so the plain mapping causes
+no conflict stall and takes the time of the skewed one. The engine bench's conflict test requires the plain mapping
+to be more than half a cycle a site slower than the skewed one at two and three multipliers, and the two to be
+within half a cycle a site of each other at one.
+
+The first form of the target ran against a bench whose conflict test required the plain mapping to be slower at
+every count, so at one multiplier it ended in BENCH FAIL with one error on correct RTL. The bench is locked, and a
+copy corrected in the project failed the sign-off command's lock check. The target therefore took that run as a
+listed miss that had to end in BENCH FAIL with exactly that one error. The locked bench now has the rule above.
+The project's bench is equal to it again, and the target requires every run to pass, with no listed miss.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +43,7 @@ error, so a data error in the same run still fails the target, and so does a cor
      - 36.430
      - 36.430
      - 0
-     - BENCH FAIL (1 errors), listed miss
+     - BENCH PASS (BENCH FAIL with 1 error, a listed miss, before the locked bench had the rule at one)
    * - 2
      - 25.352
      - 18.430
@@ -59,7 +66,8 @@ Results
      - After
    * - ``make multipliers-bench``
      - not run
-     - 23 of 24 runs BENCH PASS, the conflict test at one multiplier a listed miss
+     - 24 of 24 runs BENCH PASS (23 of 24 and the conflict test at one multiplier a listed miss before the
+       locked bench had the rule at one)
    * - ``link_turn_pairs`` cut, one multiplier
      - passed every test in CI
      - BENCH FAIL (672 errors)
@@ -67,8 +75,9 @@ Results
      - passed every test in CI
      - BENCH FAIL (896 errors)
 
-The target was seen to fail on a package whose count line had been changed, on a bench whose conflict test passes
-at one multiplier, and on the sources with the first cut's fault (12 of 24 runs passed).
+The target was seen to fail on a package whose count line had been changed and on the sources with the first
+cut's fault (12 of 24 runs passed). In its present form it fails with the earlier bench, whose conflict test fails
+at one multiplier (23 of 24 runs passed), and passes with the bench now locked (24 of 24).
 
 Sign-off
 --------

@@ -104,8 +104,8 @@ Closed:
   rules, armed once the tile has seen a reset of the hub. Five faulty copies, each stopped by one of them, run in
   CI (`make tile-checks-cut`). They stay quiet in every sign-off run, gatesim from random starts included.
 - The engine bench runs all twelve tests at one and at two multipliers a tile, on copies of the sources
-  (`make multipliers-bench`, in CI), so the tile's branches for those counts are simulated. 23 of the 24 runs
-  pass. Two faulty copies, one at each count, fail it (`make multipliers-bench-cut`, in CI).
+  (`make multipliers-bench`, in CI), so the tile's branches for those counts are simulated. All 24 runs pass.
+  Two faulty copies, one at each count, fail it (`make multipliers-bench-cut`, in CI).
 
 Open and weak points:
 
@@ -134,10 +134,6 @@ Open and weak points:
   aim of about 20 minutes. The two targets at one and two multipliers take 26 s of it. On another idle machine it
   took 950 s (baff9eb), and on the machine of release 2.2 1,382 s (df71a76), where the sign-off command's function
   checks and mutant draws took about 800 s.
-- The locked bench's conflict test fails at one multiplier (listed miss, BENCH FAIL with 1 error). It requires the
-  plain mapping to be slower than the skewed one, but at one multiplier a bank serves the 30 reads of five tiles
-  within the 36-cycle slot, so both take 36.430 cycles a site. Every other check of that run passes, and
-  `make multipliers-bench` requires exactly this failure (`runs/bench-04-multipliers.rst`).
 - At one and two multipliers the bench runs in the simulator at seed 1 only. No sign-off run, netlist simulation,
   coverage count or mutant draw covers those counts. Three faults found by a probe there only enable a turning
   register's clock in idle cycles and pass the bench (power only, by reasoning, not proved), and a fourth is in a
