@@ -130,7 +130,7 @@ Open and weak points:
   cell.
 - The derivative's flow holds its design repair to nets that miss a limit, and its scan enable repair to its tree;
   the L and the rectangle keep the repair that buffers every net over a macro, to stay byte-equal to 2.1.
-- CI took 1,270 s on a clean clone of 6962555, on the machine of the 6,290 s sign-off run, which is 70 s over the
+- CI took 1,252 s on a clean clone of 8452b6f, on the machine of the 6,290 s sign-off run, which is 52 s over the
   aim of about 20 minutes. The two targets at one and two multipliers take 26 s of it. On another idle machine it
   took 950 s (baff9eb), and on the machine of release 2.2 1,382 s (df71a76), where the sign-off command's function
   checks and mutant draws took about 800 s.
@@ -194,7 +194,7 @@ wrapper's port equivalence with its cut, the flow of the tile and of all three e
 an equivalence proof of each netlist there, the early sign-off of all four placed levels side by side, the project's
 floorplan (with the rectangle's cut), channel, scan and Vt checks, the clock tree check's cut, the LEF comparison's
 cut, the release comparison's cut and the mutant draw over the units that 2.0 changed. It passed on a clean clone of
-6962555 with an empty HOME in 1,270 s, and on a clean clone of baff9eb in 950 s on another idle machine. On the
+8452b6f with an empty HOME in 1,252 s, and on a clean clone of baff9eb in 950 s on another idle machine. On the
 machine of release 2.2 it took 1,382 s (df71a76). There, by the sign-off command's own timings, its function checks
 at the tile and the engine took about 490 s, the four early runs side by side about 245 s, the mutant draw over
 2.0's units about 230 s and the two ingress draws about 90 s, and the flows to placement with their equivalence
